@@ -1,0 +1,276 @@
+Tunny-AEAD design specification
+===============================
+
+Tunny-AEAD is the AES-GCM request engine of one virtio-crypto emulation tile
+of a DPU. It is one flat level, ``tunny_aead``, in ASAP7, closed at 690 ps at
+the slow corner (SS, 0.63 V, 100 C) with hold also checked at the fast corner.
+What is visible at its ports and registers is specified in Tunny-AEAD
+interface. This document gives the structure, the internal
+interfaces, the budgets, the floorplan and the clocking.
+
+Data flow
+---------
+
+A request moves through the units in order. Every unit handles requests in
+the order of their headers, so no unit reorders and no request id is needed
+inside the engine.
+
+#. The parser takes the two header beats, checks them, takes a slot of the
+   completion orderer and writes the header record there.
+#. The session table reads the valid bit, key length, key and hash subkey of
+   the request's session in one access and passes the request on, marked
+   rejected when the header has a fault or the session is invalid.
+#. The request then forks to the keystream unit (key and IV), the payload
+   side of the parser (lengths and direction) and GHASH (the subkey).
+#. The keystream unit expands the key into a free round-key set, then issues
+   J0 and the counter blocks into the AES ring. Results leave the ring into
+   the keystream queue and the tag-mask queue.
+#. The parser packs each section's bytes into words from lane 0 and passes
+   them to the combiner, taking a payload beat only once its key stream and
+   the request's masked J0 have arrived.
+#. The combiner XORs payload words with the key stream, writes AAD and
+   payload words into the release buffer, feeds AAD and ciphertext words to
+   GHASH and keeps the received tag.
+#. GHASH folds one 64-bit digit a cycle and ends each request with the length
+   block. The tag stage forms T = S xor E(K, J0), compares it on a decrypt and
+   forms the status.
+#. The output stage reads words from the release buffer and the header record
+   from the orderer, rebuilds byte enables and sections from the lengths,
+   releases held decrypts after their verdict, appends the tag and reports
+   each request's status and length to the orderer.
+#. The orderer takes the write acknowledgments and releases completions in
+   request order.
+
+Units
+-----
+
+=====================  ===========================================================================
+module                 job
+=====================  ===========================================================================
+tunny_aead             top: boundary, forks, clock mux, reset synchronizers
+tunny_skid             two-entry buffer with registered ready, at every valid/ready port
+tunny_parser           header intake and checks, payload checks, realigner, key-stream gating
+tunny_session_table    512 sessions in six 256x128 SRAMs, valid bits and key lengths, key load
+tunny_keystream        set management, counter issue, credits, the ring, both queues, load blocks
+tunny_key_expand       one round key a cycle into one of two round-key sets
+tunny_aes_ring         ROUND_UNITS round units in a loop, slot admission, exit register
+tunny_aes_round        one AES round with the round key merged into MixColumns, and the final round
+tunny_aes_sbox         the AES S-box
+tunny_queue            queue in flops
+tunny_combiner         key-stream XOR, release writes, GHASH feed, received tag, request boundaries
+tunny_ghash            64-bit digit-serial GHASH
+tunny_tag              tag, verdict and status
+tunny_release          2048-word buffer in eight 256x64 SRAMs
+tunny_output           output beats, held release, tag beats, completion report
+tunny_orderer          64 slots, header records, acknowledgment match, completions, error counters
+tunny_apb              APB registers, key-load request, counter copies
+tunny_sram_256x128     wrapper of fakeram_256x128
+tunny_sram_256x64      wrapper of fakeram_256x64
+tunny_sram_64x64       wrapper of fakeregfile_64x64
+tunny_clock_gate       wrapper of the integrated clock gate
+tunny_clock_mux        wrapper of the APB clock mux for scan
+tunny_sync             two-flop synchronizer
+tunny_reset_sync       reset synchronizer with scan bypass
+=====================  ===========================================================================
+
+Wrappers are the only modules that instantiate macros or kit cells. Every
+register group of 16 bits or more that has an enable sits behind a
+``tunny_clock_gate``, placed beside its registers, with ``scan_en`` as its test
+enable. Synthesis infers gates for the smaller groups. Data registers have no
+reset; control registers are reset synchronously.
+
+AES ring
+--------
+
+The ring holds ``ROUND_UNITS`` slots (5 as built). Each cycle every slot moves
+to the next unit, which applies one round. A block enters unit 0 as
+``input xor rk0`` and keeps its slot for all its laps. Unit u applies round r
+of its block with a round key that was selected one cycle ahead into a
+register beside the unit, from the block's key set and round number. The
+AddRoundKey XOR is merged into the MixColumns XOR tree. A block whose round r
+is its last (r = Nr) takes the final round, without MixColumns, into the exit
+register, and its slot is empty from there on.
+
+A block enters only into a slot that is empty as it reaches unit 0, and only
+if it will leave the ring at least one cycle after every block admitted
+before it. The second rule keeps exits in the order of entry and gives the
+exit register at most one block a cycle. It costs cycles only when the key
+length grows shorter from one block to the next. Each slot then takes a new
+block every ceil(Nr / 5) laps, which is one block every 2 cycles for AES-128
+(one 64-bit beat a cycle) and one every 3 cycles for AES-192 and AES-256.
+
+Every block carries its key set, its Nr and its destination (keystream queue,
+tag-mask queue or load result). The keystream queue holds 2 x ``ROUND_UNITS``
+blocks and the tag-mask queue 4. Each has a credit counter in the keystream
+unit, and a block enters the ring only with a credit of its destination. A
+credit returns when its entry leaves the queue. The load result register has
+one credit.
+
+Key sets
+--------
+
+Two round-key sets of 15 round keys each are held in flops. A set is busy
+from the start of its expansion until the last block issued with it has left
+the ring. A request takes any free set; consecutive requests therefore use
+the two sets in turn. A key load takes a free set ahead of the next request,
+runs E(K, 0^128) as one block, and returns H through the one-entry load
+result register. It costs the next request nothing while the current one is
+long enough to cover the expansion.
+
+Expansion makes one round key (four words) a cycle with one SubWord, for all
+three key lengths. A request's counter blocks are issued once its set is
+complete.
+
+Counter blocks and cut requests
+-------------------------------
+
+For every request that is not rejected, the keystream unit issues exactly J0
+(to the tag-mask queue) and ceil(payload / 16) counter blocks inc32^i(J0)
+(to the keystream queue), in that order. The combiner pops exactly that many
+key-stream blocks for the request and the tag stage exactly one tag mask,
+whether the request ends normally or is cut, so a cut request's unused blocks,
+including those still in the ring, are discarded in order and can never reach
+the next request.
+
+The parser counts the blocks pushed into each queue. It takes a payload beat
+of request n only when the tag-mask queue has received request n's J0 and the
+keystream queue has received every block that the beat's bytes fall in. The
+combiner then never waits for key stream, and the tag path starts as soon as
+the last beat is in.
+
+Release buffer
+--------------
+
+The eight 256x64 SRAMs form one buffer of 2048 words. Word w lies in SRAM
+w mod 8 at row w / 8, so a write and a read in one cycle collide only when
+they are a multiple of eight words apart; the write then goes first and the
+read waits a cycle. Every request's AAD and payload words pass through it in
+order. Encrypts and streamed decrypts are read as soon as they are written. A
+held decrypt is read only after its verdict; when it fails its words are
+skipped. A held decrypt fills at most 1024 words, half the buffer, so the next
+request always has the other half to be written into while the held one waits
+or drains. This replaces the plan's two halves used in turn with a single
+buffer of two halves, to let a request follow a draining one at full rate.
+
+The combiner tells the output stage, through a four-entry queue, the number of
+words that each request wrote, when the request ends. Until that count is
+known every word in the buffer belongs to the request at the head of the
+output stage.
+
+Completion orderer
+------------------
+
+Slot k of 64 holds one request from its header to its completion. The header
+record (request id, lengths, direction, held, header fault) is written into
+the two 64x64 header SRAMs at intake and read by the output stage when it
+starts the request. Request ids are also kept in flops for the acknowledgment
+match. The output stage writes status and length into the completion SRAM
+when the request's ``out_tlast`` beat leaves the port. The head slot is
+released once it has both.
+
+Internal interfaces
+-------------------
+
+Every channel is valid/ready with the rules of the ports. Fields in bits.
+
+================================  =================================================================================
+channel                           fields
+================================  =================================================================================
+parser to orderer, alloc          slot (from the orderer) 6, record 128, id 16
+parser to session table, req      slot 6, iv 96, session 9, decrypt 1, aad_len 16, pay_len 24, hdr_fault 1
+session table out, sreq           the req fields, reject 2 (0 none, 1 header fault, 2 invalid session), key_len 2, key 256, h 128
+session table to keystream, load  key 256, key_len 2; result back: h 128 through the one-entry register
+keystream to combiner             key-stream block 128, in order; push pulses of both queues to the parser
+keystream to tag                  E(K, J0) 128, in order
+parser to combiner, word          data 64, bytes 4, section 2, kind 2 (word, start, end), sec_last 1, fault 1
+combiner to release               data 64
+combiner to GHASH                 digit 64, first 1, last 1
+combiner to tag, summary          reject 2, fault 1, decrypt 1, held 1, words 22, tag_rx 128
+combiner to output, boundary      words 22
+GHASH to tag                      S 128
+tag to output, result             status 8, tag 128, decrypt 1, held 1, reject 2, words 22
+output to orderer, done           slot 6, status 8, length 32
+================================  =================================================================================
+
+A start word carries the request's descriptor in its data: pay_len in 23:0,
+aad_len in 39:24, decrypt in 40, held in 41, reject in 43:42, slot in 49:44.
+Header record bits: id 15:0, aad_len 31:16, pay_len 55:32, decrypt 56,
+header fault 57, held 58, session 67:59.
+
+Budgets
+-------
+
+The period is 690 ps. Setup uncertainty (21 ps), the 5% derate, and flop
+clock-to-output and setup leave about 530 ps of logic and wire. The AES round
+(S-box, ShiftRows wiring, MixColumns with the round key and the entry mux at
+unit 0) and the GHASH digit step (64 by 128 carry-less product, reduction and
+accumulate) are the deepest paths, and neither loop is pipelined. Every SRAM
+read is registered before use, every port is registered, and the round key
+of each unit comes from a register.
+
+The tag latency runs from the last payload beat taken: input register 1,
+realigner 1, combiner 1, the last GHASH block 2, the length block 2, tag 1,
+output register 1, 9 cycles in all. The words go through the release buffer
+at the same time, which takes write 1, read 1, read register 1, so the last
+data beat leaves in time for the tag beats.
+
+Throughput is set by the ring. A 4 KB AES-128 encrypt takes 257 blocks, 514
+ring cycles, and gives 514 output beats with its tag, so the engine has no
+slack and the session read, expansion and first blocks of the next request
+run during the current one. AES-256 gives two beats in three cycles.
+
+Clocking and resets
+-------------------
+
+``clk`` drives everything except the APB registers, which run on ``pclk``.
+In scan mode ``tunny_clock_mux`` clocks the APB domain from ``clk``, so scan
+shift has one clock. Crossings between the clocks are the key-load request
+and acknowledgment (level signals through ``tunny_sync``), the key words and
+load command (held stable by the APB side while the request is high) and the
+error counters (Gray-coded, one ``tunny_sync`` a bit).
+
+The core side of a key load captures the key words when the synchronized
+request rises, waits 4 cycles and checks that the request is still high, so
+that an APB reset that raced the capture cannot load a cleared key. It checks
+the request again after the SRAM write and sets the valid bit only if it is
+still high.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.4 times as wide as tall, sized for 63% starting
+utilization from the first synthesis. The SRAMs form one band along the north
+edge, west to east the six session SRAMs and the release buffer as four
+stacks of two, each facing its pins west into a channel for hold buffers,
+flipped (MX) so that clock and control pins lie nearest the logic. The three
+register files stand in the south-east corner beside the completion and
+acknowledgment pins. The logic fills the south band in data-flow order from
+west to east. Pins: headers and payload west, output, completions and
+acknowledgments east (M4), APB, scan, clocks and resets south (M5). Signals
+use M1 to M7; M8 and M9 carry power only.
+
+Power
+-----
+
+VDD and VSS bumps each lie on a 50 um array over the block, the VSS array
+offset by 25 um in both directions. Each bump is assumed to sit on a 16 um
+pad and to feed its rail where its M9 straps cross under the pad. The grid
+runs M1 and M2 rails, M5 to M7 straps and an M8 and M9 mesh, with extra
+straps over the round units. Static IR drop is analysed at TT with the
+power-virus activity and each SRAM at 3.0, 2.0 or 1.2 mW (estimates), and is
+held to 15.2 mV (2.17% of 0.70 V), which is 19 mV at 1.25 times the load.
+
+Clock tree
+----------
+
+The ``clk`` pin lies at the middle of the south edge. Insertion delay at SS
+is at most 380 ps to every register and SRAM clock pin, with the SRAM clock
+pins on the register tree. Trunks route on M5 to M7.
+
+Test
+----
+
+Full scan in 16 chains whose lengths differ by at most one flop, stitched by
+location after global placement. Clock gates take ``scan_en`` as their test
+enable, and ``scan_en`` gets a buffer tree. No chain ends on a synchronizer's
+first stage.

@@ -1,0 +1,13 @@
+# place and route: the flow's scripts run on laypnr, which takes OpenROAD's commands
+export OPENROAD_EXE ?= $(shell command -v laypnr)
+
+# synthesis
+SYNTHESIS_EXE ?= $(shell command -v gatesyn)
+SYNTHESIS_SCRIPT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/synth.tcl
+SYNTHESIS = $(SYNTHESIS_EXE) $(SYNTHESIS_SCRIPT)
+
+# pictures, from a DEF, since laypnr draws none and its database is its own
+VIEWER_EXE ?= $(shell command -v openroad)
+
+# sign-off command, whose port helpers the constraints source
+export SIGNOFF_HOME ?= $(abspath $(dir $(realpath $(shell command -v signoff)))..)

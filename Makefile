@@ -1,4 +1,6 @@
 include tools/tools.mk
+include tools/sim.mk
+include scripts/checks.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c

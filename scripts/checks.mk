@@ -1,0 +1,83 @@
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+CHECK_RESULTS ?= build/flow/results/asap7/tunny_aead/base
+CHECK_REPORTS ?= build/flow/reports/asap7/tunny_aead/base
+CHECK_BUILD ?= build/checks
+CHECK_OPENROAD ?= openroad -exit -no_init
+
+MEMORY_LEFS := $(foreach memory,fakeram_256x128 fakeram_256x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(memory).lef)
+CHECK_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MEMORY_LEFS)
+corner_liberty = $(foreach vt,LVT RVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
+	AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	SEQ_$(vt)_$(1)_nldm_220123.lib SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)) \
+	$(foreach memory,fakeram_256x128 fakeram_256x64 fakeregfile_64x64,$(PLATFORM_DIR)/lib/NLDM/$(memory).lib)
+
+FINAL_NETLIST ?= $(CHECK_RESULTS)/6_final.v
+FINAL_DEF ?= $(CHECK_RESULTS)/6_final.def
+FINAL_SPEF ?= $(CHECK_RESULTS)/6_final.spef
+CHAIN_REPORT ?= $(CHECK_REPORTS)/scan_chains.rpt
+XCHECK_SOURCES ?= $(sort $(wildcard rtl/*.sv))
+LATENCY_LIMIT ?= 380
+
+.PHONY: checks check-floorplan check-utilization check-slvt check-clock check-scan check-xcheck check-cases
+
+checks: check-floorplan check-utilization check-slvt check-clock check-scan check-xcheck
+
+$(CHECK_BUILD)/cells.v: scripts/cell_models.py
+	mkdir -p $(dir $@)
+	python3 scripts/cell_models.py --kit $(PLATFORM_DIR)/verilog/stdcell $(addprefix --lef ,$(MEMORY_LEFS)) -o $@
+
+$(CHECK_BUILD)/%.def: $(CHECK_RESULTS)/%.odb
+	mkdir -p $(dir $@)
+	DESIGN_DB=$< DESIGN_DEF=$@ $(OPENROAD_EXE) -exit flow/write_def.tcl
+
+# floorplan and scan targets
+check-floorplan: $(CHECK_BUILD)/2_floorplan.def $(CHECK_BUILD)/3_place.def
+	LEF_FILES="$(CHECK_LEFS)" FLOW_CONFIG=flow/config.mk FLOORPLAN_DEF=$(word 1,$^) DEF=$(word 2,$^) \
+		SCAN_REPORT=$(CHAIN_REPORT) $(CHECK_OPENROAD) scripts/check_floorplan.tcl
+
+check-utilization: $(CHECK_BUILD)/2_floorplan.def
+	python3 scripts/utilization.py $(addprefix --lef ,$(CHECK_LEFS)) --start $< --final $(FINAL_DEF)
+
+check-slvt:
+	python3 scripts/slvt_share.py $(FINAL_NETLIST)
+
+# insertion delay at every corner and mode, the limit at the slow corner
+clock_latency = CORNER=$(1) MODE=$(2) LIBERTY_FILES="$(call corner_liberty,$(1))" MODE_SDC=constraints/tunny_aead.$(2).sdc \
+	LEF_FILES="$(CHECK_LEFS)" $(if $(CLOCK_DEF),DEF=$(CLOCK_DEF) PLATFORM_DIR=$(PLATFORM_DIR) SET_RC_TCL=flow/parasitics.tcl, \
+	NETLIST=$(FINAL_NETLIST) DESIGN=tunny_aead SPEF=$(FINAL_SPEF)) \
+	$(if $(filter SS,$(1)),LATENCY_LIMIT=$(LATENCY_LIMIT)) $(CHECK_OPENROAD) scripts/clock_latency.tcl
+
+check-clock:
+	$(call clock_latency,SS,func)
+	$(call clock_latency,FF,func)
+	$(call clock_latency,SS,shift)
+	$(call clock_latency,FF,shift)
+
+# simulations
+check-scan: $(CHECK_BUILD)/cells.v
+	$(call simulate_gates,scan_tb,tb/scan_tb.sv $(FINAL_NETLIST),$<,+chains=$(CHAIN_REPORT))
+
+check-xcheck: $(CHECK_BUILD)/cells.v
+	$(call simulate,xcheck_tb,tb/xcheck_tb.sv $(XCHECK_SOURCES),$<)
+
+# every check fails on its bad case
+check-cases: $(CHECK_BUILD)/cells.v
+	! LEF_FILES="$(CHECK_LEFS)" FLOW_CONFIG=flow/config.mk FLOORPLAN_DEF=tests/cases/floorplan_bad.def \
+		DEF=tests/cases/floorplan_bad.def $(CHECK_OPENROAD) scripts/check_floorplan.tcl > $(CHECK_BUILD)/floorplan_bad.log 2>&1
+	grep -q "chains differ by 2 flops" $(CHECK_BUILD)/floorplan_bad.log
+	! python3 scripts/utilization.py $(addprefix --lef ,$(CHECK_LEFS)) --start tests/cases/floorplan_bad.def \
+		> $(CHECK_BUILD)/utilization_bad.log 2>&1
+	grep -q "starting utilization 20.8%" $(CHECK_BUILD)/utilization_bad.log
+	! python3 scripts/slvt_share.py tests/cases/slvt_heavy.v > $(CHECK_BUILD)/slvt_bad.log 2>&1
+	grep -q "slvt share 40.0%" $(CHECK_BUILD)/slvt_bad.log
+	! CORNER=SS MODE=func LIBERTY_FILES="$(call corner_liberty,SS)" MODE_SDC=tests/cases/clock_slow.sdc \
+		LEF_FILES="$(CHECK_LEFS)" DEF=tests/cases/clock_slow.def PLATFORM_DIR=$(PLATFORM_DIR) SET_RC_TCL=flow/parasitics.tcl \
+		LATENCY_LIMIT=$(LATENCY_LIMIT) $(CHECK_OPENROAD) scripts/clock_latency.tcl > $(CHECK_BUILD)/clock_bad.log 2>&1
+	grep -q "380 over" $(CHECK_BUILD)/clock_bad.log
+	! $(call simulate_gates,scan_tb,tb/scan_tb.sv tests/cases/scan_broken.v,$<,+chains=tests/cases/scan_broken.rpt) \
+		> $(CHECK_BUILD)/scan_bad.log 2>&1
+	grep -q "scan_tb: chain 7 cycle" $(CHECK_BUILD)/scan_bad.log
+	! $(call simulate,xcheck_tb,tb/xcheck_tb.sv tests/cases/xcheck_unreset.sv,$<) > $(CHECK_BUILD)/xcheck_bad.log 2>&1
+	grep -q "control outputs unknown after reset" $(CHECK_BUILD)/xcheck_bad.log
+	@echo "check-cases: 6 passed, 0 failed"

@@ -57,3 +57,7 @@ picture: place
 
 clean:
 	rm -rf $(BUILD)
+
+# the README's picture, reduced from the placed layout
+doc/layout.png: $(BUILD)/3_place.png
+	convert $< -resize 640x -strip -colors 64 $@

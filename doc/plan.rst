@@ -230,10 +230,13 @@ load command (held stable by the APB side while the request is high) and the
 error counters (Gray-coded, one ``tunny_sync`` a bit).
 
 The core side of a key load captures the key words when the synchronized
-request rises, waits 4 cycles and checks that the request is still high, so
-that an APB reset that raced the capture cannot load a cleared key. It checks
-the request again after the SRAM write and sets the valid bit only if it is
-still high.
+request rises and waits 4 cycles before it uses them, so that an APB reset
+that raced the capture cannot load a cleared key. The load is abandoned, with
+its session left invalid, as soon as the synchronized request is seen low
+before the valid bit is set. Checking only at the capture and after the SRAM
+write is not enough: an APB reset during the load followed by a new LOAD
+before the second check would set the old key valid and acknowledge the new
+load, which then never runs.
 
 Floorplan
 ---------

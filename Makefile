@@ -1,6 +1,7 @@
 include tools/tools.mk
 include tools/sim.mk
 include scripts/checks.mk
+include tools/equivalence.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -14,7 +15,7 @@ FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 	WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES)
 FLOW_AFTER_SYNTH := $(FLOW) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place cts route final bumps picture clean
+.PHONY: synth floorplan place cts route final bumps def picture ci clean
 
 synth: $(RESULTS)/1_2_yosys.v
 
@@ -49,11 +50,66 @@ bumps: floorplan
 	DESIGN_DB=$(RESULTS)/2_floorplan.odb BUMP_SOURCES=$(BUMP_SOURCES) \
 		$(OPENROAD_EXE) -exit flow/bump_sources.tcl
 
+# placed layout as DEF, for pictures and sign-off
+def: $(BUILD)/3_place.def
+
+$(BUILD)/3_place.def: $(RESULTS)/3_place.odb
+	DESIGN_DB=$< DESIGN_DEF=$@ $(OPENROAD_EXE) -exit flow/write_def.tcl
+
 # picture of the placed layout
 picture: place
 	DESIGN_DB=$(RESULTS)/3_place.odb DESIGN_DEF=$(BUILD)/3_place.def $(OPENROAD_EXE) -exit flow/write_def.tcl
 	QT_QPA_PLATFORM=offscreen DESIGN_DEF=$(BUILD)/3_place.def PICTURE=$(BUILD)/3_place.png \
 		$(VIEWER_EXE) -exit flow/picture.tcl
+
+CI_BUILD ?= build/ci
+CI_STEPS := bench place early floorplan cases placed equivalence
+SIGNOFF_CONFIG := signoff/tunny_aead.toml
+
+ci-bench:
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench --out $(CI_BUILD)/bench
+
+ci-place: place
+
+ci-early: def
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --early $(BUILD)/3_place.def --out $(CI_BUILD)/early
+
+ci-floorplan: check-floorplan
+
+ci-cases: check-cases
+
+# placed slack, endpoints and macros, against signoff/pending
+ci-placed:
+	PENDING=signoff/pending REPORT=$(BUILD)/reports/asap7/tunny_aead/base/3_detailed_place.rpt \
+		LIBERTY_FILES="$(call corner_liberty,SS)" DESIGN_DB=$(RESULTS)/3_place.odb SDC=$(RESULTS)/3_place.sdc \
+		WORK_DIR=$(CI_BUILD) $(OPENROAD_EXE) -exit scripts/check_placed.tcl
+
+ci-equivalence: equivalence
+
+# steps in order, each logged to build/ci, up to the first failure
+ci:
+	@mkdir -p $(CI_BUILD)
+	@passed=0; failed=0; skipped=; \
+	for step in $(CI_STEPS); do \
+		if [ $$failed -gt 0 ]; then \
+			skipped="$$skipped $$step"; \
+			continue; \
+		fi; \
+		start=$$SECONDS; \
+		if $(MAKE) --no-print-directory ci-$$step > $(CI_BUILD)/$$step.log 2>&1; then \
+			passed=$$((passed + 1)); \
+			echo "ci: $$step passed in $$((SECONDS - start)) s"; \
+		else \
+			failed=$$((failed + 1)); \
+			echo "ci: $$step failed in $$((SECONDS - start)) s, log $(CI_BUILD)/$$step.log"; \
+			tail -n 30 $(CI_BUILD)/$$step.log; \
+		fi; \
+	done; \
+	if [ -n "$$skipped" ]; then echo "ci: not run:$$skipped"; fi; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: $(addprefix ci-,$(CI_STEPS))
 
 clean:
 	rm -rf $(BUILD)

@@ -21,9 +21,11 @@ set_case_analysis 0 [get_ports scan_en]
 set apb_clock pclk
 source constraints/tunny_aead.common.sdc
 
-# scan data is not used in this mode, so its ports are timed from the clock edge alone
-set_input_delay 0 {*}$core $scan_inputs
-set_output_delay 0 {*}$core $scan_outputs
+# scan chains carry no data in this mode; their ports keep the budget of the tile's other ports
+set_input_delay -max 280 {*}$core $scan_inputs
+set_input_delay -min 0 {*}$core $scan_inputs
+set_output_delay -max 280 {*}$core $scan_outputs
+set_output_delay -min 0 {*}$core $scan_outputs
 
 # resets
 set_input_delay 0 {*}$core [get_ports rst_n]

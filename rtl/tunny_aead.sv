@@ -144,6 +144,7 @@ module tunny_aead #(
   logic [1:0]   word_kind;
   logic         word_sec_last;
   logic         word_fault;
+  logic         slot_release;
 
   // release buffer
   logic         rel_wvalid;
@@ -152,6 +153,8 @@ module tunny_aead #(
   logic         rel_rvalid;
   logic         rel_rready;
   logic [63:0]  rel_rdata;
+  logic         rel_drop;
+  logic [10:0]  rel_drop_words;
 
   // GHASH
   logic         gh_valid;
@@ -245,7 +248,8 @@ module tunny_aead #(
     .word_section  (word_section),
     .word_kind     (word_kind),
     .word_sec_last (word_sec_last),
-    .word_fault    (word_fault)
+    .word_fault    (word_fault),
+    .slot_release  (slot_release)
   );
 
   tunny_session_table u_session (
@@ -406,15 +410,17 @@ module tunny_aead #(
   );
 
   tunny_release u_release (
-    .clk     (clk),
-    .rst     (rst),
-    .scan_en (scan_en),
-    .wvalid  (rel_wvalid),
-    .wready  (rel_wready),
-    .wdata   (rel_wdata),
-    .rvalid  (rel_rvalid),
-    .rready  (rel_rready),
-    .rdata   (rel_rdata)
+    .clk        (clk),
+    .rst        (rst),
+    .scan_en    (scan_en),
+    .wvalid     (rel_wvalid),
+    .wready     (rel_wready),
+    .wdata      (rel_wdata),
+    .rvalid     (rel_rvalid),
+    .rready     (rel_rready),
+    .rdata      (rel_rdata),
+    .drop       (rel_drop),
+    .drop_words (rel_drop_words)
   );
 
   tunny_output u_output (
@@ -435,6 +441,8 @@ module tunny_aead #(
     .rvalid      (rel_rvalid),
     .rready      (rel_rready),
     .rdata       (rel_rdata),
+    .drop        (rel_drop),
+    .drop_words  (rel_drop_words),
     .hrec_ren    (hrec_ren),
     .hrec_raddr  (hrec_raddr),
     .hrec_rdata  (hrec_rdata),
@@ -472,6 +480,7 @@ module tunny_aead #(
     .cpl_valid          (cpl_valid),
     .cpl_ready          (cpl_ready),
     .cpl_data           (cpl_data),
+    .slot_release       (slot_release),
     .err_count_gray     (err_count_gray),
     .badmsg_count_gray  (badmsg_count_gray),
     .invsess_count_gray (invsess_count_gray),

@@ -20,6 +20,7 @@ module tunny_orderer (
   output logic         cpl_valid,
   input  logic         cpl_ready,
   output logic [63:0]  cpl_data,
+  output logic         slot_release,
   output logic [15:0]  err_count_gray,
   output logic [15:0]  badmsg_count_gray,
   output logic [15:0]  invsess_count_gray,
@@ -201,6 +202,7 @@ module tunny_orderer (
   // A slot stays outstanding until its completion leaves the port. The handshake is registered first to keep cpl_ready off the slot logic.
   assign free_select = {{(SLOTS-1){1'b0}}, taken} << head;
   assign outstanding_next = outstanding + 7'(alloc) - 7'(taken);
+  assign slot_release = taken;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -239,6 +241,13 @@ module tunny_orderer (
   // error counters
   logic [3:0]  count_event;
   logic [15:0] count_gray [4];
+  logic        stray_seen;
+
+  // The stray match is registered on its own, a cycle ahead of its count
+  // event, to keep the late reset away from the 64-slot match.
+  always_ff @(posedge clk) begin
+    stray_seen <= stray;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -247,7 +256,7 @@ module tunny_orderer (
       count_event[0] <= done_valid && done_status == STATUS_ERR;
       count_event[1] <= done_valid && done_status == STATUS_BADMSG;
       count_event[2] <= done_valid && done_status == STATUS_INVSESS;
-      count_event[3] <= stray;
+      count_event[3] <= stray_seen;
     end
   end
 

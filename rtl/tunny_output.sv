@@ -16,6 +16,8 @@ module tunny_output (
   input  logic         rvalid,
   output logic         rready,
   input  logic [63:0]  rdata,
+  output logic         drop,
+  output logic [10:0]  drop_words,
   output logic         hrec_ren,
   output logic [5:0]   hrec_raddr,
   input  logic [127:0] hrec_rdata,
@@ -41,7 +43,7 @@ module tunny_output (
   typedef enum logic [1:0] {
     PHASE_WORDS,
     PHASE_TAG,
-    PHASE_SKIP
+    PHASE_DROP
   } phase_t;
 
   typedef enum logic [2:0] {
@@ -118,7 +120,6 @@ module tunny_output (
   logic [3:0]  word_bytes;
   emit_t       emit;
   logic        emit_last;
-  logic        skip_pop;
   logic        can_load;
   logic        emit_go;
   logic        word_go;
@@ -295,10 +296,8 @@ module tunny_output (
   always_comb begin
     emit = EMIT_NONE;
     emit_last = 1'b0;
-    skip_pop = 1'b0;
     case (phase)
-      PHASE_SKIP: begin
-        skip_pop = rvalid && more_words;
+      PHASE_DROP: begin
       end
       PHASE_TAG: begin
         emit = EMIT_TAG_SECOND;
@@ -330,10 +329,24 @@ module tunny_output (
   assign can_load = !beat_valid || beat_ready;
   assign emit_go = (emit != EMIT_NONE) && can_load;
   assign word_go = emit_go && (emit == EMIT_WORD);
-  assign rready = word_go || skip_pop;
+  assign rready = word_go;
   assign finish = emit_go && emit_last;
-  assign advance = bnd_valid && ((finish && (word_go || !more_words)) || (phase == PHASE_SKIP && !more_words));
+  assign advance = bnd_valid && ((finish && (word_go || !more_words)) || (phase == PHASE_DROP && (!more_words || drop)));
   assign bnd_ready = advance;
+
+  // The words of a failed held decrypt leave the release buffer in one drop,
+  // a cycle after its empty beat.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drop <= 1'b0;
+    end else begin
+      drop <= emit_go && (emit == EMIT_EMPTY) && more_words;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    drop_words <= words[10:0] - words_done[10:0];
+  end
 
   // beat contents
   always_comb begin
@@ -413,11 +426,13 @@ module tunny_output (
         have_result <= 1'b0;
       end else begin
         if (finish) begin
-          phase <= PHASE_SKIP;
+          phase <= PHASE_DROP;
         end else if (emit_go && (emit == EMIT_TAG_FIRST)) begin
           phase <= PHASE_TAG;
         end
-        if (rready) begin
+        if (drop) begin
+          words_done <= words;
+        end else if (rready) begin
           words_done <= words_done + 22'd1;
         end
         if (emit_go) begin

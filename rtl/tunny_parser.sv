@@ -42,7 +42,8 @@ module tunny_parser (
   output logic [1:0]   word_section,
   output logic [1:0]   word_kind,
   output logic         word_sec_last,
-  output logic         word_fault
+  output logic         word_fault,
+  input  logic         slot_release
 );
 
   // header port
@@ -50,10 +51,25 @@ module tunny_parser (
   logic         beat_ready;
   logic [128:0] beat;
 
+  // Requests count as outstanding from their last header beat at the port, so the port closes at 64.
+  logic [6:0] requests;
+  logic [6:0] requests_next;
+
+  assign requests_next = requests + 7'(hdr_valid && hdr_ready && hdr_last) - 7'(slot_release);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      requests <= '0;
+    end else begin
+      requests <= requests_next;
+    end
+  end
+
   tunny_skid #(.WIDTH(129)) u_header_skid (
     .clk       (clk),
     .rst       (rst),
     .scan_en   (scan_en),
+    .in_allow  (requests_next < 7'd64),
     .in_valid  (hdr_valid),
     .in_ready  (hdr_ready),
     .in_data   ({hdr_last, hdr_data}),
@@ -184,17 +200,26 @@ module tunny_parser (
     .out_data  (next_desc)
   );
 
-  // payload port
+  // payload port, held by the realigner's admission
+  logic        port_admit;
+  logic        port_ready;
+  logic        port_last;
   logic        payload_valid;
   logic        payload_ready;
   logic [74:0] payload;
+
+  logic        port_admit_next;
+
+  assign in_tready = port_ready;
+  assign port_last = in_tvalid && in_tready && in_tlast;
 
   tunny_skid #(.WIDTH(75)) u_payload_skid (
     .clk       (clk),
     .rst       (rst),
     .scan_en   (scan_en),
+    .in_allow  (port_admit_next),
     .in_valid  (in_tvalid),
-    .in_ready  (in_tready),
+    .in_ready  (port_ready),
     .in_data   ({in_tuser, in_tlast, in_tkeep, in_tdata}),
     .out_valid (payload_valid),
     .out_ready (payload_ready),
@@ -220,6 +245,9 @@ module tunny_parser (
     .desc_reject   (next_desc[48:47]),
     .ks_push       (ks_push),
     .tm_push       (tm_push),
+    .port_last     (port_last),
+    .port_admit    (port_admit),
+    .port_admit_next (port_admit_next),
     .word_valid    (word_valid),
     .word_ready    (word_ready),
     .word_data     (word_data),

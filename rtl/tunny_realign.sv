@@ -17,6 +17,9 @@ module tunny_realign (
   input  logic [1:0]  desc_reject,
   input  logic        ks_push,
   input  logic        tm_push,
+  input  logic        port_last,
+  output logic        port_admit,
+  output logic        port_admit_next,
   output logic        word_valid,
   input  logic        word_ready,
   output logic [63:0] word_data,
@@ -389,6 +392,45 @@ module tunny_realign (
       tm_ahead <= tm_ahead + 8'(tm_push) - 8'(mask_due);
     end
   end
+
+  // port admission
+  // The port register can hold two beats ahead of the gate above, so the port
+  // itself waits until the request of its next beat has its J0 mask and, once
+  // open, its current key-stream block. The port runs at most one request
+  // ahead, and that request's descriptor is then at the queue head.
+  logic [1:0] port_requests;
+  logic [1:0] port_ahead;
+  logic       mask_owed;
+  logic       mask_spare;
+  logic       current_ready;
+  logic       next_ready;
+  logic       admit;
+
+  assign port_ahead = port_requests + 2'(port_last);
+  assign mask_owed = open ? !rejected : mask_due;
+  assign mask_spare = mask_owed ? (!tm_ahead[7] && tm_ahead[6:1] != 6'd0) : mask_ok;
+  assign current_ready = drop || (mask_ok && (ks_one || blocks_left == 21'd0));
+  assign next_ready = desc_valid && (desc_reject != 2'd0 || mask_spare);
+
+  always_comb begin
+    case (port_ahead)
+      2'd0:    admit = open ? current_ready : next_ready;
+      2'd1:    admit = open && next_ready;
+      default: admit = 1'b0;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_requests <= 2'd0;
+      port_admit <= 1'b0;
+    end else begin
+      port_requests <= port_ahead - 2'(close);
+      port_admit <= admit;
+    end
+  end
+
+  assign port_admit_next = !rst && admit;
 
   // beat placement
   logic [2:0]   shift;

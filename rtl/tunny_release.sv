@@ -7,7 +7,9 @@ module tunny_release (
   input  logic [63:0] wdata,
   output logic        rvalid,
   input  logic        rready,
-  output logic [63:0] rdata
+  output logic [63:0] rdata,
+  input  logic        drop,
+  input  logic [10:0] drop_words
 );
 
   localparam int BANKS = 8;
@@ -33,6 +35,10 @@ module tunny_release (
   logic [63:0] arrived_first;
   logic [63:0] arrived_second;
   logic [63:0] queue_data [PREFETCH];
+  logic [3:0]  drop_queued;
+  logic [10:0] drop_stored;
+  logic [10:0] fetch_step;
+  logic [2:0]  head_step;
 
   // write side, full at 2048 words
   assign wready = !stored[11];
@@ -44,9 +50,17 @@ module tunny_release (
   // word is fetched alongside when there is room, which wins back the cycle.
   assign second_pointer = fetch_pointer + 11'd1;
   assign queue_used = {1'b0, queue_count} + {2'd0, arriving};
-  assign fetch_first = (stored != 12'd0) && (queue_used < 4'(PREFETCH)) && !(write && (write_pointer[2:0] == fetch_pointer[2:0]));
+  assign fetch_first = (stored != 12'd0) && (queue_used < 4'(PREFETCH)) && !(write && (write_pointer[2:0] == fetch_pointer[2:0])) && !drop;
   assign fetch_second = fetch_first && (stored > 12'd1) && (queue_used < 4'(PREFETCH - 1)) && !(write && (write_pointer[2:0] == second_pointer[2:0]));
   assign fetch_count = {1'b0, fetch_first} + {1'b0, fetch_second};
+
+  // A drop takes its words first from the prefetch queue, counting the words
+  // that land in it this cycle, and the rest straight off the fetch pointer.
+  // Fetches pause for the drop cycle, so no dropped word is still in flight.
+  assign drop_queued = (drop_words >= 11'(queue_used)) ? queue_used : drop_words[3:0];
+  assign drop_stored = drop_words - 11'(drop_queued);
+  assign fetch_step = drop ? drop_stored : 11'(fetch_count);
+  assign head_step = drop ? drop_queued[2:0] : {2'd0, pop};
 
   // banks
   for (genvar b = 0; b < BANKS; b++) begin : bank
@@ -126,14 +140,20 @@ module tunny_release (
       if (write) begin
         write_pointer <= write_pointer + 11'd1;
       end
-      fetch_pointer <= fetch_pointer + {9'd0, fetch_count};
-      stored <= stored + {11'd0, write} - {10'd0, fetch_count};
+      fetch_pointer <= fetch_pointer + fetch_step;
+      stored <= stored + {11'd0, write} - {1'b0, fetch_step};
       arriving <= fetch_count;
       queue_tail <= queue_tail + arriving;
-      if (pop) begin
-        queue_head <= queue_head + 2'd1;
-      end
-      queue_count <= queue_count + {1'b0, arriving} - {2'd0, pop};
+      queue_head <= queue_head + head_step[1:0];
+      queue_count <= queue_count + {1'b0, arriving} - head_step;
+    end
+  end
+
+  // drop checks
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(drop && rready)) else $error("read in the cycle of a drop");
+      assert (!drop || {1'b0, drop_stored} <= stored) else $error("drop of words not yet written");
     end
   end
 

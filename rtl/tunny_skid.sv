@@ -5,6 +5,7 @@ module tunny_skid #(
   input  logic             clk,
   input  logic             rst,
   input  logic             scan_en,
+  input  logic             in_allow = 1'b1,
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
@@ -23,6 +24,7 @@ module tunny_skid #(
   logic [WIDTH-1:0] out_data_next;
 
   // The spare entry fills only while the output entry is held, so in_ready is the registered inverse of its next state.
+  // in_allow lets the user hold the port for the next cycle.
   assign accept = in_valid && in_ready;
   assign out_load = !out_valid || out_ready;
   assign spare_load = accept && !out_load;
@@ -47,7 +49,7 @@ module tunny_skid #(
     end else begin
       out_valid <= out_valid_next;
       spare_valid <= spare_valid_next;
-      in_ready <= !spare_valid_next;
+      in_ready <= !spare_valid_next && in_allow;
     end
   end
 

@@ -15,22 +15,34 @@ module tunny_ghash (
   output logic [127:0] s_data
 );
 
+  localparam int FACTOR_COPIES = 8;
+  localparam int OPERAND_COPIES = 4;
+
   logic [127:0] subkey_wait;
   logic         subkey_wait_valid;
   logic [127:0] subkey;
   logic [70:0]  subkey_x64_low;
   logic         subkey_loaded;
-  logic [127:0] operand_h;
+  logic         subkey_fresh;
   logic         second_half;
-  logic [63:0]  y_part;
-  logic [63:0]  y_second;
+  logic         low_zero;
+  logic         high_zero;
+  logic [63:0]  factor [FACTOR_COPIES];
+  logic [127:0] operand_h [OPERAND_COPIES];
+  logic         step;
+  logic         step_second;
+  logic         step_last;
   logic [127:0] partial;
-  logic [127:0] result;
+  logic [63:0]  y_low;
+  logic [63:0]  y_second;
+  logic [127:0] result [2];
+  logic [1:0]   result_count;
+  logic         write_entry;
+  logic         read_entry;
 
   logic [127:0] h_poly;
   logic [63:0]  digit_poly;
   logic [70:0]  subkey_wait_x64_low;
-  logic [63:0]  factor;
   logic [190:0] wide;
   logic [62:0]  high;
   logic [127:0] product;
@@ -42,25 +54,29 @@ module tunny_ghash (
   logic take_last;
   logic load_subkey;
   logic h_push;
-  logic take_sum;
-  logic keep_second;
-  logic [63:0] y_part_next;
+  logic step_first_half;
+  logic step_second_half;
+  logic step_result;
+  logic result_pop;
+  logic results_full;
+  logic use_sum;
+  logic [63:0]  factor_base;
+  logic [63:0]  factor_next;
   logic [127:0] operand_h_next;
 
   logic clock_subkey_wait;
   logic clock_subkey;
-  logic clock_operand;
-  logic clock_y_part;
-  logic clock_y_second;
+  logic clock_factor;
   logic clock_partial;
-  logic clock_result;
+  logic clock_y;
+  logic clock_result [2];
 
   // Internal vectors are indexed by the power of x, so bit i is the
   // coefficient of x^i and bit 0 is the leftmost bit of a block.
   always_comb begin
     for (int i = 0; i < 128; i++) begin
       h_poly[i] = h_data[127 - i];
-      s_data[127 - i] = result[i];
+      s_data[127 - i] = result[read_entry][i];
     end
     for (int b = 0; b < 8; b++) begin
       for (int t = 0; t < 8; t++) begin
@@ -70,9 +86,12 @@ module tunny_ghash (
   end
 
   // handshakes
+  // A last digit waits only while both result entries are full, or one is
+  // full and the other is being written.
+  assign results_full = result_count == 2'd2 || (result_count == 2'd1 && step_result);
   assign h_ready = !subkey_wait_valid;
   assign h_push = h_valid && h_ready;
-  assign gh_ready = subkey_loaded && !(s_valid && gh_last);
+  assign gh_ready = subkey_loaded && !(results_full && gh_last);
   assign take = gh_valid && gh_ready;
   assign take_first_half = take && !second_half;
   assign take_second_half = take && second_half;
@@ -93,16 +112,41 @@ module tunny_ghash (
     end
   end
 
-  // digit product
-  assign factor = digit_poly ^ y_part;
+  // A digit is added to its half of Y as it is taken and multiplied in the
+  // next cycle, so the multiplier starts from registers. A first half taken
+  // right behind the second half of the block before it takes its half of Y
+  // straight from the sum.
+  assign use_sum = !second_half && !low_zero && step_second_half;
 
+  always_comb begin
+    if (second_half) begin
+      factor_base = high_zero ? 64'd0 : y_second;
+    end else begin
+      factor_base = low_zero ? 64'd0 : y_low;
+    end
+  end
+
+  assign factor_next = use_sum ? sum[63:0] ^ digit_poly : factor_base ^ digit_poly;
+  // the first digit after a subkey load is multiplied by the subkey itself
+  assign operand_h_next = second_half && !subkey_fresh ? {subkey[63:7], subkey_x64_low} : subkey;
+
+  // step stage
+  assign step_first_half = step && !step_second;
+  assign step_second_half = step && step_second;
+  assign step_result = step && step_last;
+  assign result_pop = s_valid && s_ready;
+
+  // digit product
+  // The factor and the operand are kept in equal copies, so that no net of
+  // the loop drives more than 16 product terms. Factor copy c takes operand
+  // bits 16c to 16c+15, and operand copy d takes digit bits 16d to 16d+15.
   always_comb begin
     logic [63:0] terms;
     for (int k = 0; k < 191; k++) begin
       terms = '0;
       for (int i = 0; i < 64; i++) begin
         if (k - i >= 0 && k - i < 128) begin
-          terms[i] = factor[i] & operand_h[k - i];
+          terms[i] = factor[(k - i) / 16][i] & operand_h[i / 16][k - i];
         end
       end
       wide[k] = ^terms;
@@ -113,32 +157,6 @@ module tunny_ghash (
   assign high = wide[190:128];
   assign product = wide[127:0] ^ {65'd0, high} ^ {64'd0, high, 1'b0} ^ {63'd0, high, 2'b0} ^ {58'd0, high, 7'b0};
   assign sum = partial ^ product;
-
-  // y_part is the half of Y that meets the next digit. It takes the sum only
-  // after a second half that is not the last, and otherwise a value ready at
-  // the start of the cycle, so the loop has one select after the last XOR.
-  assign take_sum = take_second_half && !gh_last && !rst;
-  assign keep_second = take_first_half && !gh_first && !rst;
-
-  always_comb begin
-    if (take_sum) begin
-      y_part_next = sum[63:0];
-    end else if (keep_second) begin
-      y_part_next = y_second;
-    end else begin
-      y_part_next = '0;
-    end
-  end
-
-  always_comb begin
-    if (load_subkey) begin
-      operand_h_next = subkey_wait;
-    end else if (second_half) begin
-      operand_h_next = subkey;
-    end else begin
-      operand_h_next = {subkey[63:7], subkey_x64_low};
-    end
-  end
 
   // clock gates
   tunny_clock_gate u_gate_subkey_wait (
@@ -155,40 +173,35 @@ module tunny_ghash (
     .gated_clock (clock_subkey)
   );
 
-  tunny_clock_gate u_gate_operand (
+  tunny_clock_gate u_gate_factor (
     .clk         (clk),
-    .enable      (load_subkey || take),
+    .enable      (take),
     .test_enable (scan_en),
-    .gated_clock (clock_operand)
-  );
-
-  tunny_clock_gate u_gate_y_part (
-    .clk         (clk),
-    .enable      (take || rst),
-    .test_enable (scan_en),
-    .gated_clock (clock_y_part)
-  );
-
-  tunny_clock_gate u_gate_y_second (
-    .clk         (clk),
-    .enable      (take_second_half),
-    .test_enable (scan_en),
-    .gated_clock (clock_y_second)
+    .gated_clock (clock_factor)
   );
 
   tunny_clock_gate u_gate_partial (
     .clk         (clk),
-    .enable      (take_first_half),
+    .enable      (step_first_half),
     .test_enable (scan_en),
     .gated_clock (clock_partial)
   );
 
-  tunny_clock_gate u_gate_result (
+  tunny_clock_gate u_gate_y (
     .clk         (clk),
-    .enable      (take_last),
+    .enable      (step_second_half),
     .test_enable (scan_en),
-    .gated_clock (clock_result)
+    .gated_clock (clock_y)
   );
+
+  for (genvar entry = 0; entry < 2; entry++) begin : g_result_gate
+    tunny_clock_gate u_gate_result (
+      .clk         (clk),
+      .enable      (step_result && write_entry == 1'(entry)),
+      .test_enable (scan_en),
+      .gated_clock (clock_result[entry])
+    );
+  end
 
   // data registers
   always_ff @(posedge clock_subkey_wait) begin
@@ -200,25 +213,34 @@ module tunny_ghash (
     subkey_x64_low <= subkey_wait_x64_low;
   end
 
-  always_ff @(posedge clock_operand) begin
-    operand_h <= operand_h_next;
-  end
-
-  // cleared in reset so that the first request starts from zero
-  always_ff @(posedge clock_y_part) begin
-    y_part <= y_part_next;
-  end
-
-  always_ff @(posedge clock_y_second) begin
-    y_second <= sum[127:64];
+  always_ff @(posedge clock_factor) begin
+    for (int c = 0; c < FACTOR_COPIES; c++) begin
+      factor[c] <= factor_next;
+    end
+    for (int d = 0; d < OPERAND_COPIES; d++) begin
+      operand_h[d] <= operand_h_next;
+    end
   end
 
   always_ff @(posedge clock_partial) begin
     partial <= product;
   end
 
-  always_ff @(posedge clock_result) begin
-    result <= sum;
+  always_ff @(posedge clock_y) begin
+    y_low <= sum[63:0];
+    y_second <= sum[127:64];
+  end
+
+  // S leaves a cycle after its last digit, so a second result entry lets a
+  // one-block request follow at full rate while the result before it waits.
+  for (genvar entry = 0; entry < 2; entry++) begin : g_result
+    logic [127:0] value;
+
+    always_ff @(posedge clock_result[entry]) begin
+      value <= sum;
+    end
+
+    assign result[entry] = value;
   end
 
   // control
@@ -226,7 +248,16 @@ module tunny_ghash (
     if (rst) begin
       subkey_wait_valid <= 1'b0;
       subkey_loaded <= 1'b0;
+      subkey_fresh <= 1'b1;
       second_half <= 1'b0;
+      low_zero <= 1'b1;
+      high_zero <= 1'b1;
+      step <= 1'b0;
+      step_second <= 1'b0;
+      step_last <= 1'b0;
+      result_count <= 2'd0;
+      write_entry <= 1'b0;
+      read_entry <= 1'b0;
       s_valid <= 1'b0;
     end else begin
       if (h_push) begin
@@ -239,14 +270,33 @@ module tunny_ghash (
       end else if (take_last) begin
         subkey_loaded <= 1'b0;
       end
+      if (load_subkey) begin
+        subkey_fresh <= 1'b1;
+      end else if (take) begin
+        subkey_fresh <= 1'b0;
+      end
       if (take) begin
         second_half <= !second_half;
       end
-      if (take_last) begin
-        s_valid <= 1'b1;
-      end else if (s_ready) begin
-        s_valid <= 1'b0;
+      if (take_second_half) begin
+        low_zero <= gh_last;
       end
+      if (take_first_half) begin
+        high_zero <= gh_first;
+      end
+      step <= take;
+      if (take) begin
+        step_second <= second_half;
+        step_last <= gh_last;
+      end
+      result_count <= result_count + 2'(step_result) - 2'(result_pop);
+      if (step_result) begin
+        write_entry <= !write_entry;
+      end
+      if (result_pop) begin
+        read_entry <= !read_entry;
+      end
+      s_valid <= result_count + 2'(step_result) - 2'(result_pop) != 2'd0;
     end
   end
 

@@ -196,30 +196,36 @@ module tunny_session_table (
   end
 
   // request read
+  localparam int SELECT_COPIES = 12;
+
   logic         accept;
   logic         reading;
-  logic         reading_bank;
-  logic         sreq_valid_next;
-  logic [1:0]   bank_enable;
+  logic         read_valid;
+  logic         move;
   logic         sram_write;
   logic [7:0]   sram_addr;
+  logic [1:0]   bank_enable;
   logic [127:0] key_high_rdata [2];
   logic [127:0] key_low_rdata [2];
   logic [127:0] subkey_rdata [2];
 
-  // The result register holds one request, so a request is taken only while the read and result stages are both empty, and never in the cycle of the key write.
+  // A request is read into the read stage and moves on to the result register
+  // once that is empty. A new request is taken only while the read stage is
+  // empty or moving on, and never in the cycle of the key write.
   assign accept = req_valid && req_ready;
-  assign sreq_valid_next = reading || (sreq_valid && !sreq_ready);
+  assign move = read_valid && !sreq_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       req_ready <= 1'b0;
       reading <= 1'b0;
+      read_valid <= 1'b0;
       sreq_valid <= 1'b0;
     end else begin
-      req_ready <= !accept && !sreq_valid_next && state_next != LOAD_WRITE;
+      req_ready <= !accept && !reading && !(read_valid && sreq_valid) && state_next != LOAD_WRITE;
       reading <= accept;
-      sreq_valid <= sreq_valid_next;
+      read_valid <= reading || (read_valid && sreq_valid);
+      sreq_valid <= move || (sreq_valid && !sreq_ready);
     end
   end
 
@@ -259,7 +265,15 @@ module tunny_session_table (
   end
 
   // request fields, with the valid bit and key length read in the same cycle as the memories
-  logic fields_clock;
+  logic                     fields_clock;
+  logic [5:0]               read_slot;
+  logic [95:0]              read_iv;
+  logic                     read_decrypt;
+  logic [15:0]              read_aad_len;
+  logic [23:0]              read_pay_len;
+  logic [1:0]               read_reject;
+  logic [1:0]               read_key_len;
+  logic [SELECT_COPIES-1:0] read_bank;
 
   tunny_clock_gate u_fields_gate (
     .clk         (clk),
@@ -269,35 +283,71 @@ module tunny_session_table (
   );
 
   always_ff @(posedge fields_clock) begin
-    sreq_slot <= req_slot;
-    sreq_iv <= req_iv;
-    sreq_decrypt <= req_decrypt;
-    sreq_aad_len <= req_aad_len;
-    sreq_pay_len <= req_pay_len;
-    sreq_key_len <= session_valid[req_session] ? session_key_len[req_session] : 2'd0;
-    reading_bank <= req_session[8];
+    read_slot <= req_slot;
+    read_iv <= req_iv;
+    read_decrypt <= req_decrypt;
+    read_aad_len <= req_aad_len;
+    read_pay_len <= req_pay_len;
+    read_key_len <= session_valid[req_session] ? session_key_len[req_session] : 2'd0;
+    read_bank <= {SELECT_COPIES{req_session[8]}};
     if (req_hdr_fault) begin
-      sreq_reject <= REJECT_HEADER;
+      read_reject <= REJECT_HEADER;
     end else if (!session_valid[req_session]) begin
-      sreq_reject <= REJECT_SESSION;
+      read_reject <= REJECT_SESSION;
     end else begin
-      sreq_reject <= REJECT_NONE;
+      read_reject <= REJECT_NONE;
     end
   end
 
-  // read data register
+  // read data registers, one set per bank, loaded only from the bank that was read
+  logic [383:0] bank_data [2];
+  logic [383:0] selected;
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_read
+    logic         data_clock;
+    logic [383:0] data;
+
+    tunny_clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (reading && read_bank[0] == 1'(bank)),
+      .test_enable (scan_en),
+      .gated_clock (data_clock)
+    );
+
+    always_ff @(posedge data_clock) begin
+      data <= {key_high_rdata[bank], key_low_rdata[bank], subkey_rdata[bank]};
+    end
+
+    assign bank_data[bank] = data;
+  end
+
+  // bank select, each copy of the bank bit choosing 32 bits
+  always_comb begin
+    for (int copy = 0; copy < SELECT_COPIES; copy++) begin
+      selected[32 * copy +: 32] = read_bank[copy] ? bank_data[1][32 * copy +: 32] : bank_data[0][32 * copy +: 32];
+    end
+  end
+
+  // result register
   logic result_clock;
 
   tunny_clock_gate u_result_gate (
     .clk         (clk),
-    .enable      (reading),
+    .enable      (move),
     .test_enable (scan_en),
     .gated_clock (result_clock)
   );
 
   always_ff @(posedge result_clock) begin
-    sreq_key <= {key_high_rdata[reading_bank], key_low_rdata[reading_bank]};
-    sreq_h <= subkey_rdata[reading_bank];
+    sreq_slot <= read_slot;
+    sreq_iv <= read_iv;
+    sreq_decrypt <= read_decrypt;
+    sreq_aad_len <= read_aad_len;
+    sreq_pay_len <= read_pay_len;
+    sreq_reject <= read_reject;
+    sreq_key_len <= read_key_len;
+    sreq_key <= selected[383:128];
+    sreq_h <= selected[127:0];
   end
 
   // load checks

@@ -135,6 +135,8 @@ the next request.
 The parser counts the blocks pushed into each queue. It takes a payload beat
 of request n only when the tag-mask queue has received request n's J0 and the
 keystream queue has received every block that the beat's bytes fall in. The
+admission acts on the port itself, through the ready of the payload skid
+buffer, so that a short request is not taken into the skid before its J0. The
 combiner then never waits for key stream, and the tag path starts as soon as
 the last beat is in.
 
@@ -147,7 +149,8 @@ they are a multiple of eight words apart; the write then goes first and the
 read waits a cycle. Every request's AAD and payload words pass through it in
 order. Encrypts and streamed decrypts are read as soon as they are written. A
 held decrypt is read only after its verdict; when it fails its words are
-skipped. A held decrypt fills at most 1024 words, half the buffer, so the next
+dropped in one step, by moving the read pointer past them and discarding
+what was prefetched. A held decrypt fills at most 1024 words, half the buffer, so the next
 request always has the other half to be written into while the held one waits
 or drains. This replaces the plan's two halves used in turn with a single
 buffer of two halves, to let a request follow a draining one at full rate.
@@ -160,7 +163,10 @@ output stage.
 Completion orderer
 ------------------
 
-Slot k of 64 holds one request from its header to its completion. The header
+Slot k of 64 holds one request from its header to its completion. The
+parser counts requests from their last header beat at the port to the
+completion leaving the port, and closes the header port at 64, since its
+skid buffer and header queue hold requests that have no slot yet. The header
 record (request id, lengths, direction, held, header fault) is written into
 the two 64x64 header SRAMs at intake and read by the output stage when it
 starts the request. Request ids are also kept in flops for the acknowledgment
@@ -195,7 +201,9 @@ output to orderer, done           slot 6, status 8, length 32
 A start word carries the request's descriptor in its data: pay_len in 23:0,
 aad_len in 39:24, decrypt in 40, held in 41, reject in 43:42, slot in 49:44.
 Header record bits: id 15:0, aad_len 31:16, pay_len 55:32, decrypt 56,
-header fault 57, held 58, session 67:59.
+header fault 57, held 58, and the section sizes in words, counted at intake
+so that the output stage has no adder: AAD words 77:64, AAD words less one
+91:78, AAD and payload words less one 113:92.
 
 Budgets
 -------

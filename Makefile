@@ -1,6 +1,7 @@
 include tools/tools.mk
 include tools/sim.mk
 include scripts/checks.mk
+include tests/unit/unit.mk
 include tools/equivalence.mk
 
 SHELL := /bin/bash
@@ -67,7 +68,7 @@ CI_STEPS := bench place early floorplan cases placed equivalence
 SIGNOFF_CONFIG := signoff/tunny_aead.toml
 
 ci-bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench --out $(CI_BUILD)/bench
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench,mutants --out $(CI_BUILD)/bench
 
 ci-place: place
 

@@ -1,0 +1,3 @@
+rtl/tunny_clock_gate.sv
+rtl/tunny_ghash.sv
+tests/unit/ghash_tb.sv

@@ -65,7 +65,7 @@ module tunny_skid #(
       if (rst) begin
         out_reset <= '0;
       end else if (out_load) begin
-        out_reset <= out_data_next[RESET_BITS-1:0];
+        out_reset <= out_valid_next ? out_data_next[RESET_BITS-1:0] : '0;
       end
     end
 

@@ -2,6 +2,7 @@ include tools/tools.mk
 include tools/sim.mk
 include scripts/checks.mk
 include tests/unit/unit.mk
+include tests/bench.mk
 include tools/equivalence.mk
 
 SHELL := /bin/bash

@@ -142,7 +142,8 @@ module tunny_orderer (
   // completion write
   logic [63:0] completion;
 
-  assign done_select = {{(SLOTS-1){1'b0}}, done_valid} << done_slot;
+  // done_slot has no reset, so the shift is taken only with done_valid to keep an unknown slot out of the flags
+  assign done_select = done_valid ? {{(SLOTS-1){1'b0}}, 1'b1} << done_slot : '0;
   assign completion = {done_length, 8'h00, done_status, slot_id[done_slot]};
 
   // release in slot order

@@ -17,3 +17,22 @@ p1     747336c     placement   -38.3   -1,440    \-     \-        \-   15,220   
 
 .. include:: trial_synthesis.rst
 .. include:: first_placement.rst
+.. include:: first_bench.rst
+
+Mutant survivors
+----------------
+
+Run m1 left these mutants alive. Each is an open item of the bench until a
+test catches it or it is shown to change no output.
+
+===  =========  ========================================================================
+no.  group      mutant
+===  =========  ========================================================================
+0    all        ``tunny_combiner.sv:444``, bit 19 of the fourth GHASH digit entry inverted
+1    all        ``tunny_release.sv:54``, the second prefetch after a bank collision stuck off
+7    all        ``tunny_orderer.sv:134``, bit 1 of the head slot stuck at 1 in the oldest-match mask
+26   all        ``tunny_combiner.sv:434``, a constant bit inverted in the digit write position
+90   control    ``tunny_output.sv:334``, the drop inverted in the advance condition
+107  control    ``tunny_output.sv:476``, the completion-report capture enabled in every cycle
+109  control    ``tunny_combiner.sv:433``, the zero-digit write position stuck on the fourth entry
+===  =========  ========================================================================

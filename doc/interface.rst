@@ -118,7 +118,7 @@ its first and last beats.
 
 At most 64 requests are outstanding, counted from the acceptance of the last
 header beat to the acceptance of the completion. ``hdr_ready`` is low while 64
-are outstanding.
+are outstanding, and can already be low at 63.
 
 Payload
 -------

@@ -51,17 +51,19 @@ module tunny_parser (
   logic         beat_ready;
   logic [128:0] beat;
 
-  // Requests count as outstanding from their last header beat at the port, so the port closes at 64.
+  // Requests count as outstanding from their last header beat at the port. The count takes the
+  // port's handshake a cycle late to keep the pins off its adder, so the port closes at 63 counted,
+  // which leaves room for the one last beat that the count has not seen yet.
   logic [6:0] requests;
-  logic [6:0] requests_next;
-
-  assign requests_next = requests + 7'(hdr_valid && hdr_ready && hdr_last) - 7'(slot_release);
+  logic       last_taken;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       requests <= '0;
+      last_taken <= 1'b0;
     end else begin
-      requests <= requests_next;
+      requests <= requests + 7'(last_taken) - 7'(slot_release);
+      last_taken <= hdr_valid && hdr_ready && hdr_last;
     end
   end
 
@@ -69,7 +71,7 @@ module tunny_parser (
     .clk       (clk),
     .rst       (rst),
     .scan_en   (scan_en),
-    .in_allow  (requests_next < 7'd64),
+    .in_allow  (requests + 7'(last_taken) < 7'd63),
     .in_valid  (hdr_valid),
     .in_ready  (hdr_ready),
     .in_data   ({hdr_last, hdr_data}),

@@ -52,7 +52,6 @@ module tunny_key_expand (
 
   assign is_192 = expand_len == 2'd1;
   assign is_256 = expand_len[1];
-  assign last_write = write_index == last_index;
   assign ready = !busy || last_write;
 
   assign phase_next = phase == 2'd2 ? 2'd0 : phase + 2'd1;
@@ -111,6 +110,7 @@ module tunny_key_expand (
   assign fresh[3] = base[3] ^ high_term;
 
   // control
+  // last_write is registered a step ahead, since ready closes the keystream unit's start decision
   // the step that writes round key write_index computes round key write_index + 1 into the window
   // its word selects are registered a step ahead to keep decode logic out of the subword path
   always_ff @(posedge clk) begin
@@ -118,6 +118,7 @@ module tunny_key_expand (
       busy <= 1'b0;
       write_index <= 4'd0;
       last_index <= 4'd0;
+      last_write <= 1'b0;
       expand_set <= 1'b0;
       expand_len <= 2'd0;
       phase <= 2'd0;
@@ -130,6 +131,7 @@ module tunny_key_expand (
     end else if (start) begin
       busy <= 1'b1;
       write_index <= 4'd0;
+      last_write <= 1'b0;
       last_index <= start_key_len[1] ? 4'd14 : (start_key_len[0] ? 4'd12 : 4'd10);
       expand_set <= start_set;
       expand_len <= start_key_len;
@@ -143,6 +145,7 @@ module tunny_key_expand (
     end else if (busy) begin
       busy <= !last_write;
       write_index <= write_index + 4'd1;
+      last_write <= write_index + 4'd1 == last_index;
       phase <= phase_next;
       if (rcon_used) begin
         rcon <= {rcon[6:0], 1'b0} ^ (rcon[7] ? 8'h1b : 8'h00);
@@ -182,10 +185,12 @@ module tunny_key_expand (
     .gated_clock (window_clock)
   );
 
+  // The loads select on ready rather than start, to keep the start decision off 400 mux selects. A
+  // ready step without a start is the last of an expansion or idle, and its window is never used.
   always_ff @(posedge window_clock) begin
-    substitute_in <= start ? (start_key_len == 2'd1 ? start_key[95:64] : start_key[159:128]) : substitute_next;
+    substitute_in <= ready ? (start_key_len == 2'd1 ? start_key[95:64] : start_key[159:128]) : substitute_next;
     for (int k = 0; k < 4; k++) begin
-      if (start) begin
+      if (ready) begin
         window[k] <= start_key[127 - 32 * k -: 32];
         window[4 + k] <= start_key[255 - 32 * k -: 32];
         newest[127 - 32 * k -: 32] <= start_key[255 - 32 * k -: 32];

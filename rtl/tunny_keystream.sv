@@ -128,8 +128,9 @@ module tunny_keystream #(
   assign alloc_load = load_allowed && can_start;
   assign alloc_request = req_valid && req_reject == 2'd0 && can_start && !load_allowed;
   assign start = alloc_load || alloc_request;
-  assign start_key = alloc_load ? load_key : req_key;
-  assign start_len = alloc_load ? load_key_len : req_key_len;
+  // the key select needs no start decision: without a start the expander ignores it
+  assign start_key = load_allowed ? load_key : req_key;
+  assign start_len = load_allowed ? load_key_len : req_key_len;
 
   tunny_key_expand u_key_expand (
     .clk           (clk),

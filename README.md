@@ -12,31 +12,39 @@ buffer and three register files for the completion orderer.
 
 ![placed layout](doc/layout.png)
 
-The picture (`make doc/layout.png`) is the placed layout of run p1 (commit
-747336c): the SRAM band
-along the north edge, the register files in the south-east corner, the
-AES round units as the clusters in the west half of the logic band.
+The picture (`make doc/layout.png`) is the placed layout of run p2 (commit
+3e4c271): the SRAM band along the north edge, the register files in the
+south-east corner, the AES round units as the clusters in the west half of
+the logic band.
 
 ## Status
 
 The design is not signed off. The RTL and the testbench are complete at full
-size and the flow runs through placement. Clock tree, routing, GDS and the
-complete sign-off run have not been done yet.
+size, the bench passes with every goal met, and the flow runs through
+placement with scan stitched. Clock tree, routing, GDS and the complete
+sign-off run have not been done yet, so timing, power, IR drop, DRC and LVS
+are not signed off.
 
 | target | required | measured | run (commit) |
 |---|---|---|---|
-| clock at SS | 690 ps | placed setup WNS -38.3 ps, TNS -1,440 ps (ideal clocks) | p1 (747336c) |
-| size | about 85,000 instances | 95,061 cells after synthesis, 102,306 standard cells placed | s1, p1 (9f08eb0) |
-| SRAM macros | 17 | 17 | p1 |
-| outline | 1.4:1 at 63% starting utilization | 255.53 x 182.52 um core, 63.0% | p1 |
-| SLVT share | at most 32% | 8.9% | p1 |
-| scan | 16 balanced chains | 16 chains of 1,088 to 1,089 flops | p1 |
+| clock at SS | 690 ps | placed setup WNS -25.4 ps, TNS -208 ps (ideal clocks, before timing repair) | p2 (3e4c271) |
+| size | about 85,000 instances | 96,576 cells after synthesis, 103,305 standard cells placed | p2 |
+| SRAM macros | 17 | 17 | p2 |
+| outline | 1.4:1 at 63% starting utilization | 258.93 x 184.95 um core, 63.1% | p2 |
+| SLVT share | at most 32% | 7.1% | p2 |
+| scan | 16 balanced chains | 16 chains of 1,212 to 1,213 flops | p2 |
+| equivalence | placed netlist equal to the RTL | proved (scan held off) | p2 |
+| AES-128 encrypt rate | at least 990 beats per 1000 cycles | 1000 | b3 (3e4c271) |
+| AES-128 decrypt rate | at least 990 beats per 1000 cycles | 996 | b3 |
+| AES-256 workload rate | at least 660 beats per 1000 cycles | 666 | b3 |
+| tag latency | at most 12 cycles | 11 | b3 |
 | insertion delay | at most 380 ps | not measured (no clock tree yet) | |
 | static IR drop | at most 19 mV at 1.25 times the power virus | not measured | |
-| AES-128 encrypt rate | at least 990 beats per 1000 cycles | see `tb/pending` | |
-| AES-128 decrypt rate | at least 990 beats per 1000 cycles | see `tb/pending` | |
-| AES-256 workload rate | at least 660 beats per 1000 cycles | see `tb/pending` | |
-| tag latency | at most 12 cycles | see `tb/pending` | |
+
+Bench figures come from `signoff run --only design,bench` (run b3); the
+mutant check passed on run m1 with seven survivors, listed in
+`runs/index.rst`. The same twelve bench runs also pass in the four-state
+simulator (`make bench-sim`), and the unit benches pass (`make unit`).
 
 Open items with their figures are listed in `signoff/pending` and
 `tb/pending`. The run records are in `runs/`.
@@ -53,6 +61,9 @@ versions and the step each runs.
 | `make ci` | the test command: sign-off of the design and bench, the flow at full size as far as it goes, the early sign-off on the placed design, the floorplan and scan check, and equivalence of the last netlist with the RTL |
 | `make place` | synthesis, floorplan and placement in `build/flow` |
 | `make checks` | the project's own checks on the last layout |
+| `make unit` | the unit testbenches in the simulator |
+| `make bench-sim` | the top-level bench runs in the four-state simulator |
+| `make equivalence` | the last netlist of the flow against the RTL |
 | `make check-cases` | each own check on a bad input, expecting its failure |
 | `make picture` | the layout picture of the placed design |
 

@@ -109,6 +109,25 @@ if { [llength $faults] > 0 } {
 }
 judge placed_illegal_macros [expr { [llength $faults] > 0 }] $summary
 
+# supply pins of every instance on a supply net
+puts "supplies"
+set loose {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getSigType] in {POWER GROUND} } {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net getSigType] ni {POWER GROUND} } {
+        lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+}
+set summary "[llength $loose] unconnected supply pins"
+if { [llength $loose] > 0 } {
+  append summary ", such as [join [lrange $loose 0 4] {, }]"
+}
+judge placed_unconnected_supplies [expr { [llength $loose] > 0 }] $summary
+
 if { $failures > 0 } {
   puts "check_placed: $failures failures"
   exit 1

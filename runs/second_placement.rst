@@ -6,7 +6,7 @@ GHASH took its input digit into an input stage that XORs it into its half
 of Y and keeps the factor in eight copies and the operand in four, so that
 no net in the loop drives more than 16 AND terms; the session table
 registered each bank's read data before the bank select. Those fixed their
-own paths, but two other paths took the lead in turn.
+own paths, but two other paths became the worst in turn.
 
 =====  =======  =======  ===========  ====================================================
 run    commit   WNS      TNS          worst endpoint and cause

@@ -9,5 +9,5 @@ SYNTHESIS = $(SYNTHESIS_EXE) $(SYNTHESIS_SCRIPT)
 # pictures, from a DEF, since laypnr draws none and its database is its own
 VIEWER_EXE ?= $(shell command -v openroad)
 
-# sign-off command, whose port helpers the constraints source
+# sign-off command, whose SDC procedures the constraints source
 export SIGNOFF_HOME ?= $(abspath $(dir $(realpath $(shell command -v signoff)))..)

@@ -49,7 +49,7 @@ module tunny_scatter (
     end
     if (!ack_hold)
       foreach (pending[i])
-        if (due[i] <= cycle)
+        if (due[i] <= cycle && !pending[i].ack_withheld)
           ready.push_back(i);
     if (ready.size() != 0) begin
       int pick = ready[rng.range(0, ready.size() - 1)];

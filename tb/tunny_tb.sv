@@ -576,7 +576,56 @@ module tunny_tb;
     send(gen.make_request(30, 1'b1, 8, 8, 1, 1'b0, FAULT_EARLY_LAST));
     send(gen.make_request(pool[0], 1'b1, 8, 8, 1, 1'b1, FAULT_LATE_LAST));
     $display("%0d faulty requests sent", faults_seen);
+
+    // equal ids acknowledged one at a time, at a spread of positions
+    for (int round = 0; round < 8; round++)
+      equal_ids_round(1 + round % 2);
     finish_test();
+  endtask
+
+  // The single acknowledgment belongs to the older request, so its completion
+  // must not wait for the one withheld from the younger request.
+  task automatic equal_ids_round(int between);
+    tunny_request group[$];
+    tunny_request older;
+    tunny_request younger;
+    bit [127:0] row;
+    int waited = 0;
+    drain();
+    older = gen.short_request(pool, 16, 40);
+    group.push_back(older);
+    for (int i = 0; i < between; i++)
+      group.push_back(gen.short_request(pool, 16, 40));
+    younger = gen.short_request(pool, 16, 40);
+    row = younger.header[1];
+    row[15:0] = older.id;
+    younger.header[1] = row;
+    younger.fields = decode_header(younger.header);
+    younger.id = younger.fields.id;
+    younger.label = {younger.label, " equal id"};
+    group.push_back(younger);
+    foreach (group[i]) begin
+      group[i].ack_withheld = 1'b1;
+      send(group[i]);
+    end
+
+    while (younger.out_last_at < 0) begin
+      @(negedge clk);
+      if (++waited > 20000)
+        bench_fail("requests with equal ids never left the output");
+    end
+    cycles(8);
+    older.ack_withheld = 1'b0;
+    waited = 0;
+    while (!older.completed) begin
+      @(negedge clk);
+      if (++waited > 400)
+        bench_fail($sformatf("request %0d with id %h waited for the acknowledgment of a younger request with its id",
+                             older.serial, older.id));
+    end
+
+    foreach (group[i])
+      group[i].ack_withheld = 1'b0;
   endtask
 
   // held and streamed decrypts at the limit

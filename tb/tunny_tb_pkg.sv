@@ -71,6 +71,7 @@ package tunny_tb_pkg;
     int out_count;
     int in_count;
     bit acked;
+    bit ack_withheld;
     bit completed;
     int final_state = -1;
     longint in_last_at = -1;

@@ -26,17 +26,30 @@ p2     3e4c271     placement   -25.4   -208      \-     \-        \-   16,001   
 Mutant survivors
 ----------------
 
-Run m1 left these mutants alive. Each is an open item of the bench until a
-test catches it or it is shown to change no output.
+Run m1 (commit 07b3bad) left seven mutants alive. A test of equal request
+ids acknowledged out of order (commit 82f0683) catches number 7; run m2
+then caught 27 of 30 mutants over all modules and 17 of 20 in control logic.
+The other six stay open, with what was found about each.
 
-===  =========  ========================================================================
-no.  group      mutant
-===  =========  ========================================================================
-0    all        ``tunny_combiner.sv:444``, bit 19 of the fourth GHASH digit entry inverted
-1    all        ``tunny_release.sv:54``, the second prefetch after a bank collision stuck off
-7    all        ``tunny_orderer.sv:134``, bit 1 of the head slot stuck at 1 in the oldest-match mask
-26   all        ``tunny_combiner.sv:434``, a constant bit inverted in the digit write position
-90   control    ``tunny_output.sv:334``, the drop inverted in the advance condition
-107  control    ``tunny_output.sv:476``, the completion-report capture enabled in every cycle
-109  control    ``tunny_combiner.sv:433``, the zero-digit write position stuck on the fourth entry
-===  =========  ========================================================================
+===  =========  ====================================================  ==========================================================
+no.  group      mutant                                                finding
+===  =========  ====================================================  ==========================================================
+0    all        ``tunny_combiner.sv:444``, bit 19 of the fourth       the fourth entry is written only with two digits queued
+                GHASH digit entry inverted                            and GHASH stalled, which no run reached (counted in a
+                                                                      scratch build over all twelve runs and a stress run)
+1    all        ``tunny_release.sv:54``, the second prefetch after    only a rate loss: 215 gap cycles over 6,160 in a run of
+                a bank collision stuck off                            8 KB held decrypts and encrypts; no stated rate covers it
+26   all        ``tunny_combiner.sv:434``, a constant bit inverted    as 0
+                in the digit write position
+90   control    ``tunny_output.sv:334``, the drop inverted in the     one cycle later to the next request after a failed held
+                advance condition                                     decrypt, within the latency rule
+107  control    ``tunny_output.sv:476``, the completion-report        no output changes: the captured values are used only in
+                capture enabled in every cycle                        the cycle after the last beat, when they are the same
+109  control    ``tunny_combiner.sv:433``, the zero-digit write       as 0
+                position stuck on the fourth entry
+===  =========  ====================================================  ==========================================================
+
+Number 1 would be caught by a stated rule that a held decrypt is released at
+one beat a cycle while ``out_tready`` is high; the interface does not state
+it yet. Numbers 0, 26 and 109 point at a queue entry that may be unreachable,
+which is a question for the RTL rather than the bench.

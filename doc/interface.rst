@@ -210,7 +210,8 @@ cut (format fault)                 whole words of the request forwarded before t
 =================================  ==========================================================
 
 A decrypt is held when ceil(AAD / 8) + ceil(payload / 8) is at most 1024, and
-streamed otherwise. The bytes of a cut request that did not fill a whole
+streamed otherwise. Once a held decrypt's verdict is out and it passes, its
+beats follow one a cycle while ``out_tready`` is high. The bytes of a cut request that did not fill a whole
 eight-byte word of its section are dropped.
 
 From the last payload beat taken to the first tag beat (encrypt), the beat that

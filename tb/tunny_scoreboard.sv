@@ -149,6 +149,18 @@ module tunny_scoreboard (
     end
   endfunction
 
+  // released beats of a held decrypt leave back to back
+  function automatic void check_release_gap();
+    tunny_request r;
+    if (expected.size() == 0)
+      return;
+    r = expected[0];
+    if (r.out_count == 0 || !r.fields.decrypt || !is_held(int'(r.fields.aad_len), int'(r.fields.pay_len)))
+      return;
+    bench_fail($sformatf("%s: held release stalled after beat %0d, out_tvalid low with out_tready high at cycle %0d",
+                         request_text(r), r.out_count, cycle));
+  endfunction
+
   // requests read their sessions in request order
   function automatic void apply_order_rule(tunny_request r, int alive_states[$]);
     tunny_session session = sessions[r.session];
@@ -278,6 +290,8 @@ module tunny_scoreboard (
     if (active) begin
       if (out_tvalid && !(previous_active && out_waiting))
         note_presented();
+      if (out_tready === 1'b1 && out_tvalid === 1'b0)
+        check_release_gap();
       if (out_tvalid && out_tready)
         take_beat();
       check_completion();

@@ -652,6 +652,15 @@ module tunny_tb;
     send(gen.make_request(pool[1], 1'b1, 13, 8179, 0));
     send(gen.make_request(pool[0], 1'b1, 0, 4096, 0));
     drain();
+
+    // held decrypts between long encrypts, output always ready
+    quiet_partners();
+    for (int n = 0; n < 3; n++) begin
+      send(gen.make_request(pool[0], 1'b1, 0, 8184, 0));
+      send(gen.make_request(pool[2], 1'b0, 0, 8192, 0));
+    end
+    drain();
+
     set_partners(60, 70, 20, 10, 10, 8);
     for (int n = 0; n < 6; n++) begin
       automatic int aad_len = rng.range(0, 40);

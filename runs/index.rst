@@ -49,7 +49,9 @@ no.  group      mutant                                                finding
                 position stuck on the fourth entry
 ===  =========  ====================================================  ==========================================================
 
-Number 1 would be caught by a stated rule that a held decrypt is released at
-one beat a cycle while ``out_tready`` is high; the interface does not state
-it yet. Numbers 0, 26 and 109 point at a queue entry that may be unreachable,
+For number 1 the interface now states that a passing held decrypt is
+released one beat a cycle while ``out_tready`` is high, and the bench checks
+it (commit f102378). A copy of the RTL with this mutant applied by hand fails
+``test=held``; whether sign-off's own draw now counts it as caught is shown
+by the next mutant run, which had not run when this was written. Numbers 0, 26 and 109 point at a queue entry that may be unreachable,
 which is a question for the RTL rather than the bench.

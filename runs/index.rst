@@ -23,6 +23,15 @@ p2     3e4c271     placement   -25.4   -208      \-     \-        \-   16,001   
 .. include:: first_bench.rst
 .. include:: second_placement.rst
 
+Continuous integration
+----------------------
+
+``.ci/run`` with an empty ``HOME`` on a fresh clone passed all seven steps
+twice: at commit a28f5ac in about 14 minutes, and at commit bfc3d0c (bench
+with mutants 483 s, placement 58 s, early sign-off 169 s, floorplan 13 s,
+bad-input cases 8 s, placed checks 3 s, equivalence 28 s). The placed check
+reported the setup slack as pending, as ``signoff/pending`` lists it.
+
 Mutant survivors
 ----------------
 
@@ -51,7 +60,7 @@ no.  group      mutant                                                finding
 
 For number 1 the interface now states that a passing held decrypt is
 released one beat a cycle while ``out_tready`` is high, and the bench checks
-it (commit f102378). A copy of the RTL with this mutant applied by hand fails
-``test=held``; whether sign-off's own draw now counts it as caught is shown
-by the next mutant run, which had not run when this was written. Numbers 0, 26 and 109 point at a queue entry that may be unreachable,
+it (commit f102378). Run m3 (CI on a clean clone of commit bfc3d0c) caught
+it: 28 of 30 over all modules and 17 of 20 in control logic, with survivors
+0, 26, 90, 107 and 109 left. Numbers 0, 26 and 109 point at a queue entry that may be unreachable,
 which is a question for the RTL rather than the bench.

@@ -42,8 +42,9 @@ are not signed off.
 | static IR drop | at most 19 mV at 1.25 times the power virus | not measured | |
 
 Bench figures come from `signoff run --only design,bench` (run b3); the
-mutant check passed on run m2 (27 of 30, 17 of 20) with six survivors,
-listed with what was found about each in `runs/index.rst`. The same twelve bench runs also pass in the four-state
+mutant check passed on run m3 (28 of 30, 17 of 20) with five survivors,
+listed with what was found about each in `runs/index.rst`. CI (`make ci`)
+passed all seven steps on a clean clone of commit bfc3d0c. The same twelve bench runs also pass in the four-state
 simulator (`make bench-sim`), and the unit benches pass (`make unit`).
 
 Open items with their figures are listed in `signoff/pending` and

@@ -46,8 +46,9 @@ no.  group      mutant                                                finding
 0    all        ``tunny_combiner.sv:444``, bit 19 of the fourth       the fourth entry is written only with two digits queued
                 GHASH digit entry inverted                            and GHASH stalled, which no run reached (counted in a
                                                                       scratch build over all twelve runs and a stress run)
-1    all        ``tunny_release.sv:54``, the second prefetch after    only a rate loss: 215 gap cycles over 6,160 in a run of
-                a bank collision stuck off                            8 KB held decrypts and encrypts; no stated rate covers it
+1    all        ``tunny_release.sv:54``, the second prefetch after    caught in run m3 by the release-rate check; before it, a
+                a bank collision stuck off                            rate loss of 215 gap cycles over 6,160 in 8 KB held
+                                                                      decrypts and encrypts
 26   all        ``tunny_combiner.sv:434``, a constant bit inverted    as 0
                 in the digit write position
 90   control    ``tunny_output.sv:334``, the drop inverted in the     one cycle later to the next request after a failed held

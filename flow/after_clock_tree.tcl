@@ -48,7 +48,7 @@ proc leaf_buffers {root} {
 }
 
 # memory clock pins join the register tree
-# Each memory gets a buffer of its own beside the nearest leaf buffer of its clock, driven from the same net,
+# each memory gets a buffer of its own beside the nearest leaf buffer of its clock, driven from the same net,
 # so that it is clocked with the registers around it and its load stays off their net.
 set hung 0
 set leaves {}

@@ -1,5 +1,5 @@
 # memory clock pins leave the tree
-# The tree builder would give the memories a macro tree of their own, clocked well ahead of the flops,
+# the tree builder would give the memories a macro tree of their own, clocked well ahead of the flops,
 # so their clock pins are taken off here and hung on the register tree once it is built.
 set block [ord::get_db_block]
 set ::memory_clock_pins {}

@@ -14,7 +14,7 @@ proc master_area {master} {
 }
 
 # cell and macro area of the netlist
-# Each flop is counted at the size of its scan twin, which replaces it right after the floorplan.
+# each flop is counted at the size of its scan twin, which replaces it right after the floorplan.
 set cell_area 0.0
 set macro_area 0.0
 set flops 0

@@ -34,14 +34,14 @@ lassign [master_size fakeram_256x64] release_width release_height
 lassign [master_size fakeregfile_64x64] orderer_width orderer_height
 
 # north band, west to east: six session memories, then four stacks of two release memories
-# Every memory faces its pins west into a channel. The band ends at the east edge, and what is left over widens the first channel.
+# every memory faces its pins west into a channel. The band ends at the east edge, and what is left over widens the first channel.
 set band_width [expr {6 * ($channel + $session_width) + 4 * ($channel + $release_width)}]
 set x [expr {$core_right - $band_width}]
 if {$x < $core_left} {
     error [format "macros: the band needs %.2f um, the core is %.2f um wide" $band_width [expr {$core_right - $core_left}]]
 }
 
-# Channels stay free of logic in global placement, so that hold buffers for the memory inputs find room there.
+# channels stay free of logic in global placement, so that hold buffers for the memory inputs find room there.
 proc keep_channel {left bottom right top} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -64,7 +64,7 @@ proc place_on_track {name x y orientation} {
 }
 
 # MX puts the clock and control pins, which R0 has at the top, next to the logic below
-# The first memory sets the band's bottom on the tracks, and all others share its pin pitch.
+# the first memory sets the band's bottom on the tracks, and all others share its pin pitch.
 set band_bottom [expr {$core_top - $session_height}]
 foreach name $session {
     keep_channel $x $band_bottom [expr {$x + $channel}] $core_top

@@ -75,7 +75,7 @@ foreach pair $swap_list {
 }
 
 # clock gates
-# Gates that synthesis inferred have SE tied low, which would stop the clock
+# gates that synthesis inferred have SE tied low, which would stop the clock
 # of their registers in shift, so they are moved onto scan_en.
 set gates {}
 foreach inst [$scan_block getInsts] {

@@ -291,7 +291,7 @@ module tunny_aead #(
     .load_ack         (load_ack)
   );
 
-  // Each branch has a ready that does not depend on valid, so a request leaves the session table only in a cycle in which all three take it.
+  // each branch has a ready that does not depend on valid, so a request leaves the session table only in a cycle in which all three take it.
   assign sreq_ready = keystream_req_ready && desc_ready && h_ready;
   assign sreq_push = sreq_valid && sreq_ready;
   assign keystream_req_valid = sreq_push;

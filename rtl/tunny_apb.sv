@@ -128,7 +128,7 @@ module tunny_apb (
     endcase
   end
 
-  // The response is registered in the setup phase, so that the access phase sees it from flops with no wait state. The write it allows is kept with it and done in the access phase.
+  // the response is registered in the setup phase, so that the access phase sees it from flops with no wait state. The write it allows is kept with it and done in the access phase.
   logic [7:0] key_write;
   logic       load_write;
   logic       read_clock;

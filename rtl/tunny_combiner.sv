@@ -155,7 +155,7 @@ module tunny_combiner (
   assign has_pad = accept && ((is_aad && word_sec_last && !aad_odd) || (is_payload && word_sec_last && !pay_odd) || (is_end && ((aad_open && aad_odd) || (pay_open && pay_odd))));
   assign has_lengths = accept && !lengths_done && ((is_aad && word_sec_last && pay_zero) || (is_payload && word_sec_last) || is_tag || is_end);
 
-  // At most two digits enter a cycle. What is left of the length block waits as pending and goes in the next cycle.
+  // at most two digits enter a cycle. What is left of the length block waits as pending and goes in the next cycle.
   logic        push_zero;
   logic        push_one;
   logic [63:0] value_zero;
@@ -308,7 +308,7 @@ module tunny_combiner (
     end
   end
 
-  // Blocks that a request did not use are dropped as they arrive, ahead of the next request's own.
+  // blocks that a request did not use are dropped as they arrive, ahead of the next request's own.
   logic discard_clock;
   logic discard_add;
 
@@ -406,7 +406,7 @@ module tunny_combiner (
     .out_data  (bnd_words)
   );
 
-  // The digit queue shifts toward entry 0, so GHASH gets its digit straight from a register.
+  // the digit queue shifts toward entry 0, so GHASH gets its digit straight from a register.
   logic       digit_pop;
   logic [2:0] digit_base;
 

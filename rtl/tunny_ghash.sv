@@ -71,7 +71,7 @@ module tunny_ghash (
   logic clock_y;
   logic clock_result [2];
 
-  // Internal vectors are indexed by the power of x, so bit i is the
+  // internal vectors are indexed by the power of x, so bit i is the
   // coefficient of x^i and bit 0 is the leftmost bit of a block.
   always_comb begin
     for (int i = 0; i < 128; i++) begin
@@ -137,7 +137,7 @@ module tunny_ghash (
   assign result_pop = s_valid && s_ready;
 
   // digit product
-  // The factor and the operand are kept in equal copies, so that no net of
+  // the factor and the operand are kept in equal copies, so that no net of
   // the loop drives more than 16 product terms. Factor copy c takes operand
   // bits 16c to 16c+15, and operand copy d takes digit bits 16d to 16d+15.
   always_comb begin

@@ -185,7 +185,7 @@ module tunny_key_expand (
     .gated_clock (window_clock)
   );
 
-  // The loads select on ready rather than start, to keep the start decision off 400 mux selects. A
+  // the loads select on ready rather than start, to keep the start decision off 400 mux selects. A
   // ready step without a start is the last of an expansion or idle, and its window is never used.
   always_ff @(posedge window_clock) begin
     substitute_in <= ready ? (start_key_len == 2'd1 ? start_key[95:64] : start_key[159:128]) : substitute_next;

@@ -126,7 +126,7 @@ module tunny_orderer (
     return vector & ~below;
   endfunction
 
-  // Busy slots at or above the head are older than those below it, so the oldest match is the lowest one at or above the head, else the lowest one overall.
+  // busy slots at or above the head are older than those below it, so the oldest match is the lowest one at or above the head, else the lowest one overall.
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_match
     assign candidate[slot] = busy[slot] && done[slot] && !acked[slot] && slot_id[slot] == ack_value;
   end
@@ -244,7 +244,7 @@ module tunny_orderer (
   logic [15:0] count_gray [4];
   logic        stray_seen;
 
-  // The stray match is registered on its own, a cycle ahead of its count
+  // the stray match is registered on its own, a cycle ahead of its count
   // event, to keep the late reset away from the 64-slot match.
   always_ff @(posedge clk) begin
     stray_seen <= stray;

@@ -147,7 +147,7 @@ module tunny_output (
   logic [5:0]  port_slot;
   logic        port_done;
 
-  // The head and the next three slots are read in turn, the newest first
+  // the head and the next three slots are read in turn, the newest first
   // after a move, so no record in the window is more than a few cycles old.
   // A slot may be read before its header is written. That is harmless
   // because a record is used only for words, which come long after it.
@@ -334,7 +334,7 @@ module tunny_output (
   assign advance = bnd_valid && ((finish && (word_go || !more_words)) || (phase == PHASE_DROP && (!more_words || drop)));
   assign bnd_ready = advance;
 
-  // The words of a failed held decrypt leave the release buffer in one drop,
+  // the words of a failed held decrypt leave the release buffer in one drop,
   // a cycle after its empty beat.
   always_ff @(posedge clk) begin
     if (rst) begin

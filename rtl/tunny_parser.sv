@@ -51,7 +51,7 @@ module tunny_parser (
   logic         beat_ready;
   logic [128:0] beat;
 
-  // Requests count as outstanding from their last header beat at the port. The count takes the
+  // requests count as outstanding from their last header beat at the port. The count takes the
   // port's handshake a cycle late to keep the pins off its adder, so the port closes at 63 counted,
   // which leaves room for the one last beat that the count has not seen yet.
   logic [6:0] requests;
@@ -153,7 +153,7 @@ module tunny_parser (
     .out_data  (record)
   );
 
-  // The slot is taken first and the session request follows from the same queue entry, so each channel keeps its own handshake.
+  // the slot is taken first and the session request follows from the same queue entry, so each channel keeps its own handshake.
   assign alloc_valid = record_valid && !allocated;
   assign alloc_take = alloc_valid && alloc_ready;
   assign req_valid = allocated;

@@ -103,7 +103,7 @@ module tunny_realign (
 
   assign contiguous = !(|(below & above & ~beat_keep));
 
-  // The decision compares the byte count through runs of set lanes rather than through an adder, to keep it short.
+  // the decision compares the byte count through runs of set lanes rather than through an adder, to keep it short.
   always_comb begin
     at_least[0] = 1'b1;
     for (int run = 1; run <= 8; run++) begin
@@ -350,7 +350,7 @@ module tunny_realign (
   end
 
   // A closing request spends every block it has left, so the late blocks of a cut request still count against it.
-  // The spend lands one cycle after the close to keep it off the beat decision. No beat of the next request is judged before then.
+  // the spend lands one cycle after the close to keep it off the beat decision. No beat of the next request is judged before then.
   logic [20:0] spend_due;
   logic        mask_due;
   logic [23:0] ks_base;
@@ -394,7 +394,7 @@ module tunny_realign (
   end
 
   // port admission
-  // The port register can hold two beats ahead of the gate above, so the port
+  // the port register can hold two beats ahead of the gate above, so the port
   // itself waits until the request of its next beat has its J0 mask and, once
   // open, its current key-stream block. The port runs at most one request
   // ahead, and that request's descriptor is then at the queue head.

@@ -56,7 +56,7 @@ module tunny_release (
 
   // A drop takes its words first from the prefetch queue, counting the words
   // that land in it this cycle, and the rest straight off the fetch pointer.
-  // Fetches pause for the drop cycle, so no dropped word is still in flight.
+  // fetches pause for the drop cycle, so no dropped word is still in flight.
   assign drop_queued = (drop_words >= 11'(queue_used)) ? queue_used : drop_words[3:0];
   assign drop_stored = drop_words - 11'(drop_queued);
   assign fetch_step = drop ? drop_stored : 11'(fetch_count);

@@ -16,7 +16,7 @@ module tunny_reset_sync (
     .q   (reset_sync)
   );
 
-  // In scan mode the pin drives the reset directly, so that shift does not wait on the synchronizer.
+  // in scan mode the pin drives the reset directly, so that shift does not wait on the synchronizer.
   assign reset = scan_mode ? reset_pin : reset_sync;
 
 endmodule

@@ -77,7 +77,7 @@ module tunny_session_table (
     .q   (request)
   );
 
-  // An APB reset clears the key words with the request, and a new request can follow before this load ends, so a load is abandoned once its request is seen low after the capture. The capture waits four cycles to let a racing reset show.
+  // an APB reset clears the key words with the request, and a new request can follow before this load ends, so a load is abandoned once its request is seen low after the capture. The capture waits four cycles to let a racing reset show.
   assign abandon = dropped || !request;
   assign capture = state == LOAD_IDLE && request;
   assign result_taken = load_h_valid && load_h_ready;

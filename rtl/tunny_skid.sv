@@ -23,7 +23,7 @@ module tunny_skid #(
   logic             spare_valid_next;
   logic [WIDTH-1:0] out_data_next;
 
-  // The spare entry fills only while the output entry is held, so in_ready is the registered inverse of its next state.
+  // the spare entry fills only while the output entry is held, so in_ready is the registered inverse of its next state.
   // in_allow lets the user hold the port for the next cycle.
   assign accept = in_valid && in_ready;
   assign out_load = !out_valid || out_ready;

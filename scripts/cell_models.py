@@ -57,7 +57,7 @@ def main():
     if not modules:
         sys.exit(f"no cell models in {args.kit}")
 
-    # Flop outputs get a small delay, so that a shift never depends on the
+    # flop outputs get a small delay, so that a shift never depends on the
     # order of events behind the buffers of a clock tree.
     for name, text in modules.items():
         if re.search(r"\baltos_dff\s*\(", text):

@@ -19,7 +19,7 @@ if { [info exists ::env(DEF)] } {
 read_sdc $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
 
-# OpenSTA passes no edge through an ICG whose SE is held at 1, which would
+# openSTA passes no edge through an ICG whose SE is held at 1, which would
 # leave every gated register unclocked in shift. The enable is freed here,
 # which changes no delay on the clock paths.
 catch { unset_case_analysis [get_ports scan_en] }

@@ -20,7 +20,7 @@ module fakeram_256x128 (
     end
   end
 
-  // Read, registered. A read in the cycle of a write to the same word returns the old word, and without an access the output is unknown until the next one.
+  // read, registered. A read in the cycle of a write to the same word returns the old word, and without an access the output is unknown until the next one.
   always @(posedge clk) begin
     if (ce_in === 1'b1 && !$isunknown(addr_in)) begin
       rd_out <= memory[addr_in];

@@ -23,7 +23,7 @@ module fakeregfile_64x64 (
     end
   end
 
-  // Read port, registered. A read of the row that the write port writes at the same edge returns the old data, and without a read the output is unknown until the next one.
+  // read port, registered. A read of the row that the write port writes at the same edge returns the old data, and without a read the output is unknown until the next one.
   always @(posedge rclk) begin
     if (ren_in === 1'b1 && !$isunknown(raddr_in)) begin
       rdata_out <= memory[raddr_in];

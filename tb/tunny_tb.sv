@@ -583,7 +583,7 @@ module tunny_tb;
     finish_test();
   endtask
 
-  // The single acknowledgment belongs to the older request, so its completion
+  // the single acknowledgment belongs to the older request, so its completion
   // must not wait for the one withheld from the younger request.
   task automatic equal_ids_round(int between);
     tunny_request group[$];

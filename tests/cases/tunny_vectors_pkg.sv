@@ -53,7 +53,7 @@ package tunny_vectors_pkg;
   endfunction
 
   // "The Galois/Counter Mode of Operation (GCM)", McGrew and Viega,
-  // Appendix B, test cases 1 to 4 (AES-128) and 13 to 16 (AES-256)
+  // appendix B, test cases 1 to 4 (AES-128) and 13 to 16 (AES-256)
   function automatic gcm_case_t gcm_case(int index);
     gcm_case_t c;
     string key3 = "feffe9928665731c6d6a8f9467308308";

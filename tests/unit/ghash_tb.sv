@@ -128,7 +128,7 @@ module ghash_tb;
     end
   endtask
 
-  // Inputs change at the falling edge and outputs are sampled just before
+  // inputs change at the falling edge and outputs are sampled just before
   // the rising edge, which keeps both simulators free of races.
 
   // subkey pushes

@@ -388,7 +388,7 @@ module output_tb;
     for (int n = 13; n < 110; n++) begin
       make_request(n, every[$urandom % 13], RANDOM);
     end
-    // Held decrypts wait for their verdict, and the record window covers
+    // held decrypts wait for their verdict, and the record window covers
     // three short requests in a row, so neither can show back to back.
     for (int n = 110; n < 150; n++) begin
       make_request(n, every[$urandom % 13], STEADY);
@@ -422,7 +422,7 @@ module output_tb;
     end
   endtask
 
-  // Models change at the falling edge, and every handshake is sampled just
+  // models change at the falling edge, and every handshake is sampled just
   // before the rising edge, which keeps both simulators free of races.
   function automatic bit room();
 `ifdef WITH_RELEASE

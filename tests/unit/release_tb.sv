@@ -56,7 +56,7 @@ module release_tb;
     return {index[31:0] ^ 32'h5a5a0000, ~index[31:0]};
   endfunction
 
-  // Inputs change at the falling edge and are sampled with the outputs just
+  // inputs change at the falling edge and are sampled with the outputs just
   // before the rising edge.
   initial begin
     wvalid = 1'b0;

@@ -19,7 +19,7 @@ module session_tb;
 
   always #CORE_HALF clk = !clk;
 
-  // The APB clock starts at an offset that is not a multiple of 5 ps, so its edges never meet those of the core clock.
+  // the APB clock starts at an offset that is not a multiple of 5 ps, so its edges never meet those of the core clock.
   initial begin
     #(5 * $urandom_range(700) + 2);
     forever #APB_HALF pclk = !pclk;
@@ -240,7 +240,7 @@ module session_tb;
     load_ack_before = 1'b0;
   endtask
 
-  // The model follows the load through load_valid, which rises at the edge that clears the valid bit, and load_ack, which rises at the edge that sets it.
+  // the model follows the load through load_valid, which rises at the edge that clears the valid bit, and load_ack, which rises at the edge that sets it.
   always @(posedge clk) begin
     if (rst) begin
       model_reset();
@@ -525,7 +525,7 @@ module session_tb;
       $error("APB reset sweep missed an outcome");
     end
 
-    // The capture can only race an APB reset when the core leaves its own reset with the request already held, so the core reset ends in each cycle around the start of an APB reset.
+    // the capture can only race an APB reset when the core leaves its own reset with the request already held, so the core reset ends in each cycle around the start of an APB reset.
     for (int offset = -12; offset <= 12; offset++) begin
       focus_session = 100 + offset;
       @(negedge clk);

@@ -112,7 +112,7 @@ module tag_tb;
     end
   end
 
-  // Inputs change at the falling edge and are sampled with the outputs just
+  // inputs change at the falling edge and are sampled with the outputs just
   // before the rising edge.
   initial begin
     sum_valid = 1'b0;

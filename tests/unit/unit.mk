@@ -5,7 +5,7 @@ UNIT_BENCHES := $(sort $(basename $(notdir $(wildcard tests/unit/*_tb.f))))
 
 .PHONY: unit
 
-# The seed is left to the shell loop, so one recipe runs every bench at every seed.
+# the seed is left to the shell loop, so one recipe runs every bench at every seed.
 unit: SIM_SEED = $$seed
 
 unit: $(CHECK_BUILD)/cells.v

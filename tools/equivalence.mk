@@ -20,7 +20,7 @@ equiv_comma := ,
 equiv_space := $(subst ,, )
 equiv_list = [$(subst $(equiv_space),$(equiv_comma)$(equiv_space),$(strip $(foreach item,$(1),'$(item)')))]
 
-# The reference holds x where a queue read passes its last entry, and under golden_x: free eqcheck
+# the reference holds x where a queue read passes its last entry, and under golden_x: free eqcheck
 # finds no proof, so the job takes dont_care. The control rule is off for the two clocks, which leaves
 # glitches and crossings to the crossing check.
 define equivalence_job

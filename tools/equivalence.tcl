@@ -18,7 +18,7 @@ set channel [open $::env(NETLIST)]
 set text [read $channel]
 close $channel
 
-# The scan outputs are tied low in the RTL, so each leaves the port list and becomes a plain wire.
+# the scan outputs are tied low in the RTL, so each leaves the port list and becomes a plain wire.
 if {![regexp -indices "module $top \\((\[^;\]*)\\);" $text -> list]} {
     error "equivalence: no header of module $top in $::env(NETLIST)"
 }

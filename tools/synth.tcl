@@ -22,7 +22,7 @@ foreach memory {fakeram_256x128 fakeram_256x64 fakeregfile_64x64} {
 }
 
 # cells kept out of the netlist
-# Flops stay LVT so that each has a scan twin of its own drive. DFFHQx4 and the reset flop have none.
+# flops stay LVT so that each has a scan twin of its own drive. DFFHQx4 and the reset flop have none.
 set barred {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL DFFHQx4* DFFLQx4* DFFASRHQNx1* DHL* DLL*}
 foreach gate {ICGx2 ICGx2p67DC ICGx3 ICGx4 ICGx4DC ICGx5 ICGx5p33DC ICGx6p67DC ICGx8DC} {
     lappend barred ${gate}_ASAP7*

@@ -16,12 +16,14 @@ p1     747336c     placement   -38.3   -1,440    \-     \-        \-   15,220   
 pa     055f26e     placement   -58.9   -1,546    \-     \-        \-   \-          `Timing fixes to the second placement`_
 pb     1824366     placement   -127.0  -33,394   \-     \-        \-   \-          `Timing fixes to the second placement`_
 p2     3e4c271     placement   -25.4   -208      \-     \-        \-   16,001      `Timing fixes to the second placement`_
+c1     3e4c271     clock tree  -372.0  -28,120   -306.8 \-        \-   \-          `First clock tree trial`_
 =====  ==========  ==========  ======  ========  =====  ========  ===  ==========  ==========================
 
 .. include:: trial_synthesis.rst
 .. include:: first_placement.rst
 .. include:: first_bench.rst
 .. include:: second_placement.rst
+.. include:: first_clock_tree.rst
 
 Continuous integration
 ----------------------

@@ -38,7 +38,7 @@ are not signed off.
 | AES-128 decrypt rate | at least 990 beats per 1000 cycles | 996 | b3 |
 | AES-256 workload rate | at least 660 beats per 1000 cycles | 666 | b3 |
 | tag latency | at most 12 cycles | 11 | b3 |
-| insertion delay | at most 380 ps | not measured (no clock tree yet) | |
+| insertion delay | at most 380 ps | 372.3 ps at SS (an SRAM clock pin), 350.6 ps to registers, first tree trial with estimated parasitics; its timing is not closed | c1 (3e4c271) |
 | static IR drop | at most 19 mV at 1.25 times the power virus | not measured | |
 
 Bench figures come from `signoff run --only design,bench` (run b3); the

@@ -6,18 +6,18 @@ Each row is one run of the flow at full size. Slack is setup at SS with the
 the wires estimated. Area is standard cells without macros, in um2. A record
 of each run that decided something follows the table.
 
-=====  ==========  ==========  ======  ========  =====  ========  ===  ==========  ==========================
-run    commit      stage       WNS     TNS       hold   overflow  DRC  cell area   record
-=====  ==========  ==========  ======  ========  =====  ========  ===  ==========  ==========================
-s1     9f08eb0     synthesis   \-      \-        \-     \-        \-   13,124      `Trial synthesis`_
-s2     9f08eb0 R6  synthesis   \-      \-        \-     \-        \-   13,893      `Trial synthesis`_
-s3     9f08eb0 R7  synthesis   \-      \-        \-     \-        \-   14,857      `Trial synthesis`_
-p1     747336c     placement   -38.3   -1,440    \-     \-        \-   15,220      `First placement`_
-pa     055f26e     placement   -58.9   -1,546    \-     \-        \-   \-          `Timing fixes to the second placement`_
-pb     1824366     placement   -127.0  -33,394   \-     \-        \-   \-          `Timing fixes to the second placement`_
-p2     3e4c271     placement   -25.4   -208      \-     \-        \-   16,001      `Timing fixes to the second placement`_
-c1     3e4c271     clock tree  -372.0  -28,120   -306.8 \-        \-   \-          `First clock tree trial`_
-=====  ==========  ==========  ======  ========  =====  ========  ===  ==========  ==========================
+===  ==========  ==========  ======  =======  ======  ========  ===  =========  =======================================
+run  commit      stage       WNS     TNS      hold    overflow  DRC  cell area  record
+===  ==========  ==========  ======  =======  ======  ========  ===  =========  =======================================
+s1   9f08eb0     synthesis   \-      \-       \-      \-        \-   13,124     `Trial synthesis`_
+s2   9f08eb0 R6  synthesis   \-      \-       \-      \-        \-   13,893     `Trial synthesis`_
+s3   9f08eb0 R7  synthesis   \-      \-       \-      \-        \-   14,857     `Trial synthesis`_
+p1   747336c     placement   -38.3   -1,440   \-      \-        \-   15,220     `First placement`_
+pa   055f26e     placement   -58.9   -1,546   \-      \-        \-   \-         `Timing fixes to the second placement`_
+pb   1824366     placement   -127.0  -33,394  \-      \-        \-   \-         `Timing fixes to the second placement`_
+p2   3e4c271     placement   -25.4   -208     \-      \-        \-   16,001     `Timing fixes to the second placement`_
+c1   3e4c271     clock tree  -372.0  -28,120  -306.8  \-        \-   \-         `First clock tree trial`_
+===  ==========  ==========  ======  =======  ======  ========  ===  =========  =======================================
 
 .. include:: trial_synthesis.rst
 .. include:: first_placement.rst

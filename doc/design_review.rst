@@ -10,60 +10,111 @@ covers it. Bench runs are named by their plusargs (``test=...``).
 First review
 ------------
 
-===  ========  ==========================================================  ==========================================================  ==========================
-row  severity  failing case                                                fix                                                         covered by
-===  ========  ==========================================================  ==========================================================  ==========================
-R1   high      With 5 units, AES-128 blocks after AES-256 ones meet a      A block enters only into a slot that is empty as it         ``test=mix``; assertion in
-               returning block in unit 0; one block is lost and its       reaches unit 0 and keeps it for all its laps.               ``tunny_aes_ring``
-               credit never returns.
-R2   high      A request cut short after 80 of 100 bytes leaves issued     Every request pops exactly its issued key-stream blocks     ``test=faults``
-               key stream behind, so every later request is off by        and its J0 mask, used or not, so the rest is discarded
-               two blocks with status OK.                                  in order.
-R3   high      13 bytes of AAD and 8179 of payload are 8192 bytes but      A decrypt is held when ceil(AAD / 8) + ceil(payload / 8)    ``test=held``
-               1025 words, one more than a half holds.                    is at most 1024, and streams otherwise.
-R4   high      A reload writes K2 while valid stays set, so a request      The load clears valid, writes key and H together, then      ``test=keyload``
-               in between gets K2 with the old H.                          sets valid; a request reads all of them in one access.
-R5   high      A held 4 KB decrypt drains for 512 cycles while the next    One 2048-word buffer: a held request takes at most half,    ``test=mix`` (alternating
-               encrypt waits, giving two thirds of a beat a cycle.        and the next request is written into the other half.        rate), ``test=held``
-R6   high      The round with key XOR ahead of the S-box, MixColumns,      AddRoundKey merged into MixColumns, rk0 at entry, final     placed timing at SS,
-               final-round bypass and loop mux is near 595 ps against     round into an exit register, round key preselected;         runs/ trial record
-               about 530 ps; SLVT would pass 32%.                          SLVT counted from the first placement.
-R7   high      One source point a bump at 50 um reads about 24 mV at       Each bump feeds its rail where its M9 straps cross under    sign-off power and ir
-               1.0 times the load against 15.2 mV.                         a 16 um pad, with an M8 and M9 mesh and local straps.
-R8   medium    A key load taking the next set in turn costs the next       A load borrows a free set ahead of the next request and     ``test=workload``
-               request 18 to 21 ring cycles.                               costs one ring block.
-R9   medium    A lone 16-byte encrypt has its payload in by cycle 3 and    A payload beat is taken only once its key stream and the    ``test=latency``
-               its key stream at 26, so the tag leaves 30 cycles after.   request's J0 mask have arrived.
-R10  medium    A held 4 KB decrypt showed its verdict on its last beat,    A held decrypt shows its verdict on its first released or   ``test=latency``
-               521 cycles after its last payload beat.                    empty beat.
-R11  medium    A core reset alone leaves the DMAs in mid-request, so       ``rst_n`` also resets both DMAs and the ring manager; the   ``test=resets``
-               every later header pairs with the wrong payload.           testbench resets its partner models with it.
-R12  medium    The macro band fits the 239 um core only with at least      The band is derived from the first synthesis; macros are    floorplan check in CI,
-               10,600 um2 of cells, and in R0 the SRAM clock pin is 84    flipped (MX) so clock and control pins face the logic.      insertion-delay script
-               um from the logic.
-===  ========  ==========================================================  ==========================================================  ==========================
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - With 5 units, AES-128 blocks after AES-256 ones meet a returning block in unit 0; one block is lost and its credit never returns.
+     - A block enters only into a slot that is empty as it reaches unit 0 and keeps it for all its laps.
+     - ``test=mix``; assertion in ``tunny_aes_ring``
+   * - R2
+     - high
+     - A request cut short after 80 of 100 bytes leaves issued key stream behind, so every later request is off by two blocks with status OK.
+     - Every request pops exactly its issued key-stream blocks and its J0 mask, used or not, so the rest is discarded in order.
+     - ``test=faults``
+   * - R3
+     - high
+     - 13 bytes of AAD and 8179 of payload are 8192 bytes but 1025 words, one more than a half holds.
+     - A decrypt is held when ceil(AAD / 8) + ceil(payload / 8) is at most 1024, and streams otherwise.
+     - ``test=held``
+   * - R4
+     - high
+     - A reload writes K2 while valid stays set, so a request in between gets K2 with the old H.
+     - The load clears valid, writes key and H together, then sets valid; a request reads all of them in one access.
+     - ``test=keyload``
+   * - R5
+     - high
+     - A held 4 KB decrypt drains for 512 cycles while the next encrypt waits, giving two thirds of a beat a cycle.
+     - One 2048-word buffer: a held request takes at most half, and the next request is written into the other half.
+     - ``test=mix`` (alternating rate), ``test=held``
+   * - R6
+     - high
+     - The round with key XOR ahead of the S-box, MixColumns, final-round bypass and loop mux is near 595 ps against about 530 ps; SLVT would pass 32%.
+     - AddRoundKey merged into MixColumns, rk0 at entry, final round into an exit register, round key preselected; SLVT counted from the first placement.
+     - placed timing at SS, runs/ trial record
+   * - R7
+     - high
+     - One source point a bump at 50 um reads about 24 mV at 1.0 times the load against 15.2 mV.
+     - Each bump feeds its rail where its M9 straps cross under a 16 um pad, with an M8 and M9 mesh and local straps.
+     - sign-off power and ir
+   * - R8
+     - medium
+     - A key load taking the next set in turn costs the next request 18 to 21 ring cycles.
+     - A load borrows a free set ahead of the next request and costs one ring block.
+     - ``test=workload``
+   * - R9
+     - medium
+     - A lone 16-byte encrypt has its payload in by cycle 3 and its key stream at 26, so the tag leaves 30 cycles after.
+     - A payload beat is taken only once its key stream and the request's J0 mask have arrived.
+     - ``test=latency``
+   * - R10
+     - medium
+     - A held 4 KB decrypt showed its verdict on its last beat, 521 cycles after its last payload beat.
+     - A held decrypt shows its verdict on its first released or empty beat.
+     - ``test=latency``
+   * - R11
+     - medium
+     - A core reset alone leaves the DMAs in mid-request, so every later header pairs with the wrong payload.
+     - ``rst_n`` also resets both DMAs and the ring manager; the testbench resets its partner models with it.
+     - ``test=resets``
+   * - R12
+     - medium
+     - The macro band fits the 239 um core only with at least 10,600 um2 of cells, and in R0 the SRAM clock pin is 84 um from the logic.
+     - The band is derived from the first synthesis; macros are flipped (MX) so clock and control pins face the logic.
+     - floorplan check in CI, insertion-delay script
 
 Second review
 -------------
 
-===  ========  ==========================================================  ==========================================================  ==========================
-row  severity  failing case                                                fix                                                         covered by
-===  ========  ==========================================================  ==========================================================  ==========================
-S1   high      With 5 units an AES-128 block entering 2 cycles after the   A block enters only if it will leave at least one cycle     ``test=mix``; assertion in
-               last AES-256 block leaves before it, so the combiner       after every block admitted before it, which keeps exits     ``tunny_aes_ring``
-               swaps two key-stream blocks; two blocks can also need the  in order and one a cycle.
-               exit register at once.
-S2   high      An APB reset clears the key words just before the core      The core captures the key words, checks 4 cycles later      ``test=resets`` (APB reset
-               writes them, so a session becomes valid with a zero key.   that the request is still high, and checks again before    at each handshake cycle)
-                                                                           setting valid.
-S3   medium    An encrypt with no AAD and no payload has no defined        Such a request sends one beat with ``in_tkeep`` zero and    ``test=random``,
-               input framing, so the parser may hang or take the next     ``in_tlast`` high.                                          ``test=latency``
-               request's payload.
-S4   high      Eight key-stream credits settle at 947 beats per 1000,      The keystream queue holds 2 x ``ROUND_UNITS`` blocks.       ``test=throughput``
-               against 990.
-S5   medium    A lone 16-byte AES-256 encrypt or an AAD-only request       Payload beats wait for their key stream and for the         ``test=latency``
-               shows its tag about 22 cycles after the last beat.         request's J0 mask (R9).
-===  ========  ==========================================================  ==========================================================  ==========================
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - high
+     - With 5 units an AES-128 block entering 2 cycles after the last AES-256 block leaves before it, so the combiner swaps two key-stream blocks; two blocks can also need the exit register at once.
+     - A block enters only if it will leave at least one cycle after every block admitted before it, which keeps exits in order and one a cycle.
+     - ``test=mix``; assertion in ``tunny_aes_ring``
+   * - S2
+     - high
+     - An APB reset clears the key words just before the core writes them, so a session becomes valid with a zero key.
+     - The core captures the key words, checks 4 cycles later that the request is still high, and checks again before at each handshake cycle) setting valid.
+     - ``test=resets`` (APB reset
+   * - S3
+     - medium
+     - An encrypt with no AAD and no payload has no defined input framing, so the parser may hang or take the next request's payload.
+     - Such a request sends one beat with ``in_tkeep`` zero and ``in_tlast`` high.
+     - ``test=random``, ``test=latency``
+   * - S4
+     - high
+     - Eight key-stream credits settle at 947 beats per 1000, against 990.
+     - The keystream queue holds 2 x ``ROUND_UNITS`` blocks.
+     - ``test=throughput``
+   * - S5
+     - medium
+     - A lone 16-byte AES-256 encrypt or an AAD-only request shows its tag about 22 cycles after the last beat.
+     - Payload beats wait for their key stream and for the request's J0 mask (R9).
+     - ``test=latency``
 
 Changes to the plan
 -------------------

@@ -46,46 +46,48 @@ core domain and are cleared only by ``rst_n``.
 Ports
 -----
 
-===================  =====  =====  ====================================================
-port                 dir    width  use
-===================  =====  =====  ====================================================
-``hdr_valid``        in     1      header beat valid
-``hdr_ready``        out    1      header beat accepted when both are high
-``hdr_data``         in     128    header beat
-``hdr_last``         in     1      last beat of a header
-``in_tvalid``        in     1      payload beat valid
-``in_tready``        out    1      payload beat accepted when both are high
-``in_tdata``         in     64     payload bytes, lane 0 in bits 7:0
-``in_tkeep``         in     8      byte enables
-``in_tlast``         in     1      last beat of a request
-``in_tuser``         in     2      section code
-``out_tvalid``       out    1      output beat valid
-``out_tready``       in     1      output beat taken when both are high
-``out_tdata``        out    64     output bytes, lane 0 in bits 7:0
-``out_tkeep``        out    8      byte enables, contiguous from lane 0
-``out_tlast``        out    1      last beat of a request
-``out_tuser``        out    3      section code (1:0) and error flag (2)
-``ack_valid``        in     1      write acknowledgment valid
-``ack_ready``        out    1      high whenever the core is out of reset
-``ack_id``           in     16     request id of the acknowledged request
-``cpl_valid``        out    1      completion valid
-``cpl_ready``        in     1      completion taken when both are high
-``cpl_data``         out    64     completion
-``apb_psel``         in     1      APB select
-``apb_penable``      in     1      APB enable
-``apb_pwrite``       in     1      APB write
-``apb_paddr``        in     12     APB byte address
-``apb_pwdata``       in     32     APB write data
-``apb_prdata``       out    32     APB read data
-``apb_pready``       out    1      APB ready, high in every access phase out of reset
-``apb_pslverr``      out    1      APB error
-``clk``, ``rst_n``   in     1      core clock and reset
-``pclk``, ``presetn`` in    1      APB clock and reset
-``scan_mode``        in     1      test mode, low in operation
-``scan_en``          in     1      scan shift enable, low in operation
-``scan_in``          in     16     scan chain inputs
-``scan_out``         out    16     scan chain outputs
-===================  =====  =====  ====================================================
+====================  =====  =====  ====================================================
+port                  dir    width  use
+====================  =====  =====  ====================================================
+``hdr_valid``         in     1      header beat valid
+``hdr_ready``         out    1      header beat accepted when both are high
+``hdr_data``          in     128    header beat
+``hdr_last``          in     1      last beat of a header
+``in_tvalid``         in     1      payload beat valid
+``in_tready``         out    1      payload beat accepted when both are high
+``in_tdata``          in     64     payload bytes, lane 0 in bits 7:0
+``in_tkeep``          in     8      byte enables
+``in_tlast``          in     1      last beat of a request
+``in_tuser``          in     2      section code
+``out_tvalid``        out    1      output beat valid
+``out_tready``        in     1      output beat taken when both are high
+``out_tdata``         out    64     output bytes, lane 0 in bits 7:0
+``out_tkeep``         out    8      byte enables, contiguous from lane 0
+``out_tlast``         out    1      last beat of a request
+``out_tuser``         out    3      section code (1:0) and error flag (2)
+``ack_valid``         in     1      write acknowledgment valid
+``ack_ready``         out    1      high whenever the core is out of reset
+``ack_id``            in     16     request id of the acknowledged request
+``cpl_valid``         out    1      completion valid
+``cpl_ready``         in     1      completion taken when both are high
+``cpl_data``          out    64     completion
+``apb_psel``          in     1      APB select
+``apb_penable``       in     1      APB enable
+``apb_pwrite``        in     1      APB write
+``apb_paddr``         in     12     APB byte address
+``apb_pwdata``        in     32     APB write data
+``apb_prdata``        out    32     APB read data
+``apb_pready``        out    1      APB ready, high in every access phase out of reset
+``apb_pslverr``       out    1      APB error
+``clk``               in     1      core clock
+``rst_n``             in     1      core reset, active low
+``pclk``              in     1      APB clock
+``presetn``           in     1      APB reset, active low
+``scan_mode``         in     1      test mode, low in operation
+``scan_en``           in     1      scan shift enable, low in operation
+``scan_in``           in     16     scan chain inputs
+``scan_out``          out    16     scan chain outputs
+====================  =====  =====  ====================================================
 
 Every interface is valid/ready: a beat moves in a cycle in which valid and
 ready are both high, valid never depends on ready, and a valid beat and its

@@ -191,13 +191,13 @@ single empty beat of a request that writes no byte. Exactly one beat of each
 request has ``out_tlast`` high, and ``out_tuser[2]`` is its error flag, high
 when the status is not OK. ``out_tuser[2]`` is low on every other beat.
 
-============  ============
-``out_tuser`` section
-============  ============
-x01           AAD
-x00           plaintext or ciphertext, and the empty beat
-x10           tag
-============  ============
+=============  ============
+``out_tuser``  section
+=============  ============
+x01            AAD
+x00            plaintext or ciphertext, and the empty beat
+x10            tag
+=============  ============
 
 =================================  ==========================================================
 request                            output

@@ -29,7 +29,8 @@ Continuous integration
 ----------------------
 
 ``.ci/run`` with an empty ``HOME`` on a fresh clone passed all seven steps
-twice: at commit a28f5ac in about 14 minutes, and at commit bfc3d0c (bench
+three times: at commit a28f5ac in about 14 minutes, at commit 1677477 with
+the same figures and mutant survivors as m3, and at commit bfc3d0c (bench
 with mutants 483 s, placement 58 s, early sign-off 169 s, floorplan 13 s,
 bad-input cases 8 s, placed checks 3 s, equivalence 28 s). The placed check
 reported the setup slack as pending, as ``signoff/pending`` lists it.

@@ -44,7 +44,7 @@ are not signed off.
 Bench figures come from `signoff run --only design,bench` (run b3); the
 mutant check passed on run m3 (28 of 30, 17 of 20) with five survivors,
 listed with what was found about each in `runs/index.rst`. CI (`make ci`)
-passed all seven steps on a clean clone of commit bfc3d0c. The same twelve bench runs also pass in the four-state
+passed all seven steps on clean clones of commits bfc3d0c and 1677477. The same twelve bench runs also pass in the four-state
 simulator (`make bench-sim`), and the unit benches pass (`make unit`).
 
 Open items with their figures are listed in `signoff/pending` and

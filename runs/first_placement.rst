@@ -30,7 +30,5 @@ orderer                         -19.5       error-count event register
 
 The GHASH loop carries the XOR of the input digit with Y ahead of a product
 whose every input bit fans out to 128 AND terms, so the sum needs a buffer
-tree inside the loop. The fix taken is in the RTL: the input digit's product
-is formed a cycle ahead by distributivity, the Y digit register is
-duplicated to cut its fan-out, and the session table registers each bank's
-read data before the bank select.
+tree inside the loop. The fixes that followed are in the record of the
+second placement.

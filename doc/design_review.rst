@@ -42,22 +42,22 @@ First review
      - high
      - A held 4 KB decrypt drains for 512 cycles while the next encrypt waits, giving two thirds of a beat a cycle.
      - One 2048-word buffer: a held request takes at most half, and the next request is written into the other half.
-     - ``test=mix`` (alternating rate), ``test=held``
+     - ``test=mix`` (alternating rate 996 beats per 1000 cycles, run b3), ``test=held``
    * - R6
      - high
      - The round with key XOR ahead of the S-box, MixColumns, final-round bypass and loop mux is near 595 ps against about 530 ps; SLVT would pass 32%.
      - AddRoundKey merged into MixColumns, rk0 at entry, final round into an exit register, round key preselected; SLVT counted from the first placement.
-     - placed timing at SS, runs/ trial record
+     - placed timing at SS, runs p1 and p2 (WNS -38.3 and -25.4 ps); SLVT 7.1% in p2
    * - R7
      - high
      - One source point a bump at 50 um reads about 24 mV at 1.0 times the load against 15.2 mV.
      - Each bump feeds its rail where its M9 straps cross under a 16 um pad, with an M8 and M9 mesh and local straps.
-     - sign-off power and ir
+     - sign-off power and ir, not yet run
    * - R8
      - medium
      - A key load taking the next set in turn costs the next request 18 to 21 ring cycles.
      - A load borrows a free set ahead of the next request and costs one ring block.
-     - ``test=workload``
+     - ``test=workload`` (666 beats per 1000 cycles, run b3)
    * - R9
      - medium
      - A lone 16-byte encrypt has its payload in by cycle 3 and its key stream at 26, so the tag leaves 30 cycles after.
@@ -67,7 +67,7 @@ First review
      - medium
      - A held 4 KB decrypt showed its verdict on its last beat, 521 cycles after its last payload beat.
      - A held decrypt shows its verdict on its first released or empty beat.
-     - ``test=latency``
+     - ``test=latency`` (worst 11 cycles, run b3)
    * - R11
      - medium
      - A core reset alone leaves the DMAs in mid-request, so every later header pairs with the wrong payload.
@@ -98,8 +98,8 @@ Second review
    * - S2
      - high
      - An APB reset clears the key words just before the core writes them, so a session becomes valid with a zero key.
-     - The core captures the key words, checks 4 cycles later that the request is still high, and checks again before at each handshake cycle) setting valid.
-     - ``test=resets`` (APB reset
+     - The core captures the key words, waits 4 cycles before it uses them, and abandons the load, leaving the session invalid, as soon as the synchronized request is seen low before the valid bit is set.
+     - ``test=resets`` (APB reset at each cycle of the handshake), unit bench ``session_tb``
    * - S3
      - medium
      - An encrypt with no AAD and no payload has no defined input framing, so the parser may hang or take the next request's payload.
@@ -109,7 +109,7 @@ Second review
      - high
      - Eight key-stream credits settle at 947 beats per 1000, against 990.
      - The keystream queue holds 2 x ``ROUND_UNITS`` blocks.
-     - ``test=throughput``
+     - ``test=throughput`` (1000 beats per 1000 cycles, run b3)
    * - S5
      - medium
      - A lone 16-byte AES-256 encrypt or an AAD-only request shows its tag about 22 cycles after the last beat.
@@ -122,7 +122,8 @@ Changes to the plan
 The release buffer is one 2048-word buffer rather than two halves used in
 turn. With single-port SRAMs and halves used in turn, back-to-back held 4 KB
 decrypts wait for each verdict before a half can be written again, which
-gives about 981 input beats per 1000 cycles against the goal of 990. With
+gives about 981 input beats per 1000 cycles against the goal of 990, by a
+count of the cycles of one verdict wait per two requests (no run). With
 eight word-interleaved SRAMs a write and a read collide only at a distance of
 a multiple of eight words, and a held request still fills at most half of the
 buffer.

@@ -220,7 +220,8 @@ The tag latency runs from the last payload beat taken: input register 1,
 realigner 1, combiner 1, GHASH input stage 1, the last GHASH block 2, the
 length block 2, tag 1, output register 1, 10 cycles in all. A section end
 that completes two words from one beat adds a realigner cycle, so the worst
-case is 11, one under the limit of 12. The GHASH input stage XORs each digit
+case is 11, one under the limit of 12 (``test=latency``, run b3 in the run
+records). The GHASH input stage XORs each digit
 into its half of Y and holds the factor in several copies, so that no net in
 the digit loop drives more than 16 AND terms. The words go through the release buffer
 at the same time, which takes write 1, read 1, read register 1, so the last

@@ -11,9 +11,9 @@ and the orderer's ids are in flops, and the session table keeps 1,536 bits
 of valid bits and key lengths.
 
 Synthesis estimated the clock missed by 41 ps, on the output path from the
-completion skid buffer to ``cpl_valid``, and by 104 ps on the GHASH digit
-step in an earlier trial of the same day (before the header record carried
-word counts). Its estimates at the floorplan are only a guide; placement
+completion skid buffer to ``cpl_valid``, and by 104 ps on the GHASH digit step in an earlier trial on RTL that was never
+committed as such (before the header record carried word counts), so that
+figure cannot be rebuilt. Its estimates at the floorplan are only a guide; placement
 below is the measure.
 
 A run of the same RTL with ``ROUND_UNITS`` set to 6 and to 7 in a copy of

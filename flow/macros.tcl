@@ -73,10 +73,12 @@ foreach name $session {
     set band_bottom [expr {double([[[$block findInst $name] getBBox] yMin]) / $dbu}]
     set x [expr {$x + $session_width}]
 }
+# a stack's two memories stand apart by a few rows, since the router can't reach pins at a shared edge
+set stack_gap 1.08
 foreach {lower upper} $release {
-    keep_channel $x $band_bottom [expr {$x + $channel}] $core_top
+    keep_channel $x [expr {$band_bottom - $stack_gap}] [expr {$x + $channel}] $core_top
     set x [expr {$x + $channel}]
-    place_on_track $lower $x $band_bottom MX
+    place_on_track $lower $x [expr {$band_bottom - $stack_gap}] MX
     place_on_track $upper $x [expr {$band_bottom + $release_height}] MX
     set x [expr {$x + $release_width}]
 }

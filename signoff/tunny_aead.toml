@@ -4,7 +4,8 @@ patience = 3
 
 [files]
 synth = "build/flow/synth/tunny_aead.v"
-def = "build/flow/3_place.def"
+def = "build/flow/results/asap7/tunny_aead/base/6_final.def"
+gds = "build/flow/results/asap7/tunny_aead/base/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -17,7 +17,7 @@ FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 	WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES)
 FLOW_AFTER_SYNTH := $(FLOW) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place cts route final bumps def picture ci clean
+.PHONY: synth floorplan place cts route final bumps def picture ci signoff clean
 
 synth: $(RESULTS)/1_2_yosys.v
 
@@ -65,8 +65,10 @@ picture: place
 		$(VIEWER_EXE) -exit flow/picture.tcl
 
 CI_BUILD ?= build/ci
-CI_STEPS := bench place early floorplan cases placed equivalence
+CI_STEPS := bench place early floorplan cases placed route routed equivalence
 SIGNOFF_CONFIG := signoff/tunny_aead.toml
+SIGNOFF_JOBS ?= 4
+FLOW_REPORTS := $(BUILD)/reports/asap7/tunny_aead/base
 
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench,mutants --out $(CI_BUILD)/bench
@@ -80,11 +82,20 @@ ci-floorplan: check-floorplan
 
 ci-cases: check-cases
 
-# placed slack, endpoints and macros, against signoff/pending
+# layout checks against signoff/pending: slack, endpoints, macros and supplies, and once routed the router's violations and open nets
+check_layout = STAGE=$(1) PENDING=signoff/pending REPORT=$(2) DRC_REPORT=$(FLOW_REPORTS)/5_route_drc.rpt \
+	LIBERTY_FILES="$(call corner_liberty,SS)" DESIGN_DB=$(RESULTS)/$(3).odb SDC=$(RESULTS)/$(3).sdc \
+	WORK_DIR=$(CI_BUILD) $(OPENROAD_EXE) -exit scripts/check_layout.tcl
+
 ci-placed:
-	PENDING=signoff/pending REPORT=$(BUILD)/reports/asap7/tunny_aead/base/3_detailed_place.rpt \
-		LIBERTY_FILES="$(call corner_liberty,SS)" DESIGN_DB=$(RESULTS)/3_place.odb SDC=$(RESULTS)/3_place.sdc \
-		WORK_DIR=$(CI_BUILD) $(OPENROAD_EXE) -exit scripts/check_placed.tcl
+	mkdir -p $(CI_BUILD)
+	$(call check_layout,placed,$(FLOW_REPORTS)/3_detailed_place.rpt,3_place)
+
+ci-route: final
+
+ci-routed:
+	mkdir -p $(CI_BUILD)
+	$(call check_layout,routed,$(FLOW_REPORTS)/6_finish.rpt,6_final)
 
 ci-equivalence: equivalence
 
@@ -112,6 +123,13 @@ ci:
 	test $$failed -eq 0
 
 .PHONY: $(addprefix ci-,$(CI_STEPS))
+
+# every result from a clean checkout to GDS, the sign-off run and the project's own scripts
+signoff: final bumps
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)

@@ -22,10 +22,16 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # memory grids: M5 and M6 straps that reach the supply pins on M4
-# the core grid stays a micron clear of the memories, or its V6 cuts and the memory grid's crowd each other under an M7 strap at a memory edge
-define_pdn_grid -name memory -macro -cells {fakeram_256x128 fakeram_256x64 fakeregfile_64x64} -voltage_domains CORE -halo {1.0 1.0}
-add_pdn_stripe -grid memory -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
-add_pdn_stripe -grid memory -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.0
-add_pdn_connect -grid memory -layers {M4 M5}
-add_pdn_connect -grid memory -layers {M5 M6}
-add_pdn_connect -grid memory -layers {M6 M7} -cut_pitch 0.078
+# the core grid stays a micron clear of the SRAMs, or its V6 cuts and the memory grid's crowd each other under an M7 strap at an SRAM edge.
+# the narrow register files keep no such halo, since it would take the core M7 strap of one rail off them.
+foreach {grid cells halo} {
+    memory {fakeram_256x128 fakeram_256x64} {1.0 1.0}
+    register_file {fakeregfile_64x64} {0 0}
+} {
+    define_pdn_grid -name $grid -macro -cells $cells -voltage_domains CORE -halo $halo
+    add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
+    add_pdn_stripe -grid $grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.0
+    add_pdn_connect -grid $grid -layers {M4 M5}
+    add_pdn_connect -grid $grid -layers {M5 M6}
+    add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch 0.078
+}

@@ -80,4 +80,11 @@ check-cases: $(CHECK_BUILD)/cells.v
 	grep -q "scan_tb: chain 7 cycle" $(CHECK_BUILD)/scan_bad.log
 	! $(call simulate,xcheck_tb,tb/xcheck_tb.sv tests/cases/xcheck_unreset.sv,$<) > $(CHECK_BUILD)/xcheck_bad.log 2>&1
 	grep -q "control outputs unknown after reset" $(CHECK_BUILD)/xcheck_bad.log
-	@echo "check-cases: 6 passed, 0 failed"
+	! STAGE=routed PENDING=/dev/null REPORT=tests/cases/finish_bad.rpt DRC_REPORT=tests/cases/route_drc_bad.rpt \
+		LIBERTY_FILES="$(call corner_liberty,SS)" DESIGN_DB=$(CHECK_RESULTS)/3_place.odb SDC=$(CHECK_RESULTS)/3_place.sdc \
+		WORK_DIR=$(CHECK_BUILD) $(OPENROAD_EXE) -exit scripts/check_layout.tcl > $(CHECK_BUILD)/layout_bad.log 2>&1
+	grep -q "FAIL worst setup slack -12.50 ps" $(CHECK_BUILD)/layout_bad.log
+	grep -q "FAIL 3 hold misses" $(CHECK_BUILD)/layout_bad.log
+	grep -q "FAIL 2 router violations" $(CHECK_BUILD)/layout_bad.log
+	grep -q "unrouted nets, such as" $(CHECK_BUILD)/layout_bad.log
+	@echo "check-cases: 7 passed, 0 failed"

@@ -2,10 +2,13 @@ include = ["signoff/tunny_aead.limits.toml", "signoff/tunny_aead.bumps.toml"]
 design = "design.json"
 patience = 3
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/tunny_aead.v"
-def = "build/flow/results/asap7/tunny_aead/base/6_final.def"
-gds = "build/flow/results/asap7/tunny_aead/base/6_final.gds"
+synth = "$flow/synth/tunny_aead.v"
+def = "$flow/results/asap7/tunny_aead/base/6_final.def"
+gds = "$flow/results/asap7/tunny_aead/base/6_final.gds"
 
 [[mode]]
 name = "func"

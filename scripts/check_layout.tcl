@@ -31,19 +31,45 @@ proc judge { key missed summary } {
   }
 }
 
+set stage $::env(STAGE)
 set failures 0
 set pending [pending_keys $::env(PENDING)]
 
-# setup slack at the slow corner
+proc read_file { path } {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
+# worst setup slack over the flow's corners, and at the routed stage its hold miss count
 puts "slack"
-set channel [open $::env(REPORT)]
-set report [read $channel]
-close $channel
+set report [read_file $::env(REPORT)]
 if { ![regexp -line {^wns max (\S+)} $report -> wns] || ![string is double -strict $wns] } {
   puts "  FAIL no worst setup slack in $::env(REPORT)"
   incr failures
 } else {
-  judge placed_setup_slack [expr { $wns < 0 }] "worst setup slack $wns ps"
+  judge ${stage}_setup_slack [expr { $wns < 0 }] "worst setup slack $wns ps"
+}
+if { $stage eq "routed" } {
+  if { ![regexp -line {^hold violation count (\S+)} $report -> holds] || ![string is integer -strict $holds] } {
+    puts "  FAIL no hold violation count in $::env(REPORT)"
+    incr failures
+  } else {
+    judge routed_hold_slack [expr { $holds > 0 }] "$holds hold misses"
+  }
+}
+
+# router violations, one 'violation type' entry each in the router's report
+if { $stage eq "routed" } {
+  puts "router"
+  if { ![file exists $::env(DRC_REPORT)] } {
+    puts "  FAIL no router report $::env(DRC_REPORT)"
+    incr failures
+  } else {
+    set violations [regexp -all -line {^violation type:} [read_file $::env(DRC_REPORT)]]
+    judge routed_drc [expr { $violations > 0 }] "$violations router violations"
+  }
 }
 
 foreach file $::env(LIBERTY_FILES) {
@@ -64,7 +90,7 @@ set summary "[llength $endpoints] unconstrained endpoints"
 if { [llength $endpoints] > 0 } {
   append summary ", such as [join [lmap pin [lrange $endpoints 0 4] { string trim $pin }] {, }]"
 }
-judge placed_unconstrained_endpoints [expr { [llength $endpoints] > 0 }] $summary
+judge ${stage}_unconstrained_endpoints [expr { [llength $endpoints] > 0 }] $summary
 
 # macros inside the die, on the manufacturing grid, overlapping nothing
 puts "macros"
@@ -107,7 +133,7 @@ set summary "[llength $macros] macros, [llength $faults] illegal"
 if { [llength $faults] > 0 } {
   append summary ": [join [lrange $faults 0 4] {, }]"
 }
-judge placed_illegal_macros [expr { [llength $faults] > 0 }] $summary
+judge ${stage}_illegal_macros [expr { [llength $faults] > 0 }] $summary
 
 # supply pins of every instance on a supply net
 puts "supplies"
@@ -126,10 +152,32 @@ set summary "[llength $loose] unconnected supply pins"
 if { [llength $loose] > 0 } {
   append summary ", such as [join [lrange $loose 0 4] {, }]"
 }
-judge placed_unconnected_supplies [expr { [llength $loose] > 0 }] $summary
+judge ${stage}_unconnected_supplies [expr { [llength $loose] > 0 }] $summary
+
+# signal nets with two pins or more and no wire
+if { $stage eq "routed" } {
+  puts "nets"
+  set open_nets {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] in {POWER GROUND} || [$net isSpecial] } {
+      continue
+    }
+    if { [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 } {
+      continue
+    }
+    if { [$net getWire] eq "NULL" } {
+      lappend open_nets [$net getName]
+    }
+  }
+  set summary "[llength $open_nets] unrouted nets"
+  if { [llength $open_nets] > 0 } {
+    append summary ", such as [join [lrange $open_nets 0 4] {, }]"
+  }
+  judge routed_unrouted_nets [expr { [llength $open_nets] > 0 }] $summary
+}
 
 if { $failures > 0 } {
-  puts "check_placed: $failures failures"
+  puts "check_layout: $stage, $failures failures"
   exit 1
 }
-puts "check_placed: pass"
+puts "check_layout: $stage, pass"

@@ -1,4 +1,4 @@
-# placed netlist
+# netlist of a flow stage
 read_db $::env(DESIGN_DB)
 set top [[ord::get_db_block] getName]
 

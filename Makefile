@@ -58,10 +58,9 @@ def: $(BUILD)/3_place.def
 $(BUILD)/3_place.def: $(RESULTS)/3_place.odb
 	DESIGN_DB=$< DESIGN_DEF=$@ $(OPENROAD_EXE) -exit flow/write_def.tcl
 
-# picture of the placed layout
-picture: place
-	DESIGN_DB=$(RESULTS)/3_place.odb DESIGN_DEF=$(BUILD)/3_place.def $(OPENROAD_EXE) -exit flow/write_def.tcl
-	QT_QPA_PLATFORM=offscreen DESIGN_DEF=$(BUILD)/3_place.def PICTURE=$(BUILD)/3_place.png \
+# picture of the routed layout
+picture: final
+	QT_QPA_PLATFORM=offscreen DESIGN_DEF=$(RESULTS)/6_final.def PICTURE=$(BUILD)/6_final.png \
 		$(VIEWER_EXE) -exit flow/picture.tcl
 
 CI_BUILD ?= build/ci
@@ -134,6 +133,6 @@ signoff: final bumps
 clean:
 	rm -rf $(BUILD)
 
-# the README's picture, reduced from the placed layout
-doc/layout.png: $(BUILD)/3_place.png
+# the README's picture, reduced from the routed layout
+doc/layout.png: $(BUILD)/6_final.png
 	convert $< -resize 640x -strip -colors 64 $@

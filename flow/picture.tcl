@@ -8,9 +8,9 @@ foreach memory {fakeram_256x128 fakeram_256x64 fakeregfile_64x64} {
 }
 read_def $::env(DESIGN_DEF)
 
-# cells, memories and the pins on M4 and M5, without the supply mesh
+# cells, memories and signal wires, without the supply mesh
 set hidden {}
-foreach layer {M1 M2 M3 M6 M7 M8 M9 Pad V0 V1 V2 V3 V4 V5 V6 V7 V8 V9} {
+foreach layer {M8 M9 Pad V0 V1 V2 V3 V4 V5 V6 V7 V8 V9} {
     lappend hidden -display_option [list Layers/$layer false]
 }
 save_image -resolution 0.25 {*}$hidden -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE)

@@ -191,7 +191,8 @@ if { $band_count > 0 } {
   if { $band_top < [$core yMax] - $north_margin } {
     fail "the band stands [expr { double([$core yMax] - $band_top) / $dbu }] um below the north edge"
   }
-  if { $band_top - $band_bottom > $tallest } {
+  # the two memories of a stack stand up to 2 um apart
+  if { $band_top - $band_bottom > $tallest + 2 * $dbu } {
     fail "band macros do not form one band"
   }
 }

@@ -86,6 +86,11 @@ scheme = "qualified"
 from = ["u_apb.load_session*", "u_apb.load_key_len*", "u_apb.load_destroy", "u_apb.g_key*.key_word*"]
 reason = "load command and key words, held by the APB side while its request is high and captured when the synchronized request rises"
 
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "hdr_data[106]", "hdr_data[107]", "hdr_data[108]", "hdr_data[109]", "hdr_data[110]", "hdr_data[111]", "hdr_data[112]", "hdr_data[113]", "hdr_data[114]", "hdr_data[115]", "hdr_data[116]", "hdr_data[117]", "hdr_data[118]", "hdr_data[119]", "hdr_data[120]", "hdr_data[121]", "hdr_data[122]", "hdr_data[123]", "hdr_data[124]", "hdr_data[125]", "hdr_data[126]", "hdr_data[127]"]
+reason = "reserved header bits 127:106 and the byte offset of the word-aligned APB address, which the interface ignores"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

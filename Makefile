@@ -38,11 +38,17 @@ place: synth
 
 cts: synth
 	$(FLOW_AFTER_SYNTH) cts
+	$(MAKE) --no-print-directory $(RESULTS)/4_cts.shift
 
-route: synth
+# shift-mode repair on the built tree, which rewrites 4_cts.odb in place
+$(RESULTS)/4_cts.shift: $(RESULTS)/4_cts.odb flow/shift_repair.tcl flow/config.mk $(wildcard constraints/*.sdc)
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/shift_repair.tcl RUN_LOG_NAME_STEM=4_2_shift_repair
+	touch $@
+
+route: cts
 	$(FLOW_AFTER_SYNTH) route
 
-final: synth
+final: route
 	$(FLOW_AFTER_SYNTH) finish
 
 BUMP_SOURCES ?= $(BUILD)/bump_sources.toml

@@ -50,6 +50,11 @@ export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/before_clock_tree.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/after_clock_tree.tcl
 export HOLD_SLACK_MARGIN = 10
 
+# shift-mode repair after the tree: scan enable slews and chain-link hold
+export SHIFT_SDC = $(PROJECT_ROOT)/constraints/tunny_aead.shift.sdc
+export SHIFT_SLEW_MARGIN = 15
+export SHIFT_HOLD_MARGIN = 10
+
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

@@ -25,5 +25,16 @@ buffers, and the tree's report still reads setup WNS -372 ps and hold WNS
   against a 320 ps limit;
 * hold: from ``hdr_data[83]`` to the header skid, an input port path.
 
-Neither cause has been worked on; the run only measured. Routing was not
-started.
+Neither figure holds. The tree step's report was written from a state of
+the database before the repair had finished: its worst path runs through a
+NAND2xp67 and buffers that the final database no longer has. A timing
+session on the saved database of run c1, with the same constraints and
+placement parasitics, reads setup +11.7 ps and hold +17.3 ps at SS, and the
+same enable path meets with 189.6 ps to spare::
+
+    u_rst_sync.u_sync.q$_DFF_P_/QN             389.3
+    _145027_/Y (NAND2x2_ASAP7_75t_SL)          552.0
+    u_orderer.g_counter[2].u_count_gate.u_icg/ENA   arrival 668.1  required 857.7
+
+Later runs judge the tree by that session and by sign-off, not by the tree
+step's report.

@@ -3,8 +3,12 @@ Runs
 
 Each row is one run of the flow at full size. Slack is setup at SS with the
 5% derate and 21 ps uncertainty, in ps; at placement the clocks are ideal and
-the wires estimated. Area is standard cells without macros, in um2. A record
-of each run that decided something follows the table.
+the wires estimated, and from the tree on it is the flow's own figure over
+both corners (sign-off's figures are in the records). Hold is the flow's
+worst hold slack, or its count of misses. Overflow counts global-route edges
+over their real track supply, and DRC the detailed router's violations.
+Area is standard cells without macros, in um2. A record of each run that
+decided something follows the table.
 
 ===  ==========  ==========  ======  =======  ======  ========  ===  =========  =======================================
 run  commit      stage       WNS     TNS      hold    overflow  DRC  cell area  record
@@ -16,7 +20,11 @@ p1   747336c     placement   -38.3   -1,440   \-      \-        \-   15,220     
 pa   055f26e     placement   -58.9   -1,546   \-      \-        \-   \-         `Timing fixes to the second placement`_
 pb   1824366     placement   -127.0  -33,394  \-      \-        \-   \-         `Timing fixes to the second placement`_
 p2   3e4c271     placement   -25.4   -208     \-      \-        \-   16,001     `Timing fixes to the second placement`_
-c1   3e4c271     clock tree  -372.0  -28,120  -306.8  \-        \-   \-         `First clock tree trial`_
+c1   3e4c271     clock tree  +11.7   0        +17.3   \-        \-   \-         `First clock tree trial`_
+r1   ef8834c     GDS         +8.9    0        \-      0         132  16,949     `First routing and the first complete sign-off`_
+r3   a476127     route       +12.0   0        \-      0         0    17,009     `First routing and the first complete sign-off`_
+r4   55b1a7d     GDS         +18.5   0        \-      0         0    16,913     `First routing and the first complete sign-off`_
+r5   1fadf3a     GDS         +7.8    0        0 miss  0         0    16,878     `First routing and the first complete sign-off`_
 ===  ==========  ==========  ======  =======  ======  ========  ===  =========  =======================================
 
 .. include:: trial_synthesis.rst
@@ -24,6 +32,7 @@ c1   3e4c271     clock tree  -372.0  -28,120  -306.8  \-        \-   \-         
 .. include:: first_bench.rst
 .. include:: second_placement.rst
 .. include:: first_clock_tree.rst
+.. include:: first_route.rst
 
 Continuous integration
 ----------------------

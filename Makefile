@@ -76,7 +76,7 @@ SIGNOFF_JOBS ?= 4
 FLOW_REPORTS := $(BUILD)/reports/asap7/tunny_aead/base
 
 ci-bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench,mutants --out $(CI_BUILD)/bench
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench,mutants,coverage --out $(CI_BUILD)/bench
 
 ci-place: place
 

@@ -265,6 +265,15 @@ west to east. Pins: headers and payload west, output, completions and
 acknowledgments east (M4), APB, scan, clocks and resets south (M5). Signals
 use M1 to M7; M8 and M9 carry power only.
 
+The size follows from the scan netlist at the floorplan. Its cells and
+macros cover 30,229 um2 (15,482 um2 of standard cells and taps and
+14,747 um2 of SRAMs), so 63% asks for a core of 47,982 um2. At 1.4:1 that
+is 259.2 x 185.1 um, which rounds down to whole rows and sites as
+258.93 x 184.95 um (47,889 um2, 63.1%). A margin of 1.08 um on every side
+gives a die of 261.09 x 187.11 um (48,853 um2). The two SRAMs of each
+release stack stand 1.06 um apart, because the router can't reach a pin at
+a shared edge.
+
 Power
 -----
 
@@ -282,6 +291,13 @@ Clock tree
 The ``clk`` pin lies at the middle of the south edge. Insertion delay at SS
 is at most 380 ps to every register and SRAM clock pin, with the SRAM clock
 pins on the register tree. Trunks route on M5 to M7.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 0c0fd2a, the last change to ``rtl/`` (its last
+functional change is 3e4c271). A later change to the RTL must name its
+reason in its commit: a report, a review finding or a failing test.
 
 Test
 ----

@@ -1140,6 +1140,32 @@ module tunny_tb;
       bench_fail("a key load across a core reset did not restart");
     sessions[pool[5]].collapse(r.final_state);
 
+    // destroy restarted after a core reset
+    // the core reset ends a cycle later in each round, so the APB reset drops the restarted destroy at each of its steps
+    for (int k = 0; k < 24; k++) begin
+      @(negedge clk);
+      rst_n = 1'b0;
+      apb_write(LOAD, load_word(pool[5], 2'd0, 1'b1));
+      fork
+        apb_reset(4);
+        begin
+          @(negedge pclk);
+          cycles(k);
+          rst_n = 1'b1;
+          regs.core_reset_released();
+        end
+      join
+      wait_core_ready();
+      wait_load_done(reads);
+      probe(pool[5], state);
+      if (sessions[pool[5]].now().valid)
+        bench_fail($sformatf("a destroy dropped by an APB reset (round %0d) left its session valid", k));
+      load_key(pool[5], 2'd0, rng.wide());
+      probe(pool[5], state);
+      if (!sessions[pool[5]].now().valid)
+        bench_fail($sformatf("a load after a dropped destroy (round %0d) did not run", k));
+    end
+
     // a longer core reset with traffic afterwards
     burst(20);
     cycles(200);

@@ -18,10 +18,13 @@ FINAL_SPEF ?= $(CHECK_RESULTS)/6_final.spef
 CHAIN_REPORT ?= $(CHECK_REPORTS)/scan_chains.rpt
 XCHECK_SOURCES ?= $(sort $(wildcard rtl/*.sv))
 LATENCY_LIMIT ?= 380
+IR_DIR ?= build/signoff/tunny_aead/ir
+IR_SCALE ?= 1.25
+IR_LIMIT_MV ?= 19
 
-.PHONY: checks check-floorplan check-utilization check-slvt check-clock check-scan check-xcheck check-cases
+.PHONY: checks check-floorplan check-utilization check-slvt check-clock check-scan check-xcheck check-ir check-cases
 
-checks: check-floorplan check-utilization check-slvt check-clock check-scan check-xcheck
+checks: check-floorplan check-utilization check-slvt check-clock check-scan check-xcheck check-ir
 
 $(CHECK_BUILD)/cells.v: scripts/cell_models.py
 	mkdir -p $(dir $@)
@@ -53,6 +56,14 @@ check-clock:
 	$(call clock_latency,FF,func)
 	$(call clock_latency,SS,shift)
 	$(call clock_latency,FF,shift)
+
+# static IR of both rails from the sign-off voltage files, scaled to IR_SCALE times the load
+ir_map = python3 scripts/ir_map.py --vdd $(1) --vss $(2) --scale $(IR_SCALE) --limit-mv $(IR_LIMIT_MV) \
+	--vdd-png $(CHECK_BUILD)/$(3)_vdd.png --vss-png $(CHECK_BUILD)/$(3)_vss.png
+
+check-ir:
+	mkdir -p $(CHECK_BUILD)
+	$(call ir_map,$(IR_DIR)/VDD.voltage.csv,$(IR_DIR)/VSS.voltage.csv,ir)
 
 # simulations
 check-scan: $(CHECK_BUILD)/cells.v
@@ -87,4 +98,8 @@ check-cases: $(CHECK_BUILD)/cells.v
 	grep -q "FAIL 3 hold misses" $(CHECK_BUILD)/layout_bad.log
 	grep -q "FAIL 2 router violations" $(CHECK_BUILD)/layout_bad.log
 	grep -q "unrouted nets, such as" $(CHECK_BUILD)/layout_bad.log
-	@echo "check-cases: 7 passed, 0 failed"
+	! $(call ir_map,tests/cases/ir_bounce_vdd.csv,tests/cases/ir_bounce_vss.csv,ir_bad) > $(CHECK_BUILD)/ir_bad.log 2>&1
+	grep -q "ir VSS: worst drop 20.5 mV at 1.25x (12.0, 3.8 um), limit 19 mV, FAIL" $(CHECK_BUILD)/ir_bad.log
+	! $(call ir_map,tests/cases/ir_malformed_vdd.csv,tests/cases/ir_bounce_vss.csv,ir_bad) > $(CHECK_BUILD)/ir_parse.log 2>&1
+	grep -q "ir_malformed_vdd.csv line 4: cannot parse" $(CHECK_BUILD)/ir_parse.log
+	@echo "check-cases: 9 passed, 0 failed"

@@ -51,7 +51,7 @@ route: cts
 final: route
 	$(FLOW_AFTER_SYNTH) finish
 
-BUMP_SOURCES ?= $(BUILD)/bump_sources.toml
+BUMP_SOURCES ?= signoff/tunny_aead.bumps.toml
 
 # supply feed points under the bumps, for sign-off
 bumps: floorplan

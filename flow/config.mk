@@ -48,7 +48,8 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/before_clock_tree.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/after_clock_tree.tcl
-export HOLD_SLACK_MARGIN = 10
+# input-port hold paths lost up to 11 ps between global and detailed routing
+export HOLD_SLACK_MARGIN = 15
 
 # shift-mode repair after the tree: scan enable slews and chain-link hold
 export SHIFT_SDC = $(PROJECT_ROOT)/constraints/tunny_aead.shift.sdc

@@ -84,7 +84,8 @@ foreach {lower upper} $release {
 }
 
 # completion orderer in the south-east corner, in R0 with its clock and control pins at the top, next to the logic
-set x $core_right
+# the register files stand 16.2 um in from the east edge, nearer the VDD bumps at x = 225 um, which leaves the strip wide enough for taps.
+set x [expr {$core_right - 16.2}]
 foreach name [lreverse $orderer] {
     set x [expr {$x - $orderer_width}]
     place_on_track $name $x $core_bottom R0

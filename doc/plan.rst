@@ -260,7 +260,8 @@ edge, west to east the six session SRAMs and the release buffer as four
 stacks of two, each facing its pins west into a channel for hold buffers,
 flipped (MX) so that clock and control pins lie nearest the logic. The three
 register files stand in the south-east corner beside the completion and
-acknowledgment pins. The logic fills the south band in data-flow order from
+acknowledgment pins, 16.2 um in from the east edge so that they lie nearer a
+column of VDD bumps. The logic fills the south band in data-flow order from
 west to east. Pins: headers and payload west, output, completions and
 acknowledgments east (M4), APB, scan, clocks and resets south (M5). Signals
 use M1 to M7; M8 and M9 carry power only.
@@ -280,8 +281,12 @@ Power
 VDD and VSS bumps each lie on a 50 um array over the block, the VSS array
 offset by 25 um in both directions. Each bump is assumed to sit on a 16 um
 pad and to feed its rail where its M9 straps cross under the pad. The grid
-runs M1 and M2 rails, M5 to M7 straps and an M8 and M9 mesh, with extra
-straps over the round units. Static IR drop is analysed at TT with the
+runs M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, M7 straps of each
+rail every 5.4 um, and an M8 and M9 mesh of 1.5 um straps at a 5 um pitch,
+the densest that the wide-metal spacing allows. The memories have M5 and M6
+straps of their own over their M4 supply pins, at 2.7 um on the register
+files, and the core grid keeps 1 um clear of them. The round units needed no
+straps beyond the core grid. Static IR drop is analysed at TT with the
 power-virus activity and each SRAM at 3.0, 2.0 or 1.2 mW (estimates), and is
 held to 15.2 mV (2.17% of 0.70 V), which is 19 mV at 1.25 times the load.
 

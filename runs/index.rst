@@ -25,6 +25,9 @@ r1   ef8834c     GDS         +8.9    0        \-      0         132  16,949     
 r3   a476127     route       +12.0   0        \-      0         0    17,009     `First routing and the first complete sign-off`_
 r4   55b1a7d     GDS         +18.5   0        \-      0         0    16,913     `First routing and the first complete sign-off`_
 r5   1fadf3a     GDS         +7.8    0        0 miss  0         0    16,878     `First routing and the first complete sign-off`_
+d1   \-          GDS         +9.6    0        0 miss  0         0    \-         `Static IR drop`_
+e1   \-          GDS         +9.8    0        1 miss  0         0    \-         `Static IR drop`_
+f1   28984ca     GDS         +7.7    0        0 miss  0         0    17,021     `Static IR drop`_
 ===  ==========  ==========  ======  =======  ======  ========  ===  =========  =======================================
 
 .. include:: trial_synthesis.rst
@@ -33,6 +36,7 @@ r5   1fadf3a     GDS         +7.8    0        0 miss  0         0    16,878     
 .. include:: second_placement.rst
 .. include:: first_clock_tree.rst
 .. include:: first_route.rst
+.. include:: ir_drop.rst
 
 Continuous integration
 ----------------------

@@ -17,7 +17,7 @@ FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 	WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES)
 FLOW_AFTER_SYNTH := $(FLOW) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place cts route final bumps def picture ci signoff clean
+.PHONY: synth floorplan place cts route final bumps def picture ir-maps ci signoff clean
 
 synth: $(RESULTS)/1_2_yosys.v
 
@@ -138,6 +138,10 @@ signoff: final bumps
 
 clean:
 	rm -rf $(BUILD)
+
+# the README's IR maps, from the last sign-off run
+ir-maps: check-ir
+	cp $(CHECK_BUILD)/ir_vdd.png $(CHECK_BUILD)/ir_vss.png doc/
 
 # the README's picture, reduced from the routed layout
 doc/layout.png: $(BUILD)/6_final.png

@@ -30,6 +30,26 @@ e1   \-          GDS         +9.8    0        1 miss  0         0    \-         
 f1   28984ca     GDS         +7.7    0        0 miss  0         0    17,021     `Static IR drop`_
 ===  ==========  ==========  ======  =======  ======  ========  ===  =========  =======================================
 
+Sign-off runs
+-------------
+
+Each row is one run of ``signoff run``, complete or with ``--only``. The
+partial runs were made on layouts that the table above names.
+
+====  ========  ======  =====================  ==================================================
+run   commit    layout  checks                 outcome
+====  ========  ======  =====================  ==================================================
+sf1   a476127   r3      all                    20 passed; structure, macros, grid, ir, drc, lvs,
+                                               slack, electrical and record failed
+sc1   1fadf3a   r5      slack, electrical      both passed: setup +15.3 ps, hold +7.4 ps
+sf2   91709e9   r5      all                    27 passed; ir failed (166 mV VDD, 240 mV VSS)
+sd1   \-        d1      grid, power, ir        ir failed (44.4 mV, 23.6 mV)
+se1   \-        e1      grid, power, ir,       ir failed on VDD (26.3 mV); hold -1.0 ps at SS
+                        slack
+sp1   28984ca   f1      grid, placement,       all passed: IR 10.8 mV VDD, 13.0 mV VSS; setup
+                        power, ir, slack       +18.0 ps, hold +2.5 ps
+====  ========  ======  =====================  ==================================================
+
 .. include:: trial_synthesis.rst
 .. include:: first_placement.rst
 .. include:: first_bench.rst

@@ -10,70 +10,118 @@ acknowledged each request. Keys are loaded over APB on their own clock. The
 block holds 17 SRAM macros: six for the session table, eight for the release
 buffer and three register files for the completion orderer.
 
-![placed layout](doc/layout.png)
+![routed layout](doc/layout.png)
 
-The picture (`make doc/layout.png`) is the placed layout of run p2 (commit
-3e4c271): the SRAM band along the north edge, the register files in the
-south-east corner, the AES round units as the clusters in the west half of
-the logic band.
+The picture (`make doc/layout.png`) is the routed layout of run f1 (commit
+28984ca), without the supply mesh: the SRAM band along the north edge, the
+register files near the south-east corner, the logic and its wiring in the
+south band.
 
 ## Status
 
-The design is not signed off. The RTL and the testbench are complete at full
-size, the bench passes with every goal met, and the flow runs through
-placement with scan stitched. Clock tree, routing, GDS and the complete
-sign-off run have not been done yet, so timing, power, IR drop, DRC and LVS
-are not signed off.
+The design is not signed off yet: the last complete run of `signoff` is
+described below, and no run has given SIGNOFF PASS. The RTL is frozen at
+commit 0c0fd2a (doc/plan.rst, section RTL freeze).
+
+The complete run sf2 (commit 91709e9, layout r5) passed 27 of 28 checks,
+DRC, LVS, timing in both modes at SS, TT and FF, equivalence, gate-level
+simulation, coverage and mutants among them. It failed static IR, at the
+register files. Runs d1, e1 and f1 then changed the power grid and moved
+the register files, and sign-off's grid, placement, power, IR and slack
+checks pass on f1 (run sp1). The complete run on that layout is sf3;
+`runs/index.rst` gives its outcome.
 
 | target | required | measured | run (commit) |
 |---|---|---|---|
-| clock at SS | 690 ps | placed setup WNS -25.4 ps, TNS -208 ps (ideal clocks, before timing repair) | p2 (3e4c271) |
-| size | about 85,000 instances | 96,576 cells after synthesis, 103,305 standard cells placed | p2 |
-| SRAM macros | 17 | 17 | p2 |
-| outline | 1.4:1 at 63% starting utilization | 258.93 x 184.95 um core, 63.1% | p2 |
-| SLVT share | at most 32% | 7.1% | p2 |
-| scan | 16 balanced chains | 16 chains of 1,212 to 1,213 flops | p2 |
-| equivalence | placed netlist equal to the RTL | proved (scan held off) | p2 |
-| AES-128 encrypt rate | at least 990 beats per 1000 cycles | 1000 | b3 (3e4c271) |
-| AES-128 decrypt rate | at least 990 beats per 1000 cycles | 996 | b3 |
-| AES-256 workload rate | at least 660 beats per 1000 cycles | 666 | b3 |
-| tag latency | at most 12 cycles | 11 | b3 |
-| insertion delay | at most 380 ps | 372.3 ps at SS (an SRAM clock pin), 350.6 ps to registers, first tree trial with estimated parasitics; its timing is not closed | c1 (3e4c271) |
-| static IR drop | at most 19 mV at 1.25 times the power virus | not measured | |
+| clock at SS | 690 ps | setup +18.0 ps, hold +2.5 ps (FF) over func and shift at SS, TT and FF | sp1 (28984ca) |
+| size | about 85,000 instances | 96,559 cells after synthesis, 112,330 placed | sf2 (91709e9) |
+| SRAM macros | 17 | 17 | sf2 |
+| outline | 1.4:1 at 63% starting utilization | core 258.93 x 184.95 um (47,889 um2) at 63.1%, die 261.09 x 187.11 um (48,853 um2) | f1 |
+| final utilization | | 66.9% of the core | f1 |
+| layers | signals M1 to M7, power only on M8 and M9 | 0 signal nets on M8 or M9 | f1 |
+| insertion delay | at most 380 ps | 377.2 ps at SS (an SRAM clock pin), 331.8 ps to registers; skew at all sinks 123.5 ps, at the registers 37.7 ps | f1 |
+| SLVT share | at most 32% | 14.2% of 117,415 cells | f1 |
+| scan | 16 chains, lengths within one flop | 16 chains of 1,212 to 1,213 flops, flushed in simulation | f1 |
+| static IR drop | at most 19 mV at 1.25 times the power virus | VDD 13.5 mV, VSS 16.3 mV at 1.25 times (10.8 and 13.0 mV at 1.0 times) | sp1 (28984ca) |
+| power | | 162.8 mW on the workload at TT, 118.0 mW of it the SRAM estimates | sp1 |
+| router violations | none | 0 | f1 |
+| DRC and LVS | clean | DRC 0 (258 rules), LVS clean | sf2 |
+| AES-128 encrypt rate | at least 990 beats per 1000 cycles | 1000 | sf2 |
+| AES-128 decrypt rate | at least 990 beats per 1000 cycles | 996 | sf2 |
+| AES-256 workload rate | at least 660 beats per 1000 cycles | 666 | sf2 |
+| tag latency | at most 12 cycles | 11 | sf2 |
+| coverage | 90% of lines and branches | lines 99.9%, branches 99.5% | sf2 |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | sf2 |
 
-Bench figures come from `signoff run --only design,bench` (run b3); the
-mutant check passed on run m3 (28 of 30, 17 of 20) with five survivors,
-listed with what was found about each in `runs/index.rst`. CI (`make ci`)
-passed all seven steps on clean clones of commits bfc3d0c and 1677477. The same twelve bench runs also pass in the four-state
-simulator (`make bench-sim`), and the unit benches pass (`make unit`).
+Runs named sf are sign-off runs; r, d, e and f are flow runs, described in
+`runs/index.rst` with their report excerpts. Utilization, insertion delay,
+skew, SLVT share, chains and the IR maps come from the project's own scripts
+(`make checks`) on f1 and sp1. The SRAM and
+register-file timing and power come from typical-only views with the
+specification's power estimates, so every figure that rests on them is an
+estimate.
 
-Open items with their figures are listed in `signoff/pending` and
-`tb/pending`. The run records are in `runs/`.
+The design is one flat level, so a flat-timing script across a hierarchy
+has nothing to join and the project has none.
+
+The IR maps of both rails at 1.25 times the load (`make ir-maps`, from
+run sp1):
+
+![VDD drop at 1.25 times the load](doc/ir_vdd.png)
+![VSS bounce at 1.25 times the load](doc/ir_vss.png)
+
+Open items with their figures are listed in `signoff/pending`. The mutant
+survivors and the coverage misses, with what was found about each, are in
+`runs/index.rst`.
+
+## Sign-off and own checks
+
+The machine's `signoff` command is the project's sign-off and is needed to
+build and check it; only SIGNOFF PASS counts as signed off. Its
+configuration is `signoff/tunny_aead.toml`, which includes the locked limits
+and the bump feed points (`signoff/tunny_aead.bumps.toml`, written by
+`make bumps`). The project's own scripts measure what the command doesn't:
+
+| check | script | target |
+|---|---|---|
+| starting and final utilization | `scripts/utilization.py` | `make check-utilization` |
+| insertion delay and skew at all sinks, every corner and mode | `scripts/clock_latency.tcl` | `make check-clock` |
+| SLVT share | `scripts/slvt_share.py` | `make check-slvt` |
+| outline, keep-outs, pin sides, macro orientation, chains and their balance, routing layers, the scan enable tree | `scripts/check_floorplan.tcl` | `make check-floorplan` |
+| scan shift through every chain of the routed netlist | `tb/scan_tb.sv` | `make check-scan` |
+| no control output unknown after reset, in four states | `tb/xcheck_tb.sv` | `make check-xcheck` |
+| IR maps of VDD and VSS at 1.25 times the load, worst drop in mV | `scripts/ir_map.py` | `make check-ir` |
+| slack, endpoints, macros, supplies, router violations and open nets against `signoff/pending` | `scripts/check_layout.tcl` | CI steps placed and routed |
+
+Each of them fails on its bad input in `make check-cases`.
 
 ## Building
 
 The project needs the ASAP7 platform of OpenROAD-flow-scripts (`FLOW_HOME`),
-the sign-off command `signoff`, and the synthesis, layout, simulation and
+the `signoff` command, and the synthesis, layout, simulation and
 equivalence tools named in `tools/README.rst`, which also gives their
 versions and the step each runs.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off of the design and bench, the flow at full size as far as it goes, the early sign-off on the placed design, the floorplan and scan check, and equivalence of the last netlist with the RTL |
-| `make place` | synthesis, floorplan and placement in `build/flow` |
-| `make checks` | the project's own checks on the last layout |
+| `make ci` | the test command: bench, mutants and coverage in sign-off, the flow at full size through detailed routing to GDS, the early sign-off on the placed design, the floorplan and scan check, the bad-input cases, the placed and routed layout checks, and equivalence of the routed netlist with the RTL |
+| `make signoff` | every result from a clean checkout to GDS, the complete sign-off run and the project's own checks |
+| `make final` | synthesis, floorplan, placement, clock tree, shift-mode repair, routing and GDS in `build/flow` |
+| `make checks` | the project's own checks on the last layout and sign-off run |
 | `make unit` | the unit testbenches in the simulator |
 | `make bench-sim` | the top-level bench runs in the four-state simulator |
-| `make equivalence` | the last netlist of the flow against the RTL |
+| `make equivalence` | the routed netlist against the RTL |
 | `make check-cases` | each own check on a bad input, expecting its failure |
-| `make picture` | the layout picture of the placed design |
+| `make picture` | the picture of the routed layout |
 
-`build/` is kept outside the checkout (a link to a cache folder) and is
-never committed.
+The flow runs in about 3.5 minutes on eight threads and repeats exactly at
+that thread count; a complete sign-off run takes about an hour, most of it
+in DRC. `build/` is kept outside the checkout (a link to a cache folder)
+and is never committed.
 
 ## Documents
 
-- `doc/plan.rst`: the design specification, with floorplan and clocking
+- `doc/plan.rst`: the design specification, with floorplan, power grid and clocking
 - `doc/interface.rst`: ports, registers and what they do
 - `doc/design_review.rst`: the review of the plan and what covers each case
 - `doc/integration.rst`: notes for chip integration

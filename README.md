@@ -61,6 +61,12 @@ register-file timing and power come from typical-only views with the
 specification's power estimates, so every figure that rests on them is an
 estimate.
 
+The outline follows from the scan netlist at the floorplan: 30,229 um2 of
+cells and macros at 63% asks for 47,982 um2 of core, which at 1.4:1 is
+259.2 x 185.1 um, rounded down to whole rows and sites as 258.93 x
+184.95 um. With a 1.08 um margin on every side the die is 261.09 x
+187.11 um, 48,853 um2 (doc/plan.rst, section Floorplan).
+
 The design is one flat level, so a flat-timing script across a hierarchy
 has nothing to join and the project has none.
 

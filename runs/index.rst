@@ -101,3 +101,28 @@ it (commit f102378). Run m3 (CI on a clean clone of commit bfc3d0c) caught
 it: 28 of 30 over all modules and 17 of 20 in control logic, with survivors
 0, 26, 90, 107 and 109 left. Numbers 0, 26 and 109 point at a queue entry that may be unreachable,
 which is a question for the RTL rather than the bench.
+
+The complete run sf2 drew the same 30 and 20 mutants and caught the same
+28 and 17.
+
+Coverage misses
+---------------
+
+Run sf2 covered 1,416 of 1,418 lines (99.9%) and 764 of 768 branches
+(99.5%). A scenario added to ``test=resets`` after it (commit f785aa8)
+reaches the destroy that is given up while it clears a session. These stay
+unreached, and no exclusion is listed for them:
+
+======================================  =====================================================================
+place                                   finding
+======================================  =====================================================================
+``tunny_output.sv:433-434``, a drop     ``drop`` is set only in the cycle after the empty beat of a failed held
+without an advance                      decrypt, when the request's boundary has already entered its queue, so
+                                        the head request always advances then (by reading of the RTL)
+``tunny_combiner.sv:204``, an end       the length block leaves with the last AAD word of a request without
+word that pads an open block after      payload, the last payload word, the first tag word or the end word, and
+the lengths were sent                   the realigner sends no AAD or payload word after it (by reading of the
+                                        RTL)
+``tunny_reset_sync.sv:20``, the scan    only scan mode reaches it, and the interface gives no timing for a
+bypass                                  reset in scan mode, so no bench run drives it
+======================================  =====================================================================

@@ -103,7 +103,7 @@ it: 28 of 30 over all modules and 17 of 20 in control logic, with survivors
 which is a question for the RTL rather than the bench.
 
 The complete run sf2 caught 28 of 30 and 17 of 20 as well, on the same RTL
-(the draw depends only on the RTL's text).
+and with the same draw.
 
 Coverage misses
 ---------------

@@ -102,8 +102,7 @@ it: 28 of 30 over all modules and 17 of 20 in control logic, with survivors
 0, 26, 90, 107 and 109 left. Numbers 0, 26 and 109 point at a queue entry that may be unreachable,
 which is a question for the RTL rather than the bench.
 
-The complete run sf2 caught 28 of 30 and 17 of 20 as well, on the same RTL
-and with the same draw.
+The complete run sf2 caught 28 of 30 and 17 of 20 as well, on the same RTL.
 
 Coverage misses
 ---------------

@@ -86,6 +86,24 @@ check_setup -unconstrained_endpoints -verbose > $listing
 set channel [open $listing]
 set endpoints [lsearch -all -inline -regexp [split [read $channel] "\n"] {^\s+\S}]
 close $channel
+
+# an input port that drives nothing is listed as well, once the flow has taken its dangling buffer away
+set unread {}
+set kept {}
+foreach pin $endpoints {
+  set name [string trim $pin]
+  set port [$block findBTerm $name]
+  if { $port ne "NULL" && [$port getIoType] eq "INPUT"
+       && ([$port getNet] eq "NULL" || [llength [[$port getNet] getITerms]] == 0) } {
+    lappend unread $name
+  } else {
+    lappend kept $pin
+  }
+}
+if { [llength $unread] > 0 } {
+  puts "  [llength $unread] input ports drive nothing and time no path: [join $unread {, }]"
+}
+set endpoints $kept
 set summary "[llength $endpoints] unconstrained endpoints"
 if { [llength $endpoints] > 0 } {
   append summary ", such as [join [lmap pin [lrange $endpoints 0 4] { string trim $pin }] {, }]"

@@ -92,12 +92,13 @@ check-cases: $(CHECK_BUILD)/cells.v
 	! $(call simulate,xcheck_tb,tb/xcheck_tb.sv tests/cases/xcheck_unreset.sv,$<) > $(CHECK_BUILD)/xcheck_bad.log 2>&1
 	grep -q "control outputs unknown after reset" $(CHECK_BUILD)/xcheck_bad.log
 	! STAGE=routed PENDING=/dev/null REPORT=tests/cases/finish_bad.rpt DRC_REPORT=tests/cases/route_drc_bad.rpt \
-		LIBERTY_FILES="$(call corner_liberty,SS)" DESIGN_DB=$(CHECK_RESULTS)/3_place.odb SDC=$(CHECK_RESULTS)/3_place.sdc \
+		LIBERTY_FILES="$(call corner_liberty,SS)" DESIGN_DB=$(CHECK_RESULTS)/3_place.odb SDC=tests/cases/clock_only.sdc \
 		WORK_DIR=$(CHECK_BUILD) $(OPENROAD_EXE) -exit scripts/check_layout.tcl > $(CHECK_BUILD)/layout_bad.log 2>&1
 	grep -q "FAIL worst setup slack -12.50 ps" $(CHECK_BUILD)/layout_bad.log
 	grep -q "FAIL 3 hold misses" $(CHECK_BUILD)/layout_bad.log
 	grep -q "FAIL 2 router violations" $(CHECK_BUILD)/layout_bad.log
 	grep -q "unrouted nets, such as" $(CHECK_BUILD)/layout_bad.log
+	grep -q "FAIL [0-9]* unconstrained endpoints, such as" $(CHECK_BUILD)/layout_bad.log
 	! $(call ir_map,tests/cases/ir_bounce_vdd.csv,tests/cases/ir_bounce_vss.csv,ir_bad) > $(CHECK_BUILD)/ir_bad.log 2>&1
 	grep -q "ir VSS: worst drop 20.5 mV at 1.25x (12.0, 3.8 um), limit 19 mV, FAIL" $(CHECK_BUILD)/ir_bad.log
 	! $(call ir_map,tests/cases/ir_malformed_vdd.csv,tests/cases/ir_bounce_vss.csv,ir_bad) > $(CHECK_BUILD)/ir_parse.log 2>&1

@@ -61,6 +61,16 @@ sp1   28984ca   f1      grid, placement,       all passed: IR 10.8 mV VDD, 13.0 
 Continuous integration
 ----------------------
 
+``.ci/run`` with an empty ``HOME`` on a fresh clone of commit 671aef6
+passed all nine steps in 17.4 minutes: bench, mutants and coverage 518 s,
+placement 70 s, early sign-off 226 s, floorplan 17 s, bad-input cases 14 s,
+placed checks 4 s, the flow through detailed routing to GDS 155 s, routed
+checks 6 s and equivalence of the routed netlist 34 s. The run before it,
+on commit 86720a1, failed its routed step on 24 input ports that drive
+nothing, which the layout check then learned to name apart.
+
+Earlier, with the flow ending at placement:
+
 ``.ci/run`` with an empty ``HOME`` on a fresh clone passed all seven steps
 three times: at commit a28f5ac in about 14 minutes, at commit 1677477 with
 the same figures and mutant survivors as m3, and at commit bfc3d0c (bench

@@ -48,6 +48,8 @@ se1   \-        e1      grid, power, ir,       ir failed on VDD (26.3 mV); hold 
                         slack
 sp1   28984ca   f1      grid, placement,       all passed: IR 10.8 mV VDD, 13.0 mV VSS; setup
                         power, ir, slack       +18.0 ps, hold +2.5 ps
+sf3   86720a1   f1      all                    SIGNOFF PASS: 28 passed, 6 not applicable; the
+                                               record written to runs/signoff.csv
 ====  ========  ======  =====================  ==================================================
 
 .. include:: trial_synthesis.rst
@@ -57,6 +59,11 @@ sp1   28984ca   f1      grid, placement,       all passed: IR 10.8 mV VDD, 13.0 
 .. include:: first_clock_tree.rst
 .. include:: first_route.rst
 .. include:: ir_drop.rst
+
+Run sf3 took 58 minutes with four jobs. DRC ended 53 minutes in, with 0
+violations, and the mutants last. Its survivors among the mutants are 0,
+26, 90, 107 and 109, those of m3, and coverage reached 1,416 of 1,418 lines
+and 765 of 768 branches.
 
 Continuous integration
 ----------------------

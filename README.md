@@ -19,44 +19,45 @@ south band.
 
 ## Status
 
-The design is not signed off yet: the last complete run of `signoff` is
-described below, and no run has given SIGNOFF PASS. The RTL is frozen at
-commit 0c0fd2a (doc/plan.rst, section RTL freeze).
-
-The complete run sf2 (commit 91709e9, layout r5) passed 27 of 28 checks,
-DRC, LVS, timing in both modes at SS, TT and FF, equivalence, gate-level
-simulation, coverage and mutants among them. It failed static IR, at the
-register files. Runs d1, e1 and f1 then changed the power grid and moved
-the register files, and sign-off's grid, placement, power, IR and slack
-checks pass on f1 (run sp1). The complete run on that layout is sf3;
-`runs/index.rst` gives its outcome.
+The block is signed off: the complete run sf3 of `signoff run
+signoff/tunny_aead.toml` on the routed layout and GDS of run f1 (commit
+86720a1, layout from commit 28984ca) ended in SIGNOFF PASS, with 28 checks
+passed and six not applicable: no frozen database, no antenna rules in the
+kit, no rebuilt views, no hardened sub-blocks, no faults of the project's
+own, and the record, which this run wrote to `runs/signoff.csv` rather than
+compared. Both modes, `func` and `shift`, were
+timed at SS, TT and FF with extracted parasitics. Static IR was fed at the
+bump points of the plan with the workload run's activity. The RTL is frozen
+at commit 0c0fd2a (doc/plan.rst, section RTL freeze).
 
 | target | required | measured | run (commit) |
 |---|---|---|---|
-| clock at SS | 690 ps | setup +18.0 ps, hold +2.5 ps (FF) over func and shift at SS, TT and FF | sp1 (28984ca) |
-| size | about 85,000 instances | 96,559 cells after synthesis, 112,330 placed | sf2 (91709e9) |
-| SRAM macros | 17 | 17 | sf2 |
+| clock at SS | 690 ps | setup +18.0 ps at SS; hold +2.5 ps at FF; func and shift at SS, TT and FF | sf3 (86720a1) |
+| size | about 85,000 instances | 96,559 cells after synthesis, 117,415 placed | sf3 |
+| SRAM macros | 17 | 17 | sf3 |
 | outline | 1.4:1 at 63% starting utilization | core 258.93 x 184.95 um (47,889 um2) at 63.1%, die 261.09 x 187.11 um (48,853 um2) | f1 |
 | final utilization | | 66.9% of the core | f1 |
 | layers | signals M1 to M7, power only on M8 and M9 | 0 signal nets on M8 or M9 | f1 |
 | insertion delay | at most 380 ps | 377.2 ps at SS (an SRAM clock pin), 331.8 ps to registers; skew at all sinks 123.5 ps, at the registers 37.7 ps | f1 |
 | SLVT share | at most 32% | 14.2% of 117,415 cells | f1 |
 | scan | 16 chains, lengths within one flop | 16 chains of 1,212 to 1,213 flops, flushed in simulation | f1 |
-| static IR drop | at most 19 mV at 1.25 times the power virus | VDD 13.5 mV, VSS 16.3 mV at 1.25 times (10.8 and 13.0 mV at 1.0 times) | sp1 (28984ca) |
-| power | | 162.8 mW on the workload at TT, 118.0 mW of it the SRAM estimates | sp1 |
+| static IR drop | at most 19 mV at 1.25 times the power virus | VDD 13.5 mV, VSS 16.3 mV at 1.25 times (10.8 and 13.0 mV at 1.0 times) | sf3, maps from sp1 |
+| power | | 162.8 mW on the workload at TT, 118.0 mW of it the SRAM estimates | sf3 |
 | router violations | none | 0 | f1 |
-| DRC and LVS | clean | DRC 0 (258 rules), LVS clean | sf2 |
-| AES-128 encrypt rate | at least 990 beats per 1000 cycles | 1000 | sf2 |
-| AES-128 decrypt rate | at least 990 beats per 1000 cycles | 996 | sf2 |
-| AES-256 workload rate | at least 660 beats per 1000 cycles | 666 | sf2 |
-| tag latency | at most 12 cycles | 11 | sf2 |
-| coverage | 90% of lines and branches | lines 99.9%, branches 99.5% | sf2 |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | sf2 |
+| DRC and LVS | clean | DRC 0, LVS clean | sf3 |
+| AES-128 encrypt rate | at least 990 beats per 1000 cycles | 1000 | sf3 |
+| AES-128 decrypt rate | at least 990 beats per 1000 cycles | 996 | sf3 |
+| AES-256 workload rate | at least 660 beats per 1000 cycles | 666 | sf3 |
+| tag latency | at most 12 cycles | 11 | sf3 |
+| coverage | 90% of lines and branches | lines 99.9%, branches 99.6% | sf3 |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | sf3 |
 
-Runs named sf are sign-off runs; r, d, e and f are flow runs, described in
+Sign-off run sp1 (grid, placement, power, IR and slack on f1) gave the same
+figures as sf3. Runs named s are
+sign-off runs; r, d, e and f are flow runs, described in
 `runs/index.rst` with their report excerpts. Utilization, insertion delay,
 skew, SLVT share, chains and the IR maps come from the project's own scripts
-(`make checks`) on f1 and sp1. The SRAM and
+(`make checks`) on f1 and the IR voltages of sp1, which sf3 repeated. The SRAM and
 register-file timing and power come from typical-only views with the
 specification's power estimates, so every figure that rests on them is an
 estimate.
@@ -70,8 +71,8 @@ cells and macros at 63% asks for 47,982 um2 of core, which at 1.4:1 is
 The design is one flat level, so a flat-timing script across a hierarchy
 has nothing to join and the project has none.
 
-The IR maps of both rails at 1.25 times the load (`make ir-maps`, from
-run sp1):
+The IR maps of both rails at 1.25 times the load (`make ir-maps`, written
+by `scripts/ir_map.py` from the voltages of run sp1):
 
 ![VDD drop at 1.25 times the load](doc/ir_vdd.png)
 ![VSS bounce at 1.25 times the load](doc/ir_vss.png)

@@ -310,4 +310,7 @@ Test
 Full scan in 16 chains whose lengths differ by at most one flop, stitched by
 location after global placement. Clock gates take ``scan_en`` as their test
 enable, and ``scan_en`` gets a buffer tree. No chain ends on a synchronizer's
-first stage.
+first stage. Chain links from APB registers into core registers cross from
+one clock tree to the other in shift, and func mode holds ``scan_en``
+constant, so a stage after the clock tree repairs shift-mode hold and the
+enable tree's slews with the shift constraints loaded.

@@ -52,9 +52,14 @@ VSS array offset by 25 um in both directions from the VDD array. The block
 assumes a 16 um pad under each bump and takes its current where its M9
 straps cross under the pad. A package that feeds the block from single
 points rather than from pads of that size will see a higher drop. M8 and M9
-carry power only. Signals stay on M1 to M7, so the tile may route over the
-block on M8 and M9 only where it leaves the power mesh intact.
+carry power only. Signals stay on M1 to M7. The M8 and M9 straps are 1.5 um
+wide on a 5 um pitch, with 1 um gaps between the rails, so the tile can't
+route over the block on those layers.
 
 Static IR drop is held to 19 mV per rail (3% of 0.63 V) at 1.25 times the
 power of the power-virus workload, counted from the bumps. The drop in the
-package and the bumps themselves is outside that figure.
+package and the bumps themselves is outside that figure. Sign-off run sf3
+read 10.8 mV on VDD and 13.0 mV on VSS at the workload's power, which is
+13.5 and 16.3 mV at 1.25 times, worst at the register files near the
+south-east corner. Those figures rest on the specification's SRAM power
+estimates.

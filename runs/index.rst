@@ -50,6 +50,8 @@ sp1   28984ca   f1      grid, placement,       all passed: IR 10.8 mV VDD, 13.0 
                         power, ir, slack       +18.0 ps, hold +2.5 ps
 sf3   86720a1   f1      all                    SIGNOFF PASS: 28 passed, 6 not applicable; the
                                                record written to runs/signoff.csv
+sf4   38f2bf1   f1      all, by make signoff   SIGNOFF PASS: 29 passed, the record within 2% of
+                        on a clean clone       runs/signoff.csv
 ====  ========  ======  =====================  ==================================================
 
 .. include:: trial_synthesis.rst

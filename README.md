@@ -30,6 +30,13 @@ timed at SS, TT and FF with extracted parasitics. Static IR was fed at the
 bump points of the plan with the workload run's activity. The RTL is frozen
 at commit 0c0fd2a (doc/plan.rst, section RTL freeze).
 
+`make signoff` on a clean clone of commit 38f2bf1 (run sf4) rebuilt the
+flow to GDS and ran the complete sign-off again: SIGNOFF PASS, 29 passed,
+the record among them (its 19 figures within 2% of `runs/signoff.csv`),
+and every own check passed in 76 minutes in all: insertion delay 377.2 ps at
+SS, SLVT 14.2%, final utilization 66.9%, every chain flushed, no unknown
+control output, IR 13.5 and 16.3 mV at 1.25 times.
+
 | target | required | measured | run (commit) |
 |---|---|---|---|
 | clock at SS | 690 ps | setup +18.0 ps at SS; hold +2.5 ps at FF; func and shift at SS, TT and FF | sf3 (86720a1) |

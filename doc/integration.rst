@@ -59,7 +59,7 @@ route over the block on those layers.
 Static IR drop is held to 19 mV per rail (3% of 0.63 V) at 1.25 times the
 power of the power-virus workload, counted from the bumps. The drop in the
 package and the bumps themselves is outside that figure. Sign-off run sf3
-read 10.8 mV on VDD and 13.0 mV on VSS at the workload's power, which is
+(commit 86720a1) read 10.8 mV on VDD and 13.0 mV on VSS at the workload's power, which is
 13.5 and 16.3 mV at 1.25 times, worst at the register files near the
 south-east corner. Those figures rest on the specification's SRAM power
 estimates.

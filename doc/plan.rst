@@ -266,10 +266,10 @@ west to east. Pins: headers and payload west, output, completions and
 acknowledgments east (M4), APB, scan, clocks and resets south (M5). Signals
 use M1 to M7; M8 and M9 carry power only.
 
-The size follows from the scan netlist at the floorplan. Its cells and
-macros cover 30,229 um2 (15,482 um2 of standard cells and taps and
-14,747 um2 of SRAMs), so 63% asks for a core of 47,982 um2. At 1.4:1 that
-is 259.2 x 185.1 um, which rounds down to whole rows and sites as
+The size follows from the scan netlist at the floorplan (run f1, commit
+28984ca). Its cells and macros cover 30,236 um2 (15,489 um2 of standard
+cells and taps and 14,747 um2 of SRAMs), so 63% asks for a core of
+47,994 um2. At 1.4:1 that is 259.2 x 185.2 um, which rounds down to whole rows and sites as
 258.93 x 184.95 um (47,889 um2, 63.1%). A margin of 1.08 um on every side
 gives a die of 261.09 x 187.11 um (48,853 um2). The two SRAMs of each
 release stack stand 1.06 um apart, because the router can't reach a pin at

@@ -55,5 +55,6 @@ r5     1fadf3a   0            +7.8               yes          sc1: slack +15.3 /
 =====  ========  ===========  =================  ===========  =====================================
 
 A clean build of r5 from an empty folder gave the same netlist and DEF,
-byte for byte, in 3.5 minutes. The scan enable tree still has 14 levels of
-buffers, which the shift period of 5 ns leaves unchecked for speed.
+byte for byte, in 3.5 minutes. The scan enable tree has 14 levels of
+buffers in r4 and 15 in f1, which the shift period of 5 ns leaves unchecked
+for speed.

@@ -36,15 +36,16 @@ e1     \-        dense M8 and M9, register-file M5       26.3 mV   13.8 mV
 f1     28984ca   register files moved west, their M6     10.8 mV   13.0 mV
 =====  ========  ======================================  ========  ========
 
-Figures are sign-off's drop at the workload's power (TT, 161.4 to
+Figures are sign-off's drop at the workload's power (runs sf2, sd1, se1
+and sp1 of the sign-off table, TT, 161.4 to
 162.8 mW), against 15.2 mV (2.17% of 0.70 V). Runs d1 and e1 were made from
 changes that were committed together with f1's. The project's map at 1.25
 times the load (``make check-ir``) reads 13.5 mV on VDD and 16.3 mV on VSS
-for f1, against 19 mV. Both worst nodes are register files, whose power
+for f1 from the voltages of sign-off run sp1, against 19 mV. Both worst nodes are register files, whose power
 (1.2 mW each) and the other SRAMs' are the estimates of the specification,
 applied at the centre of each macro.
 
 Run e1 also missed hold by 1 ps at SS on ``hdr_data[17]`` into the header
 skid, an input-port path that lost 11 ps between global and detailed
 routing. The flow's hold margin rose from 10 to 15 ps, and f1 met setup and
-hold at every corner (+18.0 ps and +2.5 ps).
+hold at every corner in sign-off run sp1 (+18.0 ps and +2.5 ps).

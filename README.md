@@ -42,7 +42,7 @@ control output, IR 13.5 and 16.3 mV at 1.25 times.
 | clock at SS | 690 ps | setup +18.0 ps at SS; hold +2.5 ps at FF; func and shift at SS, TT and FF | sf3 (86720a1) |
 | size | about 85,000 instances | 96,559 cells after synthesis, 117,415 placed | sf3 |
 | SRAM macros | 17 | 17 | sf3 |
-| outline | 1.4:1 at 63% starting utilization | core 258.93 x 184.95 um (47,889 um2) at 63.1%, die 261.09 x 187.11 um (48,853 um2) | f1 |
+| outline | 1.4:1 at 63% starting utilization | core 258.93 x 184.95 um (47,889 um2) at 63.1%, die 261.09 x 187.11 um (48,853 um2) | f1 (28984ca) |
 | final utilization | | 66.9% of the core | f1 |
 | layers | signals M1 to M7, power only on M8 and M9 | 0 signal nets on M8 or M9 | f1 |
 | insertion delay | at most 380 ps | 377.2 ps at SS (an SRAM clock pin), 331.8 ps to registers; skew at all sinks 123.5 ps, at the registers 37.7 ps | f1 |
@@ -69,9 +69,9 @@ register-file timing and power come from typical-only views with the
 specification's power estimates, so every figure that rests on them is an
 estimate.
 
-The outline follows from the scan netlist at the floorplan: 30,229 um2 of
-cells and macros at 63% asks for 47,982 um2 of core, which at 1.4:1 is
-259.2 x 185.1 um, rounded down to whole rows and sites as 258.93 x
+The outline follows from the scan netlist at the floorplan of run f1:
+30,236 um2 of cells and macros at 63% asks for 47,994 um2 of core, which at
+1.4:1 is 259.2 x 185.2 um, rounded down to whole rows and sites as 258.93 x
 184.95 um. With a 1.08 um margin on every side the die is 261.09 x
 187.11 um, 48,853 um2 (doc/plan.rst, section Floorplan).
 

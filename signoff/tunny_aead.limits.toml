@@ -105,3 +105,8 @@ min = 660
 [[goal]]
 figure = "bench_tag_latency_cycles"
 max = 12
+
+[[goal]]
+figure = "die_area_um2"
+min = 48300
+max = 49000

@@ -17,7 +17,7 @@ FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 	WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES)
 FLOW_AFTER_SYNTH := $(FLOW) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place cts route final bumps def picture ir-maps ci signoff clean
+.PHONY: synth floorplan place cts route final bumps def ring-map picture ir-maps ci signoff clean
 
 synth: $(RESULTS)/1_2_yosys.v
 
@@ -63,6 +63,12 @@ def: $(BUILD)/3_place.def
 
 $(BUILD)/3_place.def: $(RESULTS)/3_place.odb
 	DESIGN_DB=$< DESIGN_DEF=$@ $(OPENROAD_EXE) -exit flow/write_def.tcl
+
+# the AES ring's units and round-key registers where placement put them
+ring-map: $(BUILD)/ring_map.png
+
+$(BUILD)/ring_map.png: $(BUILD)/3_place.def scripts/ring_map.py
+	python3 scripts/ring_map.py $< --png $@
 
 # picture of the routed layout
 picture: final

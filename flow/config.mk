@@ -40,6 +40,7 @@ export PDN_TCL = $(PROJECT_ROOT)/flow/power_grid.tcl
 # placement
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/after_global_place.tcl
+export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/after_resize.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 

@@ -11,3 +11,7 @@ VIEWER_EXE ?= $(shell command -v openroad)
 
 # sign-off command, whose SDC procedures the constraints source
 export SIGNOFF_HOME ?= $(abspath $(dir $(realpath $(shell command -v signoff)))..)
+
+# hold repair on the routed database mends only the ends under the margin. Without the option laypnr also pads
+# the ends that meet it narrowly, about 30 buffers for each failing end.
+export ECO_HOLD_REPAIR_ARGS ?= -hold_missed_only

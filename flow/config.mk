@@ -60,3 +60,6 @@ export SHIFT_HOLD_MARGIN = 10
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# eco on the routed database
+export ECO_ROUNDS = 3

@@ -30,6 +30,7 @@ e1   \-          GDS         +9.8    0        1 miss  0         0    \-         
 f1   28984ca     GDS         +7.7    0        0 miss  0         0    17,021     `Static IR drop`_
 g1   \-          placement   +19.0   0        \-      \-        \-   \-         `Setup repair at placement`_
 g1   \-          GDS         +6.0    0        0 miss  0         0    \-         `Setup repair at placement`_
+k1   \-          GDS         +7.6    0        0 miss  0         0    17,030     `Hold repair on the routed database`_
 ===  ==========  ==========  ======  =======  ======  ========  ===  =========  =======================================
 
 Sign-off runs
@@ -64,6 +65,7 @@ sf4   38f2bf1   f1      all, by make signoff   SIGNOFF PASS: 29 passed, the reco
 .. include:: first_route.rst
 .. include:: ir_drop.rst
 .. include:: placement_repair.rst
+.. include:: eco.rst
 
 Run sf3 took 58 minutes with four jobs. DRC ended 53 minutes in, with 0
 violations, and the mutants last. Its survivors among the mutants are 0,

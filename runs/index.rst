@@ -55,6 +55,10 @@ sf3   86720a1   f1      all                    SIGNOFF PASS: 28 passed, 6 not ap
                                                record written to runs/signoff.csv
 sf4   38f2bf1   f1      all, by make signoff   SIGNOFF PASS: 29 passed, the record within 2% of
                         on a clean clone       runs/signoff.csv
+sg1   \-        g1      slack, electrical      electrical passed; setup +12.9 ps, hold -3.0 ps in
+                                               shift at FF on one chain link
+sk1   \-        k1      slack, electrical,     all passed: setup +18.0 ps, hold +8.7 ps (shift
+                        routing                at FF), +13.1 ps (func at FF)
 ====  ========  ======  =====================  ==================================================
 
 .. include:: trial_synthesis.rst

@@ -1,6 +1,7 @@
 include tools/tools.mk
 include tools/sim.mk
 include scripts/checks.mk
+include scripts/handoff.mk
 include tests/unit/unit.mk
 include tests/bench.mk
 include tools/equivalence.mk
@@ -82,7 +83,7 @@ picture: final
 		$(VIEWER_EXE) -exit flow/picture.tcl
 
 CI_BUILD ?= build/ci
-CI_STEPS := bench place early floorplan cases placed route routed equivalence
+CI_STEPS := bench place early floorplan cases placed route routed equivalence handoff
 SIGNOFF_CONFIG := signoff/tunny_aead.toml
 SIGNOFF_JOBS ?= 4
 FLOW_REPORTS := $(BUILD)/reports/asap7/tunny_aead/base
@@ -115,6 +116,8 @@ ci-routed:
 	$(call check_layout,routed,$(FLOW_REPORTS)/6_finish.rpt,6_final)
 
 ci-equivalence: equivalence
+
+ci-handoff: handoff handoff-cases
 
 # steps in order, each logged to build/ci, up to the first failure
 ci:

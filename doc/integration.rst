@@ -1,65 +1,297 @@
 Integration notes
 =================
 
-Tunny-AEAD is one flat hard block of the virtio-crypto tile. These notes
-give what the tile must provide around it and what the block assumes.
+Tunny-AEAD is one flat hard block of the virtio-crypto tile, 261.09 x 187.11 um
+in ASAP7, on the tile clock at 1.45 GHz. The tile sees it only through the
+hand-off views below. Figures are from run v1, which built the views from
+layout f1 (commit 28984ca) and is described in the run records, section
+Hand-off views, unless another run is named.
+
+Views
+-----
+
+``make handoff`` builds every view from the final database of the flow
+(``6_final.odb`` and ``6_final.gds``) and the committed constraints, into
+``build/handoff`` or the folder that ``HANDOFF_DIR`` names. No view is
+committed. Run v1 took 8 minutes 39 seconds on four threads.
+
+================  ===================================  ===========================================================
+view              file                                 content
+================  ===================================  ===========================================================
+layout            ``tunny_aead.gds``                   the routed block, with the cells and memories merged
+abstract          ``tunny_aead.lef``                   outline, signal pins, supply pins, blockage of every layer
+netlist           ``tunny_aead.v``                     logic cells and memories, 117,432 instances
+physical netlist  ``tunny_aead.physical.v``            all 254,372 cells with their supply pins, fill, decap, taps
+parasitics        ``tunny_aead.SS.spef`` (TT, FF)      every net of the routed block, one file a corner
+timing models     ``tunny_aead.func.SS.lib`` (TT, FF)  the block as one cell in mode func, one file a corner
+constraints       ``tunny_aead.func.sdc`` (shift)      each mode with every value written out
+pin table         ``tunny_aead.pins.rst``              the table under Pins, made from the abstract
+================  ===================================  ===========================================================
+
+``make handoff-latency``, ``handoff-budgets`` and ``handoff-arcs`` write the
+figures of these notes and the model comparison into ``build/handoff-work``,
+and ``make handoff-cases`` runs the generators on their bad inputs.
+
+The netlist leaves out the 136,940 cells that have supply pins only. The
+SPEF files are extracted by the layout tool with the platform's rules, which
+hold a single model, so the three files are one extraction written under each
+corner's name. Sign-off extracts the layout afresh with OpenROAD, whose wire
+capacitance was 142.8 pF in sign-off run sf4, against 156.9 pF in these files.
+
+The timing models are written in one session a corner, because with several
+corners loaded the fast model takes the slow corner's clock-to-output. They
+are written from the constraints without ``set_driving_cell``, because a
+driving cell on ``clk`` is counted into every arc.
 
 Clocks
 ------
 
-``clk`` is the tile clock at 1.45 GHz, shared with the gather and scatter
-DMAs. The block's insertion delay is budgeted at 380 ps at SS so that the
-tile can balance it with both DMAs. Port budgets count from the mean clock
-arrival at the block's registers, so the tile closes its side of each port
-against that arrival.
+==========  ==========  ==============================================================
+clock       period      use
+==========  ==========  ==============================================================
+``clk``     690 ps      tile clock, shared with the gather and scatter DMAs
+``pclk``    4 ns        APB registers, no phase relation to ``clk``
+``clk``     5 ns        in shift, which also clocks the APB registers
+==========  ==========  ==============================================================
 
-``pclk`` is the APB clock at 250 MHz and has no phase relation to ``clk``.
-In scan mode the block clocks its APB registers from ``clk``, so the tester
-needs only ``clk`` for shift, at 200 MHz.
+In scan mode the block clocks its APB registers from ``clk`` through its clock
+multiplexer, so the tester drives only ``clk`` in shift.
 
-Resets
-------
+The insertion delay is limited to 380 ps at SS, so that the tile can balance
+the block with both DMAs. The table gives the clock arrival at the register
+clock pins and at the clock pins of the 17 SRAMs (the register files have
+two each), measured from the ``clk`` port with the hand-off parasitics and
+the 5% derate (earliest with the early derate, latest with the late one).
+The mean is the mean arrival at the registers that the port budgets count
+from.
 
-``rst_n`` is the tile's data-path reset. It must also reset the gather DMA,
-the scatter DMA and the ring manager, because a request that is in flight on
-either side of the block when it is reset is dropped by the block and must
-not be continued by its partners. ``presetn`` resets only the APB registers
-and may be asserted alone. The minimum lengths, the behaviour of each reset
-alone and the port behaviour during reset are given in Tunny-AEAD interface.
+======  ===================  ===========  ===========  ===========
+corner  sinks                earliest     latest       mean
+======  ===================  ===========  ===========  ===========
+SS      18,955 registers     258.0 ps     331.8 ps     294.1 ps
+SS      20 SRAM clock pins   224.4 ps     377.2 ps
+TT      18,955 registers     188.8 ps     245.0 ps     215.0 ps
+TT      20 SRAM clock pins   162.2 ps     272.9 ps
+FF      18,955 registers     147.5 ps     195.8 ps     170.0 ps
+FF      20 SRAM clock pins   127.2 ps     214.2 ps
+======  ===================  ===========  ===========  ===========
+
+The latest SRAM clock pin lies 2.8 ps under the limit at SS. In shift the
+444 APB registers join the ``clk`` tree, and the figures are the same to
+0.4 ps. ``pclk`` reaches the 444 APB registers between 201.9 and 254.2 ps at
+SS, 151.9 and 189.1 ps at TT, and 123.4 and 153.3 ps at FF. The figures come
+from ``make handoff-latency``, which runs ``scripts/clock_latency.tcl`` at each
+corner and mode.
 
 Port timing
 -----------
 
-==================================  ==========  ==================================
-interface                           edge        budget outside the block
-==================================  ==========  ==================================
-headers, payload                    west        280 ps
-output stream, acknowledgments      east        280 ps
-completions                         east        345 ps
-APB                                 south       2 ns of the ``pclk`` period
-scan                                south       2 ns of the 5 ns shift period
-==================================  ==========  ==================================
+Every port is registered at the boundary. Drivers are taken as
+``BUFx4_ASAP7_75t_L`` and loads as 4 fF, or 10 fF on completions, APB and scan.
+Input and output delays count from the mean clock arrival at the block's
+registers, so the tile closes its side of each port against that arrival and
+not against the ``clk`` pin. The hand-off SDC names, for each clock, the
+register clock pin that lies nearest the mean at SS, TT and FF together, and
+every delay refers to it (``-reference_pin``). In run v1 that pin was within
+1.5 ps of the mean at every corner.
 
-Every port is registered inside the block, with no logic between pin and
-flop beyond the mux of a skid buffer. Drivers are taken as BUFx4 and loads
-as 4 fF (10 fF on completions, APB and scan).
+The table gives each interface's budget outside the block, the time left
+inside (the period less the budget and the 21 ps setup uncertainty), the worst
+setup slack at SS and the part of the inside time that the block uses, and the
+worst hold slack at FF, for inputs and outputs. The inputs' minimum delay is
+0 ps, so the tile must hold each input until the mean clock arrival. The
+figures come from ``make handoff-budgets``, with the hand-off SDC of func.
+
+================  =====  ========  ========  ===================  ===================  ==================
+interface         edge   budget    inside    setup slack in, out  used inside in, out  hold slack in, out
+================  =====  ========  ========  ===================  ===================  ==================
+headers           west   280 ps    389 ps    55.5, 104.2          333.5, 284.8         4.3, 88.1
+payload           west   280 ps    389 ps    48.5, 102.5          340.5, 286.5         28.6, 86.2
+output stream     east   280 ps    389 ps    30.8, 139.7          358.2, 249.3         25.1, 30.9
+completions       east   345 ps    324 ps    27.4, 74.1           296.6, 249.9         26.0, 38.6
+acknowledgments   east   280 ps    389 ps    156.8, 178.4         232.2, 210.6         26.4, 37.5
+APB               south  2 ns      1,979 ps  1,252.7, 1,624.1     726.3, 354.9         33.0, 50.4
+scan, in func     south  280 ps    389 ps    150.6, 46.4          238.4, 342.6         21.0, 42.7
+================  =====  ========  ========  ===================  ===================  ==================
+
+The APB budget is 2 ns of the 4 ns ``pclk`` period. In shift every scan port
+and both resets have 2 ns of the 5 ns period. The figures are the layout
+tool's, with its extraction, which loads the wires about 10% more than
+sign-off's (the run records, section Hand-off views).
+
+The SDC of each mode is written from a timing session of all three corners,
+and its header gives the reference pins and the mean arrivals. It is read
+back in a session that has none of the sign-off command's SDC procedures, and
+a warning there fails ``make handoff``.
+
+Timing models
+-------------
+
+Each model holds the block as one cell, ``tunny_aead``, in the library
+``tunny_aead_func_SS`` (TT, FF). It gives the setup and hold of every input
+against ``clk`` or ``pclk``, the clock-to-output of every output, the
+clock-tree arcs of both clock pins, and the pin loads and limits. The early
+clock-to-output arcs stand in a second timing group of each output, marked
+with an ``sdf_cond``.
+
+The setup and hold arcs carry the block's derates and equal flat timing of
+the routed block to 0.1 ps. The clock-to-output arcs carry no derate, so the
+tile must put its 5% cell derate on the block's instance as on its own cells
+(``set_timing_derate -cell_delay``, not ``-cell_check``). They then come
+within 0.6 ps of flat timing. Without it the late arcs are up to 25 ps short
+and the early ones up to 24 ps long at SS, which hides setup and hold misses
+at the tile. The block must be timed with propagated clocks, because its
+clock pins carry the insertion delay as clock-tree arcs, which an ideal
+clock skips. The models hold no clock uncertainty and cover func only. Shift
+is timed from the netlist and SPEF. The comparison for every interface at SS
+and FF is in the run records, section Hand-off views.
+
+Pins
+----
+
+Headers and payload are on the west edge, and the output stream,
+completions and acknowledgments on the east edge, all on M4. APB, scan,
+clocks and resets are on the south edge, on M5. The north edge, where
+the SRAMs stand, has no pins.
+
+The tables below are generated by ``scripts/pin_table.py`` from the LEF
+abstract (``make handoff`` writes them as ``tunny_aead.pins.rst``).
+
+.. generated by scripts/pin_table.py from tunny_aead.lef, the LEF abstract of tunny_aead
+
+Signal pins, with their position along the edge in um from the south-west corner:
+
+=====  =====  ====================  =========  =====  ==================
+edge   layer  pins                  direction  count  position
+=====  =====  ====================  =========  =====  ==================
+west   M4     ``hdr_data[127:0]``   input      128    2.028 to 62.988
+west   M4     ``hdr_last``          input      1      11.340
+west   M4     ``hdr_ready``         output     1      11.436
+west   M4     ``hdr_valid``         input      1      11.532
+west   M4     ``in_tdata[63:0]``    input      64     63.084 to 69.132
+west   M4     ``in_tkeep[7:0]``     input      8      69.228 to 69.900
+west   M4     ``in_tlast``          input      1      69.996
+west   M4     ``in_tready``         output     1      70.092
+west   M4     ``in_tuser[1:0]``     input      2      70.188 to 70.284
+west   M4     ``in_tvalid``         input      1      70.380
+east   M4     ``cpl_data[63:0]``    output     64     31.116 to 37.164
+east   M4     ``cpl_ready``         input      1      37.260
+east   M4     ``cpl_valid``         output     1      37.356
+east   M4     ``ack_id[15:0]``      input      16     51.372 to 66.252
+east   M4     ``ack_valid``         input      1      65.484
+east   M4     ``ack_ready``         output     1      65.580
+east   M4     ``out_tkeep[7:0]``    output     8      66.348 to 67.020
+east   M4     ``out_tlast``         output     1      67.116
+east   M4     ``out_tready``        input      1      67.212
+east   M4     ``out_tuser[2:0]``    output     3      67.308 to 67.500
+east   M4     ``out_tvalid``        output     1      67.596
+east   M4     ``out_tdata[63:0]``   output     64     86.604 to 98.220
+south  M5     ``apb_paddr[11:0]``   input      12     52.236 to 126.540
+south  M5     ``apb_penable``       input      1      53.196
+south  M5     ``apb_prdata[31:0]``  output     32     53.292 to 56.268
+south  M5     ``apb_pready``        output     1      56.364
+south  M5     ``apb_psel``          input      1      56.460
+south  M5     ``apb_pslverr``       output     1      56.556
+south  M5     ``apb_pwdata[31:0]``  input      32     56.652 to 59.628
+south  M5     ``apb_pwrite``        input      1      59.724
+south  M5     ``pclk``              input      1      59.820
+south  M5     ``presetn``           input      1      59.916
+south  M5     ``clk``               input      1      129.612
+south  M5     ``rst_n``             input      1      134.508
+south  M5     ``scan_in[15:0]``     input      16     136.620 to 195.180
+south  M5     ``scan_out[15:0]``    output     16     137.772 to 140.940
+south  M5     ``scan_mode``         input      1      183.564
+south  M5     ``scan_en``           input      1      195.852
+=====  =====  ====================  =========  =====  ==================
+
+Supply pins, with strap width, pitch and position in um:
+
+=======  ======  =====  ======  =======  =====  =====  ================
+net      use     layer  straps  run      width  pitch  position
+=======  ======  =====  ======  =======  =====  =====  ================
+``VDD``  power   M9     51      upright  1.5    5      4.830 to 254.830
+``VSS``  ground  M9     52      upright  1.5    5      2.330 to 257.330
+=======  ======  =====  ======  =======  =====  =====  ================
+
+Obstructions: LVTN (whole outline), LVTP (whole outline), RVTN (whole outline), RVTP (whole outline), SLVTN (whole outline), SLVTP (whole outline), M1 (whole outline), M2 (whole outline), M3 (whole outline), M4 (whole outline), M5 (whole outline), M6 (whole outline), M7 (whole outline), M8 (whole outline), M9 (whole outline).
 
 Power
 -----
 
-VDD and VSS are brought in on a 50 um bump array over the whole block, the
-VSS array offset by 25 um in both directions from the VDD array. The block
-assumes a 16 um pad under each bump and takes its current where its M9
-straps cross under the pad. A package that feeds the block from single
-points rather than from pads of that size will see a higher drop. M8 and M9
-carry power only. Signals stay on M1 to M7. The M8 and M9 straps are 1.5 um
-wide on a 5 um pitch, with 1 um gaps between the rails, so the tile can't
-route over the block on those layers.
+VDD and VSS are brought in on a 50 um bump array over the whole block. VDD
+bumps stand at (25 + 50i, 25 + 50j) um and VSS bumps at (50i, 50j) um from
+the south-west corner of the die, 20 VDD and 24 VSS bumps in all. The block
+assumes a 16 um pad under each bump, and takes its current where its M9
+straps cross under the pad, at points 4 um apart along each strap
+(``flow/bump_sources.tcl`` writes them into ``signoff/tunny_aead.bumps.toml``).
+A package that feeds the block from single points rather than from pads of
+that size will see a higher drop.
+
+The supply pins are the M9 straps of the abstract, 1.5 um wide on a 5 um
+pitch for each rail, VDD and VSS alternating with 1 um between them. Under
+them lies an M8 mesh of the same width and pitch. M8 and M9 carry power only
+and signals stay on M1 to M7. The abstract blocks every metal layer over the
+whole outline, M8 and M9 included, and the threshold-voltage implant layers
+as well, so the tile routes no wire over the block.
 
 Static IR drop is held to 19 mV per rail (3% of 0.63 V) at 1.25 times the
 power of the power-virus workload, counted from the bumps. The drop in the
 package and the bumps themselves is outside that figure. Sign-off run sf3
-(commit 86720a1) read 10.8 mV on VDD and 13.0 mV on VSS at the workload's power, which is
-13.5 and 16.3 mV at 1.25 times, worst at the register files near the
-south-east corner. Those figures rest on the specification's SRAM power
-estimates.
+(commit 86720a1, layout f1) read 10.8 mV on VDD and 13.0 mV on VSS at the
+workload's power, which is 13.5 and 16.3 mV at 1.25 times, worst at the
+register files near the south-east corner.
+
+Scan
+----
+
+Full scan runs in 16 chains, chain k from ``scan_in[k]`` to ``scan_out[k]``,
+with 19,399 flops in all. The flops are ``SDFHx1``, whose output is
+inverted, so a chain with an odd count of inversions returns the complement
+of what was shifted in. Lengths and inversion are those of layout f1, from the
+flow's chain report.
+
+=======  ======================================  =========  ========
+chains   ports                                   length     inverted
+=======  ======================================  =========  ========
+0 to 6   ``scan_in[6:0]``, ``scan_out[6:0]``     1,213      yes
+7 to 15  ``scan_in[15:7]``, ``scan_out[15:7]``   1,212      no
+=======  ======================================  =========  ========
+
+For shift, ``scan_mode`` and ``scan_en`` are held high and ``clk`` runs at
+200 MHz. ``scan_mode`` selects ``clk`` for the APB registers and lets the reset
+synchronizers pass ``rst_n`` and ``presetn`` straight through. Scan inputs,
+scan outputs and both resets have 2 ns of the 5 ns period outside the block.
+The scan testbench (``make check-scan``) shifts every chain with both resets
+held low. In operation ``scan_mode`` and ``scan_en`` must be held low, and the
+scan ports keep the 280 ps budget of the other core ports.
+
+Resets
+------
+
+``rst_n`` is the data-path reset and ``presetn`` the APB reset. Both are
+active low, asynchronous at the pin and taken through a two-flop
+synchronizer of their own clock. ``rst_n`` must also reset the gather DMA,
+the scatter DMA and the ring manager, because a request that is in flight on
+either side of the block when it is reset is dropped by the block and must
+not be continued by its partners. ``presetn`` resets only the APB registers
+and may be asserted alone. The minimum lengths, the behaviour of each reset
+alone and the ports during reset are given in Tunny-AEAD interface, section
+Clocks and resets.
+
+In func only the wire from each reset pin to its synchronizer's first stage
+is timed, to one ``clk`` period, with no hold check. In shift the
+synchronizers pass the pins straight through, and the resets are timed as
+tester inputs.
+
+Estimates
+---------
+
+The SRAM views are typical only, so every path that starts or ends at an
+SRAM is timed at SS and FF with the typical view and twice the derate of the
+cells, and is an estimate. In func no port path starts or ends at an SRAM
+(a timing query on the hand-off views at SS found none), so the port figures and the timing models rest on
+the cell views alone. In shift ``rst_n`` reaches the read enables of the two
+header SRAMs through the synchronizer's bypass, and that path is an estimate.
+The insertion delay to the SRAM clock pins is measured with the typical
+view's pin load. The IR figures rest on the specification's power estimates
+for the SRAMs (3.0, 2.0 and 1.2 mW per macro of 256x128, 256x64 and 64x64).

@@ -1,0 +1,123 @@
+HANDOFF_DIR ?= build/handoff
+HANDOFF_WORK ?= build/handoff-work
+HANDOFF_RESULTS ?= $(CHECK_RESULTS)
+HANDOFF_THREADS ?= 4
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
+HANDOFF_DESIGN := tunny_aead
+
+handoff_view := $(HANDOFF_DIR)/$(HANDOFF_DESIGN)
+handoff_spefs := $(foreach corner,$(HANDOFF_CORNERS),$(handoff_view).$(corner).spef)
+handoff_models := $(foreach corner,$(HANDOFF_CORNERS),$(handoff_view).func.$(corner).lib)
+handoff_sdcs := $(foreach mode,$(HANDOFF_MODES),$(handoff_view).$(mode).sdc)
+handoff_layout = $(OPENROAD_EXE) -threads $(HANDOFF_THREADS) -exit
+handoff_timing = $(CHECK_OPENROAD) -threads $(HANDOFF_THREADS)
+
+# a session's output goes to its log, whose end is shown when it fails
+logged = $(1) > $(2) 2>&1 || { tail -n 20 $(2); exit 1; }
+
+.PHONY: handoff handoff-arcs handoff-budgets handoff-latency handoff-cases
+
+handoff: $(handoff_view).gds $(handoff_view).lef $(handoff_view).v $(handoff_view).physical.v \
+	$(handoff_spefs) $(handoff_sdcs) $(handoff_models) $(handoff_view).pins.rst
+
+# layout as routed, cells and memories merged by the flow
+$(handoff_view).gds: $(HANDOFF_RESULTS)/6_final.gds
+	mkdir -p $(dir $@)
+	cp $< $@
+
+# abstract, netlists and the wrapper that the model comparison links
+$(handoff_view).lef $(handoff_view).v $(handoff_view).physical.v $(HANDOFF_WORK)/model_top.v &: \
+		$(HANDOFF_RESULTS)/6_final.odb scripts/handoff_physical.tcl
+	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
+	$(call logged,DESIGN_DB=$< LEF=$(handoff_view).lef NETLIST=$(handoff_view).v \
+		PHYSICAL_NETLIST=$(handoff_view).physical.v WRAPPER=$(HANDOFF_WORK)/model_top.v \
+		$(handoff_layout) scripts/handoff_physical.tcl,$(HANDOFF_WORK)/physical.log)
+
+$(handoff_view).pins.rst: $(handoff_view).lef scripts/pin_table.py
+	python3 scripts/pin_table.py $< -o $@
+
+# parasitics of each corner from the platform's extraction rules
+$(handoff_spefs): $(handoff_view).%.spef: $(HANDOFF_RESULTS)/6_final.odb scripts/handoff_extract.tcl
+	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
+	$(call logged,DESIGN_DB=$< CORNER=$* RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules SPEF=$@ \
+		$(handoff_layout) scripts/handoff_extract.tcl,$(HANDOFF_WORK)/extract.$*.log)
+
+# each mode's constraints written out in a session of all corners, then read back without the sign-off procedures
+# openroad writes them from the netlist, because the layout tool's write_sdc leaves out set_driving_cell
+handoff_sdc_check = SDC=$(1) LIBERTY_FILES="$(call corner_liberty,SS)" DESIGN_DB=$(HANDOFF_RESULTS)/6_final.odb \
+	$(handoff_layout) scripts/handoff_sdc_check.tcl > $(2) 2>&1 \
+	&& ! sed -n '/^handoff_sdc_check: reading/,$$p' $(2) | grep -i -E '^\[?(warning|error)' \
+	|| { tail -n 20 $(2); exit 1; }
+
+$(handoff_sdcs): $(handoff_view).%.sdc: constraints/tunny_aead.%.sdc constraints/tunny_aead.common.sdc \
+		$(handoff_view).v $(handoff_spefs) scripts/handoff_sdc.tcl scripts/handoff_sdc_check.tcl
+	$(call logged,CORNERS="$(HANDOFF_CORNERS)" LEF_FILES="$(CHECK_LEFS)" NETLIST=$(handoff_view).v \
+		DESIGN=$(HANDOFF_DESIGN) $(foreach corner,$(HANDOFF_CORNERS),LIBERTY_$(corner)="$(call corner_liberty,$(corner))" \
+		SPEF_$(corner)=$(handoff_view).$(corner).spef) MODE=$* MODE_SDC=$< SDC=$@.new \
+		MODEL_SDC=$(HANDOFF_WORK)/$(HANDOFF_DESIGN).$*.model.sdc $(handoff_timing) scripts/handoff_sdc.tcl,$(HANDOFF_WORK)/sdc.$*.log)
+	$(call handoff_sdc_check,$@.new,$(HANDOFF_WORK)/sdc_check.$*.log)
+	mv $@.new $@
+
+# timing models in func, one session a corner, from the constraints without driving cells
+$(handoff_models): $(handoff_view).func.%.lib: $(handoff_view).%.spef $(handoff_view).func.sdc scripts/handoff_model.tcl
+	$(call logged,LIBERTY_FILES="$(call corner_liberty,$*)" DESIGN_DB=$(HANDOFF_RESULTS)/6_final.odb SPEF=$< \
+		MODEL_SDC=$(HANDOFF_WORK)/$(HANDOFF_DESIGN).func.model.sdc LIBRARY=$(HANDOFF_DESIGN)_func_$* LIBERTY=$@ \
+		$(handoff_layout) scripts/handoff_model.tcl,$(HANDOFF_WORK)/model.$*.log)
+
+# port arcs of the models against flat timing of the routed block
+handoff_arc_logs := $(foreach view,flat model derated,$(foreach corner,SS FF,$(HANDOFF_WORK)/arcs.$(view).$(corner).log))
+
+$(handoff_arc_logs): $(HANDOFF_WORK)/arcs.%.log: $(handoff_models) $(handoff_view).func.sdc scripts/handoff_arcs.tcl
+	$(call logged,VIEW=$(word 1,$(subst ., ,$*)) CORNER=$(word 2,$(subst ., ,$*)) DESIGN=$(HANDOFF_DESIGN) \
+		LIBERTY_FILES="$(call corner_liberty,$(word 2,$(subst ., ,$*)))" DESIGN_DB=$(HANDOFF_RESULTS)/6_final.odb \
+		SPEF=$(handoff_view).$(word 2,$(subst ., ,$*)).spef MODEL_LIBERTY=$(handoff_view).func.$(word 2,$(subst ., ,$*)).lib \
+		WRAPPER=$(HANDOFF_WORK)/model_top.v SDC=$(handoff_view).func.sdc WORK_SDC=$(HANDOFF_WORK)/arcs.$*.sdc \
+		$(handoff_layout) scripts/handoff_arcs.tcl,$@.new)
+	mv $@.new $@
+
+handoff-arcs: $(handoff_arc_logs)
+	grep -h -E '^(flat|model|derated) ' $^ | sort -k2,2r -k3,3 -k4,4 -k1,1 | tee $(HANDOFF_WORK)/arcs.rpt
+
+# worst slack at each interface against its budget, with the hand-off constraints
+handoff_budget_logs := $(foreach corner,SS FF,$(HANDOFF_WORK)/budgets.func.$(corner).log)
+
+$(handoff_budget_logs): $(HANDOFF_WORK)/budgets.func.%.log: $(handoff_view).%.spef $(handoff_view).func.sdc scripts/handoff_budgets.tcl
+	$(call logged,CORNER=$* MODE=func LIBERTY_FILES="$(call corner_liberty,$*)" DESIGN_DB=$(HANDOFF_RESULTS)/6_final.odb \
+		SPEF=$(handoff_view).$*.spef SDC=$(handoff_view).func.sdc $(handoff_layout) scripts/handoff_budgets.tcl,$@.new)
+	mv $@.new $@
+
+handoff-budgets: $(handoff_budget_logs)
+	grep -h -E '^(SS|FF) ' $^ | tee $(HANDOFF_WORK)/budgets.rpt
+
+# insertion delay to registers and memories at every corner and mode, with the hand-off parasitics
+handoff_latency_logs := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/latency.$(mode).$(corner).log))
+
+$(handoff_latency_logs): $(HANDOFF_WORK)/latency.%.log: $(handoff_view).v $(handoff_spefs) scripts/clock_latency.tcl
+	$(call logged,CORNER=$(word 2,$(subst ., ,$*)) MODE=$(word 1,$(subst ., ,$*)) \
+		LIBERTY_FILES="$(call corner_liberty,$(word 2,$(subst ., ,$*)))" \
+		MODE_SDC=constraints/tunny_aead.$(word 1,$(subst ., ,$*)).sdc LEF_FILES="$(CHECK_LEFS)" NETLIST=$(handoff_view).v \
+		DESIGN=$(HANDOFF_DESIGN) SPEF=$(handoff_view).$(word 2,$(subst ., ,$*)).spef \
+		$(handoff_timing) scripts/clock_latency.tcl,$@.new)
+	mv $@.new $@
+
+handoff-latency: $(handoff_latency_logs)
+	grep -h -E '^(SS|TT|FF) ' $^ | tee $(HANDOFF_WORK)/latency.rpt
+
+# the generators fail on their bad cases
+handoff-cases: $(handoff_view).v $(handoff_view).SS.spef
+	mkdir -p $(HANDOFF_WORK)
+	! python3 scripts/pin_table.py tests/cases/pin_table_bad.lef -o $(HANDOFF_WORK)/pins_bad.rst > $(HANDOFF_WORK)/pins_bad.log 2>&1
+	grep -q "pin_table_bad.lef line 25: cannot parse" $(HANDOFF_WORK)/pins_bad.log
+	! python3 scripts/pin_table.py tests/cases/pin_table_inside.lef -o $(HANDOFF_WORK)/pins_bad.rst > $(HANDOFF_WORK)/pins_inside.log 2>&1
+	grep -q "pin hdr_valid on M4 lies on no single edge" $(HANDOFF_WORK)/pins_inside.log
+	! ( $(call handoff_sdc_check,tests/cases/handoff_procedure.sdc,$(HANDOFF_WORK)/sdc_procedure.log) ) > /dev/null
+	grep -q "\[at_mean_arrival\] is no object query" $(HANDOFF_WORK)/sdc_procedure.log
+	! ( $(call handoff_sdc_check,tests/cases/handoff_unknown_port.sdc,$(HANDOFF_WORK)/sdc_unknown.log) ) > /dev/null
+	grep -q -i "hdr_vaild" $(HANDOFF_WORK)/sdc_unknown.log
+	! CORNERS=SS LEF_FILES="$(CHECK_LEFS)" NETLIST=$(handoff_view).v DESIGN=$(HANDOFF_DESIGN) \
+		LIBERTY_SS="$(call corner_liberty,SS)" SPEF_SS=$(handoff_view).SS.spef MODE=func MODE_SDC=tests/cases/clock_only.sdc \
+		SDC=$(HANDOFF_WORK)/clock_only.sdc MODEL_SDC=$(HANDOFF_WORK)/clock_only.model.sdc \
+		$(handoff_timing) scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_unreferenced.log 2>&1
+	grep -q "clock_only.sdc has a reference pin" $(HANDOFF_WORK)/sdc_unreferenced.log
+	@echo "handoff-cases: 5 passed, 0 failed"

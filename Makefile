@@ -4,6 +4,7 @@ include scripts/checks.mk
 include scripts/handoff.mk
 include tests/unit/unit.mk
 include tests/bench.mk
+include scripts/activity.mk
 include tools/equivalence.mk
 
 SHELL := /bin/bash
@@ -117,7 +118,7 @@ ci-routed:
 
 ci-equivalence: equivalence
 
-ci-handoff: handoff handoff-cases
+ci-handoff: handoff handoff-cases activity-cases
 
 # steps in order, each logged to build/ci, up to the first failure
 ci:

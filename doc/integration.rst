@@ -293,5 +293,8 @@ cells, and is an estimate. In func no port path starts or ends at an SRAM
 the cell views alone. In shift ``rst_n`` reaches the read enables of the two
 header SRAMs through the synchronizer's bypass, and that path is an estimate.
 The insertion delay to the SRAM clock pins is measured with the typical
-view's pin load. The IR figures rest on the specification's power estimates
-for the SRAMs (3.0, 2.0 and 1.2 mW per macro of 256x128, 256x64 and 64x64).
+view's pin load. The power and IR figures rest on the typical-only Liberty power
+of the SRAMs (80.4 mW for the 17 macros in sign-off run sf4, one clock-pin
+charge on every edge whether accessed or not) with the specification's
+estimates added to it (3.0, 2.0 and 1.2 mW per macro of 256x128, 256x64 and
+64x64, 37.6 mW in all).

@@ -71,6 +71,7 @@ sk1   \-        k1      slack, electrical,     all passed: setup +18.0 ps, hold 
 .. include:: placement_repair.rst
 .. include:: eco.rst
 .. include:: handoff.rst
+.. include:: power_virus.rst
 
 Run sf3 took 58 minutes with four jobs. DRC ended 53 minutes in, with 0
 violations, and the mutants last. Its survivors among the mutants are 0,

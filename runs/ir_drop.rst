@@ -41,9 +41,11 @@ and sp1 of the sign-off table, TT, 161.4 to
 162.8 mW), against 15.2 mV (2.17% of 0.70 V). Runs d1 and e1 were made from
 changes that were committed together with f1's. The project's map at 1.25
 times the load (``make check-ir``) reads 13.5 mV on VDD and 16.3 mV on VSS
-for f1 from the voltages of sign-off run sp1, against 19 mV. Both worst nodes are register files, whose power
-(1.2 mW each) and the other SRAMs' are the estimates of the specification,
-applied at the centre of each macro.
+for f1 from the voltages of sign-off run sp1, against 19 mV. Both worst nodes are register files. Each draws 9.13 mW in sign-off, its
+typical Liberty power of 7.93 mW with the specification's 1.2 mW added. The
+drop analysis spreads a macro's current over the M4 stripes of its supply
+pins and reports one voltage for each macro, at its centre (run a1 read the
+files of sign-off run sf4).
 
 Run e1 also missed hold by 1 ps at SS on ``hdr_data[17]`` into the header
 skid, an input-port path that lost 11 ps between global and detailed

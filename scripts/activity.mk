@@ -1,0 +1,65 @@
+ACTIVITY_BUILD ?= build/activity
+ACTIVITY_WORK ?= build/activity-work
+ACTIVITY_NETLIST ?= $(FINAL_NETLIST)
+ACTIVITY_DB ?= $(CHECK_RESULTS)/6_final.odb
+ACTIVITY_SPEF ?= $(FINAL_SPEF)
+ACTIVITY_SDC ?= constraints/tunny_aead.func.sdc
+ACTIVITY_TEST ?= +test=workload
+ACTIVITY_PERIOD_NS ?= $(BENCH_PERIOD)
+ACTIVITY_SCOPE ?= tunny_tb/dut
+ACTIVITY_LIMIT ?= 95
+ACTIVITY_STA_THREADS ?= 2
+ACTIVITY_LIMITS_FILE ?= signoff/tunny_aead.limits.toml
+ACTIVITY_UNITS ?= u_keystream.u_ring u_keystream.u_key_expand u_keystream.u_ks_queue u_keystream.u_tm_queue
+ACTIVITY_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+ACTIVITY_MODELS ?= $(BENCH_MODELS)
+ACTIVITY_CLOCKS = $(shell python3 -c 'import json; print(" ".join("--clock %s=%g" % (c["port"], c["period_ns"] * 1000) for c in json.load(open("design.json"))["clocks"]))')
+
+.PHONY: activity activity-cases
+
+activity: $(ACTIVITY_BUILD)/power_units.rpt
+
+# kit cell models without specify blocks, so that the activity reaches every cell pin
+$(ACTIVITY_WORK)/cells.v: scripts/cell_models.py scripts/power_cells.py
+	mkdir -p $(dir $@)
+	python3 scripts/cell_models.py --kit $(PLATFORM_DIR)/verilog/stdcell -o $(ACTIVITY_WORK)/cells_timed.v
+	python3 scripts/power_cells.py $(ACTIVITY_WORK)/cells_timed.v -o $@
+
+# workload on the routed netlist at the signed-off clock
+$(ACTIVITY_BUILD)/workload.saif: $(ACTIVITY_NETLIST) $(ACTIVITY_WORK)/cells.v $(ACTIVITY_MODELS) $(ACTIVITY_BENCH_FILES)
+	mkdir -p $(dir $@)
+	$(call simulate_activity,tunny_tb,$(ACTIVITY_BENCH_FILES) $(ACTIVITY_MODELS) $(ACTIVITY_NETLIST) $(ACTIVITY_WORK)/cells.v, \
+		$(ACTIVITY_TEST) +period_ns=$(ACTIVITY_PERIOD_NS),$@.part,$(subst /,.,$(ACTIVITY_SCOPE))) > $(ACTIVITY_BUILD)/workload.log 2>&1 \
+		|| { tail -n 5 $(ACTIVITY_BUILD)/workload.log; exit 1; }
+	[ "$$(grep -v '^\s*$$' $(ACTIVITY_BUILD)/workload.log | grep -c 'BENCH PASS')" -ge 1 ] && ! grep -q 'BENCH FAIL' $(ACTIVITY_BUILD)/workload.log
+	mv $@.part $@
+
+# power at TT from the routed database and its parasitics
+power_report = REPORT_DIR=$(1) ANNOTATION_LIMIT=$(ACTIVITY_LIMIT) LIBERTY_FILES="$(call corner_liberty,TT)" \
+	DESIGN_DB=$(ACTIVITY_DB) SPEF=$(ACTIVITY_SPEF) SDC=$(ACTIVITY_SDC) ACTIVITY=$(2) ACTIVITY_SCOPE=$(ACTIVITY_SCOPE) \
+	$(OPENROAD_EXE) -threads $(ACTIVITY_STA_THREADS) -exit scripts/power_report.tcl
+
+power_units = python3 scripts/power_units.py --groups $(1)/groups.json --instances $(1)/instances.json --cells $(1)/cells.tsv \
+	--saif $(2) --scope $(ACTIVITY_SCOPE) $(ACTIVITY_CLOCKS) --limits $(ACTIVITY_LIMITS_FILE) \
+	$(addprefix --unit ,$(ACTIVITY_UNITS)) -o $(1)/power_units.rpt
+
+$(ACTIVITY_BUILD)/power.rpt: $(ACTIVITY_BUILD)/workload.saif $(ACTIVITY_DB) $(ACTIVITY_SPEF) $(wildcard constraints/*.sdc) scripts/power_report.tcl
+	$(call power_report,$(ACTIVITY_BUILD),$<) > $(ACTIVITY_BUILD)/power.log 2>&1 || { tail -n 5 $(ACTIVITY_BUILD)/power.log; exit 1; }
+	grep '^power_report:' $(ACTIVITY_BUILD)/power.log
+
+$(ACTIVITY_BUILD)/power_units.rpt: $(ACTIVITY_BUILD)/power.rpt scripts/power_units.py $(ACTIVITY_LIMITS_FILE)
+	$(call power_units,$(ACTIVITY_BUILD),$(ACTIVITY_BUILD)/workload.saif)
+
+# each script fails on its bad input
+activity-cases:
+	mkdir -p $(ACTIVITY_WORK)/cases
+	! python3 scripts/power_cells.py tests/cases/power_cells_bad.v -o $(ACTIVITY_WORK)/cases/cells.v \
+		> $(ACTIVITY_WORK)/cases/cells_bad.log 2>&1
+	grep -q "nothing drives delayed_CLK" $(ACTIVITY_WORK)/cases/cells_bad.log
+	! $(call power_report,$(ACTIVITY_WORK)/cases,tests/cases/activity_ports_only.saif) > $(ACTIVITY_WORK)/cases/sparse.log 2>&1
+	grep -q "FAIL activity annotation below the limit" $(ACTIVITY_WORK)/cases/sparse.log
+	! $(call power_units,$(ACTIVITY_WORK)/cases,tests/cases/activity_slow_clock.saif) > $(ACTIVITY_WORK)/cases/units_bad.log 2>&1
+	grep -q "clk ran at 1380.0 ps against 690.0 ps" $(ACTIVITY_WORK)/cases/units_bad.log
+	! $(call power_units,$(ACTIVITY_WORK)/cases,tests/cases/activity_malformed.saif) > $(ACTIVITY_WORK)/cases/units_parse.log 2>&1
+	grep -q "activity_malformed.saif line 12: cannot parse" $(ACTIVITY_WORK)/cases/units_parse.log
+	@echo "activity-cases: 4 passed, 0 failed"

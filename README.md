@@ -49,7 +49,7 @@ control output, IR 13.5 and 16.3 mV at 1.25 times.
 | SLVT share | at most 32% | 14.2% of 117,415 cells | f1 |
 | scan | 16 chains, lengths within one flop | 16 chains of 1,212 to 1,213 flops, flushed in simulation | f1 |
 | static IR drop | at most 19 mV at 1.25 times the power virus | VDD 13.5 mV, VSS 16.3 mV at 1.25 times (10.8 and 13.0 mV at 1.0 times) | sf3, maps from sp1 |
-| power | | 162.8 mW on the workload at TT, 118.0 mW of it the SRAM estimates | sf3 |
+| power | | 162.8 mW on the workload at TT, 118.0 mW of it in the 17 SRAMs: 80.4 mW of their typical Liberty power and 37.6 mW of the specification's estimates added to it | sf3 |
 | router violations | none | 0 | f1 |
 | DRC and LVS | clean | DRC 0, LVS clean | sf3 |
 | AES-128 encrypt rate | at least 990 beats per 1000 cycles | 1000 | sf3 |

@@ -2,6 +2,7 @@ include tools/tools.mk
 include tools/sim.mk
 include scripts/checks.mk
 include scripts/handoff.mk
+include scripts/paths.mk
 include tests/unit/unit.mk
 include tests/bench.mk
 include scripts/activity.mk
@@ -99,7 +100,7 @@ ci-early: def
 
 ci-floorplan: check-floorplan
 
-ci-cases: check-cases
+ci-cases: check-cases check-paths-case
 
 # layout checks against signoff/pending: slack, endpoints, macros and supplies, and once routed the router's violations and open nets
 check_layout = STAGE=$(1) PENDING=signoff/pending REPORT=$(2) DRC_REPORT=$(FLOW_REPORTS)/5_route_drc.rpt \

@@ -72,6 +72,8 @@ sk1   \-        k1      slack, electrical,     all passed: setup +18.0 ps, hold 
 .. include:: eco.rst
 .. include:: handoff.rst
 .. include:: power_virus.rst
+.. include:: signed_off_paths.rst
+.. include:: memory_clock.rst
 
 Run sf3 took 58 minutes with four jobs. DRC ended 53 minutes in, with 0
 violations, and the mutants last. Its survivors among the mutants are 0,

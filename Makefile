@@ -100,7 +100,7 @@ ci-early: def
 
 ci-floorplan: check-floorplan
 
-ci-cases: check-cases check-paths-case
+ci-cases: check-cases
 
 # layout checks against signoff/pending: slack, endpoints, macros and supplies, and once routed the router's violations and open nets
 check_layout = STAGE=$(1) PENDING=signoff/pending REPORT=$(2) DRC_REPORT=$(FLOW_REPORTS)/5_route_drc.rpt \
@@ -119,7 +119,7 @@ ci-routed:
 
 ci-equivalence: equivalence
 
-ci-handoff: handoff handoff-cases activity-cases
+ci-handoff: handoff handoff-cases activity-cases check-paths-case
 
 # steps in order, each logged to build/ci, up to the first failure
 ci:

@@ -7,6 +7,7 @@ include tests/unit/unit.mk
 include tests/bench.mk
 include scripts/activity.mk
 include tools/equivalence.mk
+include formal/formal.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -100,7 +101,7 @@ ci-early: def
 
 ci-floorplan: check-floorplan
 
-ci-cases: check-cases
+ci-cases: check-cases formal formal-cases
 
 # layout checks against signoff/pending: slack, endpoints, macros and supplies, and once routed the router's violations and open nets
 check_layout = STAGE=$(1) PENDING=signoff/pending REPORT=$(2) DRC_REPORT=$(FLOW_REPORTS)/5_route_drc.rpt \

@@ -81,13 +81,13 @@ module tunny_combiner (
   logic [63:0] tag_half [2];
 
   // digit queue state
-  logic [2:0]  digit_count;
-  logic [63:0] digit_value [4];
-  logic        digit_first [4];
-  logic        digit_last [4];
+  logic [1:0]  digit_count;
+  logic [63:0] digit_value [3];
+  logic        digit_first [3];
+  logic        digit_last [3];
   logic        digit_room;
 
-  assign digit_room = digit_count <= 3'd2;
+  assign digit_room = digit_count <= 2'd2;
 
   // outgoing buffers
   logic         release_ready;
@@ -407,21 +407,23 @@ module tunny_combiner (
   );
 
   // the digit queue shifts toward entry 0, so GHASH gets its digit straight from a register.
+  // three entries are enough, because GHASH never stalls while two digits wait. Its subkey comes
+  // ahead of the words, and a full result store holds back only a last digit with none behind it.
   logic       digit_pop;
-  logic [2:0] digit_base;
+  logic [1:0] digit_base;
 
   assign digit_pop = gh_valid && gh_ready;
-  assign digit_base = digit_count - 3'(digit_pop);
+  assign digit_base = digit_count - 2'(digit_pop);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      digit_count <= 3'd0;
+      digit_count <= 2'd0;
     end else begin
-      digit_count <= digit_base + 3'(push_zero) + 3'(push_one);
+      digit_count <= digit_base + 2'(push_zero) + 2'(push_one);
     end
   end
 
-  for (genvar entry = 0; entry < 4; entry++) begin : g_digit
+  for (genvar entry = 0; entry < 3; entry++) begin : g_digit
     logic        write_zero;
     logic        write_one;
     logic        shift;
@@ -430,9 +432,9 @@ module tunny_combiner (
     logic        first;
     logic        last;
 
-    assign write_zero = push_zero && digit_base == 3'(entry);
-    assign write_one = push_one && digit_base + 3'd1 == 3'(entry);
-    assign shift = digit_pop && digit_count > 3'(entry + 1);
+    assign write_zero = push_zero && digit_base == 2'(entry);
+    assign write_one = push_one && digit_base + 2'd1 == 2'(entry);
+    assign shift = digit_pop && digit_count > 2'(entry + 1);
 
     tunny_clock_gate u_digit_gate (
       .clk         (clk),
@@ -446,14 +448,14 @@ module tunny_combiner (
         value <= value_zero;
         first <= first_zero;
         last <= last_zero;
-      end else if (write_one) begin
+      end else if (shift) begin
+        value <= digit_value[(entry + 1) % 3];
+        first <= digit_first[(entry + 1) % 3];
+        last <= digit_last[(entry + 1) % 3];
+      end else begin
         value <= value_one;
         first <= 1'b0;
         last <= last_one;
-      end else begin
-        value <= digit_value[(entry + 1) % 4];
-        first <= digit_first[(entry + 1) % 4];
-        last <= digit_last[(entry + 1) % 4];
       end
     end
 
@@ -462,7 +464,7 @@ module tunny_combiner (
     assign digit_last[entry] = last;
   end
 
-  assign gh_valid = digit_count != 3'd0;
+  assign gh_valid = digit_count != 2'd0;
   assign gh_digit = digit_value[0];
   assign gh_first = digit_first[0];
   assign gh_last = digit_last[0];

@@ -661,6 +661,8 @@ module tunny_tb;
     end
     drain();
 
+    failed_run();
+
     set_partners(60, 70, 20, 10, 10, 8);
     for (int n = 0; n < 6; n++) begin
       automatic int aad_len = rng.range(0, 40);
@@ -668,6 +670,32 @@ module tunny_tb;
       send(gen.make_request(pool[n % 3], n % 3 != 2, aad_len, pay_len, 1, n == 3));
     end
     finish_test();
+  endtask
+
+  // failed held decrypts queued behind a held output
+  // A failed held decrypt holds the output for its empty beat and one cycle of drop. A request
+  // whose input ended more than 12 cycles before that beat has its verdict, so its own beat must
+  // leave at most two cycles later.
+  task automatic failed_run();
+    tunny_request failed[$];
+    longint gap;
+    quiet_partners();
+    out_hold = 1'b1;
+    for (int n = 0; n < 8; n++) begin
+      automatic tunny_request r = gen.make_request(pool[n % 3], 1'b1, 0, 8 * (n % 3 + 1), 0, 1'b1);
+      failed.push_back(r);
+      send(r);
+    end
+    cycles(300);
+    out_hold = 1'b0;
+    drain();
+    for (int n = 1; n < failed.size(); n++) begin
+      gap = failed[n].out_last_at - failed[n - 1].out_last_at;
+      $display("failed held decrypt %0d: empty beat %0d cycles after the one before", n, gap);
+      if (failed[n].in_last_at + 12 < failed[n - 1].out_last_at && gap > 2)
+        bench_fail($sformatf("%s: empty beat %0d cycles after a failed held decrypt, more than 2",
+                             failed[n].label, gap));
+    end
   endtask
 
   // reloads, destroys and requests to the session meanwhile

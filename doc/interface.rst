@@ -213,7 +213,10 @@ cut (format fault)                 whole words of the request forwarded before t
 
 A decrypt is held when ceil(AAD / 8) + ceil(payload / 8) is at most 1024, and
 streamed otherwise. Once a held decrypt's verdict is out and it passes, its
-beats follow one a cycle while ``out_tready`` is high. The bytes of a cut request that did not fill a whole
+beats follow one a cycle while ``out_tready`` is high. A failed held decrypt
+keeps the output for one cycle after its empty beat, while its words are
+dropped, so the next request's first beat can leave two cycles after that
+empty beat. The bytes of a cut request that did not fill a whole
 eight-byte word of its section are dropped.
 
 From the last payload beat taken to the first tag beat (encrypt), the beat that

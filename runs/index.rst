@@ -59,6 +59,10 @@ sg1   \-        g1      slack, electrical      electrical passed; setup +12.9 ps
                                                shift at FF on one chain link
 sk1   \-        k1      slack, electrical,     all passed: setup +18.0 ps, hold +8.7 ps (shift
                         routing                at FF), +13.1 ps (func at FF)
+mf1   45dff32   \-      lock, design, bench,   all passed: mutants 30 of 30 and 18 of 20,
+                        mutants, coverage      survivors 90 and 107
+mf2   4617c4e   \-      lock, design, bench,   all passed: mutants 30 of 30 and 19 of 20,
+                        mutants, coverage      survivor 107
 ====  ========  ======  =====================  ==================================================
 
 .. include:: trial_synthesis.rst
@@ -74,6 +78,7 @@ sk1   \-        k1      slack, electrical,     all passed: setup +18.0 ps, hold 
 .. include:: power_virus.rst
 .. include:: signed_off_paths.rst
 .. include:: memory_clock.rst
+.. include:: mutants.rst
 
 Run sf3 took 58 minutes with four jobs. DRC ended 53 minutes in, with 0
 violations, and the mutants last. Its survivors among the mutants are 0,
@@ -135,6 +140,13 @@ it: 28 of 30 over all modules and 17 of 20 in control logic, with survivors
 which is a question for the RTL rather than the bench.
 
 The complete run sf2 caught 28 of 30 and 17 of 20 as well, on the same RTL.
+After it, a proof showed the fourth digit entry unreachable and the queue was
+cut to three entries, and a scenario of failed held decrypts catches number
+90 (`Mutant survivors of the digit queue and the output stage`_). Run mf2
+(``--only lock,design,bench,mutants,coverage`` on commit 4617c4e's RTL and
+bench) caught 30 of 30 over all modules and 19 of 20 in control logic, with
+107 the only survivor. The new RTL draws other mutants under the numbers 0,
+26 and 109, and all were caught.
 
 Coverage misses
 ---------------

@@ -89,6 +89,8 @@ CI_BUILD ?= build/ci
 CI_STEPS := bench place early floorplan cases placed route routed equivalence handoff
 SIGNOFF_CONFIG := signoff/tunny_aead.toml
 SIGNOFF_JOBS ?= 4
+# --record to write runs/signoff.csv, --release for the release bars
+SIGNOFF_ARGS ?=
 FLOW_REPORTS := $(BUILD)/reports/asap7/tunny_aead/base
 
 ci-bench:
@@ -150,7 +152,7 @@ ci:
 # every result from a clean checkout to GDS, the sign-off run and the project's own scripts
 signoff: final bumps
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status
 

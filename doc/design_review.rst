@@ -116,6 +116,41 @@ Second review
      - Payload beats wait for their key stream and for the request's J0 mask (R9).
      - ``test=latency``
 
+Closure findings
+----------------
+
+Reading the signed-off layout f1 gave four findings that changed the design
+or the flow. Each row names the report or proof that showed it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - severity
+     - finding
+     - fix
+     - covered by
+   * - C1
+     - medium
+     - With ideal clocks, the placed design missed 690 ps at SS by 74.9 ps (TNS -1,088 ps) behind single weak drivers on long nets, such as an x1 scan flop driving 18 fF; the AES ring's units were already folded by the placer.
+     - Setup repair after the placement's electrical repair, before the tree (Tunny-AEAD design specification, section Timing repair).
+     - placed layout check in CI; placed WNS +19.0 ps in run g1 (``runs/placement_repair.rst``)
+   * - C2
+     - medium
+     - Sign-off read hold at +2.5 ps at FF against the flow's 15 ps margin, lost in detailed routing after the last repair on route estimates.
+     - A repair stage on the routed database that extracts, times both modes at SS and FF and repairs hold to the flow's margins with an incremental route.
+     - sign-off slack; +13.1 ps in func and +8.7 ps in shift at FF on f1 (run sk1, ``runs/eco.rst``)
+   * - C3
+     - low
+     - The fourth entry of the combiner's GHASH digit queue is never written, so it served no function and left three mutants alive.
+     - The queue holds three entries.
+     - ``make formal`` (an unbounded proof, with two failing cases); mutants 30 of 30 and 19 of 20 in run mf2 (``runs/mutants.rst``)
+   * - C4
+     - medium
+     - Each SRAM clock pin hung on a copy of the neighbouring leaf's BUFx4 into 25 fF, so the upper release row arrived 44 ps after the registers, 2.8 ps under the 380 ps cap, and gave the block's closest hold path.
+     - Every macro clock pin gets a BUFx12 of its own (Tunny-AEAD design specification, section Clock tree).
+     - ``make check-clock``: latest macro pin 326.2 ps at SS, registers 321.4 ps (layout h3, ``runs/memory_clock.rst``)
+
 Changes to the plan
 -------------------
 

@@ -287,7 +287,8 @@ the densest that the wide-metal spacing allows. The memories have M5 and M6
 straps of their own over their M4 supply pins, at 2.7 um on the register
 files, and the core grid keeps 1 um clear of them. The round units needed no
 straps beyond the core grid. Static IR drop is analysed at TT with the
-power-virus activity and each SRAM at 3.0, 2.0 or 1.2 mW (estimates), and is
+power-virus activity and each SRAM at its typical Liberty power with 3.0,
+2.0 or 1.2 mW added (estimates), and is
 held to 15.2 mV (2.17% of 0.70 V), which is 19 mV at 1.25 times the load.
 
 Clock tree
@@ -296,6 +297,40 @@ Clock tree
 The ``clk`` pin lies at the middle of the south edge. Insertion delay at SS
 is at most 380 ps to every register and SRAM clock pin, with the SRAM clock
 pins on the register tree. Trunks route on M5 to M7.
+
+The SRAM and register-file clock pins are taken off the clock net before the
+tree is built and are hung on the register tree afterwards, each through a
+BUFx12 of its own beside the nearest leaf buffer, so that every macro is
+clocked with the registers around it. The macros get no useful skew. A late
+macro clock would lend setup time only to the writes, which keep at least
+49.7 ps at SS without it (layout f1), and it takes the same time from the
+reads, which leave the macro 218 ps after its clock, and from hold on the
+macro inputs at FF, where the macros' 50 ps hold requirement made the write
+data of the latest release bank the block's closest hold path (+2.5 ps on
+f1). A macro clock pin loads 25 fF, and the upper row of release banks has
+its pins 43 um north of the buffers that clock it. On f1 each macro buffer
+copied its neighbouring leaf's BUFx4, and that row arrived 44 ps after the
+latest register, 2.8 ps under the cap. With BUFx12 the latest macro pin is
+within 5 ps of the latest register (layout h3). If a later change uses up
+the margin, the upper-row macro buffers are driven from the tree one level
+higher (about 40 ps earlier by the stage delays of f1), and hold into the
+macros is read again at FF.
+
+Timing repair
+-------------
+
+Timing is repaired in four places. After the placement's electrical repair,
+setup is repaired with ideal clocks and placement parasitics, so that the
+placed design meets 690 ps at SS before the tree (``flow/after_resize.tcl``).
+After the tree, with port budgets counted from the built tree, setup and hold
+are repaired in ``func`` (``flow/after_clock_tree.tcl``), and a stage of its
+own repairs hold and slews in ``shift`` (``flow/shift_repair.tcl``). On the
+routed database, a last stage extracts the layout, times both modes at SS and
+FF, and repairs hold up to the flow's margins, 15 ps in ``func`` and 10 ps in
+``shift``, with LVT and RVT buffers only (``flow/eco.tcl``). It legalizes the
+new cells alone and reroutes only their nets, touches no clock net, and
+leaves the database as it was when nothing misses. The margins cover the
+2 ps by which sign-off reads hold below the flow's own extraction.
 
 RTL freeze
 ----------

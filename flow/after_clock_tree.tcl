@@ -50,6 +50,9 @@ proc leaf_buffers {root} {
 # memory clock pins join the register tree
 # each memory gets a buffer of its own beside the nearest leaf buffer of its clock, driven from the same net,
 # so that it is clocked with the registers around it and its load stays off their net.
+# a memory clock pin loads about 25 fF against half a femtofarad for a flop, and a copy of the leaf's BUFx4
+# left the upper release row 45 ps behind the registers, at the insertion cap, so the memories get the largest tree buffer
+set ::memory_clock_cell BUFx12_ASAP7_75t_L
 set hung 0
 set leaves {}
 foreach entry $::memory_clock_pins {
@@ -80,7 +83,7 @@ foreach entry $::memory_clock_pins {
         }
     }
     lassign [$nearest getLocation] leaf_x leaf_y
-    insert_buffer -buffer_cell [[$nearest getMaster] getName] -load_pins [get_pins $inst_name/$pin_name] \
+    insert_buffer -buffer_cell $::memory_clock_cell -load_pins [get_pins $inst_name/$pin_name] \
         -location [list [expr {double($leaf_x) / $dbu}] [expr {double($leaf_y) / $dbu}]] \
         -buffer_name memory_clock_buffer -net_name memory_clock
     incr hung

@@ -103,3 +103,17 @@ Not checked: the stage's own stops (a changed clock net, router violations,
 unrouted nets) were not seen to fire. The flow does not time TT, where
 sign-off read +9.0 ps of hold on f1. DRC, LVS, IR and the rest of sign-off
 were not run on k1.
+
+On the later layouts the stage ran as part of ``make final`` from an empty
+folder, one round in each mode:
+
+======  ===========================  ==============  ==============  ===================
+layout  hold at FF before, func      func round      shift round     sign-off hold at FF
+======  ===========================  ==============  ==============  ===================
+h2      +3.4 ps, 86 under 15 ps      104 buffers     18 buffers      +9.1 ps (sh2)
+h3      +6.6 ps, 87 under 15 ps      93 buffers      5 buffers       +7.8 ps (sh3)
+======  ===========================  ==============  ==============  ===================
+
+Both routed with 0 router violations. Sign-off's worst hold at FF is in
+``shift`` on both layouts, as on k1, 1 to 2 ps below the flow's 10 ps
+margin there; in ``func`` it read +13.1 ps on h2 and +13.8 ps on h3.

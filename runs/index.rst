@@ -31,6 +31,8 @@ f1   28984ca     GDS         +7.7    0        0 miss  0         0    17,021     
 g1   \-          placement   +19.0   0        \-      \-        \-   \-         `Setup repair at placement`_
 g1   \-          GDS         +6.0    0        0 miss  0         0    \-         `Setup repair at placement`_
 k1   \-          GDS         +7.6    0        0 miss  0         0    17,030     `Hold repair on the routed database`_
+h2   45dff32     GDS         +13.3   0        0 miss  0         0    \-         `Hold repair on the routed database`_
+h3   \-          GDS         +14.0   0        0 miss  0         0    \-         `Memory clock arrival`_
 ===  ==========  ==========  ======  =======  ======  ========  ===  =========  =======================================
 
 Sign-off runs
@@ -59,6 +61,12 @@ sg1   \-        g1      slack, electrical      electrical passed; setup +12.9 ps
                                                shift at FF on one chain link
 sk1   \-        k1      slack, electrical,     all passed: setup +18.0 ps, hold +8.7 ps (shift
                         routing                at FF), +13.1 ps (func at FF)
+sh2   45dff32   h2      slack, electrical,     all passed: setup +24.7 ps, hold +9.1 ps (shift
+                        routing, grid, power,  at FF); IR 12.8 mV; power 163.3 mW
+                        ir
+sh3   \-        h3      slack, electrical,     all passed: setup +19.1 ps, hold +7.8 ps (shift
+                        routing, grid, power,  at FF); IR 12.8 mV; power 162.7 mW
+                        ir, placement
 mf1   45dff32   \-      lock, design, bench,   all passed: mutants 30 of 30 and 18 of 20,
                         mutants, coverage      survivors 90 and 107
 mf2   4617c4e   \-      lock, design, bench,   all passed: mutants 30 of 30 and 19 of 20,

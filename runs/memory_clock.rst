@@ -161,3 +161,27 @@ that costs an estimated 5 ps. Banks 2 and 3 hang higher still, on a leaf
 net, and arrive at 268.7 and 284.2 ps, which shows what a dedicated buffer
 from a higher level gives on the upper row. Neither change was applied or
 extracted, and TT was not read.
+
+The change
+~~~~~~~~~~
+
+The late macro clock is not wanted, since it costs the reads and hold on
+the macro inputs more than the writes need (Tunny-AEAD design
+specification, section Clock tree). The hook now gives every macro clock
+pin a BUFx12 of its own. Layout h3, with that change, reads at SS (``make
+check-clock``, the flow's extraction):
+
+=========================  ==============  ==============
+sinks of ``clk`` at SS     f1              h3
+=========================  ==============  ==============
+registers, latest          331.8 ps        321.4 ps
+macro pins, latest         377.2 ps        326.2 ps
+macro pins, earliest       224.4 ps        199.5 ps
+skew at all sinks          123.5 ps        96.5 ps
+margin to the 380 ps cap   2.8 ps          53.8 ps
+=========================  ==============  ==============
+
+At FF the latest macro pin arrives at 198.1 ps and the latest register at
+188.2 ps. The three pins that hang higher in the tree (banks 2 and 3 and
+the low key SRAM of session bank 1) still arrive early, by up to 122 ps at
+SS, because their nearest leaf buffer is driven from another leaf's net.

@@ -1,10 +1,10 @@
 Integration notes
 =================
 
-Tunny-AEAD is one flat hard block of the virtio-crypto tile, 261.09 x 187.11 um
+Tunny-AEAD is one flat hard block of the virtio-crypto tile, 261.47 x 187.38 um
 in ASAP7, on the tile clock at 1.45 GHz. The tile sees it only through the
-hand-off views below. Figures are from run v1, which built the views from
-layout f1 (commit 28984ca) and is described in the run records, section
+hand-off views below. Figures are from run v2, which built the views from
+layout h3 (commit 896db4e) and is described in the run records, section
 Hand-off views, unless another run is named.
 
 Views
@@ -13,15 +13,16 @@ Views
 ``make handoff`` builds every view from the final database of the flow
 (``6_final.odb`` and ``6_final.gds``) and the committed constraints, into
 ``build/handoff`` or the folder that ``HANDOFF_DIR`` names. No view is
-committed. Run v1 took 8 minutes 39 seconds on four threads.
+committed. In run v2 ``make handoff`` took 7 minutes 4 seconds on four threads,
+and 12 minutes 58 seconds together with the figures of these notes.
 
 ================  ===================================  ===========================================================
 view              file                                 content
 ================  ===================================  ===========================================================
 layout            ``tunny_aead.gds``                   the routed block, with the cells and memories merged
 abstract          ``tunny_aead.lef``                   outline, signal pins, supply pins, blockage of every layer
-netlist           ``tunny_aead.v``                     logic cells and memories, 117,432 instances
-physical netlist  ``tunny_aead.physical.v``            all 254,372 cells with their supply pins, fill, decap, taps
+netlist           ``tunny_aead.v``                     logic cells and memories, 117,391 instances
+physical netlist  ``tunny_aead.physical.v``            all 256,865 cells with their supply pins, fill, decap, taps
 parasitics        ``tunny_aead.SS.spef`` (TT, FF)      every net of the routed block, one file a corner
 timing models     ``tunny_aead.func.SS.lib`` (TT, FF)  the block as one cell in mode func, one file a corner
 constraints       ``tunny_aead.func.sdc`` (shift)      each mode with every value written out
@@ -32,11 +33,12 @@ pin table         ``tunny_aead.pins.rst``              the table under Pins, mad
 figures of these notes and the model comparison into ``build/handoff-work``,
 and ``make handoff-cases`` runs the generators on their bad inputs.
 
-The netlist leaves out the 136,940 cells that have supply pins only. The
+The netlist leaves out the 139,474 cells that have supply pins only. The
 SPEF files are extracted by the layout tool with the platform's rules, which
 hold a single model, so the three files are one extraction written under each
-corner's name. Sign-off extracts the layout afresh with OpenROAD, whose wire
-capacitance was 142.8 pF in sign-off run sf4, against 156.9 pF in these files.
+corner's name. They hold 154.7 pF of wire capacitance. Sign-off extracts the
+layout afresh with OpenROAD, which gives 140.8 pF on layout h3 (run q2 of
+``make paths``, whose extraction equals that of sign-off run sh3).
 
 The timing models are written in one session a corner, because with several
 corners loaded the fast model takes the slow corner's clock-to-output. They
@@ -63,25 +65,28 @@ clock pins and at the clock pins of the 17 SRAMs (the register files have
 two each), measured from the ``clk`` port with the hand-off parasitics and
 the 5% derate (earliest with the early derate, latest with the late one).
 The mean is the mean arrival at the registers that the port budgets count
-from.
+from. Figures are from run v2 on layout h3.
 
 ======  ===================  ===========  ===========  ===========
 corner  sinks                earliest     latest       mean
 ======  ===================  ===========  ===========  ===========
-SS      18,955 registers     258.0 ps     331.8 ps     294.1 ps
-SS      20 SRAM clock pins   224.4 ps     377.2 ps
-TT      18,955 registers     188.8 ps     245.0 ps     215.0 ps
-TT      20 SRAM clock pins   162.2 ps     272.9 ps
-FF      18,955 registers     147.5 ps     195.8 ps     170.0 ps
-FF      20 SRAM clock pins   127.2 ps     214.2 ps
+SS      18,888 registers     245.4 ps     321.4 ps     283.5 ps
+SS      20 SRAM clock pins   199.5 ps     326.2 ps
+TT      18,888 registers     180.2 ps     235.9 ps     206.5 ps
+TT      20 SRAM clock pins   144.2 ps     244.0 ps
+FF      18,888 registers     140.0 ps     188.2 ps     162.7 ps
+FF      20 SRAM clock pins   113.3 ps     198.1 ps
 ======  ===================  ===========  ===========  ===========
 
-The latest SRAM clock pin lies 2.8 ps under the limit at SS. In shift the
-444 APB registers join the ``clk`` tree, and the figures are the same to
-0.4 ps. ``pclk`` reaches the 444 APB registers between 201.9 and 254.2 ps at
-SS, 151.9 and 189.1 ps at TT, and 123.4 and 153.3 ps at FF. The figures come
-from ``make handoff-latency``, which runs ``scripts/clock_latency.tcl`` at each
-corner and mode.
+Every SRAM clock pin is driven by a BUFx12 of its own beside the nearest
+leaf buffer of the register tree. The latest SRAM clock pin arrives 4.8 ps
+after the latest register and 53.8 ps under the limit at SS. In shift the
+444 APB registers join the ``clk`` tree, and the earliest and latest
+arrivals are the same as in func. ``pclk`` reaches the 444 APB registers
+between 219.5 and 276.7 ps at SS, 162.5 and 203.2 ps at TT, and 130.0 and
+161.7 ps at FF. The arrivals come from ``make handoff-latency``, which runs
+``scripts/clock_latency.tcl`` at each corner and mode, and the means from
+the header of the hand-off SDC of func.
 
 Port timing
 -----------
@@ -92,26 +97,27 @@ Input and output delays count from the mean clock arrival at the block's
 registers, so the tile closes its side of each port against that arrival and
 not against the ``clk`` pin. The hand-off SDC names, for each clock, the
 register clock pin that lies nearest the mean at SS, TT and FF together, and
-every delay refers to it (``-reference_pin``). In run v1 that pin was within
-1.5 ps of the mean at every corner.
+every delay refers to it (``-reference_pin``). In run v2 that pin lies within
+0.2 ps of the mean at every corner in func, and within 1.7 ps in shift.
 
 The table gives each interface's budget outside the block, the time left
 inside (the period less the budget and the 21 ps setup uncertainty), the worst
 setup slack at SS and the part of the inside time that the block uses, and the
 worst hold slack at FF, for inputs and outputs. The inputs' minimum delay is
 0 ps, so the tile must hold each input until the mean clock arrival. The
-figures come from ``make handoff-budgets``, with the hand-off SDC of func.
+figures come from ``make handoff-budgets`` in run v2 on layout h3, with the
+hand-off SDC of func.
 
 ================  =====  ========  ========  ===================  ===================  ==================
 interface         edge   budget    inside    setup slack in, out  used inside in, out  hold slack in, out
 ================  =====  ========  ========  ===================  ===================  ==================
-headers           west   280 ps    389 ps    55.5, 104.2          333.5, 284.8         4.3, 88.1
-payload           west   280 ps    389 ps    48.5, 102.5          340.5, 286.5         28.6, 86.2
-output stream     east   280 ps    389 ps    30.8, 139.7          358.2, 249.3         25.1, 30.9
-completions       east   345 ps    324 ps    27.4, 74.1           296.6, 249.9         26.0, 38.6
-acknowledgments   east   280 ps    389 ps    156.8, 178.4         232.2, 210.6         26.4, 37.5
-APB               south  2 ns      1,979 ps  1,252.7, 1,624.1     726.3, 354.9         33.0, 50.4
-scan, in func     south  280 ps    389 ps    150.6, 46.4          238.4, 342.6         21.0, 42.7
+headers           west   280 ps    389 ps    47.8, 91.5           341.2, 297.5         15.4, 93.7
+payload           west   280 ps    389 ps    63.5, 88.0           325.5, 301.0         32.7, 93.5
+output stream     east   280 ps    389 ps    54.0, 157.9          335.0, 231.1         30.8, 32.9
+completions       east   345 ps    324 ps    37.1, 68.9           286.9, 255.1         25.0, 36.7
+acknowledgments   east   280 ps    389 ps    175.6, 195.2         213.4, 193.8         23.0, 36.7
+APB               south  2 ns      1,979 ps  1,198.8, 1,578.1     780.2, 400.9         25.1, 54.1
+scan, in func     south  280 ps    389 ps    147.4, 72.0          241.6, 317.0         18.5, 29.2
 ================  =====  ========  ========  ===================  ===================  ==================
 
 The APB budget is 2 ns of the 4 ns ``pclk`` period. In shift every scan port
@@ -138,11 +144,11 @@ The setup and hold arcs carry the block's derates and equal flat timing of
 the routed block to 0.1 ps. The clock-to-output arcs carry no derate, so the
 tile must put its 5% cell derate on the block's instance as on its own cells
 (``set_timing_derate -cell_delay``, not ``-cell_check``). They then come
-within 0.6 ps of flat timing. Without it the late arcs are up to 25 ps short
-and the early ones up to 24 ps long at SS, which hides setup and hold misses
-at the tile. The block must be timed with propagated clocks, because its
-clock pins carry the insertion delay as clock-tree arcs, which an ideal
-clock skips. The models hold no clock uncertainty and cover func only. Shift
+within 0.7 ps of flat timing. Without it the late arcs are up to 26.1 ps
+short and the early ones up to 23.8 ps long at SS, which hides setup and
+hold misses at the tile. The block must be timed with propagated clocks,
+because its clock pins carry the insertion delay as clock-tree arcs, which
+an ideal clock skips. The models hold no clock uncertainty and cover func only. Shift
 is timed from the netlist and SPEF. The comparison for every interface at SS
 and FF is in the run records, section Hand-off views.
 
@@ -164,43 +170,43 @@ Signal pins, with their position along the edge in um from the south-west corner
 =====  =====  ====================  =========  =====  ==================
 edge   layer  pins                  direction  count  position
 =====  =====  ====================  =========  =====  ==================
-west   M4     ``hdr_data[127:0]``   input      128    2.028 to 62.988
-west   M4     ``hdr_last``          input      1      11.340
-west   M4     ``hdr_ready``         output     1      11.436
-west   M4     ``hdr_valid``         input      1      11.532
-west   M4     ``in_tdata[63:0]``    input      64     63.084 to 69.132
-west   M4     ``in_tkeep[7:0]``     input      8      69.228 to 69.900
-west   M4     ``in_tlast``          input      1      69.996
-west   M4     ``in_tready``         output     1      70.092
-west   M4     ``in_tuser[1:0]``     input      2      70.188 to 70.284
-west   M4     ``in_tvalid``         input      1      70.380
+west   M4     ``hdr_data[127:0]``   input      128    2.028 to 63.180
+west   M4     ``hdr_ready``         output     1      10.764
+west   M4     ``hdr_valid``         input      1      10.860
+west   M4     ``hdr_last``          input      1      14.028
+west   M4     ``in_tdata[63:0]``    input      64     63.276 to 69.324
+west   M4     ``in_tkeep[7:0]``     input      8      69.420 to 70.092
+west   M4     ``in_tlast``          input      1      70.188
+west   M4     ``in_tready``         output     1      70.284
+west   M4     ``in_tuser[1:0]``     input      2      70.380 to 70.476
+west   M4     ``in_tvalid``         input      1      70.572
 east   M4     ``cpl_data[63:0]``    output     64     31.116 to 37.164
 east   M4     ``cpl_ready``         input      1      37.260
 east   M4     ``cpl_valid``         output     1      37.356
-east   M4     ``ack_id[15:0]``      input      16     51.372 to 66.252
-east   M4     ``ack_valid``         input      1      65.484
-east   M4     ``ack_ready``         output     1      65.580
-east   M4     ``out_tkeep[7:0]``    output     8      66.348 to 67.020
-east   M4     ``out_tlast``         output     1      67.116
-east   M4     ``out_tready``        input      1      67.212
-east   M4     ``out_tuser[2:0]``    output     3      67.308 to 67.500
-east   M4     ``out_tvalid``        output     1      67.596
-east   M4     ``out_tdata[63:0]``   output     64     86.604 to 98.220
-south  M5     ``apb_paddr[11:0]``   input      12     52.236 to 126.540
-south  M5     ``apb_penable``       input      1      53.196
-south  M5     ``apb_prdata[31:0]``  output     32     53.292 to 56.268
-south  M5     ``apb_pready``        output     1      56.364
-south  M5     ``apb_psel``          input      1      56.460
-south  M5     ``apb_pslverr``       output     1      56.556
-south  M5     ``apb_pwdata[31:0]``  input      32     56.652 to 59.628
-south  M5     ``apb_pwrite``        input      1      59.724
-south  M5     ``pclk``              input      1      59.820
-south  M5     ``presetn``           input      1      59.916
-south  M5     ``clk``               input      1      129.612
-south  M5     ``rst_n``             input      1      134.508
-south  M5     ``scan_in[15:0]``     input      16     136.620 to 195.180
-south  M5     ``scan_out[15:0]``    output     16     137.772 to 140.940
-south  M5     ``scan_mode``         input      1      183.564
+east   M4     ``ack_valid``         input      1      64.716
+east   M4     ``ack_ready``         output     1      64.812
+east   M4     ``ack_id[15:0]``      input      16     64.908 to 66.348
+east   M4     ``out_tkeep[7:0]``    output     8      66.444 to 67.116
+east   M4     ``out_tlast``         output     1      67.212
+east   M4     ``out_tready``        input      1      67.308
+east   M4     ``out_tuser[2:0]``    output     3      67.404 to 67.596
+east   M4     ``out_tvalid``        output     1      67.692
+east   M4     ``out_tdata[63:0]``   output     64     84.588 to 98.988
+south  M5     ``apb_paddr[11:0]``   input      12     52.332 to 125.388
+south  M5     ``apb_penable``       input      1      53.292
+south  M5     ``apb_prdata[31:0]``  output     32     53.388 to 56.364
+south  M5     ``apb_pready``        output     1      56.460
+south  M5     ``apb_psel``          input      1      56.556
+south  M5     ``apb_pslverr``       output     1      56.652
+south  M5     ``apb_pwdata[31:0]``  input      32     56.748 to 59.724
+south  M5     ``apb_pwrite``        input      1      59.820
+south  M5     ``pclk``              input      1      59.916
+south  M5     ``presetn``           input      1      60.012
+south  M5     ``clk``               input      1      129.804
+south  M5     ``rst_n``             input      1      132.780
+south  M5     ``scan_in[15:0]``     input      16     136.812 to 195.660
+south  M5     ``scan_mode``         input      1      137.964
+south  M5     ``scan_out[15:0]``    output     16     139.404 to 145.260
 south  M5     ``scan_en``           input      1      195.852
 =====  =====  ====================  =========  =====  ==================
 
@@ -236,25 +242,24 @@ as well, so the tile routes no wire over the block.
 
 Static IR drop is held to 19 mV per rail (3% of 0.63 V) at 1.25 times the
 power of the power-virus workload, counted from the bumps. The drop in the
-package and the bumps themselves is outside that figure. Sign-off run sf3
-(commit 86720a1, layout f1) read 10.8 mV on VDD and 13.0 mV on VSS at the
-workload's power, which is 13.5 and 16.3 mV at 1.25 times, worst at the
-register files near the south-east corner.
+package and the bumps themselves is outside that figure. The partial
+sign-off run sh3 on layout h3 read 12.8 mV on the worse rail at the
+workload's power, which is 16.0 mV at 1.25 times.
 
 Scan
 ----
 
 Full scan runs in 16 chains, chain k from ``scan_in[k]`` to ``scan_out[k]``,
-with 19,399 flops in all. The flops are ``SDFHx1``, whose output is
+with 19,332 flops in all. The flops are ``SDFHx1``, whose output is
 inverted, so a chain with an odd count of inversions returns the complement
-of what was shifted in. Lengths and inversion are those of layout f1, from the
+of what was shifted in. Lengths and inversion are those of layout h3, from the
 flow's chain report.
 
 =======  ======================================  =========  ========
 chains   ports                                   length     inverted
 =======  ======================================  =========  ========
-0 to 6   ``scan_in[6:0]``, ``scan_out[6:0]``     1,213      yes
-7 to 15  ``scan_in[15:7]``, ``scan_out[15:7]``   1,212      no
+0 to 3   ``scan_in[3:0]``, ``scan_out[3:0]``     1,209      yes
+4 to 15  ``scan_in[15:4]``, ``scan_out[15:4]``   1,208      no
 =======  ======================================  =========  ========
 
 For shift, ``scan_mode`` and ``scan_en`` are held high and ``clk`` runs at
@@ -289,12 +294,12 @@ Estimates
 The SRAM views are typical only, so every path that starts or ends at an
 SRAM is timed at SS and FF with the typical view and twice the derate of the
 cells, and is an estimate. In func no port path starts or ends at an SRAM
-(a timing query on the hand-off views at SS found none), so the port figures and the timing models rest on
-the cell views alone. In shift ``rst_n`` reaches the read enables of the two
-header SRAMs through the synchronizer's bypass, and that path is an estimate.
-The insertion delay to the SRAM clock pins is measured with the typical
-view's pin load. The power and IR figures rest on the typical-only Liberty power
-of the SRAMs (80.4 mW for the 17 macros in sign-off run sf4, one clock-pin
-charge on every edge whether accessed or not) with the specification's
-estimates added to it (3.0, 2.0 and 1.2 mW per macro of 256x128, 256x64 and
-64x64, 37.6 mW in all).
+(a timing query on the hand-off views of run v2 at SS found none), so the
+port figures and the timing models rest on the cell views alone. In shift
+``rst_n`` reaches the read enables of the two header SRAMs through the
+synchronizer's bypass, and that path is an estimate. The insertion delay to
+the SRAM clock pins is measured with the typical view's pin load. The power
+and IR figures rest on the typical-only Liberty power of the SRAMs (one
+clock-pin charge on every edge whether accessed or not) with the
+specification's estimates added to it (3.0, 2.0 and 1.2 mW per macro of
+256x128, 256x64 and 64x64, 37.6 mW in all).

@@ -266,12 +266,16 @@ west to east. Pins: headers and payload west, output, completions and
 acknowledgments east (M4), APB, scan, clocks and resets south (M5). Signals
 use M1 to M7; M8 and M9 carry power only.
 
-The size follows from the scan netlist at the floorplan (run f1, commit
-28984ca). Its cells and macros cover 30,236 um2 (15,489 um2 of standard
-cells and taps and 14,747 um2 of SRAMs), so 63% asks for a core of
-47,994 um2. At 1.4:1 that is 259.2 x 185.2 um, which rounds down to whole rows and sites as
-258.93 x 184.95 um (47,889 um2, 63.1%). A margin of 1.08 um on every side
-gives a die of 261.09 x 187.11 um (48,853 um2). The two SRAMs of each
+The size follows from the scan netlist at the floorplan (``flow/core.tcl``,
+layout h3, commit 896db4e). Its standard cells at the size of their scan
+twins cover 15,184 um2, about 8,232 taps 240 um2 and the SRAMs 14,747 um2,
+30,171 um2 in all, so 63% asks for a core of 47,891 um2. At 1.4:1 that is
+184.95 um high, 685.01 rows of 0.27 um, which round up to 686 rows
+(185.22 um), and 259.31 um wide in whole sites: 48,029 um2 at 62.8%. A margin
+of 1.08 um on every side gives a die of 261.47 x 187.38 um (48,994 um2),
+inside the goal of 48,300 to 49,000 um2. The netlist of layout f1 needed
+684.97 rows and gave a die of 48,853 um2, so the outline sits on a row
+boundary and a netlist a few square micrometres larger adds a row. The two SRAMs of each
 release stack stand 1.06 um apart, because the router can't reach a pin at
 a shared edge.
 
@@ -311,7 +315,8 @@ f1). A macro clock pin loads 25 fF, and the upper row of release banks has
 its pins 43 um north of the buffers that clock it. On f1 each macro buffer
 copied its neighbouring leaf's BUFx4, and that row arrived 44 ps after the
 latest register, 2.8 ps under the cap. With BUFx12 the latest macro pin is
-within 5 ps of the latest register (layout h3). If a later change uses up
+4.8 ps after the latest register by the flow's extraction and 7.0 ps by
+sign-off's (layout h3), 50.9 ps under the cap. If a later change uses up
 the margin, the upper-row macro buffers are driven from the tree one level
 higher (about 40 ps earlier by the stage delays of f1), and hold into the
 macros is read again at FF.

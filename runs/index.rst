@@ -73,6 +73,20 @@ mf2   4617c4e   \-      lock, design, bench,   all passed: mutants 30 of 30 and 
                         mutants, coverage      survivor 107
 ====  ========  ======  =====================  ==================================================
 
+Runs of the project's own targets on a finished layout:
+
+===  ======  =================  ============================================
+run  layout  target             record
+===  ======  =================  ============================================
+v1   f1      ``make handoff``   `Hand-off views`_, first views and findings
+v2   h3      ``make handoff``   `Hand-off views`_, the figures of the
+                                integration notes
+a1   f1      ``make activity``  `Power-virus activity`_
+a2   h3      ``make activity``  `Power-virus activity`_
+q1   f1      ``make paths``     `Signed-off paths`_, `Memory clock arrival`_
+q2   h3      ``make paths``     `Signed-off paths`_, `Memory clock arrival`_
+===  ======  =================  ============================================
+
 .. include:: trial_synthesis.rst
 .. include:: first_placement.rst
 .. include:: first_bench.rst

@@ -4,10 +4,10 @@ Memory clock arrival
 The 17 SRAM macros have 20 clock pins, since each register file has a write
 and a read clock. They are taken off the clock net before the tree is built
 and hung on the register tree afterwards. Each pin gets a buffer of its own,
-placed beside the nearest leaf buffer, driven from that leaf's input net and
-given the leaf's master. On layout f1 the latest of them, the clock of
-``u_release.bank[1]``, arrives 44 ps after the latest register at SS, close
-to the 380 ps cap:
+placed beside the nearest leaf buffer and driven from that leaf's input net.
+On layout f1 that buffer took the leaf's master, and the latest pin, the
+clock of ``u_release.bank[1]``, arrives 44 ps after the latest register at
+SS, close to the 380 ps cap:
 
 =========================  ==========  ==========
 sinks of ``clk``           SS          FF
@@ -18,12 +18,12 @@ sinks of ``clk``           SS          FF
                            375.1 ps    214.2 ps
 =========================  ==========  ==========
 
-The figures come from ``make paths``, whose sessions in ``func`` at SS and
-FF read the routed layout of f1 with parasitics extracted afresh. Those
-parasitics equal the ones sign-off extracted in run sf4. Arrivals are late
-arrivals with the 5% derate. The project's latency check, which reads the flow's
-own SPEF instead, gave 377.2 and 331.8 ps for the same sinks, so the
-margin to the cap is 2.8 ps by that check and 4.9 ps by sign-off's
+The figures come from run q1 of ``make paths``, whose sessions in ``func``
+at SS and FF read the routed layout of f1 with parasitics extracted afresh.
+Those parasitics equal the ones sign-off extracted in run sf4. Arrivals are
+late arrivals with the 5% derate. The project's latency check, which reads
+the flow's own SPEF instead, gave 377.2 and 331.8 ps for the same sinks,
+so the margin to the cap is 2.8 ps by that check and 4.9 ps by sign-off's
 extraction. The SRAM and register-file views are typical only, so every
 figure that involves their pins is an estimate.
 
@@ -168,20 +168,110 @@ The change
 The late macro clock is not wanted, since it costs the reads and hold on
 the macro inputs more than the writes need (Tunny-AEAD design
 specification, section Clock tree). The hook now gives every macro clock
-pin a BUFx12 of its own. Layout h3, with that change, reads at SS (``make
-check-clock``, the flow's extraction):
+pin a BUFx12 of its own. Run q2 of ``make paths`` read layout h3 (commit
+896db4e) as q1 read f1, with parasitics equal to those that sign-off run
+sh3 extracted, in ps:
 
-=========================  ==============  ==============
-sinks of ``clk`` at SS     f1              h3
-=========================  ==============  ==============
-registers, latest          331.8 ps        321.4 ps
-macro pins, latest         377.2 ps        326.2 ps
-macro pins, earliest       224.4 ps        199.5 ps
-skew at all sinks          123.5 ps        96.5 ps
-margin to the 380 ps cap   2.8 ps          53.8 ps
-=========================  ==============  ==============
+=============================  ==============  ==============  ==============  ==============
+sinks of ``clk``               f1 at SS        h3 at SS        f1 at FF        h3 at FF
+=============================  ==============  ==============  ==============  ==============
+registers                      294.0 to 331.3  286.8 to 322.1  168.2 to 196.0  160.8 to 188.9
+20 memory clock pins           253.9 to 375.1  231.5 to 329.1  144.2 to 214.2  131.5 to 200.5
+latest memory pin              bank 1, 375.1   bank 5, 329.1   bank 1, 214.2   bank 5, 200.5
+margin to the 380 ps cap       4.9             50.9
+=============================  ==============  ==============  ==============  ==============
 
-At FF the latest macro pin arrives at 198.1 ps and the latest register at
-188.2 ps. The three pins that hang higher in the tree (banks 2 and 3 and
-the low key SRAM of session bank 1) still arrive early, by up to 122 ps at
-SS, because their nearest leaf buffer is driven from another leaf's net.
+The registers on ``clk`` number 18,955 on f1 and 18,888 on h3. The latest
+macro pin of h3 arrives 7.0 ps after the latest register at SS by sign-off's
+extraction. The project's latency check on the flow's own SPEF of h3 gave
+326.2 and 321.4 ps for the same sinks, a margin of 53.8 ps. It was not
+repeated in q2.
+
+The latest pin is now the clock of ``u_release.bank[5]``, in the upper row
+(``build/paths-h3/func.SS.memory.txt``):
+
+=============================  =========  ======  =====  =====  ========  ======
+stage                          cell       input   cell   wire   distance  load
+=============================  =========  ======  =====  =====  ========  ======
+``clkbuf_0_clk``               BUFx12     19.0    46.4   12.5   88.2 um   34.4 fF
+``clkbuf_1_1__f_clk``          BUFx12     77.9    45.4   6.3    48.3 um   19.6 fF
+``clkbuf_leaf_15_clk``         BUFx12     129.6   44.4   3.4    18.0 um   27.6 fF
+``clkbuf_leaf_26_clk``         BUFx12     177.3   41.7   2.3    14.9 um   19.0 fF
+``clkbuf_leaf_46_clk``         BUFx8      221.4   40.2   2.2    10.2 um   14.2 fF
+``memory_clock_buffer10783``   BUFx12     263.7   36.8   28.7   71.7 um   35.9 fF
+=============================  =========  ======  =====  =====  ========  ======
+
+The own buffer's stage takes 65.5 ps, where bank 1's BUFx4 took 90.7 ps on
+f1. The wire up to the upper row remains. The registers on
+``clknet_leaf_46_clk`` arrive at 302.7 to 319.1 ps. With BUFx8 in place of
+this BUFx12, as a what-if in the session, the pin arrives at 334.8 ps at SS
+and 202.4 ps at FF.
+
+Eight pins now arrive early. Release banks 0 to 3 and the three SRAMs of
+session bank 1 hang on ``clknet_leaf_11_clk``, ``clknet_leaf_12_clk`` and
+``clknet_leaf_14_clk``, three cells from the port. Those nets drive leaf
+buffers and clock gates directly. The registers below them pass a clock
+gate and two buffers, some of them a further leaf buffer before the gate,
+six or seven cells in all, where the macro pin passes its own buffer only.
+These pins arrive at 231.5 to 247.4 ps at SS, 58 to 73 ps before the mean
+of the registers on the same nets (302.9 to 307.1 ps). The other twelve
+pins arrive between 10.2 ps before and 15.8 ps after the mean of theirs.
+The writes into the early macros keep at least +72.4 ps at SS, so they
+were left as they are.
+
+Slack at the memory pins on h3, in ps (q2):
+
+=============================  =====  ======  =======  =======  =======  ======  =====  =======
+macro                          clock  clock   in       in       out      in      in     out
+                               SS     FF      setup    hold     setup    setup   hold   hold
+                                              SS       SS       SS       FF      FF     FF
+=============================  =====  ======  =======  =======  =======  ======  =====  =======
+orderer completion             306.4  179.0   41.3     76.2     350.6    305.6   17.2   162.8
+orderer header high            307.5  179.4   116.3    107.3    351.2    338.3   22.6   175.1
+orderer header low             298.8  175.2   110.4    97.2     380.5    337.7   18.9   180.9
+release bank 0                 233.5  131.6   78.3     118.1    202.2    314.5   36.6   180.3
+release bank 1                 245.7  144.4   81.3     147.2    179.4    313.7   43.0   201.0
+release bank 2                 234.4  137.7   78.7     106.3    211.6    325.1   25.3   189.9
+release bank 3                 247.4  151.2   72.4     133.4    208.6    324.6   34.2   204.9
+release bank 4                 314.8  185.9   100.4    117.0    181.1    365.1   24.5   228.3
+release bank 5                 329.1  200.5   98.2     94.1     151.0    350.6   20.4   247.9
+release bank 6                 311.1  181.9   116.7    86.9     177.8    356.7   16.3   229.6
+release bank 7                 321.6  193.1   123.0    89.4     148.2    381.4   15.3   241.9
+session bank 0 key high        303.8  175.7   163.6    93.2     358.1    371.4   21.2   161.0
+session bank 0 key low         305.9  178.5   156.5    91.0     339.3    365.5   17.3   165.7
+session bank 0 subkey          311.5  184.6   159.4    140.5    326.5    369.0   33.1   171.0
+session bank 1 key high        233.6  134.0   104.5    122.9    391.9    325.4   41.8   139.2
+session bank 1 key low         232.8  133.0   99.1     136.6    374.9    320.2   49.6   128.1
+session bank 1 subkey          231.5  131.5   95.7     128.5    420.1    316.6   37.7   121.9
+=============================  =====  ======  =======  =======  =======  ======  =====  =======
+
+What the change gained and cost, worst over all macros:
+
+===========================================  ===============================  ===============================
+check                                        f1 (q1)                          h3 (q2)
+===========================================  ===============================  ===============================
+setup into a macro at SS (writes)            +49.7, orderer completion        +41.3, orderer completion
+setup into a release bank at SS              +82.2, bank 3                    +72.4, bank 3
+setup out of a macro at SS (reads)           +115.8, bank 1                   +148.2, bank 7
+hold into a macro at FF                      +2.5, bank 1                     +15.3, bank 7
+hold out of a macro at FF                    +141.5, session bank 1 key low   +121.9, session bank 1 subkey
+latest macro pin at SS                       375.1                            329.1
+===========================================  ===============================  ===============================
+
+The writes lose setup where the clock came earlier. The completion
+register file's clock moved 20.2 ps earlier and its write setup fell
+8.4 ps. Banks 0 to 3, now among the early pins, lost 9.4 to 24.4 ps, and
+session bank 1's key high and subkey SRAMs lost 67.8 and 67.7 ps. Banks 6
+and 7 gained 16.0 and 31.0 ps although their clocks came earlier, so their
+write paths changed with the layout as well. The reads gain. The worst read
+setup rose by 32.4 ps, and bank 1's by 63.6 ps. Hold into the macros at FF
+gains most. Bank 1, the worst hold endpoint of f1, keeps +43.0 ps on its
+worst input, and the write data bit that was worst on f1 (``wd_in[3]``) has
++77.2 ps in sh3. The worst hold paths into four macros (the completion
+register file, banks 4 and 5 and session bank 0's subkey SRAM) pass hold
+buffers of the routed-database repair, so part of their margin is that
+repair's. The paths into banks 1 and 7 pass none.
+
+TT was not read. The what-if on bank 5's buffer was the only swap timed,
+and the early pins were not moved. The SRAM and register-file views are
+typical only, so every figure at their pins is an estimate.

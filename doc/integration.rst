@@ -242,9 +242,11 @@ as well, so the tile routes no wire over the block.
 
 Static IR drop is held to 19 mV per rail (3% of 0.63 V) at 1.25 times the
 power of the power-virus workload, counted from the bumps. The drop in the
-package and the bumps themselves is outside that figure. The partial
-sign-off run sh3 on layout h3 read 12.8 mV on the worse rail at the
-workload's power, which is 16.0 mV at 1.25 times.
+package and the bumps themselves is outside that figure. The complete
+sign-off run sr1 on layout h3 read 10.9 mV on VDD and 12.8 mV on VSS at the
+workload's 162.7 mW, and the project's maps give 13.7 and 16.0 mV at 1.25
+times, worst at the orderer's header register files near the south-east
+corner.
 
 Scan
 ----

@@ -67,6 +67,9 @@ sh2   45dff32   h2      slack, electrical,     all passed: setup +24.7 ps, hold 
 sh3   \-        h3      slack, electrical,     all passed: setup +19.1 ps, hold +7.8 ps (shift
                         routing, grid, power,  at FF); IR 12.8 mV; power 162.7 mW
                         ir, placement
+sr1   896db4e   h3      all, by make signoff   SIGNOFF PASS: 28 passed, 6 not applicable; the
+                        on a clean clone,      record written to runs/signoff.csv; every own
+                        with --record          check passed; 58 minutes
 mf1   45dff32   \-      lock, design, bench,   all passed: mutants 30 of 30 and 18 of 20,
                         mutants, coverage      survivors 90 and 107
 mf2   4617c4e   \-      lock, design, bench,   all passed: mutants 30 of 30 and 19 of 20,

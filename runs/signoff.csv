@@ -3,16 +3,16 @@ tunny_aead,bench_dec128_beats_per_kcycle,996
 tunny_aead,bench_enc128_beats_per_kcycle,1000
 tunny_aead,bench_enc256_beats_per_kcycle,666
 tunny_aead,bench_tag_latency_cycles,11
-tunny_aead,cell_area_um2,17021
-tunny_aead,core_area_um2,47889.1
-tunny_aead,die_area_um2,48852.5
-tunny_aead,excepted_endpoints,1314
+tunny_aead,cell_area_um2,17000.8
+tunny_aead,core_area_um2,48029
+tunny_aead,die_area_um2,48993.9
+tunny_aead,excepted_endpoints,1434
 tunny_aead,exceptions,10
-tunny_aead,hold_slack_ns,0.002497
+tunny_aead,hold_slack_ns,0.007801
 tunny_aead,max_delays_ns,0.69
 tunny_aead,period_ns,0.69
-tunny_aead,power_mw,162.759
-tunny_aead,setup_slack_ns,0.018043
-tunny_aead,synth_cells,96559
-tunny_aead,timed_endpoints,81635
-tunny_aead,wire_length_um,908370
+tunny_aead,power_mw,162.663
+tunny_aead,setup_slack_ns,0.019128
+tunny_aead,synth_cells,96804
+tunny_aead,timed_endpoints,81365
+tunny_aead,wire_length_um,896757

@@ -52,7 +52,7 @@ First review
      - high
      - One source point a bump at 50 um reads about 24 mV at 1.0 times the load against 15.2 mV.
      - Each bump feeds its rail where its M9 straps cross under a 16 um pad, with a dense M8 and M9 mesh, M7 straps of each rail every 5.4 um, dense memory straps on the register files, and the register files moved 16.2 um in from the east edge.
-     - sign-off ir: 10.8 mV on VDD and 13.0 mV on VSS at 1.0 times (sign-off runs sp1 and sf3 on layout f1, commits 28984ca and 86720a1); the project's IR map reads 13.5 and 16.3 mV at 1.25 times (sp1)
+     - sign-off ir: 10.8 mV on VDD and 13.0 mV on VSS at 1.0 times (sign-off runs sp1 and sf3 on layout f1, commits 28984ca and 86720a1); the project's IR map reads 13.5 and 16.3 mV at 1.25 times (sp1); on the release layout h3, 10.9 and 12.8 mV at 1.0 times and 13.7 and 16.0 mV at 1.25 times (run sr1)
    * - R8
      - medium
      - A key load taking the next set in turn costs the next request 18 to 21 ring cycles.

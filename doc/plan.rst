@@ -342,7 +342,9 @@ RTL freeze
 
 The RTL is frozen at commit 0c0fd2a, the last change to ``rtl/`` (its last
 functional change is 3e4c271). A later change to the RTL must name its
-reason in its commit: a report, a review finding or a failing test.
+reason in its commit: a report, a review finding or a failing test. The one
+change since, the three-entry GHASH digit queue of the combiner (commit
+45dff32), has a proof as its reason (``make formal``).
 
 Test
 ----

@@ -70,6 +70,9 @@ sh3   \-        h3      slack, electrical,     all passed: setup +19.1 ps, hold 
 sr1   896db4e   h3      all, by make signoff   SIGNOFF PASS: 28 passed, 6 not applicable; the
                         on a clean clone,      record written to runs/signoff.csv; every own
                         with --record          check passed; 58 minutes
+sr2   0983520   h3      all, by make signoff   SIGNOFF PASS with the release bars: 29 passed,
+                        on a clean clone,      the record compared; every own check passed
+                        with --release         (`Release 1.0`_)
 mf1   45dff32   \-      lock, design, bench,   all passed: mutants 30 of 30 and 18 of 20,
                         mutants, coverage      survivors 90 and 107
 mf2   4617c4e   \-      lock, design, bench,   all passed: mutants 30 of 30 and 19 of 20,
@@ -104,6 +107,7 @@ q2   h3      ``make paths``     `Signed-off paths`_, `Memory clock arrival`_
 .. include:: signed_off_paths.rst
 .. include:: memory_clock.rst
 .. include:: mutants.rst
+.. include:: release.rst
 
 Run sf3 took 58 minutes with four jobs. DRC ended 53 minutes in, with 0
 violations, and the mutants last. Its survivors among the mutants are 0,
@@ -112,6 +116,12 @@ and 765 of 768 branches.
 
 Continuous integration
 ----------------------
+
+With the routed repair, the digit-queue proof and the hand-off step, CI has
+ten steps. ``.ci/run`` with an empty ``HOME`` at four threads passed all ten
+on a fresh clone of commit 7487df6 in 26.7 minutes, and on a fresh clone of
+the release commit 0983520 in 26.9 minutes (`Release 1.0`_ gives the steps'
+times).
 
 ``.ci/run`` with an empty ``HOME`` on a fresh clone of commit 671aef6
 passed all nine steps in 17.4 minutes: bench, mutants and coverage 518 s,

@@ -1,0 +1,97 @@
+Release 1.0
+-----------
+
+Run sr2 is ``make signoff SIGNOFF_ARGS=--release`` on a clean clone of
+commit 0983520, the release commit, with ``signoff/pending`` empty. It
+rebuilt the flow from an empty build folder to GDS in 5 minutes, giving a
+DEF byte for byte equal to that of layout h3 and run sr1, and then ran the
+complete sign-off with the release bars and the project's own checks. The
+call took 60 minutes in all. Its verdict line::
+
+    SIGNOFF PASS tunny_aead: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The five checks that had nothing to judge are the frozen database (the
+configuration freezes nothing), antennas (the kit has no antenna rules),
+rebuilt views (none is listed), hardened sub-blocks (none) and faults of
+the project's own (none is listed). The record was compared this time: its
+19 figures equal ``runs/signoff.csv`` as run sr1 wrote it.
+
+=============  =====  =======  =============  =====  =======
+check          items  seconds  check          items  seconds
+=============  =====  =======  =============  =====  =======
+lock           2      0        macros         15     1,660
+design         14     105      grid           7      98
+bench          16     1,264    routing        6      1,932
+coverage       3      1,154    power          4      1,450
+mutants        2      2,942    ir             2      1,766
+gatesim        24     2,165    drc            3      2,829
+size           2      45       lvs            7      308
+equiv          6      372      corners        11     1,246
+rtl            7      962      parasitics     3      1,241
+structure      7      56       slack          36     1,246
+crossings      6      688      clocks         13     2,089
+placement      4      56       electrical     13     1,240
+sdc            21     2,090    constrained    19     2,089
+exceptions     3      2,088    goals          6      0
+record         19     0
+=============  =====  =======  =============  =====  =======
+
+The seconds are the time from the start of the run at which each check
+ended, with four checks running at a time.
+
+Timing, the worst path of each mode (``timing/MODE/CORNER``)::
+
+    setup/func/SS   0.019128 ns, u_ghash.factor[2][44]$_DFF_P_/QN to u_ghash.g_result[0].value[90]$_DFF_P_/D
+    hold/func/FF    0.013779 ns, u_tag.res_tag[92]$_DFF_P_/QN to u_output.result_tag[45]$_DFF_P_/SI
+    setup/shift/SS  2.2053 ns, apb_paddr[9] to u_apb.key_write[6]$_DFFE_PP_/D
+    hold/shift/FF   0.007801 ns, u_apb.g_key[2].key_word[14]$_DFF_P_/QN to u_session.load_key[145]$_DFF_P_/SI
+
+The worst setup path at SS, from ``setup.rpt``::
+
+    29   18.7133    0.0294    0.0416    0.2996 ^ clkbuf_leaf_4__021005_/Y (BUFx12_ASAP7_75t_L)
+    17   12.1927    0.1001    0.1483    0.4491 v u_ghash.factor[2][44]$_DFF_P_/QN (SDFHx2_ASAP7_75t_R)
+                    0.0402    0.0001    0.8827 ^ u_ghash.g_result[0].value[90]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)
+    21   12.5256    0.0285    0.0408    0.9504 ^ clkbuf_leaf_0__020823_/Y (BUFx8_ASAP7_75t_L)
+                             -0.0210    0.9302   clock uncertainty
+                             -0.0356    0.9018   library setup time
+                                        0.0191   slack (MET)
+
+Static IR drop at the workload's 162.7 mW (``ir``)::
+
+    drop/VDD  1.5611 % (at most 2.17), 10.9 mV at u_orderer.u_sram_header_low.u_macro (240.008, 15.024)
+    drop/VSS  1.8263 % (at most 2.17), 12.8 mV at u_orderer.u_sram_header_high.u_macro (224.648, 15.024)
+
+DRC ran 258 rules of the kit's deck with 0 violations. As sign-off runs
+it, the deck covered 103 of the die's 513 windows, and 160,423 markers in
+14 rules that stock blocks break too were not judged. LVS traced the GDS's
+metal and vias to the cells' pins, since ASAP7 has no LVS deck, with the
+memories taken as their LEF pins::
+
+    0 wires, vias or pins of the database are missing from the GDS
+    0 cells differ between the GDS and the database
+    0 of 491 ports lack their label on their pin
+    0 shorts
+    0 of 119790 nets open
+
+The project's checks in the same call::
+
+    check_floorplan: pass (starting utilization 63.0%, 16 chains of 1208 to 1209 flops)
+    final utilization 66.7% (32029 of 48029 um2)
+    slvt share 14.0% of 117374 standard cells, limit 32%, pass
+    SS  func  clk  srams  20  199.5  326.2  96.5  380
+    scan_tb: 16 chains, 19332 flops, longest 1209
+    xcheck_tb: 200 cycles watched after reset, 0 unknown samples
+    ir VDD: worst drop 13.7 mV at 1.25x (240.0, 15.0 um), limit 19 mV, pass
+    ir VSS: worst drop 16.0 mV at 1.25x (224.6, 15.0 um), limit 19 mV, pass
+
+The IR maps that ``make check-ir`` drew in this call from the release run's
+voltages are byte for byte the ones in ``doc/``, which were drawn from run
+sr1 on the same layout.
+
+CI (``.ci/run`` with an empty ``HOME``, four threads) on a clean clone of
+the release commit passed all ten steps in 26.9 minutes: bench, mutants and
+coverage 539 s, placement 104 s, early sign-off 236 s, floorplan 12 s,
+bad-input cases and the digit-queue proof 45 s, placed checks 3 s, the flow
+through detailed routing and the routed repair to GDS 216 s, routed checks
+3 s, equivalence 26 s, and the hand-off views with their generators' bad
+cases 430 s. Its hand-off step built every view from that clone.

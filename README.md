@@ -19,10 +19,19 @@ south band.
 
 ## Release 1.0
 
-This is release 1.0 of the block. Its layout is h3, built from commit
-896db4e, the last commit that changes the RTL, the constraints or the flow.
-Later commits change documents, run records and `runs/signoff.csv` only,
-and a clean rebuild gives the same netlist and DEF at eight threads.
+This is release 1.0 of the block, and the block is signed off. The release
+commit is 0983520. Its layout is h3, built from commit 896db4e, the last
+commit that changes the RTL, the constraints or the flow. Later commits
+change documents, run records and `runs/signoff.csv` only, and clean
+rebuilds gave the same DEF at eight threads.
+
+The release run sr2 (`make signoff SIGNOFF_ARGS=--release` on a clean clone
+of 0983520, with `signoff/pending` empty) ended in SIGNOFF PASS with the
+release bars: 29 checks passed, the record among them (its 19 figures equal
+`runs/signoff.csv`), and five had nothing to judge. Every own check passed
+in the same call. CI passed all ten steps on a clean clone of the release
+commit with an empty `HOME`. The record of the release run, with excerpts
+of its timing, drop, DRC and LVS reports, is in `runs/release.rst`.
 
 The complete sign-off run sr1 (`make signoff SIGNOFF_ARGS=--record` on a
 clean clone of commit 896db4e, 58 minutes) rebuilt the flow to GDS and ended
@@ -105,7 +114,8 @@ The design is one flat level, so a flat-timing script across a hierarchy
 has nothing to join and the project has none.
 
 The IR maps of both rails at 1.25 times the load (`make ir-maps`, written
-by `scripts/ir_map.py` from the voltages of sign-off run sr1):
+by `scripts/ir_map.py` from the voltages of sign-off run sr1; the release
+run sr2 drew the same maps byte for byte):
 
 ![VDD drop at 1.25 times the load](doc/ir_vdd.png)
 ![VSS bounce at 1.25 times the load](doc/ir_vss.png)
@@ -173,3 +183,4 @@ and is never committed.
 - `doc/design_review.rst`: the review of the plan and what covers each case
 - `doc/integration.rst`: notes for chip integration
 - `runs/index.rst`: the runs and their records
+- `runs/release.rst`: the release run

@@ -8,7 +8,10 @@ both corners (sign-off's figures are in the records). Hold is the flow's
 worst hold slack, or its count of misses. Overflow counts global-route edges
 over their real track supply, and DRC the detailed router's violations.
 Area is standard cells without macros, in um2. A record of each run that
-decided something follows the table.
+decided something follows the table. A run without a commit was built from
+a working tree: the flow inputs of h2 equal those of commit 45dff32, and
+those of h3 equal commit 896db4e's, from which run sr1 rebuilt h3 byte for
+byte.
 
 ===  ==========  ==========  ======  =======  ======  ========  ===  =========  =======================================
 run  commit      stage       WNS     TNS      hold    overflow  DRC  cell area  record
@@ -31,7 +34,7 @@ f1   28984ca     GDS         +7.7    0        0 miss  0         0    17,021     
 g1   \-          placement   +19.0   0        \-      \-        \-   \-         `Setup repair at placement`_
 g1   \-          GDS         +6.0    0        0 miss  0         0    \-         `Setup repair at placement`_
 k1   \-          GDS         +7.6    0        0 miss  0         0    17,030     `Hold repair on the routed database`_
-h2   45dff32     GDS         +13.3   0        0 miss  0         0    \-         `Hold repair on the routed database`_
+h2   \-          GDS         +13.3   0        0 miss  0         0    \-         `Hold repair on the routed database`_
 h3   \-          GDS         +14.0   0        0 miss  0         0    \-         `Memory clock arrival`_
 ===  ==========  ==========  ======  =======  ======  ========  ===  =========  =======================================
 
@@ -61,7 +64,7 @@ sg1   \-        g1      slack, electrical      electrical passed; setup +12.9 ps
                                                shift at FF on one chain link
 sk1   \-        k1      slack, electrical,     all passed: setup +18.0 ps, hold +8.7 ps (shift
                         routing                at FF), +13.1 ps (func at FF)
-sh2   45dff32   h2      slack, electrical,     all passed: setup +24.7 ps, hold +9.1 ps (shift
+sh2   \-        h2      slack, electrical,     all passed: setup +24.7 ps, hold +9.1 ps (shift
                         routing, grid, power,  at FF); IR 12.8 mV; power 163.3 mW
                         ir
 sh3   \-        h3      slack, electrical,     all passed: setup +19.1 ps, hold +7.8 ps (shift

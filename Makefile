@@ -86,15 +86,17 @@ picture: final
 		$(VIEWER_EXE) -exit flow/picture.tcl
 
 CI_BUILD ?= build/ci
-CI_STEPS := bench place early floorplan cases placed route routed equivalence handoff
+CI_STEPS := bench place early floorplan cases placed route routed eco eco-routed equivalence eco-equivalence handoff
 SIGNOFF_CONFIG := signoff/tunny_aead.toml
 SIGNOFF_JOBS ?= 4
 # --record to write runs/signoff.csv, --release for the release bars
 SIGNOFF_ARGS ?=
 FLOW_REPORTS := $(BUILD)/reports/asap7/tunny_aead/base
 
-ci-bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench,mutants,coverage --out $(CI_BUILD)/bench
+# mutants and coverage on the ECO's patched RTL, which is the one released; the release's frozen RTL runs its bench
+ci-bench: eco-source
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench --out $(CI_BUILD)/bench
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench,mutants,coverage --out $(CI_BUILD)/eco-bench
 
 ci-place: place
 
@@ -121,6 +123,16 @@ ci-routed:
 	$(call check_layout,routed,$(FLOW_REPORTS)/6_finish.rpt,6_final)
 
 ci-equivalence: equivalence
+
+ci-eco: eco check-eco-limits
+
+ci-eco-routed:
+	mkdir -p $(CI_BUILD)
+	STAGE=routed PENDING=signoff/pending REPORT=$(ECO_REPORTS)/6_finish.rpt DRC_REPORT=$(ECO_REPORTS)/6_0_eco_drc.rpt \
+		LIBERTY_FILES="$(call corner_liberty,SS)" DESIGN_DB=$(ECO_RESULTS)/6_final.odb SDC=$(ECO_RESULTS)/6_final.sdc \
+		WORK_DIR=$(CI_BUILD) $(OPENROAD_EXE) -exit scripts/check_layout.tcl
+
+ci-eco-equivalence: eco-equivalence
 
 ci-handoff: handoff handoff-cases activity-cases check-paths-case
 
@@ -149,11 +161,14 @@ ci:
 
 .PHONY: $(addprefix ci-,$(CI_STEPS))
 
-# every result from a clean checkout to GDS, the sign-off run and the project's own scripts
+# every result from a clean checkout to GDS, the ECO included, both sign-off runs and the project's own scripts
 signoff: final bumps
 	@status=0; \
+	$(MAKE) --no-print-directory eco || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory -k checks-eco || status=1; \
 	exit $$status
 
 clean:
@@ -166,3 +181,5 @@ ir-maps: check-ir
 # the README's picture, reduced from the routed layout
 doc/layout.png: $(BUILD)/6_final.png
 	convert $< -resize 640x -strip -colors 64 $@
+
+include eco/eco.mk

@@ -12,6 +12,7 @@ corner_liberty = $(foreach vt,LVT RVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/
 	SEQ_$(vt)_$(1)_nldm_220123.lib SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)) \
 	$(foreach memory,fakeram_256x128 fakeram_256x64 fakeregfile_64x64,$(PLATFORM_DIR)/lib/NLDM/$(memory).lib)
 
+FLOORPLAN_RESULTS ?= $(CHECK_RESULTS)
 FINAL_NETLIST ?= $(CHECK_RESULTS)/6_final.v
 FINAL_DEF ?= $(CHECK_RESULTS)/6_final.def
 FINAL_SPEF ?= $(CHECK_RESULTS)/6_final.spef
@@ -30,7 +31,7 @@ $(CHECK_BUILD)/cells.v: scripts/cell_models.py
 	mkdir -p $(dir $@)
 	python3 scripts/cell_models.py --kit $(PLATFORM_DIR)/verilog/stdcell $(addprefix --lef ,$(MEMORY_LEFS)) -o $@
 
-$(CHECK_BUILD)/%.def: $(CHECK_RESULTS)/%.odb
+$(CHECK_BUILD)/%.def: $(FLOORPLAN_RESULTS)/%.odb
 	mkdir -p $(dir $@)
 	DESIGN_DB=$< DESIGN_DEF=$@ $(OPENROAD_EXE) -exit flow/write_def.tcl
 

@@ -1,0 +1,419 @@
+"""Fan-in cones of the changed registers, as a patch of the routed netlist.
+
+Reads the synthesized netlist of the patched RTL and the routed netlist of the frozen
+design. From the data input of each changed register it follows the patched netlist back
+until it meets a signal that the routed netlist already carries: a register, macro or port,
+or a gate whose function of such sources is the same in both. What lies between is new
+logic. It writes the patch as lines for the ECO script:
+
+    register NAME PIN NET           the register's input is driven by NET
+    cell NAME MASTER {PIN NET ...}  a new gate
+    leaf NET ROUTED_NET             NET is a net of the routed design
+    dead NAME                       a gate of the routed design that then drives nothing
+
+Buffers count as wires on both sides. Names of new cells and nets start with a prefix.
+"""
+
+import argparse
+import fnmatch
+import re
+import sys
+from collections import Counter, defaultdict
+
+SEQUENTIAL = ("DFF", "SDF", "ICG", "DHL", "DLL", "fakeram", "fakeregfile")
+BUFFER = re.compile(r"^(BUFx|HB\d)")
+FUNCTION = re.compile(r"^([A-Z]+[0-9]*?)(x[0-9p]+[a-zA-Z]*)?_ASAP7_75t_(L|R|SL)$")
+REGISTER_SUFFIX = re.compile(r"\$_[A-Z_]+_$")
+
+
+def fail(message):
+    print(f"cones: {message}", file=sys.stderr)
+    print("cones: FAIL", file=sys.stderr)
+    sys.exit(1)
+
+
+def read_lef_directions(paths):
+    directions = {}
+    for path in paths:
+        master = pin = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO" and len(words) > 1:
+                    master = words[1]
+                    directions[master] = {}
+                elif words[0] == "PIN" and master and len(words) > 1:
+                    pin = words[1]
+                elif words[0] == "DIRECTION" and master and pin:
+                    directions[master][pin] = words[1].rstrip(";")
+                elif words[0] == "END" and len(words) > 1:
+                    if words[1] == pin:
+                        pin = None
+                    elif words[1] == master:
+                        master = None
+    return directions
+
+
+def net_name(text):
+    text = text.strip()
+    if text.startswith("\\"):
+        return text[1:].strip()
+    return text
+
+
+def split_connection(expression):
+    expression = expression.strip()
+    if expression.startswith("{"):
+        return [net_name(part) for part in expression[1:-1].split(",")]
+    return [net_name(expression)]
+
+
+def function(master):
+    """A cell's logic function, without drive strength and threshold voltage."""
+    match = FUNCTION.match(master)
+    return match.group(1) if match else master
+
+
+class Netlist:
+    """A flat netlist: its input ports, cells, the driver and loads of every net."""
+
+    def __init__(self, path, directions):
+        text = open(path).read()
+        text = re.sub(r"/\*.*?\*/|//[^\n]*", "", text, flags=re.S)
+        self.path = path
+        self.inputs = set()
+        for width, names in re.findall(r"^\s*input\s+(\[\d+:\d+\])?\s*([^;]+);", text, re.M):
+            for name in (name.strip() for name in names.split(",")):
+                if width:
+                    high, low = (int(value) for value in width[1:-1].split(":"))
+                    self.inputs.update(f"{name}[{index}]" for index in range(min(high, low), max(high, low) + 1))
+                else:
+                    self.inputs.add(name)
+        self.cells = {}
+        pattern = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\((.*?)\);", re.M | re.S)
+        for master, name, body in pattern.findall(text):
+            if master in ("module", "input", "output", "wire", "assign", "inout"):
+                continue
+            pins = {}
+            for pin, expression in re.findall(r"\.([A-Za-z0-9_]+)\s*\(((?:[^()]|\([^()]*\))*)\)", body):
+                if expression.strip():
+                    pins[pin] = split_connection(expression)
+            self.cells[net_name(name)] = (master, pins)
+        self.driver = {}
+        self.loads = defaultdict(list)
+        self.output_pins = {}
+        for name, (master, pins) in self.cells.items():
+            if master not in directions:
+                fail(f"{path}: no LEF view of {master} ({name})")
+            outputs = set()
+            for pin, nets in pins.items():
+                for index, net in enumerate(nets):
+                    bit = pin if len(nets) == 1 else f"{pin}[{len(nets) - 1 - index}]"
+                    direction = directions[master].get(bit, directions[master].get(pin))
+                    if direction is None:
+                        fail(f"{path}: {master} has no pin {bit} ({name})")
+                    if direction == "OUTPUT":
+                        if net in self.driver:
+                            fail(f"{path}: net {net} has two drivers")
+                        self.driver[net] = (name, bit)
+                        outputs.add(pin)
+                    else:
+                        self.loads[net].append((name, bit))
+            self.output_pins[name] = outputs
+        self.signatures = {}
+        self.table = {}
+
+    def is_sequential(self, cell):
+        return self.cells[cell][0].startswith(SEQUENTIAL)
+
+    def registers(self):
+        return sorted(name for name, (master, _) in self.cells.items() if master.startswith(("DFF", "SDF")))
+
+    def through_buffers(self, net):
+        seen = set()
+        while net in self.driver:
+            cell, _ = self.driver[net]
+            master, pins = self.cells[cell]
+            if not BUFFER.match(master):
+                break
+            if net in seen:
+                fail(f"{self.path}: buffer loop at {net}")
+            seen.add(net)
+            net = pins["A"][0]
+        return net
+
+    def signature(self, net, table):
+        """A number for the function that drives a net, equal for equal structures in both netlists."""
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.signatures:
+                stack.pop()
+                continue
+            source = self.through_buffers(current)
+            if source in self.inputs:
+                key = ("port", source)
+            elif source not in self.driver:
+                key = ("undriven", self.path, source)
+            else:
+                cell, pin = self.driver[source]
+                master, pins = self.cells[cell]
+                if master.startswith(SEQUENTIAL):
+                    key = ("register", cell, pin)
+                else:
+                    inputs = [(name, nets[0]) for name, nets in sorted(pins.items()) if name not in self.output_pins[cell]]
+                    missing = [item for _, item in inputs if item not in self.signatures]
+                    if missing:
+                        stack.extend(missing)
+                        continue
+                    key = (function(master), pin, tuple((name, self.signatures[item]) for name, item in inputs))
+            self.signatures[current] = table.setdefault(key, len(table))
+            stack.pop()
+        return self.signatures[net]
+
+
+def base_name(register):
+    return REGISTER_SUFFIX.sub("", register)
+
+
+def changed_registers(netlist, patterns):
+    chosen = set()
+    for pattern in patterns:
+        matched = [name for name in netlist.registers() if fnmatch.fnmatchcase(base_name(name), pattern.replace("[", "[[]"))]
+        if not matched:
+            fail(f"no register of {netlist.path} matches {pattern}")
+        chosen.update(matched)
+    return sorted(chosen)
+
+
+def routed_nets_by_signature(routed, table):
+    nets = defaultdict(list)
+    for net in sorted(set(routed.driver) | routed.inputs):
+        nets[routed.signature(net, table)].append(net)
+    return nets
+
+
+def choose_net(routed, candidates, near):
+    """Of the routed nets that carry a signal, one that already feeds a gate or register near the change."""
+    for net in candidates:
+        if any(cell in near for cell, _ in routed.loads.get(net, [])):
+            return net
+    return min(candidates, key=lambda net: (routed.through_buffers(net) != net, net))
+
+
+def old_cone(routed, registers):
+    """Gates of the routed netlist in the changed registers' fan-in, up to other registers and ports."""
+    gates = set()
+    stack = [routed.cells[register][1]["D"][0] for register in registers]
+    while stack:
+        net = stack.pop()
+        if net not in routed.driver:
+            continue
+        cell, _ = routed.driver[net]
+        if cell in gates or routed.is_sequential(cell):
+            continue
+        gates.add(cell)
+        master, pins = routed.cells[cell]
+        stack.extend(nets[0] for pin, nets in pins.items() if pin not in routed.output_pins[cell])
+    return gates
+
+
+def dead_gates(routed, registers, kept_nets):
+    """Gates of the routed netlist that drive nothing once the registers take their new inputs."""
+    rewired = {(register, "D") for register in registers}
+    dead = set()
+    changed = True
+    candidates = old_cone(routed, registers)
+    while changed:
+        changed = False
+        for cell in sorted(candidates - dead):
+            master, pins = routed.cells[cell]
+            live = False
+            for pin in routed.output_pins[cell]:
+                net = pins[pin][0]
+                if net in kept_nets or net in routed.inputs:
+                    live = True
+                    break
+                for load in routed.loads.get(net, []):
+                    if load not in rewired and load[0] not in dead:
+                        live = True
+                        break
+                if live:
+                    break
+            if not live:
+                dead.add(cell)
+                changed = True
+    return dead
+
+
+def write_toml(path, dead, needs, feeding, removed_nets, losing):
+    """The frozen table's exceptions and the goals, at twice what the cones need."""
+    lines = [
+        "# generated by eco/cones.py from the patched netlist (make eco-limits), not edited by hand",
+        "[frozen]",
+        "except = [",
+    ]
+    lines += [f'    "{cell}",' for cell in sorted(dead)]
+    lines += [
+        "]",
+        'reason = "gates of the old next-state logic of the counters, which drive nothing once the registers take their patched inputs"',
+        "",
+        f"# {needs['cells_added']} new gates in the patched cones",
+        "[[goal]]",
+        'figure = "cells_added"',
+        f"max = {2 * needs['cells_added']}",
+        "",
+        f"# {needs['cells_removed']} gates of the routed design drive nothing afterwards",
+        "[[goal]]",
+        'figure = "cells_removed"',
+        f"max = {2 * needs['cells_removed']}",
+        "",
+        f"# {needs['nets_rerouted']} nets: {needs['nets_rerouted'] - feeding - removed_nets - losing} new, {removed_nets} removed,"
+        f" {feeding} that feed the new gates, {losing} that lose a load",
+        "[[goal]]",
+        'figure = "nets_rerouted"',
+        f"max = {2 * needs['nets_rerouted']}",
+    ]
+    with open(path, "w") as out:
+        out.write("\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("patched", help="synthesized netlist of the patched RTL")
+    parser.add_argument("routed", help="routed netlist of the frozen design")
+    parser.add_argument("--lef", action="append", default=[], help="LEF files with every master's pins")
+    parser.add_argument("--register", action="append", default=[], help="changed registers, * as wildcard")
+    parser.add_argument("--prefix", default="eco_", help="prefix of the new cells and nets")
+    parser.add_argument("-o", "--output", required=True, help="patch for the ECO script")
+    parser.add_argument("--toml", help="sign-off settings: the frozen table's exceptions and the goals")
+    args = parser.parse_args()
+    if not args.register:
+        fail("no changed register given")
+
+    directions = read_lef_directions(args.lef)
+    patched = Netlist(args.patched, directions)
+    routed = Netlist(args.routed, directions)
+    registers = changed_registers(patched, args.register)
+    missing = [name for name in registers if name not in routed.cells or not routed.is_sequential(name)]
+    if missing:
+        fail(f"{len(missing)} changed registers have no register of the same name in the routed netlist, such as {missing[0]}")
+
+    table = {}
+    by_signature = routed_nets_by_signature(routed, table)
+    near = old_cone(routed, registers) | set(registers)
+
+    gates = []
+    seen = set()
+    leaves = {}
+    register_inputs = []
+    unchanged = []
+
+    def visit(net):
+        """The patched net's source as a routed net, or the gate to copy."""
+        signature = patched.signature(net, table)
+        if signature in by_signature:
+            source = patched.through_buffers(net)
+            if source not in leaves:
+                leaves[source] = choose_net(routed, by_signature[signature], near)
+            return source, None
+        source = patched.through_buffers(net)
+        if source in patched.inputs or source not in patched.driver:
+            fail(f"{source} of the patched netlist has no counterpart in the routed netlist")
+        cell, _ = patched.driver[source]
+        if patched.is_sequential(cell):
+            fail(f"register {cell} of the patched netlist has no counterpart in the routed netlist")
+        return source, cell
+
+    for register in registers:
+        master, pins = patched.cells[register]
+        if "D" not in pins:
+            fail(f"register {register} ({master}) has no data pin D")
+        source, cell = visit(pins["D"][0])
+        if cell is None and leaves[source] == routed.cells[register][1]["D"][0]:
+            unchanged.append(register)
+            continue
+        register_inputs.append((register, source))
+        stack = [cell] if cell else []
+        while stack:
+            cell = stack.pop()
+            if cell in seen:
+                continue
+            seen.add(cell)
+            gates.append(cell)
+            _, cell_pins = patched.cells[cell]
+            for pin, nets in sorted(cell_pins.items()):
+                if pin in patched.output_pins[cell]:
+                    continue
+                _, source_cell = visit(nets[0])
+                if source_cell:
+                    stack.append(source_cell)
+
+    names = {}
+
+    def local(net):
+        source = patched.through_buffers(net)
+        if source not in names:
+            names[source] = f"{args.prefix}n{len(names) + 1}"
+        return names[source]
+
+    used = {source for _, source in register_inputs}
+    for cell in gates:
+        for pin, nets in patched.cells[cell][1].items():
+            if pin not in patched.output_pins[cell]:
+                used.add(patched.through_buffers(nets[0]))
+
+    lines = []
+    for register, source in register_inputs:
+        lines.append(f"register {{{register}}} D {local(source)}")
+    ordered = sorted(gates, key=lambda name: (patched.cells[name][0], name))
+    for index, cell in enumerate(ordered):
+        master, pins = patched.cells[cell]
+        connections = []
+        for pin, nets in sorted(pins.items()):
+            if pin in patched.output_pins[cell] and patched.through_buffers(nets[0]) not in used:
+                continue
+            connections.append(f"{pin} {local(nets[0])}")
+        lines.append(f"cell {args.prefix}u{index + 1} {master} {{{' '.join(connections)}}}")
+    for source in sorted(leaves, key=local):
+        if source in used:
+            lines.append(f"leaf {local(source)} {{{leaves[source]}}}")
+    kept = {leaves[source] for source in leaves if source in used}
+    dead = dead_gates(routed, [register for register, _ in register_inputs], kept)
+    for cell in sorted(dead):
+        lines.append(f"dead {{{cell}}}")
+    with open(args.output, "w") as out:
+        out.write("\n".join(lines) + "\n")
+
+    # routed nets that lose a load but keep their driver
+    rewired = [register for register, _ in register_inputs]
+    dead_outputs = {pins[pin][0] for cell in dead for pin, pins in [(pin, routed.cells[cell][1]) for pin in routed.output_pins[cell]]}
+    losing = {routed.cells[register][1]["D"][0] for register in rewired}
+    for cell in dead:
+        for pin, nets in routed.cells[cell][1].items():
+            if pin not in routed.output_pins[cell]:
+                losing.add(nets[0])
+    losing -= dead_outputs
+    needs = {
+        "cells_added": len(gates),
+        "cells_removed": len(dead),
+        "nets_rerouted": len(names) - len(kept) + len(dead_outputs) + len(kept | losing),
+    }
+    if args.toml:
+        write_toml(args.toml, dead, needs, len(kept), len(dead_outputs), len(losing - kept))
+
+    print(f"cones: needs: {needs['cells_added']} cells added, {needs['cells_removed']} removed, {needs['nets_rerouted']} nets rerouted")
+    new_nets = len([source for source in names if source not in leaves])
+    usage = Counter(function(patched.cells[gate][0]) for gate in gates)
+    dead_usage = Counter(function(routed.cells[gate][0]) for gate in dead)
+    print(f"cones: {len(registers)} registers named, {len(register_inputs)} with a new input, {len(unchanged)} unchanged")
+    print(f"cones: {len(gates)} new gates, {new_nets} new nets, {len(kept)} routed nets that feed them")
+    print(f"cones: {len(dead)} routed gates drive nothing afterwards, of {len(old_cone(routed, [r for r, _ in register_inputs]))} in the old cones")
+    print("cones: new gates by function: " + ", ".join(f"{name} {count}" for name, count in sorted(usage.items())))
+    print("cones: dead gates by function: " + ", ".join(f"{name} {count}" for name, count in sorted(dead_usage.items())))
+
+
+if __name__ == "__main__":
+    main()

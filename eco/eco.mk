@@ -1,0 +1,112 @@
+ECO_BUILD ?= build/eco
+ECO_SOURCE := $(ECO_BUILD)/source
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := design.json $(sort $(wildcard rtl/*.sv tb/*.sv model/*.sv tests/cases/*.sv tests/unit/*))
+ECO_RTL_FILES = $(sort $(wildcard $(ECO_SOURCE)/rtl/*.sv))
+ECO_NETLIST := $(ECO_BUILD)/synth/tunny_aead.v
+
+.PHONY: eco-source eco-synth
+
+# the frozen sources copied under the build folder and patched there
+eco-source: $(ECO_SOURCE)/patched
+
+$(ECO_SOURCE)/patched: $(ECO_COPIED) $(ECO_PATCHES) eco/eco.mk
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp --parents $(ECO_COPIED) $(ECO_SOURCE)
+	for patch in $(ECO_PATCHES); do \
+		echo "eco: applying $$patch"; \
+		patch -p1 --forward --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || exit 1; \
+	done
+	touch $@
+	cd $(ECO_SOURCE) && md5sum rtl/*.sv > ../rtl.sum.new
+	cmp -s $(ECO_BUILD)/rtl.sum.new $(ECO_BUILD)/rtl.sum || mv $(ECO_BUILD)/rtl.sum.new $(ECO_BUILD)/rtl.sum
+
+# the patched RTL's content, so that a change of the tests alone leaves the synthesis and the layout as they are
+$(ECO_BUILD)/rtl.sum: $(ECO_SOURCE)/patched
+
+# design description of the patched copy, for its sign-off
+$(ECO_BUILD)/design.json: $(ECO_SOURCE)/patched eco/design_description.py
+	python3 eco/design_description.py $(ECO_SOURCE)/design.json $@
+
+eco-source: $(ECO_BUILD)/design.json
+
+# the patched RTL through the frozen design's synthesis script and settings
+eco-synth: $(ECO_NETLIST)
+
+$(ECO_NETLIST): $(ECO_BUILD)/rtl.sum $(wildcard constraints/*.sdc) $(SYNTHESIS_SCRIPT)
+	mkdir -p $(dir $@)
+	$(SYNTHESIS) $(dir $@) constraints/tunny_aead.func.sdc $(ECO_RTL_FILES) 2>&1 | tee $(dir $@)synth.log
+
+# registers whose next state the patch changes, matched by name in the routed design
+ECO_REGISTERS := u_orderer.g_counter*.binary* u_orderer.g_counter*.gray*
+ECO_CONES := $(ECO_BUILD)/cones.txt
+ECO_RESULTS = $(BUILD)/results/asap7/tunny_aead/eco
+ECO_REPORTS = $(BUILD)/reports/asap7/tunny_aead/eco
+ECO_FLOW = $(FLOW) FLOW_VARIANT=eco
+
+# the routed repair's margins hold on its own extraction, which reads hold 1 to 2 ps high. This stage times
+# on sign-off's extraction, where 10 ps serves both modes.
+export ECO_HOLD_MARGIN ?= 10
+
+ECO_LIMITS := signoff/tunny_aead_eco.frozen.toml
+
+.PHONY: eco eco-cones eco-limits check-eco-limits
+
+eco-cones: $(ECO_CONES)
+
+$(ECO_CONES): $(ECO_NETLIST) $(RESULTS)/6_final.v eco/cones.py
+	python3 eco/cones.py $(ECO_NETLIST) $(RESULTS)/6_final.v $(addprefix --lef ,$(CHECK_LEFS)) \
+		$(addprefix --register ,$(ECO_REGISTERS)) -o $@ --toml $(ECO_BUILD)/frozen.toml | tee $(ECO_BUILD)/cones.log
+
+# the frozen table's exceptions and the goals, written from the cones into the ECO's sign-off settings
+eco-limits: $(ECO_CONES)
+	cp $(ECO_BUILD)/frozen.toml $(ECO_LIMITS)
+
+check-eco-limits: $(ECO_CONES)
+	@diff -u $(ECO_LIMITS) $(ECO_BUILD)/frozen.toml || { echo "check-eco-limits: $(ECO_LIMITS) differs from the cones, make eco-limits"; exit 1; }
+	@echo "check-eco-limits: $(ECO_LIMITS) equals the cones"
+
+# the patch on the routed release database, then the flow's final report and GDS of the eco variant
+eco: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(ECO_CONES) eco/functional_eco.tcl eco/extract.tcl \
+		flow/config.mk flow/parasitics.tcl $(wildcard constraints/*.sdc)
+	mkdir -p $(ECO_RESULTS)
+	rm -f $@
+	ECO_START_DB=$(abspath $(RESULTS)/6_final.odb) ECO_CONES=$(abspath $(ECO_CONES)) \
+		ECO_LEF_FILES="$(CHECK_LEFS)" ECO_LIBERTY_FILES="$(call corner_liberty,SS)" ECO_EXTRACT_EXE="$(CHECK_OPENROAD)" ECO_EXTRACT_TCL=$(CURDIR)/eco/extract.tcl \
+		$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/functional_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	test -f $@
+	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_FLOW) do-6_report do-gds
+
+# the project's own checks on the ECO's layout, whose floorplan, placement start and chains are the release's
+ECO_SIGNOFF_CONFIG := signoff/tunny_aead_eco.toml
+ECO_CHECK_BUILD ?= build/checks-eco
+ECO_CHECKS := check-utilization check-slvt check-clock check-scan check-xcheck check-ir
+
+.PHONY: checks-eco
+
+checks-eco:
+	$(MAKE) --no-print-directory -k $(ECO_CHECKS) CHECK_RESULTS=$(ECO_RESULTS) FLOORPLAN_RESULTS=$(RESULTS) \
+		CHECK_REPORTS=$(FLOW_REPORTS) CHECK_BUILD=$(ECO_CHECK_BUILD) XCHECK_SOURCES="$(ECO_RTL_FILES)" \
+		IR_DIR=build/signoff/tunny_aead-eco/ir
+
+# the ECO's routed netlist against the patched RTL, with the patched synthesis' hints
+.PHONY: eco-equivalence
+
+eco-equivalence: $(ECO_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory equivalence EQUIV_BUILD=build/equiv-eco EQUIV_SOURCES="$(ECO_RTL_FILES)" \
+		EQUIV_DB=$(ECO_RESULTS)/6_final.odb EQUIV_HINTS=$(ECO_BUILD)/synth/stages
+
+# where the patch went: new cells, the places of the removed ones and the changed registers
+.PHONY: eco-map
+
+eco-map: $(ECO_BUILD)/eco_map.png
+
+$(ECO_BUILD)/eco_map.png: $(RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds eco/eco_map.py scripts/ring_map.py
+	python3 eco/eco_map.py $(RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def $(ECO_CONES) --png $@

@@ -1,0 +1,582 @@
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+    foreach file $::env([string toupper $corner]_LIB_FILES) {
+        read_liberty -corner $corner $file
+    }
+}
+read_db $::env(ECO_START_DB)
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+set report [open $::env(REPORTS_DIR)/6_0_eco.rpt w]
+proc note {line} {
+    puts "eco: $line"
+    puts $::report $line
+    flush $::report
+}
+
+proc stop {line} {
+    note "FAIL $line"
+    close $::report
+    utl::error FLW 920 "eco: $line"
+}
+
+proc ps {time} {
+    format %.1f [sta::time_sta_ui $time]
+}
+
+# names as the netlist writes them, escaped as the database keeps them
+proc find_inst {name} {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$::block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    return $inst
+}
+
+proc find_net {name} {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} {
+        set net [$::block findNet [string map {[ \\[ ] \\]} $name]]
+    }
+    return $net
+}
+
+proc plain {name} {
+    string map {\\ {}} $name
+}
+
+# the patch from the patched netlist
+set registers {}
+set cells {}
+set leaves [dict create]
+set expected_dead {}
+set file [open $::env(ECO_CONES)]
+while {[gets $file line] >= 0} {
+    switch -- [lindex $line 0] {
+        register {
+            lappend registers [lrange $line 1 3]
+        }
+        cell {
+            lappend cells [lrange $line 1 3]
+        }
+        leaf {
+            dict set leaves [lindex $line 1] [lindex $line 2]
+        }
+        dead {
+            lappend expected_dead [lindex $line 1]
+        }
+        default {
+            stop "cannot read this line of $::env(ECO_CONES): $line"
+        }
+    }
+}
+close $file
+note "patch: [llength $registers] registers, [llength $cells] new cells, [dict size $leaves] routed nets feed them"
+if {[llength $registers] == 0} {
+    stop "the patch names no register"
+}
+
+# every changed register and every feeding net must be in the routed design
+foreach entry $registers {
+    set name [lindex $entry 0]
+    set inst [find_inst $name]
+    if {$inst eq "NULL"} {
+        stop "changed register $name has no register of that name in the routed design"
+    }
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+        stop "$name is a [[$inst getMaster] getName] in the routed design, not a register"
+    }
+    if {[$inst findITerm [lindex $entry 1]] eq "NULL"} {
+        stop "register $name has no pin [lindex $entry 1]"
+    }
+}
+dict for {local name} $leaves {
+    if {[find_net $name] eq "NULL"} {
+        stop "net $name, which feeds the new logic as $local, is not in the routed design"
+    }
+}
+
+# timing on sign-off's extraction
+# the layout goes out as DEF, is extracted as sign-off extracts it, and comes back as SPEF for every scene.
+set ::clock_tree_built 1
+read_sdc -mode func $::env(SDC_FILE)
+read_sdc -mode shift $::env(SHIFT_SDC)
+foreach corner $::env(CORNERS) {
+    define_scene shift_$corner -mode shift -liberty $::env([string toupper $corner]_LIB_FILES)
+}
+
+proc extract {stem} {
+    set def $::env(OBJECTS_DIR)/$stem.def
+    set spef $::env(OBJECTS_DIR)/$stem.spef
+    write_def $def
+    set ::env(DEF) $def
+    set ::env(SPEF) $spef
+    set ::env(LEF_FILES) $::env(ECO_LEF_FILES)
+    set ::env(LIBERTY_FILES) $::env(ECO_LIBERTY_FILES)
+    set ::env(SET_RC_TCL) $::env(LAYER_PARASITICS_FILE)
+    set ::env(EXTRACTION_RULES) $::env(RCX_RULES)
+    if {[catch {exec {*}$::env(ECO_EXTRACT_EXE) $::env(ECO_EXTRACT_TCL) > $::env(OBJECTS_DIR)/$stem.extract.log 2>@1} message]} {
+        stop "extraction of $stem failed: $message"
+    }
+    foreach scene [get_scenes] {
+        read_spef -corner [get_name $scene] $spef
+    }
+}
+
+# both modes at one hold margin, since this extraction is sign-off's own
+proc judge {when} {
+    set needs {}
+    set margin $::env(ECO_HOLD_MARGIN)
+    note [format "%-8s %-6s %-5s %10s %10s %10s %10s" $when mode corner "setup WNS" "setup TNS" "worst hold" "hold < $margin"]
+    foreach mode {func shift} {
+        foreach scene [get_scenes -modes $mode] {
+            set setup [sta::worst_slack_scene $scene max]
+            set hold [sta::worst_slack_scene $scene min]
+            set tns [sta::total_negative_slack_scene_cmd $scene max]
+            set short [llength [find_timing_paths -path_delay min -scenes $scene -slack_max $margin \
+                -group_path_count 1000000 -endpoint_path_count 1]]
+            regsub {^shift_} [get_name $scene] {} corner
+            note [format "%-8s %-6s %-5s %10s %10s %10s %10d" $when $mode $corner [ps $setup] [ps $tns] [ps $hold] $short]
+            if {$setup < 0} {
+                lappend needs setup
+            }
+            if {$short > 0} {
+                lappend needs hold
+            }
+        }
+    }
+    set limits [list slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
+        fanout [sta::max_fanout_violation_count]]
+    note "$when: limit violations $limits"
+    if {[tcl::mathop::+ {*}[dict values $limits]] > 0} {
+        lappend needs design
+    }
+    lsort -unique $needs
+}
+
+extract eco_before
+judge before
+
+# fill cells leave the rows, and come back where no new cell stands
+set fill_masters {}
+foreach lib [$db getLibs] {
+    foreach master [$lib getMasters] {
+        foreach pattern $::env(FILL_CELLS) {
+            if {[string match $pattern [$master getName]]} {
+                lappend fill_masters [$master getName]
+            }
+        }
+    }
+}
+if {[llength $fill_masters] == 0} {
+    stop "no fill cell matches $::env(FILL_CELLS)"
+}
+proc take_fill {} {
+    set fill {}
+    foreach inst [$::block getInsts] {
+        set master [$inst getMaster]
+        if {[lsearch -exact $::fill_masters [$master getName]] >= 0} {
+            lappend fill [list [$inst getName] $master {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+            odb::dbInst_destroy $inst
+        }
+    }
+    return $fill
+}
+
+proc put_fill {fill new_insts round} {
+    set taken {}
+    foreach inst $new_insts {
+        set box [$inst getBBox]
+        dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+    set restored 0
+    foreach entry $fill {
+        lassign $entry name master x y orient status
+        set x_max [expr {$x + [$master getWidth]}]
+        set clear 1
+        if {[dict exists $taken $y]} {
+            foreach span [dict get $taken $y] {
+                if {$x < [lindex $span 1] && [lindex $span 0] < $x_max} {
+                    set clear 0
+                    break
+                }
+            }
+        }
+        if {$clear} {
+            set inst [odb::dbInst_create $::block $master $name]
+            $inst setOrient $orient
+            $inst setLocation $x $y
+            $inst setPlacementStatus $status
+            incr restored
+        }
+    }
+    set before [llength [$::block getInsts]]
+    filler_placement -prefix ECO_FILL_${round}_ $::env(FILL_CELLS)
+    set added [expr {[llength [$::block getInsts]] - $before}]
+    note "fill: [llength $fill] fill cells taken out, $restored put back in place, [expr {[llength $fill] - $restored}] under new cells, $added new ones in the gaps"
+    global_connect
+}
+
+# legalize the given cells, every other cell locked where it stands
+proc legalize {insts} {
+    array set moving {}
+    foreach inst $insts {
+        set moving([$inst getName]) 1
+    }
+    set locked {}
+    set places {}
+    foreach inst [$::block getInsts] {
+        if {[info exists moving([$inst getName])]} {
+            continue
+        }
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+        lappend places [list $inst {*}[$inst getLocation]]
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    set moved 0
+    foreach entry $places {
+        lassign $entry inst x y
+        if {[$inst getLocation] ne [list $x $y]} {
+            incr moved
+        }
+    }
+    if {$moved} {
+        stop "legalization moved $moved cells of the routed design"
+    }
+    check_placement -verbose
+}
+
+# reroute the given nets, and only these lose their wires
+proc reroute {names label} {
+    set wires 0
+    foreach name $names {
+        set net [$::block findNet $name]
+        if {$net eq "NULL"} {
+            continue
+        }
+        if {[$net getSigType] eq "CLOCK"} {
+            stop "$label touched clock net $name"
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr wires
+        }
+    }
+    global_route -end_incremental
+    set drc_report $::env(REPORTS_DIR)/6_0_eco_drc.rpt
+    detailed_route -output_drc $drc_report -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+        -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+    set violations [regexp -all -line {^\s*violation type:} [read [set file [open $drc_report]]]]
+    close $file
+    note "$label: [llength $names] nets to route, wires taken off $wires of them, $violations router violations"
+    if {$violations > 0} {
+        stop "$violations router violations after $label, see $drc_report"
+    }
+    if {![design_is_routed]} {
+        stop "unrouted nets after $label"
+    }
+    check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
+}
+
+set fill [take_fill]
+global_route -start_incremental
+
+# new nets and cells
+proc net_of {local} {
+    if {[dict exists $::leaves $local]} {
+        return [find_net [dict get $::leaves $local]]
+    }
+    set net [$::block findNet $local]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block $local]
+        lappend ::new_nets $local
+    }
+    return $net
+}
+set new_nets {}
+set new_insts {}
+set touched {}
+foreach entry $cells {
+    lassign $entry name master_name connections
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} {
+        stop "no cell $master_name in the libraries"
+    }
+    if {[$block findInst $name] ne "NULL"} {
+        stop "cell $name is already in the routed design"
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    foreach {pin local} $connections {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL"} {
+            stop "$master_name has no pin $pin"
+        }
+        set net [net_of $local]
+        $iterm connect $net
+        lappend touched [$net getName]
+    }
+    lappend new_insts $inst
+}
+
+# registers onto their new inputs
+set old_inputs {}
+foreach entry $registers {
+    lassign $entry name pin local
+    set iterm [[find_inst $name] findITerm $pin]
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        lappend old_inputs $old
+        lappend touched [$old getName]
+    }
+    $iterm disconnect
+    set net [net_of $local]
+    $iterm connect $net
+    lappend touched [$net getName]
+}
+
+# gates that drive nothing any more, back from the old inputs
+proc drives_nothing {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        if {[llength [$net getBTerms]] > 0} {
+            return 0
+        }
+        foreach other [$net getITerms] {
+            if {[$other getId] != [$iterm getId]} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+set removed {}
+set work {}
+foreach net $old_inputs {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend work [[$iterm getInst] getName]
+        }
+    }
+}
+while {[llength $work]} {
+    set name [lindex $work end]
+    set work [lrange $work 0 end-1]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        continue
+    }
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(SDF|DFF|ICG|DHL|DLL|TAP)} [$master getName]] || ![drives_nothing $inst]} {
+        continue
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        if {[$iterm isOutputSignal]} {
+            set outputs([$net getName]) $net
+        } else {
+            lappend inputs $net
+        }
+    }
+    lappend removed [plain $name]
+    odb::dbInst_destroy $inst
+    foreach net $inputs {
+        lappend touched [$net getName]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend work [[$iterm getInst] getName]
+            }
+        }
+    }
+}
+set dead_nets 0
+foreach {name net} [array get outputs] {
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+        incr dead_nets
+    }
+}
+set removed [lsort $removed]
+set expected [lsort [lmap name $expected_dead {plain $name}]]
+note "removed [llength $removed] cells that drove nothing and $dead_nets of their nets"
+if {$removed ne $expected} {
+    set extra [llength [lmap name $removed {if {$name in $expected} continue; set name}]]
+    set kept [llength [lmap name $expected {if {$name in $removed} continue; set name}]]
+    stop "the removed cells differ from the patch: $extra not in it, $kept of it kept"
+}
+
+# first places of the new cells, drawn towards what they connect to
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set new_names {}
+foreach inst $new_insts {
+    lappend new_names [$inst getName]
+}
+foreach inst $new_insts {
+    set anchors {}
+    set partners {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        set is_new [expr {[lsearch -exact $new_nets [$net getName]] >= 0}]
+        foreach other [$net getITerms] {
+            set other_inst [$other getInst]
+            if {[$other_inst getName] eq [$inst getName]} {
+                continue
+            }
+            if {[lsearch -exact $new_names [$other_inst getName]] >= 0} {
+                lappend partners [$other_inst getName]
+            } elseif {$is_new || [$other isOutputSignal]} {
+                lappend anchors [centre $other_inst]
+            }
+        }
+    }
+    set links([$inst getName]) [list $anchors $partners]
+}
+set sum_x 0
+set sum_y 0
+set count 0
+foreach entry $registers {
+    lassign [centre [find_inst [lindex $entry 0]]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+}
+foreach name $new_names {
+    set place($name) [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+for {set pass 0} {$pass < 40} {incr pass} {
+    foreach name $new_names {
+        lassign $links($name) anchors partners
+        set points $anchors
+        foreach partner $partners {
+            lappend points $place($partner)
+        }
+        if {[llength $points] == 0} {
+            continue
+        }
+        set x 0
+        set y 0
+        foreach point $points {
+            set x [expr {$x + [lindex $point 0]}]
+            set y [expr {$y + [lindex $point 1]}]
+        }
+        set place($name) [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+    }
+}
+foreach inst $new_insts {
+    lassign $place([$inst getName]) x y
+    set master [$inst getMaster]
+    $inst setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight] / 2)}]
+    $inst setPlacementStatus PLACED
+}
+legalize $new_insts
+put_fill $fill $new_insts patch
+note "added [llength $new_insts] cells and [llength $new_nets] nets"
+
+set touched [lsort -unique $touched]
+reroute $touched patch
+set rerouted $touched
+
+# repair on sign-off's extraction, new cells only
+proc cell_state {} {
+    set state {}
+    foreach inst [$::block getInsts] {
+        if {[lsearch -exact $::fill_masters [[$inst getMaster] getName]] >= 0} {
+            continue
+        }
+        dict set state [$inst getName] [[$inst getMaster] getName]
+    }
+    return $state
+}
+
+set round 0
+set resized_total 0
+extract eco_patch
+set needs [judge patched]
+while {[llength $needs] && $round < $::env(ECO_ROUNDS)} {
+    incr round
+    set fill [take_fill]
+    global_route -start_incremental
+    set before [cell_state]
+    set options {-skip_cell_moves -skip_gate_cloning -skip_last_gasp -match_cell_footprint}
+    if {"design" in $needs} {
+        repair_design
+    }
+    if {"setup" in $needs} {
+        repair_timing -setup -setup_margin 0 {*}$options
+    }
+    if {"hold" in $needs} {
+        set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+        repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only {*}$options
+        reset_dont_use
+        set_dont_use $::env(DONT_USE_CELLS)
+    }
+    set changed {}
+    set inserted {}
+    set resized 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[lsearch -exact $fill_masters [[$inst getMaster] getName]] >= 0} {
+            continue
+        }
+        if {![dict exists $before $name]} {
+            lappend inserted $inst
+            lappend new_insts $inst
+        } elseif {[dict get $before $name] ne [[$inst getMaster] getName]} {
+            incr resized
+            incr resized_total
+        } else {
+            continue
+        }
+        lappend changed $inst
+    }
+    note "repair round $round: [llength $inserted] inserted, $resized resized in place"
+    set nets {}
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                lappend nets [$net getName]
+            }
+        }
+    }
+    legalize $inserted
+    put_fill $fill $changed repair$round
+    set nets [lsort -unique $nets]
+    reroute $nets "repair round $round"
+    set rerouted [lsort -unique [concat $rerouted $nets]]
+    extract eco_round$round
+    set needs [judge "round $round"]
+}
+if {[llength $needs]} {
+    note "still needs $needs repair after $round rounds"
+}
+
+set rerouted [lmap name $rerouted {if {[$block findNet $name] eq "NULL"} continue; set name}]
+note "summary: [llength $new_insts] cells added, [llength $removed] removed, $resized_total resized, [llength $rerouted] nets rerouted"
+close $report
+write_db $::env(RESULTS_DIR)/6_1_fill.odb

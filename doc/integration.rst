@@ -290,6 +290,47 @@ is timed, to one ``clk`` period, with no hold check. In shift the
 synchronizers pass the pins straight through, and the resets are timed as
 tester inputs.
 
+Leaving test mode
+-----------------
+
+After a scan test every register of the block holds scan data, and the fall
+of ``scan_mode`` can also disturb the APB domain. The clock multiplexer of
+the APB registers switches from ``clk`` back to ``pclk`` with no handshake,
+so the fall can give them an extra or a shortened clock pulse (Tunny-AEAD
+design specification, section Synthesis warnings). The pulse reaches all 444
+registers and nine clock gates of the APB domain: the APB response, the eight
+key words, the load command and its request, both stages of the
+synchronizers of the acknowledgment, the error counter copies and
+``presetn``, and the gates of the read data and the key words. The core registers are not clocked through the
+multiplexer, but they hold scan data, the pointers of the keystream queue
+among them. No state of either domain is kept across test mode, so every
+session key must be loaded again afterwards.
+
+The tile must leave test mode in this order:
+
+#. Hold ``scan_en`` low, so that the flops take their functional inputs.
+#. Assert ``rst_n`` and ``presetn`` before ``scan_mode`` falls and keep both
+   asserted while it falls.
+#. With ``clk`` and ``pclk`` running, keep each reset asserted for at least
+   its minimum length (Tunny-AEAD interface, section Clocks and resets),
+   counted from the fall of ``scan_mode``.
+#. Release ``rst_n`` at the same time as ``presetn`` or later.
+#. Make the first APB access and offer the first request only after both
+   resets have ended.
+
+The lengths count from the fall, because until then the resets bypass their
+synchronizers, whose flops still hold scan data and may take a disturbed
+edge. For up to two cycles of each clock after the fall a reset can
+therefore be released, and the block's outputs can show scan data, which the
+partners of ``rst_n`` ignore because they are in reset too. ``rst_n`` must not
+end first because the key-load request of the APB side may hold a 1 from
+scan. The core would then start a key load from the key words and session
+number left by scan, and a load that finishes before the APB reset clears
+the request leaves that session valid with an unknown key.
+
+Stopping both clocks low while ``scan_mode`` changes avoids the pulse but
+not the scan data, so the resets are needed in either case.
+
 Estimates
 ---------
 

@@ -356,3 +356,74 @@ first stage. Chain links from APB registers into core registers cross from
 one clock tree to the other in shift, and func mode holds ``scan_en``
 constant, so a stage after the clock tree repairs shift-mode hold and the
 enable tree's slews with the shift constraints loaded.
+
+Synthesis warnings
+------------------
+
+Synthesis of the frozen RTL, which gave the netlist of layout h3, prints 21
+warnings on the design, at 14 source lines, in the four groups of the table. Each report
+names the file and line of the register or instance that it concerns.
+
+==================  ==========================  =======  ==================================================
+group               reported at                 reports  cause and why it is safe
+==================  ==========================  =======  ==================================================
+APB registers       ``tunny_apb.sv`` lines 10   17       a change of ``scan_mode`` reaches the clock of
+                    to 16, 132, 133 and 170              these registers by two paths of opposite sense,
+                    (once for each key word)             through ``u_pclk_mux``. ``scan_mode`` changes
+                                                         only on entering and leaving test mode, and the
+                                                         tile then resets both domains
+APB synchronizers   ``tunny_sync.sv`` lines 6   2        the same, for both stages of the synchronizers
+                    and 9                                on the APB clock (acknowledgment, counter copies,
+                                                         APB reset)
+APB clock gates     ``tunny_clock_gate.sv``     1        the same, for the read gate and the eight key
+                    line 8                               gates of ``tunny_apb``
+queue read          ``tunny_queue.sv`` line 31  1        the ten-entry keystream queue has 4-bit pointers,
+                                                         and a read at 10 to 15 is undefined. From reset
+                                                         neither pointer leaves 0 to 9 (``make formal``)
+==================  ==========================  =======  ==================================================
+
+The first three groups have one cause. The AO22 of ``tunny_clock_mux`` takes
+``scan_mode`` straight into its ``clk`` term and through an inverter into its
+``pclk`` term. When ``scan_mode`` falls while both clocks are high, the
+``clk`` term turns off before the ``pclk`` term turns on, so the APB clock
+can drop for about the inverter delay and rise again. In the other cases the
+multiplexer switches between two unrelated clocks with no handshake, and the
+APB clock can rise or fall at the moment that ``scan_mode`` changes, which
+cuts a clock phase short. Either can give an extra or a runt edge at all 444
+registers and nine clock gates of the APB domain, so their state is undefined
+after any change of ``scan_mode``. This is accepted because ``scan_mode`` is
+held low in operation, and scan shift replaces every register with scan data
+anyway. The tile must reset both domains after test mode, as Integration notes,
+section Leaving test mode, describes. The scan bypass of
+``tunny_reset_sync`` has the same shape but drives synchronous resets, which
+are data, so no core register is reported.
+
+The queue warning concerns only ``u_ks_queue`` of the keystream unit, whose
+depth is 2 x ``ROUND_UNITS``, 10 as built. The other six instances of
+``tunny_queue`` have 2 or 4 entries, which their pointers fill exactly. A read
+at 10 to 15 gives X in simulation, and synthesis may build any value for it,
+including one made from several entries, which can differ from one
+synthesis run to another. ``make formal`` proves with an unbounded engine, for each of
+the seven instances at its own width and depth, that from reset both pointers
+stay below the depth, the count stays at most the depth, and the write pointer
+leads the read pointer by the count, modulo the depth. Covers show the
+ten-entry queue full and both of its pointers wrapping. ``make formal-cases``
+runs the same check on a copy whose read pointer steps from 9 to 10, which
+must fail on the read bound.
+
+A pointer can stand at 10 to 15 only where no core reset has followed a scan
+load or power-up. Until the core reset the queue then runs as follows:
+
+* A read at 10 to 15 gives an undefined block, and each pop there steps the
+  pointer by one. It wraps from 15 to 0, so a pointer loaded with 12 is back
+  at 0 after four pops, and from then on it stays in range.
+* A push at 10 to 15 writes no entry and is lost, although it is counted.
+* A count of 11 to 15 keeps ``in_ready`` and ``out_valid`` high together,
+  so the queue takes and gives blocks beyond its depth until the count
+  wraps.
+
+Every block delivered in that state can be wrong, so a request processed
+before the core reset could get a wrong key stream and tag. The core reset
+sets both pointers and the count to 0 at its first clock edge, and no port
+takes a request while it acts, so the first request after it finds the queue
+in range.

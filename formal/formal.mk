@@ -1,6 +1,8 @@
 FORMAL_BUILD ?= build/formal
 FORMAL_SOURCES := formal/digit_queue.sby formal/combiner_check.sv formal/icg_stub.v formal/ungate.py \
 	rtl/tunny_clock_gate.sv rtl/tunny_skid.sv rtl/tunny_queue.sv rtl/tunny_combiner.sv rtl/tunny_ghash.sv rtl/tunny_tag.sv
+QUEUE_SOURCES := formal/queue_bound.sby formal/queue_check.sv formal/icg_stub.v formal/ungate.py rtl/tunny_clock_gate.sv rtl/tunny_queue.sv
+QUEUE_INSTANCES := header descriptor summary completion boundary mask keystream
 
 .PHONY: formal formal-cases
 
@@ -10,14 +12,26 @@ formal_task = rm -rf $(abspath $(FORMAL_BUILD))/$(1) && cd formal && sby -f -d $
 	echo "formal $(1): $${status:-no status}, expected $(2)"; \
 	test "$$status" = $(2)
 
+# $(call queue_task,TASK,EXPECTED STATUS)
+queue_task = rm -rf $(abspath $(FORMAL_BUILD))/queue_$(1) && cd formal && sby -f -d $(abspath $(FORMAL_BUILD))/queue_$(1) queue_bound.sby $(1) > $(abspath $(FORMAL_BUILD))/queue_$(1).log 2>&1; \
+	status=$$(cut -d' ' -f1 $(abspath $(FORMAL_BUILD))/queue_$(1)/status 2>/dev/null); \
+	echo "formal queue $(1): $${status:-no status}, expected $(2)"; \
+	test "$$status" = $(2)
+
 # the bound on the digit queue, and covers that show the assumptions leave traffic through
-formal: $(FORMAL_SOURCES)
+# the pointers of every flop queue stay inside its entries from reset, at each depth and width built
+formal: $(FORMAL_SOURCES) $(QUEUE_SOURCES)
 	@mkdir -p $(FORMAL_BUILD)
 	@$(call formal_task,prove,PASS)
 	@$(call formal_task,cover,PASS)
+	@$(foreach instance,$(QUEUE_INSTANCES),($(call queue_task,$(instance),PASS)) && ) true
+	@$(call queue_task,reach,PASS)
 
 # a late subkey and a queue of two must each give a counterexample
-formal-cases: $(FORMAL_SOURCES)
+# a ten-entry queue whose read pointer steps past its last entry must fail on the read bound
+formal-cases: $(FORMAL_SOURCES) $(QUEUE_SOURCES)
 	@mkdir -p $(FORMAL_BUILD)
 	@$(call formal_task,late,FAIL)
 	@$(call formal_task,limit,FAIL)
+	@$(call queue_task,wrap,FAIL)
+	@grep -q 'failed assertion queue_check.read_bound ' $(FORMAL_BUILD)/queue_wrap.log || { echo "formal queue wrap: no failure of the read bound in $(FORMAL_BUILD)/queue_wrap.log"; false; }

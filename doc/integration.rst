@@ -10,11 +10,14 @@ Hand-off views, unless another run is named.
 Views
 -----
 
-``make handoff`` builds every view from the final database of the flow
-(``6_final.odb`` and ``6_final.gds``) and the committed constraints, into
-``build/handoff`` or the folder that ``HANDOFF_DIR`` names. No view is
-committed. In run v2 ``make handoff`` took 7 minutes 4 seconds on four threads,
-and 12 minutes 58 seconds together with the figures of these notes.
+``make handoff`` builds every view from the final layout of the flow
+(``6_final.odb``, ``6_final.def`` and ``6_final.gds``) and the committed
+constraints, into ``build/handoff`` or the folder that ``HANDOFF_DIR`` names.
+The layout is read from the flow's base results, or from the folder that
+``HANDOFF_RESULTS`` names, so the views of another layout with the same file
+names are built by setting that variable. No view is committed. In run v3
+``make handoff`` took 10 minutes 42 seconds on four threads, and 19 minutes 35
+seconds together with the targets below.
 
 ================  ===================================  ===========================================================
 view              file                                 content
@@ -33,12 +36,13 @@ pin table         ``tunny_aead.pins.rst``              the table under Pins, mad
 figures of these notes and the model comparison into ``build/handoff-work``,
 and ``make handoff-cases`` runs the generators on their bad inputs.
 
-The netlist leaves out the 139,474 cells that have supply pins only. The
-SPEF files are extracted by the layout tool with the platform's rules, which
-hold a single model, so the three files are one extraction written under each
-corner's name. They hold 154.7 pF of wire capacitance. Sign-off extracts the
-layout afresh with OpenROAD, which gives 140.8 pF on layout h3 (run q2 of
-``make paths``, whose extraction equals that of sign-off run sh3).
+The netlist leaves out the 139,474 cells that have supply pins only. The SPEF
+files are extracted by OpenROAD from the DEF, with the flow's via resistances
+and the platform's rules, as sign-off extracts them. The rules hold a single
+model, so the three files are one extraction written under each corner's name.
+In run v3 they hold 140.8 pF of wire capacitance on 119,106 nets and equal the
+SPEF of sign-off run sr2 line for line after the date. The layout tool's own
+extraction gives 154.7 pF, about 10% more, and is not used.
 
 The timing models are written in one session a corner, because with several
 corners loaded the fast model takes the slow corner's clock-to-output. They

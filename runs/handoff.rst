@@ -189,3 +189,197 @@ OpenSTA was not run in v2. In v1 it read the SS model and gave the same
 ``hdr_ready`` arcs as the layout tool, but crashed (segmentation fault) on
 the comparison script's path queries, so the tables come from the layout
 tool alone. The shift-mode port arcs were not compared.
+
+Sign-off's parasitics
+~~~~~~~~~~~~~~~~~~~~~
+
+Runs v1 and v2 gave the tile a SPEF from the layout tool's own
+extraction, which holds 154.7 pF of wire capacitance on layout h3, while
+sign-off extracts 140.8 pF from the same layout. The models, the SDC
+headers and the figures of the integration notes were therefore timed on
+wires about 10% more loaded than those signed off. The hand-off SPEF is
+now extracted by OpenROAD from the routed DEF, with
+``flow/parasitics.tcl`` sourced for the via resistances and the platform's
+rules at model 0, as ``make paths`` extracts it. The SDC of each mode, the
+timing models and every figure below are made from that SPEF. The
+extraction script counts the nets and the capacitance of the file that it
+wrote, and fails when there are none.
+
+===  ======  ===============  ===================================
+run  layout  commit           hand-off parasitics
+===  ======  ===============  ===================================
+v2   h3      896db4e          the layout tool's extraction
+v3   h3      to be committed  OpenROAD's, from the DEF
+===  ======  ===============  ===================================
+
+Run v3 built the views of layout h3 with ``make handoff``, then ``make
+handoff-latency``, ``handoff-budgets``, ``handoff-arcs`` and
+``handoff-cases``, one call each, on four threads, with
+``HANDOFF_RESULTS`` on the routed results of h3. Every target passed. The
+SS extraction ran first on its own and took 68 seconds, and ``make
+handoff`` then took 9 minutes 34 seconds for the rest, so the views take
+about 10 minutes 42 seconds. The three extractions took 68 to 79 seconds
+each, where the layout tool's extraction took 4.9 seconds in v2, and the
+SDC sessions 4 minutes 5 seconds (func) and 2 minutes 37 seconds (shift).
+The insertion-delay sessions took 7 minutes 43 seconds, the budgets and
+arcs 12 seconds and the cases 58 seconds. Other runs shared the machine,
+so the times are only a guide. The extraction logs give::
+
+    handoff_extract: .../tunny_aead.SS.spef.new, 119106 nets, 140.77 pF of wire capacitance
+
+The SPEF of each corner was compared with the one of the same corner that
+sign-off run sr2 extracted from layout h3. The files are equal line for
+line except for line 3, the ``*DATE`` line. Both hold 119,106 nets and
+140.77 pF, where the layout tool's file of v2 holds 119,130 nets and
+154.67 pF. The netlist, the abstract and the pin table of v3 are byte for
+byte those of v2, since the layout is the same.
+
+``make handoff-cases`` has a sixth case, in which the extraction of the
+layout without wires used by the path script's case must fail::
+
+    [WARNING RCX-0107] Nothing is extracted out of 107 nets!
+    handoff_extract: the layout gives no extracted nets in .../unrouted.spef
+    handoff_extract: FAIL
+    handoff-cases: 6 passed, 0 failed
+
+The main figures against v2:
+
+===============================================  =================  =================
+figure                                           v2                 v3
+===============================================  =================  =================
+wire capacitance of the hand-off SPEF            154.7 pF           140.8 pF
+latest register clock pin at SS                  321.4 ps           322.1 ps
+latest SRAM clock pin at SS                      326.2 ps           329.1 ps
+mean register arrival at SS                      283.5 ps           283.7 ps
+skew over all ``clk`` sinks at SS                96.5 ps            97.6 ps
+reference pin from the mean, func                0.2 ps             0.1 ps
+reference pin from the mean, shift               1.7 ps             0.8 ps
+worst port setup slack at SS                     37.1 ps            39.1 ps
+                                                 (completions in)   (completions in)
+worst port hold slack at FF                      15.4 ps            16.7 ps
+                                                 (headers in)       (headers in)
+model against flat, setup and hold               0.1 ps             0.1 ps
+model against flat, clock to out with derate     0.7 ps             0.7 ps
+``make handoff``                                 7 min 4 s          10 min 42 s
+===============================================  =================  =================
+
+The ``clk`` tree arrives up to 2.9 ps later at SS although the wires are
+lighter, and ``pclk`` up to 0.9 ps earlier. Sign-off's SPEF holds 1.8%
+more resistance than the layout tool's (38.0 against 37.3 Mohm summed over
+every segment), which was not traced further. The latest SRAM clock pin
+now arrives 7.0 ps after the latest register and 50.9 ps under the 380 ps
+limit at SS. In func the reference pins of ``clk`` and ``pclk`` moved to
+other registers, and in shift the pin stayed.
+
+The model comparison of v2 was repeated on v3's views. The flat column is
+the layout tool's flat timing on the new SPEF, as in v2. The column "flat,
+OpenROAD" is the same comparison script timed by OpenROAD on the hand-off
+netlist, the new SPEF and the kit's Liberty as ``make paths`` reads it,
+which is the timer and parasitics of sign-off. It was run outside make,
+from a copy of the script that reads the netlist in place of the database
+and takes clock-to-output from the last point of each path, because
+OpenSTA's path ends have no arrival property. Times are in ps.
+
+SS:
+
+===========  ==================  ============  ===============  ===============  ===============  ================
+interface    port                arc           flat             flat, OpenROAD   model            model, 5% derate
+===========  ==================  ============  ===============  ===============  ===============  ================
+header       ``hdr_data[0]``     setup / hold  -87.2 / 211.5    -87.2 / 211.4    -87.2 / 211.5    -87.2 / 211.5
+             ``hdr_last``        setup / hold  -0.1 / 151.0     -0.2 / 151.0     -0.1 / 151.0     -0.1 / 151.0
+             ``hdr_valid``       setup / hold  42.2 / 185.4     42.2 / 185.4     42.2 / 185.4     42.2 / 185.4
+             ``hdr_ready``       late / early  539.3 / 455.4    539.5 / 455.5    513.9 / 478.9    539.6 / 455.0
+payload      ``in_tdata[63]``    setup / hold  -32.4 / 164.6    -32.5 / 164.7    -32.4 / 164.6    -32.4 / 164.6
+             ``in_tkeep[0]``     setup / hold  -44.7 / 171.1    -44.7 / 171.1    -44.7 / 171.1    -44.7 / 171.1
+             ``in_tvalid``       setup / hold  -1.6 / 165.6     -1.7 / 165.6     -1.6 / 165.6     -1.6 / 165.6
+             ``in_tready``       late / early  542.7 / 458.3    542.7 / 458.2    517.0 / 481.9    542.9 / 457.8
+output       ``out_tready``      setup / hold  37.7 / 162.6     37.7 / 162.7     37.8 / 162.6     37.8 / 162.6
+             ``out_tdata[0]``    late / early  440.0 / 376.6    439.9 / 376.6    419.2 / 396.4    440.2 / 376.5
+             ``out_tlast``       late / early  464.9 / 388.3    464.8 / 388.3    443.3 / 408.7    465.5 / 388.2
+             ``out_tvalid``      late / early  450.8 / 379.7    450.8 / 379.7    429.3 / 399.4    450.7 / 379.4
+completion   ``cpl_ready``       setup / hold  -12.7 / 173.3    -12.8 / 173.3    -12.7 / 173.3    -12.7 / 173.3
+             ``cpl_data[63]``    late / early  450.6 / 381.5    450.6 / 381.5    429.2 / 401.3    450.6 / 381.2
+             ``cpl_valid``       late / early  495.3 / 413.0    495.3 / 413.0    472.4 / 434.7    496.0 / 413.0
+acknowledge  ``ack_id[15]``      setup / hold  -83.4 / 163.8    -83.5 / 163.8    -83.4 / 163.8    -83.4 / 163.8
+             ``ack_valid``       setup / hold  -77.7 / 163.1    -77.7 / 163.2    -77.7 / 163.1    -77.7 / 163.1
+             ``ack_ready``       late / early  438.8 / 370.2    438.8 / 370.3    418.1 / 389.7    439.0 / 370.2
+apb          ``apb_psel``        setup / hold  232.2 / 95.5     231.9 / 90.4     232.2 / 95.5     232.2 / 95.5
+             ``apb_pwdata[31]``  setup / hold  19.2 / 174.7     19.3 / 175.5     19.2 / 174.7     19.2 / 174.7
+             ``apb_prdata[0]``   late / early  487.5 / 408.4    488.2 / 408.1    464.3 / 429.4    487.5 / 408.0
+             ``apb_pready``      late / early  497.8 / 417.9    498.5 / 417.5    473.8 / 439.5    497.5 / 417.6
+scan         ``scan_in[0]``      setup / hold  -108.9 / 190.6   -109.0 / 190.7   -108.9 / 190.6   -108.9 / 190.6
+             ``scan_out[0]``     late / early  496.2 / 420.8    496.1 / 420.7    473.0 / 442.7    496.7 / 420.5
+===========  ==================  ============  ===============  ===============  ===============  ================
+
+FF:
+
+===========  ==================  ============  ===============  ===============  ===============  ================
+interface    port                arc           flat             flat, OpenROAD   model            model, 5% derate
+===========  ==================  ============  ===============  ===============  ===============  ================
+header       ``hdr_data[0]``     setup / hold  -51.8 / 113.9    -51.7 / 113.8    -51.8 / 113.9    -51.8 / 113.9
+             ``hdr_last``        setup / hold  -14.1 / 86.5     -14.0 / 86.3     -14.1 / 86.5     -14.1 / 86.5
+             ``hdr_valid``       setup / hold  23.9 / 107.5     23.9 / 107.5     23.9 / 107.5     23.9 / 107.5
+             ``hdr_ready``       late / early  298.7 / 262.5    298.6 / 262.5    284.7 / 276.1    298.9 / 262.3
+payload      ``in_tdata[63]``    setup / hold  -4.4 / 83.0      -4.4 / 82.9      -4.5 / 83.0      -4.5 / 83.0
+             ``in_tkeep[0]``     setup / hold  -23.5 / 99.1     -23.4 / 99.0     -23.5 / 99.1     -23.5 / 99.1
+             ``in_tvalid``       setup / hold  7.8 / 94.5       7.7 / 94.4       7.8 / 94.5       7.8 / 94.5
+             ``in_tready``       late / early  302.7 / 261.7    302.5 / 261.5    288.4 / 275.2    302.8 / 261.4
+output       ``out_tready``      setup / hold  8.1 / 108.5      8.1 / 108.5      8.1 / 108.5      8.1 / 108.5
+             ``out_tdata[0]``    late / early  238.1 / 206.6    238.1 / 206.6    226.9 / 217.5    238.3 / 206.6
+             ``out_tlast``       late / early  250.3 / 216.2    250.3 / 216.2    238.5 / 227.6    250.4 / 216.2
+             ``out_tvalid``      late / early  245.8 / 211.5    245.8 / 211.5    234.1 / 222.5    245.8 / 211.3
+completion   ``cpl_ready``       setup / hold  -15.0 / 116.3    -14.9 / 116.3    -15.0 / 116.3    -15.0 / 116.3
+             ``cpl_data[63]``    late / early  246.0 / 214.3    246.0 / 214.2    234.4 / 225.5    246.1 / 214.2
+             ``cpl_valid``       late / early  269.2 / 233.0    269.1 / 233.0    256.6 / 245.1    269.4 / 232.9
+acknowledge  ``ack_id[15]``      setup / hold  -70.3 / 111.5    -70.3 / 111.5    -70.2 / 111.5    -70.2 / 111.5
+             ``ack_valid``       setup / hold  -63.9 / 113.7    -63.9 / 113.7    -63.9 / 113.7    -63.9 / 113.7
+             ``ack_ready``       late / early  240.6 / 206.6    240.6 / 206.6    229.3 / 217.5    240.7 / 206.6
+apb          ``apb_psel``        setup / hold  92.2 / 70.4      92.1 / 68.2      92.2 / 70.4      92.2 / 70.4
+             ``apb_pwdata[31]``  setup / hold  -5.7 / 104.8     -5.6 / 105.1     -5.7 / 104.8     -5.7 / 104.8
+             ``apb_prdata[0]``   late / early  261.5 / 226.8    261.8 / 226.7    249.0 / 238.6    261.5 / 226.7
+             ``apb_pready``      late / early  273.1 / 237.1    273.4 / 236.9    260.1 / 249.4    273.1 / 236.9
+scan         ``scan_in[0]``      setup / hold  -74.0 / 123.0    -74.0 / 122.9    -74.0 / 123.0    -74.0 / 123.0
+             ``scan_out[0]``     late / early  277.8 / 236.4    277.8 / 236.3    264.9 / 248.7    278.1 / 236.3
+===========  ==================  ============  ===============  ===============  ===============  ================
+
+The setup and hold arcs of the models equal the layout tool's flat timing
+to 0.1 ps at both corners, as in v2. The clock-to-output arcs as written
+are 20.7 to 25.7 ps short on the late side and 19.5 to 23.6 ps long on the
+early side at SS (11.2 to 14.3 ps and 10.9 to 13.6 ps at FF), and with the
+tile's 5% cell derate they come within 0.7 ps of flat timing at SS and 0.3
+ps at FF. So the integration notes' rule for the tile's derate stands. On
+the new SPEF the layout tool's flat figures moved from v2 by up to 8.2 ps
+on setup and hold arcs (the setup of ``in_tdata[63]`` at SS) and by up to
+8.2 ps on clock-to-output (``apb_pready`` at SS, earlier).
+
+OpenROAD's flat timing agrees with the layout tool's to 0.2 ps on every
+port of the ``clk`` interfaces at both corners. The APB ports differ by
+more. At SS the hold of ``apb_psel`` is 90.4 ps in OpenROAD against 95.5
+ps in the layout tool and the model (68.2 against 70.4 ps at FF), so the
+model asks the tile for more hold there than sign-off's timer would. The
+hold of ``apb_pwdata[31]`` is 0.8 ps longer in OpenROAD at SS, and the
+clock-to-output of ``apb_prdata[0]`` and ``apb_pready`` is 0.7 ps later,
+so the derated model is up to 1.0 ps short of OpenROAD's flat timing
+there. A second OpenROAD session at SS with the kit's Liberty read
+unchanged gave the same APB figures, so the difference lies between the
+two timers. It was not traced further.
+
+The first OpenROAD session crashed with a segmentation fault, as OpenSTA
+did in v1. The comparison script read the setup path end after the hold
+search had freed it. It now reads each value before the next search, and
+``make handoff-arcs`` gave the same report with the changed script.
+
+The hand-off reads its layout from ``HANDOFF_RESULTS`` (by default the
+flow's base results) and its DEF from ``HANDOFF_DEF`` (by default
+``6_final.def`` in that folder), and writes to ``HANDOFF_DIR`` and
+``HANDOFF_WORK``, so the views of another layout with the same file names
+are made by setting those variables.
+
+What was not run or not checked in v3: the SRAM port query of v2 was not
+repeated. The GDS is the flow's merged file, copied as before, with no LVS
+of the physical netlist and no trial placement of the abstract. Only func
+has timing models, the arcs and budgets were compared at SS and FF only,
+and the shift-mode port arcs were not compared. The OpenROAD column comes
+from a copy of the script outside the project, and the APB difference
+between the two timers is not explained. ``make ci-handoff`` as a whole
+was not run, only its hand-off targets.

@@ -1,6 +1,7 @@
 HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK ?= build/handoff-work
 HANDOFF_RESULTS ?= $(CHECK_RESULTS)
+HANDOFF_DEF ?= $(HANDOFF_RESULTS)/6_final.def
 HANDOFF_THREADS ?= 4
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
@@ -37,11 +38,20 @@ $(handoff_view).lef $(handoff_view).v $(handoff_view).physical.v $(HANDOFF_WORK)
 $(handoff_view).pins.rst: $(handoff_view).lef scripts/pin_table.py
 	python3 scripts/pin_table.py $< -o $@
 
-# parasitics of each corner from the platform's extraction rules
-$(handoff_spefs): $(handoff_view).%.spef: $(HANDOFF_RESULTS)/6_final.odb scripts/handoff_extract.tcl
+# parasitics of each corner from the DEF
+# openroad extracts them as sign-off does, because the layout tool's extraction loads the wires about 10% more
+handoff_extract = CORNER=$(1) LEF_FILES="$(CHECK_LEFS)" LIBERTY_FILES="$(call corner_liberty,$(1))" DEF=$(2) \
+	SET_RC_TCL=flow/parasitics.tcl PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(EXTRACTION_RULES) SPEF=$(3) \
+	$(handoff_timing) scripts/handoff_extract.tcl
+
+$(HANDOFF_WORK)/extracted.spef: $(HANDOFF_DEF) scripts/handoff_extract.tcl flow/parasitics.tcl
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
-	$(call logged,DESIGN_DB=$< CORNER=$* RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules SPEF=$@ \
-		$(handoff_layout) scripts/handoff_extract.tcl,$(HANDOFF_WORK)/extract.$*.log)
+	$(call logged,$(call handoff_extract,SS,$<,$@.new),$(HANDOFF_WORK)/extract.log)
+	mv $@.new $@
+
+# the rules hold one process corner, so every corner's view takes the same parasitics
+$(handoff_spefs): $(HANDOFF_WORK)/extracted.spef
+	cp $< $@
 
 # each mode's constraints written out in a session of all corners, then read back without the sign-off procedures
 # openroad writes them from the netlist, because the layout tool's write_sdc leaves out set_driving_cell
@@ -120,4 +130,6 @@ handoff-cases: $(handoff_view).v $(handoff_view).SS.spef
 		SDC=$(HANDOFF_WORK)/clock_only.sdc MODEL_SDC=$(HANDOFF_WORK)/clock_only.model.sdc \
 		$(handoff_timing) scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_unreferenced.log 2>&1
 	grep -q "clock_only.sdc has a reference pin" $(HANDOFF_WORK)/sdc_unreferenced.log
-	@echo "handoff-cases: 5 passed, 0 failed"
+	! $(call handoff_extract,SS,tests/cases/clock_slow.def,$(HANDOFF_WORK)/unrouted.spef) > $(HANDOFF_WORK)/extract_unrouted.log 2>&1
+	grep -q "the layout gives no extracted nets" $(HANDOFF_WORK)/extract_unrouted.log
+	@echo "handoff-cases: 6 passed, 0 failed"

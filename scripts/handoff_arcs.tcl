@@ -46,25 +46,27 @@ foreach {interface clock inputs outputs} $samples {
     set_input_delay 0 -clock $clock [get_ports $inputs]
     set_output_delay 0 -clock $clock [get_ports $outputs]
 }
+
+# a search frees the path ends of the one before, so each value is read before the next search
+proc worst_path {option port delay property} {
+    set path [lindex [find_timing_paths $option [get_ports $port] -path_delay $delay] 0]
+    if {$path eq ""} {
+        error "handoff_arcs: no register path [string trimleft $option -] $port"
+    }
+    return [get_property $path $property]
+}
+
 puts [format "%-8s %-7s %-12s %-14s %-13s %9s %9s" view corner interface port arc late early]
 foreach {interface clock inputs outputs} $samples {
     set period [get_property [get_clocks $clock] period]
     foreach port $inputs {
-        set setup [lindex [find_timing_paths -from [get_ports $port] -path_delay max] 0]
-        set hold [lindex [find_timing_paths -from [get_ports $port] -path_delay min] 0]
-        if {$setup eq "" || $hold eq ""} {
-            error "handoff_arcs: no register path from $port"
-        }
-        puts [format "%-8s %-7s %-12s %-14s %-13s %9.1f %9.1f" $::env(VIEW) $::env(CORNER) $interface $port "setup, hold" \
-            [expr {$period - [get_property $setup slack]}] [expr {-[get_property $hold slack]}]]
+        set setup [expr {$period - [worst_path -from $port max slack]}]
+        set hold [expr {-[worst_path -from $port min slack]}]
+        puts [format "%-8s %-7s %-12s %-14s %-13s %9.1f %9.1f" $::env(VIEW) $::env(CORNER) $interface $port "setup, hold" $setup $hold]
     }
     foreach port $outputs {
-        set late [lindex [find_timing_paths -to [get_ports $port] -path_delay max] 0]
-        set early [lindex [find_timing_paths -to [get_ports $port] -path_delay min] 0]
-        if {$late eq "" || $early eq ""} {
-            error "handoff_arcs: no register path to $port"
-        }
-        puts [format "%-8s %-7s %-12s %-14s %-13s %9.1f %9.1f" $::env(VIEW) $::env(CORNER) $interface $port "clock to out" \
-            [get_property $late arrival] [get_property $early arrival]]
+        set late [worst_path -to $port max arrival]
+        set early [worst_path -to $port min arrival]
+        puts [format "%-8s %-7s %-12s %-14s %-13s %9.1f %9.1f" $::env(VIEW) $::env(CORNER) $interface $port "clock to out" $late $early]
     }
 }

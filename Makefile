@@ -124,7 +124,7 @@ ci-routed:
 
 ci-equivalence: equivalence
 
-ci-eco: eco check-eco-limits
+ci-eco: eco check-eco-limits eco-cases
 
 ci-eco-routed:
 	mkdir -p $(CI_BUILD)
@@ -134,7 +134,8 @@ ci-eco-routed:
 
 ci-eco-equivalence: eco-equivalence
 
-ci-handoff: handoff handoff-cases activity-cases check-paths-case
+ci-handoff: activity-cases check-paths-case
+	$(MAKE) --no-print-directory handoff handoff-cases $(ECO_HANDOFF)
 
 # steps in order, each logged to build/ci, up to the first failure
 ci:

@@ -1,18 +1,4 @@
-"""Fan-in cones of the changed registers, as a patch of the routed netlist.
-
-Reads the synthesized netlist of the patched RTL and the routed netlist of the frozen
-design. From the data input of each changed register it follows the patched netlist back
-until it meets a signal that the routed netlist already carries: a register, macro or port,
-or a gate whose function of such sources is the same in both. What lies between is new
-logic. It writes the patch as lines for the ECO script:
-
-    register NAME PIN NET           the register's input is driven by NET
-    cell NAME MASTER {PIN NET ...}  a new gate
-    leaf NET ROUTED_NET             NET is a net of the routed design
-    dead NAME                       a gate of the routed design that then drives nothing
-
-Buffers count as wires on both sides. Names of new cells and nets start with a prefix.
-"""
+"""Fan-in cones of the changed registers, as a patch of the routed netlist."""
 
 import argparse
 import fnmatch
@@ -22,7 +8,7 @@ from collections import Counter, defaultdict
 
 SEQUENTIAL = ("DFF", "SDF", "ICG", "DHL", "DLL", "fakeram", "fakeregfile")
 BUFFER = re.compile(r"^(BUFx|HB\d)")
-FUNCTION = re.compile(r"^([A-Z]+[0-9]*?)(x[0-9p]+[a-zA-Z]*)?_ASAP7_75t_(L|R|SL)$")
+FUNCTION = re.compile(r"^(.+?)(x[0-9p]+[a-zA-Z]*)?_ASAP7_75t_(L|R|SL)$")
 REGISTER_SUFFIX = re.compile(r"\$_[A-Z_]+_$")
 
 
@@ -84,13 +70,15 @@ class Netlist:
         text = re.sub(r"/\*.*?\*/|//[^\n]*", "", text, flags=re.S)
         self.path = path
         self.inputs = set()
-        for width, names in re.findall(r"^\s*input\s+(\[\d+:\d+\])?\s*([^;]+);", text, re.M):
+        self.outputs = set()
+        for direction, width, names in re.findall(r"^\s*(input|output)\s+(\[\d+:\d+\])?\s*([^;]+);", text, re.M):
+            ports = self.inputs if direction == "input" else self.outputs
             for name in (name.strip() for name in names.split(",")):
                 if width:
                     high, low = (int(value) for value in width[1:-1].split(":"))
-                    self.inputs.update(f"{name}[{index}]" for index in range(min(high, low), max(high, low) + 1))
+                    ports.update(f"{name}[{index}]" for index in range(min(high, low), max(high, low) + 1))
                 else:
-                    self.inputs.add(name)
+                    ports.add(name)
         self.cells = {}
         pattern = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\((.*?)\);", re.M | re.S)
         for master, name, body in pattern.findall(text):
@@ -233,7 +221,7 @@ def dead_gates(routed, registers, kept_nets):
             live = False
             for pin in routed.output_pins[cell]:
                 net = pins[pin][0]
-                if net in kept_nets or net in routed.inputs:
+                if net in kept_nets or net in routed.outputs:
                     live = True
                     break
                 for load in routed.loads.get(net, []):
@@ -300,6 +288,12 @@ def main():
     missing = [name for name in registers if name not in routed.cells or not routed.is_sequential(name)]
     if missing:
         fail(f"{len(missing)} changed registers have no register of the same name in the routed netlist, such as {missing[0]}")
+    # the patch may change registers' inputs only, so both netlists must hold the same registers
+    added = sorted(set(patched.registers()) - set(routed.registers()))
+    dropped = sorted(set(routed.registers()) - set(patched.registers()))
+    if added or dropped:
+        example = (added + dropped)[0]
+        fail(f"the patched netlist adds {len(added)} and drops {len(dropped)} registers of the routed one, such as {example}")
 
     table = {}
     by_signature = routed_nets_by_signature(routed, table)

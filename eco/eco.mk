@@ -10,7 +10,14 @@ ECO_NETLIST := $(ECO_BUILD)/synth/tunny_aead.v
 # the frozen sources copied under the build folder and patched there
 eco-source: $(ECO_SOURCE)/patched
 
-$(ECO_SOURCE)/patched: $(ECO_COPIED) $(ECO_PATCHES) eco/eco.mk
+# the list of patches as content, so that a patch taken out also remakes the copy
+$(ECO_BUILD)/patches.list: FORCE
+	@mkdir -p $(dir $@)
+	@echo "$(ECO_PATCHES)" | cmp -s - $@ || echo "$(ECO_PATCHES)" > $@
+
+FORCE:
+
+$(ECO_SOURCE)/patched: $(ECO_COPIED) $(ECO_PATCHES) $(ECO_BUILD)/patches.list eco/eco.mk
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)
 	cp --parents $(ECO_COPIED) $(ECO_SOURCE)
@@ -46,8 +53,9 @@ ECO_REPORTS = $(BUILD)/reports/asap7/tunny_aead/eco
 ECO_FLOW = $(FLOW) FLOW_VARIANT=eco
 
 # the routed repair's margins hold on its own extraction, which reads hold 1 to 2 ps high. This stage times
-# on sign-off's extraction, where 10 ps serves both modes.
+# on sign-off's extraction, where 10 ps of hold serves both modes, and keeps 10 ps of setup for the new logic.
 export ECO_HOLD_MARGIN ?= 10
+export ECO_SETUP_MARGIN ?= 10
 
 ECO_LIMITS := signoff/tunny_aead_eco.frozen.toml
 
@@ -67,16 +75,19 @@ check-eco-limits: $(ECO_CONES)
 	@diff -u $(ECO_LIMITS) $(ECO_BUILD)/frozen.toml || { echo "check-eco-limits: $(ECO_LIMITS) differs from the cones, make eco-limits"; exit 1; }
 	@echo "check-eco-limits: $(ECO_LIMITS) equals the cones"
 
-# the patch on the routed release database, then the flow's final report and GDS of the eco variant
-eco: $(ECO_RESULTS)/6_final.gds
+# $(call eco_stage,PATCH,FLOW VARIANT)
+eco_stage = ECO_START_DB=$(abspath $(RESULTS)/6_final.odb) ECO_CONES=$(abspath $(1)) ECO_LEF_FILES="$(CHECK_LEFS)" \
+	ECO_LIBERTY_FILES="$(call corner_liberty,SS)" ECO_EXTRACT_EXE="$(CHECK_OPENROAD)" ECO_EXTRACT_TCL=$(CURDIR)/eco/extract.tcl \
+	$(FLOW) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(CURDIR)/eco/functional_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 
-$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(ECO_CONES) eco/functional_eco.tcl eco/extract.tcl \
-		flow/config.mk flow/parasitics.tcl $(wildcard constraints/*.sdc)
+# the patch on the routed release database, then the flow's final report and GDS of the eco variant
+eco: $(ECO_RESULTS)/6_final.gds $(ECO_BUILD)/design.json
+
+$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(ECO_CONES) eco/functional_eco.tcl eco/extract.tcl eco/eco.mk \
+		tools/tools.mk flow/config.mk flow/parasitics.tcl $(wildcard constraints/*.sdc)
 	mkdir -p $(ECO_RESULTS)
 	rm -f $@
-	ECO_START_DB=$(abspath $(RESULTS)/6_final.odb) ECO_CONES=$(abspath $(ECO_CONES)) \
-		ECO_LEF_FILES="$(CHECK_LEFS)" ECO_LIBERTY_FILES="$(call corner_liberty,SS)" ECO_EXTRACT_EXE="$(CHECK_OPENROAD)" ECO_EXTRACT_TCL=$(CURDIR)/eco/extract.tcl \
-		$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/functional_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(call eco_stage,$(ECO_CONES),eco)
 	test -f $@
 	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
@@ -110,3 +121,36 @@ eco-map: $(ECO_BUILD)/eco_map.png
 
 $(ECO_BUILD)/eco_map.png: $(RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds eco/eco_map.py scripts/ring_map.py
 	python3 eco/eco_map.py $(RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def $(ECO_CONES) --png $@
+
+# hand-off views of release 1.1, from the ECO's layout
+ECO_HANDOFF = HANDOFF_RESULTS=$(ECO_RESULTS) HANDOFF_DIR=build/handoff-eco HANDOFF_WORK=build/handoff-eco-work
+
+.PHONY: handoff-eco
+
+handoff-eco: $(ECO_RESULTS)/6_final.gds $(ECO_BUILD)/design.json
+	$(MAKE) --no-print-directory handoff handoff-latency handoff-budgets handoff-arcs $(ECO_HANDOFF)
+
+# the cone script, the limits check and the ECO stage each fail on a bad input
+ECO_CASES := $(ECO_BUILD)/cases
+eco_cones_case = python3 eco/cones.py eco/cases/$(1).v eco/cases/$(2).v $(addprefix --lef ,$(CHECK_LEFS)) --register '$(3)' \
+	-o $(ECO_CASES)/$(1).$(2).txt > $(ECO_CASES)/$(1).$(2).log 2>&1
+
+.PHONY: eco-cases
+
+eco-cases: $(ECO_CONES)
+	mkdir -p $(ECO_CASES)
+	! $(call eco_cones_case,patched_register,routed,u_count.value)
+	grep -q "the patched netlist adds 1 and drops 0 registers" $(ECO_CASES)/patched_register.routed.log
+	! $(call eco_cones_case,patched,routed,u_nothing*)
+	grep -q "no register of eco/cases/patched.v matches u_nothing" $(ECO_CASES)/patched.routed.log
+	$(call eco_cones_case,patched,routed,u_count.value)
+	grep -q "^dead {g2}" $(ECO_CASES)/patched.routed.txt
+	$(call eco_cones_case,patched,routed_port,u_count.value)
+	! grep -q "^dead" $(ECO_CASES)/patched.routed_port.txt
+	sed 's/^max = [0-9]*/max = 1/' $(ECO_LIMITS) > $(ECO_CASES)/stale.toml
+	! $(MAKE) --no-print-directory check-eco-limits ECO_LIMITS=$(ECO_CASES)/stale.toml > $(ECO_CASES)/stale.log 2>&1
+	grep -q "differs from the cones" $(ECO_CASES)/stale.log
+	echo 'register {u_missing.value$$_DFF_P_} D eco_n1' > $(ECO_CASES)/missing.txt
+	! $(call eco_stage,$(ECO_CASES)/missing.txt,eco-case) > $(ECO_CASES)/missing.log 2>&1
+	grep -q "changed register u_missing.value.* has no register of that name in the routed design" $(ECO_CASES)/missing.log
+	@echo "eco-cases: 6 passed, 0 failed"

@@ -140,7 +140,7 @@ proc judge {when} {
                 -group_path_count 1000000 -endpoint_path_count 1]]
             regsub {^shift_} [get_name $scene] {} corner
             note [format "%-8s %-6s %-5s %10s %10s %10s %10d" $when $mode $corner [ps $setup] [ps $tns] [ps $hold] $short]
-            if {$setup < 0} {
+            if {[sta::time_sta_ui $setup] < $::env(ECO_SETUP_MARGIN)} {
                 lappend needs setup
             }
             if {$short > 0} {
@@ -216,6 +216,7 @@ proc put_fill {fill new_insts round} {
     set before [llength [$::block getInsts]]
     filler_placement -prefix ECO_FILL_${round}_ $::env(FILL_CELLS)
     set added [expr {[llength [$::block getInsts]] - $before}]
+    check_placement
     note "fill: [llength $fill] fill cells taken out, $restored put back in place, [expr {[llength $fill] - $restored}] under new cells, $added new ones in the gaps"
     global_connect
 }
@@ -285,7 +286,6 @@ proc reroute {names label} {
     if {![design_is_routed]} {
         stop "unrouted nets after $label"
     }
-    check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
 }
 
 set fill [take_fill]
@@ -496,22 +496,56 @@ foreach inst $new_insts {
 legalize $new_insts
 put_fill $fill $new_insts patch
 note "added [llength $new_insts] cells and [llength $new_nets] nets"
+set added_names {}
+foreach inst $new_insts {
+    lappend added_names "[$inst getName] [[$inst getMaster] getName]"
+}
+set resized_names {}
 
 set touched [lsort -unique $touched]
 reroute $touched patch
 set rerouted $touched
 
-# repair on sign-off's extraction, new cells only
+# repair on sign-off's extraction
+# every end under the hold margin is repaired, the release's own thin scan links too, not only the new logic.
+proc pin_nets {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            lappend nets [[$iterm getMTerm] getName] [$net getName]
+        }
+    }
+    return $nets
+}
+
 proc cell_state {} {
     set state {}
     foreach inst [$::block getInsts] {
         if {[lsearch -exact $::fill_masters [[$inst getMaster] getName]] >= 0} {
             continue
         }
-        dict set state [$inst getName] [[$inst getMaster] getName]
+        dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [pin_nets $inst]]
     }
     return $state
 }
+
+# cells on a clock net keep their size, so that no clock wire is rerouted
+set held {}
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            $inst setDoNotTouch 1
+            lappend held $inst
+            break
+        }
+    }
+}
+note "repair: [llength $held] cells on clock nets held at their size"
 
 set round 0
 set resized_total 0
@@ -522,46 +556,76 @@ while {[llength $needs] && $round < $::env(ECO_ROUNDS)} {
     set fill [take_fill]
     global_route -start_incremental
     set before [cell_state]
-    set options {-skip_cell_moves -skip_gate_cloning -skip_last_gasp -match_cell_footprint}
     if {"design" in $needs} {
         repair_design
     }
     if {"setup" in $needs} {
-        repair_timing -setup -setup_margin 0 {*}$options
+        repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$::env(ECO_REPAIR_ARGS)
     }
     if {"hold" in $needs} {
         set_dont_use [get_lib_cells *_ASAP7_75t_SL]
-        repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only {*}$options
+        repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(ECO_REPAIR_ARGS) {*}$::env(ECO_HOLD_REPAIR_ARGS)
         reset_dont_use
         set_dont_use $::env(DONT_USE_CELLS)
     }
     set changed {}
     set inserted {}
     set resized 0
+    set rewired 0
+    set nets {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[lsearch -exact $fill_masters [[$inst getMaster] getName]] >= 0} {
             continue
         }
+        set master [[$inst getMaster] getName]
         if {![dict exists $before $name]} {
             lappend inserted $inst
             lappend new_insts $inst
-        } elseif {[dict get $before $name] ne [[$inst getMaster] getName]} {
-            incr resized
-            incr resized_total
+            lappend added_names "$name $master"
         } else {
-            continue
+            lassign [dict get $before $name] old_master old_place old_nets
+            if {$old_place ne [$inst getLocation]} {
+                stop "repair round $round moved $name"
+            }
+            set now [pin_nets $inst]
+            if {$old_master ne $master} {
+                incr resized
+                incr resized_total
+                lappend resized_names "$name $old_master $master"
+                foreach {pin net} [concat $old_nets $now] {
+                    lappend nets $net
+                }
+            } elseif {$old_nets ne $now} {
+                incr rewired
+                foreach {pin net} $old_nets {
+                    if {![dict exists $now $pin] || [dict get $now $pin] ne $net} {
+                        lappend nets $net
+                        if {[dict exists $now $pin]} {
+                            lappend nets [dict get $now $pin]
+                        }
+                    }
+                }
+            } else {
+                continue
+            }
         }
         lappend changed $inst
     }
-    note "repair round $round: [llength $inserted] inserted, $resized resized in place"
-    set nets {}
-    foreach inst $changed {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                lappend nets [$net getName]
+    set gone 0
+    dict for {name state} $before {
+        if {[$block findInst $name] eq "NULL"} {
+            incr gone
+            lappend removed $name
+            foreach {pin net} [lindex $state 2] {
+                lappend nets $net
             }
+        }
+    }
+    note "repair round $round: [llength $inserted] inserted, $resized resized in place, $rewired rewired, $gone removed"
+    foreach inst $inserted {
+        foreach {pin net} [pin_nets $inst] {
+            lappend nets $net
         }
     }
     legalize $inserted
@@ -575,8 +639,23 @@ while {[llength $needs] && $round < $::env(ECO_ROUNDS)} {
 if {[llength $needs]} {
     note "still needs $needs repair after $round rounds"
 }
+foreach inst $held {
+    $inst setDoNotTouch 0
+}
 
-set rerouted [lmap name $rerouted {if {[$block findNet $name] eq "NULL"} continue; set name}]
-note "summary: [llength $new_insts] cells added, [llength $removed] removed, $resized_total resized, [llength $rerouted] nets rerouted"
+set kept [lmap name $rerouted {if {[$block findNet $name] eq "NULL"} continue; set name}]
+note "summary: [llength $new_insts] cells added, [llength $removed] removed, $resized_total resized, [llength $kept] nets rerouted, [expr {[llength $rerouted] - [llength $kept]}] removed with their cells"
+foreach line $added_names {
+    puts $report "added $line"
+}
+foreach name $removed {
+    puts $report "removed $name"
+}
+foreach line $resized_names {
+    puts $report "resized $line"
+}
+foreach name $kept {
+    puts $report "rerouted $name"
+}
 close $report
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

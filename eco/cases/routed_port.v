@@ -1,0 +1,12 @@
+module tunny_aead (clk, a, b, y);
+  input clk;
+  input a;
+  input b;
+  output y;
+  wire q;
+  wire n1;
+  wire n2;
+  DFFHQNx1_ASAP7_75t_L \u_count.value$_DFF_P_ (.CLK(clk), .D(y), .QN(q));
+  AND2x2_ASAP7_75t_R g1 (.A(a), .B(q), .Y(n1));
+  INVx1_ASAP7_75t_R g2 (.A(n1), .Y(y));
+endmodule

@@ -124,7 +124,7 @@ ci-routed:
 
 ci-equivalence: equivalence
 
-ci-eco: eco check-eco-limits eco-cases
+ci-eco: eco check-eco-limits eco-cases eco-unit
 
 ci-eco-routed:
 	mkdir -p $(CI_BUILD)
@@ -169,7 +169,7 @@ signoff: final bumps
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory -k checks-eco || status=1; \
+	$(MAKE) --no-print-directory -k checks-eco eco-unit || status=1; \
 	exit $$status
 
 clean:

@@ -154,3 +154,10 @@ eco-cases: $(ECO_CONES)
 	! $(call eco_stage,$(ECO_CASES)/missing.txt,eco-case) > $(ECO_CASES)/missing.log 2>&1
 	grep -q "changed register u_missing.value.* has no register of that name in the routed design" $(ECO_CASES)/missing.log
 	@echo "eco-cases: 6 passed, 0 failed"
+
+# the unit testbenches of the patched copy, the counters' own among them
+.PHONY: eco-unit
+
+eco-unit: $(ECO_SOURCE)/patched $(CHECK_BUILD)/cells.v
+	cd $(ECO_SOURCE) && $(MAKE) --no-print-directory -f $(CURDIR)/tools/sim.mk -f $(CURDIR)/tests/unit/unit.mk unit \
+		SHELL=/bin/bash CHECK_BUILD=$(abspath $(CHECK_BUILD)) UNIT_BUILD=$(abspath $(ECO_BUILD))/unit

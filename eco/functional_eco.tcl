@@ -256,8 +256,22 @@ proc legalize {insts} {
     check_placement -verbose
 }
 
+# wire length of every routed net, to find the nets that the router changes beside the given ones
+proc wire_lengths {} {
+    set lengths [dict create]
+    foreach net [$::block getNets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            dict set lengths [$net getName] [$wire getLength]
+        }
+    }
+    return $lengths
+}
+
 # reroute the given nets, and only these lose their wires
+# the detailed router may still move a neighbour's wires, which are listed, and a clock net among them stops the stage.
 proc reroute {names label} {
+    set before [wire_lengths]
     set wires 0
     foreach name $names {
         set net [$::block findNet $name]
@@ -286,8 +300,25 @@ proc reroute {names label} {
     if {![design_is_routed]} {
         stop "unrouted nets after $label"
     }
+    set asked [dict create]
+    foreach name $names {
+        dict set asked $name 1
+    }
+    set moved {}
+    dict for {name length} [wire_lengths] {
+        if {[dict exists $asked $name] || ![dict exists $before $name] || [dict get $before $name] == $length} {
+            continue
+        }
+        lappend moved $name
+        if {[[$::block findNet $name] getSigType] eq "CLOCK"} {
+            stop "the router moved the wires of clock net $name in $label"
+        }
+    }
+    note "$label: the router also moved the wires of [llength $moved] other nets, none of them a clock net"
+    lappend ::neighbours {*}$moved
 }
 
+set neighbours {}
 set fill [take_fill]
 global_route -start_incremental
 
@@ -644,7 +675,7 @@ foreach inst $held {
 }
 
 set kept [lmap name $rerouted {if {[$block findNet $name] eq "NULL"} continue; set name}]
-note "summary: [llength $new_insts] cells added, [llength $removed] removed, $resized_total resized, [llength $kept] nets rerouted, [expr {[llength $rerouted] - [llength $kept]}] removed with their cells"
+note "summary: [llength $new_insts] cells added, [llength $removed] removed, $resized_total resized, [llength $kept] nets rerouted, [expr {[llength $rerouted] - [llength $kept]}] removed with their cells, [llength [lsort -unique $neighbours]] moved by the router beside them"
 foreach line $added_names {
     puts $report "added $line"
 }
@@ -656,6 +687,9 @@ foreach line $resized_names {
 }
 foreach name $kept {
     puts $report "rerouted $name"
+}
+foreach name [lsort -unique $neighbours] {
+    puts $report "moved by the router $name"
 }
 close $report
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -278,9 +278,14 @@ or, with bit 20 set, only invalidates the session. STATUS.busy is high from
 that write until the core has finished and the handshake between the clocks
 has returned. A write to KEYn or LOAD while busy, a key length code of 3, a
 write to a read-only register and any access to an unlisted offset are
-answered with ``apb_pslverr`` and change nothing. The counters wrap at 2^16 and
-are copied to the APB clock continuously, so a read can lag the core by a few
-cycles.
+answered with ``apb_pslverr`` and change nothing. A counter that reaches
+0xFFFF holds that value under further events until the core reset, so a driver
+that reads at intervals never sees a count that has wrapped. The counters are
+copied to the APB clock continuously in Gray code, which changes one bit for
+each event and none at saturation, so a read can lag the core by a few cycles.
+Release 1.0 wraps the counters at 2^16 instead; release 1.1 adds the
+saturation as an ECO (Tunny-AEAD design specification, section Functional
+ECO).
 
 A key load clears the session's valid bit, computes H = AES(K, 0^128), writes
 the key and H together, then sets the valid bit. A request reads the valid bit,

@@ -346,6 +346,86 @@ reason in its commit: a report, a review finding or a failing test. The one
 change since, the three-entry GHASH digit queue of the combiner (commit
 45dff32), has a proof as its reason (``make formal``).
 
+Functional ECO
+--------------
+
+Release 1.1 makes the four event counters saturate at 0xFFFF, as an ECO on
+the routed database of release 1.0 (layout h3). The frozen design is left as
+it is: ``rtl/``, the testbench, the constraints and the flow scripts are not
+edited, and ``make final`` still rebuilds h3. Each RTL and test change is a
+patch in ``eco/``. ``make eco-source`` applies the patches in name order to a
+copy of the sources under ``build/eco/source``, and ``make eco-synth``
+synthesizes the copy with the frozen design's script and settings.
+
+=============================  ==================================================
+patch                          content
+=============================  ==================================================
+``combiner_unit.patch``        the combiner's unit testbench, whose GHASH stand-in
+                               no longer stalls while two digits wait
+``counter_saturation.patch``   the counters' next state: +1 below 0xFFFF, +0 at it
+``counter_unit.patch``         a unit testbench of the four counters and their
+                               Gray copies
+``saturate_bench.patch``       the top-level run ``test=saturate`` in place of the
+                               second random seed, and the counter checks of the
+                               other runs
+=============================  ==================================================
+
+The testbench allows twelve runs, and release 1.0 has twelve, so the patched
+copy's testbench gives up the second seed of ``test=random`` for
+``test=saturate``. The combiner's unit testbench has failed since the digit
+queue went to three entries, because its GHASH stand-in stalled while two
+digits waited, which the real GHASH never does (``make formal`` proves it on
+the combiner, GHASH and tag unit together). The stand-in now stalls at random
+but not while two digits wait. ``make eco-unit`` runs every unit
+testbench of the patched copy.
+
+The counter holds by adding 0 rather than by an enable, so that synthesis
+infers no new clock gate and the clock tree of h3 stays as it is. The Gray
+copy is formed from the next binary value, so it changes by one bit for each
+event and does not change at saturation.
+
+One change of the RTL reshapes logic far from it, because synthesis maps the
+flat design at once, so the patched netlist is not taken as a whole. The
+registers whose next state the patch changes are named in ``eco/eco.mk``
+(``ECO_REGISTERS``, the 128 counter registers), and ``eco/cones.py`` follows
+each one's data input back through the patched netlist until it meets a
+signal that the routed netlist already carries: a register, macro or port, or
+a gate whose function of such signals is the same in both. The gates between
+are new logic. Both netlists must hold the same registers. A changed register
+that the list leaves out keeps its old logic, which the equivalence of the
+ECO's netlist with the patched RTL then finds.
+
+The ECO stage (``make eco``, ``eco/functional_eco.tcl``) works on the routed
+database of h3 and writes the ``eco`` variant of the flow's results. It finds
+every register and net of the patch by name and fails when one is missing,
+adds the new gates and nets, moves the registers' data inputs to them, and
+removes the gates that then drive nothing, which must be the ones that the
+cone script predicts. It places the new cells near what they connect to,
+legalizes them with every other cell locked, and puts the fill cells back
+wherever no new cell stands. Only the nets whose pins changed lose their
+wires and are routed again. The stage then extracts the layout as sign-off
+does and repairs timing with cells held in place. No cell moves, cells on a
+clock net keep their size, and other cells may change only to a size of the
+same footprint. It repairs every end under 10 ps of hold in both modes and
+under 10 ps of setup, because on sign-off's extraction these margins are
+sign-off's own. The flow's final report and GDS step then writes
+``6_final.odb``, ``.def``, ``.v``, ``.spef`` and ``.gds``.
+
+The counters keep their scan flops, and no flop is added or removed, so the
+chains of h3 stand unchanged and the scan check runs on the ECO's netlist with
+h3's chain report.
+
+The ECO is signed off by ``signoff/tunny_aead_eco.toml``, with the locked
+limits, the bump points and the settings shared with the release
+configuration. Its design description is the patched copy's, and its
+``files.synth`` is the patched synthesis. Its ``[frozen]`` table starts from
+h3's DEF, keeps ports, pins, pin order, outline, clock tree and placement,
+and holds M8 and M9. The gates that the patch removes are its exceptions. The
+goals bound ``cells_moved`` at 0 and ``cells_added``, ``cells_removed`` and
+``nets_rerouted`` at twice what the cones need (``make eco-limits`` writes
+``signoff/tunny_aead_eco.frozen.toml`` from the cones, and ``make
+check-eco-limits`` fails when the file differs from them).
+
 Test
 ----
 

@@ -151,6 +151,86 @@ or the flow. Each row names the report or proof that showed it.
      - Every macro clock pin gets a BUFx12 of its own (Tunny-AEAD design specification, section Clock tree).
      - ``make check-clock``: latest macro pin 326.2 ps at SS, registers 321.4 ps (layout h3, ``runs/memory_clock.rst``)
 
+ECO review
+----------
+
+The functional ECO of release 1.1 (the patches, ``eco/cones.py``,
+``eco/functional_eco.tcl``, ``eco/eco.mk`` and the ECO's sign-off
+configuration) was read against the requirements by a reviewer who had no
+part in it, at commit 5b565ce with the test patches still in progress. Each
+fault came with a failing case, run on crafted inputs where that was cheap
+and argued otherwise. The table gives the faults in order of severity and
+what was done. None of them was present in the layout that the trial x1
+wrote, except the 20 hold buffers of E5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - severity
+     - fault and failing case
+     - disposition
+   * - E1
+     - high
+     - ``make signoff`` from a clean checkout never wrote the patched design description that the ECO's configuration names, so its sign-off could not run; only CI's bench step made it.
+     - ``make eco`` writes it (commit 604ad58).
+   * - E2
+     - high
+     - The changed registers are a pattern matched in the patched netlist alone: a routed register under the pattern that the patched netlist lacks, or a changed register outside it, kept its old logic while the stage passed (crafted netlists).
+     - The cone script fails when the two netlists do not hold the same registers (``make eco-cases``). A changed register left out of the pattern is found only by the equivalence of the ECO's netlist with the patched RTL, which CI and sign-off run; the specification says so.
+   * - E3
+     - medium-high
+     - The repair rounds saw only new and resized cells, so a pin swap, a removed buffer, rebuilt logic or a moved cell would have left stale wires (argued).
+     - Swaps, buffer removal and rebuilt logic are off; every cell's pins, nets and place are compared after each round, changed pins are rerouted and a moved cell stops the stage; cells on clock nets keep their size.
+   * - E4
+     - medium
+     - Two of the layout tool's own options stood in the ECO script outside ``tools/``.
+     - The repair options come from ``tools/tools.mk`` (``ECO_REPAIR_ARGS``, ``ECO_HOLD_REPAIR_ARGS``).
+   * - E5
+     - medium
+     - The 10 ps hold margin on sign-off's extraction puts 20 buffers on the release's APB-to-session scan links, which the patch does not touch, and a comment said the repair touched new cells only.
+     - Kept, because those links held the release's thinnest margin (+7.8 ps in shift at FF); the comment and the specification now say that every end under 10 ps is repaired.
+   * - E6
+     - medium
+     - The router moved the wires of 12 nets whose pins did not change, which the stage neither reported nor checked for clock nets.
+     - Each reroute compares the wire length of every net, lists those moved beside the patch (9 of the 12; three kept their length) and stops on a clock net.
+   * - E7
+     - medium
+     - No saturation test in the committed ECO, so a mutant that removes the saturation would survive; the test patch in progress dropped the second random seed; no target ran the new unit testbench on the patched copy.
+     - ``test=saturate`` and ``counters_tb`` landed (commit daed5e7) and fail on the frozen RTL; the seed gives way because the testbench allows twelve runs (specification, section Functional ECO); ``make eco-unit`` runs the unit testbenches of the patched copy.
+   * - E8
+     - medium-low
+     - None of the ECO's own refusals had a bad-input case.
+     - ``make eco-cases``: an added register, a pattern that matches nothing, a gate on an output port, a stale limits file and a missing register in the stage.
+   * - E9
+     - low-medium
+     - The cone script kept gates that drive input ports rather than output ports, so a gate on an output port was listed as dead (crafted netlist; the stage then stopped).
+     - Output ports keep their drivers (``make eco-cases``).
+   * - E10
+     - low
+     - No record of the ECO, and the interface still said the counters wrap.
+     - ``runs/functional_eco.rst``; the interface and the specification's section Functional ECO.
+   * - E11
+     - low
+     - The antenna report was not read, and no placement check followed the fill.
+     - The kit has no antenna rules, so the check is gone; a placement check follows the fill.
+   * - E12
+     - low
+     - The cone script read no function from cell names such as ``A2O1A1Ixp33``, so such a cell in another threshold voltage was copied rather than reused (neither netlist holds one).
+     - The name pattern takes every cell name.
+   * - E13
+     - low
+     - The stage printed counts, not names, and counted new cells as resized.
+     - The report lists every added, removed and resized cell and every rerouted net; resized counts cells of the routed design only.
+   * - E14
+     - low
+     - A removed patch left the patched copy stale; the stage did not depend on its margins or on the tools' settings.
+     - The patch list is kept as content; the stage depends on ``eco/eco.mk`` and ``tools/tools.mk``.
+   * - E15
+     - low
+     - The ECO script is long, with 16 procedures and its own first placement of the new cells.
+     - Left as it is: the procedures serve repeated work (the repair rounds reuse fill, legalization, routing and timing), and the first placement is a pull towards the connected pins ahead of the legalizer.
+
 Changes to the plan
 -------------------
 

@@ -3,9 +3,12 @@ Integration notes
 
 Tunny-AEAD is one flat hard block of the virtio-crypto tile, 261.47 x 187.38 um
 in ASAP7, on the tile clock at 1.45 GHz. The tile sees it only through the
-hand-off views below. Figures are from run v2, which built the views from
-layout h3 (commit 896db4e) and is described in the run records, section
-Hand-off views, unless another run is named.
+hand-off views below. This is release 1.1, whose views are built from the
+ECO's layout x2, layout h3 of release 1.0 with the saturating counters as an
+ECO. Figures are from run v4, which built them, and is described in the run
+records, section Hand-off views, unless another run is named. The ECO touches
+no port path and no clock net, so the figures of release 1.0 (run v3) differ
+by at most 0.8 ps.
 
 Views
 -----
@@ -69,26 +72,26 @@ clock pins and at the clock pins of the 17 SRAMs (the register files have
 two each), measured from the ``clk`` port with the hand-off parasitics and
 the 5% derate (earliest with the early derate, latest with the late one).
 The mean is the mean arrival at the registers that the port budgets count
-from. Figures are from run v2 on layout h3.
+from. Figures are from run v4 on layout x2.
 
 ======  ===================  ===========  ===========  ===========
 corner  sinks                earliest     latest       mean
 ======  ===================  ===========  ===========  ===========
-SS      18,888 registers     245.4 ps     321.4 ps     283.5 ps
-SS      20 SRAM clock pins   199.5 ps     326.2 ps
-TT      18,888 registers     180.2 ps     235.9 ps     206.5 ps
-TT      20 SRAM clock pins   144.2 ps     244.0 ps
-FF      18,888 registers     140.0 ps     188.2 ps     162.7 ps
-FF      20 SRAM clock pins   113.3 ps     198.1 ps
+SS      18,888 registers     246.7 ps     322.2 ps     283.8 ps
+SS      20 SRAM clock pins   201.0 ps     329.2 ps
+TT      18,888 registers     181.4 ps     236.6 ps     206.9 ps
+TT      20 SRAM clock pins   145.5 ps     246.6 ps
+FF      18,888 registers     140.2 ps     189.0 ps     163.3 ps
+FF      20 SRAM clock pins   114.5 ps     200.5 ps
 ======  ===================  ===========  ===========  ===========
 
 Every SRAM clock pin is driven by a BUFx12 of its own beside the nearest
-leaf buffer of the register tree. The latest SRAM clock pin arrives 4.8 ps
-after the latest register and 53.8 ps under the limit at SS. In shift the
+leaf buffer of the register tree. The latest SRAM clock pin arrives 7.0 ps
+after the latest register and 50.8 ps under the limit at SS. In shift the
 444 APB registers join the ``clk`` tree, and the earliest and latest
 arrivals are the same as in func. ``pclk`` reaches the 444 APB registers
-between 219.5 and 276.7 ps at SS, 162.5 and 203.2 ps at TT, and 130.0 and
-161.7 ps at FF. The arrivals come from ``make handoff-latency``, which runs
+between 219.1 and 276.1 ps at SS, 162.6 and 203.2 ps at TT, and 130.3 and
+162.1 ps at FF. The arrivals come from ``make handoff-latency``, which runs
 ``scripts/clock_latency.tcl`` at each corner and mode, and the means from
 the header of the hand-off SDC of func.
 
@@ -101,33 +104,32 @@ Input and output delays count from the mean clock arrival at the block's
 registers, so the tile closes its side of each port against that arrival and
 not against the ``clk`` pin. The hand-off SDC names, for each clock, the
 register clock pin that lies nearest the mean at SS, TT and FF together, and
-every delay refers to it (``-reference_pin``). In run v2 that pin lies within
-0.2 ps of the mean at every corner in func, and within 1.7 ps in shift.
+every delay refers to it (``-reference_pin``). In run v4 that pin lies within
+0.2 ps of the mean at every corner in func, and within 1.0 ps in shift.
 
 The table gives each interface's budget outside the block, the time left
 inside (the period less the budget and the 21 ps setup uncertainty), the worst
 setup slack at SS and the part of the inside time that the block uses, and the
 worst hold slack at FF, for inputs and outputs. The inputs' minimum delay is
 0 ps, so the tile must hold each input until the mean clock arrival. The
-figures come from ``make handoff-budgets`` in run v2 on layout h3, with the
+figures come from ``make handoff-budgets`` in run v4 on layout x2, with the
 hand-off SDC of func.
 
 ================  =====  ========  ========  ===================  ===================  ==================
 interface         edge   budget    inside    setup slack in, out  used inside in, out  hold slack in, out
 ================  =====  ========  ========  ===================  ===================  ==================
-headers           west   280 ps    389 ps    47.8, 91.5           341.2, 297.5         15.4, 93.7
-payload           west   280 ps    389 ps    63.5, 88.0           325.5, 301.0         32.7, 93.5
-output stream     east   280 ps    389 ps    54.0, 157.9          335.0, 231.1         30.8, 32.9
-completions       east   345 ps    324 ps    37.1, 68.9           286.9, 255.1         25.0, 36.7
-acknowledgments   east   280 ps    389 ps    175.6, 195.2         213.4, 193.8         23.0, 36.7
-APB               south  2 ns      1,979 ps  1,198.8, 1,578.1     780.2, 400.9         25.1, 54.1
-scan, in func     south  280 ps    389 ps    147.4, 72.0          241.6, 317.0         18.5, 29.2
+headers           west   280 ps    389 ps    43.8, 95.0           345.2, 294.0         16.7, 92.6
+payload           west   280 ps    389 ps    61.2, 91.6           327.8, 297.4         32.7, 91.8
+output stream     east   280 ps    389 ps    59.4, 160.4          329.6, 228.6         29.3, 33.2
+completions       east   345 ps    324 ps    39.1, 72.7           284.9, 251.3         23.9, 36.4
+acknowledgments   east   280 ps    389 ps    177.7, 195.5         211.3, 193.5         21.6, 36.7
+APB               south  2 ns      1,979 ps  1,213.2, 1,598.2     765.8, 380.8         25.6, 59.9
+scan, in func     south  280 ps    389 ps    146.9, 83.9          242.1, 305.1         22.3, 28.3
 ================  =====  ========  ========  ===================  ===================  ==================
 
 The APB budget is 2 ns of the 4 ns ``pclk`` period. In shift every scan port
-and both resets have 2 ns of the 5 ns period. The figures are the layout
-tool's, with its extraction, which loads the wires about 10% more than
-sign-off's (the run records, section Hand-off views).
+and both resets have 2 ns of the 5 ns period. The figures come from the
+hand-off SPEF, which is sign-off's extraction.
 
 The SDC of each mode is written from a timing session of all three corners,
 and its header gives the reference pins and the mean arrivals. It is read
@@ -341,7 +343,7 @@ Estimates
 The SRAM views are typical only, so every path that starts or ends at an
 SRAM is timed at SS and FF with the typical view and twice the derate of the
 cells, and is an estimate. In func no port path starts or ends at an SRAM
-(a timing query on the hand-off views of run v2 at SS found none), so the
+(a timing query on the hand-off views of run v2 at SS found none, and the ECO changes no port path), so the
 port figures and the timing models rest on the cell views alone. In shift
 ``rst_n`` reaches the read enables of the two header SRAMs through the
 synchronizer's bypass, and that path is an estimate. The insertion delay to

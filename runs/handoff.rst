@@ -209,7 +209,7 @@ wrote, and fails when there are none.
 run  layout  commit           hand-off parasitics
 ===  ======  ===============  ===================================
 v2   h3      896db4e          the layout tool's extraction
-v3   h3      to be committed  OpenROAD's, from the DEF
+v3   h3      5b565ce          OpenROAD's, from the DEF
 ===  ======  ===============  ===================================
 
 Run v3 built the views of layout h3 with ``make handoff``, then ``make
@@ -383,3 +383,34 @@ and the shift-mode port arcs were not compared. The OpenROAD column comes
 from a copy of the script outside the project, and the APB difference
 between the two timers is not explained. ``make ci-handoff`` as a whole
 was not run, only its hand-off targets.
+
+Views of release 1.1 (run v4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run v4 built the views of the ECO's layout x2 with ``make handoff-eco``
+(``make handoff``, ``handoff-latency``, ``handoff-budgets`` and
+``handoff-arcs`` with ``HANDOFF_RESULTS`` on the ``eco`` variant of the
+flow's results), then ``make handoff-cases`` on them, at commit 604ad58 of the
+hand-off scripts (commit 5b565ce's with one extraction for all corners). Every
+target passed, in 18 minutes 51 seconds on four threads beside a sign-off
+run. The SPEF holds 141.23 pF on 119,174 nets and equals the SPEF of sign-off
+run sx3 on x2 line for line after the date.
+
+===============================================  =================  =================
+figure                                           v3 (h3)            v4 (x2)
+===============================================  =================  =================
+wire capacitance of the hand-off SPEF            140.8 pF           141.2 pF
+latest register clock pin at SS                  322.1 ps           322.2 ps
+latest SRAM clock pin at SS                      329.1 ps           329.2 ps
+skew over all ``clk`` sinks at SS                97.6 ps            97.6 ps
+worst port setup slack at SS                     39.1 ps            39.1 ps
+                                                 (completions in)   (completions in)
+worst port hold slack at FF                      16.7 ps            16.7 ps
+                                                 (headers in)       (headers in)
+model against flat, setup and hold               0.1 ps             0.1 ps
+model against flat, clock to out with derate     0.7 ps             0.7 ps
+===============================================  =================  =================
+
+The ECO touches no port path, so the budgets and arcs are those of v3. The
+integration notes give v4's figures as those of release 1.1.
+

@@ -532,6 +532,10 @@ foreach inst $new_insts {
     lappend added_names "[$inst getName] [[$inst getMaster] getName]"
 }
 set resized_names {}
+set added_cells [dict create]
+foreach inst $new_insts {
+    dict set added_cells [$inst getName] 1
+}
 
 set touched [lsort -unique $touched]
 reroute $touched patch
@@ -602,6 +606,7 @@ while {[llength $needs] && $round < $::env(ECO_ROUNDS)} {
     set changed {}
     set inserted {}
     set resized 0
+    set new_resized 0
     set rewired 0
     set nets {}
     foreach inst [$block getInsts] {
@@ -614,6 +619,7 @@ while {[llength $needs] && $round < $::env(ECO_ROUNDS)} {
             lappend inserted $inst
             lappend new_insts $inst
             lappend added_names "$name $master"
+            dict set added_cells $name 1
         } else {
             lassign [dict get $before $name] old_master old_place old_nets
             if {$old_place ne [$inst getLocation]} {
@@ -621,8 +627,12 @@ while {[llength $needs] && $round < $::env(ECO_ROUNDS)} {
             }
             set now [pin_nets $inst]
             if {$old_master ne $master} {
-                incr resized
-                incr resized_total
+                if {[dict exists $added_cells $name]} {
+                    incr new_resized
+                } else {
+                    incr resized
+                    incr resized_total
+                }
                 lappend resized_names "$name $old_master $master"
                 foreach {pin net} [concat $old_nets $now] {
                     lappend nets $net
@@ -653,7 +663,7 @@ while {[llength $needs] && $round < $::env(ECO_ROUNDS)} {
             }
         }
     }
-    note "repair round $round: [llength $inserted] inserted, $resized resized in place, $rewired rewired, $gone removed"
+    note "repair round $round: [llength $inserted] inserted, $resized cells of the routed design and $new_resized new ones resized in place, $rewired rewired, $gone removed"
     foreach inst $inserted {
         foreach {pin net} [pin_nets $inst] {
             lappend nets $net

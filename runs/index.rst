@@ -36,6 +36,8 @@ g1   \-          GDS         +6.0    0        0 miss  0         0    \-         
 k1   \-          GDS         +7.6    0        0 miss  0         0    17,030     `Hold repair on the routed database`_
 h2   \-          GDS         +13.3   0        0 miss  0         0    \-         `Hold repair on the routed database`_
 h3   \-          GDS         +14.0   0        0 miss  0         0    \-         `Memory clock arrival`_
+x1   5ab1da7     ECO         +7.7    0        0 miss  0         0    \-         `Functional ECO: saturating counters`_
+x2   604ad58     ECO         +16.6   0        0 miss  0         0    \-         `Functional ECO: saturating counters`_
 ===  ==========  ==========  ======  =======  ======  ========  ===  =========  =======================================
 
 Sign-off runs
@@ -76,6 +78,15 @@ sr1   896db4e   h3      all, by make signoff   SIGNOFF PASS: 28 passed, 6 not ap
 sr2   0983520   h3      all, by make signoff   SIGNOFF PASS with the release bars: 29 passed,
                         on a clean clone,      the record compared; every own check passed
                         with --release         (`Release 1.0`_)
+sx1   \-        x1      all, of the ECO's      29 passed; the record failed, none written yet
+                        configuration          (`Functional ECO: saturating counters`_)
+sx2   604ad58   x2      frozen, goals, slack,  all passed but goals, which need the bench's
+                        electrical,            figures
+                        placement, routing,
+                        corners, parasitics
+sx3   c935d6e   x2      all, of the ECO's      the ECO's record written to runs/signoff.csv
+                        configuration, with    (`Functional ECO: saturating counters`_)
+                        --record
 mf1   45dff32   \-      lock, design, bench,   all passed: mutants 30 of 30 and 18 of 20,
                         mutants, coverage      survivors 90 and 107
 mf2   4617c4e   \-      lock, design, bench,   all passed: mutants 30 of 30 and 19 of 20,
@@ -94,6 +105,10 @@ a1   f1      ``make activity``  `Power-virus activity`_
 a2   h3      ``make activity``  `Power-virus activity`_
 q1   f1      ``make paths``     `Signed-off paths`_, `Memory clock arrival`_
 q2   h3      ``make paths``     `Signed-off paths`_, `Memory clock arrival`_
+v3   h3      ``make handoff``   `Hand-off views`_, the SPEF of sign-off's
+                                extraction
+v4   x2      ``make             `Hand-off views`_, the views of release 1.1
+             handoff-eco``
 ===  ======  =================  ============================================
 
 .. include:: trial_synthesis.rst
@@ -111,6 +126,7 @@ q2   h3      ``make paths``     `Signed-off paths`_, `Memory clock arrival`_
 .. include:: memory_clock.rst
 .. include:: mutants.rst
 .. include:: release.rst
+.. include:: functional_eco.rst
 
 Run sf3 took 58 minutes with four jobs. DRC ended 53 minutes in, with 0
 violations, and the mutants last. Its survivors among the mutants are 0,

@@ -68,7 +68,9 @@ x2      604ad58  the stage after the review (``doc/design_review.rst``, section 
 sx2     604ad58  frozen, goals, slack, electrical, placement, routing, corners and
                  parasitics on x2: all passed but goals, which a partial run cannot
                  judge (no bench figures)
-sx3     c935d6e  complete sign-off of x2 with the ECO configuration and ``--record``
+sx3     c935d6e  complete sign-off of x2 with the ECO configuration and ``--record``:
+                 SIGNOFF PASS, 29 passed, 5 not applicable (the record written, 17
+                 figures), 53 minutes
 ======  =======  ======================================================================
 
 The stage's report (``reports/asap7/tunny_aead/eco/6_0_eco.rpt``, x2), timed
@@ -120,7 +122,11 @@ Before and after
 
 Release 1.0 is sign-off run sr2 on h3, release 1.1 is run sx3 on x2. Insertion
 delay, SLVT share and the IR figures at 1.25 times the load come from the own
-checks on each layout.
+checks on each layout (``make checks`` and ``make checks-eco``). Hold in both
+modes at FF, which the finding on the routed repair asked to be recorded, is
++13.8 ps in func before and after, and +7.8 ps before and +9.9 ps after in
+shift. The worst drop is at the same header SRAMs as in release 1.0, since
+the patch adds 68 cells net in the logic band.
 
 ===================================  ===============  ===============
 figure                               h3 (sr2)         x2 (sx3)
@@ -136,14 +142,15 @@ hold, shift at FF                    +7.8 ps          +9.9 ps
 insertion delay to registers, SS     321.4 ps         322.0 ps
 insertion delay to SRAM pins, SS     326.2 ps         326.3 ps
 SLVT share                           14.0%            14.0%
-IR at 1.25 times, VDD                13.7 mV          TBD
-IR at 1.25 times, VSS                16.0 mV          TBD
-power at TT, workload                162.7 mW         TBD
+IR at 1.25 times, VDD                13.7 mV          13.7 mV
+IR at 1.25 times, VSS                16.0 mV          16.0 mV
+power at TT, workload                162.7 mW         162.7 mW
 placed cells                         117,374          117,442
 wire capacitance                     140.8 pF         141.2 pF
+cells after synthesis                96,804           97,138
 router violations                    0                0
-DRC                                  0                TBD
-LVS                                  clean            TBD
+DRC, 103 of the die's 513 windows    0                0
+LVS                                  clean            clean
 ===================================  ===============  ===============
 
 Tests
@@ -162,7 +169,7 @@ core and at the APB side and that none follows saturation. It fails on the
 frozen RTL with 243 errors, and passes in ``make eco-unit`` with the other
 unit testbenches of the patched copy (22 of 22).
 
-The mutants of sx1 on the patched RTL were 30 of 30 and 19 of 20, the
+The mutants of sx1 and sx3 on the patched RTL were 30 of 30 and 19 of 20, the
 survivor 107 as in release 1.0. One mutant fell on the new line (29,
 ``binary[2]`` stuck at 0 in the increment) and was caught by ``test=vectors``.
 Coverage was 1,416 of 1,418 lines and 765 of 768 branches, the misses of

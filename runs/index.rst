@@ -84,9 +84,9 @@ sx2   604ad58   x2      frozen, goals, slack,  all passed but goals, which need 
                         electrical,            figures
                         placement, routing,
                         corners, parasitics
-sx3   c935d6e   x2      all, of the ECO's      the ECO's record written to runs/signoff.csv
-                        configuration, with    (`Functional ECO: saturating counters`_)
-                        --record
+sx3   c935d6e   x2      all, of the ECO's      SIGNOFF PASS: 29 passed, 5 not applicable; the
+                        configuration, with    ECO's record written to runs/signoff.csv; 53
+                        --record               minutes (`Functional ECO: saturating counters`_)
 mf1   45dff32   \-      lock, design, bench,   all passed: mutants 30 of 30 and 18 of 20,
                         mutants, coverage      survivors 90 and 107
 mf2   4617c4e   \-      lock, design, bench,   all passed: mutants 30 of 30 and 19 of 20,
@@ -136,7 +136,23 @@ and 765 of 768 branches.
 Continuous integration
 ----------------------
 
-With the routed repair, the digit-queue proof and the hand-off step, CI has
+With the ECO, CI has thirteen steps: the bench step runs the release
+configuration's bench and the ECO configuration's bench with mutants and
+coverage, and the ECO stage (with its limits check, bad-input cases and unit
+testbenches), its routed check and its equivalence follow the routed repair.
+The hand-off step builds the views of release 1.1. ``.ci/run`` with an empty
+``HOME`` at eight threads passed all thirteen on a fresh clone of commit
+4978ef7 in 33.4 minutes, 3.4 minutes over the 30-minute aim, with a complete
+sign-off run (sx3) sharing the machine: bench 497 s, placement 83 s, early
+sign-off 203 s, floorplan 12 s, cases 58 s, placed checks 3 s, the flow to
+GDS 170 s, routed checks 5 s, the ECO stage and its checks 323 s, the ECO's
+routed check 5 s, equivalence 31 s, the ECO's equivalence 34 s and the
+hand-off views 579 s. The ECO's steps take 6.0 minutes of it. No step was
+cut to win the time back: each is one that the requirements or the ECO's
+request names, and the same run without a sign-off beside it is expected to
+come closer to the aim (run of the release commit in `Release 1.1`_).
+
+With the routed repair, the digit-queue proof and the hand-off step, CI had
 ten steps. ``.ci/run`` with an empty ``HOME`` at four threads passed all ten
 on a fresh clone of commit 7487df6 in 26.7 minutes, and on a fresh clone of
 the release commit 0983520 in 26.9 minutes (`Release 1.0`_ gives the steps'

@@ -12,77 +12,84 @@ buffer and three register files for the completion orderer.
 
 ![routed layout](doc/layout.png)
 
-The picture (`make doc/layout.png`) is the routed layout h3 (commit
-896db4e), without the supply mesh: the SRAM band along the north edge, the
-register files near the south-east corner, the logic and its wiring in the
-south band.
+The picture (`make doc/layout.png`) is the routed layout h3 of release 1.0
+(commit 896db4e), without the supply mesh: the SRAM band along the north
+edge, the register files near the south-east corner, the logic and its wiring
+in the south band. The layout of release 1.1 differs from it in 317 added and
+249 removed cells inside an 86 x 128 um window around the counters
+(`runs/eco_map.png`).
 
-## Release 1.0
+## Release 1.1
 
-This is release 1.0 of the block, and the block is signed off. The release
-commit is 0983520. Its layout is h3, built from commit 896db4e, the last
-commit that changes the RTL, the constraints or the flow. Later commits
-change documents, run records and `runs/signoff.csv` only, and clean
-rebuilds gave the same DEF at eight threads.
+This is release 1.1 of the block: release 1.0 with one change of function,
+made as an ECO on the routed database of 1.0. The four event counters
+(ERR_COUNT, BADMSG_COUNT, INVSESS_COUNT and STRAY_ACK_COUNT) hold at 0xFFFF
+until the core reset instead of wrapping at 2^16 (`doc/interface.rst`). The
+frozen design of 1.0 is unchanged: `rtl/`, the testbench, the constraints and
+the flow scripts are those of commit 896db4e, and `make final` rebuilds layout
+h3 byte for byte. Every RTL and test change is a patch in `eco/`, and the ECO
+is a scripted stage on h3's routed database (`make eco`, the design
+specification's section Functional ECO). Its layout is x2.
 
-The release run sr2 (`make signoff SIGNOFF_ARGS=--release` on a clean clone
-of 0983520, with `signoff/pending` empty) ended in SIGNOFF PASS with the
-release bars: 29 checks passed, the record among them (its 19 figures equal
-`runs/signoff.csv`), and five had nothing to judge. Every own check passed
-in the same call. CI passed all ten steps on a clean clone of the release
-commit with an empty `HOME`. The record of the release run, with excerpts
-of its timing, drop, DRC and LVS reports, is in `runs/release.rst`.
+The figures of release 1.1 come from the ECO's record run sx3 (`signoff run signoff/tunny_aead_eco.toml --record` on
+layout x2, commit c935d6e) ended in SIGNOFF PASS with 29 checks passed and
+five not applicable (no antenna rules, no rebuilt views, no hardened
+sub-blocks, no faults of the project's own, and the record, which it wrote).
+The ECO's frozen checks (ports, pins, pin order, outline, clock tree,
+placement, M8 and M9) and its goals passed. The release run of 1.1, `make
+signoff SIGNOFF_ARGS=--release` on a clean clone of the release commit, is
+recorded in `runs/release.rst`, section Release 1.1, which says whether it
+passed.
 
-The complete sign-off run sr1 (`make signoff SIGNOFF_ARGS=--record` on a
-clean clone of commit 896db4e, 58 minutes) rebuilt the flow to GDS and ended
-in SIGNOFF PASS: 28 checks passed and six were not applicable (no frozen
-database, no antenna rules in the kit, no rebuilt views, no hardened
-sub-blocks, no faults of the project's own, and the record, which this run
-wrote to `runs/signoff.csv` rather than compared). Every own check passed in
-the same call. Both modes, `func` and `shift`, were timed at SS, TT and FF
-with extracted parasitics, and static IR was fed at the bump points of the
-plan with the workload run's activity. Its layout is byte for byte the one of
-run h3. The RTL is frozen (doc/plan.rst, section RTL freeze); the one change
-after the freeze, the three-entry digit queue, has a proof as its reason.
-
-| target | required | measured | run |
+| target | required | measured, release 1.1 (layout x2) | run |
 |---|---|---|---|
-| clock at SS | 690 ps | setup +19.1 ps at SS; hold +7.8 ps at FF (shift), +13.8 ps at FF (func); both modes at SS, TT and FF | sr1 |
-| size | about 85,000 instances | 96,804 cells after synthesis, 117,374 placed | sr1 |
-| SRAM macros | 17 | 17 | sr1 |
-| outline | 1.4:1 at 63% starting utilization | core 259.31 x 185.22 um (48,029 um2) at 63.0%, die 261.47 x 187.38 um (48,994 um2) | sr1 |
-| final utilization | | 66.7% of the core | sr1 |
-| layers | signals M1 to M7, power only on M8 and M9 | 0 signal nets on M8 or M9 | sr1 |
-| insertion delay | at most 380 ps | 326.2 ps at SS (an SRAM clock pin), 321.4 ps to registers; skew at all sinks 96.5 ps, at the registers 35.7 ps | sr1 |
-| SLVT share | at most 32% | 14.0% of 117,374 cells | sr1 |
-| scan | 16 chains, lengths within one flop | 16 chains of 1,208 to 1,209 flops, flushed in simulation | sr1 |
-| static IR drop | at most 19 mV at 1.25 times the power virus | VDD 13.7 mV, VSS 16.0 mV at 1.25 times (10.9 and 12.8 mV at 1.0 times) | sr1 |
-| power | | 162.7 mW on the workload at TT, 118.0 mW of it in the 17 SRAMs: 80.4 mW of their typical Liberty power and 37.6 mW of the specification's estimates added to it | sr1 |
-| router violations | none | 0 | sr1 |
-| DRC and LVS | clean | DRC 0, LVS clean | sr1 |
-| AES-128 encrypt rate | at least 990 beats per 1000 cycles | 1000 | sr1 |
-| AES-128 decrypt rate | at least 990 beats per 1000 cycles | 996 | sr1 |
-| AES-256 workload rate | at least 660 beats per 1000 cycles | 666 | sr1 |
-| tag latency | at most 12 cycles | 11 | sr1 |
-| coverage | 90% of lines and branches | lines 99.9%, branches 99.6% | sr1 |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (107 survives, equivalent) | sr1 |
+| clock at SS | 690 ps | setup +17.1 ps at SS; hold +9.9 ps at FF (shift), +13.8 ps at FF (func); both modes at SS, TT and FF | sx3 |
+| size | about 85,000 instances | 97,138 cells after the patched synthesis, 117,442 placed | sx3 |
+| SRAM macros | 17 | 17 | sx3 |
+| outline | 1.4:1 at 63% starting utilization | core 259.31 x 185.22 um (48,029 um2) at 63.0%, die 261.47 x 187.38 um (48,994 um2), those of h3 | sx3 |
+| final utilization | | 66.7% of the core | sx3 |
+| layers | signals M1 to M7, power only on M8 and M9 | 0 signal nets on M8 or M9; M8 and M9 those of h3 | sx3 |
+| insertion delay | at most 380 ps | 326.3 ps at SS (an SRAM clock pin), 322.0 ps to registers; skew at all sinks 96.5 ps, at the registers 36.3 ps | sx3 |
+| SLVT share | at most 32% | 14.0% of 117,442 cells | sx3 |
+| scan | 16 chains, lengths within one flop | h3's 16 chains of 1,208 to 1,209 flops, flushed in simulation on the ECO's netlist | sx3 |
+| static IR drop | at most 19 mV at 1.25 times the power virus | VDD 13.7 mV, VSS 16.0 mV at 1.25 times | sx3 |
+| power | | 162.7 mW on the workload at TT, 118.0 mW of it in the 17 SRAMs (80.4 mW of their typical Liberty power and 37.6 mW of the specification's estimates) | sx3 |
+| router violations | none | 0 | sx3 |
+| DRC and LVS | clean | DRC 0 (103 of the die's 513 windows), LVS clean | sx3 |
+| AES-128 encrypt rate | at least 990 beats per 1000 cycles | 1000 | sx3 |
+| AES-128 decrypt rate | at least 990 beats per 1000 cycles | 996 | sx3 |
+| AES-256 workload rate | at least 660 beats per 1000 cycles | 666 | sx3 |
+| tag latency | at most 12 cycles | 11 | sx3 |
+| counters | saturate at 0xFFFF, one Gray bit a change | `test=saturate` and the unit testbench `counters_tb` pass, and fail on the RTL of release 1.0 | sx3, `make eco-unit` |
+| coverage | 90% of lines and branches | lines 99.9%, branches 99.6% | sx3 |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (107 survives, equivalent) | sx3 |
 
-Runs whose names begin with s are sign-off runs. Runs g, k and h are flow
-runs of the closure work, h3 being the release layout, and runs v, a and q
-are those of `make handoff`, `make activity` and `make paths`. All are
-described in `runs/index.rst` with their report excerpts. Insertion delay,
-skew, SLVT share, utilization, chains and the IR maps come from the
-project's own checks in the `make signoff` call of run sr1.
+The ECO's own goals, at twice what the cones of the patch need (derived in
+`runs/functional_eco.rst`): 317 cells added (goal at most 594), 249 removed
+(498), 0 moved (0) and 682 nets rerouted (1,260), by run sx3.
 
-Closed in this release: nothing stands in `signoff/pending`. The placed
-design meets 690 ps at SS with ideal clocks (+19.0 ps in run g1), after a
-setup repair at placement. A repair stage on the routed database holds hold
-to the flow's margins. The SRAM clock pins each have a BUFx12, which brought
-the latest macro pin from 377.2 to 326.2 ps. A proof cut the combiner's
-digit queue to the three entries it can use. The signed-off paths, the
-memory clock, the power figures and the hand-off views each have a record
-in `runs/`, and `doc/design_review.rst` lists the findings that changed the
-design.
+Runs whose names begin with s are sign-off runs; sx are those of the ECO's
+configuration. Runs g, k and h are flow runs of the closure work, h3 being
+the layout of release 1.0, and x1 and x2 are runs of the ECO stage on h3. Runs
+v, a and q are those of `make handoff`, `make activity` and `make paths`. All
+are described in `runs/index.rst` with their report excerpts, the ECO in
+`runs/functional_eco.rst` with a before-and-after table against release 1.0.
+Insertion delay, skew, SLVT share, utilization, chains and the IR maps come
+from the project's own checks on each layout.
+
+Closed in this release: nothing stands in `signoff/pending`. The counters
+saturate, made as an ECO that leaves the frozen design as it was; the ECO's
+netlist is proved equal to the patched RTL in CI. The hand-off SPEF and
+timing models come from sign-off's extraction (140.8 pF on h3, 141.2 pF on x2,
+equal to sign-off's SPEF), no longer from the layout tool's 154.7 pF. The
+synthesis warnings have their causes in the specification, the tile's
+duties on leaving test mode are in the integration notes, and an unbounded
+proof holds every queue's pointers inside its entries. The ECO stage times
+on sign-off's extraction and took the thinnest hold margin, `shift` at FF,
+from +7.8 to +9.9 ps. The combiner's unit testbench, which failed on release
+1.0 since the digit queue went to three entries, passes in the patched copy.
+The ECO was reviewed by a reader who had no part in it, and its fifteen
+faults are in `doc/design_review.rst`, section ECO review, with what was done.
 
 Open, and not judged by sign-off:
 
@@ -90,9 +97,23 @@ Open, and not judged by sign-off:
   their Liberty power with the specification's estimates added, so every
   timing figure that touches an SRAM pin, the power and the IR drop are
   estimates.
-- Hold in `shift` at FF is the thinnest margin (+7.8 ps); the flow's
-  repair on the routed database aims at 10 ps and reads about 2 ps above
-  sign-off.
+- The patched copy's testbench has twelve runs, the most that sign-off
+  allows, so `test=saturate` takes the place of the second seed of
+  `test=random`; release 1.0's testbench keeps it.
+- Only STRAY_ACK_COUNT passes 0xFFFF in the top-level testbench; the other
+  three counters do so in the unit testbench alone, at one event in six
+  cycles.
+- The ECO's repair put 20 hold buffers on release 1.0's APB-to-session scan
+  links, which the change of function does not touch, to reach 10 ps of hold
+  on sign-off's extraction; the stage reads hold 0.3 ps above sign-off.
+- A changed register left out of the ECO's register list would keep its old
+  logic through the ECO stage; only the equivalence of the ECO's netlist with
+  the patched RTL (CI, and sign-off's equiv) finds it.
+- CI took 33.4 minutes on commit 4978ef7 with a sign-off run beside it, over
+  the 30-minute aim; the ECO's steps take 6.0 minutes of it
+  (`runs/index.rst`, section Continuous integration).
+- Release 1.0's own testbench of the combiner still fails, as its frozen
+  tests stand (13,835 errors); the mended copy is a patch of release 1.1.
 - Mutant 107 survives and is listed as equivalent, by reading of the RTL
   (`runs/mutants.rst`). Two branches and the reset synchronizer's scan
   bypass stay uncovered, with findings in `runs/index.rst`.
@@ -114,8 +135,9 @@ The design is one flat level, so a flat-timing script across a hierarchy
 has nothing to join and the project has none.
 
 The IR maps of both rails at 1.25 times the load (`make ir-maps`, written
-by `scripts/ir_map.py` from the voltages of sign-off run sr1; the release
-run sr2 drew the same maps byte for byte):
+by `scripts/ir_map.py` from the voltages of sign-off run sr1 on h3; the ECO's
+run sx3 gave the same worst drops, 13.7 mV VDD and 16.0 mV VSS, at the same
+header SRAMs):
 
 ![VDD drop at 1.25 times the load](doc/ir_vdd.png)
 ![VSS bounce at 1.25 times the load](doc/ir_vss.png)
@@ -123,13 +145,28 @@ run sr2 drew the same maps byte for byte):
 The mutant survivors and the coverage misses, with what was found about
 each, are in `runs/index.rst` and `runs/mutants.rst`.
 
+## Release 1.0
+
+Release 1.0 is commit 0983520 (tag v1.0), layout h3. Its release run sr2
+(`make signoff SIGNOFF_ARGS=--release` on a clean clone) ended in SIGNOFF
+PASS with 29 checks passed and five not applicable, and every own check
+passed (`runs/release.rst`). Its figures are in the before-and-after table of
+`runs/functional_eco.rst`; setup at SS was +19.1 ps and hold in `shift` at FF
++7.8 ps, which the ECO's repair took to +9.9 ps.
+
 ## Sign-off and own checks
 
 The machine's `signoff` command is the project's sign-off and is needed to
-build and check it; only SIGNOFF PASS counts as signed off. Its
-configuration is `signoff/tunny_aead.toml`, which includes the locked limits
-and the bump feed points (`signoff/tunny_aead.bumps.toml`, written by
-`make bumps`). The project's own scripts measure what the command doesn't:
+build and check it; only SIGNOFF PASS counts as signed off. It has two
+configurations. `signoff/tunny_aead.toml` signs off the frozen design and
+layout h3, and `signoff/tunny_aead_eco.toml` the ECO and its layout, with the
+patched RTL and testbench, the patched synthesis, a `[frozen]` table against
+h3 and goals on the ECO's figures (`signoff/tunny_aead_eco.frozen.toml`,
+written by `make eco-limits` from the cones). Both include the locked limits,
+the bump feed points (`signoff/tunny_aead.bumps.toml`, written by `make
+bumps`) and the settings they share (`signoff/tunny_aead.common.toml`). The
+project's own scripts measure what the command doesn't, on both layouts
+(`make checks` and `make checks-eco`):
 
 | check | script | target |
 |---|---|---|
@@ -141,10 +178,12 @@ and the bump feed points (`signoff/tunny_aead.bumps.toml`, written by
 | no control output unknown after reset, in four states | `tb/xcheck_tb.sv` | `make check-xcheck` |
 | IR maps of VDD and VSS at 1.25 times the load, worst drop in mV | `scripts/ir_map.py` | `make check-ir` |
 | slack, endpoints, macros, supplies, router violations and open nets against `signoff/pending` | `scripts/check_layout.tcl` | CI steps placed and routed |
-| the combiner's GHASH digit queue never holds more than three digits (an unbounded proof) | `formal/digit_queue.sby` | `make formal` |
+| the combiner's GHASH digit queue never holds more than three digits, and every queue's pointers stay inside its entries (unbounded proofs) | `formal/digit_queue.sby`, `formal/queue_bound.sby` | `make formal` |
+| the ECO's patch: cones of the changed registers, the removed gates and the goals | `eco/cones.py` | `make eco-cones`, `make check-eco-limits` |
+| the unit testbenches of the ECO's patched copy, the counters' own among them | `tests/unit/` as patched | `make eco-unit` |
 
-Each of them fails on its bad input in `make check-cases` or `make
-formal-cases`. The generators of the hand-off views, the activity run and
+Each of them fails on its bad input in `make check-cases`, `make
+formal-cases` or `make eco-cases`. The generators of the hand-off views, the activity run and
 the path records fail on theirs in `make handoff-cases`, `make
 activity-cases` and `make check-paths-case`.
 
@@ -157,10 +196,14 @@ versions and the step each runs.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, mutants and coverage in sign-off, the flow at full size through detailed routing and the routed repair to GDS, the early sign-off on the placed design, the floorplan and scan check, the bad-input cases and the digit-queue proof, the placed and routed layout checks, equivalence of the routed netlist with the RTL, and the hand-off views |
-| `make signoff` | every result from a clean checkout to GDS, the complete sign-off run and the project's own checks; `SIGNOFF_ARGS=--release` applies the release bars |
+| `make ci` | the test command: the bench in sign-off for both configurations, with mutants and coverage on the ECO's patched RTL, the flow at full size through detailed routing and the routed repair to GDS, the early sign-off on the placed design, the floorplan and scan check, the bad-input cases and the proofs, the placed and routed layout checks, the ECO stage with its limits check, bad-input cases, unit testbenches and routed check, equivalence of the routed netlist with the RTL and of the ECO's netlist with the patched RTL, and the hand-off views of release 1.1 |
+| `make signoff` | every result from a clean checkout to GDS, the ECO included, both sign-off runs and the project's own checks on both layouts; `SIGNOFF_ARGS=--release` applies the release bars |
+| `make eco` | the patched copy, its synthesis, the cones and the ECO stage on the routed database to GDS in the flow's `eco` results |
+| `make eco-equivalence` | the ECO's routed netlist against the patched RTL |
+| `make handoff-eco` | the hand-off views of release 1.1, from the ECO's layout, in `build/handoff-eco` |
+| `make eco-map` | the map of the ECO's added and removed cells |
 | `make final` | synthesis, floorplan, placement with setup repair, clock tree, shift-mode repair, routing, the repair on the routed database and GDS in `build/flow` |
-| `make handoff` | the hand-off views in `build/handoff`: GDS, LEF abstract, netlists with and without physical cells, SPEF and Liberty of SS, TT and FF, and a standalone SDC of each mode (`doc/integration.rst`) |
+| `make handoff` | the hand-off views of layout h3 in `build/handoff`: GDS, LEF abstract, netlists with and without physical cells, SPEF and Liberty of SS, TT and FF, and a standalone SDC of each mode (`doc/integration.rst`) |
 | `make activity` | the power-virus workload on the routed netlist, its SAIF and the power at TT by group and unit in `build/activity` |
 | `make paths` | the worst setup and hold paths of each mode at SS and FF, for `runs/signed_off_paths.rst` |
 | `make ring-map` | the picture of the AES ring's units on the placed layout |
@@ -183,4 +226,6 @@ and is never committed.
 - `doc/design_review.rst`: the review of the plan and what covers each case
 - `doc/integration.rst`: notes for chip integration
 - `runs/index.rst`: the runs and their records
-- `runs/release.rst`: the release run
+- `runs/release.rst`: the release runs
+- `runs/functional_eco.rst`: the ECO of release 1.1
+- `eco/`: the ECO's patches and scripts

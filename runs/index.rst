@@ -147,10 +147,16 @@ sign-off run (sx3) sharing the machine: bench 497 s, placement 83 s, early
 sign-off 203 s, floorplan 12 s, cases 58 s, placed checks 3 s, the flow to
 GDS 170 s, routed checks 5 s, the ECO stage and its checks 323 s, the ECO's
 routed check 5 s, equivalence 31 s, the ECO's equivalence 34 s and the
-hand-off views 579 s. The ECO's steps take 6.0 minutes of it. No step was
-cut to win the time back: each is one that the requirements or the ECO's
-request names, and the same run without a sign-off beside it is expected to
-come closer to the aim (run of the release commit in `Release 1.1`_).
+hand-off views 579 s. The ECO's steps take 6.0 minutes of it. On a fresh
+clone of the release candidate 66d7e1f, beside the release run of 1.1, all
+thirteen passed in 36.9 minutes, 6.9 minutes over the aim: bench 506 s,
+placement 88 s, early sign-off 221 s, floorplan 17 s, cases 69 s, placed
+checks 3 s, the flow to GDS 174 s, routed checks 4 s, the ECO stage and its
+checks 342 s, the ECO's routed check 5 s, equivalence 32 s, the ECO's
+equivalence 38 s and the hand-off views 711 s. No step was cut to win the
+time back, since each is one that the requirements or the ECO's request
+names. Both runs shared the machine with a complete sign-off run, so the
+time of CI alone was not measured.
 
 With the routed repair, the digit-queue proof and the hand-off step, CI had
 ten steps. ``.ci/run`` with an empty ``HOME`` at four threads passed all ten

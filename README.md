@@ -109,9 +109,10 @@ Open, and not judged by sign-off:
 - A changed register left out of the ECO's register list would keep its old
   logic through the ECO stage; only the equivalence of the ECO's netlist with
   the patched RTL (CI, and sign-off's equiv) finds it.
-- CI took 33.4 minutes on commit 4978ef7 with a sign-off run beside it, over
-  the 30-minute aim; the ECO's steps take 6.0 minutes of it
-  (`runs/index.rst`, section Continuous integration).
+- CI is over its 30-minute aim: 33.4 minutes on commit 4978ef7 and 36.9
+  minutes on the release candidate 66d7e1f, each with a sign-off run
+  sharing the machine; the ECO's steps take about 6 minutes, and no step was
+  cut (`runs/index.rst`, section Continuous integration).
 - Release 1.0's own testbench of the combiner still fails, as its frozen
   tests stand (13,835 errors); the mended copy is a patch of release 1.1.
 - Mutant 107 survives and is listed as equivalent, by reading of the RTL

@@ -87,6 +87,10 @@ sx2   604ad58   x2      frozen, goals, slack,  all passed but goals, which need 
 sx3   c935d6e   x2      all, of the ECO's      SIGNOFF PASS: 29 passed, 5 not applicable; the
                         configuration, with    ECO's record written to runs/signoff.csv; 53
                         --record               minutes (`Functional ECO: saturating counters`_)
+sr3   66d7e1f   h3, x2  all of both, by make   SIGNOFF PASS with the release bars for both
+                        signoff on a clean     configurations: 29 and 30 passed, the records
+                        clone, with --release  compared; every own check passed on both
+                                               layouts; 135 minutes (`Release 1.1`_)
 mf1   45dff32   \-      lock, design, bench,   all passed: mutants 30 of 30 and 18 of 20,
                         mutants, coverage      survivors 90 and 107
 mf2   4617c4e   \-      lock, design, bench,   all passed: mutants 30 of 30 and 19 of 20,

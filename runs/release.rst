@@ -95,3 +95,74 @@ bad-input cases and the digit-queue proof 45 s, placed checks 3 s, the flow
 through detailed routing and the routed repair to GDS 216 s, routed checks
 3 s, equivalence 26 s, and the hand-off views with their generators' bad
 cases 430 s. Its hand-off step built every view from that clone.
+
+Release 1.1
+-----------
+
+Run sr3 is ``make signoff SIGNOFF_ARGS=--release`` on a clean clone of
+commit 66d7e1f, the release commit of 1.1, with ``signoff/pending`` empty. It
+rebuilt the flow from an empty build folder to GDS, giving a DEF byte for byte
+equal to that of layout h3 (md5 a269e0da), then the patched copy, its
+synthesis and the ECO stage, giving a DEF byte for byte equal to that of x2
+and run sx3 (md5 e36c1032). It ran the complete sign-off of both
+configurations with the release bars, the own checks on both layouts and the
+unit testbenches of the patched copy, in 135 minutes in all, and every part
+passed. Its verdict lines::
+
+    SIGNOFF PASS tunny_aead: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS tunny_aead-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The release configuration's record compared its 19 figures with
+``runs/signoff.csv`` as run sr1 wrote them, and the ECO configuration's
+compared the figures that run sx3 wrote. In the ECO configuration the frozen
+table passed its 9 items and the goals their 10 (317 cells added, 249
+removed, 0 moved, 682 nets rerouted). The checks of the ECO configuration,
+with the time from the start of its run at which each ended:
+
+=============  =====  =======  =============  =====  =======
+check          items  seconds  check          items  seconds
+=============  =====  =======  =============  =====  =======
+lock           1      0        routing        6      1,877
+design         14     215      power          4      1,474
+bench          16     1,603    ir             2      2,076
+coverage       3      1,114    drc            3      3,196
+mutants        2      3,291    lvs            7      579
+gatesim        24     2,435    corners        11     1,279
+size           2      75       parasitics     3      1,270
+equiv          6      520      slack          36     1,278
+rtl            7      1,520    clocks         13     2,306
+structure      7      108      electrical     13     1,268
+crossings      6      263      sdc            21     2,306
+frozen         9      304      constrained    19     2,306
+placement      4      75       exceptions     3      2,304
+macros         15     1,610    goals          10     0
+grid           7      113      record         19     0
+=============  =====  =======  =============  =====  =======
+
+Worst paths of the ECO's layout in sign-off's timing reports (setup of func
+at SS, hold of shift at FF; slack in ns, start and end):
+
+.. code-block:: text
+
+   0.0171 u_orderer.g_counter[1].binary[8]$_DFF_P_ u_orderer.g_counter[1].gray[14]$_DFF_P_
+   0.0191 u_ghash.factor[2][44]$_DFF_P_ u_ghash.g_result[0].value[90]$_DFF_P_
+   0.0099 u_apb.g_key[5].key_word[7]$_DFF_P_ u_session.load_key[71]$_DFF_P_
+
+The own checks of the same call on the ECO's layout::
+
+    final utilization 66.7% (32032 of 48029 um2)
+    slvt share 14.0% of 117442 standard cells (SL 16388, L 27419, R 73635), limit 32%, pass
+    scan_tb: 19884 bits checked, 0 errors
+    xcheck_tb: 200 cycles watched after reset, 0 unknown samples
+    ir VDD: worst drop 13.7 mV at 1.25x (240.0, 15.0 um), limit 19 mV, pass
+    ir VSS: worst drop 16.0 mV at 1.25x (224.6, 15.0 um), limit 19 mV, pass
+    unit: 22 runs in 21.1 s
+    22 passed, 0 failed
+
+The deck ran on 103 of the die's 513 windows in both configurations and
+found 0 violations outside the 14 rules that stock blocks break too; LVS
+traced the GDS's metal and vias to the cells' pins with 0 opens and 0
+shorts, as in release 1.0. CI passed 13 of 13 steps on a clean clone of the
+release commit with an empty ``HOME``, in 36.9 minutes beside this run
+(``runs/index.rst``, section Continuous integration).
+

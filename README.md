@@ -21,7 +21,7 @@ in the south band. The layout of release 1.1 differs from it in 317 added and
 
 ## Release 1.1
 
-This is release 1.1 of the block: release 1.0 with one change of function,
+This is release 1.1 of the block, and it is signed off: release 1.0 with one change of function,
 made as an ECO on the routed database of 1.0. The four event counters
 (ERR_COUNT, BADMSG_COUNT, INVSESS_COUNT and STRAY_ACK_COUNT) hold at 0xFFFF
 until the core reset instead of wrapping at 2^16 (`doc/interface.rst`). The
@@ -36,10 +36,15 @@ layout x2, commit c935d6e) ended in SIGNOFF PASS with 29 checks passed and
 five not applicable (no antenna rules, no rebuilt views, no hardened
 sub-blocks, no faults of the project's own, and the record, which it wrote).
 The ECO's frozen checks (ports, pins, pin order, outline, clock tree,
-placement, M8 and M9) and its goals passed. The release run of 1.1, `make
-signoff SIGNOFF_ARGS=--release` on a clean clone of the release commit, is
-recorded in `runs/release.rst`, section Release 1.1, which says whether it
-passed.
+placement, M8 and M9) and its goals passed. The release commit of 1.1 is 66d7e1f. Its release run sr3 (`make signoff
+SIGNOFF_ARGS=--release` on a clean clone, with `signoff/pending` empty)
+rebuilt h3 and x2 byte for byte and ended in SIGNOFF PASS with the release
+bars for both configurations: 29 checks passed for the release configuration
+and 30 for the ECO's, the records compared, and every own check passed on both
+layouts, in 135 minutes (`runs/release.rst`, section Release 1.1). The
+figures below come from sx3 and are those of sr3, whose record check compared
+them. CI passed 13 of 13 steps on a clean clone of the release commit with an
+empty `HOME`. Later commits change documents and run records only.
 
 | target | required | measured, release 1.1 (layout x2) | run |
 |---|---|---|---|

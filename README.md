@@ -44,7 +44,8 @@ and 30 for the ECO's, the records compared, and every own check passed on both
 layouts, in 135 minutes (`runs/release.rst`, section Release 1.1). The
 figures below come from sx3 and are those of sr3, whose record check compared
 them. CI passed 13 of 13 steps on a clean clone of the release commit with an
-empty `HOME`. Later commits change documents and run records only.
+empty `HOME`. Later commits change documents, run records and
+`signoff/pending` only.
 
 | target | required | measured, release 1.1 (layout x2) | run |
 |---|---|---|---|
@@ -82,7 +83,9 @@ are described in `runs/index.rst` with their report excerpts, the ECO in
 Insertion delay, skew, SLVT share, utilization, chains and the IR maps come
 from the project's own checks on each layout.
 
-Closed in this release: nothing stands in `signoff/pending`. The counters
+Closed in this release: the release run sr3 ran with `signoff/pending` empty.
+One row has stood there since, under the project's own key `unit`: release
+1.0's frozen testbench of the combiner fails in `make unit`, as listed below. The counters
 saturate, made as an ECO that leaves the frozen design as it was; the ECO's
 netlist is proved equal to the patched RTL in CI. The hand-off SPEF and
 timing models come from sign-off's extraction (140.8 pF on h3, 141.2 pF on x2,
@@ -118,8 +121,10 @@ Open, and not judged by sign-off:
   minutes on the release candidate 66d7e1f, each with a sign-off run
   sharing the machine; the ECO's steps take about 6 minutes, and no step was
   cut (`runs/index.rst`, section Continuous integration).
-- Release 1.0's own testbench of the combiner still fails, as its frozen
-  tests stand (13,835 errors); the mended copy is a patch of release 1.1.
+- Release 1.0's own testbench of the combiner still fails in `make unit`, as
+  its frozen tests stand (13,835 errors at seed 1, row `unit` of
+  `signoff/pending`); the mended copy is a patch of release 1.1, which passes
+  in `make eco-unit` (run sr3).
 - Mutant 107 survives and is listed as equivalent, by reading of the RTL
   (`runs/mutants.rst`). Two branches and the reset synchronizer's scan
   bypass stay uncovered, with findings in `runs/index.rst`.

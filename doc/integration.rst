@@ -7,8 +7,8 @@ hand-off views below. This is release 1.1, whose views are built from the
 ECO's layout x2, layout h3 of release 1.0 with the saturating counters as an
 ECO. Figures are from run v4, which built them, and is described in the run
 records, section Hand-off views, unless another run is named. The ECO touches
-no port path and no clock net, so the figures of release 1.0 (run v3) differ
-by at most 0.8 ps.
+no port path and no clock net, and the figures of release 1.0 (run v3) that
+the run records compare with v4 differ by 0.1 ps at most.
 
 Views
 -----

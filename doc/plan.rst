@@ -440,7 +440,8 @@ enable tree's slews with the shift constraints loaded.
 Synthesis warnings
 ------------------
 
-Synthesis of the frozen RTL, which gave the netlist of layout h3, prints 21
+Synthesis of the frozen RTL (commit 896db4e's), which gave the netlist of
+layout h3 and is the same in run sr3, prints 21
 warnings on the design, at 14 source lines, in the four groups of the table. Each report
 names the file and line of the register or instance that it concerns.
 

@@ -29,7 +29,7 @@ routed netlist of h3:
    cones: 297 new gates, 297 new nets, 75 routed nets that feed them
    cones: 249 routed gates drive nothing afterwards, of 295 in the old cones
 
-Only 8 gates of the patched cones were found in the routed netlist with the
+Few gates of the patched cones were found in the routed netlist with the
 same function of the same sources, since synthesis rebuilt the incrementers
 whole (84 of the 297 new gates are inverters). The nets that the patch needs
 rerouted are the 297 new ones, the 249 removed with their gates, the 75
@@ -63,12 +63,13 @@ sx1     \-       complete sign-off of x1 with the ECO configuration, on a workin
                  with the test patches in progress: 29 passed, the record failed (none
                  written yet)
 x2      604ad58  the stage after the review (``doc/design_review.rst``, section ECO
-                 review), repair to 10 ps of setup; commit c935d6e gives the same
-                 database byte for byte
+                 review), repair to 10 ps of setup; the stage of commit c935d6e
+                 gave the same database byte for byte, and run sr3 on a clean
+                 clone of 66d7e1f the same DEF
 sx2     604ad58  frozen, goals, slack, electrical, placement, routing, corners and
                  parasitics on x2: all passed but goals, which a partial run cannot
                  judge (no bench figures)
-sx3     c935d6e  complete sign-off of x2 with the ECO configuration and ``--record``:
+sx3     daed5e7  complete sign-off of x2 with the ECO configuration and ``--record``:
                  SIGNOFF PASS, 29 passed, 5 not applicable (the record written, 17
                  figures), 53 minutes
 ======  =======  ======================================================================
@@ -159,9 +160,12 @@ Tests
 The patched copy's testbench runs ``test=saturate``: 65,535 stray
 acknowledgments at one a cycle, STRAY_ACK_COUNT read as 0xFFFF, 600 more
 read back to back, an APB reset that keeps the count and a core reset that
-clears it. It lasts 66,917 cycles, 0.70 to 0.98 s of the 40 s budget in the
-RTL simulation (12 runs 8.4 to 10.1 s), and passed in sx1's gate-level
-simulation of the synthesized and the final netlist from four starts each.
+clears it. It lasts 66,917 cycles, and took 0.70 to 0.98 s of the 40 s
+budget in the RTL simulation in development runs of the bench alone on
+working-tree copies with the patches of daed5e7. All twelve runs took 9.9 s
+in run sr3 (``rtl_simulation_s``, against 9.1 s in sr2), and the run passed
+the gate-level simulation of sx1, sx3 and sr3 on the synthesized and the
+final netlist from four starts each.
 On the frozen RTL it fails with ``APB read of 03c gave 0000000a, expected
 0000ffff``. The unit testbench ``counters_tb`` takes each counter 600 events
 past 0xFFFF and checks that every change of the Gray word is one bit at the

@@ -390,8 +390,10 @@ Views of release 1.1 (run v4)
 Run v4 built the views of the ECO's layout x2 with ``make handoff-eco``
 (``make handoff``, ``handoff-latency``, ``handoff-budgets`` and
 ``handoff-arcs`` with ``HANDOFF_RESULTS`` on the ``eco`` variant of the
-flow's results), then ``make handoff-cases`` on them, at commit 604ad58 of the
-hand-off scripts (commit 5b565ce's with one extraction for all corners). Every
+flow's results), then ``make handoff-cases`` on them, with the hand-off
+scripts of commit 5b565ce, whose one extraction serves all three corners (run
+v3 was made on a working tree that extracted each corner apart, and its three
+SPEFs were equal). Every
 target passed, in 18 minutes 51 seconds on four threads beside a sign-off
 run. The SPEF holds 141.23 pF on 119,174 nets and equals the SPEF of sign-off
 run sx3 on x2 line for line after the date.

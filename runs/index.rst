@@ -84,7 +84,7 @@ sx2   604ad58   x2      frozen, goals, slack,  all passed but goals, which need 
                         electrical,            figures
                         placement, routing,
                         corners, parasitics
-sx3   c935d6e   x2      all, of the ECO's      SIGNOFF PASS: 29 passed, 5 not applicable; the
+sx3   daed5e7   x2      all, of the ECO's      SIGNOFF PASS: 29 passed, 5 not applicable; the
                         configuration, with    ECO's record written to runs/signoff.csv; 53
                         --record               minutes (`Functional ECO: saturating counters`_)
 sr3   66d7e1f   h3, x2  all of both, by make   SIGNOFF PASS with the release bars for both

@@ -32,7 +32,7 @@ is a scripted stage on h3's routed database (`make eco`, the design
 specification's section Functional ECO). Its layout is x2.
 
 The figures of release 1.1 come from the ECO's record run sx3 (`signoff run signoff/tunny_aead_eco.toml --record` on
-layout x2, commit c935d6e) ended in SIGNOFF PASS with 29 checks passed and
+layout x2, commit daed5e7) ended in SIGNOFF PASS with 29 checks passed and
 five not applicable (no antenna rules, no rebuilt views, no hardened
 sub-blocks, no faults of the project's own, and the record, which it wrote).
 The ECO's frozen checks (ports, pins, pin order, outline, clock tree,

@@ -86,17 +86,17 @@ picture: final
 		$(VIEWER_EXE) -exit flow/picture.tcl
 
 CI_BUILD ?= build/ci
-CI_STEPS := bench place early floorplan cases placed route routed eco eco-routed equivalence eco-equivalence handoff
+CI_STEPS := bench unit place early floorplan cases placed route routed equivalence handoff
 SIGNOFF_CONFIG := signoff/tunny_aead.toml
 SIGNOFF_JOBS ?= 4
 # --record to write runs/signoff.csv, --release for the release bars
 SIGNOFF_ARGS ?=
 FLOW_REPORTS := $(BUILD)/reports/asap7/tunny_aead/base
 
-# mutants and coverage on the ECO's patched RTL, which is the one released; the release's frozen RTL runs its bench
-ci-bench: eco-source
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench --out $(CI_BUILD)/bench
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench,mutants,coverage --out $(CI_BUILD)/eco-bench
+ci-bench:
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench,mutants,coverage --out $(CI_BUILD)/bench
+
+ci-unit: unit
 
 ci-place: place
 
@@ -118,24 +118,14 @@ ci-placed:
 
 ci-route: final
 
-ci-routed:
+ci-routed: eco-cases
 	mkdir -p $(CI_BUILD)
 	$(call check_layout,routed,$(FLOW_REPORTS)/6_finish.rpt,6_final)
 
 ci-equivalence: equivalence
 
-ci-eco: eco check-eco-limits eco-cases eco-unit
-
-ci-eco-routed:
-	mkdir -p $(CI_BUILD)
-	STAGE=routed PENDING=signoff/pending REPORT=$(ECO_REPORTS)/6_finish.rpt DRC_REPORT=$(ECO_REPORTS)/6_0_eco_drc.rpt \
-		LIBERTY_FILES="$(call corner_liberty,SS)" DESIGN_DB=$(ECO_RESULTS)/6_final.odb SDC=$(ECO_RESULTS)/6_final.sdc \
-		WORK_DIR=$(CI_BUILD) $(OPENROAD_EXE) -exit scripts/check_layout.tcl
-
-ci-eco-equivalence: eco-equivalence
-
 ci-handoff: activity-cases check-paths-case
-	$(MAKE) --no-print-directory handoff handoff-cases $(ECO_HANDOFF)
+	$(MAKE) --no-print-directory handoff handoff-cases
 
 # steps in order, each logged to build/ci, up to the first failure
 ci:
@@ -162,14 +152,11 @@ ci:
 
 .PHONY: $(addprefix ci-,$(CI_STEPS))
 
-# every result from a clean checkout to GDS, the ECO included, both sign-off runs and the project's own scripts
+# every result from a clean checkout to GDS, the sign-off run, the project's own scripts and the unit testbenches
 signoff: final bumps
 	@status=0; \
-	$(MAKE) --no-print-directory eco || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory -k checks || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory -k checks-eco eco-unit || status=1; \
+	$(MAKE) --no-print-directory -k checks unit || status=1; \
 	exit $$status
 
 clean:

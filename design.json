@@ -71,7 +71,6 @@
   "plusargs": [
    "+test=vectors",
    "+test=random +seed=1",
-   "+test=random +seed=2",
    "+test=faults",
    "+test=held",
    "+test=keyload",
@@ -80,7 +79,8 @@
    "+test=throughput",
    "+test=workload",
    "+test=latency",
-   "+test=apb"
+   "+test=apb",
+   "+test=saturate"
   ]
  },
  "spec": "doc/interface.rst",

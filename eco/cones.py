@@ -246,7 +246,7 @@ def write_toml(path, dead, needs, feeding, removed_nets, losing):
     lines += [f'    "{cell}",' for cell in sorted(dead)]
     lines += [
         "]",
-        'reason = "gates of the old next-state logic of the counters, which drive nothing once the registers take their patched inputs"',
+        'reason = "gates of the old next-state logic of the changed registers, which drive nothing once the registers take their patched inputs"',
         "",
         f"# {needs['cells_added']} new gates in the patched cones",
         "[[goal]]",

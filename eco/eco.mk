@@ -45,8 +45,8 @@ $(ECO_NETLIST): $(ECO_BUILD)/rtl.sum $(wildcard constraints/*.sdc) $(SYNTHESIS_S
 	mkdir -p $(dir $@)
 	$(SYNTHESIS) $(dir $@) constraints/tunny_aead.func.sdc $(ECO_RTL_FILES) 2>&1 | tee $(dir $@)synth.log
 
-# registers whose next state the patch changes, matched by name in the routed design
-ECO_REGISTERS := u_orderer.g_counter*.binary* u_orderer.g_counter*.gray*
+# registers whose next state the patch changes, matched by name in the routed design (one --register pattern each)
+ECO_REGISTERS ?=
 ECO_CONES := $(ECO_BUILD)/cones.txt
 ECO_RESULTS = $(BUILD)/results/asap7/tunny_aead/eco
 ECO_REPORTS = $(BUILD)/reports/asap7/tunny_aead/eco
@@ -57,22 +57,30 @@ ECO_FLOW = $(FLOW) FLOW_VARIANT=eco
 export ECO_HOLD_MARGIN ?= 10
 export ECO_SETUP_MARGIN ?= 10
 
-ECO_LIMITS := signoff/tunny_aead_eco.frozen.toml
+ECO_LIMITS ?= signoff/tunny_aead_eco.frozen.toml
+ECO_LIMITS_BUILT ?= $(ECO_BUILD)/frozen.toml
 
-.PHONY: eco eco-cones eco-limits check-eco-limits
+.PHONY: eco eco-cones eco-limits check-eco-limits eco-ready
+
+# a stage without a patch or a register list has nothing to do
+eco-ready:
+	@test -n "$(ECO_PATCHES)" || { echo "eco: no patch in eco/"; exit 1; }
+	@test -n "$(ECO_REGISTERS)" || { echo "eco: ECO_REGISTERS names no register"; exit 1; }
 
 eco-cones: $(ECO_CONES)
 
-$(ECO_CONES): $(ECO_NETLIST) $(RESULTS)/6_final.v eco/cones.py
+$(ECO_CONES): $(ECO_NETLIST) $(RESULTS)/6_final.v eco/cones.py | eco-ready
 	python3 eco/cones.py $(ECO_NETLIST) $(RESULTS)/6_final.v $(addprefix --lef ,$(CHECK_LEFS)) \
 		$(addprefix --register ,$(ECO_REGISTERS)) -o $@ --toml $(ECO_BUILD)/frozen.toml | tee $(ECO_BUILD)/cones.log
 
-# the frozen table's exceptions and the goals, written from the cones into the ECO's sign-off settings
-eco-limits: $(ECO_CONES)
-	cp $(ECO_BUILD)/frozen.toml $(ECO_LIMITS)
+$(ECO_BUILD)/frozen.toml: $(ECO_CONES)
 
-check-eco-limits: $(ECO_CONES)
-	@diff -u $(ECO_LIMITS) $(ECO_BUILD)/frozen.toml || { echo "check-eco-limits: $(ECO_LIMITS) differs from the cones, make eco-limits"; exit 1; }
+# the frozen table's exceptions and the goals, written from the cones into the ECO's sign-off settings
+eco-limits: $(ECO_LIMITS_BUILT)
+	cp $(ECO_LIMITS_BUILT) $(ECO_LIMITS)
+
+check-eco-limits: $(ECO_LIMITS_BUILT)
+	@diff -u $(ECO_LIMITS) $(ECO_LIMITS_BUILT) || { echo "check-eco-limits: $(ECO_LIMITS) differs from the cones, make eco-limits"; exit 1; }
 	@echo "check-eco-limits: $(ECO_LIMITS) equals the cones"
 
 # $(call eco_stage,PATCH,FLOW VARIANT)
@@ -122,7 +130,7 @@ eco-map: $(ECO_BUILD)/eco_map.png
 $(ECO_BUILD)/eco_map.png: $(RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds eco/eco_map.py scripts/ring_map.py
 	python3 eco/eco_map.py $(RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def $(ECO_CONES) --png $@
 
-# hand-off views of release 1.1, from the ECO's layout
+# hand-off views from the ECO's layout
 ECO_HANDOFF = HANDOFF_RESULTS=$(ECO_RESULTS) HANDOFF_DIR=build/handoff-eco HANDOFF_WORK=build/handoff-eco-work
 
 .PHONY: handoff-eco
@@ -137,7 +145,7 @@ eco_cones_case = python3 eco/cones.py eco/cases/$(1).v eco/cases/$(2).v $(addpre
 
 .PHONY: eco-cases
 
-eco-cases: $(ECO_CONES)
+eco-cases: $(RESULTS)/6_final.odb
 	mkdir -p $(ECO_CASES)
 	! $(call eco_cones_case,patched_register,routed,u_count.value)
 	grep -q "the patched netlist adds 1 and drops 0 registers" $(ECO_CASES)/patched_register.routed.log
@@ -147,15 +155,19 @@ eco-cases: $(ECO_CONES)
 	grep -q "^dead {g2}" $(ECO_CASES)/patched.routed.txt
 	$(call eco_cones_case,patched,routed_port,u_count.value)
 	! grep -q "^dead" $(ECO_CASES)/patched.routed_port.txt
-	sed 's/^max = [0-9]*/max = 1/' $(ECO_LIMITS) > $(ECO_CASES)/stale.toml
-	! $(MAKE) --no-print-directory check-eco-limits ECO_LIMITS=$(ECO_CASES)/stale.toml > $(ECO_CASES)/stale.log 2>&1
+	python3 eco/cones.py eco/cases/patched.v eco/cases/routed.v $(addprefix --lef ,$(CHECK_LEFS)) --register u_count.value \
+		-o $(ECO_CASES)/limits.txt --toml $(ECO_CASES)/limits.toml > $(ECO_CASES)/limits.log 2>&1
+	sed 's/^max = [0-9]*/max = 0/' $(ECO_CASES)/limits.toml > $(ECO_CASES)/stale.toml
+	! cmp -s $(ECO_CASES)/limits.toml $(ECO_CASES)/stale.toml
+	! $(MAKE) --no-print-directory check-eco-limits ECO_LIMITS=$(ECO_CASES)/stale.toml ECO_LIMITS_BUILT=$(ECO_CASES)/limits.toml \
+		> $(ECO_CASES)/stale.log 2>&1
 	grep -q "differs from the cones" $(ECO_CASES)/stale.log
 	echo 'register {u_missing.value$$_DFF_P_} D eco_n1' > $(ECO_CASES)/missing.txt
 	! $(call eco_stage,$(ECO_CASES)/missing.txt,eco-case) > $(ECO_CASES)/missing.log 2>&1
 	grep -q "changed register u_missing.value.* has no register of that name in the routed design" $(ECO_CASES)/missing.log
 	@echo "eco-cases: 6 passed, 0 failed"
 
-# the unit testbenches of the patched copy, the counters' own among them
+# the unit testbenches of the patched copy
 .PHONY: eco-unit
 
 eco-unit: $(ECO_SOURCE)/patched $(CHECK_BUILD)/cells.v

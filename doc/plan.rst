@@ -321,6 +321,96 @@ the margin, the upper-row macro buffers are driven from the tree one level
 higher (about 40 ps earlier by the stage delays of f1), and hold into the
 macros is read again at FF.
 
+Memory clock gating
+-------------------
+
+Every macro clock pin is driven by an integrated clock gate of its own (ICG,
+a latch that is open while its clock is low, followed by an AND), which sits
+in the memory's wrapper and passes an edge only in a cycle in which the
+memory is read or written. The enable of each gate is the signal that already
+tells the memory to act at that edge, so the access is made at the same edge
+as in release 1.1 and no cycle is added.
+
+=========================  ===========  =======================================================
+memory                     clock pin    gate enable
+=========================  ===========  =======================================================
+session SRAMs of bank b    ``clk``      ``bank_enable[b]``: a request accepted for a session of
+(key high, key low,                     bank b, or the write cycle of a key load into bank b
+subkey)
+release bank b             ``clk``      a write of a word to bank b, or a fetch from bank b
+                                        (``bank_write || bank_fetch``, its chip enable)
+orderer header low, high   ``wclk``     ``alloc``, the header record written at intake
+                           ``rclk``     ``hrec_ren``, a read of the output stage's window
+orderer completion         ``wclk``     ``done_valid``, the completion written by the output
+                                        stage
+                           ``rclk``     ``release_read``, the completion read for release
+=========================  ===========  =======================================================
+
+Each register file has a gate on each of its two clock pins, so there are
+20 gates. The three SRAMs of a session bank share one enable, but each has
+its own gate beside its own clock pin.
+
+The output stage read the header records of its four-slot window in
+rotation in every cycle of release 1.1, one slot a cycle, so that a record
+written late is picked up within four cycles. The rotation is kept, but the
+read is enabled only for the seven cycles that follow a header write
+(``alloc``) or a move of the head (``advance``), and for seven cycles after
+reset. A record can change only by a header write, and the window's slots
+change only at a move of the head, so every slot of the window is read at
+least once after each change, in the same cycle as before. A read that is
+left out would have returned the record that the window already holds.
+
+The enable comes from the same logic as the memory's chip enable, launched
+by registers on the same edge. It must reach the gate's enable pin a setup
+time before the gate's clock rises, and the gate's clock arrives one gate
+delay ahead of the macro pin, so the enable has that much less time than
+the chip enable has at the macro. Sign-off times the enable into each gate
+as a clock gating check in both modes. The gate's latch holds the enable
+through the high phase of the clock, so a late change of the enable cannot
+give the macro a short pulse.
+
+The gate is placed beside its macro's clock pin and drives the pin through
+a few micrometres of wire. The tree builder treats the gate like the clock
+gates of the registers, so that the macro pin is clocked with the registers
+around it and at most 380 ps after the ``clk`` port at SS, with the 5%
+derate. The gate is an ICGx5 (2.1 fF on its clock pin, about 50 ps into a
+macro pin at SS), which takes the place of the BUFx12 that each macro pin
+had in release 1.1. Hold into the macros at FF is read again on the built
+tree, since the macros ask 50 ps of hold on their inputs.
+
+In ``shift`` the test enable of every gate is ``scan_en``, as for the
+register gates, so each gate passes every edge and the memories are
+clocked as in release 1.1, with enables and addresses taken from the
+chains. Memory contents are therefore lost during scan shift, which
+release 1.1 also did. In capture cycles the functional enable acts. The
+memory gates are clocked by ``clk`` and ``scan_mode`` does not reach
+them, because ``tunny_clock_mux`` switches only the APB domain's clock. A
+change of ``scan_mode`` therefore cannot give a memory gate a runt edge, and
+the gates add nothing to the SV-265 reports (section Synthesis warnings).
+A change of ``scan_en`` while ``clk`` is high is held off by the latch until
+the clock is low.
+
+The gates have no reset. While the core reset acts, every enable source is
+held in reset or is computed from registers that are, so each enable is low
+from the first edge of the reset on and every memory is left unclocked. An
+APB reset reaches the session table only through the key-load request, which
+is synchronized to ``clk``. A load that is abandoned leaves the write cycle
+out, so the session gates stay closed.
+
+While its gate is closed a memory keeps its contents, and its read data
+output keeps the last word read. In release 1.1 the output went unknown
+after a clock edge without a read. No user takes read data other than in
+the cycle after its read, so the held word is never used.
+
+Release bank writes and reads follow the same rule as before. A write and
+a fetch of one bank in one cycle cannot occur, because the fetch waits a
+cycle, so the bank's gate passes one edge for the write. A held decrypt that
+drains while the next request writes opens the gate of each bank in the
+cycles in which that bank is written or fetched. A dropped decrypt moves
+the read pointer without an access and opens no gate. In a register file
+the read and write gates are separate, and a read of the row that is
+written at the same edge returns the old data, as in release 1.1.
+
 Timing repair
 -------------
 

@@ -113,6 +113,10 @@ v3   h3      ``make handoff``   `Hand-off views`_, the SPEF of sign-off's
                                 extraction
 v4   x2      ``make             `Hand-off views`_, the views of release 1.1
              handoff-eco``
+qf1  x2      ``make             the RTL of commit 1f0e1c9, with release
+             equivalence``      1.1's ECO folded in, against x2's routed
+                                netlist: EQUIVALENT in 40 s, 17 macros
+                                compared at their pins
 ===  ======  =================  ============================================
 
 .. include:: trial_synthesis.rst

@@ -19,9 +19,40 @@ in the south band. The layout of release 1.1 differs from it in 317 added and
 249 removed cells inside an 86 x 128 um window around the counters
 (`runs/eco_map.png`).
 
+## Status
+
+The signed-off release is 1.1, commit 66d7e1f (tag v1.1), layout x2. Main
+holds the low-power revision that is to become release 1.2: release 1.1's
+function, with every macro clock pin behind a clock gate that opens only
+when the memory is read or written (the design specification, section
+Memory clock gating). It is built fresh from RTL to GDS with the flow of
+release 1.1 and the same outline. The revision is open: none of the figures
+below belongs to it yet, and its goals (at most 105 mW on the workload at
+TT, and at most 44.7 mW in the standard cells) are not yet met.
+
+Release 1.1's ECO is folded into the sources of main: the saturating counters
+in `rtl/`, the bench in `tb/` and `design.json`, and its unit testbenches in
+`tests/unit/`. The folded RTL is the patched copy of release 1.1 byte for
+byte, and equivalence proved it equal to layout x2's routed netlist (run
+qf1). The ECO configuration and its patches have left main; the ECO stage,
+its scripts and its bad-input cases stay in `eco/` for an ECO of the
+revision.
+
+## Rebuilding releases 1.0 and 1.1
+
+Each release is rebuilt from a clean clone of its release commit with
+`make signoff SIGNOFF_ARGS=--release`, as runs sr2 and sr3 did:
+
+| release | commit | layouts | sign-off configurations |
+|---|---|---|---|
+| 1.0 | 0983520 (tag v1.0) | h3 | `signoff/tunny_aead.toml` |
+| 1.1 | 66d7e1f (tag v1.1) | h3, and x2 by the ECO stage on it | `signoff/tunny_aead.toml` and `signoff/tunny_aead_eco.toml` |
+
+Release 1.1's hand-off views come from `make handoff-eco` in its clone.
+
 ## Release 1.1
 
-This is release 1.1 of the block, and it is signed off: release 1.0 with one change of function,
+Release 1.1 is signed off: release 1.0 with one change of function,
 made as an ECO on the routed database of 1.0. The four event counters
 (ERR_COUNT, BADMSG_COUNT, INVSESS_COUNT and STRAY_ACK_COUNT) hold at 0xFFFF
 until the core reset instead of wrapping at 2^16 (`doc/interface.rst`). The
@@ -168,16 +199,11 @@ passed (`runs/release.rst`). Its figures are in the before-and-after table of
 ## Sign-off and own checks
 
 The machine's `signoff` command is the project's sign-off and is needed to
-build and check it; only SIGNOFF PASS counts as signed off. It has two
-configurations. `signoff/tunny_aead.toml` signs off the frozen design and
-layout h3, and `signoff/tunny_aead_eco.toml` the ECO and its layout, with the
-patched RTL and testbench, the patched synthesis, a `[frozen]` table against
-h3 and goals on the ECO's figures (`signoff/tunny_aead_eco.frozen.toml`,
-written by `make eco-limits` from the cones). Both include the locked limits,
-the bump feed points (`signoff/tunny_aead.bumps.toml`, written by `make
-bumps`) and the settings they share (`signoff/tunny_aead.common.toml`). The
-project's own scripts measure what the command doesn't, on both layouts
-(`make checks` and `make checks-eco`):
+build and check it; only SIGNOFF PASS counts as signed off. Its
+configuration `signoff/tunny_aead.toml` includes the locked limits, the bump
+feed points (`signoff/tunny_aead.bumps.toml`, written by `make bumps`) and the
+project's settings (`signoff/tunny_aead.common.toml`). The project's own
+scripts measure what the command doesn't (`make checks`):
 
 | check | script | target |
 |---|---|---|
@@ -190,8 +216,8 @@ project's own scripts measure what the command doesn't, on both layouts
 | IR maps of VDD and VSS at 1.25 times the load, worst drop in mV | `scripts/ir_map.py` | `make check-ir` |
 | slack, endpoints, macros, supplies, router violations and open nets against `signoff/pending` | `scripts/check_layout.tcl` | CI steps placed and routed |
 | the combiner's GHASH digit queue never holds more than three digits, and every queue's pointers stay inside its entries (unbounded proofs) | `formal/digit_queue.sby`, `formal/queue_bound.sby` | `make formal` |
-| the ECO's patch: cones of the changed registers, the removed gates and the goals | `eco/cones.py` | `make eco-cones`, `make check-eco-limits` |
-| the unit testbenches of the ECO's patched copy, the counters' own among them | `tests/unit/` as patched | `make eco-unit` |
+| the unit testbenches, the counters' own among them | `tests/unit/` | `make unit` |
+| an ECO's patch: cones of the changed registers, the removed gates and the goals | `eco/cones.py` | `make eco-cones`, `make check-eco-limits` |
 
 Each of them fails on its bad input in `make check-cases`, `make
 formal-cases` or `make eco-cases`. The generators of the hand-off views, the activity run and
@@ -207,14 +233,11 @@ versions and the step each runs.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the bench in sign-off for both configurations, with mutants and coverage on the ECO's patched RTL, the flow at full size through detailed routing and the routed repair to GDS, the early sign-off on the placed design, the floorplan and scan check, the bad-input cases and the proofs, the placed and routed layout checks, the ECO stage with its limits check, bad-input cases, unit testbenches and routed check, equivalence of the routed netlist with the RTL and of the ECO's netlist with the patched RTL, and the hand-off views of release 1.1 |
-| `make signoff` | every result from a clean checkout to GDS, the ECO included, both sign-off runs and the project's own checks on both layouts; `SIGNOFF_ARGS=--release` applies the release bars |
-| `make eco` | the patched copy, its synthesis, the cones and the ECO stage on the routed database to GDS in the flow's `eco` results |
-| `make eco-equivalence` | the ECO's routed netlist against the patched RTL |
-| `make handoff-eco` | the hand-off views of release 1.1, from the ECO's layout, in `build/handoff-eco` |
-| `make eco-map` | the map of the ECO's added and removed cells |
+| `make ci` | the test command: the bench in sign-off with mutants and coverage, the unit testbenches, the flow at full size through detailed routing and the routed repair to GDS, the early sign-off on the placed design, the floorplan and scan check, the bad-input cases and the proofs, the placed and routed layout checks with the ECO stage's bad-input cases, equivalence of the routed netlist with the RTL, and the hand-off views |
+| `make signoff` | every result from a clean checkout to GDS, the sign-off run, the project's own checks and the unit testbenches; `SIGNOFF_ARGS=--release` applies the release bars |
+| `make eco` | for an ECO: the patched copy, its synthesis, the cones and the ECO stage on the routed database to GDS in the flow's `eco` results (`eco/`) |
 | `make final` | synthesis, floorplan, placement with setup repair, clock tree, shift-mode repair, routing, the repair on the routed database and GDS in `build/flow` |
-| `make handoff` | the hand-off views of layout h3 in `build/handoff`: GDS, LEF abstract, netlists with and without physical cells, SPEF and Liberty of SS, TT and FF, and a standalone SDC of each mode (`doc/integration.rst`) |
+| `make handoff` | the hand-off views of the routed layout in `build/handoff`: GDS, LEF abstract, netlists with and without physical cells, SPEF and Liberty of SS, TT and FF, and a standalone SDC of each mode (`doc/integration.rst`) |
 | `make activity` | the power-virus workload on the routed netlist, its SAIF and the power at TT by group and unit in `build/activity` |
 | `make paths` | the worst setup and hold paths of each mode at SS and FF, for `runs/signed_off_paths.rst` |
 | `make ring-map` | the picture of the AES ring's units on the placed layout |
@@ -239,4 +262,4 @@ and is never committed.
 - `runs/index.rst`: the runs and their records
 - `runs/release.rst`: the release runs
 - `runs/functional_eco.rst`: the ECO of release 1.1
-- `eco/`: the ECO's patches and scripts
+- `eco/`: the ECO stage and its scripts

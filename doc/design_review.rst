@@ -231,6 +231,70 @@ wrote, except the 20 hold buffers of E5.
      - The ECO script is long, with 16 procedures and its own first placement of the new cells.
      - Left as it is: the procedures serve repeated work (the repair rounds reuse fill, legalization, routing and timing), and the first placement is a pull towards the connected pins ahead of the legalizer.
 
+Review of the memory clock gating
+---------------------------------
+
+The specification's section Memory clock gating, with the sections it
+touches, was read against the requirements, the RTL of release 1.1's function
+and the memory models by a reviewer who had no part in it, before the RTL
+changed (commit 75b9331 holds the section as read). The reviewer worked the
+cases below by hand, cycle by cycle, and timed release 1.1's layout x2 for
+the clock arrivals. No case gave a result at a port that differs from
+release 1.1. The faults concern the section itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - severity
+     - fault and failing case
+     - disposition
+   * - L1
+     - medium
+     - The gate's place in the tree was not given, and the section Clock tree still hung the macro pins on leaf nets. Balanced as a register sink, the gate adds its delay to the macro pin (about 377 to 381 ps against the 380 ps cap on x2's arrivals, and hold into the release banks at FF near -15 ps); hung where the BUFx12 was, the enables lose 42 to 50 ps (the completion read enable would keep about 14 ps).
+     - The tree builder drives each gate as a sink and gives its net a root buffer beside it, which balances the gated branch with the registers; hanging the gates on leaf nets was tried and spread the macro pins over 149 ps, against 18 ps (section Clock tree). Covered by the clock check and sign-off's clock and slack checks on the revision's layout.
+   * - L2
+     - low
+     - The ICGx5 cannot come from ``tunny_clock_gate``, which names ICGx1, and the platform bars every ICG cell from synthesis and repair.
+     - ``tunny_clock_gate`` takes a ``MACRO`` parameter that gives ICGx5; the synthesis netlist holds 20 of them.
+   * - L3
+     - low
+     - The header read rule left open the count, the event cycle, the value during reset and where ``alloc`` comes from.
+     - A three-bit count is loaded with 7 by reset, a header write or a move, ``hrec_ren`` is low during reset, and the header write is a channel of Internal interfaces. The output stage's unit testbench drives the header write; with it held low the testbench fails with 10 errors.
+   * - L4
+     - low
+     - A key load abandoned after its settle time still writes its row (an APB reset while the key is sent for its subkey), which the section denied.
+     - The section now says which abandoned loads write, as in release 1.1. Covered by the key-load runs of the top-level testbench and the session table's unit testbench.
+   * - L5
+     - low
+     - The gate delay of about 50 ps is 52 to 56 ps into a macro pin, and four reads would cover the window, so seven is margin.
+     - Both stated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - finding
+     - test or run that covers it
+   * - a read in the first cycle after the gate opens
+     - The latch takes the enable in the low phase and passes the edge at which release 1.1 acted, for every memory kind.
+     - every top-level testbench run, whose every request reads a session and the release banks after idle cycles
+   * - a write and a read to one bank in one cycle
+     - A release bank is never written and fetched at once, so one edge serves the write. A header register file can be written and read at one edge and returns the old data, and the slot is read again. The completion file is never written and read at one edge.
+     - the release buffer's and orderer's unit testbenches and the top-level runs ``throughput`` and ``mix``
+   * - ``scan_mode`` or ``scan_en`` changing
+     - ``scan_mode`` reaches only the APB clock multiplexer and the reset bypass. In shift every gate is open. A change of ``scan_en`` is held off by the latch.
+     - synthesis reports no new SV-265 case (20 reports, as before); the scan shift check on the routed netlist
+   * - reset of either domain with a gate closed or open
+     - Every enable source is reset; the first edge of the reset may still pass one access, as before. An APB reset reaches the session gates only through the synchronized request.
+     - the four-state reset check on the routed netlist and the top-level run ``saturate``, which resets both domains
+   * - a held decrypt draining while the next request writes
+     - Each bank is clocked exactly in its write and fetch cycles, and a dropped decrypt opens no gate.
+     - the top-level runs ``held`` and ``faults``
+   * - the header read rule
+     - Every slot of the window is read after each change in the same cycle as before, so no window entry, valid flag or head register differs in a cycle in which it is used.
+     - the output stage's unit testbench, whose stand-in returns unknown data without a read, and every top-level run
+
 Changes to the plan
 -------------------
 

@@ -196,6 +196,8 @@ combiner to output, boundary      words 22
 GHASH to tag                      S 128
 tag to output, result             status 8, tag 128, decrypt 1, held 1, reject 2, words 22
 output to orderer, done           slot 6, status 8, length 32
+output and orderer, header read   read enable 1, slot 6, record 128 back a cycle later; header write 1 from the
+                                  orderer, high in each cycle in which a header record is written
 ================================  =================================================================================
 
 A start word carries the request's descriptor in its data: pay_len in 23:0,
@@ -302,24 +304,28 @@ The ``clk`` pin lies at the middle of the south edge. Insertion delay at SS
 is at most 380 ps to every register and SRAM clock pin, with the SRAM clock
 pins on the register tree. Trunks route on M5 to M7.
 
-The SRAM and register-file clock pins are taken off the clock net before the
-tree is built and are hung on the register tree afterwards, each through a
-BUFx12 of its own beside the nearest leaf buffer, so that every macro is
-clocked with the registers around it. The macros get no useful skew. A late
-macro clock would lend setup time only to the writes, which keep at least
-49.7 ps at SS without it (layout f1), and it takes the same time from the
-reads, which leave the macro 218 ps after its clock, and from hold on the
-macro inputs at FF, where the macros' 50 ps hold requirement made the write
-data of the latest release bank the block's closest hold path (+2.5 ps on
-f1). A macro clock pin loads 25 fF, and the upper row of release banks has
-its pins 43 um north of the buffers that clock it. On f1 each macro buffer
-copied its neighbouring leaf's BUFx4, and that row arrived 44 ps after the
-latest register, 2.8 ps under the cap. With BUFx12 the latest macro pin is
-4.8 ps after the latest register by the flow's extraction and 7.0 ps by
-sign-off's (layout h3), 50.9 ps under the cap. If a later change uses up
-the margin, the upper-row macro buffers are driven from the tree one level
-higher (about 40 ps earlier by the stage delays of f1), and hold into the
-macros is read again at FF.
+Every macro clock pin is driven by the clock gate of its memory's wrapper
+(section Memory clock gating). Before the tree is built, each of the 20
+gates is moved beside its macro's clock pin (``flow/before_clock_tree.tcl``),
+and the tree builder then treats it like a register gate: the gate's clock
+pin is a sink of the register tree, and the gated net gets a root buffer of
+its own beside the gate, a BUFx12 or BUFx8, which drives the macro pin. The
+tree builder balances the gated branch with the registers, so the macros get
+no useful skew. A late macro clock would lend setup time only to the
+writes, and it takes the same time from the reads, which leave the macro
+218 ps after its clock, and from hold on the macro inputs at FF, where the
+macros ask 50 ps.
+
+In release 1.1 the macro clock pins were taken off the clock net before the
+tree was built and each was hung afterwards on the register tree through a
+BUFx12 of its own beside the nearest leaf buffer, driven from that leaf's
+input net, because the tree builder had given the macros a tree of their
+own, clocked well ahead of the registers. With the gates between, the
+macros are no longer on the register net, and that hook has gone. Hanging
+the gates' clock pins on leaf nets in the same way was tried at the clock
+tree of the revision's first netlist: the wire from each leaf net to a gate
+beside its macro spread the macro pins over 149 ps at SS (estimated
+parasitics), against 18 ps when the tree builder drives the gates.
 
 Memory clock gating
 -------------------
@@ -353,30 +359,40 @@ its own gate beside its own clock pin.
 The output stage read the header records of its four-slot window in
 rotation in every cycle of release 1.1, one slot a cycle, so that a record
 written late is picked up within four cycles. The rotation is kept, but the
-read is enabled only for the seven cycles that follow a header write
-(``alloc``) or a move of the head (``advance``), and for seven cycles after
-reset. A record can change only by a header write, and the window's slots
-change only at a move of the head, so every slot of the window is read at
-least once after each change, in the same cycle as before. A read that is
-left out would have returned the record that the window already holds.
+read is enabled only for the seven cycles that follow a header write (the
+orderer's ``alloc``, passed to the output stage as ``hrec_write``) or a move
+of the head (``advance``), and for seven cycles after reset. A three-bit
+count is loaded with 7 by reset, by a header write and by a move, and counts
+down otherwise, and ``hrec_ren`` is high while the count is not 0 and the
+reset is not acting. An event in cycle t therefore enables the reads of
+cycles t+1 to t+7, and each new event starts the count again. A record can
+change only by a header write, and the window's slots change only at a move
+of the head. Any four cycles without a move read every slot of the window
+once, so every slot is read at least once after each change, in the same
+cycle as before. Four cycles would be enough, and the other three are
+margin. A read that is left out would have returned the record that the
+window already holds. The register that takes the record from the register
+file is loaded only in the cycle after a read.
 
 The enable comes from the same logic as the memory's chip enable, launched
 by registers on the same edge. It must reach the gate's enable pin a setup
-time before the gate's clock rises, and the gate's clock arrives one gate
-delay ahead of the macro pin, so the enable has that much less time than
-the chip enable has at the macro. Sign-off times the enable into each gate
+time before the gate's clock rises, and the gate's clock arrives a gate and
+a buffer delay ahead of the macro pin, so the enable has that much less time
+than the chip enable has at the macro. The closest of these checks on
+release 1.1's layout would be the read enable of the completion register
+file, whose chip enable kept 58.3 ps at SS. Sign-off times the enable into each gate
 as a clock gating check in both modes. The gate's latch holds the enable
 through the high phase of the clock, so a late change of the enable cannot
 give the macro a short pulse.
 
-The gate is placed beside its macro's clock pin and drives the pin through
-a few micrometres of wire. The tree builder treats the gate like the clock
-gates of the registers, so that the macro pin is clocked with the registers
-around it and at most 380 ps after the ``clk`` port at SS, with the 5%
-derate. The gate is an ICGx5 (2.1 fF on its clock pin, about 50 ps into a
-macro pin at SS), which takes the place of the BUFx12 that each macro pin
-had in release 1.1. Hold into the macros at FF is read again on the built
-tree, since the macros ask 50 ps of hold on their inputs.
+The gate is placed beside its macro's clock pin (section Clock tree). The
+memory gates are ICGx5 cells (2.1 fF on the clock pin, 52 to 56 ps into a macro pin and a few
+micrometres of wire at SS), chosen in the RTL by the ``MACRO`` parameter of
+``tunny_clock_gate``, because the platform bars every ICG cell from
+synthesis and repair. The register gates stay ICGx1. The macro pin must be
+clocked with the registers around it and at most 380 ps after the ``clk``
+port at SS, with the 5% derate, and hold into the macros is read again at FF
+on the built tree, since the macros ask 50 ps of hold on their inputs.
 
 In ``shift`` the test enable of every gate is ``scan_en``, as for the
 register gates, so each gate passes every edge and the memories are
@@ -392,10 +408,14 @@ the clock is low.
 
 The gates have no reset. While the core reset acts, every enable source is
 held in reset or is computed from registers that are, so each enable is low
-from the first edge of the reset on and every memory is left unclocked. An
+from the first edge of the reset on and every memory is left unclocked. The
+first edge of the reset can still pass one access, as in release 1.1. An
 APB reset reaches the session table only through the key-load request, which
-is synchronized to ``clk``. A load that is abandoned leaves the write cycle
-out, so the session gates stay closed.
+is synchronized to ``clk``. A load that is abandoned while it settles or
+clears writes nothing, and the session gates stay closed. A load abandoned
+later, once its key is being sent for the subkey, still writes its row and
+then leaves the session's valid bit clear, as in release 1.1, and the gates
+open for that one write.
 
 While its gate is closed a memory keeps its contents, and its read data
 output keeps the last word read. In release 1.1 the output went unknown

@@ -193,6 +193,7 @@ module tunny_aead #(
   logic         hrec_ren;
   logic [5:0]   hrec_raddr;
   logic [127:0] hrec_rdata;
+  logic         hrec_write;
   logic         done_valid;
   logic [5:0]   done_slot;
   logic [7:0]   done_status;
@@ -446,6 +447,7 @@ module tunny_aead #(
     .hrec_ren    (hrec_ren),
     .hrec_raddr  (hrec_raddr),
     .hrec_rdata  (hrec_rdata),
+    .hrec_write  (hrec_write),
     .out_tvalid  (out_tvalid),
     .out_tready  (out_tready),
     .out_tdata   (out_tdata),
@@ -470,6 +472,7 @@ module tunny_aead #(
     .hrec_ren           (hrec_ren),
     .hrec_raddr         (hrec_raddr),
     .hrec_rdata         (hrec_rdata),
+    .hrec_write         (hrec_write),
     .done_valid         (done_valid),
     .done_slot          (done_slot),
     .done_status        (done_status),

@@ -10,6 +10,7 @@ module tunny_orderer (
   input  logic         hrec_ren,
   input  logic [5:0]   hrec_raddr,
   output logic [127:0] hrec_rdata,
+  output logic         hrec_write,
   input  logic         done_valid,
   input  logic [5:0]   done_slot,
   input  logic [7:0]   done_status,
@@ -49,10 +50,12 @@ module tunny_orderer (
 
   // allocation
   assign alloc = alloc_valid && alloc_ready;
+  assign hrec_write = alloc;
   assign alloc_select = {{(SLOTS-1){1'b0}}, alloc} << alloc_slot;
 
   tunny_sram_64x64 u_sram_header_low (
     .clk   (clk),
+    .scan_en (scan_en),
     .we    (alloc),
     .waddr (alloc_slot),
     .wdata (alloc_record[63:0]),
@@ -63,6 +66,7 @@ module tunny_orderer (
 
   tunny_sram_64x64 u_sram_header_high (
     .clk   (clk),
+    .scan_en (scan_en),
     .we    (alloc),
     .waddr (alloc_slot),
     .wdata (alloc_record[127:64]),
@@ -163,6 +167,7 @@ module tunny_orderer (
 
   tunny_sram_64x64 u_sram_completion (
     .clk   (clk),
+    .scan_en (scan_en),
     .we    (done_valid),
     .waddr (done_slot),
     .wdata (completion),

@@ -21,6 +21,7 @@ module tunny_output (
   output logic         hrec_ren,
   output logic [5:0]   hrec_raddr,
   input  logic [127:0] hrec_rdata,
+  input  logic         hrec_write,
   output logic         out_tvalid,
   input  logic         out_tready,
   output logic [63:0]  out_tdata,
@@ -59,6 +60,8 @@ module tunny_output (
 
   logic [5:0]  head_slot;
   logic [1:0]  rotation;
+  logic [2:0]  refresh;
+  logic        record_clock;
   logic [5:0]  read_slot;
   logic [5:0]  read_slot_q;
   logic        read_q;
@@ -151,23 +154,41 @@ module tunny_output (
   // after a move, so no record in the window is more than a few cycles old.
   // A slot may be read before its header is written. That is harmless
   // because a record is used only for words, which come long after it.
+  // Reads stop seven cycles after the last header write or move, since until
+  // the next one every read would return what the window already holds.
   assign read_slot = head_slot + {4'd0, rotation};
-  assign hrec_ren = !rst;
+  assign hrec_ren = !rst && (refresh != 3'd0);
   assign hrec_raddr = read_slot;
 
-  always_ff @(posedge clk) begin
+  tunny_clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (read_q),
+    .test_enable (scan_en),
+    .gated_clock (record_clock)
+  );
+
+  always_ff @(posedge record_clock) begin
     record <= {hrec_rdata[113:64], hrec_rdata[58], hrec_rdata[56], hrec_rdata[18:16], hrec_rdata[34:32]};
     record_slot <= read_slot_q;
+  end
+
+  always_ff @(posedge clk) begin
     read_slot_q <= read_slot;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       rotation <= '0;
+      refresh <= 3'd7;
       read_q <= 1'b0;
       record_valid <= 1'b0;
     end else begin
       rotation <= advance ? 2'd3 : rotation + 2'd1;
+      if (hrec_write || advance) begin
+        refresh <= 3'd7;
+      end else if (refresh != 3'd0) begin
+        refresh <= refresh - 3'd1;
+      end
       read_q <= hrec_ren;
       record_valid <= read_q;
     end

@@ -83,6 +83,7 @@ module tunny_release (
 
     tunny_sram_256x64 u_sram (
       .clk   (clk),
+      .scan_en (scan_en),
       .ce    (bank_write || bank_fetch),
       .we    (bank_write),
       .addr  (bank_address),

@@ -238,6 +238,7 @@ module tunny_session_table (
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     tunny_sram_256x128 u_sram_key_high (
       .clk   (clk),
+      .scan_en (scan_en),
       .ce    (bank_enable[bank]),
       .we    (sram_write),
       .addr  (sram_addr),
@@ -247,6 +248,7 @@ module tunny_session_table (
 
     tunny_sram_256x128 u_sram_key_low (
       .clk   (clk),
+      .scan_en (scan_en),
       .ce    (bank_enable[bank]),
       .we    (sram_write),
       .addr  (sram_addr),
@@ -256,6 +258,7 @@ module tunny_session_table (
 
     tunny_sram_256x128 u_sram_subkey (
       .clk   (clk),
+      .scan_en (scan_en),
       .ce    (bank_enable[bank]),
       .we    (sram_write),
       .addr  (sram_addr),

@@ -49,6 +49,7 @@ module output_tb;
   logic         hrec_ren;
   logic [5:0]   hrec_raddr;
   logic [127:0] hrec_rdata;
+  logic         hrec_write;
   logic         out_tvalid;
   logic         out_tready;
   logic [63:0]  out_tdata;
@@ -146,6 +147,7 @@ module output_tb;
     .hrec_ren    (hrec_ren),
     .hrec_raddr  (hrec_raddr),
     .hrec_rdata  (hrec_rdata),
+    .hrec_write  (hrec_write),
     .out_tvalid  (out_tvalid),
     .out_tready  (out_tready),
     .out_tdata   (out_tdata),
@@ -466,6 +468,7 @@ module output_tb;
     if (record_next < REQUESTS && record_next <= produce + ((mode[record_next] == STEADY) ? 8 : 0) && done_count > record_next - 64) begin
       if (mode[record_next] != LATENCY || done_count == record_next) begin
         records[record_next % 64] = record_of(record_next);
+        hrec_write = 1'b1;
         record_cycle[record_next] = cycle;
         record_next++;
       end
@@ -592,6 +595,7 @@ module output_tb;
   initial begin
     res_valid = 1'b0;
     bnd_valid = 1'b0;
+    hrec_write = 1'b0;
 `ifndef WITH_RELEASE
     rvalid = 1'b0;
 `endif
@@ -617,6 +621,7 @@ module output_tb;
         word_percent = 80;
         ready_percent = 70;
       end
+      hrec_write = 1'b0;
       step_models();
       out_tready = $urandom % 100 < ready_percent;
       #3;

@@ -54,7 +54,8 @@ route: cts
 	$(MAKE) --no-print-directory $(RESULTS)/5_route.eco
 
 # timing repair on the routed design, which rewrites 5_route.odb in place ahead of the final report
-$(RESULTS)/5_route.eco: $(RESULTS)/5_route.odb flow/eco.tcl flow/config.mk $(wildcard constraints/*.sdc)
+$(RESULTS)/5_route.eco: $(RESULTS)/5_route.odb flow/eco.tcl scripts/extract.tcl flow/parasitics.tcl flow/config.mk \
+		$(wildcard constraints/*.sdc)
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	touch $@
 

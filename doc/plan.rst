@@ -440,12 +440,14 @@ placed design meets 690 ps at SS before the tree (``flow/after_resize.tcl``).
 After the tree, with port budgets counted from the built tree, setup and hold
 are repaired in ``func`` (``flow/after_clock_tree.tcl``), and a stage of its
 own repairs hold and slews in ``shift`` (``flow/shift_repair.tcl``). On the
-routed database, a last stage extracts the layout, times both modes at SS and
-FF, and repairs hold up to the flow's margins, 15 ps in ``func`` and 10 ps in
-``shift``, with LVT and RVT buffers only (``flow/eco.tcl``). It legalizes the
-new cells alone and reroutes only their nets, touches no clock net, and
-leaves the database as it was when nothing misses. The margins cover the
-2 ps by which sign-off reads hold below the flow's own extraction.
+routed database, a last stage extracts the layout as sign-off does (OpenROAD
+on the DEF, ``scripts/extract.tcl``), times both modes at SS and FF, and
+repairs hold up to 10 ps in both modes, with LVT and RVT buffers only
+(``flow/eco.tcl``). It extracts again after every round. It legalizes the new
+cells alone and reroutes only their nets, touches no clock net, and leaves the
+database as it was when nothing misses. Because the stage reads sign-off's
+parasitics, its margins are sign-off's. It stops when the extraction writes no
+parasitics or fewer nets than the layout routes.
 
 RTL freeze
 ----------

@@ -52,8 +52,8 @@ ECO_RESULTS = $(BUILD)/results/asap7/tunny_aead/eco
 ECO_REPORTS = $(BUILD)/reports/asap7/tunny_aead/eco
 ECO_FLOW = $(FLOW) FLOW_VARIANT=eco
 
-# the routed repair's margins hold on its own extraction, which reads hold 1 to 2 ps high. This stage times
-# on sign-off's extraction, where 10 ps of hold serves both modes, and keeps 10 ps of setup for the new logic.
+# the stage times on sign-off's extraction, as the routed repair does, with its 10 ps of hold in both modes
+# and 10 ps of setup for the new logic
 export ECO_HOLD_MARGIN ?= 10
 export ECO_SETUP_MARGIN ?= 10
 
@@ -85,13 +85,13 @@ check-eco-limits: $(ECO_LIMITS_BUILT)
 
 # $(call eco_stage,PATCH,FLOW VARIANT)
 eco_stage = ECO_START_DB=$(abspath $(RESULTS)/6_final.odb) ECO_CONES=$(abspath $(1)) ECO_LEF_FILES="$(CHECK_LEFS)" \
-	ECO_LIBERTY_FILES="$(call corner_liberty,SS)" ECO_EXTRACT_EXE="$(CHECK_OPENROAD)" ECO_EXTRACT_TCL=$(CURDIR)/eco/extract.tcl \
+	ECO_LIBERTY_FILES="$(call corner_liberty,SS)" ECO_EXTRACT_EXE="$(CHECK_OPENROAD)" ECO_EXTRACT_TCL=$(CURDIR)/scripts/extract.tcl \
 	$(FLOW) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(CURDIR)/eco/functional_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 
 # the patch on the routed release database, then the flow's final report and GDS of the eco variant
 eco: $(ECO_RESULTS)/6_final.gds $(ECO_BUILD)/design.json
 
-$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(ECO_CONES) eco/functional_eco.tcl eco/extract.tcl eco/eco.mk \
+$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(ECO_CONES) eco/functional_eco.tcl scripts/extract.tcl eco/eco.mk \
 		tools/tools.mk flow/config.mk flow/parasitics.tcl $(wildcard constraints/*.sdc)
 	mkdir -p $(ECO_RESULTS)
 	rm -f $@

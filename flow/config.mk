@@ -63,3 +63,7 @@ export MAX_ROUTING_LAYER = M7
 
 # eco on the routed database
 export ECO_ROUNDS = 3
+# hold margin of both modes, read on sign-off's extraction
+export ROUTED_HOLD_MARGIN = 10
+export ECO_EXTRACT_EXE ?= openroad -exit -no_init
+export ECO_EXTRACT_TCL ?= $(PROJECT_ROOT)/scripts/extract.tcl

@@ -14,46 +14,85 @@ set report [open $::env(REPORTS_DIR)/5_eco.rpt w]
 proc note {line} {
     puts "eco: $line"
     puts $::report $line
+    flush $::report
+}
+
+proc stop {line} {
+    note "FAIL $line"
+    close $::report
+    utl::error FLW 914 "eco: $line"
 }
 
 proc ps {time} {
     format %.1f [sta::time_sta_ui $time]
 }
 
-# extracted parasitics for every scene
-# each scene reads the SPEF by its own name, since one read for all corners put fast-corner hold about 5 ps high.
-set spef $::env(OBJECTS_DIR)/5_eco.spef
-define_process_corner -ext_model_index 0 X
-proc extract {} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $::spef
+# sign-off's extraction, in a session of its own
+# openroad can't read this database, so the layout goes out as DEF and its parasitics come back as SPEF.
+set ::env(LEF_FILES) [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
+set ::env(LIBERTY_FILES) $::env(SLOW_LIB_FILES)
+set ::env(SET_RC_TCL) $::env(LAYER_PARASITICS_FILE)
+set ::env(EXTRACTION_RULES) $::env(RCX_RULES)
+set ::env(DEF) $::env(OBJECTS_DIR)/5_eco.def
+set ::env(SPEF) $::env(OBJECTS_DIR)/5_eco.spef
+
+proc extract {stem} {
+    set log $::env(OBJECTS_DIR)/5_eco_$stem.extract.log
+    file delete $::env(SPEF)
+    write_def $::env(DEF)
+    if {[catch {exec {*}$::env(ECO_EXTRACT_EXE) -threads $::env(NUM_CORES) $::env(ECO_EXTRACT_TCL) > $log 2>@1} message]} {
+        stop "extraction $stem failed ($message), see $log"
+    }
+    if {![file exists $::env(SPEF)] || [file size $::env(SPEF)] == 0} {
+        stop "extraction $stem wrote no parasitics to $::env(SPEF), see $log"
+    }
+    set routed 0
+    foreach net [$::block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            incr routed
+        }
+    }
+    set file [open $::env(SPEF)]
+    set nets [regexp -all -line {^\*D_NET } [read $file]]
+    close $file
+    if {$nets != $routed} {
+        stop "extraction $stem gives $nets nets in $::env(SPEF), the layout has $routed routed nets"
+    }
+    note "extraction $stem: $nets nets"
+}
+
+# each scene reads the SPEF by its own name, since one read for all corners put fast-corner hold about 5 ps high
+proc annotate {} {
     foreach scene [get_scenes] {
-        read_spef -corner [get_name $scene] $::spef
+        read_spef -corner [get_name $scene] $::env(SPEF)
     }
 }
 
-# slack of one mode at each corner, and the repairs that it asks for
-proc judge {mode margin when} {
+# slack of both modes at each corner, and the repairs that they ask for
+proc judge {when} {
     set needs {}
-    note [format "%-8s %-6s %-5s %10s %10s %10s %12s" $when $mode corner "setup WNS" "setup TNS" "worst hold" "hold < $margin"]
-    foreach scene [get_scenes -modes $mode] {
-        set setup [sta::worst_slack_scene $scene max]
-        set hold [sta::worst_slack_scene $scene min]
-        set tns [sta::total_negative_slack_scene_cmd $scene max]
-        set short [llength [find_timing_paths -path_delay min -scenes $scene -slack_max $margin \
-            -group_path_count 1000000 -endpoint_path_count 1]]
-        regsub {^shift_} [get_name $scene] {} corner
-        note [format "%-8s %-6s %-5s %10s %10s %10s %12d" $when $mode $corner [ps $setup] [ps $tns] [ps $hold] $short]
-        if {$setup < 0} {
-            lappend needs setup
-        }
-        if {$short > 0} {
-            lappend needs hold
+    set margin $::env(ROUTED_HOLD_MARGIN)
+    note [format "%-8s %-6s %-5s %10s %10s %10s %10s" $when mode corner "setup WNS" "setup TNS" "worst hold" "hold < $margin"]
+    foreach mode {func shift} {
+        foreach scene [get_scenes -modes $mode] {
+            set setup [sta::worst_slack_scene $scene max]
+            set hold [sta::worst_slack_scene $scene min]
+            set tns [sta::total_negative_slack_scene_cmd $scene max]
+            set short [llength [find_timing_paths -path_delay min -scenes $scene -slack_max $margin \
+                -group_path_count 1000000 -endpoint_path_count 1]]
+            regsub {^shift_} [get_name $scene] {} corner
+            note [format "%-8s %-6s %-5s %10s %10s %10s %10d" $when $mode $corner [ps $setup] [ps $tns] [ps $hold] $short]
+            if {$setup < 0} {
+                lappend needs setup
+            }
+            if {$short > 0} {
+                lappend needs hold
+            }
         }
     }
     set limits [list slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
         fanout [sta::max_fanout_violation_count]]
-    note "$when $mode: limit violations $limits"
+    note "$when: limit violations $limits"
     if {[tcl::mathop::+ {*}[dict values $limits]] > 0} {
         lappend needs design
     }
@@ -77,7 +116,7 @@ proc cell_state {} {
 
 # one round of repair on the routed design, rerouted in place
 # only the changed cells are legalized, the rest is locked, and only their nets lose their wires.
-proc repair_round {mode margin needs} {
+proc repair_round {round needs} {
     remove_fillers
     global_route -start_incremental
     set before [cell_state]
@@ -95,7 +134,7 @@ proc repair_round {mode margin needs} {
         if {[info exists ::env(ECO_HOLD_REPAIR_ARGS)]} {
             set options $::env(ECO_HOLD_REPAIR_ARGS)
         }
-        repair_timing -hold -hold_margin $margin {*}$options
+        repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) {*}$options
         reset_dont_use
         set_dont_use $::env(DONT_USE_CELLS)
     }
@@ -126,7 +165,7 @@ proc repair_round {mode margin needs} {
             lappend touched {*}[lindex $state 2]
         }
     }
-    note "$mode round: $inserted inserted, $resized resized, $moved moved, $removed removed"
+    note "round $round: $inserted inserted, $resized resized, $moved moved, $removed removed"
 
     # legalize the changed cells alone
     set locked {}
@@ -157,7 +196,7 @@ proc repair_round {mode margin needs} {
             continue
         }
         if {[$net getSigType] eq "CLOCK"} {
-            utl::error FLW 911 "eco: the repair changed clock net $name"
+            stop "round $round changed clock net $name"
         }
         set wire [$net getWire]
         if {$wire ne "NULL"} {
@@ -165,7 +204,7 @@ proc repair_round {mode margin needs} {
             incr wires
         }
     }
-    note "$mode round: wires removed from $wires of [llength [lsort -unique $touched]] touched nets"
+    note "round $round: wires removed from $wires of [llength [lsort -unique $touched]] touched nets"
     global_route -end_incremental
 
     set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
@@ -173,58 +212,54 @@ proc repair_round {mode margin needs} {
         -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
     set violations [regexp -all -line {^\s*violation type:} [read [set file [open $drc_report]]]]
     close $file
-    note "$mode round: $violations router violations"
+    note "round $round: $violations router violations"
     if {$violations > 0} {
-        utl::error FLW 912 "eco: $violations router violations after the $mode round, see $drc_report"
+        stop "$violations router violations after round $round, see $drc_report"
     }
     if {![design_is_routed]} {
-        utl::error FLW 913 "eco: unrouted nets after the $mode round"
+        stop "unrouted nets after round $round"
     }
     check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
 
     filler_placement $::env(FILL_CELLS)
     check_placement
     global_connect
-    extract
+    extract round$round
+    annotate
 }
 
-# rounds of one mode, until its margins hold or the rounds run out
-# new nets are timed on estimates until they are routed, so a round can leave a few ends short.
-proc close_mode {mode margin} {
-    set needs [judge $mode $margin before]
-    set round 0
-    while {[llength $needs] && $round < $::env(ECO_ROUNDS)} {
-        incr round
-        repair_round $mode $margin $needs
-        set needs [judge $mode $margin "round $round"]
-    }
-    if {[llength $needs]} {
-        note "$mode still needs $needs repair after $round rounds"
-    }
-    return $round
-}
-
-# func at its own margin first, with shift unseen, since the repair serves every scene at one margin
+# parasitics ahead of the constraints
+# the SDC picks its port budgets' reference register from the clock arrivals as it is read, and without
+# parasitics that pick read port hold at FF 2 ps above sign-off.
 set ::clock_tree_built 1
-read_sdc -mode func $::env(SDC_FILE)
-extract
-set rounds [close_mode func $::env(HOLD_SLACK_MARGIN)]
+extract before
+annotate
 
-# shift joins, and both modes are held to shift's margin
+# both modes from the start, since the repair serves every scene at one margin
+read_sdc -mode func $::env(SDC_FILE)
 read_sdc -mode shift $::env(SHIFT_SDC)
 foreach corner $::env(CORNERS) {
     define_scene shift_$corner -mode shift -liberty $::env([string toupper $corner]_LIB_FILES)
-    read_spef -corner shift_$corner $spef
 }
-incr rounds [close_mode shift $::env(SHIFT_HOLD_MARGIN)]
+annotate
+set needs [judge before]
 
-if {$rounds == 0} {
+# rounds until the margins hold or the rounds run out
+# a repair times its new nets on estimates until they are routed, so a round can leave a few ends short.
+set round 0
+while {[llength $needs] && $round < $::env(ECO_ROUNDS)} {
+    incr round
+    repair_round $round $needs
+    set needs [judge "round $round"]
+}
+
+if {$round == 0} {
     note "nothing to repair: setup, hold margins and limits met in both modes, 5_route.odb left as it was"
     close $report
     exit
 }
-
-judge func $::env(HOLD_SLACK_MARGIN) after
-judge shift $::env(SHIFT_HOLD_MARGIN) after
+if {[llength $needs]} {
+    note "still needs $needs repair after $round rounds"
+}
 close $report
 write_db $::env(RESULTS_DIR)/5_route.odb

@@ -41,10 +41,10 @@ $(handoff_view).pins.rst: $(handoff_view).lef scripts/pin_table.py
 # parasitics of each corner from the DEF
 # openroad extracts them as sign-off does, because the layout tool's extraction loads the wires about 10% more
 handoff_extract = CORNER=$(1) LEF_FILES="$(CHECK_LEFS)" LIBERTY_FILES="$(call corner_liberty,$(1))" DEF=$(2) \
-	SET_RC_TCL=flow/parasitics.tcl PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(EXTRACTION_RULES) SPEF=$(3) \
-	$(handoff_timing) scripts/handoff_extract.tcl
+	SET_RC_TCL=flow/parasitics.tcl PLATFORM_DIR=$(PLATFORM_DIR) EXTRACTION_RULES=$(EXTRACTION_RULES) SPEF=$(3) \
+	$(handoff_timing) scripts/extract.tcl
 
-$(HANDOFF_WORK)/extracted.spef: $(HANDOFF_DEF) scripts/handoff_extract.tcl flow/parasitics.tcl
+$(HANDOFF_WORK)/extracted.spef: $(HANDOFF_DEF) scripts/extract.tcl flow/parasitics.tcl
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	$(call logged,$(call handoff_extract,SS,$<,$@.new),$(HANDOFF_WORK)/extract.log)
 	mv $@.new $@

@@ -3,36 +3,9 @@ set mode $::env(MODE)
 set out_dir $::env(PATHS_DIR)
 set stem $out_dir/$mode.$corner
 
-# design
-foreach lef $::env(LEF_FILES) {
-  read_lef $lef
-}
-foreach liberty $::env(LIBERTY_FILES) {
-  read_liberty $liberty
-}
-read_def $::env(DEF)
-
-# parasitics, extracted afresh with the platform's rules and via resistances
-source $::env(SET_RC_TCL)
-define_process_corner -ext_model_index 0 $corner
-extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
-file delete $stem.spef
-write_spef $stem.spef
-set extracted 0
-if {[file exists $stem.spef]} {
-  set spef [open $stem.spef]
-  while {[gets $spef line] >= 0} {
-    if {[string match {\*D_NET *} $line]} {
-      incr extracted
-    }
-  }
-  close $spef
-}
-if {$extracted == 0} {
-  puts "path_report: the layout gives no extracted nets in $stem.spef"
-  puts "path_report: FAIL"
-  exit 1
-}
+# design and parasitics, extracted afresh as sign-off extracts them
+set ::env(SPEF) $stem.spef
+source [file join [file dirname [info script]] extract.tcl]
 read_spef $stem.spef
 
 # constraints
@@ -226,4 +199,4 @@ if {$::env(HOLD_PATHS) > 0} {
 if {[info exists ::env(MEMORY_CLOCK)] && $::env(MEMORY_CLOCK)} {
   source [file join [file dirname [info script]] memory_clock.tcl]
 }
-puts "path_report: $mode $corner, $extracted extracted nets, reports in $stem.*"
+puts "path_report: $mode $corner, $extracted_nets extracted nets, reports in $stem.*"

@@ -20,7 +20,7 @@ path_report = CORNER=$(2) MODE=$(1) LEF_FILES="$(CHECK_LEFS)" LIBERTY_FILES="$(c
 	EXTRACTION_RULES=$(EXTRACTION_RULES) PATHS_DIR=$(PATHS_BUILD) SETUP_PATHS=$(3) HOLD_PATHS=$(4) MEMORY_CLOCK=$(5) \
 	$(CHECK_OPENROAD) -threads $(PATHS_THREADS) scripts/path_report.tcl
 
-path_inputs = $(PATHS_DEF) scripts/path_report.tcl scripts/memory_clock.tcl flow/parasitics.tcl $(wildcard constraints/*.sdc) \
+path_inputs = $(PATHS_DEF) scripts/path_report.tcl scripts/extract.tcl scripts/memory_clock.tcl flow/parasitics.tcl $(wildcard constraints/*.sdc) \
 	$(filter $(PATHS_BUILD)/%,$(call paths_liberty,$(1)))
 
 $(PATHS_BUILD)/func.SS.log: $(call path_inputs,SS)

@@ -13,12 +13,12 @@ read_def $::env(DEF)
 # the platform's rules hold a single model, so every corner takes model 0
 source $::env(SET_RC_TCL)
 define_process_corner -ext_model_index 0 $::env(CORNER)
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
 file delete $spef_file
 write_spef $spef_file
 
 # nets and total capacitance of the file as written
-set nets 0
+set extracted_nets 0
 set total 0.0
 set unit ""
 if {[file exists $spef_file]} {
@@ -28,8 +28,8 @@ if {[file exists $spef_file]} {
             set units {PF 1.0 FF 1e-3}
             if {![dict exists $units [string toupper $name]]} {
                 close $channel
-                puts "handoff_extract: $spef_file gives capacitance in $name"
-                puts "handoff_extract: FAIL"
+                puts "extract: $spef_file gives capacitance in $name"
+                puts "extract: FAIL"
                 exit 1
             }
             set unit $name
@@ -37,19 +37,19 @@ if {[file exists $spef_file]} {
         } elseif {[regexp {^\*D_NET\s+\S+\s+(\S+)} $line -> capacitance]} {
             if {$unit eq ""} {
                 close $channel
-                puts "handoff_extract: $spef_file gives a net before its capacitance unit"
-                puts "handoff_extract: FAIL"
+                puts "extract: $spef_file gives a net before its capacitance unit"
+                puts "extract: FAIL"
                 exit 1
             }
-            incr nets
+            incr extracted_nets
             set total [expr {$total + $capacitance * $factor}]
         }
     }
     close $channel
 }
-if {$nets == 0} {
-    puts "handoff_extract: the layout gives no extracted nets in $spef_file"
-    puts "handoff_extract: FAIL"
+if {$extracted_nets == 0} {
+    puts "extract: the layout gives no extracted nets in $spef_file"
+    puts "extract: FAIL"
     exit 1
 }
-puts [format "handoff_extract: %s, %d nets, %.2f pF of wire capacitance" $spef_file $nets $total]
+puts [format "extract: %s, %d nets, %.2f pF of wire capacitance" $spef_file $extracted_nets $total]

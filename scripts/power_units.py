@@ -179,6 +179,7 @@ def attribute(cells, units):
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--run", default="workload", help="bench run that gave the activity")
     parser.add_argument("--groups", required=True)
     parser.add_argument("--instances", required=True)
     parser.add_argument("--cells", required=True)
@@ -240,7 +241,7 @@ def main():
         failures.append(f"no estimate for the macro {unknown[0]}")
 
     lines = []
-    lines.append(f"workload {duration_ps / 1e3:.3f} ns, " + ", ".join(
+    lines.append(f"{args.run} {duration_ps / 1e3:.3f} ns, " + ", ".join(
         f"{clock} {period:.1f} ps" for clock, period in periods.items()))
     lines.append("")
     lines.append(f"{'group':<32}{'internal':>10}{'switching':>11}{'leakage':>10}{'total':>10}  mW")
@@ -254,6 +255,8 @@ def main():
     added = sum(estimates.get(cell, 0.0) for _, cell, _ in macros)
     lines.append(f"{'macro estimates added':<32}{added:>41.3f}")
     lines.append(f"{'total with the estimates':<32}{groups['total']['total'] * mw + added:>41.3f}")
+    lines.append(f"{'macros with the estimates':<32}{groups['macro']['total'] * mw + added:>41.3f}")
+    lines.append(f"{'standard cells':<32}{(groups['total']['total'] - groups['macro']['total']) * mw:>41.3f}")
     lines.append("")
 
     columns = GROUPS + ("estimate",)

@@ -431,6 +431,40 @@ the read pointer without an access and opens no gate. In a register file
 the read and write gates are separate, and a read of the row that is
 written at the same edge returns the old data, as in release 1.1.
 
+Register clock gating
+---------------------
+
+Registers that hold their value in most cycles are clocked through a gate
+whose enable covers every cycle in which any of their bits can change, the
+synchronous reset included, so that each gate only removes edges at which
+the register would have kept its value. The revision adds these gates to
+release 1.1's, where the power record of release 1.1's workload showed
+registers clocked in every cycle with their outputs almost never changing:
+
+============================================  ==================================================
+registers                                     gate enable
+============================================  ==================================================
+session valid bits and key lengths            reset, or the load states ``LOAD_CLEAR`` and
+(1,536 flops)                                 ``LOAD_CHECK``
+orderer slot flags ``busy``, ``done``,        reset or an allocation, with the release, the
+``acked`` (one gate each)                     completion or the acknowledgment of a slot
+output stage's header record and its slot     the cycle after a header read
+output entries of the parser's header and     an output load that takes a word (the spare entry
+payload skids and the combiner's release      or an accepted input)
+skid
+============================================  ==================================================
+
+With the last gate, a skid's output entry keeps its last word while the skid
+is empty, where release 1.1's followed the input. Every user of those three
+skids reads the data only with its valid (``HOLD_EMPTY`` of ``tunny_skid``).
+The skids that drive ports (``out_t*`` and ``cpl_data``) keep release 1.1's
+enable, so the data at every port is the same in every cycle. The AES ring's
+slot registers and GHASH's factor were gated already in release 1.1, and the
+ring's round-key registers, which reload in most cycles with an unchanged
+key, are left as they are because the compare that would gate them would lie
+in the ring's closest timing. ``make gate-share`` counts the flops behind a
+clock gate (``scripts/gate_share.py``).
+
 Timing repair
 -------------
 

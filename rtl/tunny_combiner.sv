@@ -360,7 +360,7 @@ module tunny_combiner (
   end
 
   // release buffer write
-  tunny_skid #(.WIDTH(64)) u_release_skid (
+  tunny_skid #(.WIDTH(64), .HOLD_EMPTY(1'b1)) u_release_skid (
     .clk       (clk),
     .rst       (rst),
     .scan_en   (scan_en),

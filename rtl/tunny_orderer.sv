@@ -205,6 +205,44 @@ module tunny_orderer (
     .out_data  (cpl_data)
   );
 
+  // slot flags, each clocked only in the cycles that can change it
+  logic busy_clock;
+  logic done_clock;
+  logic acked_clock;
+
+  tunny_clock_gate u_busy_gate (
+    .clk         (clk),
+    .enable      (rst || alloc || taken),
+    .test_enable (scan_en),
+    .gated_clock (busy_clock)
+  );
+
+  tunny_clock_gate u_done_gate (
+    .clk         (clk),
+    .enable      (rst || alloc || done_valid),
+    .test_enable (scan_en),
+    .gated_clock (done_clock)
+  );
+
+  tunny_clock_gate u_acked_gate (
+    .clk         (clk),
+    .enable      (rst || alloc || ack_taken),
+    .test_enable (scan_en),
+    .gated_clock (acked_clock)
+  );
+
+  always_ff @(posedge busy_clock) begin
+    busy <= rst ? '0 : (busy | alloc_select) & ~free_select;
+  end
+
+  always_ff @(posedge done_clock) begin
+    done <= rst ? '0 : (done | done_select) & ~alloc_select;
+  end
+
+  always_ff @(posedge acked_clock) begin
+    acked <= rst ? '0 : (acked | ack_select) & ~alloc_select;
+  end
+
   // A slot stays outstanding until its completion leaves the port. The handshake is registered first to keep cpl_ready off the slot logic.
   assign free_select = {{(SLOTS-1){1'b0}}, taken} << head;
   assign outstanding_next = outstanding + 7'(alloc) - 7'(taken);
@@ -212,9 +250,6 @@ module tunny_orderer (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      busy <= '0;
-      done <= '0;
-      acked <= '0;
       alloc_slot <= '0;
       alloc_ready <= 1'b0;
       head <= '0;
@@ -224,9 +259,6 @@ module tunny_orderer (
       read_pending <= 1'b0;
       in_flight <= '0;
     end else begin
-      busy <= (busy | alloc_select) & ~free_select;
-      done <= (done | done_select) & ~alloc_select;
-      acked <= (acked | ack_select) & ~alloc_select;
       if (alloc) begin
         alloc_slot <= alloc_slot + 6'd1;
       end

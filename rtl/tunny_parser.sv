@@ -67,7 +67,7 @@ module tunny_parser (
     end
   end
 
-  tunny_skid #(.WIDTH(129)) u_header_skid (
+  tunny_skid #(.WIDTH(129), .HOLD_EMPTY(1'b1)) u_header_skid (
     .clk       (clk),
     .rst       (rst),
     .scan_en   (scan_en),
@@ -215,7 +215,7 @@ module tunny_parser (
   assign in_tready = port_ready;
   assign port_last = in_tvalid && in_tready && in_tlast;
 
-  tunny_skid #(.WIDTH(75)) u_payload_skid (
+  tunny_skid #(.WIDTH(75), .HOLD_EMPTY(1'b1)) u_payload_skid (
     .clk       (clk),
     .rst       (rst),
     .scan_en   (scan_en),

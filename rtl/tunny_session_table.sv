@@ -178,8 +178,17 @@ module tunny_session_table (
     load_subkey <= load_h;
   end
 
-  // valid bits and key lengths
-  always_ff @(posedge clk) begin
+  // valid bits and key lengths, clocked only in reset and in the two load states that change them
+  logic status_clock;
+
+  tunny_clock_gate u_status_gate (
+    .clk         (clk),
+    .enable      (rst || state == LOAD_CLEAR || state == LOAD_CHECK),
+    .test_enable (scan_en),
+    .gated_clock (status_clock)
+  );
+
+  always_ff @(posedge status_clock) begin
     if (rst) begin
       session_valid <= '0;
     end else if (state == LOAD_CLEAR) begin
@@ -189,7 +198,7 @@ module tunny_session_table (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge status_clock) begin
     if (state == LOAD_CHECK && !abandon) begin
       session_key_len[load_session] <= load_key_len;
     end

@@ -1,6 +1,7 @@
 module tunny_skid #(
   parameter int WIDTH = 1,
-  parameter int RESET_BITS = 0
+  parameter int RESET_BITS = 0,
+  parameter bit HOLD_EMPTY = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -77,10 +78,15 @@ module tunny_skid #(
   if (HELD_BITS >= 16) begin : g_gated
     logic out_clock;
     logic spare_clock;
+    logic out_enable;
+
+    // with HOLD_EMPTY the output entry keeps its last word while empty instead of following in_data,
+    // which only suits a user that reads the data with out_valid alone
+    assign out_enable = HOLD_EMPTY ? out_load && (spare_valid || accept) : out_load;
 
     tunny_clock_gate u_out_gate (
       .clk         (clk),
-      .enable      (out_load),
+      .enable      (out_enable),
       .test_enable (scan_en),
       .gated_clock (out_clock)
     );

@@ -337,6 +337,16 @@ the request leaves that session valid with an unknown key.
 Stopping both clocks low while ``scan_mode`` changes avoids the pulse but
 not the scan data, so the resets are needed in either case.
 
+Every macro clock pin is behind a clock gate of the core domain, whose test
+enable is ``scan_en``. In shift each gate is open, and the memories are
+clocked with chip enables, addresses and data from the chains, so their
+contents are lost in a scan test, session keys among them. ``scan_mode``
+does not reach the memory gates, so its fall gives them no extra pulse. From
+the first ``clk`` edge of the core reset on, every memory gate is closed
+while the reset acts, and after it each gate follows its functional enable.
+The duties above therefore also cover the memories, and no further step is
+needed for them.
+
 Estimates
 ---------
 

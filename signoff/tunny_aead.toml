@@ -9,3 +9,13 @@ flow = "build/flow"
 synth = "$flow/synth/tunny_aead.v"
 def = "$flow/results/asap7/tunny_aead/base/6_final.def"
 gds = "$flow/results/asap7/tunny_aead/base/6_final.gds"
+
+# the low-power revision's targets on the workload at TT
+[[goal]]
+figure = "power_mw"
+max = 105
+
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 44.7

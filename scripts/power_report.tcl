@@ -50,7 +50,7 @@ foreach cell [get_cells *] {
   set clock_outputs 0
   foreach pin [get_pins -quiet -of_objects $cell] {
     set net [get_nets -quiet -of_objects $pin]
-    if { $net eq "" } {
+    if { $net eq "" || $net eq "NULL" } {
       continue
     }
     if { [get_property $pin direction] eq "output" } {

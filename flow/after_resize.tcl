@@ -57,3 +57,25 @@ while {[llength $frontier]} {
     set frontier $next
 }
 utl::info FLW 905 "scan enable nets split behind $split buffers"
+
+# reset ports
+# each port must reach its logic through a buffer, and the placement's port buffering left presetn without one
+foreach port {rst_n presetn} {
+    set net [[$block findBTerm $port] getNet]
+    set loads {}
+    set direct 0
+    foreach iterm [$net getITerms] {
+        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set master [[[$iterm getInst] getMaster] getName]
+        if {![string match BUF* $master]} {
+            set direct 1
+        }
+    }
+    if {!$direct} continue
+    set box [lindex [[$block findBTerm $port] getBPins] 0]
+    set bbox [$box getBBox]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $loads \
+        -location [list [expr {double([$bbox xMin]) / $dbu}] [expr {double([$bbox yMax]) / $dbu + 1.0}]] \
+        -buffer_name reset_input -net_name reset_input
+    utl::info FLW 906 "buffer on port $port"
+}

@@ -38,6 +38,15 @@ h2   \-          GDS         +13.3   0        0 miss  0         0    \-         
 h3   \-          GDS         +14.0   0        0 miss  0         0    \-         `Memory clock arrival`_
 x1   5ab1da7     ECO         +7.7    0        0 miss  0         0    \-         `Functional ECO: saturating counters`_
 x2   604ad58     ECO         +16.6   0        0 miss  0         0    \-         `Functional ECO: saturating counters`_
+t1   92623d3     GDS         +18.9   0        0 miss  0         0    \-         `Low-power revision`_
+tc0  357d9de     clock tree  \-      \-       \-      \-        \-   \-         `Low-power revision`_
+tc1  3c3bec1     clock tree  \-      \-       \-      \-        \-   \-         `Low-power revision`_
+tc2  3c3bec1     clock tree  \-      \-       \-      \-        \-   \-         `Low-power revision`_
+tc3  3c3bec1     clock tree  \-      \-       \-      \-        \-   \-         `Low-power revision`_
+tc4  \-          clock tree  \-      \-       \-      \-        \-   \-         `Low-power revision`_
+tc5  \-          clock tree  \-      \-       \-      \-        \-   \-         `Low-power revision`_
+lp1  dd0a15e     GDS         +22.1   0        0 miss  0         0    \-         `Low-power revision`_
+lp2  c596813     GDS         +27.6   0        0 miss  0         0    \-         `Low-power revision`_
 ===  ==========  ==========  ======  =======  ======  ========  ===  =========  =======================================
 
 Sign-off runs
@@ -135,6 +144,7 @@ qf1  x2      ``make             the RTL of commit 1f0e1c9, with release
 .. include:: mutants.rst
 .. include:: release.rst
 .. include:: functional_eco.rst
+.. include:: low_power.rst
 
 Run sf3 took 58 minutes with four jobs. DRC ended 53 minutes in, with 0
 violations, and the mutants last. Its survivors among the mutants are 0,

@@ -5,7 +5,7 @@ The revision keeps release 1.1's function and targets and gates the clock of
 every memory by its accesses, with a few register gates beside them (Tunny-AEAD
 design specification, sections Memory clock gating and Register clock
 gating). It is built afresh from the RTL with the flow of release 1.1 and
-the same outline. Its layout is lp2.
+the same outline. Its layout is lp3.
 
 Folding release 1.1's ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -104,17 +104,61 @@ Release 1.1's figures are run a3 on layout x2 and the revision's run a4 on
 lp2. Sign-off's own power reading (with its extraction) is in the table at
 the end.
 
-RESULTS_POWER_UNITS
+=========================  =====================  =====================
+unit                       release 1.1, x2 (a3)   revision, lp2 (a4)
+=========================  =====================  =====================
+``u_release``              49.77                  23.38
+``u_session``              44.97                  18.94
+``u_orderer``              28.03                  4.44
+``u_keystream.u_ring``     16.77                  17.44
+``u_ghash``                10.73                  10.77
+clock tree                 6.50                   4.49
+``u_parser``               2.68                   1.61
+``u_output``               1.14                   0.94
+``u_combiner``             1.12                   1.21
+other units                1.44                   1.57
+=========================  =====================  =====================
+
+=========================  =====================  =====================
+group                      release 1.1, x2 (a3)   revision, lp2 (a4)
+=========================  =====================  =====================
+clock                      6.67                   4.68
+sequential                 12.78                  9.20
+combinational              25.83                  26.14
+macros, Liberty            80.27                  7.17
+macros, fixed estimates    37.60                  37.60
+standard cells             45.28                  40.02
+total                      163.15                 84.79
+=========================  =====================  =====================
+
+Of the macros' Liberty power on x2, 78.0 mW was internal power of their
+clock pins. With the gates, each release bank is clocked in 15% of the
+cycles of the workload (0.59 mW a bank), the header register files in 1.5%
+and the session SRAMs and the completion file in under 0.2%. The 37.6 mW
+of fixed estimates (3.0, 2.0 and 1.2 mW a macro, from the locked limits)
+do not follow the activity, and are now 44% of the block's power.
 
 Flops behind a clock gate (``make gate-share``): 16,976 of 19,332 (87.8%) on
-x2, and 18,768 of 19,335 (97.1%) on lp1. The gates added to registers saved
+x2, and 18,768 of 19,335 (97.1%) on lp1, whose flops and gates lp2 keeps. The gates added to registers saved
 most in the session table (its valid bits and key lengths, 2.7 mW of
 sequential power on x2) and in the parser (its header skid).
 
 Power of the bench runs
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-RESULTS_RUNS
+``make activity ACTIVITY_RUN=RUN``, TT, flow's SPEF, in mW. Release 1.1's
+figures are run a3 on x2 and the revision's run a4 on lp2:
+
+==========  ========  ==========  ======  ========  ==========  ======
+run         x2 total  x2 / work-  lp2     lp2       lp2 cells   lp2 /
+                      load        total   macros                work-
+                                                                load
+==========  ========  ==========  ======  ========  ==========  ======
+workload    163.15    1.00        84.79   44.77     40.02       1.00
+throughput  173.54    1.06        98.53   47.31     51.22       1.16
+mix         155.47    0.95        76.79   44.06     32.72       0.91
+keyload     144.05    0.88        65.57   44.57     21.01       0.77
+==========  ========  ==========  ======  ========  ==========  ======
 
 With every memory clocked by its accesses, the run that moves most data
 draws most. Throughput stays within 1.25 times the workload, so the IR check
@@ -123,4 +167,64 @@ at 1.25 times the workload's load still covers every run of the bench.
 Sign-off
 ~~~~~~~~
 
-RESULTS_SIGNOFF
+Run so2 (``make signoff SIGNOFF_ARGS=--record`` on layout lp2, commit
+c596813) passed 27 checks and failed one: electrical, on ``presetn``, which
+met logic with no buffer between (``port_buffers``). The power goals passed
+(8 of 8 goals). The run wrote the record into ``runs/signoff.csv``. Layout
+lp3 (commit dcf9b9c) adds the reset ports' buffer, and run sl3
+(``signoff run --only slack,electrical`` on lp3) passed both checks. The
+revision's figures against release 1.1's, each from the sign-off run named:
+
+=================================  ====================  ====================
+figure                             release 1.1, x2       revision
+                                   (sx3)                 (so2 on lp2; sl3 on
+                                                         lp3 for slack)
+=================================  ====================  ====================
+setup at SS, func                  +17.1 ps              +27.6 ps; +26.8 ps
+setup at SS, shift                 +2172.4 ps            +2244.8 ps; +2187.9 ps
+hold at FF, func                   +13.8 ps              +10.8 ps; +10.2 ps
+hold at FF, shift                  +9.9 ps               +10.8 ps; +10.1 ps
+hold at SS, both modes             +28.9 ps              +30.3 ps; +24.7 ps
+power on the workload at TT        162.7 mW              84.0 mW
+macros                             118.0 mW              44.8 mW
+standard cells                     44.6 mW               39.3 mW
+leakage                            2.39 mW               2.46 mW
+workload energy                    2,314 nJ              1,196 nJ
+IR drop at 1.0 times, worst rail   12.8 mV (1.83%)       5.2 mV (0.74%)
+IR at 1.25 times, VDD and VSS      13.7 and 16.0 mV      6.5 and 5.5 mV
+clock latency at SS                283.8 ps              287.5 ps
+cells after synthesis              97,138                97,463
+placed cells                       117,442               124,031
+registers                          19,332                19,335
+standard-cell area                 17,004 um2            17,655 um2
+final utilization                  66.7%                 68.0%
+starting utilization               62.8%                 63.0%
+SLVT share                         14.0%                 14.5%
+DRC, LVS                           0, clean              0, clean
+lines and branches covered         99.86%, 99.61%        99.86%, 99.61%
+mutants caught, all and control    100%, 95%             100%, 95%
+=================================  ====================  ====================
+
+The IR maps at 1.25 times are ``doc/ir_vdd.png`` and ``doc/ir_vss.png``,
+from so2's voltages (``make ir-maps``). The worst VDD drop lies in the
+south-east corner at (246.3, 24.6) um, and the worst VSS drop at (167.1,
+126.4) um.
+
+The project's clock check on lp2, with the flow's SPEF in ``func``:
+
+==============  ===============  ===============
+sinks of clk    SS               FF
+==============  ===============  ===============
+18,891          250.2 to         146.4 to
+registers       328.7 ps         194.4 ps
+20 memory       267.3 to         154.3 to
+clock pins      320.9 ps         189.3 ps
+==============  ===============  ===============
+
+The latest macro pin arrives 59 ps under the 380 ps cap and within the
+registers' range, with the macro pins spread over 15.1 ps at SS, against 97.6
+ps on h3 (run q2). The closest hold path at FF is the release skid's write data into
+a release bank, +10.2 ps on lp3. In so2 the project's checks of shift-mode
+latency and scan shift did not run to the end, because the layout folder was
+rebuilt for lp3 while they ran, and they were not repeated on lp2. The
+release run repeats every own check on lp3.

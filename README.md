@@ -12,31 +12,76 @@ buffer and three register files for the completion orderer.
 
 ![routed layout](doc/layout.png)
 
-The picture (`make doc/layout.png`) is the routed layout h3 of release 1.0
-(commit 896db4e), without the supply mesh: the SRAM band along the north
-edge, the register files near the south-east corner, the logic and its wiring
-in the south band. The layout of release 1.1 differs from it in 317 added and
-249 removed cells inside an 86 x 128 um window around the counters
-(`runs/eco_map.png`).
+The picture (`make doc/layout.png`) is the routed layout lp3 of release 1.2
+(commit dcf9b9c's flow inputs), without the supply mesh: the SRAM band along
+the north edge, the register files near the south-east corner, the logic and
+its wiring in the south band.
 
-## Status
+## Release 1.2
 
-The signed-off release is 1.1, commit 66d7e1f (tag v1.1), layout x2. Main
-holds the low-power revision that is to become release 1.2: release 1.1's
-function, with every macro clock pin behind a clock gate that opens only
-when the memory is read or written (the design specification, section
-Memory clock gating). It is built fresh from RTL to GDS with the flow of
-release 1.1 and the same outline. The revision is open: none of the figures
-below belongs to it yet, and its goals (at most 105 mW on the workload at
-TT, and at most 44.7 mW in the standard cells) are not yet met.
+This is release 1.2 of the block: release 1.1's function at lower power.
+Every macro clock pin sits behind a clock gate in its memory's wrapper that
+opens only in the cycles in which the memory is read or written, the output
+stage reads its header window only after a change, and registers that hold
+their value in most cycles are clocked through gates of their own (the
+design specification, sections Memory clock gating and Register clock
+gating). It is built fresh from RTL to GDS with the flow of release 1.1, on
+the same outline. Its layout is lp3. Release 1.1's ECO is folded into the
+sources: the folded RTL is release 1.1's patched copy byte for byte, and
+equivalence proved it equal to x2's routed netlist (run qf1) before any
+power change.
 
-Release 1.1's ECO is folded into the sources of main: the saturating counters
-in `rtl/`, the bench in `tb/` and `design.json`, and its unit testbenches in
-`tests/unit/`. The folded RTL is the patched copy of release 1.1 byte for
-byte, and equivalence proved it equal to layout x2's routed netlist (run
-qf1). The ECO configuration and its patches have left main; the ECO stage,
-its scripts and its bad-input cases stay in `eco/` for an ECO of the
-revision.
+The figures come from sign-off run so2 (`make signoff SIGNOFF_ARGS=--record`
+on layout lp2, commit c596813), which passed every check but electrical,
+and from run sl3 (`signoff run --only slack,electrical` on lp3, commit
+dcf9b9c), which passed both. Layout lp3 differs from lp2 by a buffer on each
+reset port that lacked one. The release run of 1.2 is `make signoff
+SIGNOFF_ARGS=--release` on a clean clone of the release commit, with
+`signoff/pending` and `tb/pending` empty, and its record is
+`runs/release.rst`, section Release 1.2.
+
+| target | required | measured | run |
+|---|---|---|---|
+| power on the workload at TT | at most 105 mW | 84.0 mW (release 1.1: 162.7 mW) | so2 |
+| standard-cell power | at most 44.7 mW | 39.3 mW | so2 |
+| clock at SS | 690 ps | setup +26.8 ps at SS; hold +10.2 ps (func) and +10.1 ps (shift) at FF; both modes at SS, TT and FF | sl3 |
+| size | about 85,000 instances | 97,463 cells after synthesis, 124,031 placed | so2 |
+| SRAM macros | 17 | 17, each clock pin behind a gate (20 gates) | so2 |
+| outline | 1.4:1 at 63% starting utilization | core 259.31 x 185.22 um at 63.0%, die 261.47 x 187.38 um (48,994 um2), those of release 1.x | so2 |
+| final utilization | | 68.0% of the core | so2 |
+| layers | signals M1 to M7, power only on M8 and M9 | 0 signal nets on M8 or M9 | so2 |
+| insertion delay | at most 380 ps | 328.7 ps at SS to registers, 320.9 ps to the macro pins (the project's clock check) | so2 |
+| static IR at 1.25 times the load | 19 mV a rail | 6.5 mV VDD, 5.5 mV VSS | so2 |
+| SLVT share | at most 32% | 14.5% of 124,031 cells | so2 |
+| flops behind a clock gate | | 97.1% (release 1.1: 87.8%) | `make gate-share` |
+| scan | 16 chains, lengths within one flop | 16 chains of 1,208 to 1,209 flops | so2 |
+| throughput and tag latency | 990, 990, 660 beats a kilocycle, 12 cycles | 1000, 996, 666, 11 | so2 |
+| coverage and mutants | | 99.86% of lines, 99.61% of branches; 30 of 30 and 19 of 20 mutants (survivor 107, as in release 1.1) | so2 |
+| DRC and LVS | clean | 0 violations, LVS clean | so2 |
+
+The highest-power run of the bench is now throughput, at 1.16 times the
+workload's power on lp2 (run a4), so the IR check at 1.25 times the
+workload still covers every run. `runs/low_power.rst` holds the revision's
+record: the power by unit before and after, the runs' power, the memory
+clock arrival, the IR drop and the before-and-after table.
+
+### Open in release 1.2
+
+- The 37.6 mW of the macros' fixed power estimates (from the locked limits)
+  is 44% of the block's power and does not follow the accesses; the memory
+  views are typical only, so every figure on a macro is an estimate.
+- The memory gates' tree took about 4,400 more hold buffers on scan chain
+  links than release 1.1's RTL (runs tc4 and tc5); chains were not
+  restitched by clock branch.
+- The AES ring's round-key registers reload in most cycles with an
+  unchanged key (about 1.3 mW on release 1.1's workload); they were left
+  ungated, because the compare would lie in the ring's closest timing.
+- The flow's stages are remade by make from file dates, so a changed hook
+  script needs its stages removed by hand (`make clean`); a clean clone is
+  not affected.
+- Shift hold at FF stays within 0.2 to 0.3 ps of the routed repair's 10 ps
+  margin.
+- The ECO stage's scripts stay in `eco/` but no ECO of the revision has run.
 
 ## Rebuilding releases 1.0 and 1.1
 
@@ -217,6 +262,7 @@ scripts measure what the command doesn't (`make checks`):
 | slack, endpoints, macros, supplies, router violations and open nets against `signoff/pending` | `scripts/check_layout.tcl` | CI steps placed and routed |
 | the combiner's GHASH digit queue never holds more than three digits, and every queue's pointers stay inside its entries (unbounded proofs) | `formal/digit_queue.sby`, `formal/queue_bound.sby` | `make formal` |
 | the unit testbenches, the counters' own among them | `tests/unit/` | `make unit` |
+| flops behind a clock gate | `scripts/gate_share.py` | `make gate-share` |
 | an ECO's patch: cones of the changed registers, the removed gates and the goals | `eco/cones.py` | `make eco-cones`, `make check-eco-limits` |
 
 Each of them fails on its bad input in `make check-cases`, `make
@@ -238,7 +284,8 @@ versions and the step each runs.
 | `make eco` | for an ECO: the patched copy, its synthesis, the cones and the ECO stage on the routed database to GDS in the flow's `eco` results (`eco/`) |
 | `make final` | synthesis, floorplan, placement with setup repair, clock tree, shift-mode repair, routing, the repair on the routed database and GDS in `build/flow` |
 | `make handoff` | the hand-off views of the routed layout in `build/handoff`: GDS, LEF abstract, netlists with and without physical cells, SPEF and Liberty of SS, TT and FF, and a standalone SDC of each mode (`doc/integration.rst`) |
-| `make activity` | the power-virus workload on the routed netlist, its SAIF and the power at TT by group and unit in `build/activity` |
+| `make activity` | a bench run on the routed netlist (the workload, or `ACTIVITY_RUN=throughput`, `mix`, `keyload` and the others), its SAIF and the power at TT by group and unit in `build/activity/RUN` |
+| `make gate-share` | the share of flops behind a clock gate, by unit, in the synthesis and routed netlists |
 | `make paths` | the worst setup and hold paths of each mode at SS and FF, for `runs/signed_off_paths.rst` |
 | `make ring-map` | the picture of the AES ring's units on the placed layout |
 | `make checks` | the project's own checks on the last layout and sign-off run |
@@ -262,4 +309,5 @@ and is never committed.
 - `runs/index.rst`: the runs and their records
 - `runs/release.rst`: the release runs
 - `runs/functional_eco.rst`: the ECO of release 1.1
+- `runs/low_power.rst`: the low-power revision of release 1.2
 - `eco/`: the ECO stage and its scripts

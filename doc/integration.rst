@@ -3,12 +3,12 @@ Integration notes
 
 Tunny-AEAD is one flat hard block of the virtio-crypto tile, 261.47 x 187.38 um
 in ASAP7, on the tile clock at 1.45 GHz. The tile sees it only through the
-hand-off views below. This is release 1.1, whose views are built from the
-ECO's layout x2, layout h3 of release 1.0 with the saturating counters as an
-ECO. Figures are from run v4, which built them, and is described in the run
-records, section Hand-off views, unless another run is named. The ECO touches
-no port path and no clock net, and the figures of release 1.0 (run v3) that
-the run records compare with v4 differ by 0.1 ps at most.
+hand-off views below. This is release 1.2, whose views are built from its
+layout lp3 (``make handoff``, CI's hand-off step). The timing figures of the
+sections Clocks, Port timing and Timing models are those of run v4 on
+release 1.1's layout x2, described in the run records, section Hand-off
+views, and have not yet been read again on lp3. The power, IR drop and scan
+figures are those of release 1.2.
 
 Views
 -----
@@ -248,26 +248,30 @@ as well, so the tile routes no wire over the block.
 
 Static IR drop is held to 19 mV per rail (3% of 0.63 V) at 1.25 times the
 power of the power-virus workload, counted from the bumps. The drop in the
-package and the bumps themselves is outside that figure. The complete
-sign-off run sr1 on layout h3 read 10.9 mV on VDD and 12.8 mV on VSS at the
-workload's 162.7 mW, and the project's maps give 13.7 and 16.0 mV at 1.25
-times, worst at the orderer's header register files near the south-east
-corner.
+package and the bumps themselves is outside that figure. Release 1.2 draws
+84.0 mW on the workload at TT (sign-off run so2 on layout lp2), 44.8 mW of
+it in the 17 macros, of which 37.6 mW are fixed estimates, against 162.7 mW
+in release 1.1. Every macro is clocked only when it is accessed, so the
+block's power follows its traffic: the bench's throughput run draws 1.16
+times the workload's power, within the 1.25 times that the IR figure covers.
+Run so2 read 5.2 mV of drop at the workload's load, and the project's maps
+give 6.5 mV on VDD and 5.5 mV on VSS at 1.25 times, against 13.7 and 16.0 mV
+in release 1.1.
 
 Scan
 ----
 
 Full scan runs in 16 chains, chain k from ``scan_in[k]`` to ``scan_out[k]``,
-with 19,332 flops in all. The flops are ``SDFHx1``, whose output is
+with 19,335 flops in all. The flops are ``SDFHx1``, whose output is
 inverted, so a chain with an odd count of inversions returns the complement
-of what was shifted in. Lengths and inversion are those of layout h3, from the
-flow's chain report.
+of what was shifted in. Lengths and inversion are those of layout lp3, from
+the flow's chain report.
 
 =======  ======================================  =========  ========
 chains   ports                                   length     inverted
 =======  ======================================  =========  ========
-0 to 3   ``scan_in[3:0]``, ``scan_out[3:0]``     1,209      yes
-4 to 15  ``scan_in[15:4]``, ``scan_out[15:4]``   1,208      no
+0 to 6   ``scan_in[6:0]``, ``scan_out[6:0]``     1,209      yes
+7 to 15  ``scan_in[15:7]``, ``scan_out[15:7]``   1,208      no
 =======  ======================================  =========  ========
 
 For shift, ``scan_mode`` and ``scan_en`` are held high and ``clk`` runs at

@@ -586,10 +586,12 @@ enable tree's slews with the shift constraints loaded.
 Synthesis warnings
 ------------------
 
-Synthesis of the frozen RTL (commit 896db4e's), which gave the netlist of
-layout h3 and is the same in run sr3, prints 21
-warnings on the design, at 14 source lines, in the four groups of the table. Each report
-names the file and line of the register or instance that it concerns.
+Synthesis of release 1.2's RTL, which gives the netlist of layout lp3,
+prints 22 warnings on the design, at 14 source lines and one module, in the five groups of
+the table, and one on its own script (a filter on registers, SDC-002). Each
+report names the file and line of the register or instance that it
+concerns. The memory clock gates add no SV-265 report, because
+``scan_mode`` does not reach their clock.
 
 ==================  ==========================  =======  ==================================================
 group               reported at                 reports  cause and why it is safe
@@ -603,10 +605,13 @@ APB synchronizers   ``tunny_sync.sv`` lines 6   2        the same, for both stag
                     and 9                                on the APB clock (acknowledgment, counter copies,
                                                          APB reset)
 APB clock gates     ``tunny_clock_gate.sv``     1        the same, for the read gate and the eight key
-                    line 8                               gates of ``tunny_apb``
+                    line 19                              gates of ``tunny_apb``
 queue read          ``tunny_queue.sv`` line 31  1        the ten-entry keystream queue has 4-bit pointers,
                                                          and a read at 10 to 15 is undefined. From reset
                                                          neither pointer leaves 0 to 9 (``make formal``)
+memory gates        ``tunny_aead``              1        the 20 ICGx5 cells of the memory wrappers are
+                    (OUT-012)                            instantiated on purpose, though the platform bars
+                                                         ICG cells from synthesis' own choice
 ==================  ==========================  =======  ==================================================
 
 The first three groups have one cause. The AO22 of ``tunny_clock_mux`` takes

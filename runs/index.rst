@@ -47,6 +47,7 @@ tc4  \-          clock tree  \-      \-       \-      \-        \-   \-         
 tc5  \-          clock tree  \-      \-       \-      \-        \-   \-         `Low-power revision`_
 lp1  dd0a15e     GDS         +22.1   0        0 miss  0         0    \-         `Low-power revision`_
 lp2  c596813     GDS         +27.6   0        0 miss  0         0    \-         `Low-power revision`_
+lp3  dcf9b9c     GDS         +26.7   0        0 miss  0         0    \-         `Low-power revision`_
 ===  ==========  ==========  ======  =======  ======  ========  ===  =========  =======================================
 
 Sign-off runs
@@ -100,6 +101,12 @@ sr3   66d7e1f   h3, x2  all of both, by make   SIGNOFF PASS with the release bar
                         signoff on a clean     configurations: 29 and 30 passed, the records
                         clone, with --release  compared; every own check passed on both
                                                layouts; 135 minutes (`Release 1.1`_)
+so1   68025dd   lp1     all, by make signoff   ended after lvs: the run was stopped by the system
+                        with --record          when memory ran out beside other jobs
+so2   c596813   lp2     all, by make signoff   27 passed; electrical failed (``presetn`` with no
+                        with --record          buffer); goals passed; record written
+sl3   dcf9b9c   lp3     slack, electrical      both passed: setup +26.8 ps, hold +10.1 ps (shift
+                                               at FF)
 mf1   45dff32   \-      lock, design, bench,   all passed: mutants 30 of 30 and 18 of 20,
                         mutants, coverage      survivors 90 and 107
 mf2   4617c4e   \-      lock, design, bench,   all passed: mutants 30 of 30 and 19 of 20,
@@ -122,6 +129,8 @@ v3   h3      ``make handoff``   `Hand-off views`_, the SPEF of sign-off's
                                 extraction
 v4   x2      ``make             `Hand-off views`_, the views of release 1.1
              handoff-eco``
+a3   x2      ``make activity``  `Low-power revision`_, release 1.1's four runs
+a4   lp2     ``make activity``  `Low-power revision`_, the revision's four runs
 qf1  x2      ``make             the RTL of commit 1f0e1c9, with release
              equivalence``      1.1's ECO folded in, against x2's routed
                                 netlist: EQUIVALENT in 40 s, 17 macros

@@ -4,11 +4,8 @@ Integration notes
 Tunny-AEAD is one flat hard block of the virtio-crypto tile, 261.47 x 187.38 um
 in ASAP7, on the tile clock at 1.45 GHz. The tile sees it only through the
 hand-off views below. This is release 1.2, whose views are built from its
-layout lp3 (``make handoff``, CI's hand-off step). The timing figures of the
-sections Clocks, Port timing and Timing models are those of run v4 on
-release 1.1's layout x2, described in the run records, section Hand-off
-views, and have not yet been read again on lp3. The power, IR drop and scan
-figures are those of release 1.2.
+layout lp3 (``make handoff``, CI's hand-off step). Figures are from run v5,
+which built them on lp3, unless another run is named.
 
 Views
 -----
@@ -72,28 +69,29 @@ clock pins and at the clock pins of the 17 SRAMs (the register files have
 two each), measured from the ``clk`` port with the hand-off parasitics and
 the 5% derate (earliest with the early derate, latest with the late one).
 The mean is the mean arrival at the registers that the port budgets count
-from. Figures are from run v4 on layout x2.
+from. Figures are from run v5 on layout lp3.
 
 ======  ===================  ===========  ===========  ===========
 corner  sinks                earliest     latest       mean
 ======  ===================  ===========  ===========  ===========
-SS      18,888 registers     246.7 ps     322.2 ps     283.8 ps
-SS      20 SRAM clock pins   201.0 ps     329.2 ps
-TT      18,888 registers     181.4 ps     236.6 ps     206.9 ps
-TT      20 SRAM clock pins   145.5 ps     246.6 ps
-FF      18,888 registers     140.2 ps     189.0 ps     163.3 ps
-FF      20 SRAM clock pins   114.5 ps     200.5 ps
+SS      18,891 registers     268.8 ps     342.0 ps     304.1 ps
+SS      20 SRAM clock pins   283.7 ps     342.0 ps
+TT      18,891 registers     198.1 ps     252.0 ps     223.1 ps
+TT      20 SRAM clock pins   210.7 ps     252.3 ps
+FF      18,891 registers     155.7 ps     202.4 ps     177.0 ps
+FF      20 SRAM clock pins   167.9 ps     203.2 ps
 ======  ===================  ===========  ===========  ===========
 
-Every SRAM clock pin is driven by a BUFx12 of its own beside the nearest
-leaf buffer of the register tree. The latest SRAM clock pin arrives 7.0 ps
-after the latest register and 50.8 ps under the limit at SS. In shift the
-444 APB registers join the ``clk`` tree, and the earliest and latest
-arrivals are the same as in func. ``pclk`` reaches the 444 APB registers
-between 219.1 and 276.1 ps at SS, 162.6 and 203.2 ps at TT, and 130.3 and
-162.1 ps at FF. The arrivals come from ``make handoff-latency``, which runs
-``scripts/clock_latency.tcl`` at each corner and mode, and the means from
-the header of the hand-off SDC of func.
+Every SRAM clock pin is driven by the clock gate of its memory's wrapper,
+placed beside the pin, through a root buffer that the tree builder puts
+after the gate. The gate opens only in the cycles in which the memory is
+read or written. The latest SRAM clock pin arrives with the latest register
+and 38.0 ps under the limit at SS. In shift the 444 APB registers join the
+``clk`` tree, and the latest register arrives at 344.7 ps at SS. ``pclk``
+reaches the 444 APB registers between 210.4 and 267.4 ps at SS, 158.0 and
+199.7 ps at TT, and 127.6 and 160.8 ps at FF. The arrivals come from ``make
+handoff-latency``, which runs ``scripts/clock_latency.tcl`` at each corner
+and mode, and the means from the header of the hand-off SDC of func.
 
 Port timing
 -----------
@@ -104,27 +102,27 @@ Input and output delays count from the mean clock arrival at the block's
 registers, so the tile closes its side of each port against that arrival and
 not against the ``clk`` pin. The hand-off SDC names, for each clock, the
 register clock pin that lies nearest the mean at SS, TT and FF together, and
-every delay refers to it (``-reference_pin``). In run v4 that pin lies within
-0.2 ps of the mean at every corner in func, and within 1.0 ps in shift.
+every delay refers to it (``-reference_pin``). In run v5 that pin lies within
+0.9 ps of the mean at every corner in func.
 
 The table gives each interface's budget outside the block, the time left
 inside (the period less the budget and the 21 ps setup uncertainty), the worst
 setup slack at SS and the part of the inside time that the block uses, and the
 worst hold slack at FF, for inputs and outputs. The inputs' minimum delay is
 0 ps, so the tile must hold each input until the mean clock arrival. The
-figures come from ``make handoff-budgets`` in run v4 on layout x2, with the
+figures come from ``make handoff-budgets`` in run v5 on layout lp3, with the
 hand-off SDC of func.
 
 ================  =====  ========  ========  ===================  ===================  ==================
 interface         edge   budget    inside    setup slack in, out  used inside in, out  hold slack in, out
 ================  =====  ========  ========  ===================  ===================  ==================
-headers           west   280 ps    389 ps    43.8, 95.0           345.2, 294.0         16.7, 92.6
-payload           west   280 ps    389 ps    61.2, 91.6           327.8, 297.4         32.7, 91.8
-output stream     east   280 ps    389 ps    59.4, 160.4          329.6, 228.6         29.3, 33.2
-completions       east   345 ps    324 ps    39.1, 72.7           284.9, 251.3         23.9, 36.4
-acknowledgments   east   280 ps    389 ps    177.7, 195.5         211.3, 193.5         21.6, 36.7
-APB               south  2 ns      1,979 ps  1,213.2, 1,598.2     765.8, 380.8         25.6, 59.9
-scan, in func     south  280 ps    389 ps    146.9, 83.9          242.1, 305.1         22.3, 28.3
+headers           west   280 ps    389 ps    57.4, 147.4          331.6, 241.6         16.4, 89.2
+payload           west   280 ps    389 ps    57.6, 86.2           331.4, 302.8         26.3, 120.5
+output stream     east   280 ps    389 ps    64.2, 184.1          324.8, 204.9         24.5, 30.4
+completions       east   345 ps    324 ps    35.2, 94.9           288.8, 229.1         22.1, 48.8
+acknowledgments   east   280 ps    389 ps    159.3, 205.7         229.7, 183.3         20.1, 43.2
+APB               south  2 ns      1,979 ps  1,244.9, 1,586.5     734.1, 392.5         28.9, 39.8
+scan, in func     south  280 ps    389 ps    145.9, 77.9          243.1, 311.1         13.1, 26.3
 ================  =====  ========  ========  ===================  ===================  ==================
 
 The APB budget is 2 ns of the 4 ns ``pclk`` period. In shift every scan port
@@ -150,8 +148,8 @@ The setup and hold arcs carry the block's derates and equal flat timing of
 the routed block to 0.1 ps. The clock-to-output arcs carry no derate, so the
 tile must put its 5% cell derate on the block's instance as on its own cells
 (``set_timing_derate -cell_delay``, not ``-cell_check``). They then come
-within 0.7 ps of flat timing. Without it the late arcs are up to 26.1 ps
-short and the early ones up to 23.8 ps long at SS, which hides setup and
+within 0.6 ps of flat timing. Without it the late arcs are up to 27.1 ps
+short and the early ones up to 25.7 ps long at SS, which hides setup and
 hold misses at the tile. The block must be timed with propagated clocks,
 because its clock pins carry the insertion delay as clock-tree arcs, which
 an ideal clock skips. The models hold no clock uncertainty and cover func only. Shift
@@ -357,7 +355,9 @@ Estimates
 The SRAM views are typical only, so every path that starts or ends at an
 SRAM is timed at SS and FF with the typical view and twice the derate of the
 cells, and is an estimate. In func no port path starts or ends at an SRAM
-(a timing query on the hand-off views of run v2 at SS found none, and the ECO changes no port path), so the
+(a timing query on the hand-off views of release 1.0, run v2, at SS found
+none, and it was not repeated on lp3, where a port path may also end at a
+memory gate's enable), so the
 port figures and the timing models rest on the cell views alone. In shift
 ``rst_n`` reaches the read enables of the two header SRAMs through the
 synchronizer's bypass, and that path is an estimate. The insertion delay to

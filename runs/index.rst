@@ -163,7 +163,24 @@ and 765 of 768 branches.
 Continuous integration
 ----------------------
 
-With the ECO, CI has thirteen steps: the bench step runs the release
+With one configuration again, CI has eleven steps: bench (the bench with
+mutants and coverage), unit, placement, early sign-off, floorplan, cases,
+placed checks, the flow to GDS, routed checks with the ECO stage's bad-input
+cases, equivalence and the hand-off views. ``.ci/run`` with an empty ``HOME``
+at eight threads passed all eleven on a fresh clone of commit e8ca727, the
+release candidate of 1.2, in 36.7 minutes, 6.7 minutes over the 30-minute
+aim, beside the release run sr4 on the same machine: bench 562 s, unit 26 s,
+placement 94 s, early sign-off 244 s, floorplan 15 s, cases 54 s, placed
+checks 3 s, the flow to GDS 391 s, routed checks 9 s, equivalence 35 s and
+the hand-off views 769 s. The ECO's steps are gone (about 6 minutes of 1.1's
+CI), but the routed repair now extracts the layout with sign-off's
+extraction before the repair and after each round, which took the flow to
+GDS from 174 s to 391 s, and the hand-off views remain the longest step
+(12.8 minutes). The time of CI alone, without a sign-off run beside it, was
+not measured. No step was cut, since each is one that the requirements
+name.
+
+With the ECO, CI had thirteen steps: the bench step runs the release
 configuration's bench and the ECO configuration's bench with mutants and
 coverage, and the ECO stage (with its limits check, bad-input cases and unit
 testbenches), its routed check and its equivalence follow the routed repair.

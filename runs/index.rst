@@ -129,6 +129,8 @@ v3   h3      ``make handoff``   `Hand-off views`_, the SPEF of sign-off's
                                 extraction
 v4   x2      ``make             `Hand-off views`_, the views of release 1.1
              handoff-eco``
+v5   lp3     ``make handoff``   `Low-power revision`_, the views of release
+                                1.2 with their latency, budgets and arcs
 a3   x2      ``make activity``  `Low-power revision`_, release 1.1's four runs
 a4   lp2     ``make activity``  `Low-power revision`_, the revision's four runs
 qf1  x2      ``make             the RTL of commit 1f0e1c9, with release

@@ -228,3 +228,16 @@ a release bank, +10.2 ps on lp3. In so2 the project's checks of shift-mode
 latency and scan shift did not run to the end, because the layout folder was
 rebuilt for lp3 while they ran, and they were not repeated on lp2. The
 release run repeats every own check on lp3.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+Run v5 (``make handoff handoff-latency handoff-budgets handoff-arcs`` on lp3)
+built the views of release 1.2 and read them as run v4 read release 1.1's.
+With the hand-off parasitics, which are sign-off's extraction, and the 5%
+derate, the registers' clock arrives at 268.8 to 342.0 ps at SS and the 20
+macro pins at 283.7 to 342.0 ps, 38.0 ps under the cap. The project's clock
+check on the flow's SPEF read lp2 about 13 ps earlier (328.7 ps at the
+latest register). The model's setup and hold arcs equal flat timing to
+0.1 ps, and its clock-to-output arcs, with the tile's 5% cell derate on the
+instance, come within 0.6 ps. The integration notes give the tables.

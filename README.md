@@ -50,7 +50,7 @@ SIGNOFF_ARGS=--release` on a clean clone of the release commit, with
 | outline | 1.4:1 at 63% starting utilization | core 259.31 x 185.22 um at 63.0%, die 261.47 x 187.38 um (48,994 um2), those of release 1.x | so2 |
 | final utilization | | 68.0% of the core | so2 |
 | layers | signals M1 to M7, power only on M8 and M9 | 0 signal nets on M8 or M9 | so2 |
-| insertion delay | at most 380 ps | 328.7 ps at SS to registers, 320.9 ps to the macro pins (the project's clock check) | so2 |
+| insertion delay | at most 380 ps | 342.0 ps at SS to registers and to the macro pins, with sign-off's extraction and the 5% derate (run v5 on lp3); 328.7 and 320.9 ps by the project's check on the flow's SPEF (so2) | v5, so2 |
 | static IR at 1.25 times the load | 19 mV a rail | 6.5 mV VDD, 5.5 mV VSS | so2 |
 | SLVT share | at most 32% | 14.5% of 124,031 cells | so2 |
 | flops behind a clock gate | | 97.1% (release 1.1: 87.8%) | `make gate-share` |

@@ -205,6 +205,11 @@ lines and branches covered         99.86%, 99.61%        99.86%, 99.61%
 mutants caught, all and control    100%, 95%             100%, 95%
 =================================  ====================  ====================
 
+The release run sr4 on lp3 (``runs/release.rst``, section Release 1.2) read
+82.8 mW on the workload, 38.0 mW in the standard cells, 9.7% SLVT and 67.6%
+final utilization, with the slack of sl3; its record check failed because
+the record above is lp2's.
+
 The IR maps at 1.25 times are ``doc/ir_vdd.png`` and ``doc/ir_vss.png``,
 from so2's voltages (``make ir-maps``). The worst VDD drop lies in the
 south-east corner at (246.3, 24.6) um, and the worst VSS drop at (167.1,

@@ -166,3 +166,67 @@ shorts, as in release 1.0. CI passed 13 of 13 steps on a clean clone of the
 release commit with an empty ``HOME``, in 36.9 minutes beside this run
 (``runs/index.rst``, section Continuous integration).
 
+
+Release 1.2
+-----------
+
+Run sr4 is ``make signoff SIGNOFF_ARGS=--release`` on a clean clone of
+commit e8ca727, the release candidate of 1.2, with ``signoff/pending`` and
+``tb/pending`` empty. It rebuilt the flow from an empty build folder to GDS,
+giving a DEF byte for byte equal to that of layout lp3 (md5 dd62356e), ran
+the complete sign-off with the release bars, the own checks and the unit
+testbenches, in 75.6 minutes beside a CI run. Its verdict line::
+
+    SIGNOFF FAIL tunny_aead (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record compared lp3's figures with ``runs/signoff.csv`` as run so2 wrote
+them on lp2, and one of its 20 items failed::
+
+    fail cell_power_mw: 38.048, recorded as 39.261 (within 0.785)
+
+Layout lp3 has 786 fewer placed cells than lp2 (fewer hold buffers after the
+tree), and its standard cells draw 3.1% less, over the record's 2%. Every
+other check passed with the release bars, the power goals among them, and
+every own check passed on lp3. Release 1.2 is therefore not signed off by
+this run. Run sp4 (``signoff run --only power --record`` on lp3) renewed the
+power figures of the record, and a release run on the commit that holds
+them has not been made.
+
+=============  =====  =======  =============  =====  =======
+check          items  seconds  check          items  seconds
+=============  =====  =======  =============  =====  =======
+lock           3      0        routing        6      2,440
+design         14     102      power          4      2,081
+bench          16     1,632    ir             2      2,352
+coverage       3      1,591    drc            3      3,401
+mutants        2      3,527    lvs            7      476
+gatesim        24     2,606    corners        11     983
+size           2      60       parasitics     3      978
+equiv          6      820      slack          36     982
+rtl            7      1,865    clocks         13     2,010
+structure      7      84       electrical     13     978
+crossings      6      224      sdc            21     2,011
+placement      4      64       constrained    19     2,010
+macros         15     2,322    exceptions     3      2,009
+grid           7      106      goals          8      0
+record         20     0
+=============  =====  =======  =============  =====  =======
+
+Its figures: setup +26.8 ps at SS (func), hold +10.2 ps (func) and +10.1 ps
+(shift) at FF, 82.8 mW on the workload at TT with 44.8 mW in the macros and
+38.0 mW in the standard cells, 1,178 nJ for the workload, static drop 5.1 mV
+(0.73%), 123,245 placed cells, 0 DRC violations, LVS clean, 99.86% of lines
+and 99.61% of branches covered, 30 of 30 and 19 of 20 mutants caught. The own
+checks' lines::
+
+    check_floorplan: pass
+    starting utilization 63.0% (30278 of 48029 um2), target 63%
+    final utilization 67.6% (32487 of 48029 um2)
+    slvt share 9.7% of 123245 standard cells (SL 11920, L 48955, R 62370), limit 32%, pass
+    SS     func   clk    registers    18891     265.8     340.3      34.3  380
+    SS     func   clk    srams           20     280.6     339.6      20.6  380
+    scan_tb: 19881 bits checked, 0 errors
+    xcheck_tb: 200 cycles watched after reset, 0 unknown samples
+    ir VDD: worst drop 6.4 mV at 1.25x (210.0, 100.2 um), limit 19 mV, pass
+    ir VSS: worst drop 4.7 mV at 1.25x (195.0, 110.2 um), limit 19 mV, pass
+    unit: 22 runs in 22.5 s

@@ -13,13 +13,13 @@ buffer and three register files for the completion orderer.
 ![routed layout](doc/layout.png)
 
 The picture (`make doc/layout.png`) is the routed layout lp3 of release 1.2
-(commit dcf9b9c's flow inputs), without the supply mesh: the SRAM band along
+(the flow inputs of commit dcf9b9c), without the supply mesh: the SRAM band along
 the north edge, the register files near the south-east corner, the logic and
 its wiring in the south band.
 
 ## Release 1.2
 
-This is release 1.2 of the block: release 1.1's function at lower power.
+Main holds release 1.2 of the block: release 1.1's function at lower power.
 Every macro clock pin sits behind a clock gate in its memory's wrapper that
 opens only in the cycles in which the memory is read or written, the output
 stage reads its header window only after a change, and registers that hold
@@ -31,33 +31,35 @@ sources: the folded RTL is release 1.1's patched copy byte for byte, and
 equivalence proved it equal to x2's routed netlist (run qf1) before any
 power change.
 
-The figures come from sign-off run so2 (`make signoff SIGNOFF_ARGS=--record`
-on layout lp2, commit c596813), which passed every check but electrical,
-and from run sl3 (`signoff run --only slack,electrical` on lp3, commit
-dcf9b9c), which passed both. Layout lp3 differs from lp2 by a buffer on each
-reset port that lacked one. The release run of 1.2 is `make signoff
-SIGNOFF_ARGS=--release` on a clean clone of the release commit, with
-`signoff/pending` and `tb/pending` empty, and its record is
-`runs/release.rst`, section Release 1.2.
+Release 1.2 is not yet signed off. Its release run sr4 (`make signoff
+SIGNOFF_ARGS=--release` on a clean clone of commit e8ca727, with
+`signoff/pending` and `tb/pending` empty) rebuilt lp3 byte for byte and
+passed 28 checks with the release bars, the power goals among them, and
+every own check, but failed the record: the standard cells' power of lp3,
+38.0 mW, lies 3.1% under the 39.3 mW that run so2 had recorded on layout lp2
+(`runs/release.rst`, section Release 1.2). Run sp4 renewed the record's
+power figures on lp3; a release run on the commit that holds them has not
+been made. The signed-off release is still 1.1 (commit 66d7e1f). The figures
+below come from sr4 on lp3 unless another run is named.
 
 | target | required | measured | run |
 |---|---|---|---|
-| power on the workload at TT | at most 105 mW | 84.0 mW (release 1.1: 162.7 mW) | so2 |
-| standard-cell power | at most 44.7 mW | 39.3 mW | so2 |
-| clock at SS | 690 ps | setup +26.8 ps at SS; hold +10.2 ps (func) and +10.1 ps (shift) at FF; both modes at SS, TT and FF | sl3 |
-| size | about 85,000 instances | 97,463 cells after synthesis, 124,031 placed | so2 |
-| SRAM macros | 17 | 17, each clock pin behind a gate (20 gates) | so2 |
-| outline | 1.4:1 at 63% starting utilization | core 259.31 x 185.22 um at 63.0%, die 261.47 x 187.38 um (48,994 um2), those of release 1.x | so2 |
-| final utilization | | 68.0% of the core | so2 |
-| layers | signals M1 to M7, power only on M8 and M9 | 0 signal nets on M8 or M9 | so2 |
-| insertion delay | at most 380 ps | 342.0 ps at SS to registers and to the macro pins, with sign-off's extraction and the 5% derate (run v5 on lp3); 328.7 and 320.9 ps by the project's check on the flow's SPEF (so2) | v5, so2 |
-| static IR at 1.25 times the load | 19 mV a rail | 6.5 mV VDD, 5.5 mV VSS | so2 |
-| SLVT share | at most 32% | 14.5% of 124,031 cells | so2 |
+| power on the workload at TT | at most 105 mW | 82.8 mW (release 1.1: 162.7 mW) | sr4 |
+| standard-cell power | at most 44.7 mW | 38.0 mW | sr4 |
+| clock at SS | 690 ps | setup +26.8 ps at SS; hold +10.2 ps (func) and +10.1 ps (shift) at FF; both modes at SS, TT and FF | sr4 |
+| size | about 85,000 instances | 97,463 cells after synthesis, 123,245 placed | sr4 |
+| SRAM macros | 17 | 17, each clock pin behind a gate (20 gates) | sr4 |
+| outline | 1.4:1 at 63% starting utilization | core 259.31 x 185.22 um at 63.0%, die 261.47 x 187.38 um (48,994 um2), those of release 1.x | sr4 |
+| final utilization | | 67.6% of the core | sr4 |
+| layers | signals M1 to M7, power only on M8 and M9 | 0 signal nets on M8 or M9 | sr4 |
+| insertion delay | at most 380 ps | 340.3 ps at SS to registers, 339.6 ps to the macro pins (the project's clock check); 342.0 ps with sign-off's extraction (v5) | sr4, v5 |
+| static IR at 1.25 times the load | 19 mV a rail | 6.4 mV VDD, 4.7 mV VSS | sr4 |
+| SLVT share | at most 32% | 9.7% of 123,245 cells | sr4 |
 | flops behind a clock gate | | 97.1% (release 1.1: 87.8%) | `make gate-share` |
-| scan | 16 chains, lengths within one flop | 16 chains of 1,208 to 1,209 flops | so2 |
-| throughput and tag latency | 990, 990, 660 beats a kilocycle, 12 cycles | 1000, 996, 666, 11 | so2 |
-| coverage and mutants | | 99.86% of lines, 99.61% of branches; 30 of 30 and 19 of 20 mutants (survivor 107, as in release 1.1) | so2 |
-| DRC and LVS | clean | 0 violations, LVS clean | so2 |
+| scan | 16 chains, lengths within one flop | 16 chains of 1,208 to 1,209 flops, 19,881 bits shifted with 0 errors | sr4 |
+| throughput and tag latency | 990, 990, 660 beats a kilocycle, 12 cycles | 1000, 996, 666, 11 | sr4 |
+| coverage and mutants | | 99.86% of lines, 99.61% of branches; 30 of 30 and 19 of 20 mutants (survivor 107, as in release 1.1) | sr4 |
+| DRC and LVS | clean | 0 violations, LVS clean | sr4 |
 
 The highest-power run of the bench is now throughput, at 1.16 times the
 workload's power on lp2 (run a4), so the IR check at 1.25 times the
@@ -67,6 +69,8 @@ clock arrival, the IR drop and the before-and-after table.
 
 ### Open in release 1.2
 
+- Sign-off with the release bars: sr4 failed only the record (above); the
+  release run on the renewed record remains.
 - The 37.6 mW of the macros' fixed power estimates (from the locked limits)
   is 44% of the block's power and does not follow the accesses; the memory
   views are typical only, so every figure on a macro is an estimate.

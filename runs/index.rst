@@ -110,7 +110,8 @@ sl3   dcf9b9c   lp3     slack, electrical      both passed: setup +26.8 ps, hold
 sr4   e8ca727   lp3     all, by make signoff   28 passed with the release bars, record failed
                         on a clean clone,      (cell power 3.1% under lp2's record); every own
                         with --release         check passed; 75.6 minutes (`Release 1.2`_)
-sp4   \-        lp3     power, with --record   the record's power figures renewed on lp3
+sp4   94255e1   lp3     power and goals, with  the record's power figures renewed on lp3; the
+                        --record               bench goals had no figure in this partial run
 mf1   45dff32   \-      lock, design, bench,   all passed: mutants 30 of 30 and 18 of 20,
                         mutants, coverage      survivors 90 and 107
 mf2   4617c4e   \-      lock, design, bench,   all passed: mutants 30 of 30 and 19 of 20,

@@ -188,9 +188,12 @@ Layout lp3 has 786 fewer placed cells than lp2 (fewer hold buffers after the
 tree), and its standard cells draw 3.1% less, over the record's 2%. Every
 other check passed with the release bars, the power goals among them, and
 every own check passed on lp3. Release 1.2 is therefore not signed off by
-this run. Run sp4 (``signoff run --only power --record`` on lp3) renewed the
-power figures of the record, and a release run on the commit that holds
-them has not been made.
+this run. Run sp4 (``signoff run --only power,goals --record`` on lp3) renewed the
+record's two power figures, 82.8 and 38.0 mW, and a release run on the
+commit that holds them has not been made. The record's other figures are
+so2's, each within 2% of lp3's in sr4. In sp4 the goals on the bench's
+throughputs, latency and die area had no figure, because that partial run
+measured only power.
 
 =============  =====  =======  =============  =====  =======
 check          items  seconds  check          items  seconds

@@ -38,7 +38,7 @@ passed 28 checks with the release bars, the power goals among them, and
 every own check, but failed the record: the standard cells' power of lp3,
 38.0 mW, lies 3.1% under the 39.3 mW that run so2 had recorded on layout lp2
 (`runs/release.rst`, section Release 1.2). Run sp4 renewed the record's
-power figures on lp3; a release run on the commit that holds them has not
+power figures on lp3 (82.8 and 38.0 mW); a release run on the commit that holds them has not
 been made. The signed-off release is still 1.1 (commit 66d7e1f). The figures
 below come from sr4 on lp3 unless another run is named.
 

@@ -42,6 +42,12 @@ power figures on lp3 (82.8 and 38.0 mW); a release run on the commit that holds 
 been made. The signed-off release is still 1.1 (commit 66d7e1f). The figures
 below come from sr4 on lp3 unless another run is named.
 
+CI passed 11 of 11 steps on a clean clone of e8ca727 with an empty `HOME`,
+in 36.7 minutes beside the release run, 6.7 minutes over its 30-minute aim
+(`runs/index.rst`, section Continuous integration). The commits after
+e8ca727 change documents, run records, pictures and `runs/signoff.csv`
+only, and CI was not run on them.
+
 | target | required | measured | run |
 |---|---|---|---|
 | power on the workload at TT | at most 105 mW | 82.8 mW (release 1.1: 162.7 mW) | sr4 |

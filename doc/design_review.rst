@@ -260,7 +260,7 @@ release 1.1. The faults concern the section itself.
    * - L3
      - low
      - The header read rule left open the count, the event cycle, the value during reset and where ``alloc`` comes from.
-     - A three-bit count is loaded with 7 by reset, a header write or a move, ``hrec_ren`` is low during reset, and the header write is a channel of Internal interfaces. The output stage's unit testbench drives the header write; with it held low the testbench fails with 10 errors.
+     - A three-bit count is loaded with 7 by reset, a header write or a move, ``hrec_ren`` is low during reset, and the header write is a channel of Internal interfaces. The output stage's unit testbench drives the header write; run on commit 3c3bec1's RTL before it did, with the header write unconnected, it failed with 10 errors at both seeds.
    * - L4
      - low
      - A key load abandoned after its settle time still writes its row (an APB reset while the key is sent for its subkey), which the section denied.

@@ -247,14 +247,14 @@ as well, so the tile routes no wire over the block.
 Static IR drop is held to 19 mV per rail (3% of 0.63 V) at 1.25 times the
 power of the power-virus workload, counted from the bumps. The drop in the
 package and the bumps themselves is outside that figure. Release 1.2 draws
-84.0 mW on the workload at TT (sign-off run so2 on layout lp2), 44.8 mW of
+82.8 mW on the workload at TT (release run sr4 on layout lp3), 44.8 mW of
 it in the 17 macros, of which 37.6 mW are fixed estimates, against 162.7 mW
 in release 1.1. Every macro is clocked only when it is accessed, so the
 block's power follows its traffic: the bench's throughput run draws 1.16
 times the workload's power, within the 1.25 times that the IR figure covers.
-Run so2 read 5.2 mV of drop at the workload's load, and the project's maps
-give 6.5 mV on VDD and 5.5 mV on VSS at 1.25 times, against 13.7 and 16.0 mV
-in release 1.1.
+Run sr4 read 5.1 mV of drop at the workload's load, and the project's maps
+give 6.4 mV on VDD and 4.7 mV on VSS at 1.25 times, against 13.7 and 16.0 mV
+in release 1.1 (run sr3).
 
 Scan
 ----

@@ -325,7 +325,8 @@ macros are no longer on the register net, and that hook has gone. Hanging
 the gates' clock pins on leaf nets in the same way was tried at the clock
 tree of the revision's first netlist: the wire from each leaf net to a gate
 beside its macro spread the macro pins over 149 ps at SS (estimated
-parasitics), against 18 ps when the tree builder drives the gates.
+parasitics, run tc2), against 18 ps when the tree builder drives the gates
+(run tc1).
 
 Memory clock gating
 -------------------
@@ -380,7 +381,7 @@ time before the gate's clock rises, and the gate's clock arrives a gate and
 a buffer delay ahead of the macro pin, so the enable has that much less time
 than the chip enable has at the macro. The closest of these checks on
 release 1.1's layout would be the read enable of the completion register
-file, whose chip enable kept 58.3 ps at SS. Sign-off times the enable into each gate
+file, whose chip enable kept 58.3 ps at SS (sign-off run sx3 on x2). Sign-off times the enable into each gate
 as a clock gating check in both modes. The gate's latch holds the enable
 through the high phase of the clock, so a late change of the enable cannot
 give the macro a short pulse.
@@ -461,8 +462,8 @@ The skids that drive ports (``out_t*`` and ``cpl_data``) keep release 1.1's
 enable, so the data at every port is the same in every cycle. The AES ring's
 slot registers and GHASH's factor were gated already in release 1.1, and the
 ring's round-key registers, which reload in most cycles with an unchanged
-key, are left as they are because the compare that would gate them would lie
-in the ring's closest timing. ``make gate-share`` counts the flops behind a
+key, are left as they are, because the compare that would gate them would
+sit on the ring's admission path, which was not timed. ``make gate-share`` counts the flops behind a
 clock gate (``scripts/gate_share.py``).
 
 Timing repair

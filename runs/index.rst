@@ -137,7 +137,12 @@ v4   x2      ``make             `Hand-off views`_, the views of release 1.1
 v5   lp3     ``make handoff``   `Low-power revision`_, the views of release
                                 1.2 with their latency, budgets and arcs
 a3   x2      ``make activity``  `Low-power revision`_, release 1.1's four runs
+                                (scripts of 559acb4)
 a4   lp2     ``make activity``  `Low-power revision`_, the revision's four runs
+                                (87d7fb9)
+g1   x2      ``make             `Low-power revision`_, flops behind a clock
+             gate-share``       gate (559acb4)
+g2   lp1     gate share script  `Low-power revision`_, on dd0a15e's layout
 qf1  x2      ``make             the RTL of commit 1f0e1c9, with release
              equivalence``      1.1's ECO folded in, against x2's routed
                                 netlist: EQUIVALENT in 40 s, 17 macros

@@ -78,11 +78,12 @@ The gated netlists took 4,400 to 7,200 more hold buffers at the tree than
 release 1.1's RTL. Two more trees, built from working trees on commit 357d9de
 (release 1.1's RTL), found the cause: with only the clock gate wrapper
 changed (tc4) the count stayed at 8,470, and with the memory wrappers, their
-instances and the clock hooks of commit 3c3bec1 (tc5) it rose to 12,885. Every added buffer lies
-on a scan chain link (a flop's output into the next flop's scan input), in
-all units, so the tree that serves the memory gates also spreads the
+instances and the clock hooks of commit 3c3bec1 (tc5) it rose to 12,885. The largest groups of
+added buffers, in every unit whose count rose, lie on scan chain links (a
+flop's output into the next flop's scan input), so the tree that serves the memory gates also spreads the
 arrivals of neighbouring chain flops further. The buffers cost area (67.3%
-against 66.3% utilization after the tree) and some power, because a chain
+utilization after the tree in tc1, against 66.3% for release 1.1's h3 at
+the same stage) and some power, because a chain
 link carries the launching flop's functional toggles. Stitching chains by
 clock branch was not tried.
 
@@ -100,8 +101,8 @@ Power by unit
 ~~~~~~~~~~~~~
 
 ``make activity`` on the routed netlists, with the flow's SPEF, at TT, in mW.
-Release 1.1's figures are run a3 on layout x2 and the revision's run a4 on
-lp2. Sign-off's own power reading (with its extraction) is in the table at
+Release 1.1's figures are run a3 on layout x2 (the scripts of commit
+559acb4) and the revision's run a4 on lp2 (commit 87d7fb9). Sign-off's own power reading (with its extraction) is in the table at
 the end.
 
 =========================  =====================  =====================
@@ -133,13 +134,15 @@ total                      163.15                 84.79
 
 Of the macros' Liberty power on x2, 78.0 mW was internal power of their
 clock pins. With the gates, each release bank is clocked in 15% of the
-cycles of the workload (0.59 mW a bank), the header register files in 1.5%
-and the session SRAMs and the completion file in under 0.2%. The 37.6 mW
+cycles of the workload (0.59 mW a bank), the header register files' read
+clocks in about 1.5% and the session SRAMs and the completion file in under
+0.2% (run a4). The 37.6 mW
 of fixed estimates (3.0, 2.0 and 1.2 mW a macro, from the locked limits)
 do not follow the activity, and are now 44% of the block's power.
 
-Flops behind a clock gate (``make gate-share``): 16,976 of 19,332 (87.8%) on
-x2, and 18,768 of 19,335 (97.1%) on lp1, whose flops and gates lp2 keeps. The gates added to registers saved
+Flops behind a clock gate (``scripts/gate_share.py``): 16,976 of 19,332
+(87.8%) on x2 (run g1, commit 559acb4), and 18,768 of 19,335 (97.1%) on lp1
+(run g2, commit dd0a15e's layout), whose flops and gates lp2 and lp3 keep. The gates added to registers saved
 most in the session table (its valid bits and key lengths, 2.7 mW of
 sequential power on x2) and in the parser (its header skid).
 
@@ -147,7 +150,7 @@ Power of the bench runs
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make activity ACTIVITY_RUN=RUN``, TT, flow's SPEF, in mW. Release 1.1's
-figures are run a3 on x2 and the revision's run a4 on lp2:
+figures are run a3 on x2 and the revision's run a4 on lp2, as above:
 
 ==========  ========  ==========  ======  ========  ==========  ======
 run         x2 total  x2 / work-  lp2     lp2       lp2 cells   lp2 /
@@ -237,7 +240,8 @@ release run repeats every own check on lp3.
 Hand-off views
 ~~~~~~~~~~~~~~
 
-Run v5 (``make handoff handoff-latency handoff-budgets handoff-arcs`` on lp3)
+Run v5 (``make handoff handoff-latency handoff-budgets handoff-arcs`` on lp3,
+the scripts of commit 8b48dfc)
 built the views of release 1.2 and read them as run v4 read release 1.1's.
 With the hand-off parasitics, which are sign-off's extraction, and the 5%
 derate, the registers' clock arrives at 268.8 to 342.0 ps at SS and the 20

@@ -54,14 +54,14 @@ only, and CI was not run on them.
 | standard-cell power | at most 44.7 mW | 38.0 mW | sr4 |
 | clock at SS | 690 ps | setup +26.8 ps at SS; hold +10.2 ps (func) and +10.1 ps (shift) at FF; both modes at SS, TT and FF | sr4 |
 | size | about 85,000 instances | 97,463 cells after synthesis, 123,245 placed | sr4 |
-| SRAM macros | 17 | 17, each clock pin behind a gate (20 gates) | sr4 |
+| SRAM macros | 17 | 17, each clock pin behind a gate (20 gates in the synthesis netlist) | sr4 |
 | outline | 1.4:1 at 63% starting utilization | core 259.31 x 185.22 um at 63.0%, die 261.47 x 187.38 um (48,994 um2), those of release 1.x | sr4 |
 | final utilization | | 67.6% of the core | sr4 |
 | layers | signals M1 to M7, power only on M8 and M9 | 0 signal nets on M8 or M9 | sr4 |
 | insertion delay | at most 380 ps | 340.3 ps at SS to registers, 339.6 ps to the macro pins (the project's clock check); 342.0 ps with sign-off's extraction (v5) | sr4, v5 |
 | static IR at 1.25 times the load | 19 mV a rail | 6.4 mV VDD, 4.7 mV VSS | sr4 |
 | SLVT share | at most 32% | 9.7% of 123,245 cells | sr4 |
-| flops behind a clock gate | | 97.1% (release 1.1: 87.8%) | `make gate-share` |
+| flops behind a clock gate | | 97.1% on lp1, whose flops and gates lp3 keeps (release 1.1: 87.8% on x2) | g2, g1 |
 | scan | 16 chains, lengths within one flop | 16 chains of 1,208 to 1,209 flops, 19,881 bits shifted with 0 errors | sr4 |
 | throughput and tag latency | 990, 990, 660 beats a kilocycle, 12 cycles | 1000, 996, 666, 11 | sr4 |
 | coverage and mutants | | 99.86% of lines, 99.61% of branches; 30 of 30 and 19 of 20 mutants (survivor 107, as in release 1.1) | sr4 |
@@ -75,8 +75,11 @@ clock arrival, the IR drop and the before-and-after table.
 
 ### Open in release 1.2
 
-- Sign-off with the release bars: sr4 failed only the record (above); the
-  release run on the renewed record remains.
+`signoff/pending` holds two rows of the project's own since the release run:
+
+- `release`: sign-off with the release bars; sr4 failed only the record
+  (above), and the release run on the renewed record remains.
+- `ci`: CI took 36.7 minutes against its 30-minute aim (e8ca727, beside sr4).
 - The 37.6 mW of the macros' fixed power estimates (from the locked limits)
   is 44% of the block's power and does not follow the accesses; the memory
   views are typical only, so every figure on a macro is an estimate.
@@ -84,13 +87,15 @@ clock arrival, the IR drop and the before-and-after table.
   links than release 1.1's RTL (runs tc4 and tc5); chains were not
   restitched by clock branch.
 - The AES ring's round-key registers reload in most cycles with an
-  unchanged key (about 1.3 mW on release 1.1's workload); they were left
-  ungated, because the compare would lie in the ring's closest timing.
+  unchanged key (about 1.3 mW on release 1.1's workload, run a3); they were
+  left ungated, because the compare would sit on the ring's admission path,
+  which was not timed.
 - The flow's stages are remade by make from file dates, so a changed hook
   script needs its stages removed by hand (`make clean`); a clean clone is
   not affected.
-- Shift hold at FF stays within 0.2 to 0.3 ps of the routed repair's 10 ps
-  margin.
+- The routed repair holds 10 ps of hold, and sign-off reads shift hold at FF
+  just at it: +10.1 ps on lp3 (sr4), and on h3 0.4 ps under the stage's own
+  reading (+9.8 against +10.2 ps, run t1).
 - The ECO stage's scripts stay in `eco/` but no ECO of the revision has run.
 
 ## Rebuilding releases 1.0 and 1.1

@@ -43,7 +43,10 @@ reference of its port budgets from the clock arrivals as it is read. Read the
 other way, the stage put port hold at FF 2.4 ps above sign-off's. Each
 extraction takes about 1.5 minutes, so the stage takes 3 to 6 minutes where
 release 1.1's took about 30 s. Shift hold at FF stays 0.2 ps under the
-margin by sign-off's reading.
+margin by sign-off's reading. The stage's stops were seen once each in t1,
+on a copy of the start database: a missing extractor, an extractor that
+writes nothing, an empty SPEF and a SPEF cut off at 7,348 of 119,008 nets.
+No make target repeats these cases.
 
 Memory gates in the clock tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

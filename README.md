@@ -19,7 +19,7 @@ its wiring in the south band.
 
 ## Release 1.2
 
-Main holds release 1.2 of the block: release 1.1's function at lower power.
+This is release 1.2 of the block: release 1.1's function at lower power.
 Every macro clock pin sits behind a clock gate in its memory's wrapper that
 opens only in the cycles in which the memory is read or written, the output
 stage reads its header window only after a change, and registers that hold
@@ -31,22 +31,25 @@ sources: the folded RTL is release 1.1's patched copy byte for byte, and
 equivalence proved it equal to x2's routed netlist (run qf1) before any
 power change.
 
-Release 1.2 is not yet signed off. Its release run sr4 (`make signoff
+The figures of release 1.2 come from run sr4 (`make signoff
 SIGNOFF_ARGS=--release` on a clean clone of commit e8ca727, with
-`signoff/pending` and `tb/pending` empty) rebuilt lp3 byte for byte and
-passed 28 checks with the release bars, the power goals among them, and
-every own check, but failed the record: the standard cells' power of lp3,
-38.0 mW, lies 3.1% under the 39.3 mW that run so2 had recorded on layout lp2
-(`runs/release.rst`, section Release 1.2). Run sp4 renewed the record's
-power figures on lp3 (82.8 and 38.0 mW); a release run on the commit that holds them has not
-been made. The signed-off release is still 1.1 (commit 66d7e1f). The figures
-below come from sr4 on lp3 unless another run is named.
+`signoff/pending` and `tb/pending` empty), which rebuilt lp3 byte for byte
+and passed 28 checks with the release bars, the power goals among them, and
+every own check. It failed only the record: the standard cells' power of
+lp3, 38.0 mW, lies 3.1% under the 39.3 mW that run so2 had recorded on
+layout lp2. Run sp4 renewed the record's power figures on lp3 (82.8 and
+38.0 mW). The commits since e8ca727 change documents, run records,
+pictures, `runs/signoff.csv` and `signoff/pending` only, so the flow's
+inputs, and lp3, are those of sr4. The release run of 1.2, `make signoff
+SIGNOFF_ARGS=--release` on a clean clone of the release commit with both
+pending lists empty, is recorded in `runs/release.rst`, section Release
+1.2, which says whether it passed; until it has, the signed-off release is
+1.1 (commit 66d7e1f).
 
 CI passed 11 of 11 steps on a clean clone of e8ca727 with an empty `HOME`,
-in 36.7 minutes beside the release run, 6.7 minutes over its 30-minute aim
-(`runs/index.rst`, section Continuous integration). The commits after
-e8ca727 change documents, run records, pictures and `runs/signoff.csv`
-only, and CI was not run on them.
+in 36.7 minutes beside run sr4, 6.7 minutes over its 30-minute aim
+(`runs/index.rst`, section Continuous integration, which also records CI on
+the release commit).
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -75,11 +78,9 @@ clock arrival, the IR drop and the before-and-after table.
 
 ### Open in release 1.2
 
-`signoff/pending` holds two rows of the project's own since the release run:
-
-- `release`: sign-off with the release bars; sr4 failed only the record
-  (above), and the release run on the renewed record remains.
-- `ci`: CI took 36.7 minutes against its 30-minute aim (e8ca727, beside sr4).
+- CI is over its 30-minute aim: 36.7 minutes on e8ca727, beside run sr4.
+  The routed repair's sign-off extractions took the flow to GDS from 174 to
+  391 s and the hand-off views take 769 s; no step was cut.
 - The 37.6 mW of the macros' fixed power estimates (from the locked limits)
   is 44% of the block's power and does not follow the accesses; the memory
   views are typical only, so every figure on a macro is an estimate.

@@ -24,8 +24,8 @@ view              file                                 content
 ================  ===================================  ===========================================================
 layout            ``tunny_aead.gds``                   the routed block, with the cells and memories merged
 abstract          ``tunny_aead.lef``                   outline, signal pins, supply pins, blockage of every layer
-netlist           ``tunny_aead.v``                     logic cells and memories, 117,391 instances
-physical netlist  ``tunny_aead.physical.v``            all 256,865 cells with their supply pins, fill, decap, taps
+netlist           ``tunny_aead.v``                     logic cells and memories, 123,262 instances
+physical netlist  ``tunny_aead.physical.v``            all 263,001 cells with their supply pins, fill, decap, taps
 parasitics        ``tunny_aead.SS.spef`` (TT, FF)      every net of the routed block, one file a corner
 timing models     ``tunny_aead.func.SS.lib`` (TT, FF)  the block as one cell in mode func, one file a corner
 constraints       ``tunny_aead.func.sdc`` (shift)      each mode with every value written out
@@ -36,13 +36,14 @@ pin table         ``tunny_aead.pins.rst``              the table under Pins, mad
 figures of these notes and the model comparison into ``build/handoff-work``,
 and ``make handoff-cases`` runs the generators on their bad inputs.
 
-The netlist leaves out the 139,474 cells that have supply pins only. The SPEF
+The netlist leaves out the 139,739 cells that have supply pins only. The SPEF
 files are extracted by OpenROAD from the DEF, with the flow's via resistances
 and the platform's rules, as sign-off extracts them. The rules hold a single
 model, so the three files are one extraction written under each corner's name.
-In run v3 they hold 140.8 pF of wire capacitance on 119,106 nets and equal the
-SPEF of sign-off run sr2 line for line after the date. The layout tool's own
-extraction gives 154.7 pF, about 10% more, and is not used.
+In run v5 they hold 141.6 pF of wire capacitance on 124,968 nets. On release
+1.0's layout h3 (run v3) they held 140.8 pF and equalled the SPEF of sign-off
+run sr2 line for line after the date; the layout tool's own extraction gave
+154.7 pF there, about 10% more, and is not used.
 
 The timing models are written in one session a corner, because with several
 corners loaded the fast model takes the slow corner's clock-to-output. They

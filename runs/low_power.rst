@@ -246,6 +246,9 @@ Hand-off views
 Run v5 (``make handoff handoff-latency handoff-budgets handoff-arcs`` on lp3,
 the scripts of commit 8b48dfc)
 built the views of release 1.2 and read them as run v4 read release 1.1's.
+The netlist holds 123,262 instances, the physical netlist 263,001 cells
+(139,739 of them with supply pins only), and each SPEF 141.6 pF of wire
+capacitance on 124,968 nets.
 With the hand-off parasitics, which are sign-off's extraction, and the 5%
 derate, the registers' clock arrives at 268.8 to 342.0 ps at SS and the 20
 macro pins at 283.7 to 342.0 ps, 38.0 ps under the cap. The project's clock

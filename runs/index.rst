@@ -112,6 +112,9 @@ sr4   e8ca727   lp3     all, by make signoff   28 passed with the release bars, 
                         with --release         check passed; 75.6 minutes (`Release 1.2`_)
 sp4   94255e1   lp3     power and goals, with  the record's power figures renewed on lp3; the
                         --record               bench goals had no figure in this partial run
+sr5   68c0e3a   lp3     all, by make signoff   SIGNOFF PASS with the release bars: 29 passed,
+                        on a clean clone,      the record compared; every own check passed;
+                        with --release         59.3 minutes alone (`Release 1.2`_)
 mf1   45dff32   \-      lock, design, bench,   all passed: mutants 30 of 30 and 18 of 20,
                         mutants, coverage      survivors 90 and 107
 mf2   4617c4e   \-      lock, design, bench,   all passed: mutants 30 of 30 and 19 of 20,
@@ -174,6 +177,19 @@ and 765 of 768 branches.
 
 Continuous integration
 ----------------------
+
+On a clean clone of the release commit of 1.2, 68c0e3a, ``.ci/run`` with an
+empty ``HOME`` at eight threads passed all eleven steps in 27.2 minutes
+(1,632 s), alone on the machine after the release run sr5, 2.8 minutes under
+the 30-minute aim: bench 440 s, unit 18 s, placement 68 s, early sign-off
+169 s, floorplan 13 s, cases 39 s, placed checks 3 s, the flow to GDS 285 s,
+routed checks 6 s, equivalence 23 s and the hand-off views 567 s. Its
+hand-off SPEF files equal sr5's sign-off parasitics line for line after the
+date. The CI service's own run on commit e259b84, whose flow inputs and
+steps are the same, took 39.3 minutes (2,356 s) on the service's machine, so
+CI meets its aim when it runs alone here and misses it by 9.3 minutes on the
+service, and by 6.7 minutes here beside a sign-off run (below). The service's
+log of steps was not available, so where its time goes was not measured.
 
 With one configuration again, CI has eleven steps: bench (the bench with
 mutants and coverage), unit, placement, early sign-off, floorplan, cases,

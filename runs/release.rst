@@ -233,3 +233,60 @@ checks' lines::
     ir VDD: worst drop 6.4 mV at 1.25x (210.0, 100.2 um), limit 19 mV, pass
     ir VSS: worst drop 4.7 mV at 1.25x (195.0, 110.2 um), limit 19 mV, pass
     unit: 22 runs in 22.5 s
+
+Run sr5 is the release run of 1.2: ``make signoff SIGNOFF_ARGS=--release``
+on a clean clone of the release commit 68c0e3a (tag v1.2), with
+``signoff/pending`` and ``tb/pending`` empty and the record of run sp4. It
+rebuilt the flow from an empty build folder to GDS, giving layout lp3 again
+(DEF md5 dd62356e, byte for byte that of sr4), ran the complete sign-off
+with the release bars, the own checks and the unit testbenches, and ended
+with exit status 0 in 59.3 minutes, alone on the machine. Its verdict
+line::
+
+    SIGNOFF PASS tunny_aead: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The lock compared its three items, the goals passed their eight, the power
+goals among them, and the record compared its 20 figures with
+``runs/signoff.csv`` within their bounds. Release 1.2 is signed off by this
+run.
+
+=============  =====  =======  =============  =====  =======
+check          items  seconds  check          items  seconds
+=============  =====  =======  =============  =====  =======
+lock           3      0        routing        6      2,079
+design         14     65       power          4      1,114
+bench          16     1,386    ir             2      1,562
+coverage       3      1,387    drc            3      2,686
+mutants        2      2,815    lvs            7      300
+gatesim        24     1,914    corners        11     913
+size           2      40       parasitics     3      909
+equiv          6      635      slack          36     913
+rtl            7      958      clocks         13     1,695
+structure      7      61       electrical     13     910
+crossings      6      325      sdc            21     1,696
+placement      4      40       constrained    19     1,695
+macros         15     1,093    exceptions     3      1,694
+grid           7      76       goals          8      0
+record         20     0
+=============  =====  =======  =============  =====  =======
+
+Its figures equal sr4's: setup +26.8 ps at SS (func), hold +10.2 ps (func)
+and +10.1 ps (shift) at FF, 82.8 mW on the workload at TT with 44.8 mW in
+the macros and 38.0 mW in the standard cells, 2.4 mW of it leakage, static
+drop 5.1 mV (0.73%), 141.6 pF of wire capacitance, 123,245 placed cells and
+97,463 after synthesis, 0 DRC violations in the 103 windows drawn, LVS
+clean, throughputs 1000, 996 and 666 beats a kilocycle with a tag latency
+of 11 cycles, and 30 of 30 and 19 of 20 mutants caught (survivor 107). The
+own checks' lines::
+
+    check_floorplan: pass
+    starting utilization 63.0% (30278 of 48029 um2), target 63%
+    final utilization 67.6% (32487 of 48029 um2)
+    slvt share 9.7% of 123245 standard cells (SL 11920, L 48955, R 62370), limit 32%, pass
+    SS     func   clk    registers    18891     265.8     340.3      34.3  380
+    SS     func   clk    srams           20     280.6     339.6      20.6  380
+    scan_tb: 19881 bits checked, 0 errors
+    xcheck_tb: 200 cycles watched after reset, 0 unknown samples
+    ir VDD: worst drop 6.4 mV at 1.25x (210.0, 100.2 um), limit 19 mV, pass
+    ir VSS: worst drop 4.7 mV at 1.25x (195.0, 110.2 um), limit 19 mV, pass
+    unit: 22 runs in 19.2 s

@@ -31,44 +31,39 @@ sources: the folded RTL is release 1.1's patched copy byte for byte, and
 equivalence proved it equal to x2's routed netlist (run qf1) before any
 power change.
 
-The figures of release 1.2 come from run sr4 (`make signoff
-SIGNOFF_ARGS=--release` on a clean clone of commit e8ca727, with
-`signoff/pending` and `tb/pending` empty), which rebuilt lp3 byte for byte
-and passed 28 checks with the release bars, the power goals among them, and
-every own check. It failed only the record: the standard cells' power of
-lp3, 38.0 mW, lies 3.1% under the 39.3 mW that run so2 had recorded on
-layout lp2. Run sp4 renewed the record's power figures on lp3 (82.8 and
-38.0 mW). The commits since e8ca727 change documents, run records,
-pictures, `runs/signoff.csv` and `signoff/pending` only, so the flow's
-inputs, and lp3, are those of sr4. The release run of 1.2, `make signoff
-SIGNOFF_ARGS=--release` on a clean clone of the release commit with both
-pending lists empty, is recorded in `runs/release.rst`, section Release
-1.2, which says whether it passed; until it has, the signed-off release is
-1.1 (commit 66d7e1f).
+Release 1.2 is signed off. Its release commit is 68c0e3a (tag v1.2). Its
+release run sr5 (`make signoff SIGNOFF_ARGS=--release` on a clean clone of
+68c0e3a, with `signoff/pending` and `tb/pending` empty) rebuilt lp3 byte for
+byte and ended in SIGNOFF PASS with the release bars: 29 checks passed, the
+power goals and the record among them, and every own check and unit
+testbench passed, in 59.3 minutes (`runs/release.rst`, section Release 1.2).
+The figures below are sr5's, which equal those of the candidate run sr4 on
+the same layout. Later commits change documents and run records only.
 
-CI passed 11 of 11 steps on a clean clone of e8ca727 with an empty `HOME`,
-in 36.7 minutes beside run sr4, 6.7 minutes over its 30-minute aim
-(`runs/index.rst`, section Continuous integration, which also records CI on
-the release commit).
+CI passed 11 of 11 steps on a clean clone of the release commit with an
+empty `HOME`, in 27.2 minutes alone on the machine, within its 30-minute aim,
+and its hand-off SPEF equals sr5's sign-off parasitics line for line. The CI
+service took 39.3 minutes on commit e259b84, whose flow inputs are the same
+(`runs/index.rst`, section Continuous integration).
 
 | target | required | measured | run |
 |---|---|---|---|
-| power on the workload at TT | at most 105 mW | 82.8 mW (release 1.1: 162.7 mW) | sr4 |
-| standard-cell power | at most 44.7 mW | 38.0 mW | sr4 |
-| clock at SS | 690 ps | setup +26.8 ps at SS; hold +10.2 ps (func) and +10.1 ps (shift) at FF; both modes at SS, TT and FF | sr4 |
-| size | about 85,000 instances | 97,463 cells after synthesis, 123,245 placed | sr4 |
-| SRAM macros | 17 | 17, each clock pin behind a gate (20 gates in the synthesis netlist) | sr4 |
-| outline | 1.4:1 at 63% starting utilization | core 259.31 x 185.22 um at 63.0%, die 261.47 x 187.38 um (48,994 um2), those of release 1.x | sr4 |
-| final utilization | | 67.6% of the core | sr4 |
-| layers | signals M1 to M7, power only on M8 and M9 | 0 signal nets on M8 or M9 | sr4 |
-| insertion delay | at most 380 ps | 340.3 ps at SS to registers, 339.6 ps to the macro pins (the project's clock check); 342.0 ps with sign-off's extraction (v5) | sr4, v5 |
-| static IR at 1.25 times the load | 19 mV a rail | 6.4 mV VDD, 4.7 mV VSS | sr4 |
-| SLVT share | at most 32% | 9.7% of 123,245 cells | sr4 |
+| power on the workload at TT | at most 105 mW | 82.8 mW (release 1.1: 162.7 mW) | sr5 |
+| standard-cell power | at most 44.7 mW | 38.0 mW | sr5 |
+| clock at SS | 690 ps | setup +26.8 ps at SS; hold +10.2 ps (func) and +10.1 ps (shift) at FF; both modes at SS, TT and FF | sr5 |
+| size | about 85,000 instances | 97,463 cells after synthesis, 123,245 placed | sr5 |
+| SRAM macros | 17 | 17, each clock pin behind a gate (20 gates in the synthesis netlist) | sr5 |
+| outline | 1.4:1 at 63% starting utilization | core 259.31 x 185.22 um at 63.0%, die 261.47 x 187.38 um (48,994 um2), those of release 1.x | sr5 |
+| final utilization | | 67.6% of the core | sr5 |
+| layers | signals M1 to M7, power only on M8 and M9 | 0 signal nets on M8 or M9 | sr5 |
+| insertion delay | at most 380 ps | 340.3 ps at SS to registers, 339.6 ps to the macro pins (the project's clock check); 342.0 ps with sign-off's extraction (v5) | sr5, v5 |
+| static IR at 1.25 times the load | 19 mV a rail | 6.4 mV VDD, 4.7 mV VSS | sr5 |
+| SLVT share | at most 32% | 9.7% of 123,245 cells | sr5 |
 | flops behind a clock gate | | 97.1% on lp1, whose flops and gates lp3 keeps (release 1.1: 87.8% on x2) | g2, g1 |
-| scan | 16 chains, lengths within one flop | 16 chains of 1,208 to 1,209 flops, 19,881 bits shifted with 0 errors | sr4 |
-| throughput and tag latency | 990, 990, 660 beats a kilocycle, 12 cycles | 1000, 996, 666, 11 | sr4 |
-| coverage and mutants | | 99.86% of lines, 99.61% of branches; 30 of 30 and 19 of 20 mutants (survivor 107, as in release 1.1) | sr4 |
-| DRC and LVS | clean | 0 violations, LVS clean | sr4 |
+| scan | 16 chains, lengths within one flop | 16 chains of 1,208 to 1,209 flops, 19,881 bits shifted with 0 errors | sr5 |
+| throughput and tag latency | 990, 990, 660 beats a kilocycle, 12 cycles | 1000, 996, 666, 11 | sr5 |
+| coverage and mutants | | 99.86% of lines, 99.61% of branches; 30 of 30 and 19 of 20 mutants (survivor 107, as in release 1.1) | sr5 |
+| DRC and LVS | clean | 0 violations, LVS clean | sr5 |
 
 The highest-power run of the bench is now throughput, at 1.16 times the
 workload's power on lp2 (run a4), so the IR check at 1.25 times the
@@ -78,9 +73,12 @@ clock arrival, the IR drop and the before-and-after table.
 
 ### Open in release 1.2
 
-- CI is over its 30-minute aim: 36.7 minutes on e8ca727, beside run sr4.
-  The routed repair's sign-off extractions took the flow to GDS from 174 to
-  391 s and the hand-off views take 769 s; no step was cut.
+- CI meets its 30-minute aim only when it has the machine to itself: 27.2
+  minutes alone on the release commit, but 36.7 minutes on e8ca727 beside run
+  sr4 and 39.3 minutes on the CI service (commit e259b84). The hand-off
+  views are its longest step (567 s alone, 769 s beside sr4), and the routed
+  repair's sign-off extractions took the flow to GDS from 174 to 391 s
+  beside a sign-off run; no step was cut.
 - The 37.6 mW of the macros' fixed power estimates (from the locked limits)
   is 44% of the block's power and does not follow the accesses; the memory
   views are typical only, so every figure on a macro is an estimate.
@@ -95,21 +93,23 @@ clock arrival, the IR drop and the before-and-after table.
   script needs its stages removed by hand (`make clean`); a clean clone is
   not affected.
 - The routed repair holds 10 ps of hold, and sign-off reads shift hold at FF
-  just at it: +10.1 ps on lp3 (sr4), and on h3 0.4 ps under the stage's own
+  just at it: +10.1 ps on lp3 (sr4 and sr5), and on h3 0.4 ps under the stage's own
   reading (+9.8 against +10.2 ps, run t1).
 - The ECO stage's scripts stay in `eco/` but no ECO of the revision has run.
 
-## Rebuilding releases 1.0 and 1.1
+## Rebuilding the releases
 
 Each release is rebuilt from a clean clone of its release commit with
-`make signoff SIGNOFF_ARGS=--release`, as runs sr2 and sr3 did:
+`make signoff SIGNOFF_ARGS=--release`, as runs sr2, sr3 and sr5 did:
 
 | release | commit | layouts | sign-off configurations |
 |---|---|---|---|
 | 1.0 | 0983520 (tag v1.0) | h3 | `signoff/tunny_aead.toml` |
 | 1.1 | 66d7e1f (tag v1.1) | h3, and x2 by the ECO stage on it | `signoff/tunny_aead.toml` and `signoff/tunny_aead_eco.toml` |
+| 1.2 | 68c0e3a (tag v1.2) | lp3 | `signoff/tunny_aead.toml` |
 
-Release 1.1's hand-off views come from `make handoff-eco` in its clone.
+Release 1.1's hand-off views come from `make handoff-eco` in its clone,
+release 1.0's and 1.2's from `make handoff` in theirs.
 
 ## Release 1.1
 

@@ -143,6 +143,8 @@ a3   x2      ``make activity``  `Low-power revision`_, release 1.1's four runs
                                 (scripts of 559acb4)
 a4   lp2     ``make activity``  `Low-power revision`_, the revision's four runs
                                 (87d7fb9)
+a5   lp3     ``make activity``  `Low-power revision`_, the four runs on the
+                                release layout (68c0e3a)
 g1   x2      ``make             `Low-power revision`_, flops behind a clock
              gate-share``       gate (559acb4)
 g2   lp1     gate share script  `Low-power revision`_, on dd0a15e's layout

@@ -166,6 +166,23 @@ mix         155.47    0.95        76.79   44.06     32.72       0.91
 keyload     144.05    0.88        65.57   44.57     21.01       0.77
 ==========  ========  ==========  ======  ========  ==========  ======
 
+Run a5 repeated the four runs on the release layout lp3, with the scripts
+of the release commit 68c0e3a on its clean clone, after the release run sr5:
+
+==========  ======  ========  ==========  ========
+run         lp3     lp3       lp3 cells   lp3 /
+            total   macros                workload
+==========  ======  ========  ==========  ========
+workload    83.58   44.77     38.82       1.00
+throughput  97.03   47.30     49.72       1.16
+mix         75.84   44.06     31.78       0.91
+keyload     65.14   44.57     20.57       0.78
+==========  ======  ========  ==========  ========
+
+Every run annotated all 454,166 cell pins of lp3. The workload's 83.6 mW
+lies 0.8 mW over sign-off's 82.8 mW on the same layout (sr5), which uses
+its own extraction and its own run of the bench for the activity.
+
 With every memory clocked by its accesses, the run that moves most data
 draws most. Throughput stays within 1.25 times the workload, so the IR check
 at 1.25 times the workload's load still covers every run of the bench.

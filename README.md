@@ -66,9 +66,9 @@ service took 39.3 minutes on commit e259b84, whose flow inputs are the same
 | DRC and LVS | clean | 0 violations, LVS clean | sr5 |
 
 The highest-power run of the bench is now throughput, at 1.16 times the
-workload's power on lp2 (run a4), so the IR check at 1.25 times the
-workload still covers every run. `runs/low_power.rst` holds the revision's
-record: the power by unit before and after, the runs' power, the memory
+workload's power on lp2 (run a4) and on the release layout lp3 (run a5), so
+the IR check at 1.25 times the workload still covers every run.
+`runs/low_power.rst` holds the revision's record: the power by unit before and after, the runs' power, the memory
 clock arrival, the IR drop and the before-and-after table.
 
 ### Open in release 1.2

@@ -180,6 +180,18 @@ and 765 of 768 branches.
 Continuous integration
 ----------------------
 
+Since commit e43c337 the hand-off step runs two jobs of four threads, so
+that the two modes' constraints (about 4 and 2.5 minutes) and the
+generators' bad-input cases run side by side; on lp3 the views came out
+equal to the serial step's apart from the SPEF's date line. On a clean
+clone of e43c337, ``.ci/run`` with an empty ``HOME`` at eight threads passed
+all eleven steps in 21.2 minutes (1,273 s), alone on the machine: bench
+404 s, unit 18 s, placement 58 s, early sign-off 150 s, floorplan 11 s,
+cases 37 s, placed checks 2 s, the flow to GDS 254 s, routed checks 5 s,
+equivalence 19 s and the hand-off views 314 s (567 s serially on the
+release commit, below). The CI service's time for this commit is not known
+here.
+
 On a clean clone of the release commit of 1.2, 68c0e3a, ``.ci/run`` with an
 empty ``HOME`` at eight threads passed all eleven steps in 27.2 minutes
 (1,632 s), alone on the machine after the release run sr5, 2.8 minutes under

@@ -181,16 +181,15 @@ Continuous integration
 ----------------------
 
 Since commit e43c337 the hand-off step runs two jobs of four threads, so
-that the two modes' constraints (about 4 and 2.5 minutes) and the
-generators' bad-input cases run side by side; on lp3 the views came out
-equal to the serial step's apart from the SPEF's date line. On a clean
+that the two modes' constraints (233 and 155 s in CI on the release commit)
+and the generators' bad-input cases run side by side; on lp3 the views came
+out equal to the serial step's apart from the SPEF's date line. On a clean
 clone of e43c337, ``.ci/run`` with an empty ``HOME`` at eight threads passed
-all eleven steps in 21.2 minutes (1,273 s), alone on the machine: bench
-404 s, unit 18 s, placement 58 s, early sign-off 150 s, floorplan 11 s,
-cases 37 s, placed checks 2 s, the flow to GDS 254 s, routed checks 5 s,
-equivalence 19 s and the hand-off views 314 s (567 s serially on the
-release commit, below). The CI service's time for this commit is not known
-here.
+all eleven steps in 21.2 minutes (1,273 s), alone on the machine: bench 404
+s, unit 18 s, placement 58 s, early sign-off 150 s, floorplan 11 s, cases 37
+s, placed checks 2 s, the flow to GDS 254 s, routed checks 5 s, equivalence
+19 s and the hand-off views 314 s (567 s serially on the release commit,
+below). The CI service's time for this commit is not known here.
 
 On a clean clone of the release commit of 1.2, 68c0e3a, ``.ci/run`` with an
 empty ``HOME`` at eight threads passed all eleven steps in 27.2 minutes
@@ -202,8 +201,9 @@ hand-off SPEF files equal sr5's sign-off parasitics line for line after the
 date. The CI service's own run on commit e259b84, whose flow inputs and
 steps are the same, took 39.3 minutes (2,356 s) on the service's machine, so
 CI meets its aim when it runs alone here and misses it by 9.3 minutes on the
-service, and by 6.7 minutes here beside a sign-off run (below). The service's
-log of steps was not available, so where its time goes was not measured.
+service, and missed it by 6.7 minutes beside a sign-off run on the machine
+of the earlier sessions (below). The service's log of steps was not
+available, so where its time goes was not measured.
 
 With one configuration again, CI has eleven steps: bench (the bench with
 mutants and coverage), unit, placement, early sign-off, floorplan, cases,

@@ -42,7 +42,8 @@ and the platform's rules, as sign-off extracts them. The rules hold a single
 model, so the three files are one extraction written under each corner's name.
 In run v5 they hold 141.6 pF of wire capacitance on 124,968 nets, and the
 three files that CI's hand-off step built on a clean clone of the release
-commit equal the SPEF of the release run sr5 line for line after the date. On release
+commit (run cr1) equal the SPEF of the release run sr5 line for line after
+the date. On release
 1.0's layout h3 (run v3) they held 140.8 pF and equalled the SPEF of sign-off
 run sr2 line for line after the date; the layout tool's own extraction gave
 154.7 pF there, about 10% more, and is not used.
@@ -157,7 +158,9 @@ hold misses at the tile. The block must be timed with propagated clocks,
 because its clock pins carry the insertion delay as clock-tree arcs, which
 an ideal clock skips. The models hold no clock uncertainty and cover func only. Shift
 is timed from the netlist and SPEF. The comparison for every interface at SS
-and FF is in the run records, section Hand-off views.
+and FF on release 1.0's layout is in the run records, section Hand-off views
+(runs v2 and v3); for lp3, section Views of release 1.2 gives run v5's
+largest differences.
 
 Pins
 ----

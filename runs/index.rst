@@ -145,6 +145,12 @@ a4   lp2     ``make activity``  `Low-power revision`_, the revision's four runs
                                 (87d7fb9)
 a5   lp3     ``make activity``  `Low-power revision`_, the four runs on the
                                 release layout (68c0e3a)
+cr1  lp3     ``.ci/run``        `Continuous integration`_, on the release
+                                commit 68c0e3a
+hj1  lp3     ``make -j 2        `Continuous integration`_, cr1's views in two
+             handoff            jobs (e43c337's Makefile)
+             handoff-cases``
+cr2  lp3     ``.ci/run``        `Continuous integration`_, on e43c337
 g1   x2      ``make             `Low-power revision`_, flops behind a clock
              gate-share``       gate (559acb4)
 g2   lp1     gate share script  `Low-power revision`_, on dd0a15e's layout
@@ -180,30 +186,37 @@ and 765 of 768 branches.
 Continuous integration
 ----------------------
 
-Since commit e43c337 the hand-off step runs two jobs of four threads, so
-that the two modes' constraints (233 and 155 s in CI on the release commit)
-and the generators' bad-input cases run side by side; on lp3 the views came
-out equal to the serial step's apart from the SPEF's date line. On a clean
-clone of e43c337, ``.ci/run`` with an empty ``HOME`` at eight threads passed
-all eleven steps in 21.2 minutes (1,273 s), alone on the machine: bench 404
-s, unit 18 s, placement 58 s, early sign-off 150 s, floorplan 11 s, cases 37
-s, placed checks 2 s, the flow to GDS 254 s, routed checks 5 s, equivalence
-19 s and the hand-off views 314 s (567 s serially on the release commit,
-below). The CI service's time for this commit is not known here.
+Run cr1 is ``.ci/run`` with an empty ``HOME`` at eight threads on a clean
+clone of the release commit of 1.2, 68c0e3a, alone on the machine after the
+release run sr5. It passed all eleven steps in 27.2 minutes (1,632 s), 2.8
+minutes under the 30-minute aim: bench 440 s, unit 18 s, placement 68 s,
+early sign-off 169 s, floorplan 13 s, cases 39 s, placed checks 3 s, the
+flow to GDS 285 s, routed checks 6 s, equivalence 23 s and the hand-off
+views 567 s. By the times of its files, the hand-off step spent 233 s on the
+constraints of mode func and 155 s on those of mode shift, one after the
+other. Its hand-off SPEF files equal sr5's sign-off parasitics line for line
+after the date.
 
-On a clean clone of the release commit of 1.2, 68c0e3a, ``.ci/run`` with an
-empty ``HOME`` at eight threads passed all eleven steps in 27.2 minutes
-(1,632 s), alone on the machine after the release run sr5, 2.8 minutes under
-the 30-minute aim: bench 440 s, unit 18 s, placement 68 s, early sign-off
-169 s, floorplan 13 s, cases 39 s, placed checks 3 s, the flow to GDS 285 s,
-routed checks 6 s, equivalence 23 s and the hand-off views 567 s. Its
-hand-off SPEF files equal sr5's sign-off parasitics line for line after the
-date. The CI service's own run on commit e259b84, whose flow inputs and
-steps are the same, took 39.3 minutes (2,356 s) on the service's machine, so
-CI meets its aim when it runs alone here and misses it by 9.3 minutes on the
-service, and missed it by 6.7 minutes beside a sign-off run on the machine
-of the earlier sessions (below). The service's log of steps was not
-available, so where its time goes was not measured.
+Since commit e43c337 the hand-off step runs two jobs of four threads, so
+that the two modes' constraints and the generators' bad-input cases run side
+by side. Run hj1 rebuilt cr1's views in its clone that way in 292 s, equal
+to cr1's apart from the SPEF's date line. Run cr2 is ``.ci/run`` as cr1 on a
+clean clone of e43c337, alone on the machine after run a5: all eleven steps
+passed in 21.2 minutes (1,273 s): bench 404 s, unit 18 s, placement 58 s,
+early sign-off 150 s, floorplan 11 s, cases 37 s, placed checks 2 s, the
+flow to GDS 254 s, routed checks 5 s, equivalence 19 s and the hand-off
+views 314 s. Its views equal cr1's apart from the dates in the SPEF and GDS
+headers and the order of two ``set_timing_derate`` lines of the 256x64 SRAM
+in each mode's constraints, so the constraint files are not repeated byte
+for byte from run to run, though their content is.
+
+The CI service's own run on commit e259b84, whose flow inputs and steps are
+those of 68c0e3a, took 39.3 minutes (2,356 s) on the service's machine, 9.3
+minutes over the aim; on the machine of the earlier sessions CI missed it by
+6.7 minutes beside a sign-off run (below). The service's step times are not
+on record, so where its extra time goes was not measured, and its time for
+e43c337 is not known. The miss stands in ``signoff/pending`` under the key
+``ci``.
 
 With one configuration again, CI has eleven steps: bench (the bench with
 mutants and coverage), unit, placement, early sign-off, floorplan, cases,

@@ -257,8 +257,8 @@ latency and scan shift did not run to the end, because the layout folder was
 rebuilt for lp3 while they ran, and they were not repeated on lp2. The
 release run repeats every own check on lp3.
 
-Hand-off views
-~~~~~~~~~~~~~~
+Views of release 1.2
+~~~~~~~~~~~~~~~~~~~~
 
 Run v5 (``make handoff handoff-latency handoff-budgets handoff-arcs`` on lp3,
 the scripts of commit 8b48dfc)

@@ -272,7 +272,7 @@ record         20     0
 
 Its figures equal sr4's: setup +26.8 ps at SS (func), hold +10.2 ps (func)
 and +10.1 ps (shift) at FF, 82.8 mW on the workload at TT with 44.8 mW in
-the macros and 38.0 mW in the standard cells, 2.4 mW of it leakage, static
+the macros and 38.0 mW in the standard cells, 2.4 mW of leakage in all, static
 drop 5.1 mV (0.73%), 141.6 pF of wire capacitance, 123,245 placed cells and
 97,463 after synthesis, 0 DRC violations in the 103 windows drawn, LVS
 clean, throughputs 1000, 996 and 666 beats a kilocycle with a tag latency

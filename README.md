@@ -38,15 +38,17 @@ byte and ended in SIGNOFF PASS with the release bars: 29 checks passed, the
 power goals and the record among them, and every own check and unit
 testbench passed, in 59.3 minutes (`runs/release.rst`, section Release 1.2).
 The figures below are sr5's, which equal those of the candidate run sr4 on
-the same layout. Later commits change documents and run records, and CI's
-hand-off step, which runs two jobs side by side since e43c337; the flow's
-inputs, and lp3, are those of the release commit.
+the same layout. Later commits change documents, run records and
+`signoff/pending` (the row `ci`), and CI's hand-off step, which runs two
+jobs side by side since e43c337; the flow's inputs, and lp3, are those of
+the release commit.
 
 CI passed 11 of 11 steps on a clean clone of the release commit with an
-empty `HOME`, in 27.2 minutes alone on the machine, within its 30-minute aim,
-and its hand-off SPEF equals sr5's sign-off parasitics line for line. The CI
-service took 39.3 minutes on commit e259b84, whose flow inputs are the same
-(`runs/index.rst`, section Continuous integration).
+empty `HOME` (run cr1), in 27.2 minutes alone on the machine, within its
+30-minute aim, and its hand-off SPEF equals sr5's sign-off parasitics line
+for line. The CI service took 39.3 minutes on commit e259b84, whose flow
+inputs are the same, which is open (`runs/index.rst`, section Continuous
+integration).
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -75,14 +77,16 @@ clock arrival, the IR drop and the before-and-after table.
 
 ### Open in release 1.2
 
-- CI met its 30-minute aim on the release commit only with the machine to
-  itself: 27.2 minutes alone, but 36.7 minutes on e8ca727 beside run sr4
-  and 39.3 minutes on the CI service (commit e259b84). The hand-off views
-  were its longest step (567 s alone, 769 s beside sr4), and the routed
-  repair's sign-off extractions took the flow to GDS from 174 to 391 s
-  beside a sign-off run; no step was cut. Since commit e43c337 the hand-off
-  step runs two jobs side by side (314 s), and CI took 21.2 minutes alone;
-  its time on the service after that change is not known here.
+- CI misses its 30-minute aim on the CI service: 39.3 minutes on commit
+  e259b84 (`signoff/pending`, row `ci`). On this machine it took 27.2
+  minutes alone on the release commit (run cr1) and 36.7 minutes on
+  e8ca727 beside run sr4. The hand-off views were its longest step (567 s
+  in cr1, 769 s beside sr4), and the routed repair's sign-off extractions
+  took the flow to GDS from 174 to 391 s beside a sign-off run; no step was
+  cut. Since commit e43c337 the hand-off step runs two jobs side by side
+  (314 s), and CI took 21.2 minutes alone (run cr2); its time on the
+  service after that change is not known here, and the service's step
+  times are not on record.
 - The 37.6 mW of the macros' fixed power estimates (from the locked limits)
   is 44% of the block's power and does not follow the accesses; the memory
   views are typical only, so every figure on a macro is an estimate.

@@ -43,10 +43,9 @@ model, so the three files are one extraction written under each corner's name.
 In run v5 they hold 141.6 pF of wire capacitance on 124,968 nets, and the
 three files that CI's hand-off step built on a clean clone of the release
 commit (run cr1) equal the SPEF of the release run sr5 line for line after
-the date. On release
-1.0's layout h3 (run v3) they held 140.8 pF and equalled the SPEF of sign-off
-run sr2 line for line after the date; the layout tool's own extraction gave
-154.7 pF there, about 10% more, and is not used.
+the date. On release 1.0's layout h3 (run v3) they held 140.8 pF and equalled
+the SPEF of sign-off run sr2 line for line after the date; the layout tool's
+own extraction gave 154.7 pF there, about 10% more, and is not used.
 
 The timing models are written in one session a corner, because with several
 corners loaded the fast model takes the slow corner's clock-to-output. They

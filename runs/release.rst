@@ -236,7 +236,8 @@ checks' lines::
 
 Run sr5 is the release run of 1.2: ``make signoff SIGNOFF_ARGS=--release``
 on a clean clone of the release commit 68c0e3a (tag v1.2), with
-``signoff/pending`` and ``tb/pending`` empty and the record of run sp4. It
+``signoff/pending`` and ``tb/pending`` empty and the record of runs so2 and
+sp4. It
 rebuilt the flow from an empty build folder to GDS, giving layout lp3 again
 (DEF md5 dd62356e, byte for byte that of sr4), ran the complete sign-off
 with the release bars, the own checks and the unit testbenches, and ended
@@ -272,8 +273,8 @@ record         20     0
 
 Its figures equal sr4's: setup +26.8 ps at SS (func), hold +10.2 ps (func)
 and +10.1 ps (shift) at FF, 82.8 mW on the workload at TT with 44.8 mW in
-the macros and 38.0 mW in the standard cells, 2.4 mW of leakage in all, static
-drop 5.1 mV (0.73%), 141.6 pF of wire capacitance, 123,245 placed cells and
+the macros and 38.0 mW in the standard cells, 2.4 mW of leakage in all,
+static drop 5.1 mV (0.73%), 141.6 pF of wire capacitance, 123,245 placed cells and
 97,463 after synthesis, 0 DRC violations in the 103 windows drawn, LVS
 clean, throughputs 1000, 996 and 666 beats a kilocycle with a tag latency
 of 11 cycles, and 30 of 30 and 19 of 20 mutants caught (survivor 107). The

@@ -72,8 +72,9 @@ integration).
 The highest-power run of the bench is now throughput, at 1.16 times the
 workload's power on lp2 (run a4) and on the release layout lp3 (run a5), so
 the IR check at 1.25 times the workload still covers every run.
-`runs/low_power.rst` holds the revision's record: the power by unit before and after, the runs' power, the memory
-clock arrival, the IR drop and the before-and-after table.
+`runs/low_power.rst` holds the revision's record: the power by unit before
+and after, the runs' power, the memory clock arrival, the IR drop and the
+before-and-after table.
 
 ### Open in release 1.2
 
@@ -101,8 +102,8 @@ clock arrival, the IR drop and the before-and-after table.
   script needs its stages removed by hand (`make clean`); a clean clone is
   not affected.
 - The routed repair holds 10 ps of hold, and sign-off reads shift hold at FF
-  just at it: +10.1 ps on lp3 (sr4 and sr5), and on h3 0.4 ps under the stage's own
-  reading (+9.8 against +10.2 ps, run t1).
+  just at it: +10.1 ps on lp3 (sr4 and sr5), and on h3 0.4 ps under the
+  stage's own reading (+9.8 against +10.2 ps, run t1).
 - The ECO stage's scripts stay in `eco/` but no ECO of the revision has run.
 
 ## Rebuilding the releases

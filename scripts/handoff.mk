@@ -17,7 +17,7 @@ handoff_timing = $(CHECK_OPENROAD) -threads $(HANDOFF_THREADS)
 # a session's output goes to its log, whose end is shown when it fails
 logged = $(1) > $(2) 2>&1 || { tail -n 20 $(2); exit 1; }
 
-.PHONY: handoff handoff-arcs handoff-budgets handoff-latency handoff-cases
+.PHONY: handoff handoff-arcs handoff-budgets handoff-latency handoff-cases pin-reference
 
 handoff: $(handoff_view).gds $(handoff_view).lef $(handoff_view).v $(handoff_view).physical.v \
 	$(handoff_spefs) $(handoff_sdcs) $(handoff_models) $(handoff_view).pins.rst
@@ -37,6 +37,16 @@ $(handoff_view).lef $(handoff_view).v $(handoff_view).physical.v $(HANDOFF_WORK)
 
 $(handoff_view).pins.rst: $(handoff_view).lef scripts/pin_table.py
 	python3 scripts/pin_table.py $< -o $@
+
+# every later release drops into the tile in the place of 1.2, so the abstract keeps its outline and pins
+PIN_REFERENCE := handoff/tunny_aead.1.2.pins.toml
+
+# reference from release 1.2's abstract, which the rule of the abstract writes when HANDOFF_RESULTS names the
+# layout of commit 68c0e3a
+pin-reference:
+	test -n "$(PIN_REFERENCE_LEF)" || { echo "pin-reference: PIN_REFERENCE_LEF must name the LEF abstract of release 1.2"; exit 1; }
+	python3 scripts/pin_reference.py write $(PIN_REFERENCE_LEF) -o $(PIN_REFERENCE) --release 1.2 \
+		--source "commit 68c0e3a, layout lp3"
 
 # parasitics of each corner from the DEF
 # openroad extracts them as sign-off does, because the layout tool's extraction loads the wires about 10% more

@@ -6,7 +6,7 @@ from pathlib import Path
 
 EDGES = ["west", "east", "south", "north"]
 HEADER_STATEMENTS = {"VERSION", "BUSBITCHARS", "DIVIDERCHAR", "NAMESCASESENSITIVE"}
-MACRO_STATEMENTS = {"FOREIGN", "CLASS", "ORIGIN", "SYMMETRY", "SITE", "EEQ", "SOURCE"}
+MACRO_STATEMENTS = {"FOREIGN", "CLASS", "SYMMETRY", "SITE", "EEQ", "SOURCE"}
 PIN_STATEMENTS = {"DIRECTION", "USE", "SHAPE", "MUSTJOIN"}
 
 
@@ -42,7 +42,7 @@ def parse(path):
                 section = "units"
                 continue
             if keyword == "MACRO" and len(words) == 2:
-                macro = {"name": words[1], "size": None}
+                macro = {"name": words[1], "origin": (0.0, 0.0), "size": None}
                 continue
             if keyword == "END" and words[1:] == ["LIBRARY"]:
                 continue
@@ -50,12 +50,19 @@ def parse(path):
         if section is None:
             if keyword in MACRO_STATEMENTS:
                 continue
+            if keyword == "ORIGIN":
+                if len(words) != 3:
+                    raise fault()
+                macro["origin"] = (number_of(words[1], fault), number_of(words[2], fault))
+                continue
             if keyword == "SIZE":
                 if len(words) != 4 or words[2] != "BY":
                     raise fault()
                 macro["size"] = (number_of(words[1], fault), number_of(words[3], fault))
                 continue
             if keyword == "PIN" and len(words) == 2:
+                if words[1] in pins:
+                    raise LefError(f"{path} line {number}: pin {words[1]} is defined twice")
                 pin = {"name": words[1], "direction": None, "use": "SIGNAL", "shapes": []}
                 section = "pin"
                 continue

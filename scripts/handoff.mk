@@ -20,7 +20,7 @@ logged = $(1) > $(2) 2>&1 || { tail -n 20 $(2); exit 1; }
 .PHONY: handoff handoff-arcs handoff-budgets handoff-latency handoff-cases pin-reference
 
 handoff: $(handoff_view).gds $(handoff_view).lef $(handoff_view).v $(handoff_view).physical.v \
-	$(handoff_spefs) $(handoff_sdcs) $(handoff_models) $(handoff_view).pins.rst
+	$(handoff_spefs) $(handoff_sdcs) $(handoff_models) $(handoff_view).pins.rst $(HANDOFF_WORK)/pins.check
 
 # layout as routed, cells and memories merged by the flow
 $(handoff_view).gds: $(HANDOFF_RESULTS)/6_final.gds
@@ -40,6 +40,11 @@ $(handoff_view).pins.rst: $(handoff_view).lef scripts/pin_table.py
 
 # every later release drops into the tile in the place of 1.2, so the abstract keeps its outline and pins
 PIN_REFERENCE := handoff/tunny_aead.1.2.pins.toml
+
+$(HANDOFF_WORK)/pins.check: $(handoff_view).lef $(PIN_REFERENCE) scripts/pin_reference.py scripts/pin_table.py
+	mkdir -p $(HANDOFF_WORK)
+	python3 scripts/pin_reference.py check $< $(PIN_REFERENCE) | tee $@.new
+	mv $@.new $@
 
 # reference from release 1.2's abstract, which the rule of the abstract writes when HANDOFF_RESULTS names the
 # layout of commit 68c0e3a
@@ -131,6 +136,28 @@ handoff-cases: $(handoff_view).v $(handoff_view).SS.spef
 	grep -q "pin_table_bad.lef line 25: cannot parse" $(HANDOFF_WORK)/pins_bad.log
 	! python3 scripts/pin_table.py tests/cases/pin_table_inside.lef -o $(HANDOFF_WORK)/pins_bad.rst > $(HANDOFF_WORK)/pins_inside.log 2>&1
 	grep -q "pin hdr_valid on M4 lies on no single edge" $(HANDOFF_WORK)/pins_inside.log
+	python3 scripts/pin_reference.py write tests/cases/pin_reference.lef -o $(HANDOFF_WORK)/pins_case.toml \
+		--release 1.2 --source "cut to five pins" > /dev/null
+	python3 scripts/pin_reference.py check tests/cases/pin_reference.lef $(HANDOFF_WORK)/pins_case.toml > /dev/null
+	! python3 scripts/pin_reference.py check tests/cases/pin_reference_moved.lef $(HANDOFF_WORK)/pins_case.toml \
+		> $(HANDOFF_WORK)/pins_moved.log 2>&1
+	grep -q "differs from release 1.2, 1 difference:" $(HANDOFF_WORK)/pins_moved.log
+	grep -q "pin hdr_valid moved by 0 0.096 um" $(HANDOFF_WORK)/pins_moved.log
+	! python3 scripts/pin_reference.py check tests/cases/pin_reference_changed.lef $(HANDOFF_WORK)/pins_case.toml \
+		> $(HANDOFF_WORK)/pins_changed.log 2>&1
+	grep -q "outline SIZE 261.468 BY 188.46 against 261.468 BY 187.38" $(HANDOFF_WORK)/pins_changed.log
+	grep -q "pin clk is on M7 against M5" $(HANDOFF_WORK)/pins_changed.log
+	grep -q "pin cpl_valid resized to 0.12 x 0.024 um" $(HANDOFF_WORK)/pins_changed.log
+	grep -q "pin hdr_ready is INOUT against OUTPUT" $(HANDOFF_WORK)/pins_changed.log
+	grep -q "pin hdr_valid of release 1.2 is missing" $(HANDOFF_WORK)/pins_changed.log
+	grep -q "pin hdr_last is not in release 1.2" $(HANDOFF_WORK)/pins_changed.log
+	grep -q "pin VDD resized to 1.5 x 184.238 um" $(HANDOFF_WORK)/pins_changed.log
+	! python3 scripts/pin_reference.py check tests/cases/pin_table_bad.lef $(HANDOFF_WORK)/pins_case.toml \
+		> $(HANDOFF_WORK)/pins_unparsed.log 2>&1
+	grep -q "pin_table_bad.lef line 25: cannot parse" $(HANDOFF_WORK)/pins_unparsed.log
+	! python3 scripts/pin_reference.py check tests/cases/pin_reference.lef tests/cases/pin_table_bad.lef \
+		> $(HANDOFF_WORK)/pins_no_reference.log 2>&1
+	grep -q "pin_table_bad.lef: cannot read" $(HANDOFF_WORK)/pins_no_reference.log
 	! ( $(call handoff_sdc_check,tests/cases/handoff_procedure.sdc,$(HANDOFF_WORK)/sdc_procedure.log) ) > /dev/null
 	grep -q "\[at_mean_arrival\] is no object query" $(HANDOFF_WORK)/sdc_procedure.log
 	! ( $(call handoff_sdc_check,tests/cases/handoff_unknown_port.sdc,$(HANDOFF_WORK)/sdc_unknown.log) ) > /dev/null
@@ -142,4 +169,4 @@ handoff-cases: $(handoff_view).v $(handoff_view).SS.spef
 	grep -q "clock_only.sdc has a reference pin" $(HANDOFF_WORK)/sdc_unreferenced.log
 	! $(call handoff_extract,SS,tests/cases/clock_slow.def,$(HANDOFF_WORK)/unrouted.spef) > $(HANDOFF_WORK)/extract_unrouted.log 2>&1
 	grep -q "the layout gives no extracted nets" $(HANDOFF_WORK)/extract_unrouted.log
-	@echo "handoff-cases: 6 passed, 0 failed"
+	@echo "handoff-cases: 10 passed, 0 failed"

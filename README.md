@@ -289,6 +289,7 @@ scripts measure what the command doesn't (`make checks`):
 | the unit testbenches, the counters' own among them | `tests/unit/` | `make unit` |
 | flops behind a clock gate | `scripts/gate_share.py` | `make gate-share` |
 | an ECO's patch: cones of the changed registers, the removed gates and the goals | `eco/cones.py` | `make eco-cones`, `make check-eco-limits` |
+| the abstract's outline and every pin's place, layer and direction against release 1.2 | `scripts/pin_reference.py` | `make handoff` |
 
 Each of them fails on its bad input in `make check-cases`, `make
 formal-cases` or `make eco-cases`. The generators of the hand-off views, the activity run and
@@ -308,7 +309,8 @@ versions and the step each runs.
 | `make signoff` | every result from a clean checkout to GDS, the sign-off run, the project's own checks and the unit testbenches; `SIGNOFF_ARGS=--release` applies the release bars |
 | `make eco` | for an ECO: the patched copy, its synthesis, the cones and the ECO stage on the routed database to GDS in the flow's `eco` results (`eco/`) |
 | `make final` | synthesis, floorplan, placement with setup repair, clock tree, shift-mode repair, routing, the repair on the routed database and GDS in `build/flow` |
-| `make handoff` | the hand-off views of the routed layout in `build/handoff`: GDS, LEF abstract, netlists with and without physical cells, SPEF and Liberty of SS, TT and FF, and a standalone SDC of each mode (`doc/integration.rst`) |
+| `make handoff` | the hand-off views of the routed layout in `build/handoff`: GDS, LEF abstract, netlists with and without physical cells, SPEF and Liberty of SS, TT and FF, and a standalone SDC of each mode (`doc/integration.rst`), and the abstract's outline and pins checked against release 1.2 |
+| `make pin-reference` | release 1.2's outline and pins in `handoff/tunny_aead.1.2.pins.toml`, from the abstract that `PIN_REFERENCE_LEF` names |
 | `make activity` | a bench run on the routed netlist (the workload, or `ACTIVITY_RUN=throughput`, `mix`, `keyload` and the others), its SAIF and the power at TT by group and unit in `build/activity/RUN` |
 | `make gate-share` | the share of flops behind a clock gate, by unit, in the synthesis and routed netlists |
 | `make paths` | the worst setup and hold paths of each mode at SS and FF, for `runs/signed_off_paths.rst` |

@@ -199,9 +199,9 @@ Signal pins, with their position along the edge in um from the south-west corner
 edge   layer  pins                  direction  count  position
 =====  =====  ====================  =========  =====  ==================
 west   M4     ``hdr_data[127:0]``   input      128    2.028 to 63.180
-west   M4     ``hdr_ready``         output     1      10.764
-west   M4     ``hdr_valid``         input      1      10.860
-west   M4     ``hdr_last``          input      1      14.028
+west   M4     ``hdr_ready``         output     1      11.436
+west   M4     ``hdr_valid``         input      1      11.532
+west   M4     ``hdr_last``          input      1      11.628
 west   M4     ``in_tdata[63:0]``    input      64     63.276 to 69.324
 west   M4     ``in_tkeep[7:0]``     input      8      69.420 to 70.092
 west   M4     ``in_tlast``          input      1      70.188
@@ -219,7 +219,7 @@ east   M4     ``out_tlast``         output     1      67.212
 east   M4     ``out_tready``        input      1      67.308
 east   M4     ``out_tuser[2:0]``    output     3      67.404 to 67.596
 east   M4     ``out_tvalid``        output     1      67.692
-east   M4     ``out_tdata[63:0]``   output     64     84.588 to 98.988
+east   M4     ``out_tdata[63:0]``   output     64     85.164 to 98.892
 south  M5     ``apb_paddr[11:0]``   input      12     52.332 to 125.388
 south  M5     ``apb_penable``       input      1      53.292
 south  M5     ``apb_prdata[31:0]``  output     32     53.388 to 56.364
@@ -230,11 +230,11 @@ south  M5     ``apb_pwdata[31:0]``  input      32     56.748 to 59.724
 south  M5     ``apb_pwrite``        input      1      59.820
 south  M5     ``pclk``              input      1      59.916
 south  M5     ``presetn``           input      1      60.012
-south  M5     ``clk``               input      1      129.804
+south  M5     ``clk``               input      1      131.724
 south  M5     ``rst_n``             input      1      132.780
-south  M5     ``scan_in[15:0]``     input      16     136.812 to 195.660
+south  M5     ``scan_in[15:0]``     input      16     136.812 to 201.612
 south  M5     ``scan_mode``         input      1      137.964
-south  M5     ``scan_out[15:0]``    output     16     139.404 to 145.260
+south  M5     ``scan_out[15:0]``    output     16     138.060 to 139.500
 south  M5     ``scan_en``           input      1      195.852
 =====  =====  ====================  =========  =====  ==================
 

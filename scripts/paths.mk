@@ -4,7 +4,7 @@ PATHS_DEF ?= $(FINAL_DEF)
 EXTRACTION_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
 PATHS_SESSIONS := func.SS func.FF shift.SS shift.FF
 
-.PHONY: paths check-paths-case
+.PHONY: paths check-paths-case endpoint-classes
 
 # the clock gates' arcs are conditional on ENA and SE, and the timer passes no edge through a gate whose
 # enable is held at 1, so the sequential views are read without those conditions, as sign-off reads them
@@ -52,3 +52,22 @@ check-paths-case: $(call path_inputs,SS)
 		EXTRACTION_RULES=$(EXTRACTION_RULES) PATHS_DIR=$(PATHS_BUILD)/case SETUP_PATHS=1 HOLD_PATHS=1 MEMORY_CLOCK=0 \
 		$(CHECK_OPENROAD) -threads $(PATHS_THREADS) scripts/path_report.tcl > $(PATHS_BUILD)/case/unrouted.log 2>&1
 	grep -q "the layout gives no extracted nets" $(PATHS_BUILD)/case/unrouted.log
+	! python3 scripts/endpoint_classes.py tests/cases/endpoint_table_bad.tsv -o $(PATHS_BUILD)/case/classes.txt \
+		> $(PATHS_BUILD)/case/classes.log 2>&1
+	grep -q "line 3: launch_delay is not a number" $(PATHS_BUILD)/case/classes.log
+
+# every setup end of func at SS under the limit, and the classes of their causes
+ENDPOINT_LIMIT ?= 0
+endpoint_table = LEF_FILES="$(CHECK_LEFS)" LIBERTY_FILES="$(call paths_liberty,SS)" DEF=$(PATHS_DEF) SPEF=$(PATHS_BUILD)/func.SS.spef \
+	MODE_SDC=constraints/tunny_aead.func.sdc SET_RC_TCL=flow/parasitics.tcl ENDPOINT_LIMIT=$(ENDPOINT_LIMIT) ENDPOINT_TABLE=$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(CHECK_OPENROAD) -threads $(PATHS_THREADS) scripts/endpoint_table.tcl
+
+$(PATHS_BUILD)/func.SS.ends.tsv: $(PATHS_BUILD)/func.SS.log scripts/endpoint_table.tcl scripts/path_read.tcl
+	$(call endpoint_table,$@.partial) > $(PATHS_BUILD)/func.SS.ends.log 2>&1 || { tail -n 20 $(PATHS_BUILD)/func.SS.ends.log; exit 1; }
+	mv $@.partial $@
+
+$(PATHS_BUILD)/func.SS.classes.txt: $(PATHS_BUILD)/func.SS.ends.tsv scripts/endpoint_classes.py
+	python3 scripts/endpoint_classes.py $< -o $@
+	cat $@
+
+endpoint-classes: $(PATHS_BUILD)/func.SS.classes.txt

@@ -43,8 +43,11 @@ proc extract {stem} {
     if {[catch {exec {*}$::env(ECO_EXTRACT_EXE) -threads $::env(NUM_CORES) $::env(ECO_EXTRACT_TCL) > $log 2>@1} message]} {
         stop "extraction $stem failed ($message), see $log"
     }
-    if {![file exists $::env(SPEF)] || [file size $::env(SPEF)] == 0} {
-        stop "extraction $stem wrote no parasitics to $::env(SPEF), see $log"
+    if {![file exists $::env(SPEF)]} {
+        stop "extraction $stem wrote no $::env(SPEF), see $log"
+    }
+    if {[file size $::env(SPEF)] == 0} {
+        stop "extraction $stem wrote an empty $::env(SPEF), see $log"
     }
     set routed 0
     foreach net [$::block getNets] {

@@ -59,6 +59,36 @@ $(RESULTS)/5_route.eco: $(RESULTS)/5_route.odb flow/eco.tcl scripts/extract.tcl 
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	touch $@
 
+# the routed repair stops on a bad extraction, tried on a copy of the routed database
+ROUTED_CASES ?= build/routed-cases
+ROUTED_CASES_RESULTS = $(BUILD)/results/asap7/tunny_aead/routed-cases
+
+$(ROUTED_CASES_RESULTS)/5_route.odb: $(RESULTS)/5_route.odb
+	mkdir -p $(dir $@)
+	cp $< $@
+
+# no rounds, so that a stop that fails to fire ends the case before any repair
+routed_repair_case = $(FLOW) FLOW_VARIANT=routed-cases ECO_ROUNDS=0 $(2) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+	RUN_LOG_NAME_STEM=5_4_eco_$(1) > $(ROUTED_CASES)/$(1).log 2>&1
+
+.PHONY: routed-repair-cases
+
+routed-repair-cases: $(ROUTED_CASES_RESULTS)/5_route.odb $(RESULTS)/6_final.spef
+	mkdir -p $(ROUTED_CASES)
+	! $(call routed_repair_case,missing,ECO_EXTRACT_EXE=$(abspath $(ROUTED_CASES))/missing)
+	grep -q "extraction before failed (couldn't execute" $(ROUTED_CASES)/missing.log
+	! $(call routed_repair_case,silent,ECO_EXTRACT_EXE=true)
+	grep -q "extraction before wrote no .*/5_eco.spef" $(ROUTED_CASES)/silent.log
+	: > $(ROUTED_CASES)/empty.spef
+	! CASE_SPEF=$(abspath $(ROUTED_CASES))/empty.spef \
+		$(call routed_repair_case,empty,ECO_EXTRACT_TCL=$(CURDIR)/tests/cases/extract_copy.tcl)
+	grep -q "extraction before wrote an empty .*/5_eco.spef" $(ROUTED_CASES)/empty.log
+	head -c $$(($$(stat -c %s $(RESULTS)/6_final.spef) / 2)) $(RESULTS)/6_final.spef > $(ROUTED_CASES)/cut.spef
+	! CASE_SPEF=$(abspath $(ROUTED_CASES))/cut.spef \
+		$(call routed_repair_case,cut,ECO_EXTRACT_TCL=$(CURDIR)/tests/cases/extract_copy.tcl)
+	grep -q "extraction before gives [0-9]* nets in .*/5_eco.spef, the layout has [0-9]* routed nets" $(ROUTED_CASES)/cut.log
+	@echo "routed-repair-cases: 4 passed, 0 failed"
+
 final: route
 	$(FLOW_AFTER_SYNTH) finish
 
@@ -119,7 +149,7 @@ ci-placed:
 
 ci-route: final
 
-ci-routed: eco-cases
+ci-routed: eco-cases routed-repair-cases
 	mkdir -p $(CI_BUILD)
 	$(call check_layout,routed,$(FLOW_REPORTS)/6_finish.rpt,6_final)
 

@@ -46,7 +46,13 @@ release 1.1's took about 30 s. Shift hold at FF stays 0.2 ps under the
 margin by sign-off's reading. The stage's stops were seen once each in t1,
 on a copy of the start database: a missing extractor, an extractor that
 writes nothing, an empty SPEF and a SPEF cut off at 7,348 of 119,008 nets.
-No make target repeats these cases.
+``make routed-repair-cases`` now repeats them on a copy of the routed
+database, and CI runs it after routing. Every case stops at the first
+extraction, once the database is read and written as DEF, so the four took
+9 s together on lp3. The SPEF that is cut is half of the routed layout's
+own, which gave 65,926 of 124,968 nets there. The stage used to stop on a
+missing and an empty SPEF with one message, and the target failed on the
+empty case until the stage told the two apart.
 
 Memory gates in the clock tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,0 +1,1 @@
+file copy -force $::env(CASE_SPEF) $::env(SPEF)

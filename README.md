@@ -294,7 +294,9 @@ scripts measure what the command doesn't (`make checks`):
 Each of them fails on its bad input in `make check-cases`, `make
 formal-cases` or `make eco-cases`. The generators of the hand-off views, the activity run and
 the path records fail on theirs in `make handoff-cases`, `make
-activity-cases` and `make check-paths-case`.
+activity-cases` and `make check-paths-case`, and the routed repair stops on
+a missing extractor, an extractor that writes nothing, an empty SPEF and a
+SPEF cut off part-way in `make routed-repair-cases`.
 
 ## Building
 
@@ -305,7 +307,7 @@ versions and the step each runs.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the bench in sign-off with mutants and coverage, the unit testbenches, the flow at full size through detailed routing and the routed repair to GDS, the early sign-off on the placed design, the floorplan and scan check, the bad-input cases and the proofs, the placed and routed layout checks with the ECO stage's bad-input cases, equivalence of the routed netlist with the RTL, and the hand-off views |
+| `make ci` | the test command: the bench in sign-off with mutants and coverage, the unit testbenches, the flow at full size through detailed routing and the routed repair to GDS, the early sign-off on the placed design, the floorplan and scan check, the bad-input cases and the proofs, the placed and routed layout checks with the bad-input cases of the ECO stage and the routed repair, equivalence of the routed netlist with the RTL, and the hand-off views |
 | `make signoff` | every result from a clean checkout to GDS, the sign-off run, the project's own checks and the unit testbenches; `SIGNOFF_ARGS=--release` applies the release bars |
 | `make eco` | for an ECO: the patched copy, its synthesis, the cones and the ECO stage on the routed database to GDS in the flow's `eco` results (`eco/`) |
 | `make final` | synthesis, floorplan, placement with setup repair, clock tree, shift-mode repair, routing, the repair on the routed database and GDS in `build/flow` |

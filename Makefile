@@ -157,7 +157,7 @@ ci-equivalence: equivalence
 
 # the two modes' constraints and the generators' cases side by side, four threads each
 ci-handoff: activity-cases check-paths-case
-	$(MAKE) --no-print-directory -j 2 handoff handoff-cases
+	$(MAKE) --no-print-directory -j 2 handoff handoff-cases handoff-repeat-cases
 
 # steps in order, each logged to build/ci, up to the first failure
 ci:

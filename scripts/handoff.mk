@@ -17,7 +17,7 @@ handoff_timing = $(CHECK_OPENROAD) -threads $(HANDOFF_THREADS)
 # a session's output goes to its log, whose end is shown when it fails
 logged = $(1) > $(2) 2>&1 || { tail -n 20 $(2); exit 1; }
 
-.PHONY: handoff handoff-arcs handoff-budgets handoff-latency handoff-cases pin-reference
+.PHONY: handoff handoff-arcs handoff-budgets handoff-latency handoff-cases pin-reference handoff-repeat
 
 handoff: $(handoff_view).gds $(handoff_view).lef $(handoff_view).v $(handoff_view).physical.v \
 	$(handoff_spefs) $(handoff_sdcs) $(handoff_models) $(handoff_view).pins.rst $(HANDOFF_WORK)/pins.check
@@ -129,6 +129,13 @@ $(handoff_latency_logs): $(HANDOFF_WORK)/latency.%.log: $(handoff_view).v $(hand
 handoff-latency: $(handoff_latency_logs)
 	grep -h -E '^(SS|TT|FF) ' $^ | tee $(HANDOFF_WORK)/latency.rpt
 
+# views of another build, made in another clone or folder, against this build's
+# only the date line of a SPEF and the times in a GDS may differ
+HANDOFF_REPEAT_DIR ?= build/handoff-repeat
+
+handoff-repeat: handoff
+	python3 scripts/compare_views.py $(HANDOFF_DIR) $(HANDOFF_REPEAT_DIR)
+
 # the generators fail on their bad cases
 handoff-cases: $(handoff_view).v $(handoff_view).SS.spef
 	mkdir -p $(HANDOFF_WORK)
@@ -170,3 +177,32 @@ handoff-cases: $(handoff_view).v $(handoff_view).SS.spef
 	! $(call handoff_extract,SS,tests/cases/clock_slow.def,$(HANDOFF_WORK)/unrouted.spef) > $(HANDOFF_WORK)/extract_unrouted.log 2>&1
 	grep -q "the layout gives no extracted nets" $(HANDOFF_WORK)/extract_unrouted.log
 	@echo "handoff-cases: 10 passed, 0 failed"
+
+# the comparison passes on dates alone and fails on reordered lines, a changed record and a missing file
+repeat_case = $(HANDOFF_WORK)/repeat/$(1)
+
+.PHONY: handoff-repeat-cases
+
+handoff-repeat-cases: $(handoff_view).SS.spef $(HANDOFF_RESULTS)/6_final.gds
+	rm -rf $(HANDOFF_WORK)/repeat
+	mkdir -p $(call repeat_case,one) $(call repeat_case,two)
+	head -n 1000 $(handoff_view).SS.spef > $(call repeat_case,one)/view.spef
+	sed 's/^\*DATE "/*DATE "0/' $(call repeat_case,one)/view.spef > $(call repeat_case,two)/view.spef
+	head -c 4096 $(HANDOFF_RESULTS)/6_final.gds > $(call repeat_case,one)/view.gds
+	cp $(call repeat_case,one)/view.gds $(call repeat_case,two)/view.gds
+	printf '\377' | dd of=$(call repeat_case,two)/view.gds bs=1 seek=20 conv=notrunc status=none
+	head -n 12 constraints/tunny_aead.common.sdc > $(call repeat_case,one)/view.sdc
+	cp $(call repeat_case,one)/view.sdc $(call repeat_case,two)/view.sdc
+	python3 scripts/compare_views.py $(call repeat_case,one) $(call repeat_case,two) > $(call repeat_case,dates.log) 2>&1
+	grep -q "3 files equal apart from the dates" $(call repeat_case,dates.log)
+	sed -i '2{h;d};3G' $(call repeat_case,two)/view.sdc
+	! python3 scripts/compare_views.py $(call repeat_case,one) $(call repeat_case,two) > $(call repeat_case,order.log) 2>&1
+	grep -q "view.sdc line 2 differs" $(call repeat_case,order.log)
+	cp $(call repeat_case,one)/view.sdc $(call repeat_case,two)/view.sdc
+	printf '\377' | dd of=$(call repeat_case,two)/view.gds bs=1 seek=130 conv=notrunc status=none
+	! python3 scripts/compare_views.py $(call repeat_case,one) $(call repeat_case,two) > $(call repeat_case,record.log) 2>&1
+	grep -q "view.gds record at byte 120 differs" $(call repeat_case,record.log)
+	rm $(call repeat_case,two)/view.gds
+	! python3 scripts/compare_views.py $(call repeat_case,one) $(call repeat_case,two) > $(call repeat_case,missing.log) 2>&1
+	grep -q "view.gds is missing from" $(call repeat_case,missing.log)
+	@echo "handoff-repeat-cases: 4 passed, 0 failed"

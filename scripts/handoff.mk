@@ -199,7 +199,7 @@ handoff-repeat-cases: $(handoff_view).SS.spef $(HANDOFF_RESULTS)/6_final.gds
 	! python3 scripts/compare_views.py $(call repeat_case,one) $(call repeat_case,two) > $(call repeat_case,order.log) 2>&1
 	grep -q "view.sdc line 2 differs" $(call repeat_case,order.log)
 	cp $(call repeat_case,one)/view.sdc $(call repeat_case,two)/view.sdc
-	printf '\377' | dd of=$(call repeat_case,two)/view.gds bs=1 seek=130 conv=notrunc status=none
+	printf '\377' | dd of=$(call repeat_case,two)/view.gds bs=1 seek=127 conv=notrunc status=none
 	! python3 scripts/compare_views.py $(call repeat_case,one) $(call repeat_case,two) > $(call repeat_case,record.log) 2>&1
 	grep -q "view.gds record at byte 120 differs" $(call repeat_case,record.log)
 	rm $(call repeat_case,two)/view.gds

@@ -36,6 +36,11 @@ pin table         ``tunny_aead.pins.rst``              the table under Pins, mad
 figures of these notes and the model comparison into ``build/handoff-work``,
 and ``make handoff-cases`` runs the generators on their bad inputs.
 
+Two builds of the views from one layout are equal byte for byte apart from
+the ``*DATE`` line of the SPEF files, and the GDS differs only in its
+records' times when the flow wrote it again. ``make handoff-repeat`` holds
+the views to this against another build's (``HANDOFF_REPEAT_DIR``).
+
 The netlist leaves out the 139,739 cells that have supply pins only. The SPEF
 files are extracted by OpenROAD from the DEF, with the flow's via resistances
 and the platform's rules, as sign-off extracts them. The rules hold a single

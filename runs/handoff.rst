@@ -416,3 +416,68 @@ model against flat, clock to out with derate     0.7 ps             0.7 ps
 The ECO touches no port path, so the budgets and arcs are those of v3. The
 integration notes give v4's figures as those of release 1.1.
 
+
+Repeated views (run v6)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The views of runs cr1 and cr2 on lp3 differed in the order of the two
+``set_timing_derate`` lines of the 256x64 SRAM, which cr2 wrote ahead of the
+256x128 SRAM's in both constraint files::
+
+    cr1 func.sdc 1505: set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram_256x128/fakeram_256x128}]
+    cr2 func.sdc 1505: set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram_256x64/fakeram_256x64}]
+
+``write_sdc`` writes the derates of lib cells in the order of the cells'
+addresses in memory. Every memory view is read once for each corner, so the
+session holds nine memory cells, and the hand-off script keeps the first of
+three equal lines. A session that read the hand-off libraries and the
+netlist, set the two derates of each memory and printed the cells' addresses
+wrote them in rising address order. Adding an unused environment variable of
+3,000 characters moved the 256x128 SRAM from third to second place. The
+heap's history follows the session's environment and paths, so a rebuild in
+one clone repeats its order while another clone need not.
+
+The hand-off script now sorts the derate commands by their objects, and by
+the command text for one object, and writes them where the first one stood.
+Derates on different objects do not interact, so the constraints mean what
+they meant. The header names the netlist by its file name alone, because it
+named the build folder, which differs between two builds in two folders.
+
+Run v6 built the views of lp3 twice with ``make handoff`` at four threads,
+in the work tree and then in a clean clone of the branch at 80d585a in
+another folder, in 453 s and 468 s. ``make handoff-repeat`` compared the two
+in 1.3 s::
+
+    compare_views: 13 files equal apart from the dates of SPEF and GDS
+
+On a copy of v6's views with the 256x128 lines moved behind the 256x64 ones,
+as cr2 had them, the comparison failed::
+
+    compare_views: tunny_aead.func.sdc line 1505 differs
+    compare_views: FAIL 1 of 13 files differ
+
+Compared the same way, cr1 and cr2 fail on both constraint files. Their GDS
+files, which the flow wrote in each run, differ only in the records' times,
+and the comparison took 9.6 s there.
+
+=================================  ====================  ====================
+views                              cr1 against cr2       v6, tree against
+                                                         clone
+=================================  ====================  ====================
+constraints of func and shift      derate order differs  equal
+SPEF of SS, TT and FF              ``*DATE`` line        ``*DATE`` line
+GDS                                record times          equal
+Liberty, LEF, netlists, pin table  equal                 equal
+=================================  ====================  ====================
+
+The constraint files of v6 equal cr1's apart from the header's netlist. The
+SPEF's date is written by the extraction and the GDS times by the flow's
+merge. Both are left as they are and allowed by the comparison. Both builds
+of v6 ran in one environment apart from their folders, so v6 shows that the
+sorted order repeats, and the old order was not rebuilt in them.
+
+CI does not run the comparison, because it needs a second build of the
+views, about 450 s at four threads (292 s as two jobs, run hj1). Only the
+two constraint files carried the fault, and rebuilding those alone would
+take about 390 s serially (cr1's 233 s for func and 155 s for shift). The
+comparison's own four cases run in CI's hand-off step in under a second.

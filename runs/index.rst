@@ -151,6 +151,10 @@ hj1  lp3     ``make -j 2        `Continuous integration`_, cr1's views in two
              handoff            jobs (e43c337's Makefile)
              handoff-cases``
 cr2  lp3     ``.ci/run``        `Continuous integration`_, on e43c337
+rr1  lp3     routed repair      `Low-power revision`_, the routed repair's
+             bad-input cases    four stops on a copy of lp3's database
+v6   lp3     ``make handoff``   `Repeated views (run v6)`_, two builds in two
+             in two clones      clones, compared file by file
 g1   x2      ``make             `Low-power revision`_, flops behind a clock
              gate-share``       gate (559acb4)
 g2   lp1     gate share script  `Low-power revision`_, on dd0a15e's layout

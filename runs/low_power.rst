@@ -47,7 +47,7 @@ margin by sign-off's reading. The stage's stops were seen once each in t1,
 on a copy of the start database: a missing extractor, an extractor that
 writes nothing, an empty SPEF and a SPEF cut off at 7,348 of 119,008 nets.
 ``make routed-repair-cases`` now repeats them on a copy of the routed
-database, and CI runs it after routing. Every case stops at the first
+database (run rr1), and CI runs it after routing. Every case stops at the first
 extraction, once the database is read and written as DEF, so the four took
 9 s together on lp3. The SPEF that is cut is half of the routed layout's
 own, which gave 65,926 of 124,968 nets there. The stage used to stop on a

@@ -313,6 +313,7 @@ versions and the step each runs.
 | `make final` | synthesis, floorplan, placement with setup repair, clock tree, shift-mode repair, routing, the repair on the routed database and GDS in `build/flow` |
 | `make handoff` | the hand-off views of the routed layout in `build/handoff`: GDS, LEF abstract, netlists with and without physical cells, SPEF and Liberty of SS, TT and FF, and a standalone SDC of each mode (`doc/integration.rst`), and the abstract's outline and pins checked against release 1.2 |
 | `make pin-reference` | release 1.2's outline and pins in `handoff/tunny_aead.1.2.pins.toml`, from the abstract that `PIN_REFERENCE_LEF` names |
+| `make handoff-repeat` | the hand-off views against those of another build, from another clone or folder (`HANDOFF_REPEAT_DIR`), file by file, where only the SPEF's date line and the times in the GDS may differ |
 | `make activity` | a bench run on the routed netlist (the workload, or `ACTIVITY_RUN=throughput`, `mix`, `keyload` and the others), its SAIF and the power at TT by group and unit in `build/activity/RUN` |
 | `make gate-share` | the share of flops behind a clock gate, by unit, in the synthesis and routed netlists |
 | `make paths` | the worst setup and hold paths of each mode at SS and FF, for `runs/signed_off_paths.rst` |

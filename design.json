@@ -31,8 +31,8 @@
  "clocks": [
   {
    "port": "clk",
-   "period_ns": 0.69,
-   "target_ns": 0.69
+   "period_ns": 0.64,
+   "target_ns": 0.64
   },
   {
    "port": "pclk",

@@ -1,5 +1,6 @@
 # core clock
-create_clock -name clk -period 690 [get_ports clk]
+set core_period 640
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 21 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -32,16 +33,16 @@ set_input_delay 0 {*}$core [get_ports rst_n]
 set_input_delay 0 {*}$apb [get_ports presetn]
 
 # rst_n and presetn are asynchronous and enter through two-flop synchronizers, so only the wire to the first stage is bounded
-set_max_delay 690 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 
 # a synchronizer's first stage has no hold relation to an asynchronous reset input
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # the key-load handshake crosses to pclk through two-flop synchronizers and is bounded to one core period
-set_max_delay 690 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 
 # the handshake's return and the key words it holds stable cross to clk, bounded to one core period
-set_max_delay 690 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 
 # clk and pclk are asynchronous, so their crossings have no hold relation
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

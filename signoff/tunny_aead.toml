@@ -10,7 +10,11 @@ synth = "$flow/synth/tunny_aead.v"
 def = "$flow/results/asap7/tunny_aead/base/6_final.def"
 gds = "$flow/results/asap7/tunny_aead/base/6_final.gds"
 
-# the low-power revision's targets on the workload at TT
+# the 1.5625 GHz grade's period, and the low-power revision's targets on the workload at TT
+[[goal]]
+figure = "period_ns"
+max = 0.640
+
 [[goal]]
 figure = "power_mw"
 max = 105

@@ -1,7 +1,7 @@
 BENCH_BUILD ?= build/bench-sim
 BENCH_FILES = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
 BENCH_MODELS := tb/fakeram_256x128.sv tb/fakeram_256x64.sv tb/fakeregfile_64x64.sv
-BENCH_PERIOD ?= 0.690
+BENCH_PERIOD ?= $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
 .PHONY: bench-sim
 

@@ -218,9 +218,20 @@ The CI service's own run on commit e259b84, whose flow inputs and steps are
 those of 68c0e3a, took 39.3 minutes (2,356 s) on the service's machine, 9.3
 minutes over the aim; on the machine of the earlier sessions CI missed it by
 6.7 minutes beside a sign-off run (below). The service's step times are not
-on record, so where its extra time goes was not measured, and its time for
-e43c337 is not known. The miss stands in ``signoff/pending`` under the key
-``ci``.
+on record, so where its extra time went was not measured. Its run on commit
+bff3fa7, the first landing with the hand-off step in two jobs (e43c337),
+took 21.1 minutes (1,268 s), within the aim, so the miss has left
+``signoff/pending``.
+
+The service's time for each landing, as the service reports it (pass or
+fail and seconds; it keeps no step times):
+
+==========  ======  =======  ============================================
+commit      result  time     what the landing changed in CI
+==========  ======  =======  ============================================
+e259b84     pass    2,356 s  release 1.2's candidate, hand-off step serial
+bff3fa7     pass    1,268 s  hand-off step in two jobs (e43c337)
+==========  ======  =======  ============================================
 
 With one configuration again, CI has eleven steps: bench (the bench with
 mutants and coverage), unit, placement, early sign-off, floorplan, cases,

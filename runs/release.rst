@@ -235,7 +235,7 @@ checks' lines::
     unit: 22 runs in 22.5 s
 
 Run sr5 is the release run of 1.2: ``make signoff SIGNOFF_ARGS=--release``
-on a clean clone of the release commit 68c0e3a (tag v1.2), with
+on a clean clone of the release commit 68c0e3a, with
 ``signoff/pending`` and ``tb/pending`` empty and the record of runs so2 and
 sp4. It
 rebuilt the flow from an empty build folder to GDS, giving layout lp3 again

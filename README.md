@@ -31,7 +31,7 @@ sources: the folded RTL is release 1.1's patched copy byte for byte, and
 equivalence proved it equal to x2's routed netlist (run qf1) before any
 power change.
 
-Release 1.2 is signed off. Its release commit is 68c0e3a (tag v1.2). Its
+Release 1.2 is signed off. Its release commit is 68c0e3a. Its
 release run sr5 (`make signoff SIGNOFF_ARGS=--release` on a clean clone of
 68c0e3a, with `signoff/pending` and `tb/pending` empty) rebuilt lp3 byte for
 byte and ended in SIGNOFF PASS with the release bars: 29 checks passed, the
@@ -108,14 +108,16 @@ before-and-after table.
 
 ## Rebuilding the releases
 
-Each release is rebuilt from a clean clone of its release commit with
+Each release is named by its release commit, which a clone of main holds
+(the repository keeps no tags). Each is rebuilt from a clean clone checked
+out at that commit (`git checkout COMMIT`) with
 `make signoff SIGNOFF_ARGS=--release`, as runs sr2, sr3 and sr5 did:
 
 | release | commit | layouts | sign-off configurations |
 |---|---|---|---|
-| 1.0 | 0983520 (tag v1.0) | h3 | `signoff/tunny_aead.toml` |
-| 1.1 | 66d7e1f (tag v1.1) | h3, and x2 by the ECO stage on it | `signoff/tunny_aead.toml` and `signoff/tunny_aead_eco.toml` |
-| 1.2 | 68c0e3a (tag v1.2) | lp3 | `signoff/tunny_aead.toml` |
+| 1.0 | 0983520 | h3 | `signoff/tunny_aead.toml` |
+| 1.1 | 66d7e1f | h3, and x2 by the ECO stage on it | `signoff/tunny_aead.toml` and `signoff/tunny_aead_eco.toml` |
+| 1.2 | 68c0e3a | lp3 | `signoff/tunny_aead.toml` |
 
 Release 1.1's hand-off views come from `make handoff-eco` in its clone,
 release 1.0's and 1.2's from `make handoff` in theirs.
@@ -259,7 +261,7 @@ each, are in `runs/index.rst` and `runs/mutants.rst`.
 
 ## Release 1.0
 
-Release 1.0 is commit 0983520 (tag v1.0), layout h3. Its release run sr2
+Release 1.0 is commit 0983520, layout h3. Its release run sr2
 (`make signoff SIGNOFF_ARGS=--release` on a clean clone) ended in SIGNOFF
 PASS with 29 checks passed and five not applicable, and every own check
 passed (`runs/release.rst`). Its figures are in the before-and-after table of

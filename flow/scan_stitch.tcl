@@ -237,28 +237,8 @@ foreach net [lsort -unique $dead_nets] {
 }
 
 # report
-set report_dir .
-if { [info exists ::env(REPORTS_DIR)] } {
-  set report_dir $::env(REPORTS_DIR)
-}
-set report [open $report_dir/scan_chains.rpt w]
-set order_file [open $report_dir/scan_order.rpt w]
-puts $report "chains $chain_count flops $flop_count"
-puts $report [format "%-6s %-7s %-9s %-40s %s" chain length inverted first last]
-puts $order_file [format "%-6s %-9s %-9s %s" chain position inverted flop]
-for { set chain 0 } { $chain < $chain_count } { incr chain } {
-  set order $chain_order($chain)
-  set length [llength $order]
-  puts $report [format "%-6d %-7d %-9d %-40s %s" $chain $length [expr { $length % 2 }] \
-    [[lindex $order 0] getName] [[lindex $order end] getName]]
-  set position 0
-  foreach inst $order {
-    incr position
-    puts $order_file [format "%-6d %-9d %-9d %s" $chain $position [expr { $position % 2 }] [$inst getName]]
-  }
-}
-close $report
-close $order_file
+source [file join $::env(DESIGN_DIR) scan_report.tcl]
+scan_report chain_order
 
 set shortest [tcl::mathfunc::min {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]

@@ -1,3 +1,6 @@
+# scan chains in order of clock branches, ahead of the hold repair
+source [file join $::env(DESIGN_DIR) scan_reorder.tcl]
+
 # constraints again, with port budgets against the built tree
 set ::clock_tree_built 1
 source $::env(MODE_SDC)

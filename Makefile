@@ -19,45 +19,78 @@ NETLIST := $(BUILD)/synth/tunny_aead.v
 RESULTS := $(BUILD)/results/asap7/tunny_aead/base
 FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES)
-FLOW_AFTER_SYNTH := $(FLOW) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+include scripts/stamps.mk
 
 .PHONY: synth floorplan place cts route final bumps def ring-map picture ir-maps ci signoff clean
 
-synth: $(RESULTS)/1_2_yosys.v
+# synthesis
+netlist_inputs = $(RTL_FILES) $(wildcard constraints/*.sdc) $(SYNTHESIS_SCRIPT)
+netlist_settings = $(SYNTHESIS_EXE)
 
-$(NETLIST): $(RTL_FILES) $(wildcard constraints/*.sdc) $(SYNTHESIS_SCRIPT)
+$(NETLIST): $$(call stage_inputs,netlist)
+	$(call stage_start,netlist)
 	mkdir -p $(dir $@)
 	$(SYNTHESIS) $(dir $@) constraints/tunny_aead.func.sdc $(RTL_FILES) 2>&1 | tee $(dir $@)synth.log
+	$(call stage_done,netlist)
 
-# the flow takes the netlist as it is, and every stage after it is made again
-$(RESULTS)/1_2_yosys.v: $(NETLIST)
+# the flow's do- targets run their steps unconditionally and compare no dates
+# the import is the first stage to read the settings, constraints and parasitics, and later stages follow it
+import_inputs = flow/config.mk tools/tools.mk $(wildcard constraints/*.sdc) flow/parasitics.tcl
+import_settings = $(FLOW_HOME) $(OPENROAD_EXE)
+
+synth: $(RESULTS)/1_synth.odb
+
+$(RESULTS)/1_synth.odb: $(NETLIST) $$(call stage_inputs,import)
+	$(call stage_start,import)
 	$(FLOW) do-yosys
-	rm -f $(RESULTS)/1_synth.odb
+	$(FLOW) do-1_synth
+	$(call stage_done,import)
 
-floorplan: synth
-	$(FLOW_AFTER_SYNTH) floorplan
+# floorplan, macros, taps and power grid
+floorplan_inputs = flow/core.tcl flow/after_floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/taps.tcl \
+	flow/power_grid.tcl
 
-place: synth
-	$(FLOW_AFTER_SYNTH) place
+floorplan: $(RESULTS)/2_floorplan.odb
 
-cts: synth
-	$(FLOW_AFTER_SYNTH) cts
-	$(MAKE) --no-print-directory $(RESULTS)/4_cts.shift
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $$(call stage_inputs,floorplan)
+	$(call stage_start,floorplan)
+	$(FLOW) do-floorplan
+	$(call stage_done,floorplan)
 
-# shift-mode repair on the built tree, which rewrites 4_cts.odb in place
-$(RESULTS)/4_cts.shift: $(RESULTS)/4_cts.odb flow/shift_repair.tcl flow/config.mk $(wildcard constraints/*.sdc)
+# placement, pins and scan chains
+place_inputs = flow/pins.tcl flow/after_global_place.tcl flow/scan_stitch.tcl flow/scan_report.tcl flow/after_resize.tcl
+
+place: $(RESULTS)/3_place.odb
+
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $$(call stage_inputs,place)
+	$(call stage_start,place)
+	$(FLOW) do-place
+	$(call stage_done,place)
+
+# clock tree, then shift-mode repair on the built tree, which rewrites 4_cts.odb in place
+cts_inputs = flow/before_clock_tree.tcl flow/after_clock_tree.tcl flow/scan_reorder.tcl flow/scan_report.tcl \
+	flow/shift_repair.tcl
+
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $$(call stage_inputs,cts)
+	$(call stage_start,cts)
+	$(FLOW) do-cts
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/shift_repair.tcl RUN_LOG_NAME_STEM=4_2_shift_repair
-	touch $@
+	$(call stage_done,cts)
 
-route: cts
-	$(FLOW_AFTER_SYNTH) route
-	$(MAKE) --no-print-directory $(RESULTS)/5_route.eco
+# routing, then timing repair on the routed design, which rewrites 5_route.odb in place ahead of the final report
+route_inputs = flow/eco.tcl scripts/extract.tcl
+route_settings = $(ECO_HOLD_REPAIR_ARGS)
 
-# timing repair on the routed design, which rewrites 5_route.odb in place ahead of the final report
-$(RESULTS)/5_route.eco: $(RESULTS)/5_route.odb flow/eco.tcl scripts/extract.tcl flow/parasitics.tcl flow/config.mk \
-		$(wildcard constraints/*.sdc)
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $$(call stage_inputs,route)
+	$(call stage_start,route)
+	$(FLOW) do-route
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	touch $@
+	$(call stage_done,route)
 
 # the routed repair stops on a bad extraction, tried on a copy of the routed database
 ROUTED_CASES ?= build/routed-cases
@@ -89,8 +122,15 @@ routed-repair-cases: $(ROUTED_CASES_RESULTS)/5_route.odb $(RESULTS)/6_final.spef
 	grep -q "extraction before gives [0-9]* nets in .*/5_eco.spef, the layout has [0-9]* routed nets" $(ROUTED_CASES)/cut.log
 	@echo "routed-repair-cases: 4 passed, 0 failed"
 
-final: route
-	$(FLOW_AFTER_SYNTH) finish
+
+# final report and GDS
+final: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $$(call stage_inputs,finish)
+	$(call stage_start,finish)
+	$(FLOW) do-finish
+	$(FLOW) do-gds
+	$(call stage_done,finish)
 
 BUMP_SOURCES ?= signoff/tunny_aead.bumps.toml
 

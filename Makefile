@@ -176,7 +176,19 @@ ci-early: def
 
 ci-floorplan: check-floorplan
 
-ci-cases: check-cases formal formal-cases
+ci-cases: check-cases formal formal-cases stamps-case
+
+# the stage stamps on a chain of three small stages, and the same chain by dates, which they must tell apart
+STAMPS_CASE := build/stamps-case
+
+.PHONY: stamps-case
+
+stamps-case:
+	scripts/stamps_case.sh tests/cases/stamps_chain.mk $(STAMPS_CASE)/chain
+	mkdir -p $(STAMPS_CASE)
+	! scripts/stamps_case.sh tests/cases/stamps_dates.mk $(STAMPS_CASE)/dates > $(STAMPS_CASE)/dates.log 2>&1
+	grep -q "touched inputs ran 'first second third', expected ''" $(STAMPS_CASE)/dates.log
+	@echo "stamps-case: 4 passed, 0 failed"
 
 # layout checks against signoff/pending: slack, endpoints, macros and supplies, and once routed the router's violations and open nets
 check_layout = STAGE=$(1) PENDING=signoff/pending REPORT=$(2) DRC_REPORT=$(FLOW_REPORTS)/5_route_drc.rpt \

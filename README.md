@@ -98,9 +98,6 @@ before-and-after table.
   unchanged key (about 1.3 mW on release 1.1's workload, run a3); they were
   left ungated, because the compare would sit on the ring's admission path,
   which was not timed.
-- The flow's stages are remade by make from file dates, so a changed hook
-  script needs its stages removed by hand (`make clean`); a clean clone is
-  not affected.
 - The routed repair holds 10 ps of hold, and sign-off reads shift hold at FF
   just at it: +10.1 ps on lp3 (sr4 and sr5), and on h3 0.4 ps under the
   stage's own reading (+9.8 against +10.2 ps, run t1).
@@ -331,6 +328,17 @@ The flow runs in about 5 minutes on eight threads from an empty folder and
 repeats exactly at that thread count; a complete sign-off run takes about an
 hour, most of it in DRC. `build/` is kept outside the checkout (a link to a cache folder)
 and is never committed.
+
+Each stage of the flow (synthesis, the import of its netlist, floorplan,
+placement, clock tree with the shift-mode repair, routing with the routed
+repair, and the final report with GDS) is remade when the content of its
+input files or settings differs from that of its last build, and not for a
+newer date. The hash of each stage's inputs at its last build is kept in
+`build/flow/stamps`. A stage that is remade remakes every stage after it,
+and a changed hook script needs no `make clean`. The thread count is not
+among the settings, and a layout built at another count is kept.
+`make stamps-case` runs in CI and shows this on a chain of three small
+stages.
 
 ## Documents
 

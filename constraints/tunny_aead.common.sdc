@@ -10,6 +10,12 @@ foreach memory {fakeram_256x128 fakeram_256x64 fakeregfile_64x64} {
     set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$memory]
 }
 
+# their setup and hold checks are typical too, so both grow by 10%; the timer derates a hold check by the early factor
+foreach memory {fakeram_256x128 fakeram_256x64 fakeregfile_64x64} {
+    set_timing_derate -early 1.10 -cell_check [get_lib_cells */$memory]
+    set_timing_derate -late 1.10 -cell_check [get_lib_cells */$memory]
+}
+
 # drivers and loads
 set west_inputs [get_ports {hdr_valid hdr_data[*] hdr_last in_tvalid in_tdata[*] in_tkeep[*] in_tlast in_tuser[*]}]
 set west_outputs [get_ports {hdr_ready in_tready}]

@@ -295,6 +295,90 @@ release 1.1. The faults concern the section itself.
      - Every slot of the window is read after each change in the same cycle as before, so no window entry, valid flag or head register differs in a cycle in which it is used.
      - the output stage's unit testbench, whose stand-in returns unknown data without a read, and every top-level run
 
+Review of the speed grade
+-------------------------
+
+The specification's section Speed grade 1.5625 GHz, with the sections it
+touches, was read against the requirements by a reviewer who had no part in
+it. The reviewer read the timing of release 1.2's layout lp3 at 640 ps (run
+q3) and of the grade's first layout u1 (sign-off's timing reports of run
+su1), and worked the cases below. The section as read is that of commit
+e9affd1 with the first draft of the section, before the changes in the
+last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - severity
+     - fault and failing case
+     - disposition
+   * - G1
+     - medium
+     - The port paths into the enables of the port skids' clock gates had no budget. The gate's clock pin leads the mean arrival by 139 ps and asks 54 ps of setup, so ``cpl_ready`` leaves about 81 ps inside the block; u1 spends 69 ps of it in four stages (+12.4 ps, the block's worst end). ``in_tvalid`` and ``hdr_valid`` keep +14.2 and +17.6 ps. The port class was put down to registers near the root, which fits only ``spare_valid``.
+     - Budgets at 640 ps derives both figures and names the ends; the port class text is corrected. Sizing closes them; a shorter gated branch, and then an RTL change with the report as its reason, are named as the next fixes. Covered by sign-off's slack check, whose gating checks time each enable.
+   * - G2
+     - medium
+     - Seven of lp3's failing ends at 640 ps are clock gate enables, and the rules put five of them in the skew class, whose median skew (-18.6 ps) does not fit their leads of 91 to 118 ps. The completion read gate (-5.3 ps on lp3) was not reported, and section Memory clock gating still quoted 58.3 ps from release 1.1 at 690 ps.
+     - A class of its own, clock gate enable, ahead of launch flop; the table and text give it (5 ends, worst -8.0 ps; the two port gates stay under port budget). Memory clock gating gives the figures at 640 ps (-5.3 ps on lp3, +31.0 ps on u1).
+   * - G3
+     - medium
+     - The 10% derate of the typical-only memory views scales their delays, not their setup and hold checks: u1's reports show a flat 50 ps at ``ren_in`` and ``wd_in``, so writes (+25.5 ps) and hold at FF (+9.8 ps) carried no margin for the macros' unknown corner checks.
+     - The constraints derate the memories' checks by 10% too (``-cell_check``; the timer derates a hold check by the early factor, so both factors are 1.10), and the routed repair pads hold to 10 ps with them. Covered by sign-off's slack checks on the final layout.
+   * - G4
+     - medium
+     - The power at 640 ps was not derived, and the cost was named as SLVT share and leakage, while leakage at TT is about 0.2 mW and the cost is dynamic power (38.0 mW times 1.078 is about 41.0 mW against 44.7 mW). The section did not say that the four bench runs are repeated at 640 ps.
+     - Power at 640 ps derives the cells' and the block's power, the throughput ratio and the IR drop, and names the runs repeated. Covered by sign-off's power goals and IR check and by ``make activity`` for the four runs.
+   * - G5
+     - medium
+     - The Fixes list named a scan reorder after the tree that the flow did not have, while section Test said the chains are stitched after placement and the same list said the tree is left as it is.
+     - The reorder is in the flow (``flow/scan_reorder.tcl``), and section Test gives it: each chain keeps its flops, ends and length. Covered by the scan shift check and the floorplan check on the final layout, and by shift hold at FF.
+   * - G6
+     - low
+     - Useful skew was declined because of the 10 ps margin on scan links, which is the repair's target rather than a limit, and scan-link hold is timed in ``func`` as well.
+     - The reason is now u1's closure without it, the port budgets' reference and sign-off's 32 ps window, and the hold buffers that each ps would cost (254 links under 15 ps on u1).
+   * - G7
+     - low
+     - The routed repair reads +10.5 ps of hold at FF on u1 where sign-off reads +9.8 ps at a session SRAM's write data.
+     - Section Timing repair says that the stage's reading and sign-off's differ by up to 0.7 ps at macro inputs.
+   * - G8
+     - low
+     - The introduction, Budgets and Timing repair still gave 690 ps and about 530 ps of logic and wire.
+     - Each gives 640 ps, or the period, and about 480 ps.
+   * - G9
+     - low
+     - Run q3 and the run record of the grade did not exist, u1's working folders clashed with earlier run names, and the record of sign-off figures still held 0.69 ns.
+     - The run records' section Speed grade 1.5625 GHz names q3, u1 and the later runs; the sign-off record is written again on the final layout.
+   * - G10
+     - low
+     - The logic-depth class was said to be GHASH only (39 of 59 ends), and the launch-flop class x2 flops (158 of 210).
+     - The text gives the units and the flop sizes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - finding
+     - test or run that covers it
+   * - port paths at 640 ps with the locked outside budgets
+     - The tightest are the enables of the port skids' gates (+12.4 ps from ``cpl_ready``, +14.2 ps from ``in_tvalid``, +17.6 ps from ``hdr_valid`` on u1). The tightest flop ends keep +26.8 ps and the outputs more than +72 ps. See G1.
+     - sign-off's slack and clock checks on the final layout
+   * - the memory clock gates' enables, gates in the north band and access logic in the south band
+     - All 20 enables are timed as gating checks and pass on u1, the completion read gate closest at +31.0 ps, the release banks' gates at +58.2 ps or more. See G2.
+     - sign-off's slack check
+   * - useful skew taking hold from scan links in ``shift`` at FF
+     - Not used. Shift hold at FF on u1 is +9.8 ps at a macro input and +10.5 ps on the worst scan link. See G6.
+     - sign-off's slack check at FF in both modes
+   * - the key-load crossings, bounded to one core period
+     - The bound follows ``core_period``; the crossings keep at least 379 ps of it on u1, and the pclk tree arrives ahead of the clk tree at every corner, so ignoring the latency is conservative. The synchronizer argument counts cycles. No fault.
+     - sign-off's slack and crossing checks; the top-level run ``keyload``
+   * - the macros' typical-only views with their 10% derate
+     - Reads keep +107.3 ps at SS on u1, so an access 1.45 times the typical would still pass. Writes and hold depend on the checks. See G3.
+     - sign-off's slack check; the path report's memory table
+   * - power and IR drop at the higher clock
+     - Not at risk; see G4.
+     - sign-off's power goals and IR check; ``make activity`` for the four runs
+
 Changes to the plan
 -------------------
 

@@ -13,7 +13,7 @@ Clocks and resets
 =========  ===========  ======================================================
 port       period       domain
 =========  ===========  ======================================================
-``clk``    690 ps       every port except APB
+``clk``    640 ps       every port except APB
 ``pclk``   4 ns         APB, asynchronous to ``clk``
 =========  ===========  ======================================================
 

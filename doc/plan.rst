@@ -2,8 +2,9 @@ Tunny-AEAD design specification
 ===============================
 
 Tunny-AEAD is the AES-GCM request engine of one virtio-crypto emulation tile
-of a DPU. It is one flat level, ``tunny_aead``, in ASAP7, closed at 690 ps at
-the slow corner (SS, 0.63 V, 100 C) with hold also checked at the fast corner.
+of a DPU. It is one flat level, ``tunny_aead``, in ASAP7, closed at 640 ps
+(1.5625 GHz) at the slow corner (SS, 0.63 V, 100 C) with hold also checked at
+the fast corner. Release 1.2 is the same design closed at 690 ps.
 What is visible at its ports and registers is specified in Tunny-AEAD
 interface. This document gives the structure, the internal
 interfaces, the budgets, the floorplan and the clocking.
@@ -210,8 +211,9 @@ so that the output stage has no adder: AAD words 77:64, AAD words less one
 Budgets
 -------
 
-The period is 690 ps. Setup uncertainty (21 ps), the 5% derate, and flop
-clock-to-output and setup leave about 530 ps of logic and wire. The AES round
+The period is 640 ps (690 ps up to release 1.2). Setup uncertainty (21 ps),
+the 5% derate, and flop clock-to-output and setup leave about 480 ps of logic
+and wire. The AES round
 (S-box, ShiftRows wiring, MixColumns with the round key and the entry mux at
 unit 0) and the GHASH digit step (64 by 128 carry-less product, reduction and
 accumulate) are the deepest paths, and neither loop is pipelined. Every SRAM
@@ -381,7 +383,10 @@ time before the gate's clock rises, and the gate's clock arrives a gate and
 a buffer delay ahead of the macro pin, so the enable has that much less time
 than the chip enable has at the macro. The closest of these checks on
 release 1.1's layout would be the read enable of the completion register
-file, whose chip enable kept 58.3 ps at SS (sign-off run sx3 on x2). Sign-off times the enable into each gate
+file, whose chip enable kept 58.3 ps at SS at 690 ps (sign-off run sx3 on
+x2). At 640 ps that gate's enable misses by 5.3 ps on release 1.2's layout
+(run q3) and keeps 31.0 ps on the speed grade's first layout (run su1),
+where the gate's clock pin leads the macro pin by about 60 ps. Sign-off times the enable into each gate
 as a clock gating check in both modes. The gate's latch holds the enable
 through the high phase of the clock, so a late change of the enable cannot
 give the macro a short pulse.
@@ -471,7 +476,7 @@ Timing repair
 
 Timing is repaired in four places. After the placement's electrical repair,
 setup is repaired with ideal clocks and placement parasitics, so that the
-placed design meets 690 ps at SS before the tree (``flow/after_resize.tcl``).
+placed design meets the period at SS before the tree (``flow/after_resize.tcl``).
 After the tree, with port budgets counted from the built tree, setup and hold
 are repaired in ``func`` (``flow/after_clock_tree.tcl``), and a stage of its
 own repairs hold and slews in ``shift`` (``flow/shift_repair.tcl``). On the
@@ -481,8 +486,145 @@ repairs hold up to 10 ps in both modes, with LVT and RVT buffers only
 (``flow/eco.tcl``). It extracts again after every round. It legalizes the new
 cells alone and reroutes only their nets, touches no clock net, and leaves the
 database as it was when nothing misses. Because the stage reads sign-off's
-parasitics, its margins are sign-off's. It stops when the extraction writes no
+parasitics, its margins are sign-off's to within a ps: on u1 it read +10.5 ps
+of hold at FF where sign-off read +9.8 ps at a session SRAM's write data. It stops when the extraction writes no
 parasitics or fewer nets than the layout routes.
+
+Speed grade 1.5625 GHz
+----------------------
+
+Release 1.3 is the 1.5625 GHz grade of release 1.2: ``clk`` runs at 640 ps
+at SS (0.63 V, 100 C) with hold at FF, on release 1.2's RTL, bench, outline,
+macro places and pin places. The core period is one variable of the
+``func`` constraints (``core_period``), and the crossing and reset bounds
+follow it. APB stays at 250 MHz and scan shift at 200 MHz. Uncertainty,
+derates and port budgets are release 1.2's.
+
+Budgets at 640 ps
+~~~~~~~~~~~~~~~~~
+
+A port's budget counts from the mean clock arrival at the registers, so the
+block's share of a port path shrinks by the 50 ps that the period loses.
+From an input into a register clocked at the mean, 640 - 280 - 21 ps and the
+flop's setup leave about 320 ps, and about 255 ps after ``cpl_ready``
+(345 ps). The tightest port ends are the enables of the register clock gates of the port
+skids (``cpl_ready``, ``in_tvalid``, ``hdr_valid``). A gate's clock pin is a
+sink near the top of its branch and arrives about 139 ps ahead of the mean,
+and the gate asks about 54 ps of setup at SS, so the enable has about 81 ps
+after ``cpl_ready`` and about 147 ps after the 280 ps inputs. Sign-off also
+holds the registers on port paths within 5% of the period of the mean
+(32 ps).
+
+The key-load crossings keep their bound of one core period, now 640 ps.
+The synchronizers and the core side's four-cycle wait count cycles, so the
+argument in section Clocking and resets holds at any period, and the
+crossings keep more than 370 ps of that bound.
+
+The memory views are typical only. Their delays carry a 10% derate, and
+their setup and hold checks grow by 10% as well, because a write into a
+macro and its hold at FF depend on the checks, not on the delays (section
+Memory clock gating gives the enable checks). Every figure on a macro pin
+stays an estimate.
+
+Starting point
+~~~~~~~~~~~~~~
+
+Release 1.2's routed layout (lp3) timed at 640 ps misses setup in ``func``
+at SS by up to 23.2 ps on 955 endpoints (run q3, ``make endpoint-classes``).
+Hold at FF in both modes and setup in ``shift`` do not depend on the core
+period and keep release 1.2's slack. Each failing endpoint is put in the
+first class that its worst path fits:
+
+#. port budget: the path starts or ends at a port.
+#. macro pin: the path starts or ends at an SRAM pin.
+#. clock gate enable: the path ends at the enable of a clock gate.
+#. launch flop: the launch flop's clock-to-output delay is 100 ps or more,
+   and a lightly loaded flop (60 ps) alone would meet.
+#. clock skew and derate: the capture clock arrives early enough that a path
+   without skew would meet.
+#. wire: the path's wire delays alone exceed the miss and a fifth of the path.
+#. logic depth: none of these alone would mend the path.
+
+======================  ====  =====  ======  ======  ==========  ====  =====  =====
+unit                    port  macro  gate    launch  skew and    wire  logic  total
+                                     enable  flop    derate            depth
+======================  ====  =====  ======  ======  ==========  ====  =====  =====
+``u_ghash``             0     0      0       138     155         0     39     332
+ring units 0 to 4       0     0      0       52      325         0     14     391
+``u_keystream``         0     0      0       19      72          0     4      95
+``u_output``            0     0      4       0       61          0     0      65
+``u_orderer``           3     7      1       0       25          0     2      38
+``u_parser``            0     0      0       0       15          0     0      15
+``u_combiner``          0     0      0       0       14          0     0      14
+``u_release``           0     0      0       1       4           0     0      5
+all                     3     7      5       210     671         0     59     955
+worst slack, ps         -14.7 -15.2  -8.0    -19.0   -23.2       \-    -22.3
+======================  ====  =====  ======  ======  ==========  ====  =====  =====
+
+The misses are small against the paths. A failing path carries about 570 ps
+of cell delay in 15 or 16 stages and about 10 ps of wire, so a speed-up of
+4% of its cells covers the worst miss. The skew class sees a median skew of
+-18.6 ps: launch is read late and capture early, 5% apart over about 300 ps
+of insertion that the two registers share only in part. Its launch flops
+are x1 and x2 scan flops at about 73 ps. The launch-flop class starts at the
+GHASH operand and factor registers, the ring's state registers and the
+substitution inputs, mostly x2 scan flops (158 of 210, with 49 x1) with a
+median of 17 loads and up to 134 ps from clock to output. The logic-depth
+class needs both a faster launch and faster gates, in GHASH (39), the ring
+(14), the keystream unit (4) and the orderer (2). The gate-enable ends are
+the four header-window gates of the output stage and the completion read
+gate, whose clock pins lead their registers or macro pin by 91 to 118 ps.
+The macro-pin ends are the orderer's ``done_slot`` writes into a register
+file. The port ends are ``cpl_ready`` into the completion skid, its
+``spare_valid`` register (-14.7 ps, skew -38 ps) and the enables of its two
+gates (-8.1 and -7.1 ps, counted under port budget).
+
+Fixes
+~~~~~
+
+The classes call for faster cells on paths that are already placed well,
+not for new logic, so the grade is closed by the flow, with the RTL of
+release 1.2 unchanged:
+
+* Synthesis maps for the new period, and every repair stage times against
+  it, because they all read the period from the same constraints. Repair
+  sets the launch flops' loads apart (a buffer after a flop with many
+  loads), upsizes gates on failing paths and swaps them to SLVT where
+  sizing is not enough. This serves every class. It costs SLVT share (at
+  most 32%) and some area, and it does not touch hold, which does not
+  depend on the period.
+* The enables of the port skids' gates have the least room (about 81 ps
+  after ``cpl_ready``), and sizing serves them too. If a later layout
+  misses them, the fix is a shorter gated branch placed by the tree's hook,
+  and an RTL change (enables from the registered ready alone) only with
+  that report as its reason.
+* The scan chains are reordered after the tree so that consecutive links
+  share a clock branch (section Test). Links across branches see the skew
+  between branches as hold need in ``shift`` at FF, so the reorder frees
+  the area and tracks of chain-link hold buffers for the setup repair.
+* Placement, useful skew and the clock tree are left as in release 1.2. The
+  first layout at 640 ps (u1) met setup without them, with +12.4 ps at SS
+  (run su1). Useful skew would move registers away from the mean arrival
+  that the port budgets count from and out of sign-off's 32 ps window, and
+  every ps of it is paid in hold buffers on the links and paths behind the
+  delayed registers (u1 has 254 scan links under 15 ps of hold at FF). A
+  tree with less insertion would change every register's arrival and the
+  port budgets with it.
+
+Power at 640 ps
+~~~~~~~~~~~~~~~
+
+Dynamic power scales with the clock, 690 / 640 = 1.078, and leakage is
+small at TT (about 0.2 mW in the standard cells of u1), so the standard
+cells' 38.0 mW of release 1.2 become about 41.0 mW before any growth from
+the repair, against the grade's goal of 44.7 mW. The macros' 37.6 mW of
+fixed estimates do not scale, so the block goes from 82.8 to about 86 mW
+against 105 mW, and the throughput run's power stays within 1.25 times the
+workload's (about 1.17 against 1.16). Static IR drop follows the power, 6.4
+and 4.7 mV at 1.25 times the load becoming about 6.9 and 5.1 mV against
+19 mV. The four bench runs (workload, throughput, mix and keyload) are run
+again at 640 ps on the final layout, and sign-off's power goals and IR check
+judge the workload and the power virus.
 
 RTL freeze
 ----------
@@ -577,7 +719,17 @@ Test
 ----
 
 Full scan in 16 chains whose lengths differ by at most one flop, stitched by
-location after global placement. Clock gates take ``scan_en`` as their test
+location after global placement and reordered after the clock tree
+(``flow/scan_reorder.tcl``). The reorder keeps each chain's flops, its first
+and last flop and its length, and walks the tree from the top: at each level
+the chain's flops are split by the clock net that feeds them, each branch is
+taken whole, and the nearest branch comes next, so that consecutive links
+share a leaf net, or meet at a near buffer where they cannot. A link whose
+two flops split high in the tree sees the derated difference of their
+branches as hold need, and each such link took a hold buffer or more. Each
+flop's scan input moves to the net that fed its new predecessor's old
+successor, so the placement's buffers between a flop's output and its scan
+load stay. Clock gates take ``scan_en`` as their test
 enable, and ``scan_en`` gets a buffer tree. No chain ends on a synchronizer's
 first stage. Chain links from APB registers into core registers cross from
 one clock tree to the other in shift, and func mode holds ``scan_en``

@@ -4,7 +4,7 @@ import csv
 import sys
 from collections import defaultdict
 
-CLASSES = ["port budget", "macro pin", "launch flop", "clock skew and derate", "wire", "logic depth"]
+CLASSES = ["port budget", "macro pin", "clock gate enable", "launch flop", "clock skew and derate", "wire", "logic depth"]
 COLUMNS = ["slack", "start_unit", "end_unit", "start", "end", "start_kind", "end_kind", "launch", "capture", "crpr", "skew",
            "launch_delay", "launch_cell", "launch_fanout", "cells", "wires", "stages"]
 
@@ -27,6 +27,8 @@ def classify(row, line):
         return "port budget"
     if "memory" in (row["start_kind"], row["end_kind"]):
         return "macro pin"
+    if row["end"].endswith("/ENA"):
+        return "clock gate enable"
     launch = number(row, "launch_delay", line)
     if launch >= SLOW_LAUNCH_PS and launch - FAST_LAUNCH_PS >= deficit:
         return "launch flop"

@@ -1,55 +1,26 @@
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
-set die_width [expr {double([$die xMax]) / $dbu}]
-
-proc port_names {patterns} {
-    set names {}
-    foreach port [get_ports $patterns] {
-        lappend names [get_name $port]
+# every signal pin at its place in release 1.2, so that each speed grade drops into the tile in its place
+# the places come from the committed reference that the hand-off check compares the abstract against
+set reference [file join $::env(DESIGN_DIR) .. handoff tunny_aead.1.2.pins.toml]
+set channel [open $reference]
+set placed 0
+while {[gets $channel line] >= 0} {
+    if {![regexp {^"([^"]+)" = \{ direction = "[A-Z]+", use = "SIGNAL", shapes = \[\["(M[0-9])", ([-0-9.]+), ([-0-9.]+), ([-0-9.]+), ([-0-9.]+)\]\] \}$} \
+            $line -> name layer x1 y1 x2 y2]} {
+        continue
     }
-    return $names
+    place_pin -pin_name $name -layer $layer -location [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]] \
+        -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]] -force_to_die_boundary
+    incr placed
 }
+close $channel
 
-# the logic band lies between the orderer in the south-east corner and the memory band along the north edge
-set band_bottom 1e9
-set orderer_top 0
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    set box [$inst getBBox]
-    if {[string match fakeram_* $master]} {
-        set band_bottom [expr {min($band_bottom, double([$box yMin]) / $dbu)}]
-    } elseif {$master eq "fakeregfile_64x64"} {
-        set orderer_top [expr {max($orderer_top, double([$box yMax]) / $dbu)}]
+set signals 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+        incr signals
     }
 }
-set margin 2.0
-set high [expr {$band_bottom - $margin}]
-
-# west edge: request headers low, payload high, each with room in proportion to its pins
-set headers [port_names {hdr_*}]
-set payload [port_names {in_*}]
-set split [expr {$margin + ($high - $margin) * [llength $headers] / ([llength $headers] + [llength $payload])}]
-set_io_pin_constraint -pin_names $headers -region left:$margin-$split
-set_io_pin_constraint -pin_names $payload -region left:$split-$high
-
-# east edge: acknowledgments and completions beside the orderer, the output stream above them
-set low [expr {$orderer_top + $margin}]
-set returns [port_names {ack_* cpl_*}]
-set stream [port_names {out_*}]
-set split [expr {$low + ($high - $low) * [llength $returns] / ([llength $returns] + [llength $stream])}]
-set_io_pin_constraint -pin_names $returns -region right:$low-$split
-set_io_pin_constraint -pin_names $stream -region right:$split-$high
-
-# south edge, west to east: APB, clock and reset in the middle, test
-set centre [expr {$die_width / 2}]
-set orderer_left 1e9
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
-        set orderer_left [expr {min($orderer_left, double([[$inst getBBox] xMin]) / $dbu)}]
-    }
+if {$placed != $signals} {
+    utl::error FLW 907 "$placed of $signals signal pins found in $reference"
 }
-set_io_pin_constraint -pin_names [port_names {apb_* pclk presetn}] -region bottom:[expr {0.2 * $die_width}]-[expr {$centre - 4}]
-set_io_pin_constraint -pin_names {clk} -region bottom:[expr {$centre - 1}]-[expr {$centre + 1}]
-set_io_pin_constraint -pin_names {rst_n} -region bottom:[expr {$centre + 2}]-[expr {$centre + 4}]
-set_io_pin_constraint -pin_names [port_names {scan_*}] -region bottom:[expr {$centre + 6}]-[expr {$orderer_left - $margin}]
+utl::info FLW 908 "signal pins at release 1.2's places: $placed"

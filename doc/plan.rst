@@ -267,8 +267,11 @@ register files stand in the south-east corner beside the completion and
 acknowledgment pins, 16.2 um in from the east edge so that they lie nearer a
 column of VDD bumps. The logic fills the south band in data-flow order from
 west to east. Pins: headers and payload west, output, completions and
-acknowledgments east (M4), APB, scan, clocks and resets south (M5). Signals
-use M1 to M7; M8 and M9 carry power only.
+acknowledgments east (M4), APB, scan, clocks and resets south (M5). From
+release 1.3 on, every signal pin stands at its place in release 1.2
+(``flow/pins.tcl`` reads the reference that the hand-off check uses), because
+the pin placer moves pins with each new netlist. Signals use M1 to M7; M8
+and M9 carry power only.
 
 The size follows from the scan netlist at the floorplan (``flow/core.tcl``,
 layout h3, commit 896db4e). Its standard cells at the size of their scan

@@ -2,10 +2,11 @@ Integration notes
 =================
 
 Tunny-AEAD is one flat hard block of the virtio-crypto tile, 261.47 x 187.38 um
-in ASAP7, on the tile clock at 1.45 GHz. The tile sees it only through the
-hand-off views below. This is release 1.2, whose views are built from its
-layout lp3 (``make handoff``, CI's hand-off step). Figures are from run v5,
-which built them on lp3, unless another run is named.
+in ASAP7, on the tile clock at 1.5625 GHz (640 ps). The tile sees it only through the
+hand-off views below. This is release 1.3, the 1.5625 GHz grade of release
+1.2 on its outline and pins, whose views are built from its layout u3
+(``make handoff``, CI's hand-off step). Figures are from run v7, which built
+them on u3, unless another run is named.
 
 Views
 -----
@@ -24,8 +25,8 @@ view              file                                 content
 ================  ===================================  ===========================================================
 layout            ``tunny_aead.gds``                   the routed block, with the cells and memories merged
 abstract          ``tunny_aead.lef``                   outline, signal pins, supply pins, blockage of every layer
-netlist           ``tunny_aead.v``                     logic cells and memories, 123,262 instances
-physical netlist  ``tunny_aead.physical.v``            all 263,001 cells with their supply pins, fill, decap, taps
+netlist           ``tunny_aead.v``                     logic cells and memories, 109,948 instances
+physical netlist  ``tunny_aead.physical.v``            all 244,591 cells with their supply pins, fill, decap, taps
 parasitics        ``tunny_aead.SS.spef`` (TT, FF)      every net of the routed block, one file a corner
 timing models     ``tunny_aead.func.SS.lib`` (TT, FF)  the block as one cell in mode func, one file a corner
 constraints       ``tunny_aead.func.sdc`` (shift)      each mode with every value written out
@@ -41,14 +42,14 @@ the ``*DATE`` line of the SPEF files, and the GDS differs only in its
 records' times when the flow wrote it again. ``make handoff-repeat`` holds
 the views to this against another build's (``HANDOFF_REPEAT_DIR``).
 
-The netlist leaves out the 139,739 cells that have supply pins only. The SPEF
+The netlist leaves out the 134,643 cells that have supply pins only. The SPEF
 files are extracted by OpenROAD from the DEF, with the flow's via resistances
 and the platform's rules, as sign-off extracts them. The rules hold a single
 model, so the three files are one extraction written under each corner's name.
-In run v5 they hold 141.6 pF of wire capacitance on 124,968 nets, and the
-three files that CI's hand-off step built on a clean clone of the release
-commit (run cr1) equal the SPEF of the release run sr5 line for line after
-the date. On release 1.0's layout h3 (run v3) they held 140.8 pF and equalled
+In run v7 they hold 148.5 pF of wire capacitance on 111,651 nets. In release
+1.2 (run v5 on lp3) they held 141.6 pF on 124,968 nets, and the three files
+that CI's hand-off step built on a clean clone of its release commit (run
+cr1) equalled the SPEF of its release run sr5 line for line after the date. On release 1.0's layout h3 (run v3) they held 140.8 pF and equalled
 the SPEF of sign-off run sr2 line for line after the date; the layout tool's
 own extraction gave 154.7 pF there, about 10% more, and is not used.
 
@@ -63,7 +64,7 @@ Clocks
 ==========  ==========  ==============================================================
 clock       period      use
 ==========  ==========  ==============================================================
-``clk``     690 ps      tile clock, shared with the gather and scatter DMAs
+``clk``     640 ps      tile clock, shared with the gather and scatter DMAs
 ``pclk``    4 ns        APB registers, no phase relation to ``clk``
 ``clk``     5 ns        in shift, which also clocks the APB registers
 ==========  ==========  ==============================================================
@@ -77,27 +78,27 @@ clock pins and at the clock pins of the 17 SRAMs (the register files have
 two each), measured from the ``clk`` port with the hand-off parasitics and
 the 5% derate (earliest with the early derate, latest with the late one).
 The mean is the mean arrival at the registers that the port budgets count
-from. Figures are from run v5 on layout lp3.
+from. Figures are from run v7 on layout u3.
 
 ======  ===================  ===========  ===========  ===========
 corner  sinks                earliest     latest       mean
 ======  ===================  ===========  ===========  ===========
-SS      18,891 registers     268.8 ps     342.0 ps     304.1 ps
-SS      20 SRAM clock pins   283.7 ps     342.0 ps
-TT      18,891 registers     198.1 ps     252.0 ps     223.1 ps
-TT      20 SRAM clock pins   210.7 ps     252.3 ps
-FF      18,891 registers     155.7 ps     202.4 ps     177.0 ps
-FF      20 SRAM clock pins   167.9 ps     203.2 ps
+SS      18,891 registers     265.1 ps     350.3 ps     309.3 ps
+SS      20 SRAM clock pins   271.4 ps     344.6 ps
+TT      18,891 registers     193.5 ps     259.1 ps     226.4 ps
+TT      20 SRAM clock pins   199.8 ps     253.0 ps
+FF      18,891 registers     152.4 ps     206.3 ps     178.8 ps
+FF      20 SRAM clock pins   158.9 ps     202.2 ps
 ======  ===================  ===========  ===========  ===========
 
 Every SRAM clock pin is driven by the clock gate of its memory's wrapper,
 placed beside the pin, through a root buffer that the tree builder puts
 after the gate. The gate opens only in the cycles in which the memory is
-read or written. The latest SRAM clock pin arrives with the latest register
-and 38.0 ps under the limit at SS. In shift the 444 APB registers join the
-``clk`` tree, and the latest register arrives at 344.7 ps at SS. ``pclk``
-reaches the 444 APB registers between 210.4 and 267.4 ps at SS, 158.0 and
-199.7 ps at TT, and 127.6 and 160.8 ps at FF. The arrivals come from ``make
+read or written. The latest register arrives 29.7 ps under the limit at SS,
+and the latest SRAM clock pin 35.4 ps under it. In shift the 444 APB
+registers join the ``clk`` tree, and the latest register arrives at 350.3 ps
+at SS. ``pclk`` reaches the 444 APB registers between 203.2 and 264.2 ps at
+SS, 152.0 and 196.1 ps at TT, and 120.9 and 157.4 ps at FF. The arrivals come from ``make
 handoff-latency``, which runs ``scripts/clock_latency.tcl`` at each corner
 and mode, and the means from the header of the hand-off SDC of func.
 
@@ -110,27 +111,29 @@ Input and output delays count from the mean clock arrival at the block's
 registers, so the tile closes its side of each port against that arrival and
 not against the ``clk`` pin. The hand-off SDC names, for each clock, the
 register clock pin that lies nearest the mean at SS, TT and FF together, and
-every delay refers to it (``-reference_pin``). In run v5 that pin lies within
-0.9 ps of the mean at every corner in func.
+every delay refers to it (``-reference_pin``). In run v7 that pin lies within
+0.1 ps of the mean of ``clk`` and within 1.7 ps of that of ``pclk`` at every
+corner in func.
 
 The table gives each interface's budget outside the block, the time left
 inside (the period less the budget and the 21 ps setup uncertainty), the worst
 setup slack at SS and the part of the inside time that the block uses, and the
 worst hold slack at FF, for inputs and outputs. The inputs' minimum delay is
 0 ps, so the tile must hold each input until the mean clock arrival. The
-figures come from ``make handoff-budgets`` in run v5 on layout lp3, with the
-hand-off SDC of func.
+figures come from ``make handoff-budgets`` in run v7 on layout u3, with the
+hand-off SDC of func. At 640 ps the block keeps 50 ps less inside than at
+690 ps, and the outside budgets are unchanged.
 
 ================  =====  ========  ========  ===================  ===================  ==================
 interface         edge   budget    inside    setup slack in, out  used inside in, out  hold slack in, out
 ================  =====  ========  ========  ===================  ===================  ==================
-headers           west   280 ps    389 ps    57.4, 147.4          331.6, 241.6         16.4, 89.2
-payload           west   280 ps    389 ps    57.6, 86.2           331.4, 302.8         26.3, 120.5
-output stream     east   280 ps    389 ps    64.2, 184.1          324.8, 204.9         24.5, 30.4
-completions       east   345 ps    324 ps    35.2, 94.9           288.8, 229.1         22.1, 48.8
-acknowledgments   east   280 ps    389 ps    159.3, 205.7         229.7, 183.3         20.1, 43.2
-APB               south  2 ns      1,979 ps  1,244.9, 1,586.5     734.1, 392.5         28.9, 39.8
-scan, in func     south  280 ps    389 ps    145.9, 77.9          243.1, 311.1         13.1, 26.3
+headers           west   280 ps    339 ps    15.5, 79.4           323.5, 259.6         12.8, 64.2
+payload           west   280 ps    339 ps    31.8, 64.7           307.2, 274.3         30.2, 80.5
+output stream     east   280 ps    339 ps    47.6, 87.6           291.4, 251.4         26.9, 29.7
+completions       east   345 ps    274 ps    27.8, 36.7           246.2, 237.3         24.7, 40.6
+acknowledgments   east   280 ps    339 ps    108.7, 143.5         230.3, 195.5         21.6, 35.2
+APB               south  2 ns      1,979 ps  1,286.0, 1,601.0     693.0, 378.0         24.8, 35.9
+scan, in func     south  280 ps    339 ps    53.1, 44.0           285.9, 295.0         13.8, 38.5
 ================  =====  ========  ========  ===================  ===================  ==================
 
 The APB budget is 2 ns of the 4 ns ``pclk`` period. In shift every scan port
@@ -156,15 +159,16 @@ The setup and hold arcs carry the block's derates and equal flat timing of
 the routed block to 0.1 ps. The clock-to-output arcs carry no derate, so the
 tile must put its 5% cell derate on the block's instance as on its own cells
 (``set_timing_derate -cell_delay``, not ``-cell_check``). They then come
-within 0.6 ps of flat timing. Without it the late arcs are up to 27.1 ps
-short and the early ones up to 25.7 ps long at SS, which hides setup and
-hold misses at the tile. The block must be timed with propagated clocks,
+within 0.4 ps of flat timing in run v7. Without it the arcs are up to 25.8
+ps off at SS, the late ones short and the early ones long, which hides setup
+and hold misses at the tile. The block must be timed with propagated clocks,
 because its clock pins carry the insertion delay as clock-tree arcs, which
 an ideal clock skips. The models hold no clock uncertainty and cover func only. Shift
 is timed from the netlist and SPEF. The comparison for every interface at SS
 and FF on release 1.0's layout is in the run records, section Hand-off views
 (runs v2 and v3); for lp3, section Views of release 1.2 gives run v5's
-largest differences.
+largest differences, and for u3 section Views of release 1.3 gives run
+v7's.
 
 Pins
 ----
@@ -275,15 +279,16 @@ as well, so the tile routes no wire over the block.
 
 Static IR drop is held to 19 mV per rail (3% of 0.63 V) at 1.25 times the
 power of the power-virus workload, counted from the bumps. The drop in the
-package and the bumps themselves is outside that figure. Release 1.2 draws
-82.8 mW on the workload at TT (release run sr4 on layout lp3), 44.8 mW of
-it in the 17 macros, of which 37.6 mW are fixed estimates, against 162.7 mW
-in release 1.1. Every macro is clocked only when it is accessed, so the
-block's power follows its traffic: the bench's throughput run draws 1.16
-times the workload's power, within the 1.25 times that the IR figure covers.
-Run sr4 read 5.1 mV of drop at the workload's load, and the project's maps
-give 6.4 mV on VDD and 4.7 mV on VSS at 1.25 times, against 13.7 and 16.0 mV
-in release 1.1 (run sr3).
+package and the bumps themselves is outside that figure. Release 1.3 draws
+86.8 mW on the workload at TT (run sr6 on layout u3), 45.1 mW of it in the
+17 macros, of which 37.6 mW are fixed estimates, against 82.8 mW in release
+1.2 at 690 ps and 162.7 mW in release 1.1. Every macro is clocked only when
+it is accessed, so the block's power follows its traffic: the bench's
+throughput run draws 1.17 times the workload's power (run a6), within the
+1.25 times that the IR figure covers. Run sr6 read 9.4 mV of drop at the
+power virus's load, and the project's maps give 11.7 mV on VDD and 6.9 mV
+on VSS at 1.25 times, against 6.4 and 4.7 mV in release 1.2 (run sr5) and
+13.7 and 16.0 mV in release 1.1 (run sr3).
 
 Scan
 ----
@@ -291,8 +296,10 @@ Scan
 Full scan runs in 16 chains, chain k from ``scan_in[k]`` to ``scan_out[k]``,
 with 19,335 flops in all. The flops are ``SDFHx1``, whose output is
 inverted, so a chain with an odd count of inversions returns the complement
-of what was shifted in. Lengths and inversion are those of layout lp3, from
-the flow's chain report.
+of what was shifted in. Lengths and inversion are those of release 1.2. The
+flops of each chain and their order follow the layout's placement, and from
+release 1.3 on the flops within each chain are reordered after the clock
+tree. The flow's chain report of each layout gives them.
 
 =======  ======================================  =========  ========
 chains   ports                                   length     inverted
@@ -383,9 +390,9 @@ Estimates
 
 The SRAM views are typical only, so every path that starts or ends at an
 SRAM is timed at SS and FF with the typical view and twice the derate of the
-cells, and is an estimate. In func no port path starts or ends at an SRAM
+cells, and its setup and hold checks carry 10% as well. Each such path is an estimate. In func no port path starts or ends at an SRAM
 (a timing query on the hand-off views of release 1.0, run v2, at SS found
-none, and it was not repeated on lp3, where a port path may also end at a
+none, and it was not repeated on lp3 or u3, where a port path may also end at a
 memory gate's enable), so the
 port figures and the timing models rest on the cell views alone. In shift
 ``rst_n`` reaches the read enables of the two header SRAMs through the

@@ -548,21 +548,21 @@ first class that its worst path fits:
 #. wire: the path's wire delays alone exceed the miss and a fifth of the path.
 #. logic depth: none of these alone would mend the path.
 
-======================  ====  =====  ======  ======  ==========  ====  =====  =====
-unit                    port  macro  gate    launch  skew and    wire  logic  total
-                                     enable  flop    derate            depth
-======================  ====  =====  ======  ======  ==========  ====  =====  =====
-``u_ghash``             0     0      0       138     155         0     39     332
-ring units 0 to 4       0     0      0       52      325         0     14     391
-``u_keystream``         0     0      0       19      72          0     4      95
-``u_output``            0     0      4       0       61          0     0      65
-``u_orderer``           3     7      1       0       25          0     2      38
-``u_parser``            0     0      0       0       15          0     0      15
-``u_combiner``          0     0      0       0       14          0     0      14
-``u_release``           0     0      0       1       4           0     0      5
-all                     3     7      5       210     671         0     59     955
-worst slack, ps         -14.7 -15.2  -8.0    -19.0   -23.2       \-    -22.3
-======================  ====  =====  ======  ======  ==========  ====  =====  =====
+======================  =====  =====  ======  ======  ==========  ====  =====  =====
+unit                    port   macro  gate    launch  skew and    wire  logic  total
+                                      enable  flop    derate            depth
+======================  =====  =====  ======  ======  ==========  ====  =====  =====
+``u_ghash``             0      0      0       138     155         0     39     332
+ring units 0 to 4       0      0      0       52      325         0     14     391
+``u_keystream``         0      0      0       19      72          0     4      95
+``u_output``            0      0      4       0       61          0     0      65
+``u_orderer``           3      7      1       0       25          0     2      38
+``u_parser``            0      0      0       0       15          0     0      15
+``u_combiner``          0      0      0       0       14          0     0      14
+``u_release``           0      0      0       1       4           0     0      5
+all                     3      7      5       210     671         0     59     955
+worst slack, ps         -14.7  -15.2  -8.0    -19.0   -23.2       \-    -22.3
+======================  =====  =====  ======  ======  ==========  ====  =====  =====
 
 The misses are small against the paths. A failing path carries about 570 ps
 of cell delay in 15 or 16 stages and about 10 ps of wire, so a speed-up of

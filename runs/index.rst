@@ -48,6 +48,9 @@ tc5  \-          clock tree  \-      \-       \-      \-        \-   \-         
 lp1  dd0a15e     GDS         +22.1   0        0 miss  0         0    \-         `Low-power revision`_
 lp2  c596813     GDS         +27.6   0        0 miss  0         0    \-         `Low-power revision`_
 lp3  dcf9b9c     GDS         +26.7   0        0 miss  0         0    \-         `Low-power revision`_
+u1   e9affd1     GDS         +6.2    0        0 miss  0         0    17,415     `Speed grade 1.5625 GHz`_
+u2   \-          GDS         +9.0    0        0 miss  0         0    \-         `Speed grade 1.5625 GHz`_
+u3   b1c605a     GDS         +9.7    0        0 miss  0         0    16,738     `Speed grade 1.5625 GHz`_
 ===  ==========  ==========  ======  =======  ======  ========  ===  =========  =======================================
 
 Sign-off runs
@@ -119,6 +122,13 @@ mf1   45dff32   \-      lock, design, bench,   all passed: mutants 30 of 30 and 
                         mutants, coverage      survivors 90 and 107
 mf2   4617c4e   \-      lock, design, bench,   all passed: mutants 30 of 30 and 19 of 20,
                         mutants, coverage      survivor 107
+su1   e9affd1   u1      slack, electrical,     all passed: setup +12.4 ps at SS, hold +9.8 ps
+                        clocks                 at FF in both modes (`Speed grade 1.5625 GHz`_)
+sc2   51a2f1b   u1      sdc                    passed (21 of 21) with the memories' checks
+                                               derated
+sr6   e87e9a2   u3      all, by make signoff   SIGNOFF PASS: 28 passed, 6 not applicable; the
+                        with --record          record written to runs/signoff.csv; every own
+                                               check passed; 52.9 minutes beside v7, q4 and a6
 ====  ========  ======  =====================  ==================================================
 
 Runs of the project's own targets on a finished layout:
@@ -162,6 +172,16 @@ qf1  x2      ``make             the RTL of commit 1f0e1c9, with release
              equivalence``      1.1's ECO folded in, against x2's routed
                                 netlist: EQUIVALENT in 40 s, 17 macros
                                 compared at their pins
+q3   lp3     ``make paths``     `Speed grade 1.5625 GHz`_, release 1.2's
+                                layout timed at 640 ps, and the 955
+                                failing ends by class (``make
+                                endpoint-classes``)
+v7   u3      ``make handoff``   `Speed grade 1.5625 GHz`_, the views of
+                                release 1.3, pins equal to release 1.2's
+q4   u3      ``make paths``     `Speed grade 1.5625 GHz`_, the signed-off
+                                paths at 640 ps
+a6   u3      ``make activity``  `Speed grade 1.5625 GHz`_, the four runs
+                                at 640 ps
 ===  ======  =================  ============================================
 
 .. include:: trial_synthesis.rst
@@ -181,6 +201,7 @@ qf1  x2      ``make             the RTL of commit 1f0e1c9, with release
 .. include:: release.rst
 .. include:: functional_eco.rst
 .. include:: low_power.rst
+.. include:: speed_grade.rst
 
 Run sf3 took 58 minutes with four jobs. DRC ended 53 minutes in, with 0
 violations, and the mutants last. Its survivors among the mutants are 0,

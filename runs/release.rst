@@ -291,3 +291,22 @@ own checks' lines::
     ir VDD: worst drop 6.4 mV at 1.25x (210.0, 100.2 um), limit 19 mV, pass
     ir VSS: worst drop 4.7 mV at 1.25x (195.0, 110.2 um), limit 19 mV, pass
     unit: 22 runs in 19.2 s
+
+Release 1.3
+-----------
+
+Release 1.3 is the 1.5625 GHz grade of release 1.2 (section Speed grade
+1.5625 GHz). Its candidate run sr6 is ``make signoff SIGNOFF_ARGS=--record``
+in the working copy at commit e87e9a2, whose flow inputs are those of
+b1c605a, on layout u3 (DEF md5 403b6942), built by the flow at eight threads
+with the stage stamps. Its verdict line::
+
+    SIGNOFF PASS tunny_aead: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+It wrote 18 figures to ``runs/signoff.csv``, which the commit that adds this
+section holds. Every own check passed (floorplan, utilization 63.0% to 65.6%,
+SLVT 16.2%, clock 351.4 ps at SS, scan 19,881 bits with 0 errors, x-check,
+IR 11.7 and 6.9 mV at 1.25 times), and 22 of 22 unit testbench runs, in 52.9
+minutes beside runs v7, q4 and a6. ``signoff/pending`` and ``tb/pending``
+are empty. The release run on a clean clone of the release commit follows
+it.

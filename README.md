@@ -1,7 +1,7 @@
 # Tunny-AEAD
 
 Tunny-AEAD is the AES-GCM request engine of one virtio-crypto emulation tile
-of a DPU: a flat ASAP7 block, `tunny_aead`, for 1.45 GHz (690 ps at SS,
+of a DPU: a flat ASAP7 block, `tunny_aead`, for 1.5625 GHz (640 ps at SS,
 0.63 V, 100 C). It takes request headers and the gathered payload on 64-bit
 streams, encrypts or decrypts with the key of the request's session (512
 sessions, AES-128, AES-192 and AES-256), appends or checks the 128-bit tag,
@@ -12,10 +12,85 @@ buffer and three register files for the completion orderer.
 
 ![routed layout](doc/layout.png)
 
-The picture (`make doc/layout.png`) is the routed layout lp3 of release 1.2
-(the flow inputs of commit dcf9b9c), without the supply mesh: the SRAM band along
-the north edge, the register files near the south-east corner, the logic and
-its wiring in the south band.
+The picture (`make doc/layout.png`) is the routed layout u3 of release 1.3
+(the flow inputs of commit b1c605a), without the supply mesh: the SRAM band
+along the north edge, the register files near the south-east corner, the
+logic and its wiring in the south band.
+
+## Release 1.3
+
+This is release 1.3 of the block, the 1.5625 GHz grade of release 1.2's
+function on release 1.2's outline, macro places and pins. The RTL, the bench
+and the outline are release 1.2's. The core period is one variable of the
+constraints (`core_period`, 640 ps), which synthesis and every repair stage
+time against, and the crossing and reset bounds follow it. Three flow rules
+are new: the scan chains are reordered after the clock tree so that
+consecutive links share a clock branch, every signal pin is placed at its
+place in release 1.2 from a committed reference, and the memories' setup and
+hold checks carry the same 10% as their typical-only delays. The design
+specification's section Speed grade 1.5625 GHz gives the starting point (release
+1.2's layout missed 640 ps by 23.2 ps on 955 endpoints), the fixes and their
+costs, and `runs/speed_grade.rst` the layouts u1 to u3 and the figures.
+
+At 64 bits a beat, the bench's 1,000 beats per kilocycle of AES-128
+encryption (996 decrypting) give one tile 100.0 Gb/s at 1.5625 GHz (99.6
+Gb/s decrypting), and four tiles 400 Gb/s (398 Gb/s); the AES-256 workload's
+666 beats give 66.6 Gb/s a tile.
+
+The figures below come from the candidate run sr6 (`make signoff
+SIGNOFF_ARGS=--record` on commit e87e9a2's flow inputs, layout u3): SIGNOFF
+PASS, 28 checks passed, the record written, every own check and 22 of 22 unit
+testbench runs passed. Release 1.3 is not signed off until its release run
+on a clean clone of its release commit has passed; `runs/release.rst` and
+this section say when it has.
+
+| target | required | measured | run |
+|---|---|---|---|
+| clock at SS | 640 ps | setup +15.4 ps at SS; hold +11.3 ps (func) and +11.0 ps (shift) at FF; both modes at SS, TT and FF | sr6 |
+| power on the workload at TT | at most 105 mW | 86.8 mW (release 1.2: 82.8 mW) | sr6 |
+| standard-cell power | at most 44.7 mW | 41.6 mW (release 1.2: 38.0 mW) | sr6 |
+| other bench runs | within 1.25 times the workload | throughput 1.17, mix 0.91, keyload 0.77 times | a6 |
+| size | about 85,000 instances | 96,769 cells after synthesis, 109,931 placed | sr6 |
+| SRAM macros | 17 | 17, each clock pin behind a gate | sr6 |
+| outline and pins | release 1.2's | die 261.47 x 187.38 um (48,994 um2); the abstract's outline and all 491 pins equal release 1.2's reference | sr6, v7 |
+| final utilization | | 65.6% of the core | sr6 |
+| layers | signals M1 to M7, power only on M8 and M9 | 0 signal nets on M8 or M9 | sr6 |
+| insertion delay | at most 380 ps | 351.4 ps at SS to registers, 346.3 ps to the macro pins (the project's clock check) | sr6 |
+| static IR at 1.25 times the load | 19 mV a rail | 11.7 mV VDD, 6.9 mV VSS | sr6 |
+| SLVT share | at most 32% | 16.2% of 109,931 cells | sr6 |
+| scan | 16 chains, lengths within one flop | 16 chains of 1,208 to 1,209 flops, reordered after the tree, 19,881 bits shifted with 0 errors | sr6 |
+| hold buffers | | 4,184 (release 1.2: 18,112) | u3 |
+| throughput and tag latency | 990, 990, 660 beats a kilocycle, 12 cycles | 1000, 996, 666, 11 | sr6 |
+| coverage and mutants | | 99.86% of lines, 99.61% of branches; 30 of 30 and 19 of 20 mutants (survivor 107) | sr6 |
+| DRC and LVS | clean | 0 violations, LVS clean | sr6 |
+
+### Open in release 1.3
+
+- The 37.6 mW of the macros' fixed power estimates (from the locked limits)
+  are 43% of the block's power and do not follow the accesses; the memory
+  views are typical only, so every figure on a macro is an estimate, with
+  10% on its delays and checks.
+- The AES ring's round-key registers reload in most cycles with an
+  unchanged key (about 1.3 mW on release 1.1's workload, run a3); they were
+  left ungated, because the compare would sit on the ring's admission path,
+  which was not timed.
+- The enables of the port skids' clock gates have the least room at 640 ps
+  (about 81 ps inside the block after `cpl_ready`); the flow's sizing closes
+  them, with no rule of their own.
+- The scan inputs' hold is timed in func as well, because the scan flops'
+  scan arcs carry no enable condition, so most chain-link hold buffers come
+  from the func repair; no exception was written for it.
+- The chain reorder cost about 4 ps of setup at SS on lp3's placement
+  (+27.6 to +23.2 ps by sign-off); no neutral change was run to tell that
+  from noise.
+- The content stamps cover the flow's stages; the hand-off, path, check and
+  ECO targets are still remade by file date, and the kit's files are named
+  by `FLOW_HOME` only, not hashed.
+- `make -n signoff` runs the sign-off, because its recipe line calls make.
+- The ECO stage's scripts stay in `eco/`, and no ECO of the revision or the
+  grade has run.
+- Mutant 107 survives (equivalent by reading); two unreachable branches and
+  the scan bypass stay uncovered.
 
 ## Release 1.2
 
@@ -38,17 +113,16 @@ byte and ended in SIGNOFF PASS with the release bars: 29 checks passed, the
 power goals and the record among them, and every own check and unit
 testbench passed, in 59.3 minutes (`runs/release.rst`, section Release 1.2).
 The figures below are sr5's, which equal those of the candidate run sr4 on
-the same layout. Later commits change documents, run records and
-`signoff/pending` (the row `ci`), and CI's hand-off step, which runs two
-jobs side by side since e43c337; the flow's inputs, and lp3, are those of
-the release commit.
+the same layout. The commits after it up to bff3fa7 change documents, run
+records, `signoff/pending` and CI's hand-off step; release 1.3's commits
+follow them.
 
 CI passed 11 of 11 steps on a clean clone of the release commit with an
 empty `HOME` (run cr1), in 27.2 minutes alone on the machine, within its
 30-minute aim, and its hand-off SPEF equals sr5's sign-off parasitics line
 for line. The CI service took 39.3 minutes on commit e259b84, whose flow
-inputs are the same, which is open (`runs/index.rst`, section Continuous
-integration).
+inputs are the same, and 21.1 minutes on bff3fa7, once its hand-off step ran
+two jobs (`runs/index.rst`, section Continuous integration).
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -76,33 +150,6 @@ the IR check at 1.25 times the workload still covers every run.
 and after, the runs' power, the memory clock arrival, the IR drop and the
 before-and-after table.
 
-### Open in release 1.2
-
-- CI misses its 30-minute aim on the CI service: 39.3 minutes on commit
-  e259b84 (`signoff/pending`, row `ci`). On this machine it took 27.2
-  minutes alone on the release commit (run cr1) and 36.7 minutes on
-  e8ca727 beside run sr4. The hand-off views were its longest step (567 s
-  in cr1, 769 s beside sr4), and the routed repair's sign-off extractions
-  took the flow to GDS from 174 to 391 s beside a sign-off run; no step was
-  cut. Since commit e43c337 the hand-off step runs two jobs side by side
-  (314 s), and CI took 21.2 minutes alone (run cr2); its time on the
-  service after that change is not known here, and the service's step
-  times are not on record.
-- The 37.6 mW of the macros' fixed power estimates (from the locked limits)
-  is 44% of the block's power and does not follow the accesses; the memory
-  views are typical only, so every figure on a macro is an estimate.
-- The memory gates' tree took about 4,400 more hold buffers on scan chain
-  links than release 1.1's RTL (runs tc4 and tc5); chains were not
-  restitched by clock branch.
-- The AES ring's round-key registers reload in most cycles with an
-  unchanged key (about 1.3 mW on release 1.1's workload, run a3); they were
-  left ungated, because the compare would sit on the ring's admission path,
-  which was not timed.
-- The routed repair holds 10 ps of hold, and sign-off reads shift hold at FF
-  just at it: +10.1 ps on lp3 (sr4 and sr5), and on h3 0.4 ps under the
-  stage's own reading (+9.8 against +10.2 ps, run t1).
-- The ECO stage's scripts stay in `eco/` but no ECO of the revision has run.
-
 ## Rebuilding the releases
 
 Each release is named by its release commit, which a clone of main holds
@@ -115,6 +162,7 @@ out at that commit (`git checkout COMMIT`) with
 | 1.0 | 0983520 | h3 | `signoff/tunny_aead.toml` |
 | 1.1 | 66d7e1f | h3, and x2 by the ECO stage on it | `signoff/tunny_aead.toml` and `signoff/tunny_aead_eco.toml` |
 | 1.2 | 68c0e3a | lp3 | `signoff/tunny_aead.toml` |
+| 1.3 | the commit that `runs/release.rst`, section Release 1.3, names | u3 | `signoff/tunny_aead.toml` |
 
 Release 1.1's hand-off views come from `make handoff-eco` in its clone,
 release 1.0's and 1.2's from `make handoff` in theirs.

@@ -73,7 +73,7 @@ foreach target $targets {
         [llength $stages]] \t]
 }
 close $table
-puts "endpoint_table: [llength $targets] setup ends under $limit s in $table_file"
+puts "endpoint_table: [llength $targets] setup ends under $limit ps in $table_file"
 if {[llength $targets] == 0} {
     puts "endpoint_table: FAIL no setup end under the limit"
     exit 1

@@ -32,11 +32,11 @@ $(PATHS_BUILD)/func.FF.log: $(call path_inputs,FF)
 	mv $@.partial $@
 
 $(PATHS_BUILD)/shift.SS.log: $(call path_inputs,SS)
-	$(call path_report,shift,SS,1,0,0) > $@.partial 2>&1 || { tail -n 20 $@.partial; exit 1; }
+	$(call path_report,shift,SS,10,0,0) > $@.partial 2>&1 || { tail -n 20 $@.partial; exit 1; }
 	mv $@.partial $@
 
 $(PATHS_BUILD)/shift.FF.log: $(call path_inputs,FF)
-	$(call path_report,shift,FF,0,1,0) > $@.partial 2>&1 || { tail -n 20 $@.partial; exit 1; }
+	$(call path_report,shift,FF,0,10,0) > $@.partial 2>&1 || { tail -n 20 $@.partial; exit 1; }
 	mv $@.partial $@
 
 # worst setup and hold of every session

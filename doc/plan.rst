@@ -593,9 +593,10 @@ release 1.2 unchanged:
   it, because they all read the period from the same constraints. Repair
   sets the launch flops' loads apart (a buffer after a flop with many
   loads), upsizes gates on failing paths and swaps them to SLVT where
-  sizing is not enough. This serves every class. It costs SLVT share (at
-  most 32%) and some area, and it does not touch hold, which does not
-  depend on the period.
+  sizing is not enough. This serves every class. It costs SLVT share,
+  16.2% of the cells on the final layout u3 against 9.7% on lp3 (at most
+  32%), and power, and it does not touch hold, which does not depend on
+  the period.
 * The enables of the port skids' gates have the least room (about 81 ps
   after ``cpl_ready``), and sizing serves them too. If a later layout
   misses them, the fix is a shorter gated branch placed by the tree's hook,

@@ -126,6 +126,8 @@ su1   e9affd1   u1      slack, electrical,     all passed: setup +12.4 ps at SS,
                         clocks                 at FF in both modes (`Speed grade 1.5625 GHz`_)
 sc2   51a2f1b   u1      sdc                    passed (21 of 21) with the memories' checks
                                                derated
+sp5   68c0e3a   lp3     slack, clocks, power,  all passed: setup +26.8 ps, hold +10.1 ps (shift
+                        size, placement        at FF); figures for the grade's comparison
 sr6   e87e9a2   u3      all, by make signoff   SIGNOFF PASS: 28 passed, 6 not applicable; the
                         with --record          record written to runs/signoff.csv; every own
                                                check passed; 52.9 minutes beside v7, q4 and a6

@@ -252,39 +252,44 @@ points are leaf clock buffers in the south band (``doc/ir_vdd.png`` and
 Against release 1.2
 ~~~~~~~~~~~~~~~~~~~
 
-Release 1.2 from its release run sr5 on lp3, release 1.3 from the candidate
-run sr6 on u3 (``make signoff SIGNOFF_ARGS=--record``, SIGNOFF PASS, 28
+Release 1.2 on lp3 from its release run sr5 and from run sp5 (``signoff
+run --only slack,clocks,power,size,placement`` in a clone of 68c0e3a on lp3,
+for the figures that sr5's record did not hold), release 1.3 on u3 from the
+candidate run sr6 (``make signoff SIGNOFF_ARGS=--record``, SIGNOFF PASS, 28
 passed, every own check and 22 of 22 unit testbench runs passed, 52.9
 minutes beside runs v7, q4 and a6):
 
-==================================  ================  ================
-figure                              1.2 (lp3, 690)    1.3 (u3, 640)
-==================================  ================  ================
-setup at SS, func                   +26.8 ps          +15.4 ps
-setup at TT, func                   \-                +97.9 ps
-setup at SS, shift                  \-                +2277.2 ps
-hold at FF, func                    +10.2 ps          +11.3 ps
-hold at FF, shift                   +10.1 ps          +11.0 ps
-hold at TT, func and shift          \-                +19.3, +19.4 ps
-insertion at SS, registers          340.3 ps          351.4 ps
-insertion at SS, macro pins         339.6 ps          346.3 ps
-skew at the registers, SS           \-                43.3 ps
-SLVT share                          9.7%              16.2%
-placed standard cells               123,245           109,931
-cells by Vt (SLVT, LVT, RVT)        \-                17,808, 37,956, 54,167
-cells after synthesis               97,463            96,769
-standard-cell area                  \-                16,456.8 um2
-utilization, start and final        63.0%, 67.6%      63.0%, 65.6%
-hold buffers                        18,112            4,184
-power on the workload at TT         82.8 mW           86.8 mW
-standard-cell power                 38.0 mW           41.6 mW
-IR at 1.25 times, VDD and VSS       6.4, 4.7 mV       11.7, 6.9 mV
-wire length                         \-                936,694 um
-DRC and LVS                         clean             clean
-==================================  ================  ================
+==================================  ======================  ======================
+figure                              1.2 (lp3, 690 ps)       1.3 (u3, 640 ps)
+==================================  ======================  ======================
+setup in func at SS, TT, FF         +26.8, +124.2, +172.9   +15.4, +97.9, +136.8
+setup in shift at SS, TT            +2187.9, +2445.2        +2277.2, +2510.4
+hold in func at SS, TT, FF          +25.6, +20.5, +10.2     +30.7, +19.3, +11.3
+hold in shift at TT, FF             +18.8, +10.1            +19.4, +11.0
+mean register arrival at SS         304.3 ps                309.3 ps
+skew at the registers (sign-off)    32.7 ps                 40.9 ps
+insertion at SS, registers          340.3 ps                351.4 ps
+insertion at SS, macro pins         339.6 ps                346.3 ps
+SLVT share                          9.7%                    16.2%
+cells by Vt (SLVT, LVT, RVT)        11,920, 48,955, 62,370  17,808, 37,956, 54,167
+placed standard cells               123,245                 109,931
+cells after synthesis               97,463                  96,769
+standard-cell area                  17,459.3 um2            16,456.8 um2
+utilization, start and final        63.0%, 67.6%            63.0%, 65.6%
+hold buffers                        18,112                  4,184
+power on the workload at TT         82.8 mW                 86.8 mW
+clock, sequential, combinational    4.4, 9.1, 24.5 mW       4.9, 9.6, 27.2 mW
+macros with the estimates           44.8 mW                 45.1 mW
+leakage of the block                2.4 mW                  2.4 mW
+IR at 1.25 times, VDD and VSS       6.4, 4.7 mV             11.7, 6.9 mV
+DRC and LVS                         clean                   clean
+==================================  ======================  ======================
+
+Slacks are in ps. The insertion figures are the project's clock check on
+the flow's parasitics, the skew and mean arrival sign-off's.
 
 The hold buffers fell with the chain reorder, and the cells with them,
-while the setup repair at the new period took SLVT from 9.7% to 16.2%.
-Figures marked \- were not read on lp3 in sr5's record. The record of
-exceptions counts 686 excepted endpoints against 1,320 on lp3 with the same
-ten exceptions; the cause was not looked into.
+while the setup repair at the new period took SLVT from 9.7% to 16.2%,
+and the combinational power grew by 11%, more than the clock's 8%. The
+record of exceptions counts 686 excepted endpoints against 1,320 on lp3 with
+the same ten exceptions; the cause was not looked into.

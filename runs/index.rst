@@ -131,6 +131,9 @@ sp5   68c0e3a   lp3     slack, clocks, power,  all passed: setup +26.8 ps, hold 
 sr6   e87e9a2   u3      all, by make signoff   SIGNOFF PASS: 28 passed, 6 not applicable; the
                         with --record          record written to runs/signoff.csv; every own
                                                check passed; 52.9 minutes beside v7, q4 and a6
+sr7   8dd8773   u3      all, by make signoff   SIGNOFF PASS with the release bars: 29 passed,
+                        on a clean clone,      the record compared; every own check passed;
+                        with --release         62.2 minutes (`Release 1.3`_)
 ====  ========  ======  =====================  ==================================================
 
 Runs of the project's own targets on a finished layout:

@@ -308,5 +308,28 @@ section holds. Every own check passed (floorplan, utilization 63.0% to 65.6%,
 SLVT 16.2%, clock 351.4 ps at SS, scan 19,881 bits with 0 errors, x-check,
 IR 11.7 and 6.9 mV at 1.25 times), and 22 of 22 unit testbench runs, in 52.9
 minutes beside runs v7, q4 and a6. ``signoff/pending`` and ``tb/pending``
-are empty. The release run on a clean clone of the release commit follows
-it.
+are empty.
+
+The release commit of 1.3 is 8dd8773. Run sr7 is ``make signoff
+SIGNOFF_ARGS=--release`` on a clean clone of it, beside the lock, with
+``signoff/pending`` and ``tb/pending`` empty. It rebuilt the flow from an
+empty build folder to GDS at eight threads, giving a DEF byte for byte equal
+to u3's (md5 403b6942), and ran the complete sign-off with the release bars,
+the own checks and the unit testbenches, in 62.2 minutes beside run sp5 for
+its first 40 minutes. Its verdict line::
+
+    SIGNOFF PASS tunny_aead: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The lock compared 3 of 3 items, the goals 9 of 9 (period 0.64 ns, power
+86.8 mW, standard cells 41.6 mW, the bench's rates and latency, the die
+area) and the record 20 of 20. Every own check passed on the rebuilt
+layout, with the figures of sr6::
+
+    slvt share 16.2% of 109931 standard cells (SL 17808, L 37956, R 54167), limit 32%, pass
+    SS     func   clk    registers    18891     267.2     351.4      43.3  380
+    scan_tb: 19881 bits checked, 0 errors
+    ir VDD: worst drop 11.7 mV at 1.25x (134.9, 101.2 um), limit 19 mV, pass
+    ir VSS: worst drop 6.9 mV at 1.25x (194.7, 127.4 um), limit 19 mV, pass
+    22 passed, 0 failed
+
+Release 1.3 is signed off by this run.

@@ -37,12 +37,16 @@ encryption (996 decrypting) give one tile 100.0 Gb/s at 1.5625 GHz (99.6
 Gb/s decrypting), and four tiles 400 Gb/s (398 Gb/s); the AES-256 workload's
 666 beats give 66.6 Gb/s a tile.
 
-The figures below come from the candidate run sr6 (`make signoff
-SIGNOFF_ARGS=--record` on commit e87e9a2's flow inputs, layout u3): SIGNOFF
-PASS, 28 checks passed, the record written, every own check and 22 of 22 unit
-testbench runs passed. Release 1.3 is not signed off until its release run
-on a clean clone of its release commit has passed; `runs/release.rst` and
-this section say when it has.
+Release 1.3 is signed off. Its release commit is 8dd8773. Its release run
+sr7 (`make signoff SIGNOFF_ARGS=--release` on a clean clone of 8dd8773, with
+`signoff/pending` and `tb/pending` empty) rebuilt u3 byte for byte and ended
+in SIGNOFF PASS with the release bars: 29 checks passed, the goals of the
+grade (period at most 640 ps, power, standard-cell power) and the record
+among them, and every own check and unit testbench passed, in 62.2 minutes
+(`runs/release.rst`, section Release 1.3). The figures below are those of
+the candidate run sr6 (`make signoff SIGNOFF_ARGS=--record` on the same flow
+inputs and layout), which sr7's record check compared. Later commits change
+documents and run records only.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -155,17 +159,17 @@ before-and-after table.
 Each release is named by its release commit, which a clone of main holds
 (the repository keeps no tags). Each is rebuilt from a clean clone checked
 out at that commit (`git checkout COMMIT`) with
-`make signoff SIGNOFF_ARGS=--release`, as runs sr2, sr3 and sr5 did:
+`make signoff SIGNOFF_ARGS=--release`, as runs sr2, sr3, sr5 and sr7 did:
 
 | release | commit | layouts | sign-off configurations |
 |---|---|---|---|
 | 1.0 | 0983520 | h3 | `signoff/tunny_aead.toml` |
 | 1.1 | 66d7e1f | h3, and x2 by the ECO stage on it | `signoff/tunny_aead.toml` and `signoff/tunny_aead_eco.toml` |
 | 1.2 | 68c0e3a | lp3 | `signoff/tunny_aead.toml` |
-| 1.3 | the commit that `runs/release.rst`, section Release 1.3, names | u3 | `signoff/tunny_aead.toml` |
+| 1.3 | 8dd8773 | u3 | `signoff/tunny_aead.toml` |
 
 Release 1.1's hand-off views come from `make handoff-eco` in its clone,
-release 1.0's and 1.2's from `make handoff` in theirs.
+release 1.0's, 1.2's and 1.3's from `make handoff` in theirs.
 
 ## Release 1.1
 

@@ -166,6 +166,8 @@ hj1  lp3     ``make -j 2        `Continuous integration`_, cr1's views in two
              handoff            jobs (e43c337's Makefile)
              handoff-cases``
 cr2  lp3     ``.ci/run``        `Continuous integration`_, on e43c337
+cr3  u3      ``.ci/run``        `Continuous integration`_, on the release
+                                commit 8dd8773 of 1.3
 rr1  lp3     routed repair      `Low-power revision`_, the routed repair's
              bad-input cases    four stops on a copy of lp3's database
 v6   lp3     ``make handoff``   `Repeated views (run v6)`_, two builds in two
@@ -248,6 +250,19 @@ on record, so where its extra time went was not measured. Its run on commit
 bff3fa7, the first landing with the hand-off step in two jobs (e43c337),
 took 21.1 minutes (1,268 s), within the aim, so the miss has left
 ``signoff/pending``.
+
+Run cr3 is ``.ci/run`` with an empty ``HOME`` at eight threads on a clean
+clone of release 1.3's commit 8dd8773, alone on the machine after the
+release run sr7. It passed all eleven steps in 25.5 minutes (1,531 s): bench
+426 s, unit 19 s, placement 67 s, early sign-off 182 s, floorplan 13 s, cases
+54 s (with the stamps case), placed checks 3 s, the flow to GDS 313 s, routed
+checks 12 s (with the routed repair's four stop cases), equivalence 21 s and
+the hand-off views 420 s (with the pin check against release 1.2 and the
+view comparison's cases). Its DEF equals u3's (md5 403b6942), and ``make
+handoff-repeat`` found its views equal to those of run v7, built in another
+folder from the same layout, apart from the dates of SPEF and GDS::
+
+   compare_views: 13 files equal apart from the dates of SPEF and GDS
 
 The service's time for each landing, as the service reports it (pass or
 fail and seconds; it keeps no step times):

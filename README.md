@@ -48,6 +48,13 @@ the candidate run sr6 (`make signoff SIGNOFF_ARGS=--record` on the same flow
 inputs and layout), which sr7's record check compared. Later commits change
 documents and run records only.
 
+CI passed 11 of 11 steps on a clean clone of the release commit with an
+empty `HOME` (run cr3), in 25.5 minutes alone on the machine, within its
+30-minute aim; its layout equals u3 byte for byte, and its hand-off views
+equal those of run v7 apart from the dates in the SPEF and GDS. The CI
+service's time for each landing is in `runs/index.rst`, section Continuous
+integration.
+
 | target | required | measured | run |
 |---|---|---|---|
 | clock at SS | 640 ps | setup +15.4 ps at SS; hold +11.3 ps (func) and +11.0 ps (shift) at FF; both modes at SS, TT and FF | sr6 |

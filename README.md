@@ -374,7 +374,8 @@ versions and the step each runs.
 | `make handoff-repeat` | the hand-off views against those of another build, from another clone or folder (`HANDOFF_REPEAT_DIR`), file by file, where only the SPEF's date line and the times in the GDS may differ |
 | `make activity` | a bench run on the routed netlist (the workload, or `ACTIVITY_RUN=throughput`, `mix`, `keyload` and the others), its SAIF and the power at TT by group and unit in `build/activity/RUN` |
 | `make gate-share` | the share of flops behind a clock gate, by unit, in the synthesis and routed netlists |
-| `make paths` | the worst setup and hold paths of each mode at SS and FF, for `runs/signed_off_paths.rst` |
+| `make paths` | the ten worst setup paths of each mode at SS and hold paths at FF, for `runs/signed_off_paths.rst` and `runs/speed_grade.rst` |
+| `make endpoint-classes` | every setup end of func at SS under `ENDPOINT_LIMIT` (default 0 ps) with its worst path, and the failing ones by unit and class of cause |
 | `make ring-map` | the picture of the AES ring's units on the placed layout |
 | `make checks` | the project's own checks on the last layout and sign-off run |
 | `make unit` | the unit testbenches in the simulator |

@@ -78,7 +78,8 @@ of the shift repair from 705 to 376 and of the repair after global routing
 from 3,058 to 1,216, and the chains' wire from 81.4 to 69.5 mm, with each
 chain's flops, ends and length (1,208 or 1,209) kept. Setup at SS on that
 placement went from +26.7 to +19.2 ps by the stage's reading (sign-off
-+27.6 to +23.2 ps), on functional paths of the AES ring that carry no scan
++26.8 to +23.2 ps, partial runs sr5 and one with ``--only slack,electrical``
+on the reordered layout), on functional paths of the AES ring that carry no scan
 load; no neutral change was run to tell that from noise.
 
 Layout u2 failed the hand-off's pin check: the pin placer had put 165 of

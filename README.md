@@ -92,7 +92,7 @@ integration.
   scan arcs carry no enable condition, so most chain-link hold buffers come
   from the func repair; no exception was written for it.
 - The chain reorder cost about 4 ps of setup at SS on lp3's placement
-  (+27.6 to +23.2 ps by sign-off); no neutral change was run to tell that
+  (+26.8 to +23.2 ps by sign-off); no neutral change was run to tell that
   from noise.
 - The content stamps cover the flow's stages; the hand-off, path, check and
   ECO targets are still remade by file date, and the kit's files are named

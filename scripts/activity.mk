@@ -7,6 +7,7 @@ ACTIVITY_SPEF ?= $(FINAL_SPEF)
 ACTIVITY_SDC ?= constraints/tunny_aead.func.sdc
 ACTIVITY_TEST ?= +test=$(ACTIVITY_RUN)
 ACTIVITY_PERIOD_NS ?= $(BENCH_PERIOD)
+ACTIVITY_PERIOD_PS = $(shell python3 -c 'print("%.1f" % ($(ACTIVITY_PERIOD_NS) * 1000))')
 ACTIVITY_SCOPE ?= tunny_tb/dut
 ACTIVITY_LIMIT ?= 95
 ACTIVITY_STA_THREADS ?= 2
@@ -83,7 +84,7 @@ activity-cases: gate-share-cases
 	! $(call power_report,$(ACTIVITY_WORK)/cases,tests/cases/activity_ports_only.saif) > $(ACTIVITY_WORK)/cases/sparse.log 2>&1
 	grep -q "FAIL activity annotation below the limit" $(ACTIVITY_WORK)/cases/sparse.log
 	! $(call power_units,$(ACTIVITY_WORK)/cases,tests/cases/activity_slow_clock.saif) > $(ACTIVITY_WORK)/cases/units_bad.log 2>&1
-	grep -q "clk ran at 1380.0 ps against " $(ACTIVITY_WORK)/cases/units_bad.log
+	grep -q "clk ran at 1380.0 ps against $(ACTIVITY_PERIOD_PS) ps" $(ACTIVITY_WORK)/cases/units_bad.log
 	! $(call power_units,$(ACTIVITY_WORK)/cases,tests/cases/activity_malformed.saif) > $(ACTIVITY_WORK)/cases/units_parse.log 2>&1
 	grep -q "activity_malformed.saif line 12: cannot parse" $(ACTIVITY_WORK)/cases/units_parse.log
 	@echo "activity-cases: 4 passed, 0 failed"

@@ -6,7 +6,7 @@ in ASAP7, on the tile clock at 1.5625 GHz (640 ps). The tile sees it only throug
 hand-off views below. This is release 1.3, the 1.5625 GHz grade of release
 1.2 on its outline and pins, whose views are built from its layout u3
 (``make handoff``, CI's hand-off step). Figures are from run v7, which built
-them on u3, unless another run is named.
+them on u3 with the scripts of commit e87e9a2, unless another run is named.
 
 Views
 -----

@@ -510,10 +510,11 @@ A port's budget counts from the mean clock arrival at the registers, so the
 block's share of a port path shrinks by the 50 ps that the period loses.
 From an input into a register clocked at the mean, 640 - 280 - 21 ps and the
 flop's setup leave about 320 ps, and about 255 ps after ``cpl_ready``
-(345 ps). The tightest port ends are the enables of the register clock gates of the port
-skids (``cpl_ready``, ``in_tvalid``, ``hdr_valid``). A gate's clock pin is a
-sink near the top of its branch and arrives about 139 ps ahead of the mean,
-and the gate asks about 54 ps of setup at SS, so the enable has about 81 ps
+(345 ps). The tightest port ends are the enables of the register clock
+gates of the port skids (``cpl_ready``, ``in_tvalid``, ``hdr_valid``). A
+gate's clock pin is a sink near the top of its branch and arrived 139 ps
+ahead of the mean on layout u1 (sign-off run su1, commit e9affd1), and the
+gate asks about 54 ps of setup at SS, so the enable has about 81 ps
 after ``cpl_ready`` and about 147 ps after the 280 ps inputs. Sign-off also
 holds the registers on port paths within 5% of the period of the mean
 (32 ps).
@@ -521,7 +522,7 @@ holds the registers on port paths within 5% of the period of the mean
 The key-load crossings keep their bound of one core period, now 640 ps.
 The synchronizers and the core side's four-cycle wait count cycles, so the
 argument in section Clocking and resets holds at any period, and the
-crossings keep more than 370 ps of that bound.
+crossings kept at least 379 ps of that bound on u1 (run su1).
 
 The memory views are typical only. Their delays carry a 10% derate, and
 their setup and hold checks grow by 10% as well, because a write into a
@@ -533,7 +534,9 @@ Starting point
 ~~~~~~~~~~~~~~
 
 Release 1.2's routed layout (lp3) timed at 640 ps misses setup in ``func``
-at SS by up to 23.2 ps on 955 endpoints (run q3, ``make endpoint-classes``).
+at SS by up to 23.2 ps on 955 endpoints (run q3, ``make paths`` and ``make
+endpoint-classes`` with the scripts of commit 7c5c548, the classes sorted
+again with those of 262677f).
 Hold at FF in both modes and setup in ``shift`` do not depend on the core
 period and keep release 1.2's slack. Each failing endpoint is put in the
 first class that its worst path fits:
@@ -611,15 +614,16 @@ release 1.2 unchanged:
   (run su1). Useful skew would move registers away from the mean arrival
   that the port budgets count from and out of sign-off's 32 ps window, and
   every ps of it is paid in hold buffers on the links and paths behind the
-  delayed registers (u1 has 254 scan links under 15 ps of hold at FF). A
-  tree with less insertion would change every register's arrival and the
-  port budgets with it.
+  delayed registers (u1 had 254 scan links under 15 ps of hold at FF in
+  run su1). A tree with less insertion would change every register's
+  arrival and the port budgets with it.
 
 Power at 640 ps
 ~~~~~~~~~~~~~~~
 
 Dynamic power scales with the clock, 690 / 640 = 1.078, and leakage is
-small at TT (about 0.2 mW in the standard cells of u1), so the standard
+small at TT (2.4 mW for the whole block in sign-off run sr6, 2.2 mW of it
+in the macros by run a6), so the standard
 cells' 38.0 mW of release 1.2 become about 41.0 mW before any growth from
 the repair, against the grade's goal of 44.7 mW. The macros' 37.6 mW of
 fixed estimates do not scale, so the block goes from 82.8 to about 86 mW
@@ -629,6 +633,14 @@ and 4.7 mV at 1.25 times the load becoming about 6.9 and 5.1 mV against
 19 mV. The four bench runs (workload, throughput, mix and keyload) are run
 again at 640 ps on the final layout, and sign-off's power goals and IR check
 judge the workload and the power virus.
+
+On the final layout u3 (flow inputs of commit b1c605a) the estimate held for
+the power and not for the drop. Sign-off run sr6 read 86.8 mW on the
+workload and 41.6 mW in the standard cells, run a6 put the throughput run
+at 1.17 times the workload, and the project's IR maps of sr6 read 11.7 mV on
+VDD and 6.9 mV on VSS at 1.25 times, against the 6.9 and 5.1 mV estimated.
+The worst points are leaf clock buffers in the south band. The cause of
+the larger rise was not examined; the drop keeps 7.3 mV to the limit.
 
 RTL freeze
 ----------

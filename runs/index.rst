@@ -48,6 +48,8 @@ tc5  \-          clock tree  \-      \-       \-      \-        \-   \-         
 lp1  dd0a15e     GDS         +22.1   0        0 miss  0         0    \-         `Low-power revision`_
 lp2  c596813     GDS         +27.6   0        0 miss  0         0    \-         `Low-power revision`_
 lp3  dcf9b9c     GDS         +26.7   0        0 miss  0         0    \-         `Low-power revision`_
+n1   \-          GDS         \-      0        0 miss  0         0    \-         `Speed grade 1.5625 GHz`_
+n2   37c97b8     GDS         \-      0        0 miss  0         0    \-         `Speed grade 1.5625 GHz`_
 u1   e9affd1     GDS         +6.2    0        0 miss  0         0    17,415     `Speed grade 1.5625 GHz`_
 u2   \-          GDS         +9.0    0        0 miss  0         0    \-         `Speed grade 1.5625 GHz`_
 u3   b1c605a     GDS         +9.7    0        0 miss  0         0    16,738     `Speed grade 1.5625 GHz`_
@@ -122,6 +124,8 @@ mf1   45dff32   \-      lock, design, bench,   all passed: mutants 30 of 30 and 
                         mutants, coverage      survivors 90 and 107
 mf2   4617c4e   \-      lock, design, bench,   all passed: mutants 30 of 30 and 19 of 20,
                         mutants, coverage      survivor 107
+sn1   37c97b8   n2      slack, electrical      both passed: setup +23.2 ps, hold +9.6 ps at FF
+                                               (`Speed grade 1.5625 GHz`_)
 su1   e9affd1   u1      slack, electrical,     all passed: setup +12.4 ps at SS, hold +9.8 ps
                         clocks                 at FF in both modes (`Speed grade 1.5625 GHz`_)
 sc2   51a2f1b   u1      sdc                    passed (21 of 21) with the memories' checks
@@ -182,13 +186,14 @@ qf1  x2      ``make             the RTL of commit 1f0e1c9, with release
 q3   lp3     ``make paths``     `Speed grade 1.5625 GHz`_, release 1.2's
                                 layout timed at 640 ps, and the 955
                                 failing ends by class (``make
-                                endpoint-classes``)
+                                endpoint-classes``; 7c5c548, 262677f)
 v7   u3      ``make handoff``   `Speed grade 1.5625 GHz`_, the views of
                                 release 1.3, pins equal to release 1.2's
+                                (e87e9a2)
 q4   u3      ``make paths``     `Speed grade 1.5625 GHz`_, the signed-off
-                                paths at 640 ps
+                                paths at 640 ps (8dd8773)
 a6   u3      ``make activity``  `Speed grade 1.5625 GHz`_, the four runs
-                                at 640 ps
+                                at 640 ps (e87e9a2)
 ===  ======  =================  ============================================
 
 .. include:: trial_synthesis.rst

@@ -11,7 +11,8 @@ Starting point
 
 Run q3 timed release 1.2's routed layout lp3, rebuilt byte for byte from
 68c0e3a's flow inputs (DEF md5 dd62356e), at 640 ps with ``make paths`` and
-``make endpoint-classes``: four sessions of one mode and one corner each,
+``make endpoint-classes`` (scripts of commit 7c5c548; the classes sorted
+again with the classifier of 262677f): four sessions of one mode and one corner each,
 parasitics extracted from the DEF as sign-off extracts them. Worst slack in
 ps, against lp3 at 690 ps (sign-off run sr5):
 
@@ -64,22 +65,23 @@ Layout u1 changed nothing but the period. Synthesis mapped 96,905 cells
 against lp3's 97,480, and the repairs upsized the failing paths and swapped
 them to SLVT (16.3% of the cells against 9.7%). Sign-off's slack, electrical
 and clock checks passed on it (run su1): setup +12.4 ps at SS, hold +9.8 ps
-at FF in both modes, insertion 284.5 ps at SS (mean of the register
-arrivals), skew 41.0 ps. The worst end was the enable of the spare gate of
+at FF in both modes, mean register arrival 284.3 ps at SS, skew 41.0 ps. The worst end was the enable of the spare gate of
 the completion skid, from ``cpl_ready``. The routed repair inserted 2 hold
 buffers.
 
 Layout u2 added the scan reorder after the tree (``flow/scan_reorder.tcl``)
 and the 10% derate on the memories' setup and hold checks. On lp3's
-placement at 690 ps, the reorder took the links between flops on different
+placement at 690 ps, runs n1 (lp3 rebuilt from its placement, the scripts of
+68c0e3a) and n2 (the same with the reorder, the scripts of commit 37c97b8,
+cherry-picked as cf036c5) show that the reorder took the links between flops on different
 clock nets from 13,641 to 1,816, of which 766 split above the leaves
 (12,392 before), the hold buffers of the tree's repair from 14,341 to 3,304,
 of the shift repair from 705 to 376 and of the repair after global routing
 from 3,058 to 1,216, and the chains' wire from 81.4 to 69.5 mm, with each
 chain's flops, ends and length (1,208 or 1,209) kept. Setup at SS on that
 placement went from +26.7 to +19.2 ps by the stage's reading (sign-off
-+26.8 to +23.2 ps, partial runs sr5 and one with ``--only slack,electrical``
-on the reordered layout), on functional paths of the AES ring that carry no scan
++26.8 ps in sr5 on lp3, +23.2 ps in run sn1, ``--only slack,electrical`` on
+n2), on functional paths of the AES ring that carry no scan
 load; no neutral change was run to tell that from noise.
 
 Layout u2 failed the hand-off's pin check: the pin placer had put 165 of
@@ -103,7 +105,7 @@ Views of release 1.3
 ~~~~~~~~~~~~~~~~~~~~
 
 Run v7 (``make -j2 handoff handoff-latency handoff-budgets handoff-arcs`` on
-u3, four threads each) built the views of release 1.3 in 9.5 minutes beside
+u3, four threads each, the scripts of commit e87e9a2) built the views of release 1.3 in 9.5 minutes beside
 the sign-off run sr6. The abstract matched release 1.2's reference::
 
    pin_reference: build/handoff/tunny_aead.lef matches release 1.2: outline 261.468 x 187.38 um, 491 pins, 592 shapes
@@ -122,7 +124,8 @@ integration notes give the tables.
 Signed-off paths at 640 ps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Run q4 (``make paths`` on u3, with ten paths of each kind in both modes)
+Run q4 (``make paths`` on u3, with ten paths of each kind in both modes,
+the scripts of commit 8dd8773)
 read the ten worst setup paths of each mode at SS and the ten worst hold
 paths of each mode at FF, one corner loaded in each session, as run q2 read
 release 1.0's. Launch and capture are the clock arrivals at the two
@@ -204,8 +207,10 @@ no.  slack  unit                             start and end                      
 
 The worst setup end at SS is a port path, ``hdr_data[104]`` into the header
 skid, whose capture register is clocked 11 ps ahead of the mean arrival that
-the 280 ps budget counts from. Only two ends have less than 20 ps (``make
-endpoint-classes`` with a limit of 20 ps on u3), both in the parser. The
+the 280 ps budget counts from. Only two ends have less than 20 ps, both in
+the parser, by the endpoint table of ``make endpoint-classes`` with
+``ENDPOINT_LIMIT=20`` on u3 (run q4); its class table was not written,
+since no end fails. The
 worst hold ends at FF are scan links, the combiner's writes into the release
 banks, whose hold check now carries the memories' 10%, and in ``shift`` the
 APB key words into the session unit's load register, which cross from the
@@ -216,8 +221,8 @@ gives the same worst slacks to 0.1 ps.
 Power
 ~~~~~
 
-Run a6 (``make activity`` for the four bench runs on u3, scripts of this
-commit) against run a5 on lp3 at 690 ps, in mW at TT, the macros with the
+Run a6 (``make activity`` for the four bench runs on u3, the scripts of
+commit e87e9a2) against run a5 on lp3 at 690 ps, in mW at TT, the macros with the
 specification's 37.6 mW of estimates:
 
 ==========  =========  ======  =====  =========  ======  =====  =============

@@ -60,17 +60,17 @@ integration.
 | clock at SS | 640 ps | setup +15.4 ps at SS; hold +11.3 ps (func) and +11.0 ps (shift) at FF; both modes at SS, TT and FF | sr6 |
 | power on the workload at TT | at most 105 mW | 86.8 mW (release 1.2: 82.8 mW) | sr6 |
 | standard-cell power | at most 44.7 mW | 41.6 mW (release 1.2: 38.0 mW) | sr6 |
-| other bench runs | within 1.25 times the workload | throughput 1.17, mix 0.91, keyload 0.77 times | a6 |
+| other bench runs | within 1.25 times the workload | throughput 1.17, mix 0.91, keyload 0.77 times (scripts of e87e9a2) | a6 |
 | size | about 85,000 instances | 96,769 cells after synthesis, 109,931 placed | sr6 |
 | SRAM macros | 17 | 17, each clock pin behind a gate | sr6 |
-| outline and pins | release 1.2's | die 261.47 x 187.38 um (48,994 um2); the abstract's outline and all 491 pins equal release 1.2's reference | sr6, v7 |
+| outline and pins | release 1.2's | die 261.47 x 187.38 um (48,994 um2); the abstract's outline and all 491 pins equal release 1.2's reference (v7, scripts of e87e9a2; again in cr3 on 8dd8773) | sr6, v7, cr3 |
 | final utilization | | 65.6% of the core | sr6 |
 | layers | signals M1 to M7, power only on M8 and M9 | 0 signal nets on M8 or M9 | sr6 |
 | insertion delay | at most 380 ps | 351.4 ps at SS to registers, 346.3 ps to the macro pins (the project's clock check) | sr6 |
 | static IR at 1.25 times the load | 19 mV a rail | 11.7 mV VDD, 6.9 mV VSS | sr6 |
 | SLVT share | at most 32% | 16.2% of 109,931 cells | sr6 |
 | scan | 16 chains, lengths within one flop | 16 chains of 1,208 to 1,209 flops, reordered after the tree, 19,881 bits shifted with 0 errors | sr6 |
-| hold buffers | | 4,184 (release 1.2: 18,112) | u3 |
+| hold buffers | | 4,184 (release 1.2: 18,112), counted in the routed DEF | u3 (b1c605a), lp3 |
 | throughput and tag latency | 990, 990, 660 beats a kilocycle, 12 cycles | 1000, 996, 666, 11 | sr6 |
 | coverage and mutants | | 99.86% of lines, 99.61% of branches; 30 of 30 and 19 of 20 mutants (survivor 107) | sr6 |
 | DRC and LVS | clean | 0 violations, LVS clean | sr6 |
@@ -384,8 +384,8 @@ versions and the step each runs.
 | `make check-cases` | each own check on a bad input, expecting its failure |
 | `make picture` | the picture of the routed layout |
 
-The flow runs in about 5 minutes on eight threads from an empty folder and
-repeats exactly at that thread count; a complete sign-off run takes about an
+The flow runs in about 7 minutes on eight threads from an empty folder (6.9
+minutes for layout u3) and repeats exactly at that thread count; a complete sign-off run takes about an
 hour, most of it in DRC. `build/` is kept outside the checkout (a link to a cache folder)
 and is never committed.
 

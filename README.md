@@ -29,7 +29,7 @@ consecutive links share a clock branch, every signal pin is placed at its
 place in release 1.2 from a committed reference, and the memories' setup and
 hold checks carry the same 10% as their typical-only delays. The design
 specification's section Speed grade 1.5625 GHz gives the starting point (release
-1.2's layout missed 640 ps by 23.2 ps on 955 endpoints), the fixes and their
+1.2's layout missed 640 ps by 23.2 ps on 955 endpoints in run q3), the fixes and their
 costs, and `runs/speed_grade.rst` the layouts u1 to u3 and the figures.
 
 At 64 bits a beat, the bench's 1,000 beats per kilocycle of AES-128

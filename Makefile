@@ -59,7 +59,7 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $$(call stage_inputs,floorpla
 	$(call stage_done,floorplan)
 
 # placement, pins and scan chains
-place_inputs = flow/pins.tcl flow/after_global_place.tcl flow/scan_stitch.tcl flow/scan_report.tcl flow/after_resize.tcl
+place_inputs = flow/pins.tcl flow/after_global_place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/scan_report.tcl flow/after_resize.tcl
 
 place: $(RESULTS)/3_place.odb
 

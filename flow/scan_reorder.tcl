@@ -137,6 +137,9 @@ foreach inst [$scan_block getInsts] {
   set scan_x($inst) [expr { ([$box xMin] + [$box xMax]) / 2 }]
   set scan_y($inst) [expr { ([$box yMin] + [$box yMax]) / 2 }]
   set scan_leaf($inst) [[$inst findITerm CLK] getNet]
+  if { $scan_leaf($inst) == "NULL" } {
+    utl::error FLW 726 "scan_reorder: [$inst getName] has no clock"
+  }
 }
 
 # clock nets from the root down to every leaf

@@ -1,6 +1,7 @@
 include tools/tools.mk
 include tools/sim.mk
 include scripts/checks.mk
+include scripts/stamps.mk
 include scripts/handoff.mk
 include scripts/paths.mk
 include tests/unit/unit.mk
@@ -19,8 +20,6 @@ NETLIST := $(BUILD)/synth/tunny_aead.v
 RESULTS := $(BUILD)/results/asap7/tunny_aead/base
 FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES)
-
-include scripts/stamps.mk
 
 .PHONY: synth floorplan place cts route final bumps def ring-map picture ir-maps ci signoff clean
 
@@ -178,17 +177,22 @@ ci-floorplan: check-floorplan
 
 ci-cases: check-cases formal formal-cases stamps-case
 
-# the stage stamps on a chain of three small stages, and the same chain by dates, which they must tell apart
+# the stage stamps on a chain of three small stages and on the hand-off's rules with stand-in scripts, and the
+# same rules by dates, which they must tell apart
 STAMPS_CASE := build/stamps-case
 
 .PHONY: stamps-case
 
 stamps-case:
-	scripts/stamps_case.sh tests/cases/stamps_chain.mk $(STAMPS_CASE)/chain
+	scripts/stamps_case.sh chain tests/cases/stamps_chain.mk $(STAMPS_CASE)/chain
 	mkdir -p $(STAMPS_CASE)
-	! scripts/stamps_case.sh tests/cases/stamps_dates.mk $(STAMPS_CASE)/dates > $(STAMPS_CASE)/dates.log 2>&1
-	grep -q "touched inputs ran 'first second third', expected ''" $(STAMPS_CASE)/dates.log
-	@echo "stamps-case: 4 passed, 0 failed"
+	! scripts/stamps_case.sh chain tests/cases/stamps_dates.mk $(STAMPS_CASE)/dates > $(STAMPS_CASE)/dates.log 2>&1
+	grep -q "touched inputs remade 'first.out second.out third.out', expected ''" $(STAMPS_CASE)/dates.log
+	scripts/stamps_case.sh handoff tests/cases/stamps_handoff.mk $(STAMPS_CASE)/handoff
+	! scripts/stamps_case.sh handoff tests/cases/stamps_handoff_dates.mk $(STAMPS_CASE)/handoff-dates \
+		> $(STAMPS_CASE)/handoff-dates.log 2>&1
+	grep -q "touched inputs remade 'views/tunny_aead.lef work/extracted.spef .*', expected ''" $(STAMPS_CASE)/handoff-dates.log
+	@echo "stamps-case: 8 passed, 0 failed"
 
 # layout checks against signoff/pending: slack, endpoints, macros and supplies, and once routed the router's violations and open nets
 check_layout = STAGE=$(1) PENDING=signoff/pending REPORT=$(2) DRC_REPORT=$(FLOW_REPORTS)/5_route_drc.rpt \
@@ -207,9 +211,13 @@ ci-routed: eco-cases routed-repair-cases
 
 ci-equivalence: equivalence
 
+# make runs a recipe line that names $(MAKE) even under -n, so the sub-makes of ci and signoff go through this
+# variable, and a dry run prints them and runs nothing
+SUBMAKE := $(MAKE) --no-print-directory
+
 # the two modes' constraints and the generators' cases side by side, four threads each
 ci-handoff: activity-cases check-paths-case
-	$(MAKE) --no-print-directory -j 2 handoff handoff-cases handoff-repeat-cases
+	$(SUBMAKE) -j 2 handoff handoff-cases handoff-repeat-cases
 
 # steps in order, each logged to build/ci, up to the first failure
 ci:
@@ -221,7 +229,7 @@ ci:
 			continue; \
 		fi; \
 		start=$$SECONDS; \
-		if $(MAKE) --no-print-directory ci-$$step > $(CI_BUILD)/$$step.log 2>&1; then \
+		if $(SUBMAKE) ci-$$step > $(CI_BUILD)/$$step.log 2>&1; then \
 			passed=$$((passed + 1)); \
 			echo "ci: $$step passed in $$((SECONDS - start)) s"; \
 		else \
@@ -240,7 +248,7 @@ ci:
 signoff: final bumps
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory -k checks unit || status=1; \
+	$(SUBMAKE) -k checks unit || status=1; \
 	exit $$status
 
 clean:

@@ -17,7 +17,11 @@ $(ECO_BUILD)/patches.list: FORCE
 
 FORCE:
 
-$(ECO_SOURCE)/patched: $(ECO_COPIED) $(ECO_PATCHES) $(ECO_BUILD)/patches.list eco/eco.mk
+eco_source_inputs = $(ECO_COPIED) $(ECO_PATCHES) eco/eco.mk
+eco_source_stamps = $(ECO_BUILD)/stamps
+
+$(ECO_SOURCE)/patched: $(ECO_BUILD)/patches.list $$(call stage_inputs,eco_source)
+	$(call stage_start,eco_source)
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)
 	cp --parents $(ECO_COPIED) $(ECO_SOURCE)
@@ -28,22 +32,35 @@ $(ECO_SOURCE)/patched: $(ECO_COPIED) $(ECO_PATCHES) $(ECO_BUILD)/patches.list ec
 	touch $@
 	cd $(ECO_SOURCE) && md5sum rtl/*.sv > ../rtl.sum.new
 	cmp -s $(ECO_BUILD)/rtl.sum.new $(ECO_BUILD)/rtl.sum || mv $(ECO_BUILD)/rtl.sum.new $(ECO_BUILD)/rtl.sum
+	$(call stage_done,eco_source)
 
 # the patched RTL's content, so that a change of the tests alone leaves the synthesis and the layout as they are
-$(ECO_BUILD)/rtl.sum: $(ECO_SOURCE)/patched
+# the empty recipe makes make read the file's date again after the copy, so that changed RTL is synthesized in the same run
+$(ECO_BUILD)/rtl.sum: $(ECO_SOURCE)/patched ;
 
 # design description of the patched copy, for its sign-off
-$(ECO_BUILD)/design.json: $(ECO_SOURCE)/patched eco/design_description.py
+eco_description_inputs = eco/design_description.py
+eco_description_stamps = $(ECO_BUILD)/stamps
+
+$(ECO_BUILD)/design.json: $(ECO_SOURCE)/patched $$(call stage_inputs,eco_description)
+	$(call stage_start,eco_description)
 	python3 eco/design_description.py $(ECO_SOURCE)/design.json $@
+	$(call stage_done,eco_description)
 
 eco-source: $(ECO_BUILD)/design.json
 
 # the patched RTL through the frozen design's synthesis script and settings
 eco-synth: $(ECO_NETLIST)
 
-$(ECO_NETLIST): $(ECO_BUILD)/rtl.sum $(wildcard constraints/*.sdc) $(SYNTHESIS_SCRIPT)
+eco_synth_inputs = $(wildcard constraints/*.sdc) $(SYNTHESIS_SCRIPT)
+eco_synth_settings = $(SYNTHESIS_EXE)
+eco_synth_stamps = $(ECO_BUILD)/stamps
+
+$(ECO_NETLIST): $(ECO_BUILD)/rtl.sum $$(call stage_inputs,eco_synth)
+	$(call stage_start,eco_synth)
 	mkdir -p $(dir $@)
 	$(SYNTHESIS) $(dir $@) constraints/tunny_aead.func.sdc $(ECO_RTL_FILES) 2>&1 | tee $(dir $@)synth.log
+	$(call stage_done,eco_synth)
 
 # registers whose next state the patch changes, matched by name in the routed design (one --register pattern each)
 ECO_REGISTERS ?=
@@ -69,9 +86,16 @@ eco-ready:
 
 eco-cones: $(ECO_CONES)
 
-$(ECO_CONES): $(ECO_NETLIST) $(RESULTS)/6_final.v eco/cones.py | eco-ready
+eco_cones_inputs = eco/cones.py
+eco_cones_settings = $(RESULTS) $(CHECK_LEFS) $(ECO_REGISTERS)
+eco_cones_stamps = $(ECO_BUILD)/stamps
+
+$(ECO_CONES): | eco-ready
+$(ECO_CONES): $(ECO_NETLIST) $(RESULTS)/6_final.v $$(call stage_inputs,eco_cones)
+	$(call stage_start,eco_cones)
 	python3 eco/cones.py $(ECO_NETLIST) $(RESULTS)/6_final.v $(addprefix --lef ,$(CHECK_LEFS)) \
 		$(addprefix --register ,$(ECO_REGISTERS)) -o $@ --toml $(ECO_BUILD)/frozen.toml | tee $(ECO_BUILD)/cones.log
+	$(call stage_done,eco_cones)
 
 $(ECO_BUILD)/frozen.toml: $(ECO_CONES)
 
@@ -91,17 +115,25 @@ eco_stage = ECO_START_DB=$(abspath $(RESULTS)/6_final.odb) ECO_CONES=$(abspath $
 # the patch on the routed release database, then the flow's final report and GDS of the eco variant
 eco: $(ECO_RESULTS)/6_final.gds $(ECO_BUILD)/design.json
 
-$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(ECO_CONES) eco/functional_eco.tcl scripts/extract.tcl eco/eco.mk \
-		tools/tools.mk flow/config.mk flow/parasitics.tcl $(wildcard constraints/*.sdc)
+eco_inputs = eco/functional_eco.tcl scripts/extract.tcl eco/eco.mk tools/tools.mk flow/config.mk flow/parasitics.tcl \
+	$(wildcard constraints/*.sdc)
+eco_settings = $(ECO_CONES) $(FLOW_HOME) $(OPENROAD_EXE) $(CHECK_OPENROAD) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) \
+	$(ECO_REPAIR_ARGS) $(ECO_HOLD_REPAIR_ARGS)
+
+$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(ECO_CONES) $$(call stage_inputs,eco)
+	$(call stage_start,eco)
 	mkdir -p $(ECO_RESULTS)
 	rm -f $@
 	$(call eco_stage,$(ECO_CONES),eco)
 	test -f $@
 	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	$(call stage_done,eco)
 
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb $$(call stage_inputs,eco_finish)
+	$(call stage_start,eco_finish)
 	$(ECO_FLOW) do-6_report do-gds
+	$(call stage_done,eco_finish)
 
 # the project's own checks on the ECO's layout, whose floorplan, placement start and chains are the release's
 ECO_SIGNOFF_CONFIG := signoff/tunny_aead_eco.toml
@@ -111,7 +143,7 @@ ECO_CHECKS := check-utilization check-slvt check-clock check-scan check-xcheck c
 .PHONY: checks-eco
 
 checks-eco:
-	$(MAKE) --no-print-directory -k $(ECO_CHECKS) CHECK_RESULTS=$(ECO_RESULTS) FLOORPLAN_RESULTS=$(RESULTS) \
+	$(SUBMAKE) -k $(ECO_CHECKS) CHECK_RESULTS=$(ECO_RESULTS) FLOORPLAN_RESULTS=$(RESULTS) \
 		CHECK_REPORTS=$(FLOW_REPORTS) CHECK_BUILD=$(ECO_CHECK_BUILD) XCHECK_SOURCES="$(ECO_RTL_FILES)" \
 		IR_DIR=build/signoff/tunny_aead-eco/ir
 
@@ -119,7 +151,7 @@ checks-eco:
 .PHONY: eco-equivalence
 
 eco-equivalence: $(ECO_RESULTS)/6_final.gds
-	$(MAKE) --no-print-directory equivalence EQUIV_BUILD=build/equiv-eco EQUIV_SOURCES="$(ECO_RTL_FILES)" \
+	$(SUBMAKE) equivalence EQUIV_BUILD=build/equiv-eco EQUIV_SOURCES="$(ECO_RTL_FILES)" \
 		EQUIV_DB=$(ECO_RESULTS)/6_final.odb EQUIV_HINTS=$(ECO_BUILD)/synth/stages
 
 # where the patch went: new cells, the places of the removed ones and the changed registers
@@ -127,8 +159,14 @@ eco-equivalence: $(ECO_RESULTS)/6_final.gds
 
 eco-map: $(ECO_BUILD)/eco_map.png
 
-$(ECO_BUILD)/eco_map.png: $(RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds eco/eco_map.py scripts/ring_map.py
+eco_map_inputs = eco/eco_map.py scripts/ring_map.py
+eco_map_settings = $(RESULTS)
+eco_map_stamps = $(ECO_BUILD)/stamps
+
+$(ECO_BUILD)/eco_map.png: $(RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds $$(call stage_inputs,eco_map)
+	$(call stage_start,eco_map)
 	python3 eco/eco_map.py $(RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def $(ECO_CONES) --png $@
+	$(call stage_done,eco_map)
 
 # hand-off views from the ECO's layout
 ECO_HANDOFF = HANDOFF_RESULTS=$(ECO_RESULTS) HANDOFF_DIR=build/handoff-eco HANDOFF_WORK=build/handoff-eco-work
@@ -136,7 +174,7 @@ ECO_HANDOFF = HANDOFF_RESULTS=$(ECO_RESULTS) HANDOFF_DIR=build/handoff-eco HANDO
 .PHONY: handoff-eco
 
 handoff-eco: $(ECO_RESULTS)/6_final.gds $(ECO_BUILD)/design.json
-	$(MAKE) --no-print-directory handoff handoff-latency handoff-budgets handoff-arcs $(ECO_HANDOFF)
+	$(SUBMAKE) handoff handoff-latency handoff-budgets handoff-arcs $(ECO_HANDOFF)
 
 # the cone script, the limits check and the ECO stage each fail on a bad input
 ECO_CASES := $(ECO_BUILD)/cases
@@ -159,7 +197,7 @@ eco-cases: $(RESULTS)/6_final.odb
 		-o $(ECO_CASES)/limits.txt --toml $(ECO_CASES)/limits.toml > $(ECO_CASES)/limits.log 2>&1
 	sed 's/^max = [0-9]*/max = 0/' $(ECO_CASES)/limits.toml > $(ECO_CASES)/stale.toml
 	! cmp -s $(ECO_CASES)/limits.toml $(ECO_CASES)/stale.toml
-	! $(MAKE) --no-print-directory check-eco-limits ECO_LIMITS=$(ECO_CASES)/stale.toml ECO_LIMITS_BUILT=$(ECO_CASES)/limits.toml \
+	! $(SUBMAKE) check-eco-limits ECO_LIMITS=$(ECO_CASES)/stale.toml ECO_LIMITS_BUILT=$(ECO_CASES)/limits.toml \
 		> $(ECO_CASES)/stale.log 2>&1
 	grep -q "differs from the cones" $(ECO_CASES)/stale.log
 	echo 'register {u_missing.value$$_DFF_P_} D eco_n1' > $(ECO_CASES)/missing.txt
@@ -171,5 +209,5 @@ eco-cases: $(RESULTS)/6_final.odb
 .PHONY: eco-unit
 
 eco-unit: $(ECO_SOURCE)/patched $(CHECK_BUILD)/cells.v
-	cd $(ECO_SOURCE) && $(MAKE) --no-print-directory -f $(CURDIR)/tools/sim.mk -f $(CURDIR)/tests/unit/unit.mk unit \
+	cd $(ECO_SOURCE) && $(SUBMAKE) -f $(CURDIR)/tools/sim.mk -f $(CURDIR)/tests/unit/unit.mk unit \
 		SHELL=/bin/bash CHECK_BUILD=$(abspath $(CHECK_BUILD)) UNIT_BUILD=$(abspath $(ECO_BUILD))/unit

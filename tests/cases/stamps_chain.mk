@@ -9,17 +9,14 @@ third_settings = $(THIRD_OPTION)
 first.out: $$(call stage_inputs,first)
 	$(call stage_start,first)
 	cat $(first_inputs) > $@
-	echo first >> ran.log
 	$(call stage_done,first)
 
 second.out: first.out $$(call stage_inputs,second)
 	$(call stage_start,second)
 	cat $< $(second_inputs) > $@
-	echo second >> ran.log
 	$(call stage_done,second)
 
 third.out: second.out $$(call stage_inputs,third)
 	$(call stage_start,third)
 	cat $< $(third_inputs) > $@
-	echo third $(THIRD_OPTION) >> ran.log
 	$(call stage_done,third)

@@ -94,10 +94,10 @@ integration.
 - The chain reorder cost about 4 ps of setup at SS on lp3's placement
   (+26.8 to +23.2 ps by sign-off); no neutral change was run to tell that
   from noise.
-- The content stamps cover the flow's stages; the hand-off, path, check and
-  ECO targets are still remade by file date, and the kit's files are named
-  by `FLOW_HOME` only, not hashed.
-- `make -n signoff` runs the sign-off, because its recipe line calls make.
+- The content stamps cover the flow's stages, the hand-off and the ECO
+  stage. The path and check targets, the placed DEF and the ring map are
+  still remade by file date, and the kit's files are named by `FLOW_HOME`
+  only, not hashed.
 - The ECO stage's scripts stay in `eco/`, and no ECO of the revision or the
   grade has run.
 - Mutant 107 survives (equivalent by reading); two unreachable branches and
@@ -394,11 +394,19 @@ placement, clock tree with the shift-mode repair, routing with the routed
 repair, and the final report with GDS) is remade when the content of its
 input files or settings differs from that of its last build, and not for a
 newer date. The hash of each stage's inputs at its last build is kept in
-`build/flow/stamps`. A stage that is remade remakes every stage after it,
-and a changed hook script needs no `make clean`. The thread count is not
-among the settings, and a layout built at another count is kept.
-`make stamps-case` runs in CI and shows this on a chain of three small
-stages.
+`build/flow/stamps`. The hand-off views and the ECO's patched copy,
+synthesis, cones, stage and map are remade in the same way, with their
+stamps in `build/handoff-work/stamps` and `build/eco/stamps` (the ECO
+stage's beside the flow's). A stage that reads a layout of another folder
+names that folder among its settings, so that the views of another layout
+are remade even where its files are older. A stage that is remade remakes
+every stage after it, and a changed hook script needs no `make clean`. The
+thread count is not among the settings, and a layout built at another count
+is kept. `make stamps-case` runs in CI and shows this on a chain of three
+small stages and on the hand-off's rules with stand-in scripts.
+
+`make -n signoff` and `make -n ci` print their steps, the sub-make
+included, and run none of them.
 
 ## Documents
 

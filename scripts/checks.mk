@@ -23,9 +23,10 @@ IR_DIR ?= build/signoff/tunny_aead/ir
 IR_SCALE ?= 1.25
 IR_LIMIT_MV ?= 19
 
-.PHONY: checks check-floorplan check-utilization check-slvt check-clock check-scan check-xcheck check-ir check-cases
+.PHONY: checks check-floorplan check-utilization check-slvt check-clock check-scan check-xcheck check-ir check-spares \
+	check-cases spare-map
 
-checks: check-floorplan check-utilization check-slvt check-clock check-scan check-xcheck check-ir
+checks: check-floorplan check-utilization check-slvt check-clock check-scan check-xcheck check-ir check-spares
 
 $(CHECK_BUILD)/cells.v: scripts/cell_models.py
 	mkdir -p $(dir $@)
@@ -66,6 +67,19 @@ check-ir:
 	mkdir -p $(CHECK_BUILD)
 	$(call ir_map,$(IR_DIR)/VDD.voltage.csv,$(IR_DIR)/VSS.voltage.csv,ir)
 
+# spare groups of the routed layout against their plan
+spare_report = python3 scripts/spare_report.py $(addprefix --lef ,$(CHECK_LEFS)) --plan flow/spares.tcl \
+	--rc $(PLATFORM_DIR)/setRC.tcl --sdc constraints/tunny_aead.func.sdc -o $(2) $(1)
+
+check-spares:
+	mkdir -p $(CHECK_BUILD)
+	$(call spare_report,$(FINAL_DEF),$(CHECK_BUILD)/spares.rpt)
+
+# SPARE_USED names an ECO report, whose used spares are drawn in red
+spare-map:
+	mkdir -p $(CHECK_BUILD)
+	python3 scripts/spare_map.py $(addprefix --lef ,$(CHECK_LEFS)) --png $(CHECK_BUILD)/spare_map.png $(FINAL_DEF) $(SPARE_USED)
+
 # simulations
 check-scan: $(CHECK_BUILD)/cells.v
 	$(call simulate_gates,scan_tb,tb/scan_tb.sv $(FINAL_NETLIST),$<,+chains=$(CHAIN_REPORT))
@@ -104,4 +118,10 @@ check-cases: $(CHECK_BUILD)/cells.v
 	grep -q "ir VSS: worst drop 20.5 mV at 1.25x (12.0, 3.8 um), limit 19 mV, FAIL" $(CHECK_BUILD)/ir_bad.log
 	! $(call ir_map,tests/cases/ir_malformed_vdd.csv,tests/cases/ir_bounce_vss.csv,ir_bad) > $(CHECK_BUILD)/ir_parse.log 2>&1
 	grep -q "ir_malformed_vdd.csv line 4: cannot parse" $(CHECK_BUILD)/ir_parse.log
-	@echo "check-cases: 9 passed, 0 failed"
+	! $(call spare_report,tests/cases/spare_signal_input.def,$(CHECK_BUILD)/spare_signal_input.rpt) \
+		> $(CHECK_BUILD)/spare_signal_input.log 2>&1
+	grep -qF "FAIL spare_g00_nand20 A is on net hdr_data[0], which no tie cell drives" $(CHECK_BUILD)/spare_signal_input.log
+	! $(call spare_report,tests/cases/spare_resized.def,$(CHECK_BUILD)/spare_resized.rpt) > $(CHECK_BUILD)/spare_resized.log 2>&1
+	grep -qF "FAIL group 00 differs from the mix: INVx1_ASAP7_75t_L 1 of 2, INVx2_ASAP7_75t_L 1 of 0" \
+		$(CHECK_BUILD)/spare_resized.log
+	@echo "check-cases: 11 passed, 0 failed"

@@ -232,7 +232,8 @@ bits       field
 =========  ===============================================
 15:0       request id
 23:16      status
-31:24      zero
+24         streamed decrypt
+31:25      zero
 63:32      length written: the bytes of the request's output beats
 =========  ===============================================
 
@@ -245,6 +246,29 @@ ERR         1      format fault in the payload
 BADMSG      2      tag mismatch on a decrypt
 OK          0      none of the above
 ==========  =====  =========================================================
+
+Bit 24 is set in the completion of a decrypt that was streamed (section Output
+stream) and not rejected. Part of its plaintext can have left before the
+verdict, so the driver must treat the destination as unverified whatever the
+status.
+
+======================================  ============  ======
+request                                 status        bit 24
+======================================  ============  ======
+encrypt                                 OK, ERR       0
+decrypt, held, passes                   OK            0
+decrypt, held, fails                    BADMSG        0
+decrypt, held, cut (format fault)       ERR           0
+decrypt, streamed, passes               OK            1
+decrypt, streamed, fails                BADMSG        1
+decrypt, streamed, cut (format fault)   ERR           1
+decrypt without AAD or payload          OK, BADMSG    0
+rejected (header fault, INVSESS)        ERR, INVSESS  0
+======================================  ============  ======
+
+A streamed decrypt that is cut in its first beat writes no byte and still has
+bit 24 set. Release 1.5 adds the flag as a metal-only revision of release 1.4.
+Releases 1.0 to 1.4 report zero in bits 31:24.
 
 The scatter DMA returns one acknowledgment per request on ``ack_*``, after the
 request's ``out_tlast`` beat, in any order, naming the request id. An

@@ -263,3 +263,4 @@ doc/layout.png: $(BUILD)/6_final.png
 	convert $< -resize 640x -strip -colors 64 $@
 
 include eco/eco.mk
+include eco/metal.mk

@@ -162,6 +162,22 @@ class Netlist:
         return self.signatures[net]
 
 
+def pin_net(netlist, instance, pin):
+    """The net on one pin, or on one bit of a bus pin, of a cell."""
+    if instance not in netlist.cells:
+        return None
+    pins = netlist.cells[instance][1]
+    if pin in pins:
+        return pins[pin][0]
+    match = re.fullmatch(r"(.+)\[(\d+)\]", pin)
+    if match and match.group(1) in pins:
+        nets = pins[match.group(1)]
+        index = int(match.group(2))
+        if index < len(nets):
+            return nets[len(nets) - 1 - index]
+    return None
+
+
 def base_name(register):
     return REGISTER_SUFFIX.sub("", register)
 
@@ -274,26 +290,41 @@ def main():
     parser.add_argument("routed", help="routed netlist of the frozen design")
     parser.add_argument("--lef", action="append", default=[], help="LEF files with every master's pins")
     parser.add_argument("--register", action="append", default=[], help="changed registers, * as wildcard")
+    parser.add_argument("--new-register", action="append", default=[], help="registers that the patch adds, * as wildcard")
+    parser.add_argument("--pin", action="append", default=[], help="macro input pins whose source the patch changes, INSTANCE/PIN")
+    parser.add_argument("--spare-prefix", help="name prefix of the routed design's spare cells, which the patched netlist lacks")
     parser.add_argument("--prefix", default="eco_", help="prefix of the new cells and nets")
     parser.add_argument("-o", "--output", required=True, help="patch for the ECO script")
     parser.add_argument("--toml", help="sign-off settings: the frozen table's exceptions and the goals")
     args = parser.parse_args()
-    if not args.register:
+    if not args.register and not args.new_register:
         fail("no changed register given")
 
     directions = read_lef_directions(args.lef)
     patched = Netlist(args.patched, directions)
     routed = Netlist(args.routed, directions)
-    registers = changed_registers(patched, args.register)
+    registers = changed_registers(patched, args.register) if args.register else []
     missing = [name for name in registers if name not in routed.cells or not routed.is_sequential(name)]
     if missing:
         fail(f"{len(missing)} changed registers have no register of the same name in the routed netlist, such as {missing[0]}")
-    # the patch may change registers' inputs only, so both netlists must hold the same registers
+    # the patch may change registers' inputs and add the registers it names, so the netlists must otherwise hold the same registers
     added = sorted(set(patched.registers()) - set(routed.registers()))
     dropped = sorted(set(routed.registers()) - set(patched.registers()))
-    if added or dropped:
-        example = (added + dropped)[0]
-        fail(f"the patched netlist adds {len(added)} and drops {len(dropped)} registers of the routed one, such as {example}")
+    if args.spare_prefix:
+        dropped = [name for name in dropped if not name.startswith(args.spare_prefix)]
+    allowed = set(changed_registers(patched, args.new_register)) if args.new_register else set()
+    unnamed = [name for name in added if name not in allowed]
+    if unnamed or dropped:
+        example = (unnamed + dropped)[0]
+        fail(f"the patched netlist adds {len(unnamed)} and drops {len(dropped)} registers of the routed one, such as {example}")
+    new_registers = sorted(allowed)
+    macro_pins = []
+    for item in args.pin:
+        instance, _, pin = item.rpartition("/")
+        for netlist in (patched, routed):
+            if pin_net(netlist, instance, pin) is None:
+                fail(f"{netlist.path} has no pin {item}")
+        macro_pins.append((instance, pin))
 
     table = {}
     by_signature = routed_nets_by_signature(routed, table)
@@ -317,19 +348,11 @@ def main():
         if source in patched.inputs or source not in patched.driver:
             fail(f"{source} of the patched netlist has no counterpart in the routed netlist")
         cell, _ = patched.driver[source]
-        if patched.is_sequential(cell):
+        if patched.is_sequential(cell) and cell not in allowed:
             fail(f"register {cell} of the patched netlist has no counterpart in the routed netlist")
         return source, cell
 
-    for register in registers:
-        master, pins = patched.cells[register]
-        if "D" not in pins:
-            fail(f"register {register} ({master}) has no data pin D")
-        source, cell = visit(pins["D"][0])
-        if cell is None and leaves[source] == routed.cells[register][1]["D"][0]:
-            unchanged.append(register)
-            continue
-        register_inputs.append((register, source))
+    def walk(cell):
         stack = [cell] if cell else []
         while stack:
             cell = stack.pop()
@@ -345,6 +368,26 @@ def main():
                 if source_cell:
                     stack.append(source_cell)
 
+    for register in registers:
+        master, pins = patched.cells[register]
+        if "D" not in pins:
+            fail(f"register {register} ({master}) has no data pin D")
+        source, cell = visit(pins["D"][0])
+        if cell is None and leaves[source] == routed.cells[register][1]["D"][0]:
+            unchanged.append(register)
+            continue
+        register_inputs.append((register, source))
+        walk(cell)
+    pin_inputs = []
+    for instance, pin in macro_pins:
+        source, cell = visit(pin_net(patched, instance, pin))
+        if cell is None and leaves[source] == pin_net(routed, instance, pin):
+            continue
+        pin_inputs.append((instance, pin, source))
+        walk(cell)
+    for register in new_registers:
+        walk(register)
+
     names = {}
 
     def local(net):
@@ -353,7 +396,7 @@ def main():
             names[source] = f"{args.prefix}n{len(names) + 1}"
         return names[source]
 
-    used = {source for _, source in register_inputs}
+    used = {source for _, source in register_inputs} | {source for _, _, source in pin_inputs}
     for cell in gates:
         for pin, nets in patched.cells[cell][1].items():
             if pin not in patched.output_pins[cell]:
@@ -362,6 +405,8 @@ def main():
     lines = []
     for register, source in register_inputs:
         lines.append(f"register {{{register}}} D {local(source)}")
+    for instance, pin, source in pin_inputs:
+        lines.append(f"pin {{{instance}}} {pin} {local(source)}")
     ordered = sorted(gates, key=lambda name: (patched.cells[name][0], name))
     for index, cell in enumerate(ordered):
         master, pins = patched.cells[cell]
@@ -371,8 +416,12 @@ def main():
                 continue
             connections.append(f"{pin} {local(nets[0])}")
         lines.append(f"cell {args.prefix}u{index + 1} {master} {{{' '.join(connections)}}}")
+    clocks = {patched.through_buffers(patched.cells[cell][1]["CLK"][0]) for cell in gates if cell in allowed}
     for source in sorted(leaves, key=local):
-        if source in used:
+        if source in clocks:
+            candidates = by_signature[patched.signature(source, table)]
+            lines.append(f"clock {local(source)} {{{' '.join(sorted(candidates))}}}")
+        elif source in used:
             lines.append(f"leaf {local(source)} {{{leaves[source]}}}")
     kept = {leaves[source] for source in leaves if source in used}
     dead = dead_gates(routed, [register for register, _ in register_inputs], kept)
@@ -403,6 +452,7 @@ def main():
     usage = Counter(function(patched.cells[gate][0]) for gate in gates)
     dead_usage = Counter(function(routed.cells[gate][0]) for gate in dead)
     print(f"cones: {len(registers)} registers named, {len(register_inputs)} with a new input, {len(unchanged)} unchanged")
+    print(f"cones: {len(new_registers)} registers added, {len(pin_inputs)} of {len(macro_pins)} macro pins with a new source")
     print(f"cones: {len(gates)} new gates, {new_nets} new nets, {len(kept)} routed nets that feed them")
     print(f"cones: {len(dead)} routed gates drive nothing afterwards, of {len(old_cone(routed, [r for r, _ in register_inputs]))} in the old cones")
     print("cones: new gates by function: " + ", ".join(f"{name} {count}" for name, count in sorted(usage.items())))

@@ -277,6 +277,8 @@ commit      result  time     what the landing changed in CI
 ==========  ======  =======  ============================================
 e259b84     pass    2,356 s  release 1.2's candidate, hand-off step serial
 bff3fa7     pass    1,268 s  hand-off step in two jobs (e43c337)
+2dc6d17     pass    1,426 s  release 1.3 (8dd8773) and its documents; content
+                             stamps, routed-repair and hand-off repeat cases
 ==========  ======  =======  ============================================
 
 With one configuration again, CI has eleven steps: bench (the bench with

@@ -205,7 +205,7 @@ ci-placed:
 
 ci-route: final
 
-ci-routed: eco-cases routed-repair-cases
+ci-routed: eco-cases routed-repair-cases metal-cases check-spares
 	mkdir -p $(CI_BUILD)
 	$(call check_layout,routed,$(FLOW_REPORTS)/6_finish.rpt,6_final)
 
@@ -244,11 +244,15 @@ ci:
 
 .PHONY: $(addprefix ci-,$(CI_STEPS))
 
-# every result from a clean checkout to GDS, the sign-off run, the project's own scripts and the unit testbenches
-signoff: final bumps
+# every result from a clean checkout to GDS, the metal-only revision included, both sign-off runs, the project's own
+# scripts and the unit testbenches of both
+METAL_SIGNOFF_CONFIG := signoff/tunny_aead_metal.toml
+
+signoff: final bumps metal
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	$(SUBMAKE) -k checks unit || status=1; \
+	signoff run $(METAL_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(SUBMAKE) -k checks unit checks-metal eco-unit || status=1; \
 	exit $$status
 
 clean:

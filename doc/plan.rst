@@ -642,6 +642,87 @@ VDD and 6.9 mV on VSS at 1.25 times, against the 6.9 and 5.1 mV estimated.
 The worst points are leaf clock buffers in the south band. The cause of
 the larger rise was not examined; the drop keeps 7.3 mV to the limit.
 
+Spare cells
+-----------
+
+From release 1.4 on, the base layers hold spare cells, so that a functional
+fix after tapeout can be made by changing wires and vias alone. Spares are
+placed in groups. Each group holds the gates that a fix of this design
+usually needs, and the groups are spread so that every register has a group
+within a short wire.
+
+The contents of a group follow the first synthesis of the design, since a
+patched netlist of the same RTL style uses the same gates again. Of its
+77,434 logic gates (96,769 cells less 19,335 flops), inverters, OR2, XOR2,
+AND2, AO32, AO21, XNOR2, NOR2, NAND2, OAI22, OA21, AND3, AO22, OAI21, AOI21
+and AOI22 make up 62,355 (81%), and a group holds one of each of these
+functions. The kit has no multiplexer, so the AO22 serves as one, with an
+inverter for its select. Two scan flops take new state. Inverters come in
+two drives (two x1, one x3) and buffers in two (x2, x4), for polarity, taps
+on busy nets and long wires, and two delay cells mend hold, because the
+memories ask 50 ps of hold on every input and a new register on a gated
+branch sees the skew to its chain neighbours. A tie-high cell stands ready
+for a fix that needs a constant one. The gates are LVT, the threshold
+voltage of the design's flops and clock tree, since a fix cannot change a
+threshold without a new implant mask.
+
+=============================================  ======  =====================================
+cells                                          count   use
+=============================================  ======  =====================================
+``SDFHx1``                                     2       new state, scanned in the chains
+``AO22x1``                                     1       multiplexer
+``AO21x1``                                     2       select terms
+``NAND2x1``, ``NOR2x1``, ``AND2x2``,           1 each  logic
+``OR2x2``, ``AND3x1``, ``OA21x2``,
+``AO32x1``, ``AOI21x1``, ``OAI21x1``,
+``AOI22x1``, ``OAI22x1``, ``XOR2x1``,
+``XNOR2x1``
+``INVx1``, ``INVx3``                           2, 1    polarity, select, drive
+``BUFx2``, ``BUFx4``                           1 each  taps, long wires
+``HB1xp67``                                    2       hold
+``TIEHIx1``                                    1       a constant one
+``TIELOx1``                                    4       ties for the group's 56 inputs,
+                                                       16 each at most
+=============================================  ======  =====================================
+
+A group is 30 cells of 3.24 um2. The groups are placed by ``flow/spares.tcl``
+right after the first global placement, ahead of the scan stitch, by a rule
+that reads the rows and the registers' places from the database. The core is
+cut into tiles of about 32 um (8 by 6). Every tile whose free rows cover at
+least an eighth of its area gets one group, so that the channels between the
+SRAMs get theirs, a tile with more registers than the mean of those tiles
+gets a second, and each tile of the east column one more, because the
+completion and output ports there have the tightest budgets (345 ps on
+``cpl_*``). A tile's groups stand at the centroids of its registers, split
+west to east, each cell in the free row place nearest to its group's point.
+The cells are placed fixed, so the placer works around them.
+
+Every input of a spare gate is tied low through the group's tie cells and
+every output is open, so the gates are in no timed path. The gates and tie
+cells are dont_touch, which keeps every repair of the flow from resizing or
+removing them. The spare flops have their data input tied low and hang on
+the clock's root net, ungated, so the tree builder balances them with every
+other register and a fix can use them without building a clock branch. They
+are stitched into the scan chains like every other flop, because a flop that
+a fix uses must be scanned, and a chain cannot gain a link without a change
+to its length. Their only timed paths are the scan links. They are not
+dont_touch, because the tree builder stops on a dont_touch sink, and the
+project's spare check (``make check-spares``) holds every spare to its
+group's masters instead. A fix whose new register belongs behind a clock
+gate moves the spare's clock pin onto the nearest leaf net of that gate's
+branch, a change of two clock wires.
+
+On the routed layout w2 the 76 groups hold 2,280 cells of 246.0 um2, 1.4%
+of the 17,028 um2 of standard cells, within the 2% allowed: 40 groups in the
+south band, 22 in the SRAM band and its channels, 14 in the east column
+below the register files. The design's own starting utilization stays
+63.0%, 63.5% with the spares, and the final utilization is 66.2%, 65.7%
+without them. The longest wire from a register to its nearest group is
+30.2 um, from the session table's read data to a group in its channel, and
+the wire alone takes 2.5 ps at SS with the platform's signal parasitics; a
+free spare flop is 30.7 um from it at most. Every completion pin has a group
+within 20.3 um.
+
 RTL freeze
 ----------
 
@@ -730,6 +811,72 @@ goals bound ``cells_moved`` at 0 and ``cells_added``, ``cells_removed`` and
 ``nets_rerouted`` at twice what the cones need (``make eco-limits`` writes
 ``signoff/tunny_aead_eco.frozen.toml`` from the cones, and ``make
 check-eco-limits`` fails when the file differs from them).
+
+Metal-only ECO
+--------------
+
+Release 1.5 is a metal-only revision of release 1.4: the fix of the
+interface specification's section Completion (bit 24 flags a streamed
+decrypt) is made on release 1.4's routed database by rewiring spare cells,
+and every instance of release 1.4 keeps its master, place and orientation,
+fill and taps included. As for release 1.1, the sources in ``rtl/``,
+``tb/`` and ``model/`` stay release 1.4's, and the change is a set of
+patches in ``eco/`` that ``make eco-source`` applies to a copy.
+
+===============================  ==================================================
+patch                            content
+===============================  ==================================================
+``streamed_flag.patch``          the output unit registers the flag with each beat,
+                                 carries it through the port skid and the done
+                                 report, and the orderer writes it into bit 24
+``streamed_flag_bench.patch``    the model's flag, a check of bits 31:24 in every
+                                 completion of every run, and the table's cases
+                                 in ``test=held``
+``streamed_flag_unit.patch``     the flag in the output unit's, the orderer's and
+                                 the counters' unit testbenches
+===============================  ==================================================
+
+``eco/cones.py`` finds the new logic as for release 1.1, from the patched
+synthesis and the routed netlist, and also takes the registers that the
+patch adds (``METAL_NEW_REGISTERS`` in ``eco/metal.mk``: the flag's beat,
+skid and done registers) and the macro pins that it gives a new source
+(``METAL_PINS``: bit 24 of the completion memory's write data, tied low
+until now). The routed design's spares are left out of its register
+comparison. For the flag it finds 17 new cells: four flops, an AND3, three
+AO21, two AO32, two OA21 and five inverters, fed by 12 routed nets and the
+clocks of four gated branches.
+
+The stage (``make metal``, ``eco/spare_eco.tcl``) never adds, removes,
+moves or resizes an instance. It places each new cell at the centroid of
+what it connects to, and maps it onto the nearest free spare of its
+function (a register onto a spare scan flop), within 60 um. A spare is free
+while its inputs are on tie cells and its outputs drive nothing but, for a
+flop, the scan chain. A routed net whose new loads lie more than 15 um from
+its driver feeds them through a spare buffer, so that its own paths see one
+more pin rather than the wire to the spares. A new register behind a clock
+gate takes the leaf net of that gate's branch nearest to it. The stage then
+rewires the spares off their ties, takes the wires off the changed nets and
+routes them again, and extracts and times the layout as sign-off does. Each
+new end (a flop's data and scan input, a macro pin) under 10 ps of hold is
+mended with spare delay cells in front of it, 15 ps each, and rerouted. The
+stage stops with a message of its own when a function has no free spare
+within reach, when a spare that it was told to take is already used, and
+when any cell differs from the base table (``make metal-base``: every
+instance's master, place and orientation in release 1.4's routed database),
+before routing and after each route. ``make metal-cases`` shows each stop
+on a small patch. ``ECO_SPARE_CHOICES`` names spares by hand for another
+choice.
+
+The revision is signed off by ``signoff/tunny_aead_metal.toml``, with the
+locked limits, the bump points and the shared settings. Its design
+description and ``files.synth`` are the patched copy's. Its ``[frozen]``
+table starts from release 1.4's DEF and keeps ports, pins, pin order,
+outline, base layers and placement, and holds M8 and M9. It does not keep
+the netlist and the logic, which the fix changes, nor the clock tree, whose
+sinks the four flags' flops join. The goals are the period (at most
+0.640 ns), the workload's power and standard-cell power (105 and 44.7 mW)
+and ``cells_added``, ``cells_removed``, ``cells_moved`` and
+``cells_resized`` at 0.
 
 Test
 ----

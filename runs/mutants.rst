@@ -5,7 +5,7 @@ The complete run sf2 left mutants 0, 26, 90, 107 and 109 alive. Numbers 0,
 26 and 109 change only the writes and contents of the fourth entry of the
 combiner's GHASH digit queue, and no bench run wrote that entry. Number 90
 delays the output stage's move to the next request after a failed held
-decrypt, and number 107 lets the completion report registers capture in
+decrypt, and number 107 lets the completion status register capture in
 every cycle.
 
 The fourth digit entry
@@ -103,19 +103,102 @@ three on the mutant. The mutant fails the bench::
 The completion report capture
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Mutant 107 forces the enable of ``done_status``, ``done_bytes`` and
-``done_slot`` in ``tunny_output``, so they load from the output skid in
-every cycle instead of only in the cycle of a port handshake with
-``out_tlast`` (``port_done``). The orderer reads these registers only while
-``done_valid`` is high. It uses them for the completion SRAM write (write
-enable ``done_valid``), the done flags (the slot decode is taken only with
-``done_valid``) and the error counter events (each is ANDed with
-``done_valid``). ``done_valid`` is ``port_done`` delayed by one cycle, so in
-every cycle in which the registers are read, both designs hold the values
-loaded in the ``port_done`` cycle before. In every other cycle the values
-are unused. No input sequence can tell the two apart. Sign-off still counts
-number 107 as a survivor, and it is listed here as equivalent. This rests
-on reading the RTL. No equivalence proof of the mutant was run.
+Mutant 107 holds ``port_done`` at 1 as the condition of ``if (port_done)``
+in the logic of ``done_status`` in ``tunny_output``, so ``done_status``
+loads from the output skid in every cycle instead of only in the cycle of a
+port handshake with ``out_tlast``. The mutation hits only the multiplexer of
+``done_status``. In the mutated netlist of sign-off the select of that
+multiplexer is ORed with the mutant's select bit, and ``done_bytes`` and
+``done_slot`` keep ``port_done`` as their enable. The proof applies the same
+change to a copy of ``tunny_output`` by ``sed``, and it stops if the
+pattern no longer matches.
+
+The orderer reads ``done_status`` only while ``done_valid`` is high. It goes
+into the completion SRAM write, whose write enable is ``done_valid``, and
+into the error counter events, each of which is ANDed with ``done_valid``.
+``done_valid`` is ``port_done`` delayed by one cycle, so whenever it is high
+both designs hold the value loaded in the ``port_done`` cycle.
+
+``make formal-report`` proves with SymbiYosys that the mutant is equivalent
+at the block's ports, and ``make formal`` runs it with the other proofs. A
+whole-block miter would hold the AES engine and 17 SRAMs twice, so the proof
+is cut at the boundary between the output stage and the orderer into two
+miters.
+
+1. ``tunny_output`` against the mutated copy. Every output is equal in every
+   cycle, apart from ``done_status``, which is equal in every cycle in which
+   ``done_valid`` is high.
+2. Two copies of ``tunny_orderer`` with the same inputs, except that the
+   second copy takes other free values of ``done_slot``, ``done_status`` and
+   ``done_length`` while ``done_valid`` is low. Every output is equal in
+   every cycle. This allows more than mutant 107 needs, since only
+   ``done_status`` differs there.
+
+Each miter holds two copies of its unit, whose inputs are free. The copies
+start from the same state, which is otherwise free, and no reset is
+assumed. In the first miter ``done_status`` may start apart while
+``done_valid`` is low. A script pairs every flop of one copy with the flop of
+the same name in the other, assumes each pair equal in the first cycle and
+asserts it equal in every cycle, with ``done_status`` left out. It stops on
+a flop without a counterpart. With every pair asserted, one step of
+induction closes, and the outputs are compared directly as well. The
+engine is k-induction on smtbmc with z3 at depth 2.
+
+=============  =======================================================  ======  ==========================================
+task           design                                                   result  time and step
+=============  =======================================================  ======  ==========================================
+``output``     ``tunny_output`` against mutant 107, 53 flop pairs       PASS    1 s
+``orderer``    two orderers, report values apart while ``done_valid``   PASS    3 s
+               is low, 98 flop pairs
+``inverted``   a copy that loads ``done_status`` in every cycle         FAIL    ``done_status_equal`` at step 1, 1 s
+               except that of ``port_done``
+``counted``    a copy that counts an error report without               FAIL    the copy's ``count_event`` at step 1, 3 s
+               ``done_valid``
+=============  =======================================================  ======  ==========================================
+
+``make formal-report`` takes 4 s, and ``make formal`` now takes 41 s in all.
+``make formal-cases`` runs the two bad cases, which must end in a
+counterexample on the named assertion, and takes 13 s with the other cases.
+The bad cases show that the assumptions leave room for a difference to reach
+the checked registers and outputs.
+
+The proof rests on the following stand-ins and conditions.
+
+- The clock gates are replaced by enable flops on ``clk``, and ``scan_en``
+  is held low, as in the other proofs. Scan shift is not covered.
+- The three 64x64 SRAM wrappers of the orderer are replaced by a stub whose
+  read data is a free value in every cycle, the same in both copies. The
+  miter asserts that both copies give each SRAM the same enables, and the
+  same address and data with each enable. The macro registers its read
+  data, so equal accesses give equal read data, whatever the macro does
+  otherwise.
+- The orderer's two slot checks are immediate assertions about its inputs,
+  which free inputs break. They are removed from both copies and not
+  assumed.
+
+The two results compose to equality at the block's ports. In
+``tunny_aead``, ``done_valid``, ``done_slot``, ``done_status`` and
+``done_length`` of the output stage go only to the orderer, and no other
+unit reads them. Take the original block and the mutant from the same
+state, with the same inputs, and suppose that at the start of a cycle every
+flop and SRAM row is equal in the two, except ``done_status`` while
+``done_valid`` is low. Because each miter starts from every such state and leaves every input
+of its unit free, it covers that cycle for any values that the rest of the
+block supplies. The orderer then gives equal outputs and next state by the
+second result, and the output stage gives equal outputs apart from
+``done_status`` and an equal next state by the first. The rest of the
+block, with equal flops and inputs, does the same. The flattened RTL of the
+block has no combinational loop (Yosys ``scc`` found none, with the macros
+and standard cells as black boxes), so these equal values are the only
+solution of the cycle, and the condition holds again in the next one. By induction from the
+common start, every port of the block is equal in every cycle.
+
+Mutant 107 is therefore proved equivalent. Sign-off does not read the
+proof, so it still reports number 107 as a survivor. IC3 (``abc pdr`` with
+``aigsmt z3``) proved the first miter in 31 s but had not finished the
+second at the 300 s timeout. A first version of the second miter modelled
+the SRAMs as arrays of flops, and its k-induction took 3.5 minutes, so the
+SRAMs were replaced by the stub.
 
 Results
 ~~~~~~~

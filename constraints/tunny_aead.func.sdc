@@ -32,16 +32,18 @@ set_output_delay -min 0 {*}$core $scan_outputs
 set_input_delay 0 {*}$core [get_ports rst_n]
 set_input_delay 0 {*}$apb [get_ports presetn]
 
-# rst_n and presetn are asynchronous and enter through two-flop synchronizers, so only the wire to the first stage is bounded
-set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
+# rst_n and presetn are asynchronous and enter through two-flop synchronizers, so only the wire to the first stage is bounded.
+# the bound ends at clocked pins, so that it leaves out the scan bypass gates that scan_mode holds, whose number changes with each synthesis
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n presetn}] -to [get_clocks {clk pclk}]
 
 # a synchronizer's first stage has no hold relation to an asynchronous reset input
-set_false_path -hold -from [get_ports {rst_n presetn}]
+set_false_path -hold -from [get_ports {rst_n presetn}] -to [get_clocks {clk pclk}]
 
-# the key-load handshake crosses to pclk through two-flop synchronizers and is bounded to one core period
+# the key-load acknowledgment and the error counters in Gray code cross to pclk through two-flop synchronizers, bounded to one core period.
+# the bounds and cuts between the clocks also take the few scan links from one domain to the other, which carry no data while scan_en is low and are timed in shift
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 
-# the handshake's return and the key words it holds stable cross to clk, bounded to one core period
+# the key-load request crosses to clk through a two-flop synchronizer, and the command and key words that it holds stable are bounded with it to one core period
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 
 # clk and pclk are asynchronous, so their crossings have no hold relation

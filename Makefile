@@ -68,7 +68,7 @@ $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $$(call stage_inputs,place)
 	$(call stage_done,place)
 
 # clock tree, then shift-mode repair on the built tree, which rewrites 4_cts.odb in place
-cts_inputs = flow/before_clock_tree.tcl flow/after_clock_tree.tcl flow/scan_reorder.tcl flow/scan_report.tcl \
+cts_inputs = flow/before_clock_tree.tcl flow/after_clock_tree.tcl flow/clock_rails.tcl flow/scan_reorder.tcl flow/scan_report.tcl \
 	flow/shift_repair.tcl
 
 cts: $(RESULTS)/4_cts.odb

@@ -1,3 +1,6 @@
+# clock buffers onto rail vias, ahead of the chain order and the repair
+source [file join $::env(DESIGN_DIR) clock_rails.tcl]
+
 # scan chains in order of clock branches, ahead of the hold repair
 source [file join $::env(DESIGN_DIR) scan_reorder.tcl]
 

@@ -25,12 +25,13 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # memory grids: M5 and M6 straps that reach the supply pins on M4
 # the core grid stays a micron clear of the memories, or its V6 cuts and the memory grid's crowd each other under an M7 strap at a memory edge.
+# on their south side it stays 0.9 um clear, because at a micron its M5 straps stopped short of the top rail of the row under the memory band, which was then fed only from the channels, every 21.6 to 27 um.
 # the register files draw their current through short M4 pins, so their M5 and M6 straps stand twice as dense.
 foreach {grid cells pitch} {
     memory {fakeram_256x128 fakeram_256x64} 5.4
     register_file {fakeregfile_64x64} 2.7
 } {
-    define_pdn_grid -name $grid -macro -cells $cells -voltage_domains CORE -halo {1.0 1.0}
+    define_pdn_grid -name $grid -macro -cells $cells -voltage_domains CORE -halo {1.0 0.9 1.0 1.0}
     add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing 0.072 -pitch $pitch -offset 1.0
     add_pdn_stripe -grid $grid -layer M6 -width 0.288 -spacing 0.096 -pitch $pitch -offset 1.0
     add_pdn_connect -grid $grid -layers {M4 M5}

@@ -266,7 +266,7 @@ foreach target $targets {
     set ties {}
     for {set i 0} {$i < $group_ties} {incr i} {
         set tie [odb::dbInst_create $spare_block $tie_master "${prefix}_tielo$i"]
-        set net [odb::dbNet_create $spare_block "${prefix}_tielo$i"]
+        set net [odb::dbNet_create $spare_block "${prefix}_low$i"]
         [$tie findITerm L] connect $net
         lappend ties $tie
     }

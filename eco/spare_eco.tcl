@@ -515,24 +515,27 @@ proc report_paths {when} {
 }
 report_paths patched
 
-# hold on the new ends, mended with spare delay cells or buffers in front of the pin
+# hold on every end under the margin, the new ones and those whose clock or data the patch moved, mended with
+# spare delay cells or buffers in front of the pin
 set hold_function [expr {[dict exists $spares HB1] ? "HB1" : "BUF"}]
 set margin $::env(ECO_HOLD_MARGIN)
 set round 0
 set delays {}
 while {$round < $::env(ECO_ROUNDS)} {
-    set short {}
-    foreach pin [endpoint_pins] {
-        set worst ""
-        foreach scene [get_scenes] {
-            set slack [slack_of $pin $scene min]
-            if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
-                set worst $slack
+    set worst [dict create]
+    foreach scene [get_scenes] {
+        foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max $margin -group_path_count 1000 \
+                -endpoint_path_count 1] {
+            set pin [get_full_name [$path pin]]
+            set slack [get_property $path slack]
+            if {![dict exists $worst $pin] || $slack < [dict get $worst $pin]} {
+                dict set worst $pin $slack
             }
         }
-        if {$worst ne "" && $worst < $margin} {
-            lappend short [list $pin $worst]
-        }
+    }
+    set short {}
+    dict for {pin slack} $worst {
+        lappend short [list $pin $slack]
     }
     if {[llength $short] == 0} break
     incr round
@@ -542,7 +545,11 @@ while {$round < $::env(ECO_ROUNDS)} {
         lassign $item pin worst
         set count [expr {max(1, int(ceil(($margin - $worst) / $::env(ECO_HOLD_STEP))))}]
         set slash [string last / $pin]
-        set inst [find_inst [string range $pin 0 [expr {$slash - 1}]]]
+        set inst [expr {$slash < 0 ? "NULL" : [find_inst [plain [string range $pin 0 [expr {$slash - 1}]]]]}]
+        if {$inst eq "NULL"} {
+            note [format "hold round %d: %s at %.1f ps is a port, left as it is" $round $pin $worst]
+            continue
+        }
         set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
         set net [$iterm getNet]
         for {set i 0} {$i < $count} {incr i} {

@@ -13,8 +13,10 @@ METAL_PINS ?= u_orderer.u_sram_completion.u_macro/wdata_in[24]
 # spares of a function are taken within this reach of the new cell's first place, in um
 export ECO_SPARE_PREFIX ?= spare_
 export ECO_SPARE_REACH ?= 60
-# a routed net whose new loads lie farther from its driver feeds them through a spare buffer, in um
+# a routed net whose new loads lie farther from its driver feeds them through a spare buffer, if one stands this near
+# the driver, in um
 export ECO_TAP_REACH ?= 15
+export ECO_TAP_SOURCE ?= 6
 # hold that one spare delay cell or buffer is taken to add at FF, in ps
 export ECO_HOLD_STEP ?= 15
 # lines of NEW_CELL SPARE that override the nearest choice
@@ -61,7 +63,7 @@ metal: $(METAL_RESULTS)/6_final.gds $(ECO_BUILD)/design.json
 metal_inputs = eco/spare_eco.tcl eco/eco_procs.tcl scripts/extract.tcl eco/metal.mk tools/tools.mk flow/config.mk \
 	flow/parasitics.tcl $(wildcard constraints/*.sdc) $(ECO_SPARE_CHOICES)
 metal_settings = $(METAL_CONES) $(METAL_BASE) $(FLOW_HOME) $(OPENROAD_EXE) $(CHECK_OPENROAD) $(ECO_HOLD_MARGIN) \
-	$(ECO_SPARE_REACH) $(ECO_TAP_REACH) $(ECO_HOLD_STEP)
+	$(ECO_SPARE_REACH) $(ECO_TAP_REACH) $(ECO_TAP_SOURCE) $(ECO_HOLD_STEP)
 
 $(METAL_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(METAL_CONES) $(METAL_BASE) $$(call stage_inputs,metal)
 	$(call stage_start,metal)

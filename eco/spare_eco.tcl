@@ -98,7 +98,7 @@ proc is_free {inst} {
             foreach load [$net getITerms] {
                 if {[$load isOutputSignal]} continue
                 set load_master [[$load getInst] getMaster]
-                if {[[$load getMTerm] getName] eq "SI" || [regexp {^(BUF|HB)} [$load_master getName]]} continue
+                if {[[$load getMTerm] getName] eq "SI" || [regexp {^(BUF|HB|INV)} [$load_master getName]]} continue
                 return 0
             }
             if {[$net getBTermCount] > 0} {
@@ -117,7 +117,6 @@ set free_count 0
 foreach inst [$block getInsts] {
     if {![string match ${prefix}* [$inst getName]]} continue
     set master_name [[$inst getMaster] getName]
-    if {[string match TIE* $master_name]} continue
     if {[is_free $inst]} {
         dict lappend spares [function_of $master_name] $inst
         incr free_count
@@ -291,10 +290,11 @@ dict for {local name} $leaves {
         }
     }
     if {!$far} continue
-    set buffer [nearest_free BUF $source]
+    set buffer [nearest_free BUF $source [expr {$::env(ECO_TAP_SOURCE) * $dbu}]]
     if {$buffer eq ""} {
-        stop [format "no free spare of function BUF within %.0f um of (%.1f, %.1f) to tap net %s" $::env(ECO_SPARE_REACH) \
-            [expr {[lindex $source 0] / double($dbu)}] [expr {[lindex $source 1] / double($dbu)}] $name]
+        note [format "tap %s (%s): no free buffer within %.0f um of its driver, the loads are taken directly" $local $name \
+            $::env(ECO_TAP_SOURCE)]
+        continue
     }
     dict set taken [$buffer getName] tap_$local
     dict set taps $local $buffer
@@ -552,8 +552,10 @@ while {$round < $::env(ECO_ROUNDS)} {
         }
         set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
         set net [$iterm getNet]
+        set pin_place [lrange [$iterm getAvgXY] 1 2]
+        set chain {}
         for {set i 0} {$i < $count} {incr i} {
-            set delay [nearest_free $hold_function [centre $inst]]
+            set delay [nearest_free $hold_function $pin_place]
             if {$delay eq ""} {
                 stop [format "no free spare of function %s within %.0f um of %s to mend its hold" $hold_function \
                     $::env(ECO_SPARE_REACH) $pin]
@@ -561,7 +563,11 @@ while {$round < $::env(ECO_ROUNDS)} {
             dict set taken [$delay getName] hold_$pin
             lappend held {*}[let_go [list $delay]]
             lappend delays $delay
-            set next [odb::dbNet_create $block eco_hold${round}_[llength $delays]]
+            lappend chain $delay
+        }
+        # the nearest cell drives the pin, the farthest takes the old net
+        foreach delay [lreverse $chain] {
+            set next [odb::dbNet_create $block eco_hold${round}_[llength $new_nets]]
             lappend new_nets [$next getName]
             rewire [$delay findITerm A] $net
             rewire [$delay findITerm Y] $next
@@ -602,8 +608,20 @@ foreach name $all_touched {
 foreach name [lsort -unique $neighbours] {
     puts $report "moved by the router $name"
 }
+set misses {}
+foreach scene [get_scenes] {
+    if {[sta::time_sta_ui [sta::worst_slack_scene $scene max]] < 0} {
+        lappend misses "setup in [get_name $scene]"
+    }
+    if {[sta::time_sta_ui [sta::worst_slack_scene $scene min]] < 0} {
+        lappend misses "hold in [get_name $scene]"
+    }
+}
+if {[llength $misses]} {
+    stop "the patch leaves [join $misses {, }]"
+}
 if {[llength $needs]} {
-    note "still needs $needs after the patch"
+    note "still under the margins after the patch: $needs"
 }
 set used [expr {[llength $names] + [dict size $taps] + [llength $delays]}]
 note "summary: $used spares used ([llength $names] for the patch's cells, [dict size $taps] taps, [llength $delays] for hold), [expr {$free_count - $used}] still free, 0 cells added, removed, moved or resized, [llength $all_touched] nets rerouted, [llength [lsort -unique $neighbours]] moved by the router beside them"

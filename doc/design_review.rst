@@ -379,6 +379,77 @@ last column.
      - Not at risk; see G4.
      - sign-off's power goals and IR check; ``make activity`` for the four runs
 
+Review of the spare cells and the metal-only fix
+------------------------------------------------
+
+The specification's sections Spare cells and Metal-only ECO, the stage
+(``eco/spare_eco.tcl``) and the fix's patch were read against the
+requirements by a reviewer who had no part in them. The reviewer worked the
+cases below on layouts w2 and w3, the stage's trials mt4 (on w2) and mt6 (on
+w3) and timing sessions of their own, at the stage of commit 82042d5,
+before the changes in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - severity
+     - fault and failing case
+     - disposition
+   * - S1
+     - medium
+     - A tap took the nearest free buffer to the driver within the whole reach, not one beside it: in mt4 the tap of ``u_output.result_decrypt``'s net stood 16.8 um from its driver and 0.5 um from its load, and the net's worst setup path went from 55.3 to 27.1 ps at SS; ``have_result``'s went from 25.6 to 18.3 ps and set the design's WNS. The stage ended with "still needs" and exit 0 on any miss left.
+     - A tap is taken only within 6 um of the driver, and otherwise the loads are taken directly; a setup or hold miss left at the end stops the stage. Covered by the revision's trial on the release layout (mt7) and sign-off's slack check.
+   * - S2
+     - medium
+     - Hold cells were chosen by distance from the macro's centre, not its pin, and chained nearest first, so the farthest cell drove the pin: ``wdata_in[24]`` of the completion memory gained 51.8 ps of hold and lost 120.6 ps of setup, and a 60 ps need at a session memory's address pin would have taken cells 44 to 52 um away, more than the pin's setup allows. The mended end's setup was not checked.
+     - Cells are chosen nearest the pin's shape and the nearest one drives the pin; every round is timed again and a setup miss stops the stage. Covered by mt7 and sign-off's slack check.
+   * - S3
+     - low
+     - The stage mends every end under 10 ps since commit 82042d5, while the specification said each new end; in mt6 it spent a delay cell on the reset synchronizer's first stage, 9.1 ps in ``shift`` at FF before the patch, a miss of the layout's own repair target.
+     - The specification says that every end under 10 ps is mended. Release 1.4's layout w4 has no end under 10 ps (+10.6 ps at FF in both modes).
+   * - S4
+     - low
+     - The stage and the spare check held different rules for a free spare flop: the check followed the repair's inverter pairs on a chain link, the stage did not, so two spare flops of w3 counted as used.
+     - The stage follows inverters too. Covered by ``make check-spares`` and the stage's count of free spares.
+   * - S5
+     - low
+     - The group's tie-high cell was never offered, because the stage skipped every tie cell, while the specification said it stood ready.
+     - A tie-high spare with its output open counts as free. The cone script still takes a constant one from the design's own tie nets, which the specification now says.
+   * - S6
+     - low
+     - A new register's spare was chosen without regard to its gated branch: in mt4 ``done_streamed`` went 25 um from the done gate's net, which grew to 46.3 um and clocks six done registers 9.2 to 9.8 ps later at SS.
+     - Left as it is; the moved arrivals are inside the tree's skew and sign-off's clock check judges them. Listed as open.
+   * - S7
+     - low
+     - The specification gave w2's figures, called the design's flops LVT (w3's are 16,940 RVT, 1,892 LVT and 503 SLVT), and gave only the wire's own delay for the reach (about 30 ps at SS with an SDFHx1 driving 30 um, not 2.5 ps).
+     - Figures of the release layout w4, the thresholds as they are, and the loaded delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - finding
+     - test or run that covers it
+   * - reach from the fix's registers and the completion port to the nearest free spares, within 640 ps and the 345 ps ``cpl_`` budget
+     - On w3 a free spare flop stands 16.2 um from the beat registers, 12.3 um from the skid entries and 12.7 um from the done registers, and a group 20.2 um from every ``cpl_data`` pin. The fix adds no port path; ``cpl_*`` slack stayed at 43.1 ps (outputs) and 30.6 ps (inputs) in mt6, and the new ends keep at least 305 ps of setup.
+     - the stage's path report; sign-off's slack and clock checks on the revision
+   * - spare flops on the tree and in the chains, hold at FF in both modes
+     - Spare flops on root leaves arrive at 299.8 to 308.5 ps at SS, on gated leaves at 320.2 to 324.9 ps, inside 380 ps. Moving one to a gated leaf costs 17 to 21 ps of hold on the link into it and gives 8 to 20 ps to the link out; the stage mends them (mt6: +10.8 and +10.7 ps). The 16 chains hold 15 of 1,218 flops and one of 1,219 on w3, spares included, and a used spare keeps its scan input and enable.
+     - sign-off's slack and clock checks; ``make check-scan`` on the revision's netlist
+   * - ties and open outputs
+     - Each group's 56 tied inputs hang on ties of 16, 16, 16 and 8 loads; after the fix no tie net is left without a load and no used spare has a pin left tied or open. The completion memory's old tie is left driving one pin, like 520 other one-pin nets of the layout. The spares leak about 1.3 uW at TT and their flops' clock pins take about 0.2 mW.
+     - ``make check-spares``; sign-off's power and IR checks
+   * - routing tracks for the new nets
+     - The fix's nets lie at x 188 to 257 um, y 10 to 70 um, where the signal tracks of M2 to M4 are 10 to 18% used against 15 to 30% in the south band; 106 of w3's 107 global-route overflow edges are in the SRAM band. Both trials routed with 0 router violations. A fix in the congested south band has not been tried.
+     - the stage's router report; sign-off's routing and DRC checks
+   * - hold repair with spare cells only
+     - 18 delay cells stand within 60 um of the completion memory; three took ``wdata_in[24]`` from -31.2 to +20.6 ps at FF, about 17 ps each. See S2 for a need of 60 ps.
+     - the stage's rounds; sign-off's slack check
+   * - equivalence with the spares present, and of the revision with the patched RTL
+     - Not run at the time of reading. Sign-off's equivalence, rtl, structure and crossings checks passed on w3 with the spares present (run sw3); the revision's are in its sign-off run.
+     - sign-off's equiv and rtl checks on both configurations; ``make metal-equivalence``
+
 Changes to the plan
 -------------------
 

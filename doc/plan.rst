@@ -661,10 +661,12 @@ inverter for its select. Two scan flops take new state. Inverters come in
 two drives (two x1, one x3) and buffers in two (x2, x4), for polarity, taps
 on busy nets and long wires, and two delay cells mend hold, because the
 memories ask 50 ps of hold on every input and a new register on a gated
-branch sees the skew to its chain neighbours. A tie-high cell stands ready
-for a fix that needs a constant one. The gates are LVT, the threshold
-voltage of the design's flops and clock tree, since a fix cannot change a
-threshold without a new implant mask.
+branch sees the skew to its chain neighbours. A tie-high cell gives a constant one where the design has no tie-high
+cell near. The gates are LVT, faster than the RVT on which most of the
+design's flops end, because a fix cannot change a threshold without a new
+implant mask and its new paths must meet 640 ps from wherever the spares
+stand. The spares leak about 1.3 uW at TT, and their 154 flops on the
+clock root take about 0.2 mW (estimates from the TT Liberty).
 
 =============================================  ======  =====================================
 cells                                          count   use
@@ -712,16 +714,18 @@ group's masters instead. A fix whose new register belongs behind a clock
 gate moves the spare's clock pin onto the nearest leaf net of that gate's
 branch, a change of two clock wires.
 
-On the routed layout w2 the 76 groups hold 2,280 cells of 246.0 um2, 1.4%
-of the 17,028 um2 of standard cells, within the 2% allowed: 40 groups in the
-south band, 22 in the SRAM band and its channels, 14 in the east column
-below the register files. The design's own starting utilization stays
-63.0%, 63.5% with the spares, and the final utilization is 66.2%, 65.7%
-without them. The longest wire from a register to its nearest group is
-30.2 um, from the session table's read data to a group in its channel, and
-the wire alone takes 2.5 ps at SS with the platform's signal parasitics; a
-free spare flop is 30.7 um from it at most. Every completion pin has a group
-within 20.3 um.
+On the routed layout w4 of release 1.4 the 77 groups hold 2,310 cells of
+249.2 um2, 1.5% of the 17,034 um2 of standard cells, within the 2% allowed:
+41 groups in the south band, 22 in the SRAM band and its channels, 14 in the
+east column below the register files. The design's own starting utilization
+stays 63.0%, 63.5% with the spares, and the final utilization is 66.2%,
+65.7% without them. The longest wire from a register to its nearest group
+is 33.2 um, from the session table's read data to a group in its channel,
+and a free spare flop is 33.8 um from it at most. Such a wire alone takes
+3 ps at SS with the platform's signal parasitics, and about 30 ps with an
+SDFHx1 driving it (estimate from the SS tables), against 640 ps. Every
+completion pin has a group within 20.2 um, and the stage's reach of 60 um
+costs a new path about 70 ps at most against the ports' 345 ps.
 
 RTL freeze
 ----------
@@ -852,16 +856,20 @@ what it connects to, and maps it onto the nearest free spare of its
 function (a register onto a spare scan flop), within 60 um. A spare is free
 while its inputs are on tie cells and its outputs drive nothing but, for a
 flop, the scan chain. A routed net whose new loads lie more than 15 um from
-its driver feeds them through a spare buffer, so that its own paths see one
-more pin rather than the wire to the spares. A new register behind a clock
+its driver feeds them through a spare buffer, if a free one stands within
+6 um of the driver, so that its own paths see one more pin rather than the
+wire to the spares; otherwise the loads are taken directly. A new register behind a clock
 gate takes the leaf net of that gate's branch nearest to it. The stage then
 rewires the spares off their ties, takes the wires off the changed nets and
-routes them again, and extracts and times the layout as sign-off does. Each
-new end (a flop's data and scan input, a macro pin) under 10 ps of hold is
-mended with spare delay cells in front of it, 15 ps each, and rerouted. The
+routes them again, and extracts and times the layout as sign-off does. Every end
+under 10 ps of hold afterwards (the new ends, and the scan links into and
+out of a spare flop whose clock moved) is mended with spare delay cells in
+front of its pin, the one nearest the pin driving it, 15 ps each, and the
+nets are rerouted; a round that leaves setup under zero stops the stage. The
 stage stops with a message of its own when a function has no free spare
-within reach, when a spare that it was told to take is already used, and
-when any cell differs from the base table (``make metal-base``: every
+within reach, when a spare that it was told to take is already used, when
+setup or hold is left under zero, and when any cell differs from the base
+table (``make metal-base``: every
 instance's master, place and orientation in release 1.4's routed database),
 before routing and after each route. ``make metal-cases`` shows each stop
 on a small patch. ``ECO_SPARE_CHOICES`` names spares by hand for another

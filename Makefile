@@ -262,8 +262,8 @@ clean:
 ir-maps: check-ir
 	cp $(CHECK_BUILD)/ir_vdd.png $(CHECK_BUILD)/ir_vss.png doc/
 
-# the README's picture, reduced from the routed layout
-doc/layout.png: $(BUILD)/6_final.png
+# the README's picture, reduced from the revision's routed layout
+doc/layout.png: $(BUILD)/6_final_metal.png
 	convert $< -resize 640x -strip -colors 64 $@
 
 include eco/eco.mk

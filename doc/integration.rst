@@ -3,10 +3,15 @@ Integration notes
 
 Tunny-AEAD is one flat hard block of the virtio-crypto tile, 261.47 x 187.38 um
 in ASAP7, on the tile clock at 1.5625 GHz (640 ps). The tile sees it only through the
-hand-off views below. This is release 1.3, the 1.5625 GHz grade of release
-1.2 on its outline and pins, whose views are built from its layout u3
-(``make handoff``, CI's hand-off step). Figures are from run v7, which built
-them on u3 with the scripts of commit e87e9a2, unless another run is named.
+hand-off views below. This is release 1.5, the metal-only revision of
+release 1.4, which holds release 1.3's function with spare cells in its
+base layers. Release 1.5's views are built from its layout, the
+metal-only stage's result mt7 on release 1.4's layout w4
+(``make handoff-metal``); release 1.4's come from w4 (``make handoff``).
+Both keep release 1.2's outline and every pin at its place. The timing,
+power and pin figures of the sections below are those of run v7 on release
+1.3's layout u3 (scripts of commit e87e9a2) unless another run is named;
+the views of releases 1.4 and 1.5 were not read again for them.
 
 Views
 -----
@@ -384,6 +389,49 @@ the first ``clk`` edge of the core reset on, every memory gate is closed
 while the reset acts, and after it each gate follows its functional enable.
 The duties above therefore also cover the memories, and no further step is
 needed for them.
+
+Completion flag
+---------------
+
+From release 1.5, bit 24 of the completion is set for a decrypt that the
+block streamed rather than held and did not reject (the interface
+specification, section Completion). The driver must then treat the
+destination as unverified whatever the status. Releases 1.0 to 1.4 report
+zero there. The flag leaves through the completion skid's existing bit 24,
+so ``cpl_data``'s port timing is that of release 1.4.
+
+Spare cells
+-----------
+
+The base layers of releases 1.4 and 1.5 hold 77 groups of spare cells
+(the design specification, section Spare cells), 2,002 gates and flops
+without the tie-low cells that tie them. Release 1.5 uses 22 of them, all
+in the south-east near the output unit and the completion memory: the four flag registers on spare flops
+of groups 54, 66 and 67, their logic in groups 54, 62, 65 and 66, and five
+delay cells in groups 47, 54 and 67 for hold. A later metal-only fix can
+take the 1,980 that remain.
+
+================  =====  ====  =====  ====================================
+function          spare  used  free   used in groups
+================  =====  ====  =====  ====================================
+scan flop         154    4     150    g54, g66 (2), g67
+inverter          231    6     225    g54, g62, g65, g66 (3)
+delay cell        154    5     149    g47 (2), g54 (2), g67
+OA21              77     2     75     g65, g66
+AND3, AO22,       77     1     76     g66; OR2 in g65
+AO32, NAND2,      each   each  each
+OR2
+AO21, buffer      154    0     154
+every other gate  77     0     77
+tie-high          77     0     77
+================  =====  ====  =====  ====================================
+
+The spares' places are in the layout's DEF (``spare_gNN_FUNCTIONk``), and
+``make check-spares`` lists every group. Spare flops are scan flops on the
+core clock's root, stitched into the chains; the four that release 1.5
+uses moved their clock pins onto the output unit's gated branches, and
+their scan links were padded for hold with spare delay cells. The chains'
+order and lengths are release 1.4's.
 
 Estimates
 ---------

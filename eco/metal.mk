@@ -22,7 +22,7 @@ export ECO_HOLD_STEP ?= 15
 # lines of NEW_CELL SPARE that override the nearest choice
 ECO_SPARE_CHOICES ?=
 
-.PHONY: metal metal-cones metal-base metal-cases metal-equivalence metal-map checks-metal handoff-metal
+.PHONY: metal metal-cones metal-base metal-cases metal-equivalence metal-picture checks-metal handoff-metal
 
 metal-cones: $(METAL_CONES)
 
@@ -117,3 +117,9 @@ checks-metal: $(METAL_RESULTS)/6_final.gds
 handoff-metal: $(METAL_RESULTS)/6_final.gds $(ECO_BUILD)/design.json
 	$(SUBMAKE) handoff handoff-latency handoff-budgets handoff-arcs \
 		HANDOFF_RESULTS=$(METAL_RESULTS) HANDOFF_DIR=build/handoff-metal HANDOFF_WORK=build/handoff-metal-work
+
+# picture of the revision's routed layout, for the README
+metal-picture: $(BUILD)/6_final_metal.png
+
+$(BUILD)/6_final_metal.png: $(METAL_RESULTS)/6_final.gds
+	QT_QPA_PLATFORM=offscreen DESIGN_DEF=$(METAL_RESULTS)/6_final.def PICTURE=$@ $(VIEWER_EXE) -exit flow/picture.tcl

@@ -53,6 +53,17 @@ n2   37c97b8     GDS         \-      0        0 miss  0         0    \-         
 u1   e9affd1     GDS         +6.2    0        0 miss  0         0    17,415     `Speed grade 1.5625 GHz`_
 u2   \-          GDS         +9.0    0        0 miss  0         0    \-         `Speed grade 1.5625 GHz`_
 u3   b1c605a     GDS         +9.7    0        0 miss  0         0    16,738     `Speed grade 1.5625 GHz`_
+w1   \-          GDS         +19.3   0        0 miss  0         0    \-         `Spare cells and the metal-only revision`_
+w2   3738196     GDS         +20.8   0        0 miss  0         0    \-         `Spare cells and the metal-only revision`_
+w3   26521b2     GDS         +9.9    0        0 miss  0         0    16,988     `Spare cells and the metal-only revision`_
+w4   82042d5     GDS         +11.7   0        0 miss  0         0    17,034     `Spare cells and the metal-only revision`_
+ir1  \-          GDS         +8.8    0        0 miss  0         0    \-         `Spare cells and the metal-only revision`_
+ir2  \-          GDS         +16.3   0        0 miss  0         0    \-         `Spare cells and the metal-only revision`_
+mt2  \-          ECO         -2.9    -5.1     2 miss  0         0    \-         `Spare cells and the metal-only revision`_
+mt3  \-          ECO         +17.8   0        1 miss  0         0    \-         `Spare cells and the metal-only revision`_
+mt4  2b24e98     ECO         +18.3   0        0 miss  0         0    \-         `Spare cells and the metal-only revision`_
+mt6  82042d5     ECO         +11.2   0        0 miss  0         0    \-         `Spare cells and the metal-only revision`_
+mt7  ea11a30     ECO         +3.3    0        0 miss  0         0    17,034     `Spare cells and the metal-only revision`_
 ===  ==========  ==========  ======  =======  ======  ========  ===  =========  =======================================
 
 Sign-off runs
@@ -138,6 +149,19 @@ sr6   e87e9a2   u3      all, by make signoff   SIGNOFF PASS: 28 passed, 6 not ap
 sr7   8dd8773   u3      all, by make signoff   SIGNOFF PASS with the release bars: 29 passed,
                         on a clean clone,      the record compared; every own check passed;
                         with --release         62.2 minutes (`Release 1.3`_)
+sw2   3738196   w2      equiv, rtl,            size and placement passed; equiv, rtl and
+                        structure, placement,  structure could not read the netlist (a tie cell
+                        routing, size          and its net of one name)
+sw3   26521b2   w3      equiv, rtl,            all passed with the spares present, rtl in 417 s
+                        structure, crossings
+sw4   82042d5   w4      all, with --record     SIGNOFF PASS: 28 passed, 6 not applicable; the
+                                               record written; 41.5 minutes (`Spare cells and
+                                               the metal-only revision`_)
+smt7a ea11a30   mt7     frozen, structure,     all passed: frozen 8 of 8 against w4's DEF, the
+                        equiv, of the          revision's netlist equal to the patched synthesis
+                        revision
+sb1   67a9fc2   \-      design, bench, of the  bench 15 of 16: the held run fails on its cases
+                        revision               with 65,535 bytes of AAD (signoff/pending)
 ====  ========  ======  =====================  ==================================================
 
 Runs of the project's own targets on a finished layout:
@@ -214,6 +238,7 @@ a6   u3      ``make activity``  `Speed grade 1.5625 GHz`_, the four runs
 .. include:: functional_eco.rst
 .. include:: low_power.rst
 .. include:: speed_grade.rst
+.. include:: spares.rst
 
 Run sf3 took 58 minutes with four jobs. DRC ended 53 minutes in, with 0
 violations, and the mutants last. Its survivors among the mutants are 0,

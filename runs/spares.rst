@@ -1,0 +1,295 @@
+Spare cells and the metal-only revision
+---------------------------------------
+
+Release 1.4 puts spare cells into the base layers of release 1.3, with the
+same RTL, bench, 640 ps period, outline, macro places and pins. Release 1.5
+makes one fix on release 1.4's routed database by rewiring spares alone:
+completion bit 24 flags a decrypt that was streamed and not rejected. This
+record covers the layouts tried for release 1.4, the IR finding and the
+exceptions, the trials of the metal-only stage, and the figures of both
+releases.
+
+Spare plan as built
+~~~~~~~~~~~~~~~~~~~
+
+``make check-spares`` on the release layout w4 (flow inputs of commit
+82042d5):
+
+.. code-block:: text
+
+   groups                                   77
+   spare area                               249.2 um2, 1.46% of 17033.7 um2 of standard cells
+   utilization with spares                  66.17% (31781 of 48029 um2)
+   utilization without spares               65.65%
+   groups in the south band                 41
+   groups in the SRAM band                  22
+   groups in the east column                14
+   register to nearest group                33.2 um, u_session.g_read\[0\].data\[20\]$_DFF_P_ to g28, wire 3.1 ps (0.5% of 640 ps)
+   register to nearest free spare flop      33.8 um, u_session.g_read\[0\].data\[20\]$_DFF_P_ to spare_g28_sdfh0, wire 3.2 ps (0.5% of 640 ps)
+   cpl_data pin to nearest group            20.2 um, cpl_data[22] to g64, wire 1.1 ps (0.2% of 640 ps)
+   spares: PASS
+
+=========================  =======  ====================================
+function                   cells    masters
+=========================  =======  ====================================
+scan flop                  154      ``SDFHx1``
+AO21                       154      ``AO21x1``
+inverter                   231      ``INVx1`` (154), ``INVx3`` (77)
+delay cell                 154      ``HB1xp67``
+buffer                     154      ``BUFx2``, ``BUFx4``
+AO22 (multiplexer), AO32,  77 each  x1 or x2 of each
+AND2, AND3, OR2, NAND2,
+NOR2, OA21, AOI21, OAI21,
+AOI22, OAI22, XOR2, XNOR2
+tie-high                   77       ``TIEHIx1``
+tie-low                    308      ``TIELOx1``
+all                        2,310
+=========================  =======  ====================================
+
+The design's own starting utilization is 63.0%, 63.5% with the spares.
+The 16 scan chains hold 19,489 flops, 154 of them spares, 15 chains of
+1,218 and one of 1,219.
+
+.. image:: spare_map.png
+   :width: 480
+
+The picture (``make spare-map`` on the revision's layout with the stage's
+report, run mt7) shows the groups of the south band in blue, of the SRAM
+band and its channels in orange and of the east column in green, and the
+22 spares that release 1.5 uses in red.
+
+Layouts of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each layout is the flow to GDS at eight threads. Setup and hold are the
+routed repair's last round on sign-off's extraction.
+
+======  ==============  ===================================================  ========  =========  ===
+layout  flow inputs     change                                               setup SS  hold FF    DRC
+======  ==============  ===================================================  ========  =========  ===
+u3      b1c605a         release 1.3                                          +15.5     +11.3      0
+w1      working tree    first spares: 59 groups of 28 cells, a group in      +19.3     +10.4      0
+                        every tile a quarter rows
+w2      3738196         delay cells in the mix (30 cells), a group in        +20.8     +10.3      0
+                        every tile an eighth rows: 76 groups
+w3      26521b2         tie nets named apart from their cells; the           +9.9      +10.8      0
+                        mended reset exceptions (new synthesis)
+w4      82042d5         the IR fix: the memory grids' south halo and         +11.7     +10.6      0
+                        clock buffers onto rail vias (69 of 1,584 moved)
+======  ==============  ===================================================  ========  =========  ===
+
+The first layout with spares, w1, failed in the tree's hook before it was
+routed: the spare flops' clock pins had been left open, because the
+placement script skipped pins of the CLOCK type, and the scan reorder
+recursed without end on a flop without a clock. The script now connects
+them, and the reorder stops with a message on such a flop. Sign-off's
+netlist reader then refused w2 (run sw2): each group's tie cell and its net
+had one name, which yosys cannot hold. On w3, with the nets renamed,
+equivalence, rtl, structure and crossings passed (run sw3, 417 s for rtl).
+
+The groups of w1 left the channels between the session SRAMs empty, so the
+session table's read data registers were 89 um from a group; with a group
+in every tile an eighth rows (w2), the farthest register is 30 to 33 um
+from one. The SDC change of w3 gave a new synthesis netlist, and setup at
+SS moved from +20.8 to +9.9 ps with it; the spread between builds of the
+same RTL is of that size.
+
+IR drop
+~~~~~~~
+
+The drop at 1.25 times the load had risen from 6.4 to 11.7 mV on VDD
+(4.7 to 6.9 mV on VSS) from lp3 to u3. The core's M5 straps stopped at
+y = 100.7 um, short of the top rail of the row under the memory band, whose
+via would have fallen inside the memory grids' 1 um halo, so that rail was
+fed only from the channels, every 21.6 to 27 um. The rows inside the 5 um
+channels are fed by one strap pair near one end. On u3 the tree put leaf
+clock buffers on exactly those spans: the worst VDD point, 11.7 mV at
+(134.9, 101.2) um, lies between channel straps at x = 120.4 and 147.4 um,
+under ``clkbuf_leaf_8_clk`` (BUFx12) and ``clkbuf_leaf_49_clk`` (BUFx8,
+the session bank's three memory gates); the worst VSS point is the unfed
+east end of the release channel's rows, under ``clkbuf_leaf_14_clk``. On
+lp3 the same span held two buffers of gated clocks that drew nothing in the
+workload. The tree itself had not changed in size (1,395 and 1,376 buffers,
+48.4 and 48.6 clock buffers per 1,000 um2 of the south band, 4.24 and
+4.67 mW).
+
+The fix is at both causes: the memory grids' halo is 0.9 um on their south
+side, which adds 33 VDD via stacks on the two top rails, and after the tree
+a clock buffer fed through more than 1.35 um of rail moves along its row
+onto the nearest rail via (``flow/clock_rails.tcl``). Runs ir1 and ir2
+rebuilt u3's flow inputs (commit 2dc6d17) with the grid change alone and
+with both, at four threads; ir0, the same inputs unchanged, equals u3 byte
+for byte. The power and IR groups of sign-off gave:
+
+======  ==================  ================  ========  ===========  =====
+layout  change              VDD / VSS at      setup SS  cell power   SLVT
+                            1.25 times (mV)
+======  ==================  ================  ========  ===========  =====
+lp3     release 1.2         6.4 / 4.7         \-        38.0 mW      9.7%
+u3      release 1.3         11.7 / 6.9        +15.5     41.6 mW      16.2%
+ir1     grid                8.4 / 8.2         +8.8      41.5 mW      18.4%
+ir2     grid and buffers    5.5 / 5.4         +16.3     42.9 mW      23.8%
+w4      release 1.4         5.7 / 5.9         +11.7     42.0 mW      15.5%
+======  ==================  ================  ========  ===========  =====
+
+The grid alone cured its own spans, but the rebuilt tree put a BUFx12 at a
+release channel's unfed west end (8.2 mV on VSS). With both changes the
+worst points are the east die edge and a clock trunk in the south band. The
+SLVT share and 1.4 mW of cell power that ir2 added came from another path
+of the setup repair after the tree; its clock power was the same as ir1's.
+No neutral build was run to tell that from noise.
+
+Exceptions
+~~~~~~~~~~
+
+The record counted 686 excepted endpoints on u3 against 1,320 on lp3, with
+the same ten exceptions. Timing sessions on both routed databases with their
+own commits' constraints (run xc1) gave:
+
+==========================================  =====  ====  ==============================================
+exception (func)                            lp3    u3    cause of the change
+==========================================  =====  ====  ==============================================
+max delay from ``rst_n``, ``presetn``       4      5     2 first stages; the rest are scan bypass
+                                                         gates, two on lp3 and three on u3
+hold cut from ``rst_n``, ``presetn``        4      5     the same pins
+max delay clk to pclk                       226    67    65 crossing flops on both; scan links into
+                                                         APB flops fell from 161 to 2 with the reorder
+max delay pclk to clk                       430    271   269 crossing flops on both; scan links 161 to 2
+hold cut clk to pclk                        226    67    as the bound
+hold cut pclk to clk                        430    271   as the bound
+case analysis on ``scan_mode``, ``scan_en``  \-     \-    no endpoint
+==========================================  =====  ====  ==============================================
+
+No exception lost a functional endpoint. The reset pair covered more than
+its reason says, the wire to the first stage, because it also ended at the
+scan bypass gates, whose number changes with each synthesis. Both now end at
+clocked pins (``-to [get_clocks {clk pclk}]``), which gives 2 endpoints each
+on u3 and changes no check (the first stages keep 337.5 ps). The crossing
+exceptions' reasons now name what they carry and that they also take the
+few scan links between the domains, which carry no data while ``scan_en``
+is low and are timed in ``shift``. Sign-off run sw4 counts 680
+excepted endpoints on w4.
+
+Trials of the metal-only stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+======  ======  ==================================================  ========  ========  ======
+trial   layout  stage                                               setup SS  hold FF   spares
+======  ======  ==================================================  ========  ========  ======
+mt1     w1      first stage: stopped, dont_touch spares refuse      \-        \-        \-
+                to be rewired (ODB-0370)
+mt2     w1      spares let go while rewired                         -2.9      -32.3     17
+mt3     w1      taps on far nets, buffers for the memory pin's hold +17.8     -2.2      26
+mt4     w2      delay cells for hold                                +18.3     +10.3     27
+mt5     w3      new synthesis netlist                               +11.2     +4.7      26
+mt6     w3      every end under 10 ps mended                        +11.2     +10.7     28
+mt7     w4      after the review: taps only beside the driver,      +3.3      +10.6     22
+                hold cells nearest the pin, a miss stops the stage
+======  ======  ==================================================  ========  ========  ======
+
+In mt2 the fix's gates hung on ``have_result``'s inverted net
+(``rebuffer11891``, 15 loads, 104 ps of slew), whose path to the enable of
+``u_output.u_gate_current`` then missed setup by 2.9 ps, and the completion
+memory's ``wdata_in[24]`` missed hold at FF by 32.3 ps, since a flop and an
+inverter drive it 50 ps faster than the memory's hold. Taps through spare
+buffers (mt3) cured the setup, and four BUFx2 gave the pin 30 ps of hold,
+but a scan link into a spare flop whose clock had moved onto the output
+skid's gated branch (39 ps later) missed hold by 2.2 ps. The review (the
+design review, section Review of the spare cells and the metal-only fix)
+showed that a tap far from its driver still cost the net's paths up to
+28 ps, and that the hold cells chosen from the memory's centre cost the pin
+120 ps of setup. In mt7 no free buffer stood within 6 um of any driver, so
+the loads were taken directly: setup at SS went from +7.0 ps on the stage's
+extraction of w4 to +3.3 ps.
+
+The release's stage is mt7. Its cones (``build/eco/spare_cones.log``):
+
+.. code-block:: text
+
+   cones: needs: 17 cells added, 0 removed, 33 nets rerouted
+   cones: 4 registers added, 1 of 1 macro pins with a new source
+   cones: new gates by function: AND3 1, AO22 1, AO32 1, DFFHQN 4, INV 6, NAND2 1, OA21 2, OR2 1
+
+and its map and rounds:
+
+.. code-block:: text
+
+   eco: spares: 2002 free in 20 functions
+   eco: map eco_u4 SDFH on spare_g66_sdfh1 at (244.7, 44.4), 8.8 um from its first place
+   eco: map eco_u5 SDFH on spare_g54_sdfh1 at (203.3, 22.5), 23.4 um from its first place
+   eco: rewired: 17 spares, 13 new nets, 47 nets touched, clock pins moved across 7 clock nets
+   eco: patch: 47 nets to route, wires taken off 34 of them, 0 router violations
+   eco: hold round 1: u_orderer.u_sram_completion.u_macro/wdata_in[24] at -31.6 ps, 3 HB1 spares in front of it
+   eco: hold round 1: spare_g54_sdfh1/SI at -5.0 ps, 1 HB1 spares in front of it
+   eco: hold round 1: spare_g67_sdfh1/SI at 5.4 ps, 1 HB1 spares in front of it
+   eco: round 1  func   slow         3.3        0.0       26.2          0
+   eco: round 1  func   fast       124.6        0.0       10.6          0
+   eco: summary: 22 spares used (17 for the patch's cells, 0 taps, 5 for hold), 1980 still free, 0 cells added, removed, moved or resized, 56 nets rerouted, 0 moved by the router beside them
+
+The new ends on the stage's extraction, in ps:
+
+================================================  ========  ========  ========  ========
+end                                               setup SS  hold SS   setup FF  hold FF
+================================================  ========  ========  ========  ========
+beat flag ``spare_g66_sdfh1/D``                   +340.7    +39.1     +474.2    +17.7
+done flag ``spare_g54_sdfh1/D``                   +425.2    +73.1     +519.5    +28.8
+skid entry ``spare_g66_sdfh0/D``                  +335.6    +53.0     +472.8    +19.0
+skid spare entry ``spare_g67_sdfh1/D``            +456.9    +64.8     +539.1    +24.7
+completion memory ``wdata_in[24]``                +261.2    +122.8    +415.6    +26.4
+scan inputs of the four flops (worst)             +431.4    +38.8     +522.4    +16.9
+================================================  ========  ========  ========  ========
+
+``shift`` gives the same hold figures, and setup with its 5 ns period.
+Bit 24 of ``cpl_data`` leaves from a skid flop that release 1.4 already
+had; its port path is unchanged.
+
+Releases 1.3, 1.4 and 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Figures of sign-off runs sr6 (u3, release 1.3's candidate) and sw4 (w4,
+release 1.4's candidate, flow inputs of commit 82042d5), and of the
+project's own checks on each layout. Slack is in ps; the ports' budgets and
+the memories' 10% are in the timing. A dash is a figure that the run's
+record does not give.
+
+==========================================  ===============  ===============
+figure                                      1.3 (u3, sr6)    1.4 (w4, sw4)
+==========================================  ===============  ===============
+setup, func at SS / TT / FF                 +15.4 / \- / \-  +11.7 / +88.8 /
+                                                             +129.1
+hold, func at SS / TT / FF                  \- / \- / +11.3   +26.2 / +17.4 /
+                                                             +10.3
+hold, shift at SS / TT / FF                 \- / \- / +11.0   +26.2 / +17.5 /
+                                                             +10.3
+insertion to registers / memory pins (SS)   351.4 / 346.3    341.8 / 329.0
+skew at the registers (SS)                  \-               58.8
+port skew of ``clk`` at SS (limit 32)       \-               20.5
+SLVT share                                  16.2% of 109,931 15.5% of 112,487
+cells by threshold (SL / L / R)             \-               17,405 / 36,459 /
+                                                             58,623
+spares used / free                          none             0 / 2,002
+standard-cell area                          16,457 um2       16,753 um2
+final utilization (without spares)          65.6%            66.2% (65.7%)
+power on the workload at TT                 86.8 mW          87.1 mW
+standard cells / memories (fixed estimates  41.6 / 45.1 mW   42.0 / 45.1 mW
+and Liberty)
+clock tree / leakage                        \-               5.3 / 2.4 mW
+IR at 1.25 times, VDD / VSS                 11.7 / 6.9 mV    5.7 / 5.9 mV
+DRC / LVS                                   0 / clean        0 / clean
+scan shift through every chain              19,881 bits, 0   20,047 bits, 0
+                                            errors           errors
+==========================================  ===============  ===============
+
+
+Not run or open
+~~~~~~~~~~~~~~~
+
+* The payload case of the long-request defect (16,777,209 bytes or more,
+  a 21-bit word count) rests on reading the RTL; no run drives it, since
+  it needs about 2.1 million cycles.
+* The metal-only stage anchors a new register at its data, not at its gated
+  branch: in mt4 the done flag stood 25 um from the done gate's net, which
+  now clocks six done registers about 9.5 ps later at SS (inside the tree's
+  skew).
+* No fix in the congested south band has been tried; both trials' nets lay
+  in the south-east, where M2 to M4 are 10 to 18% used.

@@ -123,3 +123,16 @@ metal-picture: $(BUILD)/6_final_metal.png
 
 $(BUILD)/6_final_metal.png: $(METAL_RESULTS)/6_final.gds
 	QT_QPA_PLATFORM=offscreen DESIGN_DEF=$(METAL_RESULTS)/6_final.def PICTURE=$@ $(VIEWER_EXE) -exit flow/picture.tcl
+
+# the held run with its long-AAD cases, which fail while the realigner counts AAD words in 13 bits (signoff/pending)
+LONG_TEXT_BUILD := $(ECO_BUILD)/long-text
+long_text_files = $(shell python3 -c 'import json; d = json.load(open("$(ECO_BUILD)/design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+
+.PHONY: long-text-case
+
+long-text-case: $(ECO_BUILD)/design.json $(CHECK_BUILD)/cells.v
+	mkdir -p $(LONG_TEXT_BUILD)
+	$(call simulate,tunny_tb,$(long_text_files) $(BENCH_MODELS),$(CHECK_BUILD)/cells.v,+test=held +long_text \
+		+period_ns=$(BENCH_PERIOD)) > $(LONG_TEXT_BUILD)/held.log 2>&1 || true
+	@grep -h "BENCH FAIL\|BENCH PASS" $(LONG_TEXT_BUILD)/held.log | head -n 1
+	@grep -q "BENCH PASS" $(LONG_TEXT_BUILD)/held.log && ! grep -q "BENCH FAIL" $(LONG_TEXT_BUILD)/held.log

@@ -7,8 +7,10 @@ hand-off views below. This is release 1.5, the metal-only revision of
 release 1.4, which holds release 1.3's function with spare cells in its
 base layers. Release 1.5's views are built from its layout, the
 metal-only stage's result mt7 on release 1.4's layout w4
-(``make handoff-metal``); release 1.4's come from w4 (``make handoff``).
-Both keep release 1.2's outline and every pin at its place. The timing,
+(``make handoff-metal``, run v8 on a clean clone of commit 99e339a);
+release 1.4's come from w4 (``make handoff``, CI run cw1 on commit
+e5f6369). Both abstracts match release 1.2's outline (261.468 x 187.38 um)
+and all 491 pins. The timing,
 power and pin figures of the sections below are those of run v7 on release
 1.3's layout u3 (scripts of commit e87e9a2) unless another run is named;
 the views of releases 1.4 and 1.5 were not read again for them.

@@ -162,6 +162,12 @@ smt7a ea11a30   mt7     frozen, structure,     all passed: frozen 8 of 8 against
                         revision
 sb1   67a9fc2   \-      design, bench, of the  bench 15 of 16: the held run fails on its cases
                         revision               with 65,535 bytes of AAD (signoff/pending)
+smt7  67a9fc2   mt7     all, of the            stopped at 30 minutes: frozen, equiv, rtl, slack,
+                        revision, with         power and 16 more passed; bench failed on the
+                        --record               long-AAD cases, and coverage and mutants could
+                                               not run with a failing run
+sb2   9a16228   \-      design, bench, of the  both passed, bench 16 of 16 with the long-AAD
+                        revision               cases left to make long-text-case
 ====  ========  ======  =====================  ==================================================
 
 Runs of the project's own targets on a finished layout:
@@ -218,6 +224,13 @@ q4   u3      ``make paths``     `Speed grade 1.5625 GHz`_, the signed-off
                                 paths at 640 ps (8dd8773)
 a6   u3      ``make activity``  `Speed grade 1.5625 GHz`_, the four runs
                                 at 640 ps (e87e9a2)
+ck4  w4      ``make checks``,   `Spare cells and the metal-only revision`_,
+             ``make unit``      every own check and 22 unit runs passed
+                                (82042d5)
+v8   mt7     ``make             `Spare cells and the metal-only revision`_,
+             handoff-metal``    the views of release 1.5, on a clean clone
+                                of 99e339a that rebuilt w4 and mt7 byte
+                                for byte
 ===  ======  =================  ============================================
 
 .. include:: trial_synthesis.rst
@@ -293,6 +306,17 @@ handoff-repeat`` found its views equal to those of run v7, built in another
 folder from the same layout, apart from the dates of SPEF and GDS::
 
    compare_views: 13 files equal apart from the dates of SPEF and GDS
+
+Run cw1 is ``.ci/run`` with an empty ``HOME`` at eight threads on a clean
+clone of e5f6369, the first with the spares, the metal-only stage's cases
+and the spare check: 11 of 11 in 22.5 minutes, beside sign-off run sw4.
+Its layout equals w4 byte for byte::
+
+   ci: bench passed in 400 s
+   ci: route passed in 278 s
+   ci: routed passed in 23 s
+   ci: handoff passed in 330 s
+   11 passed, 0 failed
 
 The service's time for each landing, as the service reports it (pass or
 fail and seconds; it keeps no step times):

@@ -168,6 +168,10 @@ smt7  67a9fc2   mt7     all, of the            stopped at 30 minutes: frozen, eq
                                                not run with a failing run
 sb2   9a16228   \-      design, bench, of the  both passed, bench 16 of 16 with the long-AAD
                         revision               cases left to make long-text-case
+smt8  9a16228   mt7     all, of the            SIGNOFF PASS: 29 passed, frozen and the goals
+                        revision, with         of a metal-only change among them; the record
+                        --record               written; 56 minutes (`Spare cells and the
+                                               metal-only revision`_)
 ====  ========  ======  =====================  ==================================================
 
 Runs of the project's own targets on a finished layout:
@@ -227,6 +231,10 @@ a6   u3      ``make activity``  `Speed grade 1.5625 GHz`_, the four runs
 ck4  w4      ``make checks``,   `Spare cells and the metal-only revision`_,
              ``make unit``      every own check and 22 unit runs passed
                                 (82042d5)
+ck5  mt7     ``make             `Spare cells and the metal-only revision`_,
+             checks-metal``,    every own check on the revision's layout and
+             ``make eco-unit``  22 unit runs of the patched copy passed
+                                (b79d774)
 v8   mt7     ``make             `Spare cells and the metal-only revision`_,
              handoff-metal``    the views of release 1.5, on a clean clone
                                 of 99e339a that rebuilt w4 and mt7 byte

@@ -246,40 +246,44 @@ had; its port path is unchanged.
 Releases 1.3, 1.4 and 1.5
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Figures of sign-off runs sr6 (u3, release 1.3's candidate) and sw4 (w4,
-release 1.4's candidate, flow inputs of commit 82042d5), and of the
-project's own checks on each layout. Slack is in ps; the ports' budgets and
-the memories' 10% are in the timing. A dash is a figure that the run's
-record does not give.
+Figures of sign-off runs sr6 (u3, release 1.3's candidate), sw4 (w4,
+release 1.4's candidate, flow inputs of commit 82042d5) and smt8 (mt7,
+release 1.5's candidate), and of the project's own checks on each layout
+(ck4, ck5). Slack is in ps; the ports' budgets and the memories' 10% are in
+the timing. A dash is a figure that the run's record does not give.
 
-==========================================  ===============  ===============
-figure                                      1.3 (u3, sr6)    1.4 (w4, sw4)
-==========================================  ===============  ===============
-setup, func at SS / TT / FF                 +15.4 / \- / \-  +11.7 / +88.8 /
-                                                             +129.1
-hold, func at SS / TT / FF                  \- / \- / +11.3   +26.2 / +17.4 /
-                                                             +10.3
-hold, shift at SS / TT / FF                 \- / \- / +11.0   +26.2 / +17.5 /
-                                                             +10.3
-insertion to registers / memory pins (SS)   351.4 / 346.3    341.8 / 329.0
-skew at the registers (SS)                  \-               58.8
-port skew of ``clk`` at SS (limit 32)       \-               20.5
-SLVT share                                  16.2% of 109,931 15.5% of 112,487
-cells by threshold (SL / L / R)             \-               17,405 / 36,459 /
-                                                             58,623
-spares used / free                          none             0 / 2,002
-standard-cell area                          16,457 um2       16,753 um2
-final utilization (without spares)          65.6%            66.2% (65.7%)
-power on the workload at TT                 86.8 mW          87.1 mW
-standard cells / memories (fixed estimates  41.6 / 45.1 mW   42.0 / 45.1 mW
-and Liberty)
-clock tree / leakage                        \-               5.3 / 2.4 mW
-IR at 1.25 times, VDD / VSS                 11.7 / 6.9 mV    5.7 / 5.9 mV
-DRC / LVS                                   0 / clean        0 / clean
-scan shift through every chain              19,881 bits, 0   20,047 bits, 0
-                                            errors           errors
-==========================================  ===============  ===============
+=========================================  ==============  ==============  ==============
+figure                                     1.3 (u3, sr6)   1.4 (w4, sw4)   1.5 (mt7, smt8)
+=========================================  ==============  ==============  ==============
+setup, func at SS                          +15.4           +11.7           +8.8
+setup, func at TT / FF                     \-              +88.8 / +129.1  +90.7 / +129.8
+hold, func at SS / TT / FF                 \- / \- / +11.3  +26.2 / +17.4 /  +26.2 / +19.0 /
+                                                           +10.3           +10.3
+hold, shift at SS / TT / FF                \- / \- / +11.0  +26.2 / +17.5 /  +26.2 / +18.0 /
+                                                           +10.3           +10.3
+insertion to registers / memory pins (SS)  351.4 / 346.3   341.8 / 329.0   341.8 / 329.0
+skew at the registers (SS)                 \-              58.8            58.8
+SLVT share                                 16.2%           15.5%           15.5%
+cells by threshold (SL / L / R)            \-              17,405 /        17,405 /
+                                                           36,459 /        36,459 /
+                                                           58,623          58,623
+spares used / free                         none            0 / 2,002       22 / 1,980
+standard-cell area (um2)                   16,457          16,753          16,753
+final utilization (without spares)         65.6%           66.2% (65.7%)   66.2% (65.7%)
+power on the workload at TT (mW)           86.8            87.1            87.1
+standard cells / memories (mW)             41.6 / 45.1     42.0 / 45.1     42.0 / 45.1
+clock tree / leakage (mW)                  \-              5.3 / 2.4       5.3 / 2.4
+IR at 1.25 times, VDD / VSS (mV)           11.7 / 6.9      5.7 / 5.9       5.7 / 5.9
+DRC / LVS                                  0 / clean       0 / clean       0 / clean
+scan shift through every chain (bits,      19,881, 0       20,047, 0       20,047, 0
+errors)
+=========================================  ==============  ==============  ==============
 
+Release 1.5's worst setup end at SS moved from ``u_release.write_pointer``
+(+11.7 ps in sw4, unchanged by the fix) to the port path from ``cpl_ready``
+into the completion skid's ``spare_valid`` (+8.8 ps), a path that the fix
+does not touch; why it lost about 3 ps was not examined. The memories' 45.1 mW are the locked 37.6 mW of fixed
+estimates and their typical Liberty power.
 
 Not run or open
 ~~~~~~~~~~~~~~~

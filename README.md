@@ -12,10 +12,128 @@ buffer and three register files for the completion orderer.
 
 ![routed layout](doc/layout.png)
 
-The picture (`make doc/layout.png`) is the routed layout u3 of release 1.3
-(the flow inputs of commit b1c605a), without the supply mesh: the SRAM band
-along the north edge, the register files near the south-east corner, the
-logic and its wiring in the south band.
+The picture (`make doc/layout.png`) is release 1.5's routed layout mt7,
+the metal-only revision of release 1.4's layout w4 (flow inputs of commit
+82042d5, stage of ea11a30), without the supply mesh: the SRAM band along the
+north edge, the register files near the south-east corner, the logic and its
+wiring in the south band.
+
+## Release 1.5
+
+Release 1.5 is the metal-only revision of release 1.4: completion bit 24
+flags a decrypt that the block streamed rather than held and did not
+reject, so that a driver knows when plaintext may have left before the
+verdict (`doc/interface.rst`, section Completion). The fix is made on
+release 1.4's routed database by rewiring 22 of its spare cells; every
+instance keeps its master, place and orientation, fill and taps included,
+and only wires and vias change. The RTL, bench and model change as patches
+in `eco/` to a copy of release 1.4's sources, and `make metal` runs the
+stage (the design specification, section Metal-only ECO; `runs/spares.rst`).
+
+Release 1.5's candidate run smt8 (`signoff run
+signoff/tunny_aead_metal.toml --record` on mt7, the stage of commit ea11a30
+with the patches of 9a16228 on w4) ended in SIGNOFF PASS: 29 checks passed,
+the frozen table among them (ports, pins, pin order, outline, base layers
+and placement equal to w4's, and M8 and M9 untouched), with the goals
+`cells_added`, `cells_removed`, `cells_moved` and `cells_resized` at 0, the
+period at 640 ps and both power goals; equivalence proved the revision's
+netlist equal to the patched synthesis and the patched RTL. A clean clone of
+99e339a rebuilt w4 and mt7 byte for byte (DEF md5 7de15b7f and 8e232f1e),
+and its hand-off views (run v8) match release 1.2's outline and pins.
+
+Release 1.5 is not released at the release bars. Its bench found a defect
+that every release since 1.0 carries: a decrypt with 65,529 to 65,535
+bytes of AAD is streamed by the header path but judged held at the
+verdict, so its stream ends on an empty beat and bit 24 reads 0 (section
+Open below). `make long-text-case` fails on it, and the miss stands in
+`signoff/pending`, which `--release` does not allow. Its fix needs the
+base layers.
+
+| target | required | measured | run |
+|---|---|---|---|
+| clock at SS | 640 ps | setup +8.8 ps at SS; hold +10.3 ps at FF; both modes at SS, TT and FF | smt8 |
+| the fix's new paths | inside 640 ps and the 345 ps `cpl_` budget | at least +261.2 ps of setup at SS and +16.9 ps of hold at FF on the new ends; `cpl_data[24]` leaves from the skid flop that release 1.4 had | mt7 |
+| metal only | no cell added, removed, moved or resized | 0, 0, 0, 0; 22 spares used, 1,980 free; 56 nets rerouted | smt8, mt7 |
+| power on the workload at TT | at most 105 mW | 87.1 mW | smt8 |
+| standard-cell power | at most 44.7 mW | 42.0 mW | smt8 |
+| static IR at 1.25 times the load | 19 mV a rail | 5.7 mV VDD, 5.9 mV VSS (the project's IR maps, run ck5) | smt8 |
+| insertion delay | at most 380 ps | 341.8 ps at SS to registers, 329.0 ps to the macro pins (the project's clock check, run ck5) | smt8 |
+| bit 24 | the interface specification's table | every row's directed case passes in `test=held`; the long-AAD cases fail (listed) | smt8, `make long-text-case` |
+| coverage and mutants | | 99.86% of lines, 99.62% of branches; 30 of 30 and 19 of 20 mutants (survivor 107) | smt8 |
+| DRC and LVS | clean | 0 violations, LVS clean | smt8 |
+
+## Release 1.4
+
+Release 1.4 is release 1.3's function, bench, 640 ps period, outline, macro
+places and pins with spare cells in its base layers: 77 groups of 30 cells
+(two scan flops, a multiplexer, NAND, NOR, AND, OR, AO, OA, AOI, OAI, XOR,
+XNOR, inverters and buffers of two drives, delay cells and ties), 249.2 um2
+or 1.5% of the standard-cell area, placed by `flow/spares.tcl` from the
+floorplan's rows and the registers' places (the design specification,
+section Spare cells). Its layout w4 also mends the IR drop at its cause (the
+memory grids' south halo, and clock buffers moved onto rail vias) and the
+reset exceptions, which had come to take scan bypass gates.
+
+Release 1.4's candidate run sw4 (`signoff run signoff/tunny_aead.toml
+--record` on w4, flow inputs of commit 82042d5) ended in SIGNOFF PASS: 28
+checks passed, the goals of the grade and the record written, in 41.5
+minutes; every own check and 22 of 22 unit runs passed (run ck4). CI passed
+11 of 11 steps on a clean clone with an empty `HOME` (run cw1), and its
+layout equals w4 byte for byte. Release 1.4 is not released at the release
+bars either, because the defect below stands in `signoff/pending`.
+
+| target | required | measured | run |
+|---|---|---|---|
+| clock at SS | 640 ps | setup +11.7 ps at SS; hold +10.3 ps at FF; both modes at SS, TT and FF | sw4 |
+| power on the workload at TT | at most 105 mW | 87.1 mW (release 1.3: 86.8 mW) | sw4 |
+| standard-cell power | at most 44.7 mW | 42.0 mW (release 1.3: 41.6 mW) | sw4 |
+| size | about 85,000 instances | 96,970 cells after synthesis; 112,487 standard cells placed, 2,310 of them spares | sw4 |
+| spare cells | at most 2% of the standard-cell area | 249.2 um2, 1.5% of 17,034 um2; every register within 33.2 um of a group | sw4, `make check-spares` |
+| outline and pins | release 1.2's | die 261.47 x 187.38 um (48,994 um2); pins placed from release 1.2's reference | sw4 |
+| starting and final utilization | 63% | 63.0% (63.5% with the spares); final 66.2% (65.7% without the spares) | sw4 |
+| layers | signals M1 to M7, power only on M8 and M9 | 0 signal nets on M8 or M9 | sw4 |
+| insertion delay | at most 380 ps | 341.8 ps at SS to registers, 329.0 ps to the macro pins (the project's clock check) | sw4 |
+| static IR at 1.25 times the load | 19 mV a rail | 5.7 mV VDD, 5.9 mV VSS (release 1.3: 11.7 and 6.9 mV) | sw4 |
+| SLVT share | at most 32% | 15.5% of 112,487 cells | sw4 |
+| scan | 16 chains, lengths within one flop | 16 chains of 1,218 to 1,219 flops, 154 spare flops among them; 20,047 bits shifted with 0 errors | sw4 |
+| throughput and tag latency | 990, 990, 660 beats a kilocycle, 12 cycles | 1000, 996, 666, 11 | sw4 |
+| coverage and mutants | | 99.86% of lines, 99.62% of branches; 30 of 30 and 19 of 20 mutants (survivor 107, proved equivalent by `make formal-report`) | sw4 |
+| DRC and LVS | clean | 0 violations, LVS clean | sw4 |
+
+### Open in releases 1.4 and 1.5
+
+- Decrypts with 65,529 to 65,535 bytes of AAD are streamed by the header
+  path but judged held by the verdict path, whose AAD word count has 13
+  bits: the stream ends on an empty beat in place of the last word, and
+  release 1.5 reports 0 in bit 24. Every release since 1.0 has the fault;
+  payloads of 16,777,209 bytes or more meet it in a 21-bit count (by
+  reading the RTL, not run). `make long-text-case` runs the revision's
+  long-AAD cases and fails, listed in `signoff/pending` (key `long_text`). A 14-bit count synthesizes to 313 new
+  gates with functions that the spares lack (AND4, AND5, AO221, MAJ, FA),
+  so its fix needs the base layers: the realigner's two word counts at 14
+  and 22 bits, or the spare mix widened by those functions and a
+  hand-mapped patch.
+- The 37.6 mW of the macros' fixed power estimates (from the locked limits)
+  are 43% of the block's power; the memory views are typical only, so every
+  figure on a macro is an estimate, with 10% on its delays and checks.
+- The AES ring's round-key registers stay ungated (about 1.3 mW, run a3).
+- The enables of the port skids' clock gates still have the least room
+  (setup at TT and FF is set by `cpl_ready` into the completion skid's
+  gate); no rule of their own.
+- The scan inputs' hold is timed in func as well, because the scan arcs
+  carry no enable condition.
+- The metal-only stage anchors a new register at its data, not at its
+  gated branch; the review's S6 stands (about 9.5 ps later arrival at six
+  done registers in trial mt4).
+- Release 1.5's setup at SS is +8.8 ps by sign-off (release 1.4: +11.7 ps),
+  and the stage read +3.3 ps on its own extraction (from +7.0 ps), because
+  no free buffer stood within 6 um of the drivers that the fix loads; a
+  later fix near the output unit has little setup left there.
+- Two unreachable branches and the scan bypass stay uncovered; mutant 107
+  is proved equivalent by `make formal-report`, and sign-off still counts
+  it a survivor.
+- The path, check and ring-map targets are still remade by file date, and
+  the kit's files are named by `FLOW_HOME` only, not hashed.
 
 ## Release 1.3
 
@@ -94,10 +212,10 @@ integration.
 - The chain reorder cost about 4 ps of setup at SS on lp3's placement
   (+26.8 to +23.2 ps by sign-off); no neutral change was run to tell that
   from noise.
-- The content stamps cover the flow's stages, the hand-off and the ECO
-  stage. The path and check targets, the placed DEF and the ring map are
-  still remade by file date, and the kit's files are named by `FLOW_HOME`
-  only, not hashed.
+- The content stamps cover the flow's stages; the hand-off, path, check and
+  ECO targets are still remade by file date, and the kit's files are named
+  by `FLOW_HOME` only, not hashed.
+- `make -n signoff` runs the sign-off, because its recipe line calls make.
 - The ECO stage's scripts stay in `eco/`, and no ECO of the revision or the
   grade has run.
 - Mutant 107 survives (equivalent by reading); two unreachable branches and
@@ -174,9 +292,13 @@ out at that commit (`git checkout COMMIT`) with
 | 1.1 | 66d7e1f | h3, and x2 by the ECO stage on it | `signoff/tunny_aead.toml` and `signoff/tunny_aead_eco.toml` |
 | 1.2 | 68c0e3a | lp3 | `signoff/tunny_aead.toml` |
 | 1.3 | 8dd8773 | u3 | `signoff/tunny_aead.toml` |
+| 1.4 | 99e339a (candidate, not released) | w4 | `signoff/tunny_aead.toml` |
+| 1.5 | b79d774 (candidate, not released) | w4, and mt7 by the metal-only stage on it | `signoff/tunny_aead.toml` and `signoff/tunny_aead_metal.toml` |
 
 Release 1.1's hand-off views come from `make handoff-eco` in its clone,
-release 1.0's, 1.2's and 1.3's from `make handoff` in theirs.
+release 1.5's from `make handoff-metal`, and release 1.0's, 1.2's, 1.3's and
+1.4's from `make handoff` in theirs. Since releases 1.4 and 1.5 share their
+flow inputs, `make signoff` builds and signs off both configurations.
 
 ## Release 1.1
 
@@ -347,6 +469,9 @@ scripts measure what the command doesn't (`make checks`):
 | the unit testbenches, the counters' own among them | `tests/unit/` | `make unit` |
 | flops behind a clock gate | `scripts/gate_share.py` | `make gate-share` |
 | an ECO's patch: cones of the changed registers, the removed gates and the goals | `eco/cones.py` | `make eco-cones`, `make check-eco-limits` |
+| the spare groups against their plan: masters, ties, open outputs, chain links, area and reach | `scripts/spare_report.py` | `make check-spares` |
+| the metal-only stage's own stops: no free spare in reach, a spare already used, a cell that differs from the base | `eco/spare_eco.tcl` | `make metal-cases` |
+| mutant 107 equivalent at the block's ports (unbounded proofs of the output unit and the orderer) | `formal/completion_report.sby` | `make formal-report` |
 | the abstract's outline and every pin's place, layer and direction against release 1.2 | `scripts/pin_reference.py` | `make handoff` |
 
 Each of them fails on its bad input in `make check-cases`, `make
@@ -366,8 +491,11 @@ versions and the step each runs.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: the bench in sign-off with mutants and coverage, the unit testbenches, the flow at full size through detailed routing and the routed repair to GDS, the early sign-off on the placed design, the floorplan and scan check, the bad-input cases and the proofs, the placed and routed layout checks with the bad-input cases of the ECO stage and the routed repair, equivalence of the routed netlist with the RTL, and the hand-off views |
-| `make signoff` | every result from a clean checkout to GDS, the sign-off run, the project's own checks and the unit testbenches; `SIGNOFF_ARGS=--release` applies the release bars |
+| `make signoff` | every result from a clean checkout to GDS, the metal-only revision included, both sign-off runs, the project's own checks and the unit testbenches of both; `SIGNOFF_ARGS=--release` applies the release bars |
 | `make eco` | for an ECO: the patched copy, its synthesis, the cones and the ECO stage on the routed database to GDS in the flow's `eco` results (`eco/`) |
+| `make metal` | the metal-only revision: the patched copy, its synthesis, the cones with the registers and macro pins that the patch adds, the base table and the stage on the spares of the routed database to GDS in the flow's `metal` results |
+| `make check-spares`, `make spare-map` | the spare check and the picture of the groups, with the spares that an ECO report names (`SPARE_USED`) |
+| `make metal-picture` | the picture of the revision's routed layout, for `doc/layout.png` |
 | `make final` | synthesis, floorplan, placement with setup repair, clock tree, shift-mode repair, routing, the repair on the routed database and GDS in `build/flow` |
 | `make handoff` | the hand-off views of the routed layout in `build/handoff`: GDS, LEF abstract, netlists with and without physical cells, SPEF and Liberty of SS, TT and FF, and a standalone SDC of each mode (`doc/integration.rst`), and the abstract's outline and pins checked against release 1.2 |
 | `make pin-reference` | release 1.2's outline and pins in `handoff/tunny_aead.1.2.pins.toml`, from the abstract that `PIN_REFERENCE_LEF` names |
@@ -418,4 +546,5 @@ included, and run none of them.
 - `runs/release.rst`: the release runs
 - `runs/functional_eco.rst`: the ECO of release 1.1
 - `runs/low_power.rst`: the low-power revision of release 1.2
+- `runs/spares.rst`: the spare cells of release 1.4 and the metal-only revision 1.5
 - `eco/`: the ECO stage and its scripts

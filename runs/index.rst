@@ -172,6 +172,13 @@ smt8  9a16228   mt7     all, of the            SIGNOFF PASS: 29 passed, frozen a
                         revision, with         of a metal-only change among them; the record
                         --record               written; 56 minutes (`Spare cells and the
                                                metal-only revision`_)
+sg1   bd4c7a3   w4,     all of both, by make   the flow, the revision and every figure rebuilt
+                mt7     signoff on a clean     equal; release 1.4's run was killed by the
+                        clone                  system at 10 minutes, out of memory beside CI
+                                               and two equivalence runs; the revision's run
+                                               passed 29 checks, and its record check failed
+                                               because the clone predated the record's commit
+                                               (b79d774); 57 minutes for the revision's run
 ====  ========  ======  =====================  ==================================================
 
 Runs of the project's own targets on a finished layout:
@@ -325,6 +332,11 @@ Its layout equals w4 byte for byte::
    ci: routed passed in 23 s
    ci: handoff passed in 330 s
    11 passed, 0 failed
+
+Run cw2, the same on a clean clone of 2753936 beside the clean-clone
+``make signoff`` of run sg1, passed 11 of 11 in 26.7 minutes; its layout
+equals w4 byte for byte, and its hand-off abstract matches release 1.2's
+outline and 491 pins.
 
 The service's time for each landing, as the service reports it (pass or
 fail and seconds; it keeps no step times):

@@ -295,5 +295,11 @@ Not run or open
   branch: in mt4 the done flag stood 25 um from the done gate's net, which
   now clocks six done registers about 9.5 ps later at SS (inside the tree's
   skew).
+* ``make metal-equivalence`` (the project's own equivalence of the revision
+  with the patched RTL) ended INCONCLUSIVE: the checker found no partner
+  for the four flag registers among the spare flops that carry them and no
+  relation between the registers. Sign-off's equiv and rtl checks proved
+  the revision in smt8, and ``make equivalence`` on w4 passed with the
+  spares present.
 * No fix in the congested south band has been tried; both trials' nets lay
   in the south-east, where M2 to M4 are 10 to 18% used.

@@ -40,6 +40,12 @@ period at 640 ps and both power goals; equivalence proved the revision's
 netlist equal to the patched synthesis and the patched RTL. A clean clone of
 99e339a rebuilt w4 and mt7 byte for byte (DEF md5 7de15b7f and 8e232f1e),
 and its hand-off views (run v8) match release 1.2's outline and pins.
+`make signoff` on a clean clone of bd4c7a3 (run sg1) rebuilt both layouts
+and gave the revision's figures equal to smt8's, with 29 checks passed and
+the record check failed only because that commit predates the record; its
+release 1.4 run was killed by the system when memory ran out beside a CI
+run, and was not run again, so the two configurations have not passed
+together from one clean clone.
 
 Release 1.5 is not released at the release bars. Its bench found a defect
 that every release since 1.0 carries: a decrypt with 65,529 to 65,535
@@ -78,8 +84,9 @@ Release 1.4's candidate run sw4 (`signoff run signoff/tunny_aead.toml
 --record` on w4, flow inputs of commit 82042d5) ended in SIGNOFF PASS: 28
 checks passed, the goals of the grade and the record written, in 41.5
 minutes; every own check and 22 of 22 unit runs passed (run ck4). CI passed
-11 of 11 steps on a clean clone with an empty `HOME` (run cw1), and its
-layout equals w4 byte for byte. Release 1.4 is not released at the release
+11 of 11 steps on clean clones with an empty `HOME` (runs cw1 on e5f6369,
+22.5 minutes, and cw2 on 2753936, 26.7 minutes beside a sign-off run), and
+its layout equals w4 byte for byte. Release 1.4 is not released at the release
 bars either, because the defect below stands in `signoff/pending`.
 
 | target | required | measured | run |
@@ -129,6 +136,12 @@ bars either, because the defect below stands in `signoff/pending`.
   and the stage read +3.3 ps on its own extraction (from +7.0 ps), because
   no free buffer stood within 6 um of the drivers that the fix loads; a
   later fix near the output unit has little setup left there.
+- The project's own equivalence of the revision (`make metal-equivalence`)
+  ends INCONCLUSIVE: the checker pairs no register of the patched netlist's
+  four flag registers with the spare flops that carry them, and finds no
+  relation between the registers. Sign-off's equivalence and rtl checks
+  proved the revision (smt8); release 1.4's own equivalence passes with the
+  spares present.
 - Two unreachable branches and the scan bypass stay uncovered; mutant 107
   is proved equivalent by `make formal-report`, and sign-off still counts
   it a survivor.

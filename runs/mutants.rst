@@ -226,5 +226,5 @@ on the three-entry queue. A cut through the parser and realigner was also
 tried on the four-entry queue, so that their word stream would need no
 assumptions, but IC3 had not finished when it was stopped at 15 minutes. A
 k-induction of the three-entry cut on smtbmc with z3 did not close at
-depth 20 without helper properties, and its base case was still running
+depth 20 without strengthening invariants, and its base case was still running
 when it was stopped at 10 minutes, so the bound rests on IC3 alone.

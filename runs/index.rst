@@ -178,7 +178,9 @@ sg1   bd4c7a3   w4,     all of both, by make   the flow, the revision and every 
                                                and two equivalence runs; the revision's run
                                                passed 29 checks, and its record check failed
                                                because the clone predated the record's commit
-                                               (b79d774); 57 minutes for the revision's run
+                                               (b79d774); of the own checks only release 1.4's
+                                               IR map failed, for want of its run's drop data;
+                                               94 minutes in all, exit 2
 ====  ========  ======  =====================  ==================================================
 
 Runs of the project's own targets on a finished layout:

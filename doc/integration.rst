@@ -407,7 +407,8 @@ Spare cells
 
 The base layers of releases 1.4 and 1.5 hold 77 groups of spare cells
 (the design specification, section Spare cells), 2,002 gates and flops
-without the tie-low cells that tie them. Release 1.5 uses 22 of them, all
+without the tie-low cells that tie them. Release 1.5 uses 22 of them (the
+metal-only stage's report, run mt7 on w4, stage of commit ea11a30), all
 in the south-east near the output unit and the completion memory: the four flag registers on spare flops
 of groups 54, 66 and 67, their logic in groups 54, 62, 65 and 66, and five
 delay cells in groups 47, 54 and 67 for hold. A later metal-only fix can

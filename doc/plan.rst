@@ -666,7 +666,8 @@ cell near. The gates are LVT, faster than the RVT on which most of the
 design's flops end, because a fix cannot change a threshold without a new
 implant mask and its new paths must meet 640 ps from wherever the spares
 stand. The spares leak about 1.3 uW at TT, and their 154 flops on the
-clock root take about 0.2 mW (estimates from the TT Liberty).
+clock root take about 0.2 mW (estimates from the TT Liberty by the review of
+the spare cells, on layout w3).
 
 =============================================  ======  =====================================
 cells                                          count   use
@@ -714,7 +715,8 @@ group's masters instead. A fix whose new register belongs behind a clock
 gate moves the spare's clock pin onto the nearest leaf net of that gate's
 branch, a change of two clock wires.
 
-On the routed layout w4 of release 1.4 the 77 groups hold 2,310 cells of
+On the routed layout w4 of release 1.4 (flow inputs of commit 82042d5,
+``make check-spares`` in run ck4) the 77 groups hold 2,310 cells of
 249.2 um2, 1.5% of the 17,034 um2 of standard cells, within the 2% allowed:
 41 groups in the south band, 22 in the SRAM band and its channels, 14 in the
 east column below the register files. The design's own starting utilization
@@ -723,9 +725,10 @@ stays 63.0%, 63.5% with the spares, and the final utilization is 66.2%,
 is 33.2 um, from the session table's read data to a group in its channel,
 and a free spare flop is 33.8 um from it at most. Such a wire alone takes
 3 ps at SS with the platform's signal parasitics, and about 30 ps with an
-SDFHx1 driving it (estimate from the SS tables), against 640 ps. Every
+SDFHx1 driving it (the review's estimate from the SS tables), against 640 ps. Every
 completion pin has a group within 20.2 um, and the stage's reach of 60 um
-costs a new path about 70 ps at most against the ports' 345 ps.
+costs a new path about 70 ps at most against the ports' 345 ps (the
+review's estimate).
 
 RTL freeze
 ----------
@@ -846,9 +849,11 @@ patch adds (``METAL_NEW_REGISTERS`` in ``eco/metal.mk``: the flag's beat,
 skid and done registers) and the macro pins that it gives a new source
 (``METAL_PINS``: bit 24 of the completion memory's write data, tied low
 until now). The routed design's spares are left out of its register
-comparison. For the flag it finds 17 new cells: four flops, an AND3, three
-AO21, two AO32, two OA21 and five inverters, fed by 12 routed nets and the
-clocks of four gated branches.
+comparison. For the flag on w4 (trial mt7, stage of commit ea11a30) it
+finds 17 new cells: four flops, six inverters, two OA21 and one each of
+AND3, AO22, AO32, NAND2 and OR2, fed by 12 routed nets and the clocks of
+four gated branches; the gates change with each synthesis of the patched
+RTL (w1's had three AO21 and no NAND2).
 
 The stage (``make metal``, ``eco/spare_eco.tcl``) never adds, removes,
 moves or resizes an instance. It places each new cell at the centroid of

@@ -96,7 +96,7 @@ bars either, because the defect below stands in `signoff/pending`.
 | standard-cell power | at most 44.7 mW | 42.0 mW (release 1.3: 41.6 mW) | sw4 |
 | size | about 85,000 instances | 96,970 cells after synthesis; 112,487 standard cells placed, 2,310 of them spares | sw4 |
 | spare cells | at most 2% of the standard-cell area | 249.2 um2, 1.5% of 17,034 um2; every register within 33.2 um of a group | sw4, `make check-spares` |
-| outline and pins | release 1.2's | die 261.47 x 187.38 um (48,994 um2); pins placed from release 1.2's reference | sw4 |
+| outline and pins | release 1.2's | die 261.47 x 187.38 um (48,994 um2); the abstract's outline and all 491 pins equal release 1.2's reference (CI run cw2 on 2753936) | sw4, cw2 |
 | starting and final utilization | 63% | 63.0% (63.5% with the spares); final 66.2% (65.7% without the spares) | sw4 |
 | layers | signals M1 to M7, power only on M8 and M9 | 0 signal nets on M8 or M9 | sw4 |
 | insertion delay | at most 380 ps | 341.8 ps at SS to registers, 329.0 ps to the macro pins (the project's clock check) | sw4 |

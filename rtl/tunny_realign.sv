@@ -211,8 +211,8 @@ module tunny_realign (
   assign desc_ready = start;
 
   // descriptor decode
-  logic [12:0] aad_words;
-  logic [20:0] pay_words;
+  logic [13:0] aad_words;
+  logic [21:0] pay_words;
   logic [21:0] text_words;
   logic        held;
   logic [63:0] start_data;
@@ -220,9 +220,9 @@ module tunny_realign (
   logic        first_finished;
   logic [23:0] first_remain;
 
-  assign aad_words = 13'((17'(desc_aad_len) + 17'd7) >> 3);
-  assign pay_words = 21'((25'(desc_pay_len) + 25'd7) >> 3);
-  assign text_words = 22'(aad_words) + 22'(pay_words);
+  assign aad_words = 14'((17'(desc_aad_len) + 17'd7) >> 3);
+  assign pay_words = 22'((25'(desc_pay_len) + 25'd7) >> 3);
+  assign text_words = 22'(aad_words) + pay_words;
   assign held = desc_decrypt && desc_reject != 2'd1 && text_words <= 22'd1024;
   assign start_data = {14'd0, desc_slot, desc_reject, held, desc_decrypt, desc_aad_len, desc_pay_len};
 

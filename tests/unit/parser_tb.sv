@@ -1135,6 +1135,13 @@ module parser_tb;
     add_request(GOOD, HEADER_GOOD, 0, 16, 8176, 0, 1);
     settle("directed");
 
+    // the longest AAD and payload, whose word counts need 14 and 22 bits
+    add_request(GOOD, HEADER_GOOD, 0, 65535, 8, 1, 0);
+    add_request(GOOD, HEADER_GOOD, 0, 65529, 0, 1, 0);
+    add_request(GOOD, HEADER_GOOD, 0, 65528, 0, 1, 0);
+    add_request(GOOD, HEADER_GOOD, 0, 0, 16777209, 1, 0);
+    settle("longest");
+
     // random mix under back-pressure
     for (int index = 0; index < 400; index++) begin
       add_random_request();

@@ -9,6 +9,8 @@ EQUIV_CLOCKS := clk pclk
 EQUIV_SCAN_OUTPUTS := scan_out
 EQUIV_THREADS ?= 4
 EQUIV_WALL_S ?= 900
+# lines of CELL NAME: cells of the layout renamed in the compared netlist
+EQUIV_RENAMES ?=
 
 # libraries of synthesis, slow corner
 EQUIV_LIBRARY_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -62,9 +64,9 @@ $(EQUIV_BUILD)/in/ref.v: $(EQUIV_SOURCES) tools/equivalence.mk | $(EQUIV_BUILD)/
 		$(addprefix --remove-port ,$(EQUIV_SCAN_OUTPUTS)) --findings $(EQUIV_BUILD)/ref.findings -o $@ $(EQUIV_SOURCES)
 
 # netlist of the last flow stage, and its copy without the scan outputs
-$(EQUIV_BUILD)/in/$(EQUIV_TOP).$(EQUIV_STAGE).v: $(EQUIV_DB) tools/equivalence.tcl | $(EQUIV_BUILD)/in
+$(EQUIV_BUILD)/in/$(EQUIV_TOP).$(EQUIV_STAGE).v: $(EQUIV_DB) tools/equivalence.tcl $(EQUIV_RENAMES) | $(EQUIV_BUILD)/in
 	DESIGN_DB=$< NETLIST=$(EQUIV_BUILD)/$(EQUIV_TOP).$(EQUIV_STAGE).v COMPARED_NETLIST=$@ \
-		REMOVED_PORTS="$(EQUIV_SCAN_OUTPUTS)" $(OPENROAD_EXE) -exit tools/equivalence.tcl
+		REMOVED_PORTS="$(EQUIV_SCAN_OUTPUTS)" RENAMED_CELLS="$(EQUIV_RENAMES)" $(OPENROAD_EXE) -exit tools/equivalence.tcl
 
 $(EQUIV_BUILD)/in/stages/hints.lec: $(EQUIV_HINTS)/hints.lec | $(EQUIV_BUILD)/in
 	rm -rf $(@D)

@@ -2,6 +2,30 @@
 read_db $::env(DESIGN_DB)
 set top [[ord::get_db_block] getName]
 
+# cells that stand for a register of another name, as the spare flops of a metal-only revision do
+if {[info exists ::env(RENAMED_CELLS)] && $::env(RENAMED_CELLS) ne ""} {
+    set channel [open $::env(RENAMED_CELLS)]
+    set renamed 0
+    foreach line [split [read $channel] \n] {
+        if {[string trim $line] eq ""} continue
+        if {[llength $line] != 2} {
+            error "equivalence: cannot read this line of $::env(RENAMED_CELLS): $line"
+        }
+        lassign $line old new
+        set inst [[ord::get_db_block] findInst $old]
+        if {$inst eq "NULL" || $inst eq ""} {
+            error "equivalence: no cell $old in $::env(DESIGN_DB)"
+        }
+        $inst rename $new
+        incr renamed
+    }
+    close $channel
+    if {$renamed == 0} {
+        error "equivalence: $::env(RENAMED_CELLS) names no cell"
+    }
+    puts "equivalence: $renamed cells take the names of $::env(RENAMED_CELLS)"
+}
+
 # cells without logic
 set physical {}
 foreach lib [[ord::get_db] getLibs] {

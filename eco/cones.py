@@ -7,6 +7,13 @@ import sys
 from collections import Counter, defaultdict
 
 SEQUENTIAL = ("DFF", "SDF", "ICG", "DHL", "DLL", "fakeram", "fakeregfile")
+
+# gates that the spare groups lack, as two gates that they hold: each part is its function, its inputs from the
+# gate's pins or from the part before (t), and the output it drives
+SPLIT = {
+    "AO221": [("AO21", {"A1": "B1", "A2": "B2", "B": "C"}, "t"), ("AO21", {"A1": "A1", "A2": "A2", "B": "t"}, "Y")],
+    "OA221": [("OA21", {"A1": "B1", "A2": "B2", "B": "C"}, "t"), ("OA21", {"A1": "A1", "A2": "A2", "B": "t"}, "Y")],
+}
 BUFFER = re.compile(r"^(BUFx|HB\d)")
 FUNCTION = re.compile(r"^(.+?)(x[0-9p]+[a-zA-Z]*)?_ASAP7_75t_(L|R|SL)$")
 REGISTER_SUFFIX = re.compile(r"\$_[A-Z_]+_$")
@@ -296,6 +303,7 @@ def main():
     parser.add_argument("--prefix", default="eco_", help="prefix of the new cells and nets")
     parser.add_argument("-o", "--output", required=True, help="patch for the ECO script")
     parser.add_argument("--toml", help="sign-off settings: the frozen table's exceptions and the goals")
+    parser.add_argument("--names", help="each added register's new cell and its name in the patched netlist")
     args = parser.parse_args()
     if not args.register and not args.new_register:
         fail("no changed register given")
@@ -407,14 +415,34 @@ def main():
         lines.append(f"register {{{register}}} D {local(source)}")
     for instance, pin, source in pin_inputs:
         lines.append(f"pin {{{instance}}} {pin} {local(source)}")
+    spare_functions = {function(master) for name, (master, _) in routed.cells.items()
+                       if args.spare_prefix and name.startswith(args.spare_prefix)}
     ordered = sorted(gates, key=lambda name: (patched.cells[name][0], name))
-    for index, cell in enumerate(ordered):
+    new_cells = []
+    split = Counter()
+    for cell in ordered:
         master, pins = patched.cells[cell]
+        kind = function(master)
+        if spare_functions and kind not in spare_functions and kind in SPLIT and not patched.is_sequential(cell):
+            part_net = None
+            for part, inputs, output in SPLIT[kind]:
+                connections = [f"{pin} {part_net if source == 't' else local(pins[source][0])}"
+                               for pin, source in sorted(inputs.items())]
+                if output == "t":
+                    names[("split", cell)] = part_net = f"{args.prefix}n{len(names) + 1}"
+                    connections.append(f"Y {part_net}")
+                else:
+                    connections.append(f"Y {local(pins[output][0])}")
+                new_cells.append((cell, master.replace(kind, part, 1), connections))
+            split[kind] += 1
+            continue
         connections = []
         for pin, nets in sorted(pins.items()):
             if pin in patched.output_pins[cell] and patched.through_buffers(nets[0]) not in used:
                 continue
             connections.append(f"{pin} {local(nets[0])}")
+        new_cells.append((cell, master, connections))
+    for index, (cell, master, connections) in enumerate(new_cells):
         lines.append(f"cell {args.prefix}u{index + 1} {master} {{{' '.join(connections)}}}")
     clocks = {patched.through_buffers(patched.cells[cell][1]["CLK"][0]) for cell in gates if cell in allowed}
     for source in sorted(leaves, key=local):
@@ -429,6 +457,11 @@ def main():
         lines.append(f"dead {{{cell}}}")
     with open(args.output, "w") as out:
         out.write("\n".join(lines) + "\n")
+    if args.names:
+        with open(args.names, "w") as out:
+            for index, (cell, _, _) in enumerate(new_cells):
+                if cell in allowed:
+                    out.write(f"{args.prefix}u{index + 1} {cell}\n")
 
     # routed nets that lose a load but keep their driver
     rewired = [register for register, _ in register_inputs]
@@ -440,7 +473,7 @@ def main():
                 losing.add(nets[0])
     losing -= dead_outputs
     needs = {
-        "cells_added": len(gates),
+        "cells_added": len(new_cells),
         "cells_removed": len(dead),
         "nets_rerouted": len(names) - len(kept) + len(dead_outputs) + len(kept | losing),
     }
@@ -449,11 +482,14 @@ def main():
 
     print(f"cones: needs: {needs['cells_added']} cells added, {needs['cells_removed']} removed, {needs['nets_rerouted']} nets rerouted")
     new_nets = len([source for source in names if source not in leaves])
-    usage = Counter(function(patched.cells[gate][0]) for gate in gates)
+    usage = Counter(function(master) for _, master, _ in new_cells)
     dead_usage = Counter(function(routed.cells[gate][0]) for gate in dead)
     print(f"cones: {len(registers)} registers named, {len(register_inputs)} with a new input, {len(unchanged)} unchanged")
     print(f"cones: {len(new_registers)} registers added, {len(pin_inputs)} of {len(macro_pins)} macro pins with a new source")
-    print(f"cones: {len(gates)} new gates, {new_nets} new nets, {len(kept)} routed nets that feed them")
+    print(f"cones: {len(new_cells)} new gates, {new_nets} new nets, {len(kept)} routed nets that feed them")
+    if split:
+        print("cones: gates that the spares lack, each as two that they hold: "
+              + ", ".join(f"{name} {count}" for name, count in sorted(split.items())))
     print(f"cones: {len(dead)} routed gates drive nothing afterwards, of {len(old_cone(routed, [r for r, _ in register_inputs]))} in the old cones")
     print("cones: new gates by function: " + ", ".join(f"{name} {count}" for name, count in sorted(usage.items())))
     print("cones: dead gates by function: " + ", ".join(f"{name} {count}" for name, count in sorted(dead_usage.items())))

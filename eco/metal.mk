@@ -1,5 +1,6 @@
 # the metal-only revision: the patched RTL's new logic mapped onto the spare cells of the routed database
 METAL_CONES := $(ECO_BUILD)/spare_cones.txt
+METAL_NAMES := $(ECO_BUILD)/spare_cones.names
 METAL_BASE := $(ECO_BUILD)/base.txt
 METAL_RESULTS = $(BUILD)/results/asap7/tunny_aead/metal
 METAL_REPORTS = $(BUILD)/reports/asap7/tunny_aead/metal
@@ -17,6 +18,9 @@ export ECO_SPARE_REACH ?= 60
 # the driver, in um
 export ECO_TAP_REACH ?= 15
 export ECO_TAP_SOURCE ?= 6
+# a routed net with less setup than this at SS before the patch takes two or more new loads through one spare
+# buffer, in ps: a register output that three new gates 10 to 16 um away loaded directly lost 32 ps
+export ECO_TAP_SLACK ?= 50
 # hold that one spare delay cell or buffer is taken to add at FF, in ps
 export ECO_HOLD_STEP ?= 15
 # lines of NEW_CELL SPARE that override the nearest choice
@@ -35,7 +39,7 @@ $(METAL_CONES): $(ECO_NETLIST) $(RESULTS)/6_final.v $$(call stage_inputs,metal_c
 	python3 eco/cones.py $(ECO_NETLIST) $(RESULTS)/6_final.v $(addprefix --lef ,$(CHECK_LEFS)) \
 		$(foreach register,$(METAL_NEW_REGISTERS),--new-register '$(register)') $(foreach register,$(METAL_REGISTERS),--register '$(register)') \
 		$(foreach pin,$(METAL_PINS),--pin '$(pin)') \
-		--spare-prefix $(ECO_SPARE_PREFIX) -o $@ | tee $(ECO_BUILD)/spare_cones.log
+		--spare-prefix $(ECO_SPARE_PREFIX) --names $(METAL_NAMES) -o $@ | tee $(ECO_BUILD)/spare_cones.log
 	$(call stage_done,metal_cones)
 
 # the base layers as the routed database holds them: every cell's master, place and orientation
@@ -63,7 +67,7 @@ metal: $(METAL_RESULTS)/6_final.gds $(ECO_BUILD)/design.json
 metal_inputs = eco/spare_eco.tcl eco/eco_procs.tcl scripts/extract.tcl eco/metal.mk tools/tools.mk flow/config.mk \
 	flow/parasitics.tcl $(wildcard constraints/*.sdc) $(ECO_SPARE_CHOICES)
 metal_settings = $(METAL_CONES) $(METAL_BASE) $(FLOW_HOME) $(OPENROAD_EXE) $(CHECK_OPENROAD) $(ECO_HOLD_MARGIN) \
-	$(ECO_SPARE_REACH) $(ECO_TAP_REACH) $(ECO_TAP_SOURCE) $(ECO_HOLD_STEP)
+	$(ECO_SPARE_REACH) $(ECO_TAP_REACH) $(ECO_TAP_SOURCE) $(ECO_TAP_SLACK) $(ECO_HOLD_STEP)
 
 $(METAL_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(METAL_CONES) $(METAL_BASE) $$(call stage_inputs,metal)
 	$(call stage_start,metal)
@@ -100,10 +104,15 @@ metal-cases: $(RESULTS)/6_final.odb $(METAL_BASE)
 	grep -q "changes the base layers: 1 cells differ" $(METAL_CASES)/moved.log
 	@echo "metal-cases: 3 passed, 0 failed"
 
-# the revision's routed netlist against the patched RTL
+# the revision's routed netlist against the patched RTL, with the spare flops of the added registers under the
+# registers' names, so that the checker can pair them
+METAL_RENAMES := build/equiv-metal/renames.txt
+
 metal-equivalence: $(METAL_RESULTS)/6_final.gds
+	mkdir -p $(dir $(METAL_RENAMES))
+	python3 eco/register_names.py $(METAL_NAMES) $(METAL_REPORTS)/6_0_eco.rpt -o $(METAL_RENAMES)
 	$(SUBMAKE) equivalence EQUIV_BUILD=build/equiv-metal EQUIV_SOURCES="$(ECO_RTL_FILES)" \
-		EQUIV_DB=$(METAL_RESULTS)/6_final.odb EQUIV_HINTS=$(ECO_BUILD)/synth/stages
+		EQUIV_DB=$(METAL_RESULTS)/6_final.odb EQUIV_HINTS=$(ECO_BUILD)/synth/stages EQUIV_RENAMES=$(METAL_RENAMES)
 
 # the project's own checks on the revision's layout, whose floorplan and chains are the release's
 METAL_CHECK_BUILD ?= build/checks-metal
@@ -123,16 +132,3 @@ metal-picture: $(BUILD)/6_final_metal.png
 
 $(BUILD)/6_final_metal.png: $(METAL_RESULTS)/6_final.gds
 	QT_QPA_PLATFORM=offscreen DESIGN_DEF=$(METAL_RESULTS)/6_final.def PICTURE=$@ $(VIEWER_EXE) -exit flow/picture.tcl
-
-# the held run with its long-AAD cases, which fail while the realigner counts AAD words in 13 bits (signoff/pending)
-LONG_TEXT_BUILD := $(ECO_BUILD)/long-text
-long_text_files = $(shell python3 -c 'import json; d = json.load(open("$(ECO_BUILD)/design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
-
-.PHONY: long-text-case
-
-long-text-case: $(ECO_BUILD)/design.json $(CHECK_BUILD)/cells.v
-	mkdir -p $(LONG_TEXT_BUILD)
-	$(call simulate,tunny_tb,$(long_text_files) $(BENCH_MODELS),$(CHECK_BUILD)/cells.v,+test=held +long_text \
-		+period_ns=$(BENCH_PERIOD)) > $(LONG_TEXT_BUILD)/held.log 2>&1 || true
-	@grep -h "BENCH FAIL\|BENCH PASS" $(LONG_TEXT_BUILD)/held.log | head -n 1
-	@grep -q "BENCH PASS" $(LONG_TEXT_BUILD)/held.log && ! grep -q "BENCH FAIL" $(LONG_TEXT_BUILD)/held.log

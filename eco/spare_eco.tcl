@@ -256,8 +256,16 @@ foreach name $order {
     set place($name) [centre $spare]
 }
 
-# a routed net whose new loads lie far from its driver feeds them through a spare buffer beside the driver,
-# so that the net's own paths see one more pin and not the wire to the spares
+# timing on sign-off's extraction
+set ::clock_tree_built 1
+read_sdc -mode func $::env(SDC_FILE)
+read_sdc -mode shift $::env(SHIFT_SDC)
+foreach corner $::env(CORNERS) {
+    define_scene shift_$corner -mode shift -liberty $::env([string toupper $corner]_LIB_FILES)
+}
+extract eco_before
+judge before
+
 proc nearest_free {function point {limit ""}} {
     set best ""
     set best_gap [expr {$limit eq "" ? $::reach : $limit}]
@@ -275,32 +283,68 @@ proc nearest_free {function point {limit ""}} {
     return $best
 }
 
+# a routed net whose new loads lie far from its driver feeds them through a spare buffer beside the driver, so
+# that the net's own paths see one more pin and not the wire to the spares. A net on a path with little setup
+# left feeds two or more new loads through the free buffer nearest its driver, wherever it stands, if that
+# is nearer than the loads together, so that the path sees one pin and one branch; the nets with the least
+# setup choose first.
 set tap_reach [expr {$::env(ECO_TAP_REACH) * $dbu}]
 set taps [dict create]
+set order {}
 dict for {local name} $leaves {
     set net [find_net $name]
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
-    set source [centre [$driver getInst]]
+    if {[catch {find_timing_paths -through [get_nets [plain $name]] -path_delay max -scenes slow -group_path_count 1} paths]} {
+        stop "no setup paths through $name: $paths"
+    }
+    set slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}]
+    lappend order [list $local $name $slack]
+}
+foreach item [lsort -real -index 2 $order] {
+    lassign $item local name slack
+    set net [find_net $name]
+    set source [centre [[$net getFirstOutput] getInst]]
     set far 0
+    set loads 0
+    set spread 0
     foreach entry $cells {
         lassign $entry cell master_name connections
-        if {$local in [dict values $connections] && [distance [centre $mapped($cell)] $source] > $tap_reach} {
-            set far 1
+        foreach {pin value} $connections {
+            if {$value eq $local && ![[$mapped($cell) findITerm $pin] isOutputSignal]} {
+                incr loads
+                set gap [distance [centre $mapped($cell)] $source]
+                set spread [expr {$spread + $gap}]
+                if {$gap > $tap_reach} {
+                    set far 1
+                }
+            }
         }
     }
-    if {!$far} continue
-    set buffer [nearest_free BUF $source [expr {$::env(ECO_TAP_SOURCE) * $dbu}]]
-    if {$buffer eq ""} {
-        note [format "tap %s (%s): no free buffer within %.0f um of its driver, the loads are taken directly" $local $name \
-            $::env(ECO_TAP_SOURCE)]
+    if {$slack < $::env(ECO_TAP_SLACK) && $loads > 1} {
+        set buffer [nearest_free BUF $source]
+        if {$buffer eq "" || [distance [centre $buffer] $source] >= $spread} {
+            note [format "tap %s (%s), %.1f ps of setup: no free buffer nearer its driver than its %d new loads together" \
+                $local $name $slack $loads]
+            continue
+        }
+        set why [format "%.1f ps of setup, %d new loads" $slack $loads]
+    } elseif {$far} {
+        set buffer [nearest_free BUF $source [expr {$::env(ECO_TAP_SOURCE) * $dbu}]]
+        if {$buffer eq ""} {
+            note [format "tap %s (%s): no free buffer within %.0f um of its driver, the loads are taken directly" $local $name \
+                $::env(ECO_TAP_SOURCE)]
+            continue
+        }
+        set why "new loads beyond [format %.0f $::env(ECO_TAP_REACH)] um"
+    } else {
         continue
     }
     dict set taken [$buffer getName] tap_$local
     dict set taps $local $buffer
-    note [format "tap %s (%s) through %s at (%.1f, %.1f), %.1f um from its driver" $local $name [$buffer getName] \
+    note [format "tap %s (%s) through %s at (%.1f, %.1f), %.1f um from its driver (%s)" $local $name [$buffer getName] \
         [expr {[lindex [centre $buffer] 0] / double($dbu)}] [expr {[lindex [centre $buffer] 1] / double($dbu)}] \
-        [expr {[distance [centre $buffer] $source] / double($dbu)}]]
+        [expr {[distance [centre $buffer] $source] / double($dbu)}] $why]
 }
 
 # every cell keeps its master, place and orientation
@@ -335,15 +379,6 @@ proc check_base {when} {
 }
 check_base "before routing"
 
-# timing on sign-off's extraction
-set ::clock_tree_built 1
-read_sdc -mode func $::env(SDC_FILE)
-read_sdc -mode shift $::env(SHIFT_SDC)
-foreach corner $::env(CORNERS) {
-    define_scene shift_$corner -mode shift -liberty $::env([string toupper $corner]_LIB_FILES)
-}
-extract eco_before
-judge before
 
 # rewire: inputs off their ties onto the patch's nets, outputs onto new nets, a flop's output stays the chain's net
 global_route -start_incremental

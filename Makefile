@@ -131,6 +131,9 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $$(call stage_inputs,finish)
 	$(FLOW) do-gds
 	$(call stage_done,finish)
 
+# the final database comes with the GDS, so that a dry run on an empty build reaches the stages after it
+$(RESULTS)/6_final.odb $(RESULTS)/6_final.v: $(RESULTS)/6_final.gds ;
+
 BUMP_SOURCES ?= signoff/tunny_aead.bumps.toml
 
 # supply feed points under the bumps, for sign-off
@@ -245,14 +248,14 @@ ci:
 .PHONY: $(addprefix ci-,$(CI_STEPS))
 
 # every result from a clean checkout to GDS, the metal-only revision included, both sign-off runs, the project's own
-# scripts and the unit testbenches of both
+# scripts, the unit testbenches and the equivalence runs of both
 METAL_SIGNOFF_CONFIG := signoff/tunny_aead_metal.toml
 
 signoff: final bumps metal
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	signoff run $(METAL_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	$(SUBMAKE) -k checks unit checks-metal eco-unit || status=1; \
+	$(SUBMAKE) -k checks unit checks-metal eco-unit equivalence metal-equivalence || status=1; \
 	exit $$status
 
 clean:

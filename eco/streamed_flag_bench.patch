@@ -98,7 +98,7 @@ diff -ru a/tb/tunny_tb.sv b/tb/tunny_tb.sv
  
      set_partners(60, 70, 20, 10, 10, 8);
      for (int n = 0; n < 6; n++) begin
-@@ -703,6 +705,121 @@
+@@ -703,6 +705,119 @@
      end
    endtask
  
@@ -196,15 +196,13 @@ diff -ru a/tb/tunny_tb.sv b/tb/tunny_tb.sv
 +    flag_case(gen.make_request(pool[1], 1'b1, 0, 0, 0, 1'b1), "decrypt without AAD or payload, fails",
 +              STATUS_BADMSG, 1'b0, cases, flags);
 +
-+    // AAD of 65529 bytes and more: only with +long_text (make long-text-case), as the realigner counts its words in 13 bits
-+    if ($test$plusargs("long_text")) begin
-+      flag_case(gen.make_request(pool[2], 1'b1, 65535, 8), "streamed decrypt with 65535 bytes of AAD, passes", STATUS_OK,
-+                1'b1, cases, flags);
-+      flag_case(gen.make_request(pool[0], 1'b1, 65529, 100, 1, 1'b1), "streamed decrypt with 65529 bytes of AAD, fails",
-+                STATUS_BADMSG, 1'b1, cases, flags);
-+      flag_case(gen.make_request(pool[1], 1'b1, 65528, 0, 1, 1'b1), "streamed decrypt with 65528 bytes of AAD, fails",
-+                STATUS_BADMSG, 1'b1, cases, flags);
-+    end
++    // the longest AAD, whose word count takes 14 bits from 65529 bytes
++    flag_case(gen.make_request(pool[2], 1'b1, 65535, 8), "streamed decrypt with 65535 bytes of AAD, passes", STATUS_OK,
++              1'b1, cases, flags);
++    flag_case(gen.make_request(pool[0], 1'b1, 65529, 100, 1, 1'b1), "streamed decrypt with 65529 bytes of AAD, fails",
++              STATUS_BADMSG, 1'b1, cases, flags);
++    flag_case(gen.make_request(pool[1], 1'b1, 65528, 0, 1, 1'b1), "streamed decrypt with 65528 bytes of AAD, fails",
++              STATUS_BADMSG, 1'b1, cases, flags);
 +    drain();
 +
 +    foreach (cases[i]) begin

@@ -399,7 +399,7 @@ before the changes in the last column.
    * - S1
      - medium
      - A tap took the nearest free buffer to the driver within the whole reach, not one beside it: in mt4 the tap of ``u_output.result_decrypt``'s net stood 16.8 um from its driver and 0.5 um from its load, and the net's worst setup path went from 55.3 to 27.1 ps at SS; ``have_result``'s went from 25.6 to 18.3 ps and set the design's WNS. The stage ended with "still needs" and exit 0 on any miss left.
-     - A tap is taken only within 6 um of the driver, and otherwise the loads are taken directly; a setup or hold miss left at the end stops the stage. Covered by the revision's trial on the release layout (mt7) and sign-off's slack check.
+     - A tap is taken only within 6 um of the driver, and otherwise the loads are taken directly; a setup or hold miss left at the end stops the stage. Covered by the revision's trial on the release layout (mt7) and sign-off's slack check. On the later layout w5 (trial mt8) the loads taken directly cost ``have_result``'s path 32 ps and stopped the stage at -1.6 ps; a net with under 50 ps of setup now takes two or more new loads through the buffer nearest its driver if it is nearer than the loads together, which is the case the reviewer did not object to (one branch for several loads), and mt8 ended at +16.6 ps.
    * - S2
      - medium
      - Hold cells were chosen by distance from the macro's centre, not its pin, and chained nearest first, so the farthest cell drove the pin: ``wdata_in[24]`` of the completion memory gained 51.8 ps of hold and lost 120.6 ps of setup, and a 60 ps need at a session memory's address pin would have taken cells 44 to 52 um away, more than the pin's setup allows. The mended end's setup was not checked.
@@ -447,7 +447,7 @@ before the changes in the last column.
      - 18 delay cells stand within 60 um of the completion memory; three took ``wdata_in[24]`` from -31.2 to +20.6 ps at FF, about 17 ps each. See S2 for a need of 60 ps.
      - the stage's rounds; sign-off's slack check
    * - equivalence with the spares present, and of the revision with the patched RTL
-     - Not run at the time of reading. Sign-off's equivalence, rtl, structure and crossings checks passed on w3 with the spares present (run sw3); the revision's are in its sign-off run.
+     - Not run at the time of reading. Sign-off's equivalence, rtl, structure and crossings checks passed on w3 with the spares present (run sw3); the revision's are in its sign-off run. The project's own run ended INCONCLUSIVE on mt7, since the checker paired none of the flag's four registers with the spare flops that carry them; with the spare flops renamed to the registers' names in the compared netlist it passed on mt8.
      - sign-off's equiv and rtl checks on both configurations; ``make metal-equivalence``
 
 Changes to the plan

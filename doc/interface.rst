@@ -212,12 +212,13 @@ cut (format fault)                 whole words of the request forwarded before t
 =================================  ==========================================================
 
 A decrypt is held when ceil(AAD / 8) + ceil(payload / 8) is at most 1024, and
-streamed otherwise. Releases 1.0 to 1.5 break this rule for a decrypt with
+streamed otherwise. Releases 1.0 to 1.3 break this rule for a decrypt with
 65,529 to 65,535 bytes of AAD: the header path streams it, but the verdict
 path counts its AAD words in 13 bits, finds it held, and ends the output with
-an empty beat in place of the last word, and release 1.5 reports 0 in its
-bit 24. A payload of 16,777,209 bytes or more meets the same fault in a
-21-bit count. Once a held decrypt's verdict is out and it passes, its
+an empty beat in place of the last word. A payload of 16,777,209 bytes or
+more meets the same fault in a 21-bit count. From release 1.4 both paths
+count in 14 and 22 bits, and such a decrypt is streamed (release 1.5 sets
+its bit 24). Once a held decrypt's verdict is out and it passes, its
 beats follow one a cycle while ``out_tready`` is high. A failed held decrypt
 keeps the output for one cycle after its empty beat, while its words are
 dropped, so the next request's first beat can leave two cycles after that

@@ -849,11 +849,15 @@ patch adds (``METAL_NEW_REGISTERS`` in ``eco/metal.mk``: the flag's beat,
 skid and done registers) and the macro pins that it gives a new source
 (``METAL_PINS``: bit 24 of the completion memory's write data, tied low
 until now). The routed design's spares are left out of its register
-comparison. For the flag on w4 (trial mt7, stage of commit ea11a30) it
-finds 17 new cells: four flops, six inverters, two OA21 and one each of
-AND3, AO22, AO32, NAND2 and OR2, fed by 12 routed nets and the clocks of
-four gated branches; the gates change with each synthesis of the patched
-RTL (w1's had three AO21 and no NAND2).
+comparison. A gate whose function no spare group holds is written as two
+that the groups hold: an AO221 as two AO21 and an OA221 as two OA21; any
+other such function stops the stage. For the flag on w5 (trial mt8, stage
+of commit 63462cf) it finds 19 new cells, one of them an AO221, and writes
+20: four flops, six inverters, four AO21, two OA21 and one each of AND2,
+AND3, AO32 and NAND2, fed by 16 routed nets and the clocks of four gated
+branches. The gates change with each synthesis of the patched RTL: on w4
+(trial mt7) there were 17, with an AO22 and an OR2 and no AO221, and on w1
+three AO21 and no NAND2.
 
 The stage (``make metal``, ``eco/spare_eco.tcl``) never adds, removes,
 moves or resizes an instance. It places each new cell at the centroid of
@@ -863,7 +867,16 @@ while its inputs are on tie cells and its outputs drive nothing but, for a
 flop, the scan chain. A routed net whose new loads lie more than 15 um from
 its driver feeds them through a spare buffer, if a free one stands within
 6 um of the driver, so that its own paths see one more pin rather than the
-wire to the spares; otherwise the loads are taken directly. A new register behind a clock
+wire to the spares; otherwise the loads are taken directly. A routed net
+with less than 50 ps of setup at SS before the patch (``ECO_TAP_SLACK``)
+feeds two or more new loads through the free buffer nearest its driver,
+wherever it stands, if that buffer is nearer than the loads' distances
+added up, so that its paths see one pin and one branch; the nets with the
+least setup choose first. On w5 the output unit's ``have_result`` register
+and its inverter each took three new gates 7 to 19 um away directly, and
+their path to the output beat lost 32 ps (+31.0 to -1.1 ps on the stage's
+extraction); through one buffer each, 10 and 11 um away, the stage ended at
++16.6 ps. A new register behind a clock
 gate takes the leaf net of that gate's branch nearest to it. The stage then
 rewires the spares off their ties, takes the wires off the changed nets and
 routes them again, and extracts and times the layout as sign-off does. Every end

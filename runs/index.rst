@@ -350,6 +350,8 @@ e259b84     pass    2,356 s  release 1.2's candidate, hand-off step serial
 bff3fa7     pass    1,268 s  hand-off step in two jobs (e43c337)
 2dc6d17     pass    1,426 s  release 1.3 (8dd8773) and its documents; content
                              stamps, routed-repair and hand-off repeat cases
+af5e52e     pass    1,448 s  the candidates of releases 1.4 and 1.5: spares,
+                             the metal stage's cases, the spare check
 ==========  ======  =======  ============================================
 
 With one configuration again, CI has eleven steps: bench (the bench with

@@ -47,7 +47,7 @@ $(RESULTS)/1_synth.odb: $(NETLIST) $$(call stage_inputs,import)
 	$(call stage_done,import)
 
 # floorplan, macros, taps and power grid
-floorplan_inputs = flow/core.tcl flow/after_floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/taps.tcl \
+floorplan_inputs = handoff/tunny_aead.1.2.pins.toml flow/core.tcl flow/after_floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/taps.tcl \
 	flow/power_grid.tcl
 
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -58,7 +58,7 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $$(call stage_inputs,floorpla
 	$(call stage_done,floorplan)
 
 # placement, pins and scan chains
-place_inputs = flow/pins.tcl flow/after_global_place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/scan_report.tcl flow/after_resize.tcl
+place_inputs = handoff/tunny_aead.1.2.pins.toml flow/pins.tcl flow/after_global_place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/scan_report.tcl flow/after_resize.tcl
 
 place: $(RESULTS)/3_place.odb
 

@@ -50,9 +50,24 @@ for {set pass 0} {$pass < 3} {incr pass} {
     set taps [expr {$rows * (2 + int($width / $tap_pitch))}]
 }
 
+puts [format "core: the netlist at %.0f%% would take %.3f by %.3f um" $::env(START_UTILIZATION) $width $height]
+
+# the die of release 1.2, whose outline and pins every later release keeps
+set reference [file join $::env(DESIGN_DIR) .. handoff tunny_aead.1.2.pins.toml]
+set channel [open $reference]
+set text [read $channel]
+close $channel
+if {![regexp -line {^size = \[([0-9.]+), ([0-9.]+)\]$} $text -> die_width die_height]} {
+    error "core: no size in $reference"
+}
 set space $::env(CORE_SPACE)
-set die_width [expr {$width + 2 * $space}]
-set die_height [expr {$height + 2 * $space}]
+set width [expr {$die_width - 2 * $space}]
+set height [expr {$die_height - 2 * $space}]
+foreach {length step name} [list $width $site_width sites $height $row_height rows] {
+    if {abs($length / $step - round($length / $step)) > 1e-6} {
+        error "core: the core of $reference is no whole number of $name"
+    }
+}
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $space $space [expr {$space + $width}] [expr {$space + $height}]]
 

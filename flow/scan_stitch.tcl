@@ -36,6 +36,32 @@ proc scan_split { flops index sizes } {
   return $parts
 }
 
+# the port or cell whose clock a flop takes, through clock gates, buffers and inverters
+proc scan_clock_source { inst } {
+  set iterm [$inst findITerm CLK]
+  for { set depth 0 } { $depth < 32 } { incr depth } {
+    set net [$iterm getNet]
+    if { $net == "NULL" } {
+      return ""
+    }
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      set bterms [$net getBTerms]
+      return [expr { [llength $bterms] ? [[lindex $bterms 0] getName] : "" }]
+    }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if { [string match ICG* $master] } {
+      set iterm [$cell findITerm CLK]
+    } elseif { [regexp {^(BUF|INV|HB)} $master] } {
+      set iterm [$cell findITerm A]
+    } else {
+      return [$cell getName]
+    }
+  }
+  return ""
+}
+
 set scan_block [ord::get_db_block]
 set scan_db [ord::get_db]
 
@@ -123,6 +149,13 @@ if { [info exists ::env(SCAN_SYNC_CELLS)] } {
   set sync_patterns $::env(SCAN_SYNC_CELLS)
 }
 
+# the scan ports are timed on the core clock, so a chain's first and last flops take that clock itself, not the
+# APB clock through its mux
+set scan_clock clk
+if { [info exists ::env(SCAN_CLOCK_PORT)] } {
+  set scan_clock $::env(SCAN_CLOCK_PORT)
+}
+
 set column 0
 foreach column_flops [scan_split $flops 1 $column_sizes] {
   set column_chains [lrange $chains [expr { $column * $rows }] [expr { ($column + 1) * $rows - 1 }]]
@@ -133,9 +166,23 @@ foreach column_flops [scan_split $flops 1 $column_sizes] {
     set order [concat [scan_serpentine $west 0] [scan_serpentine $east 1]]
     set order [lmap flop $order { lindex $flop 0 }]
 
-    # the last flop must not be a synchronizer stage
+    # the first flop takes the scan clock
+    for { set position 0 } { $position < [llength $order] } { incr position } {
+      if { [scan_clock_source [lindex $order $position]] == $scan_clock } {
+        break
+      }
+    }
+    if { $position == [llength $order] } {
+      utl::error FLW 718 "scan_stitch: chain $chain holds no flop on $scan_clock"
+    }
+    if { $position != 0 } {
+      set moved [lindex $order $position]
+      set order [linsert [lreplace $order $position $position] 0 $moved]
+    }
+
+    # the last flop takes the scan clock and is no synchronizer stage
     set last [expr { [llength $order] - 1 }]
-    for { set position $last } { $position >= 0 } { incr position -1 } {
+    for { set position $last } { $position > 0 } { incr position -1 } {
       set name [[lindex $order $position] getName]
       set is_sync 0
       foreach pattern $sync_patterns {
@@ -143,12 +190,12 @@ foreach column_flops [scan_split $flops 1 $column_sizes] {
           set is_sync 1
         }
       }
-      if { !$is_sync } {
+      if { !$is_sync && [scan_clock_source [lindex $order $position]] == $scan_clock } {
         break
       }
     }
-    if { $position < 0 } {
-      utl::error FLW 716 "scan_stitch: chain $chain holds only synchronizer flops"
+    if { $position == 0 } {
+      utl::error FLW 716 "scan_stitch: chain $chain has no second flop on $scan_clock outside the synchronizers"
     }
     if { $position != $last } {
       set moved [lindex $order $position]

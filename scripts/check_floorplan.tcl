@@ -101,6 +101,24 @@ set die [$block getDieArea]
 
 # outline
 puts "outline"
+set reference [setting OUTLINE_REFERENCE {}]
+if { $reference == "" } {
+  fail "no OUTLINE_REFERENCE for the die"
+} else {
+  set channel [open $reference]
+  set text [read $channel]
+  close $channel
+  if { ![regexp -line {^size = \[([0-9.]+), ([0-9.]+)\]$} $text -> width height] } {
+    fail "no size in $reference"
+  } else {
+    set die_width [expr { double([$die dx]) / $dbu }]
+    set die_height [expr { double([$die dy]) / $dbu }]
+    puts [format "  die %.3f by %.3f um, reference %.3f by %.3f um" $die_width $die_height $width $height]
+    if { abs($die_width - $width) > 0.0005 || abs($die_height - $height) > 0.0005 || [$die xMin] != 0 || [$die yMin] != 0 } {
+      fail "the die differs from the outline of $reference"
+    }
+  }
+}
 set start_def [setting FLOORPLAN_DEF {}]
 if { $start_def == "" } {
   fail "no FLOORPLAN_DEF for the starting utilization"

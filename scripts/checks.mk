@@ -39,7 +39,7 @@ $(CHECK_BUILD)/%.def: $(FLOORPLAN_RESULTS)/%.odb
 # floorplan and scan targets
 check-floorplan: $(CHECK_BUILD)/2_floorplan.def $(CHECK_BUILD)/3_place.def
 	LEF_FILES="$(CHECK_LEFS)" FLOW_CONFIG=flow/config.mk FLOORPLAN_DEF=$(word 1,$^) DEF=$(word 2,$^) \
-		SCAN_REPORT=$(CHAIN_REPORT) $(CHECK_OPENROAD) scripts/check_floorplan.tcl
+		OUTLINE_REFERENCE=handoff/tunny_aead.1.2.pins.toml SCAN_REPORT=$(CHAIN_REPORT) $(CHECK_OPENROAD) scripts/check_floorplan.tcl
 
 check-utilization: $(CHECK_BUILD)/2_floorplan.def
 	python3 scripts/utilization.py $(addprefix --lef ,$(CHECK_LEFS)) --start $< --final $(FINAL_DEF)
@@ -90,8 +90,10 @@ check-xcheck: $(CHECK_BUILD)/cells.v
 # every check fails on its bad case
 check-cases: $(CHECK_BUILD)/cells.v
 	! LEF_FILES="$(CHECK_LEFS)" FLOW_CONFIG=flow/config.mk FLOORPLAN_DEF=tests/cases/floorplan_bad.def \
-		DEF=tests/cases/floorplan_bad.def $(CHECK_OPENROAD) scripts/check_floorplan.tcl > $(CHECK_BUILD)/floorplan_bad.log 2>&1
+		DEF=tests/cases/floorplan_bad.def OUTLINE_REFERENCE=handoff/tunny_aead.1.2.pins.toml \
+		$(CHECK_OPENROAD) scripts/check_floorplan.tcl > $(CHECK_BUILD)/floorplan_bad.log 2>&1
 	grep -q "chains differ by 2 flops" $(CHECK_BUILD)/floorplan_bad.log
+	grep -q "the die differs from the outline of handoff/tunny_aead.1.2.pins.toml" $(CHECK_BUILD)/floorplan_bad.log
 	! python3 scripts/utilization.py $(addprefix --lef ,$(CHECK_LEFS)) --start tests/cases/floorplan_bad.def \
 		> $(CHECK_BUILD)/utilization_bad.log 2>&1
 	grep -q "starting utilization 20.8%" $(CHECK_BUILD)/utilization_bad.log

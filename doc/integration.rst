@@ -4,13 +4,13 @@ Integration notes
 Tunny-AEAD is one flat hard block of the virtio-crypto tile, 261.47 x 187.38 um
 in ASAP7, on the tile clock at 1.5625 GHz (640 ps). The tile sees it only through the
 hand-off views below. This is release 1.5, the metal-only revision of
-release 1.4, which holds release 1.3's function with spare cells in its
-base layers. Release 1.5's views are built from its layout, the
-metal-only stage's result mt7 on release 1.4's layout w4
-(``make handoff-metal``, run v8 on a clean clone of commit 99e339a);
-release 1.4's come from w4 (``make handoff``, CI run cw1 on commit
-e5f6369). Both abstracts match release 1.2's outline (261.468 x 187.38 um)
-and all 491 pins. The timing,
+release 1.4, which holds release 1.3's function, with the long-AAD
+defect mended (the interface specification, section Output stream), and
+spare cells in its base layers. Release 1.5's views are built from its
+layout, the metal-only stage's result mt9 on release 1.4's layout w7
+(``make handoff-metal``, run v9); release 1.4's come from w7 (``make
+handoff``, in CI). Both abstracts are checked against release 1.2's outline
+(261.468 x 187.38 um) and all 491 pins. The timing,
 power and pin figures of the sections below are those of run v7 on release
 1.3's layout u3 (scripts of commit e87e9a2) unless another run is named;
 the views of releases 1.4 and 1.5 were not read again for them.
@@ -405,28 +405,29 @@ so ``cpl_data``'s port timing is that of release 1.4.
 Spare cells
 -----------
 
-The base layers of releases 1.4 and 1.5 hold 77 groups of spare cells
-(the design specification, section Spare cells), 2,002 gates and flops
-without the tie-low cells that tie them. Release 1.5 uses 22 of them (the
-metal-only stage's report, run mt7 on w4, stage of commit ea11a30), all
-in the south-east near the output unit and the completion memory: the four flag registers on spare flops
-of groups 54, 66 and 67, their logic in groups 54, 62, 65 and 66, and five
-delay cells in groups 47, 54 and 67 for hold. A later metal-only fix can
-take the 1,980 that remain.
+The base layers of releases 1.4 and 1.5 hold 78 groups of spare cells
+(the design specification, section Spare cells), 2,028 gates and flops
+without the tie-low cells that tie them. Release 1.5 uses 29 of them (the
+metal-only stage's report, run mt9 on w7, stage of commit 9abc052), all
+in the south-east near the output unit and the completion memory: the four
+flag registers on spare flops of groups 57, 66 and 67, their logic in
+groups 55, 66, 67 and 68, three buffers that feed the new gates from busy
+nets (groups 67 and 73), and six delay cells in groups 55, 57, 66 and 67 for
+hold. A later metal-only fix can take the 1,999 that remain.
 
 ================  =====  ====  =====  ====================================
 function          spare  used  free   used in groups
 ================  =====  ====  =====  ====================================
-scan flop         154    4     150    g54, g66 (2), g67
-inverter          231    6     225    g54, g62, g65, g66 (3)
-delay cell        154    5     149    g47 (2), g54 (2), g67
-OA21              77     2     75     g65, g66
-AND3, AO22,       77     1     76     g66; OR2 in g65
-AO32, NAND2,      each   each  each
-OR2
-AO21, buffer      154    0     154
-every other gate  77     0     77
-tie-high          77     0     77
+scan flop         156    4     152    g57, g66, g67 (2)
+inverter          234    6     228    g55, g66, g67 (3), g68
+delay cell        156    6     150    g55, g57 (2), g66 (2), g67
+AO21              156    4     152    g66, g67 (2), g68
+buffer            156    3     153    g67 (2), g73
+OA21              78     2     76     g67, g68
+AND2, AND3,       78     1     77     g67
+AO32, NAND2       each   each  each
+every other gate  78     0     78
+tie-high          78     0     78
 ================  =====  ====  =====  ====================================
 
 The spares' places are in the layout's DEF (``spare_gNN_FUNCTIONk``), and

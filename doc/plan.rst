@@ -282,7 +282,14 @@ twins cover 15,184 um2, about 8,232 taps 240 um2 and the SRAMs 14,747 um2,
 of 1.08 um on every side gives a die of 261.47 x 187.38 um (48,994 um2),
 inside the goal of 48,300 to 49,000 um2. The netlist of layout f1 needed
 684.97 rows and gave a die of 48,853 um2, so the outline sits on a row
-boundary and a netlist a few square micrometres larger adds a row. The two SRAMs of each
+boundary and a netlist a few square micrometres larger adds a row, and a
+smaller one takes one off. From release 1.4 the die is taken from the
+committed outline of release 1.2 (the pin reference) and no longer from the
+netlist, since the realigner's fix made a netlist 43 um2 smaller that gave
+a die 0.38 by 0.27 um short of it (layout w5); the starting utilization is
+then what the netlist gives on that outline, 62.9% for layout w7, and the
+floorplan check holds it within a point of 63% and the die to the outline.
+The two SRAMs of each
 release stack stand 1.06 um apart, because the router can't reach a pin at
 a shared edge.
 
@@ -715,18 +722,19 @@ group's masters instead. A fix whose new register belongs behind a clock
 gate moves the spare's clock pin onto the nearest leaf net of that gate's
 branch, a change of two clock wires.
 
-On the routed layout w4 of release 1.4 (flow inputs of commit 82042d5,
-``make check-spares`` in run ck4) the 77 groups hold 2,310 cells of
-249.2 um2, 1.5% of the 17,034 um2 of standard cells, within the 2% allowed:
-41 groups in the south band, 22 in the SRAM band and its channels, 14 in the
+On the routed layout w7 of release 1.4 (flow inputs of commit 9abc052,
+``make check-spares`` in run ck6) the 78 groups hold 2,340 cells of
+252.5 um2, 1.5% of the 16,874 um2 of standard cells, within the 2% allowed:
+41 groups in the south band, 22 in the SRAM band and its channels, 15 in the
 east column below the register files. The design's own starting utilization
-stays 63.0%, 63.5% with the spares, and the final utilization is 66.2%,
-65.7% without them. The longest wire from a register to its nearest group
-is 33.2 um, from the session table's read data to a group in its channel,
-and a free spare flop is 33.8 um from it at most. Such a wire alone takes
-3 ps at SS with the platform's signal parasitics, and about 30 ps with an
-SDFHx1 driving it (the review's estimate from the SS tables), against 640 ps. Every
-completion pin has a group within 20.2 um, and the stage's reach of 60 um
+is 62.9% on release 1.2's outline (63.0% with w4's netlist), 63.5% with the
+spares, and the final utilization is 65.8%, 65.3% without them. The longest
+wire from a register to its nearest group is 31.9 um, from the session
+table's read data to a group in its channel, and a free spare flop is
+32.5 um from it at most. Such a wire alone takes 3 ps at SS with the
+platform's signal parasitics, and about 30 ps with an SDFHx1 driving it (the
+review's estimate from the SS tables), against 640 ps. Every completion pin
+has a group within 20.3 um, and the stage's reach of 60 um
 costs a new path about 70 ps at most against the ports' 345 ps (the
 review's estimate).
 
@@ -735,9 +743,13 @@ RTL freeze
 
 The RTL is frozen at commit 0c0fd2a, the last change to ``rtl/`` (its last
 functional change is 3e4c271). A later change to the RTL must name its
-reason in its commit: a report, a review finding or a failing test. The one
-change since, the three-entry GHASH digit queue of the combiner (commit
-45dff32), has a proof as its reason (``make formal``).
+reason in its commit: a report, a review finding or a failing test. Two
+changes since: the three-entry GHASH digit queue of the combiner (commit
+45dff32), with a proof as its reason (``make formal``), and in release 1.4
+the realigner's AAD and payload word counts at 14 and 22 bits (commit
+364703b), with failing tests as its reason: the flag's directed cases with
+65,529 to 65,535 bytes of AAD and the parser's unit cases with the longest
+AAD and payload.
 
 Functional ECO
 --------------

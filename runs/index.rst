@@ -64,6 +64,11 @@ mt3  \-          ECO         +17.8   0        1 miss  0         0    \-         
 mt4  2b24e98     ECO         +18.3   0        0 miss  0         0    \-         `Spare cells and the metal-only revision`_
 mt6  82042d5     ECO         +11.2   0        0 miss  0         0    \-         `Spare cells and the metal-only revision`_
 mt7  ea11a30     ECO         +3.3    0        0 miss  0         0    17,034     `Spare cells and the metal-only revision`_
+w5   364703b     GDS         +15.4   0        0 miss  0         0    \-         `Spare cells and the metal-only revision`_
+mt8  63462cf     ECO         +16.6   0        0 miss  0         0    \-         `Spare cells and the metal-only revision`_
+w6   \-          GDS         -21.2   -21.2    2 miss  0         0    \-         `Spare cells and the metal-only revision`_
+w7   9abc052     GDS         +18.5   0        0 miss  0         0    16,874     `Spare cells and the metal-only revision`_
+mt9  9abc052     ECO         +11.5   0        0 miss  0         0    16,874     `Spare cells and the metal-only revision`_
 ===  ==========  ==========  ======  =======  ======  ========  ===  =========  =======================================
 
 Sign-off runs

@@ -12,51 +12,54 @@ releases.
 Spare plan as built
 ~~~~~~~~~~~~~~~~~~~
 
-``make check-spares`` on the release layout w4 (flow inputs of commit
-82042d5):
+``make check-spares`` on the release layout w7 (flow inputs of commit
+9abc052, run ck6):
 
 .. code-block:: text
 
-   groups                                   77
-   spare area                               249.2 um2, 1.46% of 17033.7 um2 of standard cells
-   utilization with spares                  66.17% (31781 of 48029 um2)
-   utilization without spares               65.65%
+   groups                                   78
+   spare area                               252.5 um2, 1.50% of 16874.2 um2 of standard cells
+   utilization with spares                  65.84% (31621 of 48029 um2)
+   utilization without spares               65.31%
    groups in the south band                 41
    groups in the SRAM band                  22
-   groups in the east column                14
-   register to nearest group                33.2 um, u_session.g_read\[0\].data\[20\]$_DFF_P_ to g28, wire 3.1 ps (0.5% of 640 ps)
-   register to nearest free spare flop      33.8 um, u_session.g_read\[0\].data\[20\]$_DFF_P_ to spare_g28_sdfh0, wire 3.2 ps (0.5% of 640 ps)
-   cpl_data pin to nearest group            20.2 um, cpl_data[22] to g64, wire 1.1 ps (0.2% of 640 ps)
+   groups in the east column                15
+   register to nearest group                31.9 um, u_session.g_read\[0\].data\[8\]$_DFF_P_ to g28, wire 2.8 ps (0.4% of 640 ps)
+   register to nearest free spare flop      32.5 um, u_session.g_read\[0\].data\[8\]$_DFF_P_ to spare_g28_sdfh0, wire 2.9 ps (0.5% of 640 ps)
+   cpl_data pin to nearest group            20.3 um, cpl_data[28] to g65, wire 1.2 ps (0.2% of 640 ps)
    spares: PASS
 
 =========================  =======  ====================================
 function                   cells    masters
 =========================  =======  ====================================
-scan flop                  154      ``SDFHx1``
-AO21                       154      ``AO21x1``
-inverter                   231      ``INVx1`` (154), ``INVx3`` (77)
-delay cell                 154      ``HB1xp67``
-buffer                     154      ``BUFx2``, ``BUFx4``
-AO22 (multiplexer), AO32,  77 each  x1 or x2 of each
+scan flop                  156      ``SDFHx1``
+AO21                       156      ``AO21x1``
+inverter                   234      ``INVx1`` (156), ``INVx3`` (78)
+delay cell                 156      ``HB1xp67``
+buffer                     156      ``BUFx2``, ``BUFx4``
+AO22 (multiplexer), AO32,  78 each  x1 or x2 of each
 AND2, AND3, OR2, NAND2,
 NOR2, OA21, AOI21, OAI21,
 AOI22, OAI22, XOR2, XNOR2
-tie-high                   77       ``TIEHIx1``
-tie-low                    308      ``TIELOx1``
-all                        2,310
+tie-high                   78       ``TIEHIx1``
+tie-low                    312      ``TIELOx1``
+all                        2,340
 =========================  =======  ====================================
 
-The design's own starting utilization is 63.0%, 63.5% with the spares.
-The 16 scan chains hold 19,489 flops, 154 of them spares, 15 chains of
-1,218 and one of 1,219.
+On release 1.4's outline the design's own starting utilization is 62.9%
+(30,230 of 48,029 um2), 63.5% with the spares; w4's netlist, 43 um2
+larger, gave 63.0%. The 16 scan chains hold 19,491 flops, 156 of them
+spares, 13 chains of 1,218 and three of 1,219. The same rule on w7's rows
+and register places gave one group more than on w4, in the east column (15
+against 14).
 
 .. image:: spare_map.png
    :width: 480
 
 The picture (``make spare-map`` on the revision's layout with the stage's
-report, run mt7) shows the groups of the south band in blue, of the SRAM
+report, run mt9) shows the groups of the south band in blue, of the SRAM
 band and its channels in orange and of the east column in green, and the
-22 spares that release 1.5 uses in red.
+29 spares that release 1.5 uses in red.
 
 Layouts of release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -76,6 +79,10 @@ w3      26521b2         tie nets named apart from their cells; the           +9.
                         mended reset exceptions (new synthesis)
 w4      82042d5         the IR fix: the memory grids' south halo and         +11.7     +10.6      0
                         clock buffers onto rail vias (69 of 1,584 moved)
+w5      364703b         the realigner's AAD and payload word counts at 14    +15.4     +12.7      0
+                        and 22 bits (new synthesis)
+w6      working tree    the die from release 1.2's outline                   -21.2     -42.3      0
+w7      9abc052         each chain's first and last flop on the core clock   +18.5     +11.0      0
 ======  ==============  ===================================================  ========  =========  ===
 
 The first layout with spares, w1, failed in the tree's hook before it was
@@ -93,6 +100,21 @@ in every tile an eighth rows (w2), the farthest register is 30 to 33 um
 from one. The SDC change of w3 gave a new synthesis netlist, and setup at
 SS moved from +20.8 to +9.9 ps with it; the spread between builds of the
 same RTL is of that size.
+
+The realigner's fix (w5) gave a netlist 43 um2 smaller, and the floorplan,
+which sized the die from the netlist at 63%, made the die 261.09 by
+187.11 um, 0.38 by 0.27 um smaller than release 1.2's; the floorplan check
+did not compare the die with that outline, and sign-off has no such check,
+so only the hand-off's pin check would have found it. Run sw5 on w5 was
+stopped at 28 minutes (every check up to coverage had passed). The die now
+comes from the committed pin reference, and the floorplan check compares
+it. On w6, with the right die, the stitch by location began chain 3 on an
+APB key register, which takes the APB clock through its mux: the scan
+input's path missed setup by 23.9 ps in func (the crossing bound) and hold
+by 58.0 ps in shift at SS, and the routed repair cannot mend a port path.
+The stitch now starts and ends each chain on a flop of the core clock
+itself (w7). Sign-off found no such path on w4 (sw4), whose stitch had
+the same rule-less choice.
 
 IR drop
 ~~~~~~~
@@ -185,6 +207,13 @@ mt5     w3      new synthesis netlist                               +11.2     +4
 mt6     w3      every end under 10 ps mended                        +11.2     +10.7     28
 mt7     w4      after the review: taps only beside the driver,      +3.3      +10.6     22
                 hold cells nearest the pin, a miss stops the stage
+\-      w5      new synthesis of the patch: stopped, no spare of    \-        \-        \-
+                function AO221
+\-      w5      AO221 split into two AO21: stopped, setup left at   -1.6      +12.2     \-
+                -1.6 ps
+mt8     w5      a tap for each net with under 50 ps of setup and    +16.6     +12.2     27
+                several new loads
+mt9     w7      the same stage on release 1.4's layout              +11.5     +10.6     29
 ======  ======  ==================================================  ========  ========  ======
 
 In mt2 the fix's gates hung on ``have_result``'s inverted net
@@ -202,41 +231,66 @@ showed that a tap far from its driver still cost the net's paths up to
 the loads were taken directly: setup at SS went from +7.0 ps on the stage's
 extraction of w4 to +3.3 ps.
 
-The release's stage is mt7. Its cones (``build/eco/spare_cones.log``):
+On w5 the patched RTL's synthesis drew the flag's next state with an
+AO221, a function that no group holds, and the stage stopped (no free spare
+of function AO221 within 60 um). The cone script now writes such a gate as
+two that the groups hold (an AO221 as two AO21). The stage then ended with
+setup at -1.6 ps: the output unit's ``have_result`` register and its
+inverter each took three new gates 7 to 19 um away, across groups 65 to 67,
+and their path to the output beat ``beat_data[50]`` lost 32 ps (+31.0 to
+-1.1 ps; the register's output load went from 1.8 to 8.0 fF and its delay
+from 57.7 to 75.8 ps). Both nets had free buffers within 12 um, farther
+than the 6 um of the review's rule. A net with under 50 ps of setup now
+takes two or more new loads through the buffer nearest its driver, so that
+the path sees one pin and one branch (mt8: +16.6 ps).
+
+The release's stage is mt9, on w7 (stage of commit 9abc052). Its cones
+(``build/eco/spare_cones.log``):
 
 .. code-block:: text
 
-   cones: needs: 17 cells added, 0 removed, 33 nets rerouted
+   cones: needs: 20 cells added, 0 removed, 36 nets rerouted
    cones: 4 registers added, 1 of 1 macro pins with a new source
-   cones: new gates by function: AND3 1, AO22 1, AO32 1, DFFHQN 4, INV 6, NAND2 1, OA21 2, OR2 1
+   cones: gates that the spares lack, each as two that they hold: AO221 1
+   cones: new gates by function: AND2 1, AND3 1, AO21 4, AO32 1, DFFHQN 4, INV 6, NAND2 1, OA21 2
 
 and its map and rounds:
 
 .. code-block:: text
 
-   eco: spares: 2002 free in 20 functions
-   eco: map eco_u4 SDFH on spare_g66_sdfh1 at (244.7, 44.4), 8.8 um from its first place
-   eco: map eco_u5 SDFH on spare_g54_sdfh1 at (203.3, 22.5), 23.4 um from its first place
-   eco: rewired: 17 spares, 13 new nets, 47 nets touched, clock pins moved across 7 clock nets
-   eco: patch: 47 nets to route, wires taken off 34 of them, 0 router violations
-   eco: hold round 1: u_orderer.u_sram_completion.u_macro/wdata_in[24] at -31.6 ps, 3 HB1 spares in front of it
-   eco: hold round 1: spare_g54_sdfh1/SI at -5.0 ps, 1 HB1 spares in front of it
-   eco: hold round 1: spare_g67_sdfh1/SI at 5.4 ps, 1 HB1 spares in front of it
-   eco: round 1  func   slow         3.3        0.0       26.2          0
-   eco: round 1  func   fast       124.6        0.0       10.6          0
-   eco: summary: 22 spares used (17 for the patch's cells, 0 taps, 5 for hold), 1980 still free, 0 cells added, removed, moved or resized, 56 nets rerouted, 0 moved by the router beside them
+   eco: spares: 2028 free in 20 functions
+   eco: map eco_u8 SDFH on spare_g67_sdfh1 at (245.1, 45.5), 4.4 um from its first place
+   eco: map eco_u9 SDFH on spare_g57_sdfh0 at (221.5, 47.9), 17.5 um from its first place
+   eco: tap eco_n12 (_018584_) through spare_g67_buf0 at (245.9, 44.7), 11.2 um from its driver (23.8 ps of setup, 3 new loads)
+   eco: tap eco_n2 (net11934) through spare_g67_buf1 at (244.4, 44.4), 13.2 um from its driver (23.8 ps of setup, 3 new loads)
+   eco: tap eco_n18 (net13085) through spare_g73_buf1 at (250.0, 96.5), 2.9 um from its driver (new loads beyond 15 um)
+   eco: rewired: 20 spares, 19 new nets, 55 nets touched, clock pins moved across 8 clock nets
+   eco: patch: 55 nets to route, wires taken off 36 of them, 0 router violations
+   eco: patched  func   slow        11.5        0.0       11.9          0
+   eco: patched  func   fast       138.0        0.0        2.0          6
+   eco: hold round 1: u_orderer.alloc_slot[1]$_DFFE_PP_/SI at 2.0 ps, 1 HB1 spares in front of it
+   eco: hold round 1: spare_g57_sdfh0/D at 3.9 ps, 1 HB1 spares in front of it
+   eco: hold round 1: u_orderer.u_sram_completion.u_macro/wdata_in[24] at 4.0 ps, 1 HB1 spares in front of it
+   eco: round 1  func   slow        11.5        0.0       28.3          0
+   eco: round 1  func   fast       138.0        0.0       10.6          0
+   eco: summary: 29 spares used (20 for the patch's cells, 3 taps, 6 for hold), 1999 still free, 0 cells added, removed, moved or resized, 65 nets rerouted, 0 moved by the router beside them
+
+Three more scan inputs of the flag's flops took a delay cell each. Setup at
+SS went from +18.5 ps before the patch to +11.5 ps on the stage's
+extraction; no setup miss was mended, because none was left, and the
+cause of the 7 ps was not examined.
 
 The new ends on the stage's extraction, in ps:
 
 ================================================  ========  ========  ========  ========
 end                                               setup SS  hold SS   setup FF  hold FF
 ================================================  ========  ========  ========  ========
-beat flag ``spare_g66_sdfh1/D``                   +340.7    +39.1     +474.2    +17.7
-done flag ``spare_g54_sdfh1/D``                   +425.2    +73.1     +519.5    +28.8
-skid entry ``spare_g66_sdfh0/D``                  +335.6    +53.0     +472.8    +19.0
-skid spare entry ``spare_g67_sdfh1/D``            +456.9    +64.8     +539.1    +24.7
-completion memory ``wdata_in[24]``                +261.2    +122.8    +415.6    +26.4
-scan inputs of the four flops (worst)             +431.4    +38.8     +522.4    +16.9
+beat flag ``spare_g67_sdfh1/D``                   +293.8    +92.1     +442.8    +41.6
+done flag ``spare_g57_sdfh0/D``                   +438.6    +39.6     +523.3    +15.9
+skid entry ``spare_g66_sdfh1/D``                  +200.9    +66.9     +401.8    +23.9
+skid spare entry ``spare_g67_sdfh0/D``            +467.9    +60.2     +543.0    +24.0
+completion memory ``wdata_in[24]``                +319.3    +91.8     +442.0    +14.0
+scan inputs of the four flops (worst)             +415.1    +34.8     +517.1    +15.0
 ================================================  ========  ========  ========  ========
 
 ``shift`` gives the same hold figures, and setup with its 5 ns period.

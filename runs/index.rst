@@ -186,6 +186,15 @@ sg1   bd4c7a3   w4,     all of both, by make   the flow, the revision and every 
                                                (b79d774); of the own checks only release 1.4's
                                                IR map failed, for want of its run's drop data;
                                                94 minutes in all, exit 2
+sw5   364703b   w5      all, with --record     stopped at 28 minutes with every check up to
+                                               coverage passed: w5's die was not release 1.2's
+                                               outline
+sw6   9abc052   w7      all, with --record     SIGNOFF PASS: 28 passed, 6 not applicable; the
+                                               record written; 42.8 minutes (`Spare cells and
+                                               the metal-only revision`_)
+smt9  9abc052   mt9     all, of the            SIGNOFF PASS: 29 passed, frozen 8 of 8 and the
+                        revision, with         goals 13 of 13; the record written; 51.9 minutes
+                        --record               (`Spare cells and the metal-only revision`_)
 ====  ========  ======  =====================  ==================================================
 
 Runs of the project's own targets on a finished layout:
@@ -253,6 +262,20 @@ v8   mt7     ``make             `Spare cells and the metal-only revision`_,
              handoff-metal``    the views of release 1.5, on a clean clone
                                 of 99e339a that rebuilt w4 and mt7 byte
                                 for byte
+ck6  w7      ``make checks``,   `Spare cells and the metal-only revision`_,
+             ``make unit``,     every own check, 22 unit runs and the
+             ``make             equivalence of w7 with the RTL passed
+             equivalence``      (9abc052; the unit runs at 364703b, whose
+                                RTL is the same)
+ck7  mt9     ``make             `Spare cells and the metal-only revision`_,
+             checks-metal``,    every own check on the revision's layout,
+             ``make eco-unit``, 22 unit runs of the patched copy and the
+             ``make metal-      revision's equivalence with the patched RTL
+             equivalence``      passed (9abc052)
+v9   mt9     ``make             `Spare cells and the metal-only revision`_,
+             handoff-metal``    the views of release 1.5; the abstract
+                                matches release 1.2's outline and 491 pins
+                                (9abc052)
 ===  ======  =================  ============================================
 
 .. include:: trial_synthesis.rst

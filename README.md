@@ -12,10 +12,10 @@ buffer and three register files for the completion orderer.
 
 ![routed layout](doc/layout.png)
 
-The picture (`make doc/layout.png`) is release 1.5's routed layout mt7,
-the metal-only revision of release 1.4's layout w4 (flow inputs of commit
-82042d5, stage of ea11a30), without the supply mesh: the SRAM band along the
-north edge, the register files near the south-east corner, the logic and its
+The picture (`make doc/layout.png`) is release 1.5's routed layout mt9,
+the metal-only revision of release 1.4's layout w7 (flow inputs and stage
+of commit 9abc052), without the supply mesh: the SRAM band along the north
+edge, the register files near the south-east corner, the logic and its
 wiring in the south band.
 
 ## Release 1.5
@@ -24,124 +24,102 @@ Release 1.5 is the metal-only revision of release 1.4: completion bit 24
 flags a decrypt that the block streamed rather than held and did not
 reject, so that a driver knows when plaintext may have left before the
 verdict (`doc/interface.rst`, section Completion). The fix is made on
-release 1.4's routed database by rewiring 22 of its spare cells; every
+release 1.4's routed database by rewiring 29 of its spare cells; every
 instance keeps its master, place and orientation, fill and taps included,
 and only wires and vias change. The RTL, bench and model change as patches
 in `eco/` to a copy of release 1.4's sources, and `make metal` runs the
 stage (the design specification, section Metal-only ECO; `runs/spares.rst`).
 
-Release 1.5's candidate run smt8 (`signoff run
-signoff/tunny_aead_metal.toml --record` on mt7, the stage of commit ea11a30
-with the patches of 9a16228 on w4) ended in SIGNOFF PASS: 29 checks passed,
-the frozen table among them (ports, pins, pin order, outline, base layers
-and placement equal to w4's, and M8 and M9 untouched), with the goals
-`cells_added`, `cells_removed`, `cells_moved` and `cells_resized` at 0, the
-period at 640 ps and both power goals; equivalence proved the revision's
-netlist equal to the patched synthesis and the patched RTL. A clean clone of
-99e339a rebuilt w4 and mt7 byte for byte (DEF md5 7de15b7f and 8e232f1e),
-and its hand-off views (run v8) match release 1.2's outline and pins.
-`make signoff` on a clean clone of bd4c7a3 (run sg1) rebuilt both layouts
-and gave the revision's figures equal to smt8's, with 29 checks passed and
-the record check failed only because that commit predates the record; its
-release 1.4 run was killed by the system when memory ran out beside a CI
-run, and was not run again, so the two configurations have not passed
-together from one clean clone.
-
-Release 1.5 is not released at the release bars. Its bench found a defect
-that every release since 1.0 carries: a decrypt with 65,529 to 65,535
-bytes of AAD is streamed by the header path but judged held at the
-verdict, so its stream ends on an empty beat and bit 24 reads 0 (section
-Open below). `make long-text-case` fails on it, and the miss stands in
-`signoff/pending`, which `--release` does not allow. Its fix needs the
-base layers.
+Release 1.5's candidate run smt9 (`signoff run
+signoff/tunny_aead_metal.toml --record` on mt9, the stage of commit 9abc052
+on w7) ended in SIGNOFF PASS: 29 checks passed, the frozen table among them
+(ports, pins, pin order, outline, base layers and placement equal to w7's,
+and M8 and M9 untouched), with the goals `cells_added`, `cells_removed`,
+`cells_moved` and `cells_resized` at 0, the period at 640 ps and both power
+goals (13 of 13), in 51.9 minutes; equivalence proved the revision's
+netlist equal to the patched synthesis and the patched RTL. Its hand-off
+views (run v9, `make handoff-metal`) match release 1.2's outline and 491
+pins.
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock at SS | 640 ps | setup +8.8 ps at SS; hold +10.3 ps at FF; both modes at SS, TT and FF | smt8 |
-| the fix's new paths | inside 640 ps and the 345 ps `cpl_` budget | at least +261.2 ps of setup at SS and +16.9 ps of hold at FF on the new ends; `cpl_data[24]` leaves from the skid flop that release 1.4 had | mt7 |
-| metal only | no cell added, removed, moved or resized | 0, 0, 0, 0; 22 spares used, 1,980 free; 56 nets rerouted | smt8, mt7 |
-| power on the workload at TT | at most 105 mW | 87.1 mW | smt8 |
-| standard-cell power | at most 44.7 mW | 42.0 mW | smt8 |
-| static IR at 1.25 times the load | 19 mV a rail | 5.7 mV VDD, 5.9 mV VSS (the project's IR maps, run ck5) | smt8 |
-| insertion delay | at most 380 ps | 341.8 ps at SS to registers, 329.0 ps to the macro pins (the project's clock check, run ck5) | smt8 |
-| bit 24 | the interface specification's table | every row's directed case passes in `test=held`; the long-AAD cases fail (listed) | smt8, `make long-text-case` |
-| coverage and mutants | | 99.86% of lines, 99.62% of branches; 30 of 30 and 19 of 20 mutants (survivor 107) | smt8 |
-| DRC and LVS | clean | 0 violations, LVS clean | smt8 |
+| clock at SS | 640 ps | setup +11.7 ps at SS; hold +9.8 ps at FF; both modes at SS, TT and FF | smt9 |
+| the fix's new paths | inside 640 ps and the 345 ps `cpl_` budget | at least +200.9 ps of setup at SS and +14.0 ps of hold at FF on the new ends; `cpl_data[24]` leaves from the skid flop that release 1.4 had | mt9 |
+| metal only | no cell added, removed, moved or resized | 0, 0, 0, 0; 29 spares used, 1,999 free; 65 nets rerouted | smt9, mt9 |
+| power on the workload at TT | at most 105 mW | 86.9 mW | smt9 |
+| standard-cell power | at most 44.7 mW | 41.8 mW | smt9 |
+| static IR at 1.25 times the load | 19 mV a rail | 5.9 mV VDD, 5.4 mV VSS (the project's IR maps, run ck7) | smt9 |
+| insertion delay | at most 380 ps | 345.1 ps at SS to registers, 343.5 ps to the macro pins (the project's clock check, run ck7) | smt9 |
+| bit 24 | the interface specification's table | every row's directed case passes in `test=held`, the three long-AAD cases among them | smt9 |
+| equivalence | the revision's routed netlist against the patched RTL | proved by sign-off (equiv, rtl) and by the project's own run with the flag's spare flops under the registers' names | smt9, ck7 |
+| coverage and mutants | | 99.86% of lines, 99.61% of branches; 30 of 30 and 19 of 20 mutants (survivor 107) | smt9 |
+| DRC and LVS | clean | 0 violations, LVS clean | smt9 |
 
 ## Release 1.4
 
 Release 1.4 is release 1.3's function, bench, 640 ps period, outline, macro
-places and pins with spare cells in its base layers: 77 groups of 30 cells
+places and pins with spare cells in its base layers: 78 groups of 30 cells
 (two scan flops, a multiplexer, NAND, NOR, AND, OR, AO, OA, AOI, OAI, XOR,
-XNOR, inverters and buffers of two drives, delay cells and ties), 249.2 um2
+XNOR, inverters and buffers of two drives, delay cells and ties), 252.5 um2
 or 1.5% of the standard-cell area, placed by `flow/spares.tcl` from the
 floorplan's rows and the registers' places (the design specification,
-section Spare cells). Its layout w4 also mends the IR drop at its cause (the
-memory grids' south halo, and clock buffers moved onto rail vias) and the
-reset exceptions, which had come to take scan bypass gates.
+section Spare cells). It also mends a defect of releases 1.0 to 1.3 that
+the flag's bench found: a decrypt with 65,529 to 65,535 bytes of AAD (or
+16,777,209 bytes of payload or more) was streamed by the header path but
+judged held at the verdict, whose word counts had 13 and 21 bits, so its
+output ended on an empty beat; the realigner now counts in 14 and 22 bits,
+as the header path does (`doc/interface.rst`, section Output stream). The
+fix needs gates that the spares lack, so it is in the base layers. Its
+layout w7 also mends the IR drop at its cause (the memory grids' south
+halo, and clock buffers moved onto rail vias) and the reset exceptions,
+which had come to take scan bypass gates, takes the die from release 1.2's
+committed outline, and starts and ends every scan chain on the core clock.
 
-Release 1.4's candidate run sw4 (`signoff run signoff/tunny_aead.toml
---record` on w4, flow inputs of commit 82042d5) ended in SIGNOFF PASS: 28
-checks passed, the goals of the grade and the record written, in 41.5
-minutes; every own check and 22 of 22 unit runs passed (run ck4). CI passed
-11 of 11 steps on clean clones with an empty `HOME` (runs cw1 on e5f6369,
-22.5 minutes, and cw2 on 2753936, 26.7 minutes beside a sign-off run), and
-its layout equals w4 byte for byte. Release 1.4 is not released at the release
-bars either, because the defect below stands in `signoff/pending`.
+Release 1.4's candidate run sw6 (`signoff run signoff/tunny_aead.toml
+--record` on w7, flow inputs of commit 9abc052) ended in SIGNOFF PASS: 28
+checks passed, the goals of the grade and the record written, in 42.8
+minutes; every own check passed (run ck6), and the equivalence of the routed
+netlist with the RTL (`make equivalence`) and 22 of 22 unit runs passed.
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock at SS | 640 ps | setup +11.7 ps at SS; hold +10.3 ps at FF; both modes at SS, TT and FF | sw4 |
-| power on the workload at TT | at most 105 mW | 87.1 mW (release 1.3: 86.8 mW) | sw4 |
-| standard-cell power | at most 44.7 mW | 42.0 mW (release 1.3: 41.6 mW) | sw4 |
-| size | about 85,000 instances | 96,970 cells after synthesis; 112,487 standard cells placed, 2,310 of them spares | sw4 |
-| spare cells | at most 2% of the standard-cell area | 249.2 um2, 1.5% of 17,034 um2; every register within 33.2 um of a group | sw4, `make check-spares` |
-| outline and pins | release 1.2's | die 261.47 x 187.38 um (48,994 um2); the abstract's outline and all 491 pins equal release 1.2's reference (CI run cw2 on 2753936) | sw4, cw2 |
-| starting and final utilization | 63% | 63.0% (63.5% with the spares); final 66.2% (65.7% without the spares) | sw4 |
-| layers | signals M1 to M7, power only on M8 and M9 | 0 signal nets on M8 or M9 | sw4 |
-| insertion delay | at most 380 ps | 341.8 ps at SS to registers, 329.0 ps to the macro pins (the project's clock check) | sw4 |
-| static IR at 1.25 times the load | 19 mV a rail | 5.7 mV VDD, 5.9 mV VSS (release 1.3: 11.7 and 6.9 mV) | sw4 |
-| SLVT share | at most 32% | 15.5% of 112,487 cells | sw4 |
-| scan | 16 chains, lengths within one flop | 16 chains of 1,218 to 1,219 flops, 154 spare flops among them; 20,047 bits shifted with 0 errors | sw4 |
-| throughput and tag latency | 990, 990, 660 beats a kilocycle, 12 cycles | 1000, 996, 666, 11 | sw4 |
-| coverage and mutants | | 99.86% of lines, 99.62% of branches; 30 of 30 and 19 of 20 mutants (survivor 107, proved equivalent by `make formal-report`) | sw4 |
-| DRC and LVS | clean | 0 violations, LVS clean | sw4 |
+| clock at SS | 640 ps | setup +18.6 ps at SS; hold +10.5 ps at FF; both modes at SS, TT and FF | sw6 |
+| power on the workload at TT | at most 105 mW | 86.9 mW (release 1.3: 86.8 mW) | sw6 |
+| standard-cell power | at most 44.7 mW | 41.8 mW (release 1.3: 41.6 mW) | sw6 |
+| size | about 85,000 instances | 96,407 cells after synthesis; 111,485 standard cells placed, 2,340 of them spares | sw6 |
+| spare cells | at most 2% of the standard-cell area | 252.5 um2, 1.5% of 16,874 um2; every register within 31.9 um of a group | ck6 (`make check-spares`) |
+| outline and pins | release 1.2's | die 261.47 x 187.38 um (48,994 um2), taken from release 1.2's outline; the abstract's outline and all 491 pins checked against release 1.2's reference (v9 on the revision; release 1.4's own in CI on the release commit) | sw6, v9 |
+| starting and final utilization | 63% | 62.9% on release 1.2's outline (63.5% with the spares; w4's netlist gave 63.0%); final 65.8% (65.3% without the spares) | ck6 |
+| layers | signals M1 to M7, power only on M8 and M9 | 0 signal wire on M8 or M9 | sw6 |
+| insertion delay | at most 380 ps | 345.1 ps at SS to registers, 343.5 ps to the macro pins; skew 38.7 ps (the project's clock check) | ck6 |
+| static IR at 1.25 times the load | 19 mV a rail | 5.9 mV VDD, 5.4 mV VSS (release 1.3: 11.7 and 6.9 mV) | ck6 on sw6's voltages |
+| SLVT share | at most 32% | 11.7% of 111,485 cells | ck6 |
+| scan | 16 chains, lengths within one flop | 16 chains of 1,218 to 1,219 flops, 156 spare flops among them, each chain's ends on the core clock; 20,045 bits shifted with 0 errors | ck6 |
+| throughput and tag latency | 990, 990, 660 beats a kilocycle, 12 cycles | 1000, 996, 666, 11 | sw6 |
+| coverage and mutants | | 99.86% of lines, 99.61% of branches; 30 of 30 and 19 of 20 mutants (survivor 107, proved equivalent by `make formal-report`) | sw6 |
+| DRC and LVS | clean | 0 violations, LVS clean | sw6 |
 
 ### Open in releases 1.4 and 1.5
 
-- Decrypts with 65,529 to 65,535 bytes of AAD are streamed by the header
-  path but judged held by the verdict path, whose AAD word count has 13
-  bits: the stream ends on an empty beat in place of the last word, and
-  release 1.5 reports 0 in bit 24. Every release since 1.0 has the fault;
-  payloads of 16,777,209 bytes or more meet it in a 21-bit count (by
-  reading the RTL, not run). `make long-text-case` runs the revision's
-  long-AAD cases and fails, listed in `signoff/pending` (key `long_text`). A 14-bit count synthesizes to 313 new
-  gates with functions that the spares lack (AND4, AND5, AO221, MAJ, FA),
-  so its fix needs the base layers: the realigner's two word counts at 14
-  and 22 bits, or the spare mix widened by those functions and a
-  hand-mapped patch.
+- The starting utilization is 62.9%, not the 63.0% of release 1.3: the die
+  is release 1.2's outline, and the netlist with the realigner's fix is
+  43 um2 smaller. The floorplan check allows a point either way.
+- The payload case of the long-request defect (16,777,209 bytes or more)
+  runs only in the parser's unit bench, not in the block's bench (about
+  2.1 million cycles a request); the AAD cases run in both.
 - The 37.6 mW of the macros' fixed power estimates (from the locked limits)
   are 43% of the block's power; the memory views are typical only, so every
   figure on a macro is an estimate, with 10% on its delays and checks.
 - The AES ring's round-key registers stay ungated (about 1.3 mW, run a3).
-- The enables of the port skids' clock gates still have the least room
-  (setup at TT and FF is set by `cpl_ready` into the completion skid's
-  gate); no rule of their own.
+- The enables of the port skids' clock gates still have the least room; no
+  rule of their own.
 - The scan inputs' hold is timed in func as well, because the scan arcs
   carry no enable condition.
 - The metal-only stage anchors a new register at its data, not at its
-  gated branch; the review's S6 stands (about 9.5 ps later arrival at six
-  done registers in trial mt4).
-- Release 1.5's setup at SS is +8.8 ps by sign-off (release 1.4: +11.7 ps),
-  and the stage read +3.3 ps on its own extraction (from +7.0 ps), because
-  no free buffer stood within 6 um of the drivers that the fix loads; a
-  later fix near the output unit has little setup left there.
-- The project's own equivalence of the revision (`make metal-equivalence`)
-  ends INCONCLUSIVE: the checker pairs no register of the patched netlist's
-  four flag registers with the spare flops that carry them, and finds no
-  relation between the registers. Sign-off's equivalence and rtl checks
-  proved the revision (smt8); release 1.4's own equivalence passes with the
-  spares present.
+  gated branch; the review's S6 stands.
+- The stage's tap rule for nets with little setup (50 ps, three or more
+  loads in mt8 and mt9) rests on two trials; setup at SS went from +18.5 to
+  +11.5 ps on the stage's extraction in mt9, and that loss was not traced.
 - Two unreachable branches and the scan bypass stay uncovered; mutant 107
   is proved equivalent by `make formal-report`, and sign-off still counts
   it a survivor.
@@ -305,8 +283,8 @@ out at that commit (`git checkout COMMIT`) with
 | 1.1 | 66d7e1f | h3, and x2 by the ECO stage on it | `signoff/tunny_aead.toml` and `signoff/tunny_aead_eco.toml` |
 | 1.2 | 68c0e3a | lp3 | `signoff/tunny_aead.toml` |
 | 1.3 | 8dd8773 | u3 | `signoff/tunny_aead.toml` |
-| 1.4 | 99e339a (candidate, not released) | w4 | `signoff/tunny_aead.toml` |
-| 1.5 | b79d774 (candidate, not released) | w4, and mt7 by the metal-only stage on it | `signoff/tunny_aead.toml` and `signoff/tunny_aead_metal.toml` |
+| 1.4 | candidate of 9abc052 (release run pending) | w7 | `signoff/tunny_aead.toml` |
+| 1.5 | candidate of 9abc052 (release run pending) | w7, and mt9 by the metal-only stage on it | `signoff/tunny_aead.toml` and `signoff/tunny_aead_metal.toml` |
 
 Release 1.1's hand-off views come from `make handoff-eco` in its clone,
 release 1.5's from `make handoff-metal`, and release 1.0's, 1.2's, 1.3's and
@@ -440,9 +418,10 @@ The design is one flat level, so a flat-timing script across a hierarchy
 has nothing to join and the project has none.
 
 The IR maps of both rails at 1.25 times the load (`make ir-maps`, written
-by `scripts/ir_map.py` from the voltages of sign-off run sr1 on h3; the ECO's
-run sx3 gave the same worst drops, 13.7 mV VDD and 16.0 mV VSS, at the same
-header SRAMs):
+by `scripts/ir_map.py`) are release 1.4's, from the voltages of sign-off
+run sw6 on w7 (run ck6: 5.9 mV VDD, 5.4 mV VSS). Release 1.0's, from run sr1
+on h3, gave 13.7 mV VDD and 16.0 mV VSS at the header SRAMs, as did the
+ECO's run sx3:
 
 ![VDD drop at 1.25 times the load](doc/ir_vdd.png)
 ![VSS bounce at 1.25 times the load](doc/ir_vss.png)
@@ -484,6 +463,7 @@ scripts measure what the command doesn't (`make checks`):
 | an ECO's patch: cones of the changed registers, the removed gates and the goals | `eco/cones.py` | `make eco-cones`, `make check-eco-limits` |
 | the spare groups against their plan: masters, ties, open outputs, chain links, area and reach | `scripts/spare_report.py` | `make check-spares` |
 | the metal-only stage's own stops: no free spare in reach, a spare already used, a cell that differs from the base | `eco/spare_eco.tcl` | `make metal-cases` |
+| the revision's routed netlist against the patched RTL, with the spare flops that carry the added registers under the registers' names | `eco/register_names.py` and the equivalence checker | `make metal-equivalence` |
 | mutant 107 equivalent at the block's ports (unbounded proofs of the output unit and the orderer) | `formal/completion_report.sby` | `make formal-report` |
 | the abstract's outline and every pin's place, layer and direction against release 1.2 | `scripts/pin_reference.py` | `make handoff` |
 
@@ -504,7 +484,7 @@ versions and the step each runs.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: the bench in sign-off with mutants and coverage, the unit testbenches, the flow at full size through detailed routing and the routed repair to GDS, the early sign-off on the placed design, the floorplan and scan check, the bad-input cases and the proofs, the placed and routed layout checks with the bad-input cases of the ECO stage and the routed repair, equivalence of the routed netlist with the RTL, and the hand-off views |
-| `make signoff` | every result from a clean checkout to GDS, the metal-only revision included, both sign-off runs, the project's own checks and the unit testbenches of both; `SIGNOFF_ARGS=--release` applies the release bars |
+| `make signoff` | every result from a clean checkout to GDS, the metal-only revision included, both sign-off runs, the project's own checks, the unit testbenches and the equivalence runs of both; `SIGNOFF_ARGS=--release` applies the release bars |
 | `make eco` | for an ECO: the patched copy, its synthesis, the cones and the ECO stage on the routed database to GDS in the flow's `eco` results (`eco/`) |
 | `make metal` | the metal-only revision: the patched copy, its synthesis, the cones with the registers and macro pins that the patch adds, the base table and the stage on the spares of the routed database to GDS in the flow's `metal` results |
 | `make check-spares`, `make spare-map` | the spare check and the picture of the groups, with the spares that an ECO report names (`SPARE_USED`) |

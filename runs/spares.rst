@@ -300,60 +300,60 @@ had; its port path is unchanged.
 Releases 1.3, 1.4 and 1.5
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Figures of sign-off runs sr6 (u3, release 1.3's candidate), sw4 (w4,
-release 1.4's candidate, flow inputs of commit 82042d5) and smt8 (mt7,
+Figures of sign-off runs sr6 (u3, release 1.3's candidate), sw6 (w7,
+release 1.4's candidate, flow inputs of commit 9abc052) and smt9 (mt9,
 release 1.5's candidate), and of the project's own checks on each layout
-(ck4, ck5). Slack is in ps; the ports' budgets and the memories' 10% are in
-the timing. A dash is a figure that the run's record does not give.
+(ck6, ck7). Slack is in ps; the ports' budgets and the memories' 10% are in
+the timing. A dash is a figure that the run's record does not give. The
+first candidates, w4 (sw4) and mt7 (smt8), had setup +11.7 and +8.8 ps at
+SS, hold +10.3 ps at FF, 87.1 mW and 42.0 mW of standard cells, and 22
+spares used.
 
 =========================================  ==============  ==============  ==============
-figure                                     1.3 (u3, sr6)   1.4 (w4, sw4)   1.5 (mt7, smt8)
+figure                                     1.3 (u3, sr6)   1.4 (w7, sw6)   1.5 (mt9, smt9)
 =========================================  ==============  ==============  ==============
-setup, func at SS                          +15.4           +11.7           +8.8
-setup, func at TT / FF                     \-              +88.8 / +129.1  +90.7 / +129.8
-hold, func at SS / TT / FF                 \- / \- / +11.3  +26.2 / +17.4 /  +26.2 / +19.0 /
-                                                           +10.3           +10.3
-hold, shift at SS / TT / FF                \- / \- / +11.0  +26.2 / +17.5 /  +26.2 / +18.0 /
-                                                           +10.3           +10.3
-insertion to registers / memory pins (SS)  351.4 / 346.3   341.8 / 329.0   341.8 / 329.0
-skew at the registers (SS)                 \-              58.8            58.8
-SLVT share                                 16.2%           15.5%           15.5%
-cells by threshold (SL / L / R)            \-              17,405 /        17,405 /
-                                                           36,459 /        36,459 /
-                                                           58,623          58,623
-spares used / free                         none            0 / 2,002       22 / 1,980
-standard-cell area (um2)                   16,457          16,753          16,753
-final utilization (without spares)         65.6%           66.2% (65.7%)   66.2% (65.7%)
-power on the workload at TT (mW)           86.8            87.1            87.1
-standard cells / memories (mW)             41.6 / 45.1     42.0 / 45.1     42.0 / 45.1
-clock tree / leakage (mW)                  \-              5.3 / 2.4       5.3 / 2.4
-IR at 1.25 times, VDD / VSS (mV)           11.7 / 6.9      5.7 / 5.9       5.7 / 5.9
+setup, func at SS                          +15.4           +18.6           +11.7
+setup, func at TT / FF                     \-              +101.0 /        +100.2 /
+                                                           +136.7          +135.6
+hold, func at SS / TT / FF                 \- / \- / +11.3  +26.8 / +21.2 /  +26.5 / +20.5 /
+                                                           +10.5           +9.8
+hold, shift at SS / TT / FF                \- / \- / +11.0  +28.3 / +20.5 /  +26.6 / +20.5 /
+                                                           +10.5           +10.5
+insertion to registers / memory pins (SS)  351.4 / 346.3   345.1 / 343.5   345.1 / 343.5
+skew at the registers (SS)                 \-              38.7            38.7
+SLVT share                                 16.2%           11.7%           11.7%
+cells by threshold (SL / L / R)            \-              13,002 /        13,002 /
+                                                           42,802 /        42,802 /
+                                                           55,681          55,681
+spares used / free                         none            0 / 2,028       29 / 1,999
+standard-cell area (um2)                   16,457          16,593          16,593
+final utilization (without spares)         65.6%           65.8% (65.3%)   65.8% (65.3%)
+power on the workload at TT (mW)           86.8            86.9            86.9
+standard cells / memories (mW)             41.6 / 45.1     41.8 / 45.1     41.8 / 45.1
+clock tree / leakage (mW)                  \-              5.2 / 2.4       5.2 / 2.4
+IR at 1.25 times, VDD / VSS (mV)           11.7 / 6.9      5.9 / 5.4       5.9 / 5.4
 DRC / LVS                                  0 / clean       0 / clean       0 / clean
-scan shift through every chain (bits,      19,881, 0       20,047, 0       20,047, 0
+scan shift through every chain (bits,      19,881, 0       20,045, 0       20,045, 0
 errors)
 =========================================  ==============  ==============  ==============
 
-Release 1.5's worst setup end at SS moved from ``u_release.write_pointer``
-(+11.7 ps in sw4, unchanged by the fix) to the port path from ``cpl_ready``
-into the completion skid's ``spare_valid`` (+8.8 ps), a path that the fix
-does not touch; why it lost about 3 ps was not examined. The memories' 45.1 mW are the locked 37.6 mW of fixed
-estimates and their typical Liberty power.
+Release 1.5's setup at SS is 6.9 ps below release 1.4's, as the stage's
+extraction showed (+18.5 to +11.5 ps); its worst hold at FF in func,
++9.8 ps, is under the stage's 10 ps margin but above zero, and the stage
+judged it at +10.6 ps on its own extraction. The memories' 45.1 mW are the
+locked 37.6 mW of fixed estimates and their typical Liberty power.
 
 Not run or open
 ~~~~~~~~~~~~~~~
 
-* The payload case of the long-request defect (16,777,209 bytes or more,
-  a 21-bit word count) rests on reading the RTL; no run drives it, since
-  it needs about 2.1 million cycles.
+* The payload case of the long-request defect (16,777,209 bytes or more, a
+  22-bit word count) runs only in the parser's unit bench (84 s a seed); the
+  block's bench would need about 2.1 million cycles a request.
 * The metal-only stage anchors a new register at its data, not at its gated
   branch: in mt4 the done flag stood 25 um from the done gate's net, which
   now clocks six done registers about 9.5 ps later at SS (inside the tree's
   skew).
-* ``make metal-equivalence`` (the project's own equivalence of the revision
-  with the patched RTL) ended INCONCLUSIVE: the checker found no partner
-  for the four flag registers among the spare flops that carry them and no
-  relation between the registers. Sign-off's equiv and rtl checks proved
-  the revision in smt8, and ``make equivalence`` on w4 passed with the
-  spares present.
-* No fix in the congested south band has been tried; both trials' nets lay
+* The stage's tap rule for nets with little setup rests on trials mt8 and
+  mt9; the 7 ps of setup that mt9 still lost was not traced to its paths.
+* No fix in the congested south band has been tried; every trial's nets lay
   in the south-east, where M2 to M4 are 10 to 18% used.

@@ -368,6 +368,17 @@ Run cw2, the same on a clean clone of 2753936 beside the clean-clone
 equals w4 byte for byte, and its hand-off abstract matches release 1.2's
 outline and 491 pins.
 
+Run cw3 is ``.ci/run`` with an empty ``HOME`` at eight threads on a clean
+clone of the release commit of releases 1.4 and 1.5 (a803f54), beside the
+release run sr8 from its seventh minute. It passed 11 of 11 in 23.9 minutes:
+bench 304 s, unit 167 s, place 60 s, early 149 s, floorplan 11 s, cases
+56 s, placed 3 s, route 231 s, routed 97 s (the metal-only stage's three
+stops and the spare check among them), equivalence 21 s and hand-off 332 s.
+Its layout equals w7 byte for byte (DEF md5 bfb00c8e), and its hand-off
+abstract matches release 1.2's outline and 491 pins::
+
+    pin_reference: build/handoff/tunny_aead.lef matches release 1.2: outline 261.468 x 187.38 um, 491 pins, 592 shapes
+
 The service's time for each landing, as the service reports it (pass or
 fail and seconds; it keeps no step times):
 

@@ -88,7 +88,7 @@ netlist with the RTL (`make equivalence`) and 22 of 22 unit runs passed.
 | standard-cell power | at most 44.7 mW | 41.8 mW (release 1.3: 41.6 mW) | sw6 |
 | size | about 85,000 instances | 96,407 cells after synthesis; 111,485 standard cells placed, 2,340 of them spares | sw6 |
 | spare cells | at most 2% of the standard-cell area | 252.5 um2, 1.5% of 16,874 um2; every register within 31.9 um of a group | ck6 (`make check-spares`) |
-| outline and pins | release 1.2's | die 261.47 x 187.38 um (48,994 um2), taken from release 1.2's outline; the abstract's outline and all 491 pins checked against release 1.2's reference (v9 on the revision; release 1.4's own in CI on the release commit) | sw6, v9 |
+| outline and pins | release 1.2's | die 261.47 x 187.38 um (48,994 um2), taken from release 1.2's outline; the abstract's outline and all 491 pins match release 1.2's reference (v9 on the revision; release 1.4's own in CI run cw3 on the release commit a803f54) | sw6, v9, cw3 |
 | starting and final utilization | 63% | 62.9% on release 1.2's outline (63.5% with the spares; w4's netlist gave 63.0%); final 65.8% (65.3% without the spares) | ck6 |
 | layers | signals M1 to M7, power only on M8 and M9 | 0 signal wire on M8 or M9 | sw6 |
 | insertion delay | at most 380 ps | 345.1 ps at SS to registers, 343.5 ps to the macro pins; skew 38.7 ps (the project's clock check) | ck6 |

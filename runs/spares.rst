@@ -277,8 +277,15 @@ and its map and rounds:
 
 Three more scan inputs of the flag's flops took a delay cell each. Setup at
 SS went from +18.5 ps before the patch to +11.5 ps on the stage's
-extraction; no setup miss was mended, because none was left, and the
-cause of the 7 ps was not examined.
+extraction; no setup miss was mended, because none was left. A timing
+session on both routed layouts with the func constraints (OpenROAD, SS,
+their SPEF) traced the loss to the taps themselves: the two buffers stand
+11.2 and 13.2 um from ``have_result`` and its inverter, whose nets gained
+2.2 and 2.8 fF, and the path from ``have_result`` to the output beat
+``beat_data[10]`` went from +20.3 to +7.4 ps in that session (the
+register's delay 60.0 to 66.8 ps, the inverter's 19.1 to 24.9 ps). One tap
+on the inverter's net alone, with a spare inverter for the other polarity,
+would leave the register's net as it was; it was not tried.
 
 The new ends on the stage's extraction, in ps:
 
@@ -338,7 +345,8 @@ errors)
 =========================================  ==============  ==============  ==============
 
 Release 1.5's setup at SS is 6.9 ps below release 1.4's, as the stage's
-extraction showed (+18.5 to +11.5 ps); its worst hold at FF in func,
+extraction showed (+18.5 to +11.5 ps), from the taps' branches on
+``have_result``'s nets (above); its worst hold at FF in func,
 +9.8 ps, is under the stage's 10 ps margin but above zero, and the stage
 judged it at +10.6 ps on its own extraction. The memories' 45.1 mW are the
 locked 37.6 mW of fixed estimates and their typical Liberty power.
@@ -354,6 +362,8 @@ Not run or open
   now clocks six done registers about 9.5 ps later at SS (inside the tree's
   skew).
 * The stage's tap rule for nets with little setup rests on trials mt8 and
-  mt9; the 7 ps of setup that mt9 still lost was not traced to its paths.
+  mt9; in mt9 the taps' own branches still cost ``have_result``'s path
+  about 13 ps (above), and a single tap with a spare inverter was not
+  tried.
 * No fix in the congested south band has been tried; every trial's nets lay
   in the south-east, where M2 to M4 are 10 to 18% used.

@@ -118,8 +118,10 @@ netlist with the RTL (`make equivalence`) and 22 of 22 unit runs passed.
 - The metal-only stage anchors a new register at its data, not at its
   gated branch; the review's S6 stands.
 - The stage's tap rule for nets with little setup (50 ps, three or more
-  loads in mt8 and mt9) rests on two trials; setup at SS went from +18.5 to
-  +11.5 ps on the stage's extraction in mt9, and that loss was not traced.
+  loads in mt8 and mt9) rests on two trials; in mt9 the taps' own 11 to
+  13 um branches still cost the path from the output unit's `have_result`
+  about 13 ps (setup at SS +18.5 to +11.5 ps on the stage's extraction),
+  and a single tap with a spare inverter was not tried.
 - Two unreachable branches and the scan bypass stay uncovered; mutant 107
   is proved equivalent by `make formal-report`, and sign-off still counts
   it a survivor.

@@ -887,7 +887,7 @@ added up, so that its paths see one pin and one branch; the nets with the
 least setup choose first. On w5 the output unit's ``have_result`` register
 and its inverter each took three new gates 7 to 19 um away directly, and
 their path to the output beat lost 32 ps (+31.0 to -1.1 ps on the stage's
-extraction); through one buffer each, 10 and 11 um away, the stage ended at
+extraction, run tp0); through one buffer each, 10 and 11 um away, the stage ended at
 +16.6 ps. A new register behind a clock
 gate takes the leaf net of that gate's branch nearest to it. The stage then
 rewires the spares off their ties, takes the wires off the changed nets and

@@ -276,6 +276,12 @@ v9   mt9     ``make             `Spare cells and the metal-only revision`_,
              handoff-metal``    the views of release 1.5; the abstract
                                 matches release 1.2's outline and 491 pins
                                 (9abc052)
+tp0  w5      timing session     `Spare cells and the metal-only revision`_,
+                                OpenROAD on the stage's DEF and SPEF before
+                                and after the patch, func at SS (63462cf)
+tp1  w7,     timing session     `Spare cells and the metal-only revision`_,
+     mt9                        OpenROAD on both routed layouts' DEF and
+                                SPEF, func at SS (9abc052)
 ===  ======  =================  ============================================
 
 .. include:: trial_synthesis.rst

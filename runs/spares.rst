@@ -238,7 +238,8 @@ two that the groups hold (an AO221 as two AO21). The stage then ended with
 setup at -1.6 ps: the output unit's ``have_result`` register and its
 inverter each took three new gates 7 to 19 um away, across groups 65 to 67,
 and their path to the output beat ``beat_data[50]`` lost 32 ps (+31.0 to
--1.1 ps; the register's output load went from 1.8 to 8.0 fF and its delay
+-1.1 ps in run tp0, a timing session on the stage's DEF and SPEF before and
+after the patch; the register's output load went from 1.8 to 8.0 fF and its delay
 from 57.7 to 75.8 ps). Both nets had free buffers within 12 um, farther
 than the 6 um of the review's rule. A net with under 50 ps of setup now
 takes two or more new loads through the buffer nearest its driver, so that
@@ -277,12 +278,12 @@ and its map and rounds:
 
 Three more scan inputs of the flag's flops took a delay cell each. Setup at
 SS went from +18.5 ps before the patch to +11.5 ps on the stage's
-extraction; no setup miss was mended, because none was left. A timing
-session on both routed layouts with the func constraints (OpenROAD, SS,
-their SPEF) traced the loss to the taps themselves: the two buffers stand
+extraction; no setup miss was mended, because none was left. Run tp1, a
+timing session on both routed layouts with the func constraints (OpenROAD,
+SS, their SPEF), traced the loss to the taps themselves: the two buffers stand
 11.2 and 13.2 um from ``have_result`` and its inverter, whose nets gained
 2.2 and 2.8 fF, and the path from ``have_result`` to the output beat
-``beat_data[10]`` went from +20.3 to +7.4 ps in that session (the
+``beat_data[10]`` went from +20.3 to +7.4 ps in tp1 (the
 register's delay 60.0 to 66.8 ps, the inverter's 19.1 to 24.9 ps). One tap
 on the inverter's net alone, with a spare inverter for the other polarity,
 would leave the register's net as it was; it was not tried.

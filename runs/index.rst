@@ -278,7 +278,8 @@ v9   mt9     ``make             `Spare cells and the metal-only revision`_,
                                 (9abc052)
 tp0  w5      timing session     `Spare cells and the metal-only revision`_,
                                 OpenROAD on the stage's DEF and SPEF before
-                                and after the patch, func at SS (63462cf)
+                                and after the patch, func at SS (the stage
+                                of 63462cf without its tap rule)
 tp1  w7,     timing session     `Spare cells and the metal-only revision`_,
      mt9                        OpenROAD on both routed layouts' DEF and
                                 SPEF, func at SS (9abc052)

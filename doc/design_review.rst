@@ -407,7 +407,7 @@ before the changes in the last column.
    * - S3
      - low
      - The stage mends every end under 10 ps since commit 82042d5, while the specification said each new end; in mt6 it spent a delay cell on the reset synchronizer's first stage, 9.1 ps in ``shift`` at FF before the patch, a miss of the layout's own repair target.
-     - The specification says that every end under 10 ps is mended. Release 1.4's layout w4 has no end under 10 ps (+10.6 ps at FF in both modes).
+     - The specification says that every end under 10 ps is mended. Release 1.4's first layout w4 had no end under 10 ps (+10.6 ps at FF in both modes), nor has its release layout w7 (+10.5 ps by sign-off, sw6). On the revision mt9 the stage left none under 10 ps on its own extraction (+10.6 ps), and sign-off reads +9.8 ps at FF in func (smt9), above zero.
    * - S4
      - low
      - The stage and the spare check held different rules for a free spare flop: the check followed the repair's inverter pairs on a chain link, the stage did not, so two spare flops of w3 counted as used.
@@ -423,7 +423,7 @@ before the changes in the last column.
    * - S7
      - low
      - The specification gave w2's figures, called the design's flops LVT (w3's are 16,940 RVT, 1,892 LVT and 503 SLVT), and gave only the wire's own delay for the reach (about 30 ps at SS with an SDFHx1 driving 30 um, not 2.5 ps).
-     - Figures of the release layout w4, the thresholds as they are, and the loaded delay.
+     - Figures of the release layout (w4 then, w7 now), the thresholds as they are, and the loaded delay.
 
 .. list-table::
    :header-rows: 1

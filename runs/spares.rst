@@ -2,7 +2,9 @@ Spare cells and the metal-only revision
 ---------------------------------------
 
 Release 1.4 puts spare cells into the base layers of release 1.3, with the
-same RTL, bench, 640 ps period, outline, macro places and pins. Release 1.5
+same bench, 640 ps period, outline, macro places and pins, and the same RTL
+but for the realigner's word counts, which mend a long-AAD defect that the
+revision's bench found (layout w5 on). Release 1.5
 makes one fix on release 1.4's routed database by rewiring spares alone:
 completion bit 24 flags a decrypt that was streamed and not rejected. This
 record covers the layouts tried for release 1.4, the IR finding and the

@@ -195,6 +195,10 @@ sw6   9abc052   w7      all, with --record     SIGNOFF PASS: 28 passed, 6 not ap
 smt9  9abc052   mt9     all, of the            SIGNOFF PASS: 29 passed, frozen 8 of 8 and the
                         revision, with         goals 13 of 13; the record written; 51.9 minutes
                         --record               (`Spare cells and the metal-only revision`_)
+sr8   a803f54   w7,     all of both, by make   SIGNOFF PASS on both with the release bars (29
+                mt9     signoff on a clean     and 30 passed); both layouts rebuilt byte for
+                        clone, with --release  byte; every own check, unit run and equivalence
+                                               passed; 103.9 minutes (`Releases 1.4 and 1.5`_)
 ====  ========  ======  =====================  ==================================================
 
 Runs of the project's own targets on a finished layout:

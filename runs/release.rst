@@ -333,3 +333,60 @@ layout, with the figures of sr6::
     22 passed, 0 failed
 
 Release 1.3 is signed off by this run.
+
+Releases 1.4 and 1.5
+--------------------
+
+Release 1.4 puts spare cells into the base layers of release 1.3 and mends
+the realigner's long-AAD defect; release 1.5 is its metal-only revision,
+which flags streamed decrypts in completion bit 24 (section Spare cells and
+the metal-only revision). Both come from the same flow inputs, so one
+``make signoff`` builds and signs off both configurations.
+
+The candidate runs are sw6 (``signoff run signoff/tunny_aead.toml
+--record`` on layout w7, flow inputs of commit 9abc052, DEF md5 bfb00c8e)
+and smt9 (``signoff run signoff/tunny_aead_metal.toml --record`` on mt9, the
+metal-only stage of 9abc052 on w7, DEF md5 9d3ad3a1), in the working copy
+at 9abc052 with the documents of later commits. Their verdict lines::
+
+    SIGNOFF PASS tunny_aead: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tunny_aead-metal: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+They wrote 18 figures each to ``runs/signoff.csv`` in 42.8 and 51.9
+minutes, one after the other. Every own check passed on both layouts (runs
+ck6 and ck7), as did 22 unit runs of each source set and both equivalence
+runs. ``signoff/pending`` is empty, and the project has no ``tb/pending``.
+
+The release commit of 1.4 and 1.5 is a803f54. Run sr8 is ``make signoff
+SIGNOFF_ARGS=--release`` on a clean clone of it, beside the lock, at eight
+threads from an empty build folder. It rebuilt w7 and mt9 byte for byte
+(DEF md5 bfb00c8e and 9d3ad3a1) and ran both sign-off runs with the release
+bars, the own checks of both layouts, both sets of unit runs and both
+equivalence runs, in 103.9 minutes, beside CI run cw3 for its first
+17 minutes. Its verdict lines::
+
+    SIGNOFF PASS tunny_aead: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS tunny_aead-metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Release 1.4's run compared the lock (3 of 3 items), the goals (9 of 9:
+period 0.64 ns, power, standard cells, the bench's rates and latency, the
+die area) and the record (20 of 20); the revision's compared the lock (2 of
+2), the frozen table against w7 (8 of 8), the goals (13 of 13, no cell
+added, removed, moved or resized among them) and the record (20 of 20).
+Every own check passed on both rebuilt layouts, with the figures of ck6 and
+ck7, and both equivalence runs proved their netlists::
+
+    slvt share 11.7% of 111485 standard cells (SL 13002, L 42802, R 55681), limit 32%, pass
+    SS     func   clk    registers    19047     265.6     345.1      38.7  380
+    scan_tb: 20045 bits checked, 0 errors
+    ir VDD: worst drop 5.9 mV at 1.25x (194.8, 108.3 um), limit 19 mV, pass
+    ir VSS: worst drop 5.4 mV at 1.25x (73.0, 51.8 um), limit 19 mV, pass
+    spares: PASS
+    22 passed, 0 failed
+    22 passed, 0 failed
+    register names: 4 spare flops take the names of the patched registers
+    Verdict: EQUIVALENT (exit 0)
+
+Its exit status is 0. CI run cw3 passed 11 of 11 on the same commit with an
+empty ``HOME``. Releases 1.4 and 1.5 are signed off by this run.
+

@@ -41,6 +41,19 @@ netlist equal to the patched synthesis and the patched RTL. Its hand-off
 views (run v9, `make handoff-metal`) match release 1.2's outline and 491
 pins.
 
+Releases 1.4 and 1.5 are signed off. Their release commit is a803f54. Its
+release run sr8 (`make signoff SIGNOFF_ARGS=--release` on a clean clone of
+a803f54, with `signoff/pending` empty and no `tb/pending`) rebuilt w7 and
+mt9 byte for byte and ended in SIGNOFF PASS with the release bars on both
+configurations (29 and 30 checks passed, the record, goals, lock and, for
+the revision, the frozen table among them); every own check, both sets of
+unit runs and both equivalence runs passed, in 103.9 minutes
+(`runs/release.rst`, section Releases 1.4 and 1.5). CI passed 11 of 11
+steps on a clean clone of a803f54 with an empty `HOME` (run cw3, 23.9
+minutes), and its layout equals w7 byte for byte. The figures below are
+those of the candidate runs sw6 and smt9, which sr8's record checks
+compared; later commits change documents and run records only.
+
 | target | required | measured | run |
 |---|---|---|---|
 | clock at SS | 640 ps | setup +11.7 ps at SS; hold +9.8 ps at FF; both modes at SS, TT and FF | smt9 |
@@ -277,7 +290,7 @@ before-and-after table.
 Each release is named by its release commit, which a clone of main holds
 (the repository keeps no tags). Each is rebuilt from a clean clone checked
 out at that commit (`git checkout COMMIT`) with
-`make signoff SIGNOFF_ARGS=--release`, as runs sr2, sr3, sr5 and sr7 did:
+`make signoff SIGNOFF_ARGS=--release`, as runs sr2, sr3, sr5, sr7 and sr8 did:
 
 | release | commit | layouts | sign-off configurations |
 |---|---|---|---|
@@ -285,8 +298,8 @@ out at that commit (`git checkout COMMIT`) with
 | 1.1 | 66d7e1f | h3, and x2 by the ECO stage on it | `signoff/tunny_aead.toml` and `signoff/tunny_aead_eco.toml` |
 | 1.2 | 68c0e3a | lp3 | `signoff/tunny_aead.toml` |
 | 1.3 | 8dd8773 | u3 | `signoff/tunny_aead.toml` |
-| 1.4 | candidate of 9abc052 (release run pending) | w7 | `signoff/tunny_aead.toml` |
-| 1.5 | candidate of 9abc052 (release run pending) | w7, and mt9 by the metal-only stage on it | `signoff/tunny_aead.toml` and `signoff/tunny_aead_metal.toml` |
+| 1.4 | a803f54 | w7 | `signoff/tunny_aead.toml` |
+| 1.5 | a803f54 | w7, and mt9 by the metal-only stage on it | `signoff/tunny_aead.toml` and `signoff/tunny_aead_metal.toml` |
 
 Release 1.1's hand-off views come from `make handoff-eco` in its clone,
 release 1.5's from `make handoff-metal`, and release 1.0's, 1.2's, 1.3's and

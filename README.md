@@ -20,7 +20,8 @@ wiring in the south band.
 
 ## Release 1.5
 
-Release 1.5 is the metal-only revision of release 1.4: completion bit 24
+Release 1.5 is the metal-only revision of release 1.4, the 640 ps grade
+with spare cells in its base layers: completion bit 24
 flags a decrypt that the block streamed rather than held and did not
 reject, so that a driver knows when plaintext may have left before the
 verdict (`doc/interface.rst`, section Completion). The fix is made on

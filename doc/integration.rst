@@ -9,8 +9,8 @@ defect mended (the interface specification, section Output stream), and
 spare cells in its base layers. Release 1.5's views are built from its
 layout, the metal-only stage's result mt9 on release 1.4's layout w7
 (``make handoff-metal``, run v9); release 1.4's come from w7 (``make
-handoff``, in CI). Both abstracts are checked against release 1.2's outline
-(261.468 x 187.38 um) and all 491 pins. The timing,
+handoff``, CI run cw3 on the release commit a803f54). Both abstracts match
+release 1.2's outline (261.468 x 187.38 um) and all 491 pins. The timing,
 power and pin figures of the sections below are those of run v7 on release
 1.3's layout u3 (scripts of commit e87e9a2) unless another run is named;
 the views of releases 1.4 and 1.5 were not read again for them.

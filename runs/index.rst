@@ -77,129 +77,129 @@ Sign-off runs
 Each row is one run of ``signoff run``, complete or with ``--only``. The
 partial runs were made on layouts that the table above names.
 
-====  ========  ======  =====================  ==================================================
-run   commit    layout  checks                 outcome
-====  ========  ======  =====================  ==================================================
-sf1   a476127   r3      all                    20 passed; structure, macros, grid, ir, drc, lvs,
-                                               slack, electrical and record failed
-sc1   1fadf3a   r5      slack, electrical      both passed: setup +15.3 ps, hold +7.4 ps
-sf2   91709e9   r5      all                    27 passed; ir failed (166 mV VDD, 240 mV VSS)
-sd1   \-        d1      grid, power, ir        ir failed (44.4 mV, 23.6 mV)
-se1   \-        e1      grid, power, ir,       ir failed on VDD (26.3 mV); hold -1.0 ps at SS
-                        slack
-sp1   28984ca   f1      grid, placement,       all passed: IR 10.8 mV VDD, 13.0 mV VSS; setup
-                        power, ir, slack       +18.0 ps, hold +2.5 ps
-sf3   86720a1   f1      all                    SIGNOFF PASS: 28 passed, 6 not applicable; the
-                                               record written to runs/signoff.csv
-sf4   38f2bf1   f1      all, by make signoff   SIGNOFF PASS: 29 passed, the record within 2% of
-                        on a clean clone       runs/signoff.csv
-sg1   \-        g1      slack, electrical      electrical passed; setup +12.9 ps, hold -3.0 ps in
-                                               shift at FF on one chain link
-sk1   \-        k1      slack, electrical,     all passed: setup +18.0 ps, hold +8.7 ps (shift
-                        routing                at FF), +13.1 ps (func at FF)
-sh2   \-        h2      slack, electrical,     all passed: setup +24.7 ps, hold +9.1 ps (shift
-                        routing, grid, power,  at FF); IR 12.8 mV; power 163.3 mW
-                        ir
-sh3   \-        h3      slack, electrical,     all passed: setup +19.1 ps, hold +7.8 ps (shift
-                        routing, grid, power,  at FF); IR 12.8 mV; power 162.7 mW
-                        ir, placement
-sr1   896db4e   h3      all, by make signoff   SIGNOFF PASS: 28 passed, 6 not applicable; the
-                        on a clean clone,      record written to runs/signoff.csv; every own
-                        with --record          check passed; 58 minutes
-sr2   0983520   h3      all, by make signoff   SIGNOFF PASS with the release bars: 29 passed,
-                        on a clean clone,      the record compared; every own check passed
-                        with --release         (`Release 1.0`_)
-sx1   \-        x1      all, of the ECO's      29 passed; the record failed, none written yet
-                        configuration          (`Functional ECO: saturating counters`_)
-sx2   604ad58   x2      frozen, goals, slack,  all passed but goals, which need the bench's
-                        electrical,            figures
-                        placement, routing,
-                        corners, parasitics
-sx3   daed5e7   x2      all, of the ECO's      SIGNOFF PASS: 29 passed, 5 not applicable; the
-                        configuration, with    ECO's record written to runs/signoff.csv; 53
-                        --record               minutes (`Functional ECO: saturating counters`_)
-sr3   66d7e1f   h3, x2  all of both, by make   SIGNOFF PASS with the release bars for both
-                        signoff on a clean     configurations: 29 and 30 passed, the records
-                        clone, with --release  compared; every own check passed on both
-                                               layouts; 135 minutes (`Release 1.1`_)
-so1   68025dd   lp1     all, by make signoff   ended after lvs: the run was stopped by the system
-                        with --record          when memory ran out beside other jobs
-so2   c596813   lp2     all, by make signoff   27 passed; electrical failed (``presetn`` with no
-                        with --record          buffer); goals passed; record written
-sl3   dcf9b9c   lp3     slack, electrical      both passed: setup +26.8 ps, hold +10.1 ps (shift
-                                               at FF)
-sr4   e8ca727   lp3     all, by make signoff   28 passed with the release bars, record failed
-                        on a clean clone,      (cell power 3.1% under lp2's record); every own
-                        with --release         check passed; 75.6 minutes (`Release 1.2`_)
-sp4   94255e1   lp3     power and goals, with  the record's power figures renewed on lp3; the
-                        --record               bench goals had no figure in this partial run
-sr5   68c0e3a   lp3     all, by make signoff   SIGNOFF PASS with the release bars: 29 passed,
-                        on a clean clone,      the record compared; every own check passed;
-                        with --release         59.3 minutes alone (`Release 1.2`_)
-mf1   45dff32   \-      lock, design, bench,   all passed: mutants 30 of 30 and 18 of 20,
-                        mutants, coverage      survivors 90 and 107
-mf2   4617c4e   \-      lock, design, bench,   all passed: mutants 30 of 30 and 19 of 20,
-                        mutants, coverage      survivor 107
-sn1   37c97b8   n2      slack, electrical      both passed: setup +23.2 ps, hold +9.6 ps at FF
-                                               (`Speed grade 1.5625 GHz`_)
-su1   e9affd1   u1      slack, electrical,     all passed: setup +12.4 ps at SS, hold +9.8 ps
-                        clocks                 at FF in both modes (`Speed grade 1.5625 GHz`_)
-sc2   51a2f1b   u1      sdc                    passed (21 of 21) with the memories' checks
-                                               derated
-sp5   68c0e3a   lp3     slack, clocks, power,  all passed: setup +26.8 ps, hold +10.1 ps (shift
-                        size, placement        at FF); figures for the grade's comparison
-sr6   e87e9a2   u3      all, by make signoff   SIGNOFF PASS: 28 passed, 6 not applicable; the
-                        with --record          record written to runs/signoff.csv; every own
-                                               check passed; 52.9 minutes beside v7, q4 and a6
-sr7   8dd8773   u3      all, by make signoff   SIGNOFF PASS with the release bars: 29 passed,
-                        on a clean clone,      the record compared; every own check passed;
-                        with --release         62.2 minutes (`Release 1.3`_)
-sw2   3738196   w2      equiv, rtl,            size and placement passed; equiv, rtl and
-                        structure, placement,  structure could not read the netlist (a tie cell
-                        routing, size          and its net of one name)
-sw3   26521b2   w3      equiv, rtl,            all passed with the spares present, rtl in 417 s
-                        structure, crossings
-sw4   82042d5   w4      all, with --record     SIGNOFF PASS: 28 passed, 6 not applicable; the
-                                               record written; 41.5 minutes (`Spare cells and
-                                               the metal-only revision`_)
-smt7a ea11a30   mt7     frozen, structure,     all passed: frozen 8 of 8 against w4's DEF, the
-                        equiv, of the          revision's netlist equal to the patched synthesis
-                        revision
-sb1   67a9fc2   \-      design, bench, of the  bench 15 of 16: the held run fails on its cases
-                        revision               with 65,535 bytes of AAD (signoff/pending)
-smt7  67a9fc2   mt7     all, of the            stopped at 30 minutes: frozen, equiv, rtl, slack,
-                        revision, with         power and 16 more passed; bench failed on the
-                        --record               long-AAD cases, and coverage and mutants could
-                                               not run with a failing run
-sb2   9a16228   \-      design, bench, of the  both passed, bench 16 of 16 with the long-AAD
-                        revision               cases left to make long-text-case
-smt8  9a16228   mt7     all, of the            SIGNOFF PASS: 29 passed, frozen and the goals
-                        revision, with         of a metal-only change among them; the record
-                        --record               written; 56 minutes (`Spare cells and the
-                                               metal-only revision`_)
-sg1   bd4c7a3   w4,     all of both, by make   the flow, the revision and every figure rebuilt
-                mt7     signoff on a clean     equal; release 1.4's run was killed by the
-                        clone                  system at 10 minutes, out of memory beside CI
-                                               and two equivalence runs; the revision's run
-                                               passed 29 checks, and its record check failed
-                                               because the clone predated the record's commit
-                                               (b79d774); of the own checks only release 1.4's
-                                               IR map failed, for want of its run's drop data;
-                                               94 minutes in all, exit 2
-sw5   364703b   w5      all, with --record     stopped at 28 minutes with every check up to
-                                               coverage passed: w5's die was not release 1.2's
-                                               outline
-sw6   9abc052   w7      all, with --record     SIGNOFF PASS: 28 passed, 6 not applicable; the
-                                               record written; 42.8 minutes (`Spare cells and
-                                               the metal-only revision`_)
-smt9  9abc052   mt9     all, of the            SIGNOFF PASS: 29 passed, frozen 8 of 8 and the
-                        revision, with         goals 13 of 13; the record written; 51.9 minutes
-                        --record               (`Spare cells and the metal-only revision`_)
-sr8   a803f54   w7,     all of both, by make   SIGNOFF PASS on both with the release bars (29
-                mt9     signoff on a clean     and 30 passed); both layouts rebuilt byte for
-                        clone, with --release  byte; every own check, unit run and equivalence
-                                               passed; 103.9 minutes (`Releases 1.4 and 1.5`_)
-====  ========  ======  =====================  ==================================================
+=====  ========  ======  =====================  ==================================================
+run    commit    layout  checks                 outcome
+=====  ========  ======  =====================  ==================================================
+sf1    a476127   r3      all                    20 passed; structure, macros, grid, ir, drc, lvs,
+                                                slack, electrical and record failed
+sc1    1fadf3a   r5      slack, electrical      both passed: setup +15.3 ps, hold +7.4 ps
+sf2    91709e9   r5      all                    27 passed; ir failed (166 mV VDD, 240 mV VSS)
+sd1    \-        d1      grid, power, ir        ir failed (44.4 mV, 23.6 mV)
+se1    \-        e1      grid, power, ir,       ir failed on VDD (26.3 mV); hold -1.0 ps at SS
+                         slack
+sp1    28984ca   f1      grid, placement,       all passed: IR 10.8 mV VDD, 13.0 mV VSS; setup
+                         power, ir, slack       +18.0 ps, hold +2.5 ps
+sf3    86720a1   f1      all                    SIGNOFF PASS: 28 passed, 6 not applicable; the
+                                                record written to runs/signoff.csv
+sf4    38f2bf1   f1      all, by make signoff   SIGNOFF PASS: 29 passed, the record within 2% of
+                         on a clean clone       runs/signoff.csv
+sg1    \-        g1      slack, electrical      electrical passed; setup +12.9 ps, hold -3.0 ps in
+                                                shift at FF on one chain link
+sk1    \-        k1      slack, electrical,     all passed: setup +18.0 ps, hold +8.7 ps (shift
+                         routing                at FF), +13.1 ps (func at FF)
+sh2    \-        h2      slack, electrical,     all passed: setup +24.7 ps, hold +9.1 ps (shift
+                         routing, grid, power,  at FF); IR 12.8 mV; power 163.3 mW
+                         ir
+sh3    \-        h3      slack, electrical,     all passed: setup +19.1 ps, hold +7.8 ps (shift
+                         routing, grid, power,  at FF); IR 12.8 mV; power 162.7 mW
+                         ir, placement
+sr1    896db4e   h3      all, by make signoff   SIGNOFF PASS: 28 passed, 6 not applicable; the
+                         on a clean clone,      record written to runs/signoff.csv; every own
+                         with --record          check passed; 58 minutes
+sr2    0983520   h3      all, by make signoff   SIGNOFF PASS with the release bars: 29 passed,
+                         on a clean clone,      the record compared; every own check passed
+                         with --release         (`Release 1.0`_)
+sx1    \-        x1      all, of the ECO's      29 passed; the record failed, none written yet
+                         configuration          (`Functional ECO: saturating counters`_)
+sx2    604ad58   x2      frozen, goals, slack,  all passed but goals, which need the bench's
+                         electrical,            figures
+                         placement, routing,
+                         corners, parasitics
+sx3    daed5e7   x2      all, of the ECO's      SIGNOFF PASS: 29 passed, 5 not applicable; the
+                         configuration, with    ECO's record written to runs/signoff.csv; 53
+                         --record               minutes (`Functional ECO: saturating counters`_)
+sr3    66d7e1f   h3, x2  all of both, by make   SIGNOFF PASS with the release bars for both
+                         signoff on a clean     configurations: 29 and 30 passed, the records
+                         clone, with --release  compared; every own check passed on both
+                                                layouts; 135 minutes (`Release 1.1`_)
+so1    68025dd   lp1     all, by make signoff   ended after lvs: the run was stopped by the system
+                         with --record          when memory ran out beside other jobs
+so2    c596813   lp2     all, by make signoff   27 passed; electrical failed (``presetn`` with no
+                         with --record          buffer); goals passed; record written
+sl3    dcf9b9c   lp3     slack, electrical      both passed: setup +26.8 ps, hold +10.1 ps (shift
+                                                at FF)
+sr4    e8ca727   lp3     all, by make signoff   28 passed with the release bars, record failed
+                         on a clean clone,      (cell power 3.1% under lp2's record); every own
+                         with --release         check passed; 75.6 minutes (`Release 1.2`_)
+sp4    94255e1   lp3     power and goals, with  the record's power figures renewed on lp3; the
+                         --record               bench goals had no figure in this partial run
+sr5    68c0e3a   lp3     all, by make signoff   SIGNOFF PASS with the release bars: 29 passed,
+                         on a clean clone,      the record compared; every own check passed;
+                         with --release         59.3 minutes alone (`Release 1.2`_)
+mf1    45dff32   \-      lock, design, bench,   all passed: mutants 30 of 30 and 18 of 20,
+                         mutants, coverage      survivors 90 and 107
+mf2    4617c4e   \-      lock, design, bench,   all passed: mutants 30 of 30 and 19 of 20,
+                         mutants, coverage      survivor 107
+sn1    37c97b8   n2      slack, electrical      both passed: setup +23.2 ps, hold +9.6 ps at FF
+                                                (`Speed grade 1.5625 GHz`_)
+su1    e9affd1   u1      slack, electrical,     all passed: setup +12.4 ps at SS, hold +9.8 ps
+                         clocks                 at FF in both modes (`Speed grade 1.5625 GHz`_)
+sc2    51a2f1b   u1      sdc                    passed (21 of 21) with the memories' checks
+                                                derated
+sp5    68c0e3a   lp3     slack, clocks, power,  all passed: setup +26.8 ps, hold +10.1 ps (shift
+                         size, placement        at FF); figures for the grade's comparison
+sr6    e87e9a2   u3      all, by make signoff   SIGNOFF PASS: 28 passed, 6 not applicable; the
+                         with --record          record written to runs/signoff.csv; every own
+                                                check passed; 52.9 minutes beside v7, q4 and a6
+sr7    8dd8773   u3      all, by make signoff   SIGNOFF PASS with the release bars: 29 passed,
+                         on a clean clone,      the record compared; every own check passed;
+                         with --release         62.2 minutes (`Release 1.3`_)
+sw2    3738196   w2      equiv, rtl,            size and placement passed; equiv, rtl and
+                         structure, placement,  structure could not read the netlist (a tie cell
+                         routing, size          and its net of one name)
+sw3    26521b2   w3      equiv, rtl,            all passed with the spares present, rtl in 417 s
+                         structure, crossings
+sw4    82042d5   w4      all, with --record     SIGNOFF PASS: 28 passed, 6 not applicable; the
+                                                record written; 41.5 minutes (`Spare cells and
+                                                the metal-only revision`_)
+smt7a  ea11a30   mt7     frozen, structure,     all passed: frozen 8 of 8 against w4's DEF, the
+                         equiv, of the          revision's netlist equal to the patched synthesis
+                         revision
+sb1    67a9fc2   \-      design, bench, of the  bench 15 of 16: the held run fails on its cases
+                         revision               with 65,535 bytes of AAD (signoff/pending)
+smt7   67a9fc2   mt7     all, of the            stopped at 30 minutes: frozen, equiv, rtl, slack,
+                         revision, with         power and 16 more passed; bench failed on the
+                         --record               long-AAD cases, and coverage and mutants could
+                                                not run with a failing run
+sb2    9a16228   \-      design, bench, of the  both passed, bench 16 of 16 with the long-AAD
+                         revision               cases left to make long-text-case
+smt8   9a16228   mt7     all, of the            SIGNOFF PASS: 29 passed, frozen and the goals
+                         revision, with         of a metal-only change among them; the record
+                         --record               written; 56 minutes (`Spare cells and the
+                                                metal-only revision`_)
+sg1    bd4c7a3   w4,     all of both, by make   the flow, the revision and every figure rebuilt
+                 mt7     signoff on a clean     equal; release 1.4's run was killed by the
+                         clone                  system at 10 minutes, out of memory beside CI
+                                                and two equivalence runs; the revision's run
+                                                passed 29 checks, and its record check failed
+                                                because the clone predated the record's commit
+                                                (b79d774); of the own checks only release 1.4's
+                                                IR map failed, for want of its run's drop data;
+                                                94 minutes in all, exit 2
+sw5    364703b   w5      all, with --record     stopped at 28 minutes with every check up to
+                                                coverage passed: w5's die was not release 1.2's
+                                                outline
+sw6    9abc052   w7      all, with --record     SIGNOFF PASS: 28 passed, 6 not applicable; the
+                                                record written; 42.8 minutes (`Spare cells and
+                                                the metal-only revision`_)
+smt9   9abc052   mt9     all, of the            SIGNOFF PASS: 29 passed, frozen 8 of 8 and the
+                         revision, with         goals 13 of 13; the record written; 51.9 minutes
+                         --record               (`Spare cells and the metal-only revision`_)
+sr8    a803f54   w7,     all of both, by make   SIGNOFF PASS on both with the release bars (29
+                 mt9     signoff on a clean     and 30 passed); both layouts rebuilt byte for
+                         clone, with --release  byte; every own check, unit run and equivalence
+                                                passed; 103.9 minutes (`Releases 1.4 and 1.5`_)
+=====  ========  ======  =====================  ==================================================
 
 Runs of the project's own targets on a finished layout:
 
@@ -272,10 +272,11 @@ ck6  w7      ``make checks``,   `Spare cells and the metal-only revision`_,
              equivalence``      (9abc052; the unit runs at 364703b, whose
                                 RTL is the same)
 ck7  mt9     ``make             `Spare cells and the metal-only revision`_,
-             checks-metal``,    every own check on the revision's layout,
-             ``make eco-unit``, 22 unit runs of the patched copy and the
-             ``make metal-      revision's equivalence with the patched RTL
-             equivalence``      passed (9abc052)
+             checks-metal``     every own check on the revision's layout,
+                                22 unit runs of the patched copy (``make
+                                eco-unit``) and the revision's equivalence
+                                with the patched RTL (``make
+                                metal-equivalence``) passed (9abc052)
 v9   mt9     ``make             `Spare cells and the metal-only revision`_,
              handoff-metal``    the views of release 1.5; the abstract
                                 matches release 1.2's outline and 491 pins

@@ -181,7 +181,7 @@ max delay clk to pclk                       226    67    65 crossing flops on bo
 max delay pclk to clk                       430    271   269 crossing flops on both; scan links 161 to 2
 hold cut clk to pclk                        226    67    as the bound
 hold cut pclk to clk                        430    271   as the bound
-case analysis on ``scan_mode``, ``scan_en``  \-     \-    no endpoint
+case analysis: ``scan_mode``, ``scan_en``    \-     \-    no endpoint
 ==========================================  =====  ====  ==============================================
 
 No exception lost a functional endpoint. The reset pair covered more than
@@ -203,7 +203,8 @@ trial   layout  stage                                               setup SS  ho
 mt1     w1      first stage: stopped, dont_touch spares refuse      \-        \-        \-
                 to be rewired (ODB-0370)
 mt2     w1      spares let go while rewired                         -2.9      -32.3     17
-mt3     w1      taps on far nets, buffers for the memory pin's hold +17.8     -2.2      26
+mt3     w1      taps on far nets, buffers for the memory pin's      +17.8     -2.2      26
+                hold
 mt4     w2      delay cells for hold                                +18.3     +10.3     27
 mt5     w3      new synthesis netlist                               +11.2     +4.7      26
 mt6     w3      every end under 10 ps mended                        +11.2     +10.7     28
@@ -325,9 +326,11 @@ figure                                     1.3 (u3, sr6)   1.4 (w7, sw6)   1.5 (
 setup, func at SS                          +15.4           +18.6           +11.7
 setup, func at TT / FF                     \-              +101.0 /        +100.2 /
                                                            +136.7          +135.6
-hold, func at SS / TT / FF                 \- / \- / +11.3  +26.8 / +21.2 /  +26.5 / +20.5 /
+hold, func at SS / TT / FF                 \- / \- /       +26.8 /         +26.5 /
+                                           +11.3           +21.2 /         +20.5 /
                                                            +10.5           +9.8
-hold, shift at SS / TT / FF                \- / \- / +11.0  +28.3 / +20.5 /  +26.6 / +20.5 /
+hold, shift at SS / TT / FF                \- / \- /       +28.3 /         +26.6 /
+                                           +11.0           +20.5 /         +20.5 /
                                                            +10.5           +10.5
 insertion to registers / memory pins (SS)  351.4 / 346.3   345.1 / 343.5   345.1 / 343.5
 skew at the registers (SS)                 \-              38.7            38.7

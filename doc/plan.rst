@@ -285,9 +285,10 @@ inside the goal of 48,300 to 49,000 um2. The netlist of layout f1 needed
 boundary and a netlist a few square micrometres larger adds a row, and a
 smaller one takes one off. From release 1.4 the die is taken from the
 committed outline of release 1.2 (the pin reference) and no longer from the
-netlist, since the realigner's fix made a netlist 43 um2 smaller that gave
-a die 0.38 by 0.27 um short of it (layout w5); the starting utilization is
-then what the netlist gives on that outline, 62.9% for layout w7, and the
+netlist, since the realigner's fix made a netlist 43 um2 smaller (runs ck4
+and ck6) that gave a die 0.38 by 0.27 um short of it (layout w5); the
+starting utilization is then what the netlist gives on that outline, 62.9%
+for layout w7 (run ck6), and the
 floorplan check holds it within a point of 63% and the die to the outline.
 The two SRAMs of each
 release stack stand 1.06 um apart, because the router can't reach a pin at
@@ -727,7 +728,7 @@ On the routed layout w7 of release 1.4 (flow inputs of commit 9abc052,
 252.5 um2, 1.5% of the 16,874 um2 of standard cells, within the 2% allowed:
 41 groups in the south band, 22 in the SRAM band and its channels, 15 in the
 east column below the register files. The design's own starting utilization
-is 62.9% on release 1.2's outline (63.0% with w4's netlist), 63.5% with the
+is 62.9% on release 1.2's outline (63.0% with w4's netlist, run ck4), 63.5% with the
 spares, and the final utilization is 65.8%, 65.3% without them. The longest
 wire from a register to its nearest group is 31.9 um, from the session
 table's read data to a group in its channel, and a free spare flop is
@@ -887,8 +888,8 @@ added up, so that its paths see one pin and one branch; the nets with the
 least setup choose first. On w5 the output unit's ``have_result`` register
 and its inverter each took three new gates 7 to 19 um away directly, and
 their path to the output beat lost 32 ps (+31.0 to -1.1 ps on the stage's
-extraction, run tp0); through one buffer each, 10 and 11 um away, the stage ended at
-+16.6 ps. A new register behind a clock
+extraction, run tp0); through one buffer each, 9.7 and 11.3 um away, the stage ended at
++16.6 ps (trial mt8). A new register behind a clock
 gate takes the leaf net of that gate's branch nearest to it. The stage then
 rewires the spares off their ties, takes the wires off the changed nets and
 routes them again, and extracts and times the layout as sign-off does. Every end

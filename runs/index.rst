@@ -288,6 +288,10 @@ tp0  w5      timing session     `Spare cells and the metal-only revision`_,
 tp1  w7,     timing session     `Spare cells and the metal-only revision`_,
      mt9                        OpenROAD on both routed layouts' DEF and
                                 SPEF, func at SS (9abc052)
+tp2  w6      timing session     `Spare cells and the metal-only revision`_,
+                                OpenROAD on w6's DEF and SPEF, func at SS,
+                                the path into chain 3's first flop (working
+                                tree of 9abc052 before its stitch rule)
 ===  ======  =================  ============================================
 
 .. include:: trial_synthesis.rst

@@ -49,8 +49,8 @@ all                        2,340
 =========================  =======  ====================================
 
 On release 1.4's outline the design's own starting utilization is 62.9%
-(30,230 of 48,029 um2), 63.5% with the spares; w4's netlist, 43 um2
-larger, gave 63.0%. The 16 scan chains hold 19,491 flops, 156 of them
+(30,230 of 48,029 um2; run ck6), 63.5% with the spares; w4's netlist,
+43 um2 larger, gave 63.0% (run ck4). The 16 scan chains hold 19,491 flops, 156 of them
 spares, 13 chains of 1,218 and three of 1,219. The same rule on w7's rows
 and register places gave one group more than on w4, in the east column (15
 against 14).
@@ -103,17 +103,20 @@ from one. The SDC change of w3 gave a new synthesis netlist, and setup at
 SS moved from +20.8 to +9.9 ps with it; the spread between builds of the
 same RTL is of that size.
 
-The realigner's fix (w5) gave a netlist 43 um2 smaller, and the floorplan,
-which sized the die from the netlist at 63%, made the die 261.09 by
-187.11 um, 0.38 by 0.27 um smaller than release 1.2's; the floorplan check
-did not compare the die with that outline, and sign-off has no such check,
-so only the hand-off's pin check would have found it. Run sw5 on w5 was
+The realigner's fix (w5) gave a netlist 43 um2 smaller (runs ck4 and ck6
+compare the placed cells at the start), and the floorplan, which sized the
+die from the netlist at 63%, made the die 261.09 by 187.11 um (w5's DEF),
+0.38 by 0.27 um smaller than release 1.2's. The floorplan check did not
+compare the die with that outline, and sign-off's die-area goal (48,300 to
+49,000 um2) admits 48,853 um2; the hand-off's pin check compares the
+abstract's outline, but it was not run on w5. Run sw5 on w5 was
 stopped at 28 minutes (every check up to coverage had passed). The die now
 comes from the committed pin reference, and the floorplan check compares
 it. On w6, with the right die, the stitch by location began chain 3 on an
 APB key register, which takes the APB clock through its mux: the scan
-input's path missed setup by 23.9 ps in func (the crossing bound) and hold
-by 58.0 ps in shift at SS, and the routed repair cannot mend a port path.
+input's path missed setup by 23.9 ps in func (the crossing bound; run tp2)
+and hold by 58.0 ps in shift at SS (the routed repair's report of w6), and
+the routed repair cannot mend a port path.
 The stitch now starts and ends each chain on a flop of the core clock
 itself (w7). Sign-off found no such path on w4 (sw4), whose stitch had
 the same rule-less choice.

@@ -25,7 +25,8 @@ with spare cells in its base layers: completion bit 24
 flags a decrypt that the block streamed rather than held and did not
 reject, so that a driver knows when plaintext may have left before the
 verdict (`doc/interface.rst`, section Completion). The fix is made on
-release 1.4's routed database by rewiring 29 of its spare cells; every
+release 1.4's routed database by rewiring 29 of its spare cells (stage run
+mt9); every
 instance keeps its master, place and orientation, fill and taps included,
 and only wires and vias change. The RTL, bench and model change as patches
 in `eco/` to a copy of release 1.4's sources, and `make metal` runs the
@@ -75,7 +76,7 @@ Release 1.4 is release 1.3's function, bench, 640 ps period, outline, macro
 places and pins with spare cells in its base layers: 78 groups of 30 cells
 (two scan flops, a multiplexer, NAND, NOR, AND, OR, AO, OA, AOI, OAI, XOR,
 XNOR, inverters and buffers of two drives, delay cells and ties), 252.5 um2
-or 1.5% of the standard-cell area, placed by `flow/spares.tcl` from the
+or 1.5% of the standard-cell area (run ck6), placed by `flow/spares.tcl` from the
 floorplan's rows and the registers' places (the design specification,
 section Spare cells). It also mends a defect of releases 1.0 to 1.3 that
 the flag's bench found: a decrypt with 65,529 to 65,535 bytes of AAD (or
@@ -115,9 +116,10 @@ netlist with the RTL (`make equivalence`) and 22 of 22 unit runs passed.
 
 ### Open in releases 1.4 and 1.5
 
-- The starting utilization is 62.9%, not the 63.0% of release 1.3: the die
-  is release 1.2's outline, and the netlist with the realigner's fix is
-  43 um2 smaller. The floorplan check allows a point either way.
+- The starting utilization is 62.9% (run ck6), not the 63.0% of release 1.3
+  (run ck4): the die is release 1.2's outline, and the netlist with the
+  realigner's fix is 43 um2 smaller. The requirement's 63% holds to its
+  stated precision, and the floorplan check allows a point either way.
 - The payload case of the long-request defect (16,777,209 bytes or more)
   runs only in the parser's unit bench, not in the block's bench (about
   2.1 million cycles a request); the AAD cases run in both.
@@ -134,7 +136,8 @@ netlist with the RTL (`make equivalence`) and 22 of 22 unit runs passed.
 - The stage's tap rule for nets with little setup (50 ps, three or more
   loads in mt8 and mt9) rests on two trials; in mt9 the taps' own 11 to
   13 um branches still cost the path from the output unit's `have_result`
-  about 13 ps (setup at SS +18.5 to +11.5 ps on the stage's extraction),
+  about 13 ps (run tp1; setup at SS +18.5 to +11.5 ps on the stage's
+  extraction, mt9),
   and a single tap with a spare inverter was not tried.
 - Two unreachable branches and the scan bypass stay uncovered; mutant 107
   is proved equivalent by `make formal-report`, and sign-off still counts

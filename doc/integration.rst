@@ -409,7 +409,7 @@ The base layers of releases 1.4 and 1.5 hold 78 groups of spare cells
 (the design specification, section Spare cells), 2,028 gates and flops
 without the tie-low cells that tie them. Release 1.5 uses 29 of them (the
 metal-only stage's report, run mt9 on w7, stage of commit 9abc052), all
-in the south-east near the output unit and the completion memory: the four
+in the east half of the south band, near the output unit and the completion memory: the four
 flag registers on spare flops of groups 57, 66 and 67, their logic in
 groups 55, 66, 67 and 68, three buffers that feed the new gates from busy
 nets (groups 67 and 73), and six delay cells in groups 55, 57, 66 and 67 for

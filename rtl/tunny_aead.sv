@@ -198,6 +198,7 @@ module tunny_aead #(
   logic [5:0]   done_slot;
   logic [7:0]   done_status;
   logic [31:0]  done_length;
+  logic         done_streamed;
 
   // error counters to the APB clock
   logic [15:0]  err_count_gray;
@@ -457,7 +458,8 @@ module tunny_aead #(
     .done_valid  (done_valid),
     .done_slot   (done_slot),
     .done_status (done_status),
-    .done_length (done_length)
+    .done_length (done_length),
+    .done_streamed (done_streamed)
   );
 
   tunny_orderer u_orderer (
@@ -477,6 +479,7 @@ module tunny_aead #(
     .done_slot          (done_slot),
     .done_status        (done_status),
     .done_length        (done_length),
+    .done_streamed      (done_streamed),
     .ack_valid          (ack_valid),
     .ack_ready          (ack_ready),
     .ack_id             (ack_id),

@@ -15,6 +15,7 @@ module tunny_orderer (
   input  logic [5:0]   done_slot,
   input  logic [7:0]   done_status,
   input  logic [31:0]  done_length,
+  input  logic         done_streamed,
   input  logic         ack_valid,
   output logic         ack_ready,
   input  logic [15:0]  ack_id,
@@ -148,7 +149,7 @@ module tunny_orderer (
 
   // done_slot has no reset, so the shift is taken only with done_valid to keep an unknown slot out of the flags
   assign done_select = done_valid ? {{(SLOTS-1){1'b0}}, 1'b1} << done_slot : '0;
-  assign completion = {done_length, 8'h00, done_status, slot_id[done_slot]};
+  assign completion = {done_length, 7'h00, done_streamed, done_status, slot_id[done_slot]};
 
   // release in slot order
   logic        release_read;

@@ -31,7 +31,8 @@ module tunny_output (
   output logic         done_valid,
   output logic [5:0]   done_slot,
   output logic [7:0]   done_status,
-  output logic [31:0]  done_length
+  output logic [31:0]  done_length,
+  output logic         done_streamed
 );
 
   localparam logic [7:0] STATUS_OK = 8'd0;
@@ -39,7 +40,7 @@ module tunny_output (
   localparam logic [1:0] SECTION_PAYLOAD = 2'b00;
   localparam logic [1:0] SECTION_AAD = 2'b01;
   localparam logic [1:0] SECTION_TAG = 2'b10;
-  localparam int BEAT_WIDTH = 115;
+  localparam int BEAT_WIDTH = 116;
 
   typedef enum logic [1:0] {
     PHASE_WORDS,
@@ -140,6 +141,7 @@ module tunny_output (
   logic [7:0]  beat_status;
   logic [24:0] beat_length;
   logic [5:0]  beat_slot;
+  logic        beat_streamed;
   logic [63:0] beat_data_next;
   logic [7:0]  beat_keep_next;
   logic [1:0]  beat_section;
@@ -148,6 +150,7 @@ module tunny_output (
   logic [24:0] port_bytes;
   logic [7:0]  port_status;
   logic [5:0]  port_slot;
+  logic        port_streamed;
   logic        port_done;
 
   // the head and the next three slots are read in turn, the newest first
@@ -418,6 +421,7 @@ module tunny_output (
     beat_status <= status;
     beat_length <= bytes_done + {21'd0, beat_bytes};
     beat_slot <= head_slot;
+    beat_streamed <= decrypt && !held && !rejected;
   end
 
   // progress of the head request
@@ -476,10 +480,10 @@ module tunny_output (
     .scan_en   (scan_en),
     .in_valid  (beat_valid),
     .in_ready  (beat_ready),
-    .in_data   ({beat_data, beat_keep, beat_status, beat_length, beat_slot, beat_last, beat_user}),
+    .in_data   ({beat_streamed, beat_data, beat_keep, beat_status, beat_length, beat_slot, beat_last, beat_user}),
     .out_valid (out_tvalid),
     .out_ready (out_tready),
-    .out_data  ({out_tdata, out_tkeep, port_status, port_bytes, port_slot, out_tlast, out_tuser})
+    .out_data  ({port_streamed, out_tdata, out_tkeep, port_status, port_bytes, port_slot, out_tlast, out_tuser})
   );
 
   // completion report, registered so that out_tready reaches only the skid
@@ -498,6 +502,7 @@ module tunny_output (
       done_status <= port_status;
       done_bytes <= port_bytes;
       done_slot <= port_slot;
+      done_streamed <= port_streamed;
     end
   end
   assign done_length = {7'd0, done_bytes};

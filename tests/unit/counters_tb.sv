@@ -77,6 +77,7 @@ module counters_tb;
     .done_slot          (done_slot),
     .done_status        (done_status),
     .done_length        (32'd64),
+    .done_streamed      (1'b0),
     .ack_valid          (ack_valid),
     .ack_ready          (ack_ready),
     .ack_id             (ack_id),

@@ -30,6 +30,7 @@ module orderer_tb;
   logic [5:0]   done_slot = '0;
   logic [7:0]   done_status = '0;
   logic [31:0]  done_length = '0;
+  logic         done_streamed = 1'b0;
   logic         ack_valid = 1'b0;
   logic         ack_ready;
   logic [15:0]  ack_id = '0;
@@ -55,6 +56,7 @@ module orderer_tb;
     .done_slot          (done_slot),
     .done_status        (done_status),
     .done_length        (done_length),
+    .done_streamed      (done_streamed),
     .ack_valid          (ack_valid),
     .ack_ready          (ack_ready),
     .ack_id             (ack_id),
@@ -205,7 +207,7 @@ module orderer_tb;
           $error("testbench sent done for slot %0d that is not waiting", done_slot);
         end
         model_done[done_slot] = 1'b1;
-        model_completion[done_slot] = {done_length, 8'h00, done_status, model_id[done_slot]};
+        model_completion[done_slot] = {done_length, 7'h00, done_streamed, done_status, model_id[done_slot]};
         case (done_status)
           8'd1: model_count[0]++;
           8'd2: model_count[1]++;
@@ -315,8 +317,10 @@ module orderer_tb;
       end
 
       // output stage: header read, then done, one request at a time in slot order
+      // done_streamed changes in every cycle, because the orderer may take it only with done_valid
       hrec_ren = 1'b0;
       done_valid = 1'b0;
+      done_streamed = 1'($urandom);
       case (output_state)
         0: begin
           output_slot = request_index % SLOTS;

@@ -60,6 +60,7 @@ module output_tb;
   logic [5:0]   done_slot;
   logic [7:0]   done_status;
   logic [31:0]  done_length;
+  logic         done_streamed;
 
   // requests
   kind_t        kind [REQUESTS];
@@ -107,7 +108,7 @@ module output_tb;
   bit  boundary_taken = 1'b0;
   bit  result_taken = 1'b0;
   bit  stalled = 1'b0;
-  logic [89:0] stalled_beat;
+  logic [90:0] stalled_beat;
   int  latency_worst = 0;
   int  latency_checked = 0;
   int  steady_first = 110;
@@ -123,6 +124,7 @@ module output_tb;
   logic [5:0]  done_slot_due;
   logic [7:0]  done_status_due;
   logic [31:0] done_length_due;
+  logic        done_streamed_due;
 
   tunny_output dut (
     .clk         (clk),
@@ -157,7 +159,8 @@ module output_tb;
     .done_valid  (done_valid),
     .done_slot   (done_slot),
     .done_status (done_status),
-    .done_length (done_length)
+    .done_length (done_length),
+    .done_streamed (done_streamed)
   );
 
   always #5 clk = !clk;
@@ -220,6 +223,10 @@ module output_tb;
 
   function automatic bit is_cut(input int n);
     return reject[n] == 2'd0 && status[n] == ERR;
+  endfunction
+
+  function automatic bit streamed(input int n);
+    return decrypt[n] && !held[n] && reject[n] == 2'd0;
   endfunction
 
   function automatic int beat_count(input int n);
@@ -359,9 +366,10 @@ module output_tb;
     if (k inside {HELD_PASS, HELD_FAIL, HELD_CUT, BARE_PASS, BARE_FAIL}) begin
       held[n] = 1'b1;
     end
+    // a rejected decrypt comes with either held bit, so that done_streamed must follow from the rejection
     if (k inside {REJECT_HEADER, REJECT_SESSION}) begin
       decrypt[n] = 1'($urandom);
-      held[n] = decrypt[n];
+      held[n] = decrypt[n] && 1'($urandom);
     end
     lead[n] = (m == STEADY) ? 0 : 10 + $urandom % 6;
     result_delay[n] = (m == LATENCY) ? 40 : ((m == STEADY) ? 0 : $urandom % 12);
@@ -520,12 +528,12 @@ module output_tb;
     logic [75:0] beat;
     logic [75:0] expected;
     beat = {out_tdata, out_tkeep, out_tlast, out_tuser};
-    if (stalled && (!out_tvalid || {beat, done_status, done_slot} !== stalled_beat)) begin
+    if (stalled && (!out_tvalid || {beat, done_status, done_slot, done_streamed} !== stalled_beat)) begin
       $display("cycle %0d: beat withdrawn or changed before it was taken", cycle);
       errors++;
     end
     stalled = out_tvalid && !out_tready;
-    stalled_beat = {beat, done_status, done_slot};
+    stalled_beat = {beat, done_status, done_slot, done_streamed};
     // the done report follows the last beat by one cycle
     if (done_valid !== done_due) begin
       $display("cycle %0d: done pulse does not follow the last beat", cycle);
@@ -534,6 +542,11 @@ module output_tb;
     if (done_due && (done_slot !== done_slot_due || done_status !== done_status_due || done_length !== done_length_due)) begin
       $display("cycle %0d: done slot %0d status %0d length %0d, expected %0d %0d %0d",
                cycle, done_slot, done_status, done_length, done_slot_due, done_status_due, done_length_due);
+      errors++;
+    end
+    if (done_due && done_streamed !== done_streamed_due) begin
+      $display("cycle %0d: request %0d (kind %0d) done_streamed %b, expected %b", cycle, watch - 1, kind[watch - 1],
+               done_streamed, done_streamed_due);
       errors++;
     end
     done_due = 1'b0;
@@ -585,6 +598,7 @@ module output_tb;
       done_slot_due = 6'(watch);
       done_status_due = status[watch];
       done_length_due = 32'(watch_bytes);
+      done_streamed_due = streamed(watch);
       watch++;
       watch_beat = 0;
       watch_bytes = 0;

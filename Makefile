@@ -166,14 +166,14 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
 FLOW_REPORTS := $(BUILD)/reports/asap7/tunny_aead/base
 
-ci-bench:
+ci-bench: $(BENCH_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench,mutants,coverage --out $(CI_BUILD)/bench
 
 ci-unit: unit
 
 ci-place: place
 
-ci-early: def
+ci-early: def $(BENCH_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --early $(BUILD)/3_place.def --out $(CI_BUILD)/early
 
 ci-floorplan: check-floorplan
@@ -251,7 +251,7 @@ ci:
 # scripts, the unit testbenches and the equivalence runs of both
 METAL_SIGNOFF_CONFIG := signoff/tunny_aead_metal.toml
 
-signoff: final bumps metal
+signoff: final bumps metal $(BENCH_DESIGN)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	signoff run $(METAL_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \

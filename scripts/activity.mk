@@ -13,7 +13,7 @@ ACTIVITY_LIMIT ?= 95
 ACTIVITY_STA_THREADS ?= 2
 ACTIVITY_LIMITS_FILE ?= signoff/tunny_aead.limits.toml
 ACTIVITY_UNITS ?= u_keystream.u_ring u_keystream.u_key_expand u_keystream.u_ks_queue u_keystream.u_tm_queue
-ACTIVITY_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+ACTIVITY_BENCH_FILES = $(BENCH_SOURCE_FILES)
 ACTIVITY_MODELS ?= $(BENCH_MODELS)
 ACTIVITY_CLOCKS = $(shell python3 -c 'import json; print(" ".join("--clock %s=%g" % (c["port"], c["period_ns"] * 1000) for c in json.load(open("design.json"))["clocks"]))')
 

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 170000
+cells = 85000
 
 [limits]
 ir_drop_pct = 2.17

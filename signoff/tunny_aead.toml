@@ -1,5 +1,5 @@
 include = ["signoff/tunny_aead.limits.toml", "signoff/tunny_aead.bumps.toml", "signoff/tunny_aead.common.toml"]
-design = "design.json"
+design = "build/source/design.json"
 patience = 3
 
 [vars]

@@ -903,6 +903,41 @@ module tunny_tb;
       worst = r.latency;
   endtask
 
+  // the AAD again in beats of 8, 6 and 3 bytes from lane 0, so that its last beat completes two words
+  function automatic void split_aad(tunny_request r);
+    in_beats_t beats = {};
+    octets_t aad = {};
+    foreach (r.beats[i])
+      if (r.beats[i].user == SECTION_AAD)
+        for (int j = 0; j < 8; j++)
+          if (r.beats[i].keep[j])
+            aad.push_back(r.beats[i].data[8 * j +: 8]);
+    push_run(beats, aad, 0, 8, 0, SECTION_AAD, rng);
+    push_run(beats, aad, 8, 6, 0, SECTION_AAD, rng);
+    push_run(beats, aad, 14, 3, 0, SECTION_AAD, rng);
+    foreach (r.beats[i])
+      if (r.beats[i].user != SECTION_AAD)
+        beats.push_back(r.beats[i]);
+    r.beats = beats;
+  endfunction
+
+  task automatic latency_split_case(int session, int pay_len, inout int worst);
+    tunny_request r;
+    drain();
+    cycles(rng.range(20, 200));
+    r = gen.make_request(session, 1'b0, 17, pay_len, 0);
+    split_aad(r);
+    r.label = {r.label, " aad in 8, 6 and 3 bytes"};
+    r.measure_latency = 1'b1;
+    send(r);
+    wait_done(r);
+    $display("latency %0d cycles: %s", r.latency, r.label);
+    if (r.latency < 0)
+      bench_fail($sformatf("no latency measured for %s", r.label));
+    if (r.latency > worst)
+      worst = r.latency;
+  endtask
+
   task automatic run_latency();
     int worst = 0;
     load_key(90, 2'd0, rng.wide());
@@ -930,6 +965,17 @@ module tunny_tb;
     latency_case(90, 1'b1, 0, 8200, 0, 1'b0, worst);
     latency_case(91, 1'b1, 13, 8179, 1, 1'b1, worst);
     latency_case(92, 1'b1, 1, 8185, 0, 1'b0, worst);
+
+    // lone encrypts of 5k blocks, whose last block starts a group of ring entries with 5 round units
+    for (int blocks = 5; blocks <= 40; blocks += 5) begin
+      latency_case(91, 1'b0, 0, 16 * blocks, 0, 1'b0, worst);
+      latency_case(92, 1'b0, 0, 16 * blocks, 0, 1'b0, worst);
+      latency_case(92, 1'b0, 17, 16 * blocks, 0, 1'b0, worst);
+    end
+
+    // an AAD end that completes two words in the beat before a short payload beat
+    for (int pay_len = 1; pay_len <= 8; pay_len++)
+      latency_split_case(90, pay_len, worst);
     $display("FIGURE tag_latency_cycles %0d", worst);
     if (worst > 12)
       bench_fail($sformatf("tag latency %0d cycles, more than 12", worst));

@@ -208,7 +208,7 @@ ci-placed:
 
 ci-route: final
 
-ci-routed: eco-cases routed-repair-cases metal-cases check-spares
+ci-routed: routed-repair-cases check-spares
 	mkdir -p $(CI_BUILD)
 	$(call check_layout,routed,$(FLOW_REPORTS)/6_finish.rpt,6_final)
 
@@ -247,15 +247,12 @@ ci:
 
 .PHONY: $(addprefix ci-,$(CI_STEPS))
 
-# every result from a clean checkout to GDS, the metal-only revision included, both sign-off runs, the project's own
-# scripts, the unit testbenches and the equivalence runs of both
-METAL_SIGNOFF_CONFIG := signoff/tunny_aead_metal.toml
-
-signoff: final bumps metal $(BENCH_DESIGN)
+# every result from a clean checkout to GDS, the sign-off run, the project's own scripts, the unit testbenches and
+# the equivalence run
+signoff: final bumps $(BENCH_DESIGN)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	signoff run $(METAL_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	$(SUBMAKE) -k checks unit checks-metal eco-unit equivalence metal-equivalence || status=1; \
+	$(SUBMAKE) -k checks unit equivalence || status=1; \
 	exit $$status
 
 clean:
@@ -265,9 +262,6 @@ clean:
 ir-maps: check-ir
 	cp $(CHECK_BUILD)/ir_vdd.png $(CHECK_BUILD)/ir_vss.png doc/
 
-# the README's picture, reduced from the revision's routed layout
-doc/layout.png: $(BUILD)/6_final_metal.png
-	convert $< -resize 640x -strip -colors 64 $@
-
-include eco/eco.mk
-include eco/metal.mk
+# the README's picture, reduced from the routed layout's
+doc/layout.png: picture
+	convert $(BUILD)/6_final.png -resize 640x -strip -colors 64 $@

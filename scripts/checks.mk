@@ -126,7 +126,4 @@ check-cases: $(CHECK_BUILD)/cells.v
 	! $(call spare_report,tests/cases/spare_resized.def,$(CHECK_BUILD)/spare_resized.rpt) > $(CHECK_BUILD)/spare_resized.log 2>&1
 	grep -qF "FAIL group 00 differs from the mix: INVx1_ASAP7_75t_L 1 of 2, INVx2_ASAP7_75t_L 1 of 0" \
 		$(CHECK_BUILD)/spare_resized.log
-	! python3 eco/register_names.py tests/cases/register_names.txt tests/cases/register_names.rpt \
-		-o $(CHECK_BUILD)/register_names.txt > $(CHECK_BUILD)/register_names.log 2>&1
-	grep -qF "no spare carries eco_u2 in tests/cases/register_names.rpt" $(CHECK_BUILD)/register_names.log
-	@echo "check-cases: 12 passed, 0 failed"
+	@echo "check-cases: 11 passed, 0 failed"

@@ -10,12 +10,12 @@ visible at the ports and registers, and is the reference for the testbench.
 Clocks and resets
 -----------------
 
-=========  ===========  ======================================================
-port       period       domain
-=========  ===========  ======================================================
-``clk``    640 ps       every port except APB
-``pclk``   4 ns         APB, asynchronous to ``clk``
-=========  ===========  ======================================================
+=========  ==============  ======================================================
+port       period          domain
+=========  ==============  ======================================================
+``clk``    640 ps          every port except APB
+``pclk``   4 ns or longer  APB, asynchronous to ``clk``
+=========  ==============  ======================================================
 
 ``rst_n`` and ``presetn`` are active low and may be asserted and released at
 any time. Each is taken through a two-flop synchronizer of its own clock, so
@@ -33,7 +33,10 @@ A core reset empties the data path, every queue and the completion orderer,
 drops every request that has been accepted, and clears the valid bit of every
 session. SRAM contents are kept but are not used until a session is loaded
 again. A key load in progress is restarted from the APB key words once the
-reset ends, because the APB side still holds its request. ``rst_n`` is also
+reset ends while the APB side still holds its request. A load whose
+acknowledgment the APB side has already taken is not restarted, and its
+session is left invalid like the others, although STATUS.busy can still read
+high after the reset. ``rst_n`` is also
 the reset of the gather and scatter DMAs and of the ring manager, so no
 partner continues a request across it.
 
@@ -132,7 +135,8 @@ each of the lengths that the header gives. A beat carries one contiguous run of
 bytes of one section and may start at any lane. Beats without any byte enable
 carry no data and may stand anywhere; their section code is ignored. A request
 with no input bytes (an encrypt with both lengths zero) sends a single beat
-with ``in_tkeep`` zero and ``in_tlast`` high.
+with ``in_tkeep`` zero and ``in_tlast`` high. Beats may be offered before their
+header is accepted; they are taken after it.
 
 ==============  ============
 ``in_tuser``    section
@@ -160,7 +164,8 @@ A payload beat of a request whose header has been accepted is taken only once
 the engine holds the key stream for the beat's bytes and the masked counter
 block of the tag, so ``in_tready`` can stay low at the start of a request and
 while the key stream is behind. A request that is rejected (below) is taken at
-full rate and dropped.
+full rate, after a pause of up to three cycles behind its first two beats, and
+dropped.
 
 Cipher
 ------
@@ -212,23 +217,23 @@ cut (format fault)                 whole words of the request forwarded before t
 =================================  ==========================================================
 
 A decrypt is held when ceil(AAD / 8) + ceil(payload / 8) is at most 1024, and
-streamed otherwise. Releases 1.0 to 1.3 break this rule for a decrypt with
-65,529 to 65,535 bytes of AAD: the header path streams it, but the verdict
-path counts its AAD words in 13 bits, finds it held, and ends the output with
-an empty beat in place of the last word. A payload of 16,777,209 bytes or
-more meets the same fault in a 21-bit count. From release 1.4 both paths
-count in 14 and 22 bits, and such a decrypt is streamed (release 1.5 sets
-its bit 24). Once a held decrypt's verdict is out and it passes, its
-beats follow one a cycle while ``out_tready`` is high. A failed held decrypt
-keeps the output for one cycle after its empty beat, while its words are
-dropped, so the next request's first beat can leave two cycles after that
-empty beat. The bytes of a cut request that did not fill a whole
-eight-byte word of its section are dropped.
+streamed otherwise. Once a held decrypt's verdict is out and it passes, its
+beats follow one a cycle while ``out_tready`` is high, except for one idle
+cycle after its first beat when it follows a failed or cut held decrypt of
+three words. A failed held decrypt keeps the output for one cycle after its
+empty beat, while its words are dropped, so the next request's first beat can
+leave two cycles after that empty beat, or four when the failed decrypt had
+four words or more. In a cut request, a word that ends its section before the
+fault is forwarded, partial or not; the other bytes that did not fill an
+eight-byte word are dropped.
 
 From the last payload beat taken to the first tag beat (encrypt), the beat that
 carries the verdict (streamed decrypt), or the first released or empty beat
-(held decrypt), at most 12 cycles pass, provided that the output is not busy
-with an earlier request and ``out_tready`` is high.
+(held decrypt), at most 12 cycles pass, counted from the cycle in which the
+last payload beat is taken to the first cycle in which the measured beat is
+valid, provided that every earlier request's ``out_tlast`` beat has left
+before this request's first payload beat is taken and ``out_tready`` stays
+high from then on.
 
 Completion
 ----------
@@ -273,8 +278,7 @@ rejected (header fault, INVSESS)        ERR, INVSESS  0
 ======================================  ============  ======
 
 A streamed decrypt that is cut in its first beat writes no byte and still has
-bit 24 set. Release 1.5 adds the flag as a metal-only revision of release 1.4.
-Releases 1.0 to 1.4 report zero in bits 31:24.
+bit 24 set.
 
 The scatter DMA returns one acknowledgment per request on ``ack_*``, after the
 request's ``out_tlast`` beat, in any order, naming the request id. An
@@ -295,7 +299,7 @@ write-only registers return zero.
 offset   name             type   content
 =======  ===============  =====  ===============================================================
 0x000    KEY0 to KEY7     W      key words, KEY0 at 0x000, KEY7 at 0x01C; key byte 4n in bits 31:24 of KEYn
-0x020    LOAD             RW     8:0 session, 17:16 key length (0: 128, 1: 192, 2: 256 bits), 20 destroy
+0x020    LOAD             RW     8:0 session, 17:16 key length (0: 128, 1: 192, 2: 256 bits), 20 destroy; other bits read as zero
 0x024    STATUS           R      0 busy
 0x030    ERR_COUNT        R      15:0 requests completed with ERR
 0x034    BADMSG_COUNT     R      15:0 requests completed with BADMSG
@@ -312,10 +316,10 @@ answered with ``apb_pslverr`` and change nothing. A counter that reaches
 0xFFFF holds that value under further events until the core reset, so a driver
 that reads at intervals never sees a count that has wrapped. The counters are
 copied to the APB clock continuously in Gray code, which changes one bit for
-each event and none at saturation, so a read can lag the core by a few cycles.
-Release 1.0 wraps the counters at 2^16 instead; release 1.1 adds the
-saturation as an ECO (Tunny-AEAD design specification, section Functional
-ECO).
+each event and none at saturation. A request is counted when its ``out_tlast``
+beat leaves, and a stray acknowledgment when it is taken. A read shows every
+count made at least 3 ``clk`` and 4 ``pclk`` cycles before the end of its
+setup phase.
 
 A key load clears the session's valid bit, computes H = AES(K, 0^128), writes
 the key and H together, then sets the valid bit. A request reads the valid bit,

@@ -52,6 +52,7 @@ module tunny_keystream #(
   logic [31:0] set_count [2];
   logic [23:0] set_left [2];
   logic        set_last [2];
+  logic        set_resume [2];
   logic [3:0]  set_inflight [2];
   logic        head;
   logic        head_pending;
@@ -68,11 +69,18 @@ module tunny_keystream #(
   logic          can_start;
   logic          load_active;
   logic          load_allowed;
+  logic          displace;
+  logic          displaced;
+  logic [1:0]    resume;
   logic          alloc_load;
   logic          alloc_request;
   logic          start;
+  logic          start_set;
   logic [255:0]  start_key;
   logic [1:0]    start_len;
+  logic [255:0]  newest_key;
+  logic [1:0]    newest_len;
+  logic          newest_clock;
 
   // issue
   logic [1:0]    load_waiting;
@@ -123,21 +131,43 @@ module tunny_keystream #(
   assign can_start = any_free && expand_ready;
   assign load_active = (set_load[0] && set_state[0] != SET_FREE) || (set_load[1] && set_state[1] != SET_FREE);
   assign load_allowed = load_valid && !load_active;
-  assign load_ready = can_start && !load_active;
-  assign req_ready = req_reject != 2'd0 || (can_start && !load_allowed);
-  assign alloc_load = load_allowed && can_start;
-  assign alloc_request = req_valid && req_reject == 2'd0 && can_start && !load_allowed;
-  assign start = alloc_load || alloc_request;
+
+  // with no free set, a load takes the set of the request waiting behind the head, which has issued nothing yet
+  // both sets can otherwise stay with requests whose blocks wait for credits while the output is held
+  assign displace = !any_free && set_state[!head] == SET_READY;
+  assign load_ready = expand_ready && (any_free || displace) && !load_active;
+  assign req_ready = req_reject != 2'd0 || (can_start && !load_allowed && !displaced);
+  assign alloc_load = load_valid && load_ready;
+  assign alloc_request = req_valid && req_reject == 2'd0 && can_start && !load_allowed && !displaced;
+
+  // the displaced request is expanded again once the load block has left the ring, before any later request
+  assign displaced = set_resume[0] || set_resume[1];
+  assign start = alloc_load || alloc_request || (|resume);
+  assign start_set = displaced ? set_resume[1] : (any_free ? free_set : !head);
+
   // the key select needs no start decision: without a start the expander ignores it
-  assign start_key = load_allowed ? load_key : req_key;
-  assign start_len = load_allowed ? load_key_len : req_key_len;
+  assign start_key = displaced ? newest_key : (load_allowed ? load_key : req_key);
+  assign start_len = displaced ? newest_len : (load_allowed ? load_key_len : req_key_len);
+
+  // newest request key
+  tunny_clock_gate u_newest_gate (
+    .clk         (clk),
+    .enable      (alloc_request),
+    .test_enable (scan_en),
+    .gated_clock (newest_clock)
+  );
+
+  always_ff @(posedge newest_clock) begin
+    newest_key <= req_key;
+    newest_len <= req_key_len;
+  end
 
   tunny_key_expand u_key_expand (
     .clk           (clk),
     .rst           (rst),
     .scan_en       (scan_en),
     .start         (start),
-    .start_set     (free_set),
+    .start_set     (start_set),
     .start_key_len (start_len),
     .start_key     (start_key),
     .ready         (expand_ready),
@@ -162,7 +192,9 @@ module tunny_keystream #(
 
   for (genvar set = 0; set < 2; set++) begin : g_set
     logic alloc_here;
+    logic request_here;
     logic issue_here;
+    logic step_here;
     logic exit_here;
     logic        iv_clock;
     logic        count_clock;
@@ -174,14 +206,18 @@ module tunny_keystream #(
     // payload bytes not yet covered by an issued block
     // a request ends with j0 when its payload is empty, else with the block that covers its last 16 bytes or fewer
     assign set_last[set] = set_j0[set] ? set_left[set] == 24'd0 : set_left[set] <= 24'd16;
-    assign alloc_here = start && free_set == set;
+    assign alloc_here = start && start_set == set;
+    assign request_here = alloc_request && free_set == set;
     assign issue_here = issue_load && issue_set == set;
+    assign step_here = issue_here && !set_load[set];
     assign exit_here = ring_out_valid && ring_out_set == set;
+    assign resume[set] = set_resume[set] && set_state[set] == SET_DRAIN && set_inflight[set] == 4'd0;
 
     always_ff @(posedge clk) begin
       if (rst) begin
         set_state[set] <= SET_FREE;
         set_load[set] <= 1'b0;
+        set_resume[set] <= 1'b0;
         set_len[set] <= 2'd0;
         set_j0[set] <= 1'b0;
         set_inflight[set] <= 4'd0;
@@ -198,22 +234,31 @@ module tunny_keystream #(
             end
           end
           SET_READY: begin
-            if (issue_here && set_last[set]) begin
+            if (alloc_here) begin
+              set_state[set] <= SET_EXPAND;
+            end else if (issue_here && (set_last[set] || set_load[set])) begin
               set_state[set] <= SET_DRAIN;
             end
           end
           default: begin
-            if (set_inflight[set] == 4'd0) begin
+            if (alloc_here) begin
+              set_state[set] <= SET_EXPAND;
+            end else if (set_inflight[set] == 4'd0) begin
               set_state[set] <= SET_FREE;
             end
           end
         endcase
 
+        // a displacing load leaves the request's counter fields as they are
         if (alloc_here) begin
           set_load[set] <= alloc_load;
+          set_resume[set] <= alloc_load && set_state[set] == SET_READY;
           set_len[set] <= start_len;
-          set_j0[set] <= !alloc_load;
-        end else if (issue_here) begin
+        end
+
+        if (request_here) begin
+          set_j0[set] <= 1'b1;
+        end else if (step_here) begin
           set_j0[set] <= 1'b0;
         end
 
@@ -227,7 +272,7 @@ module tunny_keystream #(
 
     tunny_clock_gate u_left_gate (
       .clk         (clk),
-      .enable      (alloc_here || (issue_here && !set_j0[set]) || rst),
+      .enable      (request_here || (step_here && !set_j0[set]) || rst),
       .test_enable (scan_en),
       .gated_clock (left_clock)
     );
@@ -235,8 +280,8 @@ module tunny_keystream #(
     always_ff @(posedge left_clock) begin
       if (rst) begin
         left_q <= 24'd0;
-      end else if (alloc_here) begin
-        left_q <= alloc_load ? 24'd0 : req_pay_len;
+      end else if (request_here) begin
+        left_q <= req_pay_len;
       end else begin
         left_q <= {left_q[23:4] - 20'd1, left_q[3:0]};
       end
@@ -246,7 +291,7 @@ module tunny_keystream #(
 
     tunny_clock_gate u_iv_gate (
       .clk         (clk),
-      .enable      (alloc_here),
+      .enable      (request_here),
       .test_enable (scan_en),
       .gated_clock (iv_clock)
     );
@@ -260,13 +305,13 @@ module tunny_keystream #(
     // counter field, 1 for j0, wrapping at 2^32
     tunny_clock_gate u_count_gate (
       .clk         (clk),
-      .enable      (alloc_here || issue_here),
+      .enable      (request_here || step_here),
       .test_enable (scan_en),
       .gated_clock (count_clock)
     );
 
     always_ff @(posedge count_clock) begin
-      count_q <= alloc_here ? 32'd1 : count_q + 32'd1;
+      count_q <= request_here ? 32'd1 : count_q + 32'd1;
     end
 
     assign set_count[set] = count_q;
@@ -422,6 +467,7 @@ module tunny_keystream #(
       assert (!(ks_push && !ks_in_ready)) else $error("keystream queue pushed while full");
       assert (!(tm_push && !tm_in_ready)) else $error("tag-mask queue pushed while full");
       assert (!(load_result && load_h_valid)) else $error("load result written while full");
+      assert (!((|resume) && !expand_ready)) else $error("displaced request restarted during an expansion");
     end
   end
 

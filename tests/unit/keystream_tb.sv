@@ -402,9 +402,19 @@ module keystream_tb;
         end
         load_h_ready <= $urandom_range(7) == 0;
       end
-      default: begin
+      2: begin
         ks_ready <= cycle[0];
         tm_ready <= 1'b1;
+        load_h_ready <= 1'b1;
+      end
+      3: begin
+        ks_ready <= 1'b0;
+        tm_ready <= 1'b0;
+        load_h_ready <= 1'b1;
+      end
+      default: begin
+        ks_ready <= 1'b1;
+        tm_ready <= 1'b0;
         load_h_ready <= 1'b1;
       end
     endcase
@@ -535,6 +545,58 @@ module keystream_tb;
     rate_loads_done = 1'b1;
   end
 
+  // a load behind two requests that wait for key-stream credits
+  // the limit allows for an expansion underway (15 cycles), the load's own (15), a wait for a ring slot in exit order (14), its 14 rounds and 6 cycles of registers
+  localparam int HELD_ROUNDS = 6;
+  localparam int LOAD_LIMIT = 64;
+
+  task automatic held_load(input int round, output longint subkey_cycles);
+    request_t request;
+    request_t late;
+    longint pops;
+    longint start;
+    consumer_mode = 3;
+    request = random_request(0);
+    request.pay_len = round % 2 == 0 ? 24'd4096 : 24'(16 * $urandom_range(25, 20));
+    send_request(request);
+    request = random_request(0);
+    request.pay_len = 24'd4096;
+    send_request(request);
+    late = random_request(0);
+    fork
+      send_request(late);
+    join_none
+    repeat (100) begin
+      @(negedge clk);
+    end
+    if (u_dut.any_free || u_dut.ks_credit != '0) begin
+      errors++;
+      $error("held output, round %0d: the requests do not hold both sets behind credits", round);
+    end
+
+    // odd rounds let the first request finish while the load runs
+    pops = h_pops;
+    start = cycle;
+    fork
+      send_load(2'($urandom_range(2)), random_key());
+    join_none
+    if (round % 2 == 1) begin
+      consumer_mode = 4;
+    end
+    while (h_pops == pops && cycle < start + LOAD_LIMIT) begin
+      @(negedge clk);
+    end
+    subkey_cycles = cycle - start;
+    if (h_pops == pops) begin
+      errors++;
+      $error("held output, round %0d: no subkey within %0d cycles of the load", round, LOAD_LIMIT);
+    end
+
+    consumer_mode = 0;
+    wait fork;
+    wait_drained("held output");
+  endtask
+
   real    rate_128;
   real    rate_128_paced;
   real    rate_256;
@@ -550,6 +612,8 @@ module keystream_tb;
   int     ceiling_128;
   int     ceiling_256;
   int     stream_blocks;
+  longint held_cycles;
+  longint held_worst;
 
   initial begin
     request_t request;
@@ -648,6 +712,16 @@ module keystream_tb;
       errors++;
       $error("aes-256 rate below one block every %0d cycles", ceiling_256);
     end
+
+    // key loads with the output held
+    held_worst = 0;
+    for (int round = 0; round < HELD_ROUNDS; round++) begin
+      held_load(round, held_cycles);
+      if (held_cycles > held_worst) begin
+        held_worst = held_cycles;
+      end
+    end
+    $display("key loads behind held requests: %0d loads, subkey after at most %0d cycles (limit %0d)", HELD_ROUNDS, held_worst, LOAD_LIMIT);
 
     if (errors == 0) begin
       $display("PASS keystream_tb round units %0d", ROUND_UNITS);

@@ -310,7 +310,10 @@ offset   name             type   content
 A write to LOAD starts a key load of its session with the key in KEY0 onwards,
 or, with bit 20 set, only invalidates the session. STATUS.busy is high from
 that write until the core has finished and the handshake between the clocks
-has returned. A write to KEYn or LOAD while busy, a key length code of 3, a
+has returned. A key load waits neither for requests in flight nor for the
+output: its subkey is computed ahead of the blocks of every request, so
+STATUS.busy falls as soon with ``out_tready`` held low as on an idle block.
+A write to KEYn or LOAD while busy, a key length code of 3, a
 write to a read-only register and any access to an unlisted offset are
 answered with ``apb_pslverr`` and change nothing. A counter that reaches
 0xFFFF holds that value under further events until the core reset, so a driver

@@ -115,8 +115,15 @@ from the start of its expansion until the last block issued with it has left
 the ring. A request takes any free set; consecutive requests therefore use
 the two sets in turn. A key load takes a free set ahead of the next request,
 runs E(K, 0^128) as one block, and returns H through the one-entry load
-result register. It costs the next request nothing while the current one is
-long enough to cover the expansion.
+result register. When neither set is free, the load takes the set of the
+request waiting behind the one that issues blocks. That request has issued no
+block, so only its round keys are overwritten. Its key is kept in a register
+from its allocation and expanded again into the same set once the load block
+has left the ring, and no later request is allocated meanwhile. A load
+therefore never waits for key-stream or tag-mask credits, and its subkey
+leaves the keystream unit at most 64 cycles after the load request. It costs
+the waiting request nothing while the request ahead has about 50 cycles of
+blocks left to issue.
 
 Expansion makes one round key (four words) a cycle with one SubWord, for all
 three key lengths. A request's counter blocks are issued once its set is

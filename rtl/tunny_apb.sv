@@ -66,10 +66,11 @@ module tunny_apb (
 
   assign busy = load_req || ack;
 
-  // decode in the setup phase
+  // address decode
   logic [9:0]  word;
   logic        setup;
   logic        access;
+  logic        decode;
   logic        is_key;
   logic        is_load;
   logic        is_status;
@@ -79,6 +80,7 @@ module tunny_apb (
 
   assign setup = apb_psel && !apb_penable;
   assign access = apb_psel && apb_penable;
+  assign decode = setup || (access && !apb_pready);
   assign word = apb_paddr[11:2];
   assign is_key = word < 10'h008;
   assign is_load = word == WORD_LOAD;
@@ -128,7 +130,8 @@ module tunny_apb (
     endcase
   end
 
-  // the response is registered in the setup phase, so that the access phase sees it from flops with no wait state. The write it allows is kept with it and done in the access phase.
+  // the response and the write it allows are registered at the end of the setup phase and used in the access phase.
+  // an access whose setup phase ended in reset is decoded in its first access cycle out of reset instead, while pready is still low.
   logic [7:0] key_write;
   logic       load_write;
   logic       read_clock;
@@ -141,7 +144,7 @@ module tunny_apb (
       load_write <= 1'b0;
     end else begin
       apb_pready <= 1'b1;
-      if (setup) begin
+      if (decode) begin
         apb_pslverr <= error;
         key_write <= {8{apb_pwrite && is_key && !error}} & (8'd1 << word[2:0]);
         load_write <= apb_pwrite && is_load && !error;
@@ -155,7 +158,7 @@ module tunny_apb (
 
   tunny_clock_gate u_read_gate (
     .clk         (pclk),
-    .enable      (setup),
+    .enable      (decode),
     .test_enable (scan_en),
     .gated_clock (read_clock)
   );

@@ -9,11 +9,19 @@ module apb_tb;
 
   logic clk = 1'b0;
   logic pclk = 1'b0;
+  logic presetn = 1'b0;
+  logic reset_capture = 1'b1;
   logic prst = 1'b1;
   logic scan_en = 1'b0;
   int   errors = 0;
 
   always #CORE_HALF clk = !clk;
+
+  // presetn synchronizer of the top level, functional mode
+  always @(posedge pclk) begin
+    reset_capture <= !presetn;
+    prst <= reset_capture;
+  end
 
   initial begin
     #(5 * $urandom_range(700) + 3);
@@ -182,6 +190,7 @@ module apb_tb;
 
   always @(posedge pclk) begin
     logic busy;
+    logic ready;
     logic [9:0] word;
     logic ack_before;
 
@@ -197,9 +206,10 @@ module apb_tb;
         $error("pready high in reset");
       end
     end else begin
-      if (!prst_before && pready !== 1'b1) begin
+      ready = !prst_before;
+      if (pready !== ready) begin
         errors++;
-        $error("pready low out of reset");
+        $error("pready %b out of reset, expected %b", pready, ready);
       end
 
       // registers as the previous edge left them
@@ -220,7 +230,8 @@ module apb_tb;
         $error("load command changed while load_req was high");
       end
 
-      if (psel && !penable) begin
+      // an access whose setup phase fell in reset is decoded in its first access cycle out of reset
+      if (psel && (!penable || !ready)) begin
         word = paddr[11:2];
         model_word = word;
         model_setup_time = $realtime;
@@ -251,12 +262,8 @@ module apb_tb;
         end
       end
 
-      if (psel && penable) begin
+      if (psel && penable && ready) begin
         transfers_done++;
-        if (pready !== 1'b1) begin
-          errors++;
-          $error("pready low in an access phase");
-        end
         if (pslverr !== model_error) begin
           errors++;
           $error("pslverr %b for %s of offset %h, expected %b", pslverr, pwrite ? "write" : "read", paddr, model_error);
@@ -279,7 +286,7 @@ module apb_tb;
           model_key[model_word[2:0]] = pwdata;
         end
       end
-      if (psel && penable && model_write && model_word == 10'h008) begin
+      if (psel && penable && ready && model_write && model_word == 10'h008) begin
         model_session = pwdata[8:0];
         model_key_len = pwdata[17:16];
         model_destroy = pwdata[20];
@@ -287,7 +294,7 @@ module apb_tb;
       end else if (model_request && ack_before) begin
         model_request = 1'b0;
       end
-      if (psel && penable) begin
+      if (psel && penable && ready) begin
         model_write = 1'b0;
       end
 
@@ -298,10 +305,8 @@ module apb_tb;
   end
 
   // APB master
-  task automatic transfer(input logic write, input logic [11:0] address, input logic [31:0] data, input logic at_once = 1'b0);
-    if (!at_once) begin
-      @(negedge pclk);
-    end
+  task automatic transfer(input logic write, input logic [11:0] address, input logic [31:0] data);
+    @(negedge pclk);
     psel = 1'b1;
     penable = 1'b0;
     pwrite = write;
@@ -309,6 +314,9 @@ module apb_tb;
     pwdata = data;
     @(negedge pclk);
     penable = 1'b1;
+    while (pready !== 1'b1) begin
+      @(negedge pclk);
+    end
     @(negedge pclk);
     psel = 1'b0;
     penable = 1'b0;
@@ -326,6 +334,9 @@ module apb_tb;
       pwdata = random_data();
       @(negedge pclk);
       penable = 1'b1;
+      while (pready !== 1'b1) begin
+        @(negedge pclk);
+      end
     end
     @(negedge pclk);
     psel = 1'b0;
@@ -354,14 +365,15 @@ module apb_tb;
     return data;
   endfunction
 
+  // presetn rises at a random time between two edges
   task automatic apb_reset(input int length);
     @(negedge pclk);
     psel = 1'b0;
     penable = 1'b0;
-    prst = 1'b1;
+    presetn = 1'b0;
     repeat (length) @(posedge pclk);
-    @(negedge pclk);
-    prst = 1'b0;
+    #($urandom_range(2 * APB_HALF - 1, 1));
+    presetn = 1'b1;
   endtask
 
   initial begin
@@ -370,7 +382,8 @@ module apb_tb;
     model_ack_capture = 1'b0;
     repeat (6) @(posedge pclk);
     @(negedge pclk);
-    prst = 1'b0;
+    presetn = 1'b1;
+    wait (!prst);
 
     // directed: key order, read-only and unlisted offsets
     for (int index = 0; index < 8; index++) begin
@@ -396,13 +409,49 @@ module apb_tb;
     transfer(1'b0, 12'h020, '0);
     transfer(1'b0, 12'h024, '0);
 
+    // setup phase in the first cycle after presetn rises
+    apb_reset(5);
+    @(posedge pclk);
+    transfer(1'b1, 12'h000, 32'h5a5a_0f0f);
+    if (load_key[255:224] !== 32'h5a5a_0f0f) begin
+      errors++;
+      $error("KEY0 written in the first cycle after the APB reset holds %h", load_key[255:224]);
+    end
+    apb_reset(5);
+    @(posedge pclk);
+    transfer(1'b1, 12'h020, 32'h0002_0123);
+    if (load_req !== 1'b1 || load_session !== 9'h123 || load_key_len !== 2'd2) begin
+      errors++;
+      $error("LOAD written in the first cycle after the APB reset gave load_req %b, session %h, key length %0d", load_req, load_session, load_key_len);
+    end
+    wait (!load_req && !model_ack);
+    transfer(1'b0, 12'h020, '0);
+
+    // setup phase while presetn is low
+    @(negedge pclk);
+    presetn = 1'b0;
+    repeat (4) @(posedge pclk);
+    fork
+      transfer(1'b1, 12'h004, 32'h1234_5678);
+      begin
+        repeat (2) @(posedge pclk);
+        #($urandom_range(2 * APB_HALF - 1, 1));
+        presetn = 1'b1;
+      end
+    join
+    if (load_key[223:192] !== 32'h1234_5678) begin
+      errors++;
+      $error("KEY1 written during the APB reset holds %h", load_key[223:192]);
+    end
+
     // random traffic, with APB resets and counters running fast enough to wrap
     counter_rate = 90;
     for (int index = 0; index < TRANSFERS; index++) begin
       if ($urandom_range(199) == 0) begin
         apb_reset(4);
-        // an access whose setup phase is the first cycle after the reset
-        transfer($urandom_range(1) == 1, random_address(), random_data(), 1'b1);
+        @(posedge pclk);
+        repeat ($urandom_range(2)) @(posedge pclk);
+        transfer($urandom_range(1) == 1, random_address(), random_data());
       end else if ($urandom_range(9) == 0) begin
         transfer_burst($urandom_range(6, 2));
       end else begin

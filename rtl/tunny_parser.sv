@@ -51,19 +51,27 @@ module tunny_parser (
   logic         beat_ready;
   logic [128:0] beat;
 
-  // requests count as outstanding from their last header beat at the port. The count takes the
-  // port's handshake a cycle late to keep the pins off its adder, so the port closes at 63 counted,
-  // which leaves room for the one last beat that the count has not seen yet.
+  // a request is outstanding from its last header beat at the port until its slot is released. the count sees the
+  // handshake a cycle late, and a last beat at the port only picks between two limits, to keep the header pins off the adder.
   logic [6:0] requests;
+  logic [6:0] requests_next;
   logic       last_taken;
+  logic       last_at_port;
+  logic       room_for_one;
+  logic       room_for_two;
+
+  assign requests_next = requests + 7'(last_taken) - 7'(slot_release);
+  assign room_for_one = requests_next < 7'd64;
+  assign room_for_two = requests_next < 7'd63;
+  assign last_at_port = hdr_valid && hdr_ready && hdr_last;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       requests <= '0;
       last_taken <= 1'b0;
     end else begin
-      requests <= requests + 7'(last_taken) - 7'(slot_release);
-      last_taken <= hdr_valid && hdr_ready && hdr_last;
+      requests <= requests_next;
+      last_taken <= last_at_port;
     end
   end
 
@@ -71,7 +79,7 @@ module tunny_parser (
     .clk       (clk),
     .rst       (rst),
     .scan_en   (scan_en),
-    .in_allow  (requests + 7'(last_taken) < 7'd63),
+    .in_allow  (last_at_port ? room_for_two : room_for_one),
     .in_valid  (hdr_valid),
     .in_ready  (hdr_ready),
     .in_data   ({hdr_last, hdr_data}),

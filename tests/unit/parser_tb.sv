@@ -1148,7 +1148,7 @@ module parser_tb;
     end
     settle("random");
 
-    // slot window: with releases held the header port closes at 63 or 64 and opens on the next release
+    // slot window: with releases held the header port closes at 64 and opens on the next release
     while (release_due.size() > 0) begin
       @(posedge clk);
     end
@@ -1159,8 +1159,8 @@ module parser_tb;
       add_request(GOOD, HEADER_GOOD, 0, pick(0, 8), pick(0, 24), chance(50), 0);
     end
     repeat (3000) @(posedge clk);
-    if (outstanding < 63 || outstanding > 64 || header_queue.size() != 140 - 2 * outstanding - (outstanding == 63 ? 1 : 0)) begin
-      $display("ERROR window: %0d requests outstanding and %0d header beats unsent with releases held, expected 63 or 64 and the rest unsent", outstanding, header_queue.size());
+    if (outstanding != 64 || header_queue.size() != 12) begin
+      $display("ERROR window: %0d requests outstanding and %0d header beats unsent with releases held, expected 64 and 12", outstanding, header_queue.size());
       errors++;
     end
     release_hold = 0;

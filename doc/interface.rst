@@ -26,8 +26,11 @@ and 4 cycles of ``pclk`` for ``presetn``, with both clocks running.
 
 While the core reset acts, ``hdr_ready``, ``in_tready``, ``ack_ready``,
 ``out_tvalid`` and ``cpl_valid`` are low, from at most three ``clk`` edges after
-``rst_n`` falls until at least two edges after it rises. While the APB reset
-acts, ``apb_pready`` is low.
+``rst_n`` falls until at least two edges after it rises. ``apb_pready`` is low
+while the APB reset acts and in the ``pclk`` cycle after it ends. An access
+whose setup phase falls inside the APB reset stays in its access phase until
+``apb_pready`` is high, and is then answered and carried out as if it had
+started after the reset.
 
 A core reset empties the data path, every queue and the completion orderer,
 drops every request that has been accepted, and clears the valid bit of every
@@ -80,7 +83,7 @@ port                  dir    width  use
 ``apb_paddr``         in     12     APB byte address
 ``apb_pwdata``        in     32     APB write data
 ``apb_prdata``        out    32     APB read data
-``apb_pready``        out    1      APB ready, high in every access phase out of reset
+``apb_pready``        out    1      APB ready, low only in and just after the APB reset
 ``apb_pslverr``       out    1      APB error
 ``clk``               in     1      core clock
 ``rst_n``             in     1      core reset, active low
@@ -122,8 +125,8 @@ the fields of both rows from its single beat, and a longer one takes them from
 its first and last beats.
 
 At most 64 requests are outstanding, counted from the acceptance of the last
-header beat to the acceptance of the completion. ``hdr_ready`` is low while 64
-are outstanding, and can already be low at 63.
+header beat to the acceptance of the completion. ``hdr_ready`` is low only
+while 64 are outstanding.
 
 Payload
 -------
@@ -292,7 +295,8 @@ above still gives a defined outcome.
 APB registers
 -------------
 
-Accesses have no wait states. ``apb_paddr[1:0]`` is ignored. Reads of
+Accesses have no wait states, except one whose setup phase falls inside the
+APB reset (section Clocks and resets). ``apb_paddr[1:0]`` is ignored. Reads of
 write-only registers return zero.
 
 =======  ===============  =====  ===============================================================

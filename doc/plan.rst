@@ -101,8 +101,8 @@ block every ceil(Nr / 5) laps, which is one block every 2 cycles for AES-128
 (one 64-bit beat a cycle) and one every 3 cycles for AES-192 and AES-256.
 
 Every block carries its key set, its Nr and its destination (keystream queue,
-tag-mask queue or load result). The keystream queue holds 2 x ``ROUND_UNITS``
-blocks and the tag-mask queue 4. Each has a credit counter in the keystream
+tag-mask queue or load result). The keystream queue holds 2 x ``ROUND_UNITS`` + 6
+blocks (16 as built) and the tag-mask queue 4. Each has a credit counter in the keystream
 unit, and a block enters the ring only with a credit of its destination. A
 credit returns when its entry leaves the queue. The load result register has
 one credit.
@@ -144,9 +144,12 @@ The parser counts the blocks pushed into each queue. It takes a payload beat
 of request n only when the tag-mask queue has received request n's J0 and the
 keystream queue has received every block that the beat's bytes fall in. The
 admission acts on the port itself, through the ready of the payload skid
-buffer, so that a short request is not taken into the skid before its J0. The
-combiner then never waits for key stream, and the tag path starts as soon as
-the last beat is in.
+buffer, so that a short request is not taken into the skid before its J0. Up
+to two beats wait in the skid ahead of the beat taken, so the port waits until
+three key-stream blocks from the realigner's current block, or all that the
+request has left, have arrived, and takes a beat of the next request once
+that request's first block has arrived. The combiner then never waits for key
+stream, and the tag path starts as soon as the last beat is in.
 
 Release buffer
 --------------
@@ -228,11 +231,15 @@ read is registered before use, every port is registered, and the round key
 of each unit comes from a register.
 
 The tag latency runs from the last payload beat taken: input register 1,
-realigner 1, combiner 1, GHASH input stage 1, the last GHASH block 2, the
-length block 2, tag 1, output register 1, 10 cycles in all. A section end
-that completes two words from one beat adds a realigner cycle, so the worst
-case is 11, one under the limit of 12 (``test=latency``, run b3 in the run
-records). The GHASH input stage XORs each digit
+realigner 1, GHASH input stage 1, the last GHASH block 2, the length block 2,
+tag 1, output beat and port registers 2, 10 cycles in all. The combiner adds
+no cycle, because it passes a word's digit straight to the GHASH input stage
+when no digit waits in its queue. An AAD end that completes two words from
+one beat puts two more digits, the second word and the AAD padding, ahead of
+the payload, and payload beats that follow at one a cycle never let GHASH
+catch up. The worst case is therefore 12, at the limit, for a payload that
+ends in an odd word behind such an AAD (17 bytes of AAD in beats of 8, 6 and
+3 bytes, ``test=latency``). The GHASH input stage XORs each digit
 into its half of Y and holds the factor in several copies, so that no net in
 the digit loop drives more than 16 AND terms. The words go through the release buffer
 at the same time, which takes write 1, read 1, read register 1, so the last
@@ -968,9 +975,6 @@ APB synchronizers   ``tunny_sync.sv`` lines 6   2        the same, for both stag
                                                          APB reset)
 APB clock gates     ``tunny_clock_gate.sv``     1        the same, for the read gate and the eight key
                     line 19                              gates of ``tunny_apb``
-queue read          ``tunny_queue.sv`` line 31  1        the ten-entry keystream queue has 4-bit pointers,
-                                                         and a read at 10 to 15 is undefined. From reset
-                                                         neither pointer leaves 0 to 9 (``make formal``)
 memory gates        ``tunny_aead``              1        the 20 ICGx5 cells of the memory wrappers are
                     (OUT-012)                            instantiated on purpose, though the platform bars
                                                          ICG cells from synthesis' own choice

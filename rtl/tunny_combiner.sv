@@ -127,32 +127,40 @@ module tunny_combiner (
   assign ks_ready = use_pop || discard_pop;
 
   // lengths passed so far
+  // only a length pushed second, behind a last AAD word, needs that word's bytes. The others come
+  // from the counts alone, off the handshake, because they can go straight to GHASH.
   logic [15:0] aad_total;
   logic [23:0] pay_total;
   logic [63:0] aad_bits;
+  logic [63:0] aad_held_bits;
   logic [63:0] pay_bits;
   logic [63:0] length_aad;
+  logic [63:0] length_aad_held;
   logic [63:0] length_text;
 
   assign aad_total = aad_bytes + (accept && is_aad ? 16'(word_bytes) : 16'd0);
   assign pay_total = pay_bytes + (accept && is_payload ? 24'(word_bytes) : 24'd0);
   assign aad_bits = {45'd0, aad_total, 3'd0};
-  assign pay_bits = {37'd0, pay_total, 3'd0};
+  assign aad_held_bits = {45'd0, aad_bytes, 3'd0};
+  assign pay_bits = {37'd0, pay_bytes, 3'd0};
 
   always_comb begin
     for (int index = 0; index < 8; index++) begin
       length_aad[8*index +: 8] = aad_bits[63-8*index -: 8];
+      length_aad_held[8*index +: 8] = aad_held_bits[63-8*index -: 8];
       length_text[8*index +: 8] = pay_bits[63-8*index -: 8];
     end
   end
 
   // digits of this word
+  logic end_pad;
   logic has_text;
   logic has_pad;
   logic has_lengths;
 
+  assign end_pad = is_end && ((aad_open && aad_odd) || (pay_open && pay_odd));
   assign has_text = accept && is_text;
-  assign has_pad = accept && ((is_aad && word_sec_last && !aad_odd) || (is_payload && word_sec_last && !pay_odd) || (is_end && ((aad_open && aad_odd) || (pay_open && pay_odd))));
+  assign has_pad = accept && ((is_aad && word_sec_last && !aad_odd) || (is_payload && word_sec_last && !pay_odd) || end_pad);
   assign has_lengths = accept && !lengths_done && ((is_aad && word_sec_last && pay_zero) || (is_payload && word_sec_last) || is_tag || is_end);
 
   // at most two digits enter a cycle. What is left of the length block waits as pending and goes in the next cycle.
@@ -168,28 +176,20 @@ module tunny_combiner (
   always_comb begin
     push_zero = 1'b0;
     push_one = 1'b0;
-    value_zero = 64'd0;
     value_one = 64'd0;
-    first_zero = 1'b0;
-    last_zero = 1'b0;
     last_one = 1'b0;
     pending_next = pending;
     if (digit_room && pending == PENDING_BOTH) begin
       push_zero = 1'b1;
       push_one = 1'b1;
-      value_zero = length_aad;
       value_one = length_text;
       last_one = 1'b1;
       pending_next = PENDING_NONE;
     end else if (digit_room && pending == PENDING_TEXT) begin
       push_zero = 1'b1;
-      value_zero = length_text;
-      last_zero = 1'b1;
       pending_next = PENDING_NONE;
     end else if (has_text) begin
       push_zero = 1'b1;
-      value_zero = cipher;
-      first_zero = first_due;
       if (has_pad) begin
         push_one = 1'b1;
         pending_next = has_lengths ? PENDING_BOTH : PENDING_NONE;
@@ -200,7 +200,6 @@ module tunny_combiner (
       end
     end else if (has_pad) begin
       push_zero = 1'b1;
-      first_zero = first_due;
       if (has_lengths) begin
         push_one = 1'b1;
         value_one = length_aad;
@@ -209,11 +208,22 @@ module tunny_combiner (
     end else if (has_lengths) begin
       push_zero = 1'b1;
       push_one = 1'b1;
-      value_zero = length_aad;
       value_one = length_text;
-      first_zero = first_due;
       last_one = 1'b1;
     end
+  end
+
+  // the first digit is chosen from the word and the pending lengths without the handshake,
+  // since it can go straight to GHASH. A pad without text comes only with an end word.
+  assign first_zero = pending == PENDING_NONE && first_due;
+  assign last_zero = pending == PENDING_TEXT;
+
+  always_comb begin
+    case (pending)
+      PENDING_BOTH: value_zero = length_aad_held;
+      PENDING_TEXT: value_zero = length_text;
+      default:      value_zero = is_text ? cipher : (end_pad ? 64'd0 : length_aad_held);
+    endcase
   end
 
   // request control
@@ -406,20 +416,23 @@ module tunny_combiner (
     .out_data  (bnd_words)
   );
 
-  // the digit queue shifts toward entry 0, so GHASH gets its digit straight from a register.
+  // the digit queue shifts toward entry 0. While it is empty, the first digit pushed goes
+  // straight to GHASH, whose input stage registers it, and a base of -1 drops it from the queue.
   // three entries are enough, because GHASH never stalls while two digits wait. Its subkey comes
   // ahead of the words, and a full result store holds back only a last digit with none behind it.
+  logic       queue_empty;
   logic       digit_pop;
-  logic [1:0] digit_base;
+  logic [2:0] digit_base;
 
+  assign queue_empty = digit_count == 2'd0;
   assign digit_pop = gh_valid && gh_ready;
-  assign digit_base = digit_count - 2'(digit_pop);
+  assign digit_base = {1'b0, digit_count} - 3'(digit_pop);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       digit_count <= 2'd0;
     end else begin
-      digit_count <= digit_base + 2'(push_zero) + 2'(push_one);
+      digit_count <= 2'(digit_base + 3'(push_zero) + 3'(push_one));
     end
   end
 
@@ -432,8 +445,8 @@ module tunny_combiner (
     logic        first;
     logic        last;
 
-    assign write_zero = push_zero && digit_base == 2'(entry);
-    assign write_one = push_one && digit_base + 2'd1 == 2'(entry);
+    assign write_zero = push_zero && digit_base == 3'(entry);
+    assign write_one = push_one && digit_base + 3'd1 == 3'(entry);
     assign shift = digit_pop && digit_count > 2'(entry + 1);
 
     tunny_clock_gate u_digit_gate (
@@ -464,9 +477,9 @@ module tunny_combiner (
     assign digit_last[entry] = last;
   end
 
-  assign gh_valid = digit_count != 2'd0;
-  assign gh_digit = digit_value[0];
-  assign gh_first = digit_first[0];
-  assign gh_last = digit_last[0];
+  assign gh_valid = !queue_empty || push_zero;
+  assign gh_digit = queue_empty ? value_zero : digit_value[0];
+  assign gh_first = queue_empty ? first_zero : digit_first[0];
+  assign gh_last = queue_empty ? last_zero : digit_last[0];
 
 endmodule

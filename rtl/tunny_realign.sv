@@ -332,7 +332,10 @@ module tunny_realign (
   end
 
   // key stream blocks of the request
-  logic blocks_clock;
+  logic [20:0] desc_blocks;
+  logic        blocks_clock;
+
+  assign desc_blocks = desc_reject != 2'd0 ? 21'd0 : 21'((25'(desc_pay_len) + 25'd15) >> 4);
 
   tunny_clock_gate u_blocks_gate (
     .clk         (clk),
@@ -343,7 +346,7 @@ module tunny_realign (
 
   always_ff @(posedge blocks_clock) begin
     if (start) begin
-      blocks_left <= desc_reject != 2'd0 ? 21'd0 : 21'((25'(desc_pay_len) + 25'd15) >> 4);
+      blocks_left <= desc_blocks;
     end else begin
       blocks_left <= blocks_left - 21'd1;
     end
@@ -393,15 +396,39 @@ module tunny_realign (
     end
   end
 
+  // blocks pushed beyond those of the open request
+  logic [23:0] ks_beyond;
+  logic        beyond_clock;
+
+  tunny_clock_gate u_beyond_gate (
+    .clk         (clk),
+    .enable      (rst || ks_push || start),
+    .test_enable (scan_en),
+    .gated_clock (beyond_clock)
+  );
+
+  always_ff @(posedge beyond_clock) begin
+    if (rst) begin
+      ks_beyond <= 24'd0;
+    end else begin
+      ks_beyond <= ks_beyond + 24'(ks_push) - (start ? 24'(desc_blocks) : 24'd0);
+    end
+  end
+
   // port admission
-  // the port register can hold two beats ahead of the gate above, so the port
-  // itself waits until the request of its next beat has its J0 mask and, once
-  // open, its current key-stream block. The port runs at most one request
-  // ahead, and that request's descriptor is then at the queue head.
+  // the port register can hold two beats ahead of the one taken, 24 bytes in all, so the port
+  // waits for three key-stream blocks from the gate's block, or for all that its request has
+  // left. A beat of the next request has at most one beat of that request ahead of it, so it
+  // needs only the request's first block. The port runs at most one request ahead, and that
+  // request's descriptor is then at the queue head.
   logic [1:0] port_requests;
   logic [1:0] port_ahead;
   logic       mask_owed;
   logic       mask_spare;
+  logic       ks_three;
+  logic       few_left;
+  logic       current_keyed;
+  logic       next_keyed;
   logic       current_ready;
   logic       next_ready;
   logic       admit;
@@ -409,8 +436,12 @@ module tunny_realign (
   assign port_ahead = port_requests + 2'(port_last);
   assign mask_owed = open ? !rejected : mask_due;
   assign mask_spare = mask_owed ? (!tm_ahead[7] && tm_ahead[6:1] != 6'd0) : mask_ok;
-  assign current_ready = drop || (mask_ok && (ks_one || blocks_left == 21'd0));
-  assign next_ready = desc_valid && (desc_reject != 2'd0 || mask_spare);
+  assign ks_three = !ks_ahead[23] && (ks_ahead[22:2] != 21'd0 || ks_ahead[1:0] == 2'd3);
+  assign few_left = blocks_left[20:2] == 19'd0;
+  assign current_keyed = blocks_left == 21'd0 || ks_three || (few_left && !ks_ahead[23] && ks_ahead[1:0] >= blocks_left[1:0]);
+  assign next_keyed = desc_pay_len == 24'd0 || (!ks_beyond[23] && ks_beyond != 24'd0);
+  assign current_ready = drop || (mask_ok && current_keyed);
+  assign next_ready = desc_valid && (desc_reject != 2'd0 || (mask_spare && next_keyed));
 
   always_comb begin
     case (port_ahead)

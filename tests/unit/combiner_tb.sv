@@ -12,6 +12,7 @@ module combiner_tb;
     logic [1:0]  kind;
     logic        sec_last;
     logic        fault;
+    logic [1:0]  gap;
   } word_t;
 
   typedef struct packed {
@@ -116,6 +117,7 @@ module combiner_tb;
   logic [127:0] blocks [$];
 
   bit          measured_of [MAX_REQUESTS];
+  bit          split_of [MAX_REQUESTS];
   int          last_text_of [MAX_REQUESTS];
 
   int          request_count;
@@ -135,6 +137,7 @@ module combiner_tb;
   int          measured_words;
   int          latency_max;
   int          latency_count [8];
+  int          split_latency_max;
   int          cut_count;
   int          odd_first;
   int          odd_words;
@@ -321,6 +324,7 @@ module combiner_tb;
     summary_expect.push_back(summary);
     boundary_expect.push_back(22'(text_words));
     measured_of[request] = measure;
+    split_of[request] = 0;
     if (cut) begin
       cut_count++;
     end
@@ -333,12 +337,14 @@ module combiner_tb;
     add_request(reject, aad, pay, chance(50), chance(20));
   endfunction
 
-  // word source
+  // word source, which waits the gap of a word before it offers it
   int word_request;
+  int word_waited;
 
   always @(posedge clk) begin
     if (rst) begin
       word_valid <= 1'b0;
+      word_waited = 0;
     end else begin
       automatic bit taken = word_valid && word_ready;
       if (taken) begin
@@ -358,7 +364,11 @@ module combiner_tb;
         odd_words++;
       end
       if (!word_valid || taken) begin
-        if (word_queue.size() > 0 && chance(word_rate)) begin
+        if (word_queue.size() > 0 && word_waited < int'(word_queue[0].gap)) begin
+          word_waited++;
+          word_valid <= 1'b0;
+        end else if (word_queue.size() > 0 && chance(word_rate)) begin
+          word_waited = 0;
           word_valid <= 1'b1;
           word_data <= word_queue[0].data;
           word_bytes <= word_queue[0].bytes;
@@ -428,6 +438,9 @@ module combiner_tb;
           if (gh_digit !== expected.digit || gh_first !== expected.first || gh_last !== expected.last) begin
             $display("ERROR cycle %0d: digit of request %0d is %h first %b last %b, expected %h first %b last %b", cycle, expected.request, gh_digit, gh_first, gh_last, expected.digit, expected.first, expected.last);
             errors++;
+          end
+          if (expected.last && split_of[expected.request] && cycle - last_text_of[expected.request] > split_latency_max) begin
+            split_latency_max = cycle - last_text_of[expected.request];
           end
           if (expected.last && measured_of[expected.request]) begin
             automatic int latency = cycle - last_text_of[expected.request];
@@ -563,6 +576,19 @@ module combiner_tb;
     settle("full rate");
     measure = 0;
 
+    // an AAD of 17 or 18 bytes whose last beat completes words 1 and 2 a cycle after a beat that
+    // completed none, then one short payload word, so that two AAD words and the AAD padding are
+    // still ahead of the payload word's digits
+    split_latency_max = 0;
+    for (int aad = 17; aad <= 18; aad++) begin
+      for (int pay = 1; pay <= 8; pay++) begin
+        add_request(2'd0, aad, pay, 0, 0);
+        split_of[request_count - 1] = 1;
+        word_queue[word_queue.size() - 5].gap = 2'd1;
+        settle("split AAD end");
+      end
+    end
+
     // odd word counts need more digits than words, so GHASH paces them
     odd_first = cycle;
     odd_words = 0;
@@ -575,7 +601,16 @@ module combiner_tb;
     $display("combiner_tb: %0d requests, %0d cut, %0d rejected, %0d key stream blocks pushed and %0d popped", request_count, cut_count, reject_count, ks_pushed, ks_popped);
     $display("combiner_tb: full-rate run took %0d words with %0d stalls", measured_words, stall_cycles);
     $display("combiner_tb: odd-length run took %0d words in %0d cycles", odd_words, odd_cycles);
-    $display("combiner_tb: last digit %0d cycles after the last text word at most (%0d at 3, %0d at 4)", latency_max, latency_count[3], latency_count[4]);
+    $display("combiner_tb: last digit %0d cycles after the last text word at most (%0d at 2, %0d at 3)", latency_max, latency_count[2], latency_count[3]);
+    $display("combiner_tb: behind a split AAD end, last digit %0d cycles after the payload word at most", split_latency_max);
+    if (latency_max > 2) begin
+      $display("ERROR: last digit more than 2 cycles after the last text word at full rate");
+      errors++;
+    end
+    if (split_latency_max > 4) begin
+      $display("ERROR: last digit more than 4 cycles after the payload word behind a split AAD end");
+      errors++;
+    end
     if (stall_cycles != 0) begin
       $display("ERROR: stalls at full rate");
       errors++;

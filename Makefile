@@ -91,7 +91,8 @@ $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $$(call stage_inputs,route)
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(call stage_done,route)
 
-# the routed repair stops on a bad extraction, tried on a copy of the routed database
+# the routed repair stops on a bad extraction and on a slack below 0 after its last round, tried on a copy of the
+# routed database
 ROUTED_CASES ?= build/routed-cases
 ROUTED_CASES_RESULTS = $(BUILD)/results/asap7/tunny_aead/routed-cases
 
@@ -105,7 +106,7 @@ routed_repair_case = $(FLOW) FLOW_VARIANT=routed-cases ECO_ROUNDS=0 $(2) run RUN
 
 .PHONY: routed-repair-cases
 
-routed-repair-cases: $(ROUTED_CASES_RESULTS)/5_route.odb $(RESULTS)/6_final.spef
+routed-repair-cases: $(ROUTED_CASES_RESULTS)/5_route.odb $(RESULTS)/6_final.spef $$(ROUTED_SPEF)
 	mkdir -p $(ROUTED_CASES)
 	! $(call routed_repair_case,missing,ECO_EXTRACT_EXE=$(abspath $(ROUTED_CASES))/missing)
 	grep -q "extraction before failed (couldn't execute" $(ROUTED_CASES)/missing.log
@@ -119,7 +120,10 @@ routed-repair-cases: $(ROUTED_CASES_RESULTS)/5_route.odb $(RESULTS)/6_final.spef
 	! CASE_SPEF=$(abspath $(ROUTED_CASES))/cut.spef \
 		$(call routed_repair_case,cut,ECO_EXTRACT_TCL=$(CURDIR)/tests/cases/extract_copy.tcl)
 	grep -q "extraction before gives [0-9]* nets in .*/5_eco.spef, the layout has [0-9]* routed nets" $(ROUTED_CASES)/cut.log
-	@echo "routed-repair-cases: 4 passed, 0 failed"
+	! CASE_SPEF=$(abspath $(ROUTED_SPEF)) $(call routed_repair_case,hold,SHIFT_SDC=$(CURDIR)/tests/cases/shift_hold.sdc \
+		ECO_EXTRACT_TCL=$(CURDIR)/tests/cases/extract_copy.tcl)
+	grep -q "slack below 0 after 0 rounds: .*shift fast hold -[0-9.]* ps" $(ROUTED_CASES)/hold.log
+	@echo "routed-repair-cases: 5 passed, 0 failed"
 
 
 # final report and GDS
@@ -197,20 +201,61 @@ stamps-case:
 	grep -q "touched inputs remade 'views/tunny_aead.lef work/extracted.spef .*', expected ''" $(STAMPS_CASE)/handoff-dates.log
 	@echo "stamps-case: 8 passed, 0 failed"
 
-# layout checks against signoff/pending: slack, endpoints, macros and supplies, and once routed the router's violations and open nets
-check_layout = STAGE=$(1) PENDING=signoff/pending REPORT=$(2) DRC_REPORT=$(FLOW_REPORTS)/5_route_drc.rpt \
-	LIBERTY_FILES="$(call corner_liberty,SS)" DESIGN_DB=$(RESULTS)/$(3).odb SDC=$(RESULTS)/$(3).sdc \
+# layout checks against signoff/pending: slack of both modes at SS and FF, endpoints, macros and supplies, and once
+# routed the router's violations and open nets
+layout_placed := 3_place
+layout_routed := 6_final
+check_layout = STAGE=$(1) SLACK_FILES="$(2)" PENDING=$(3) DRC_REPORT=$(FLOW_REPORTS)/5_route_drc.rpt \
+	LIBERTY_FILES="$(call corner_liberty,SS)" DESIGN_DB=$(RESULTS)/$(layout_$(1)).odb SDC=$(RESULTS)/$(layout_$(1)).sdc \
 	WORK_DIR=$(CI_BUILD) $(OPENROAD_EXE) -exit scripts/check_layout.tcl
 
+# the routed layout's parasitics as sign-off extracts them, which both corners read, since the rules hold one model
+ROUTED_SPEF := $(CI_BUILD)/6_final.spef
+
+$(ROUTED_SPEF): $(RESULTS)/6_final.odb
+	mkdir -p $(dir $@)
+	CORNER=SS LEF_FILES="$(CHECK_LEFS)" LIBERTY_FILES="$(call corner_liberty,SS)" DEF=$(RESULTS)/6_final.def \
+		SET_RC_TCL=flow/parasitics.tcl PLATFORM_DIR=$(PLATFORM_DIR) EXTRACTION_RULES=$(EXTRACTION_RULES) SPEF=$@.new \
+		$(CHECK_OPENROAD) -threads 4 scripts/extract.tcl > $(CI_BUILD)/extract.log 2>&1 || { tail -n 20 $(CI_BUILD)/extract.log; exit 1; }
+	mv $@.new $@
+
+# one timing session for each mode and corner, as sign-off times them: stage, mode, corner, constraints, slack file
+layout_slack = MODE=$(2) CORNER=$(3) LIBERTY_FILES="$(call corner_liberty,$(3))" PLATFORM_DIR=$(PLATFORM_DIR) \
+	DESIGN_DB=$(RESULTS)/$(layout_$(1)).odb $(if $(filter routed,$(1)),SPEF=$(ROUTED_SPEF)) MODE_SDC=$(4) SLACK=$(5) \
+	$(OPENROAD_EXE) -exit scripts/layout_slack.tcl
+ci_slack = $(call layout_slack,$(1),$(2),$(3),constraints/tunny_aead.$(2).sdc,$(CI_BUILD)/slack/$(1).$(2).$(3).txt)
+ci_slack_files = $(foreach session,func.SS func.FF shift.SS shift.FF,$(CI_BUILD)/slack/$(1).$(session).txt)
+
 ci-placed:
-	mkdir -p $(CI_BUILD)
-	$(call check_layout,placed,$(FLOW_REPORTS)/3_detailed_place.rpt,3_place)
+	mkdir -p $(CI_BUILD)/slack
+	$(call ci_slack,placed,func,SS)
+	$(call ci_slack,placed,func,FF)
+	$(call ci_slack,placed,shift,SS)
+	$(call ci_slack,placed,shift,FF)
+	$(call check_layout,placed,$(call ci_slack_files,placed),signoff/pending)
 
 ci-route: final
 
-ci-routed: routed-repair-cases check-spares
-	mkdir -p $(CI_BUILD)
-	$(call check_layout,routed,$(FLOW_REPORTS)/6_finish.rpt,6_final)
+ci-routed: routed-repair-cases layout-slack-case check-spares $(ROUTED_SPEF)
+	mkdir -p $(CI_BUILD)/slack
+	$(call ci_slack,routed,func,SS)
+	$(call ci_slack,routed,func,FF)
+	$(call ci_slack,routed,shift,SS)
+	$(call ci_slack,routed,shift,FF)
+	$(call check_layout,routed,$(call ci_slack_files,routed),signoff/pending)
+
+# the routed check fails on a hold miss in shift at FF, which more hold uncertainty makes
+LAYOUT_SLACK_CASE ?= build/layout-slack-case
+
+.PHONY: layout-slack-case
+
+layout-slack-case: $(ROUTED_SPEF)
+	mkdir -p $(LAYOUT_SLACK_CASE)
+	$(call layout_slack,routed,shift,FF,tests/cases/shift_hold.sdc,$(LAYOUT_SLACK_CASE)/routed.shift.FF.txt)
+	! $(call check_layout,routed,$(LAYOUT_SLACK_CASE)/routed.shift.FF.txt,/dev/null) > $(LAYOUT_SLACK_CASE)/check.log 2>&1
+	grep -q "FAIL shift FF worst hold -[0-9.]* ps, [0-9]* ends below 0, and signoff/pending has no row routed_hold_shift_FF" \
+		$(LAYOUT_SLACK_CASE)/check.log
+	@echo "layout-slack-case: 1 passed, 0 failed"
 
 ci-equivalence: equivalence
 

@@ -512,8 +512,20 @@ repairs hold up to 10 ps in both modes, with LVT and RVT buffers only
 cells alone and reroutes only their nets, touches no clock net, and leaves the
 database as it was when nothing misses. Because the stage reads sign-off's
 parasitics, its margins are sign-off's to within a ps: on u1 it read +10.5 ps
-of hold at FF where sign-off read +9.8 ps at a session SRAM's write data. It stops when the extraction writes no
-parasitics or fewer nets than the layout routes.
+of hold at FF where sign-off read +9.8 ps at a session SRAM's write data. It
+stops with an error when the extraction writes no parasitics or fewer nets
+than the layout routes, and when a setup or hold slack of either mode is
+below 0 at either corner after its last round (three rounds,
+``ECO_ROUNDS``). Ends that meet hold by less than the 10 ps margin are noted
+in its report, and the repaired database is written.
+
+CI times the placed and the routed layout again, one session for each mode
+and corner (``scripts/layout_slack.tcl``): the placed layout on placement
+estimates with ideal clocks, the routed layout on its extraction as sign-off
+extracts it. A negative slack fails the step unless ``signoff/pending`` lists
+its key, which names the stage, check, mode and corner (such as
+``routed_hold_shift_FF``). Only setup is judged on the placed layout, because
+hold is repaired after the tree.
 
 Speed grade 1.5625 GHz
 ----------------------

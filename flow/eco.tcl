@@ -74,6 +74,7 @@ proc annotate {} {
 # slack of both modes at each corner, and the repairs that they ask for
 proc judge {when} {
     set needs {}
+    set ::misses {}
     set margin $::env(ROUTED_HOLD_MARGIN)
     note [format "%-8s %-6s %-5s %10s %10s %10s %10s" $when mode corner "setup WNS" "setup TNS" "worst hold" "hold < $margin"]
     foreach mode {func shift} {
@@ -87,9 +88,13 @@ proc judge {when} {
             note [format "%-8s %-6s %-5s %10s %10s %10s %10d" $when $mode $corner [ps $setup] [ps $tns] [ps $hold] $short]
             if {$setup < 0} {
                 lappend needs setup
+                lappend ::misses "$mode $corner setup [ps $setup] ps"
             }
             if {$short > 0} {
                 lappend needs hold
+            }
+            if {$hold < 0} {
+                lappend ::misses "$mode $corner hold [ps $hold] ps"
             }
         }
     }
@@ -256,13 +261,17 @@ while {[llength $needs] && $round < $::env(ECO_ROUNDS)} {
     set needs [judge "round $round"]
 }
 
-if {$round == 0} {
-    note "nothing to repair: setup, hold margins and limits met in both modes, 5_route.odb left as it was"
-    close $report
-    exit
+# a negative slack after the last round stops the stage, while ends that are only short of the margin stand
+if {[llength $::misses]} {
+    stop "slack below 0 after $round rounds: [join $::misses {, }]"
 }
 if {[llength $needs]} {
-    note "still needs $needs repair after $round rounds"
+    note "still short of the margins or limits ($needs) after $round rounds, with no slack below 0"
+}
+if {$round == 0} {
+    note "no repair made, 5_route.odb left as it was"
+    close $report
+    exit
 }
 close $report
 write_db $::env(RESULTS_DIR)/5_route.odb

@@ -42,21 +42,36 @@ proc read_file { path } {
   return $text
 }
 
-# worst setup slack over the flow's corners, and at the routed stage its hold miss count
+# worst setup and hold of each mode and corner, one timing session each
+# before the clock tree the clocks are ideal and hold is not yet repaired, so only setup is judged there
 puts "slack"
-set report [read_file $::env(REPORT)]
-if { ![regexp -line {^wns max (\S+)} $report -> wns] || ![string is double -strict $wns] } {
-  puts "  FAIL no worst setup slack in $::env(REPORT)"
-  incr failures
-} else {
-  judge ${stage}_setup_slack [expr { $wns < 0 }] "worst setup slack $wns ps"
-}
-if { $stage eq "routed" } {
-  if { ![regexp -line {^hold violation count (\S+)} $report -> holds] || ![string is integer -strict $holds] } {
-    puts "  FAIL no hold violation count in $::env(REPORT)"
+foreach path $::env(SLACK_FILES) {
+  if { ![file exists $path] } {
+    puts "  FAIL no slack file $path"
     incr failures
-  } else {
-    judge routed_hold_slack [expr { $holds > 0 }] "$holds hold misses"
+    continue
+  }
+  set figures [string trim [read_file $path]]
+  set known [expr { [string is list $figures] && [llength $figures] % 2 == 0 }]
+  foreach {name type} {mode wordchar corner wordchar setup double setup_ends integer hold double hold_ends integer} {
+    if { $known && !([dict exists $figures $name] && [string is $type -strict [dict get $figures $name]]) } {
+      set known 0
+    }
+  }
+  if { !$known } {
+    puts "  FAIL no worst setup and hold slack in $path"
+    incr failures
+    continue
+  }
+  dict with figures {
+    judge ${stage}_setup_${mode}_$corner [expr { $setup < 0 }] \
+      [format "%s %s worst setup %+.1f ps, %d ends below 0" $mode $corner $setup $setup_ends]
+    set summary [format "%s %s worst hold %+.1f ps, %d ends below 0" $mode $corner $hold $hold_ends]
+    if { $stage eq "routed" } {
+      judge ${stage}_hold_${mode}_$corner [expr { $hold < 0 }] $summary
+    } else {
+      puts "  $summary, not judged before the clock tree"
+    }
   }
 }
 

@@ -108,11 +108,13 @@ check-cases: $(CHECK_BUILD)/cells.v
 	grep -q "scan_tb: chain 7 cycle" $(CHECK_BUILD)/scan_bad.log
 	! $(call simulate,xcheck_tb,tb/xcheck_tb.sv tests/cases/xcheck_unreset.sv,$<) > $(CHECK_BUILD)/xcheck_bad.log 2>&1
 	grep -q "control outputs unknown after reset" $(CHECK_BUILD)/xcheck_bad.log
-	! STAGE=routed PENDING=/dev/null REPORT=tests/cases/finish_bad.rpt DRC_REPORT=tests/cases/route_drc_bad.rpt \
+	! STAGE=routed PENDING=/dev/null SLACK_FILES="tests/cases/slack_func_SS_bad.txt tests/cases/slack_shift_FF_bad.txt \
+		tests/cases/slack_malformed.txt" DRC_REPORT=tests/cases/route_drc_bad.rpt \
 		LIBERTY_FILES="$(call corner_liberty,SS)" DESIGN_DB=$(CHECK_RESULTS)/3_place.odb SDC=tests/cases/clock_only.sdc \
 		WORK_DIR=$(CHECK_BUILD) $(OPENROAD_EXE) -exit scripts/check_layout.tcl > $(CHECK_BUILD)/layout_bad.log 2>&1
-	grep -q "FAIL worst setup slack -12.50 ps" $(CHECK_BUILD)/layout_bad.log
-	grep -q "FAIL 3 hold misses" $(CHECK_BUILD)/layout_bad.log
+	grep -q "FAIL func SS worst setup -12.5 ps, 4 ends below 0" $(CHECK_BUILD)/layout_bad.log
+	grep -q "FAIL shift FF worst hold -3.0 ps, 3 ends below 0" $(CHECK_BUILD)/layout_bad.log
+	grep -q "FAIL no worst setup and hold slack in tests/cases/slack_malformed.txt" $(CHECK_BUILD)/layout_bad.log
 	grep -q "FAIL 2 router violations" $(CHECK_BUILD)/layout_bad.log
 	grep -q "unrouted nets, such as" $(CHECK_BUILD)/layout_bad.log
 	grep -q "FAIL [0-9]* unconstrained endpoints, such as" $(CHECK_BUILD)/layout_bad.log

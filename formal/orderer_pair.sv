@@ -10,9 +10,11 @@ module orderer_pair (
   input  logic [5:0]   done_slot,
   input  logic [7:0]   done_status,
   input  logic [31:0]  done_length,
+  input  logic         done_streamed,
   input  logic [5:0]   other_slot,
   input  logic [7:0]   other_status,
   input  logic [31:0]  other_length,
+  input  logic         other_streamed,
   input  logic         ack_valid,
   input  logic [15:0]  ack_id,
   input  logic         cpl_ready
@@ -26,10 +28,12 @@ module orderer_pair (
   logic [5:0]  copy_done_slot;
   logic [7:0]  copy_done_status;
   logic [31:0] copy_done_length;
+  logic        copy_done_streamed;
 
   assign copy_done_slot = done_valid ? done_slot : other_slot;
   assign copy_done_status = done_valid ? done_status : other_status;
   assign copy_done_length = done_valid ? done_length : other_length;
+  assign copy_done_streamed = done_valid ? done_streamed : other_streamed;
 
   // original outputs
   logic         original_alloc_ready;
@@ -76,6 +80,7 @@ module orderer_pair (
     .done_slot          (done_slot),
     .done_status        (done_status),
     .done_length        (done_length),
+    .done_streamed      (done_streamed),
     .ack_valid          (ack_valid),
     .ack_ready          (original_ack_ready),
     .ack_id             (ack_id),
@@ -106,6 +111,7 @@ module orderer_pair (
     .done_slot          (copy_done_slot),
     .done_status        (copy_done_status),
     .done_length        (copy_done_length),
+    .done_streamed      (copy_done_streamed),
     .ack_valid          (ack_valid),
     .ack_ready          (copy_ack_ready),
     .ack_id             (ack_id),

@@ -38,6 +38,7 @@ module output_pair (
   logic [5:0]   original_done_slot;
   logic [7:0]   original_done_status;
   logic [31:0]  original_done_length;
+  logic         original_done_streamed;
 
   // mutant outputs
   logic         mutant_res_ready;
@@ -56,6 +57,7 @@ module output_pair (
   logic [5:0]   mutant_done_slot;
   logic [7:0]   mutant_done_status;
   logic [31:0]  mutant_done_length;
+  logic         mutant_done_streamed;
 
   tunny_output original (
     .clk         (clk),
@@ -90,7 +92,8 @@ module output_pair (
     .done_valid  (original_done_valid),
     .done_slot   (original_done_slot),
     .done_status (original_done_status),
-    .done_length (original_done_length)
+    .done_length (original_done_length),
+    .done_streamed (original_done_streamed)
   );
 
   tunny_output_mutant mutant (
@@ -126,7 +129,8 @@ module output_pair (
     .done_valid  (mutant_done_valid),
     .done_slot   (mutant_done_slot),
     .done_status (mutant_done_status),
-    .done_length (mutant_done_length)
+    .done_length (mutant_done_length),
+    .done_streamed (mutant_done_streamed)
   );
 
   // first cycle
@@ -164,6 +168,7 @@ module output_pair (
     done_valid_equal: assert (original_done_valid == mutant_done_valid);
     done_slot_equal: assert (original_done_slot == mutant_done_slot);
     done_length_equal: assert (original_done_length == mutant_done_length);
+    done_streamed_equal: assert (original_done_streamed == mutant_done_streamed);
     if (original_done_valid) begin
       done_status_equal: assert (original_done_status == mutant_done_status);
     end

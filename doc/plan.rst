@@ -967,9 +967,8 @@ enable tree's slews with the shift constraints loaded.
 Synthesis warnings
 ------------------
 
-Synthesis of release 1.2's RTL, which gives the netlist of layout lp3,
-prints 22 warnings on the design, at 14 source lines and one module, in the five groups of
-the table, and one on its own script (a filter on registers, SDC-002). Each
+Synthesis of the RTL prints 21 warnings on the design, at 13 source lines and
+one module, in the four groups of the table, and one on its own script (a filter on registers, SDC-002). Each
 report names the file and line of the register or instance that it
 concerns. The memory clock gates add no SV-265 report, because
 ``scan_mode`` does not reach their clock.
@@ -978,7 +977,7 @@ concerns. The memory clock gates add no SV-265 report, because
 group               reported at                 reports  cause and why it is safe
 ==================  ==========================  =======  ==================================================
 APB registers       ``tunny_apb.sv`` lines 10   17       a change of ``scan_mode`` reaches the clock of
-                    to 16, 132, 133 and 170              these registers by two paths of opposite sense,
+                    to 16, 135, 136 and 173              these registers by two paths of opposite sense,
                     (once for each key word)             through ``u_pclk_mux``. ``scan_mode`` changes
                                                          only on entering and leaving test mode, and the
                                                          tile then resets both domains
@@ -1008,32 +1007,12 @@ section Leaving test mode, describes. The scan bypass of
 ``tunny_reset_sync`` has the same shape but drives synchronous resets, which
 are data, so no core register is reported.
 
-The queue warning concerns only ``u_ks_queue`` of the keystream unit, whose
-depth is 2 x ``ROUND_UNITS``, 10 as built. The other six instances of
-``tunny_queue`` have 2 or 4 entries, which their pointers fill exactly. A read
-at 10 to 15 gives X in simulation, and synthesis may build any value for it,
-including one made from several entries, which can differ from one
-synthesis run to another. ``make formal`` proves with an unbounded engine, for each of
-the seven instances at its own width and depth, that from reset both pointers
-stay below the depth, the count stays at most the depth, and the write pointer
-leads the read pointer by the count, modulo the depth. Covers show the
-ten-entry queue full and both of its pointers wrapping. ``make formal-cases``
-runs the same check on a copy whose read pointer steps from 9 to 10, which
-must fail on the read bound.
-
-A pointer can stand at 10 to 15 only where no core reset has followed a scan
-load or power-up. Until the core reset the queue then runs as follows:
-
-* A read at 10 to 15 gives an undefined block, and each pop there steps the
-  pointer by one. It wraps from 15 to 0, so a pointer loaded with 12 is back
-  at 0 after four pops, and from then on it stays in range.
-* A push at 10 to 15 writes no entry and is lost, although it is counted.
-* A count of 11 to 15 keeps ``in_ready`` and ``out_valid`` high together,
-  so the queue takes and gives blocks beyond its depth until the count
-  wraps.
-
-Every block delivered in that state can be wrong, so a request processed
-before the core reset could get a wrong key stream and tag. The core reset
-sets both pointers and the count to 0 at its first clock edge, and no port
-takes a request while it acts, so the first request after it finds the queue
-in range.
+Every instance of ``tunny_queue`` has 2, 4 or 16 entries, which its pointers
+fill exactly, so no read can pass the last entry. ``make formal`` proves with
+an unbounded engine, for each of the seven instances at its own width and
+depth, that from reset both pointers stay below the depth, the count stays at
+most the depth, and the write pointer leads the read pointer by the count,
+modulo the depth. Covers show the 16-entry keystream queue full and both of
+its pointers wrapping. ``make formal-cases`` runs the same check on a copy of
+a ten-entry queue whose read pointer steps from 9 to 10, which must fail on
+the read bound.

@@ -56,8 +56,8 @@ First review
    * - R8
      - medium
      - A key load taking the next set in turn costs the next request 18 to 21 ring cycles.
-     - A load borrows a free set ahead of the next request and costs one ring block.
-     - ``test=workload`` (666 beats per 1000 cycles, run b3)
+     - A load borrows a free set ahead of the next request and costs one ring block. With no free set it takes the set of the request waiting behind the one that issues blocks and restores it after (finding D3).
+     - ``test=workload`` (666 beats per 1000 cycles, run b3), unit bench ``keystream_tb``
    * - R9
      - medium
      - A lone 16-byte encrypt has its payload in by cycle 3 and its key stream at 26, so the tag leaves 30 cycles after.
@@ -67,7 +67,7 @@ First review
      - medium
      - A held 4 KB decrypt showed its verdict on its last beat, 521 cycles after its last payload beat.
      - A held decrypt shows its verdict on its first released or empty beat.
-     - ``test=latency`` (worst 11 cycles, run b3)
+     - ``test=latency`` (worst 12 cycles)
    * - R11
      - medium
      - A core reset alone leaves the DMAs in mid-request, so every later header pairs with the wrong payload.
@@ -108,8 +108,8 @@ Second review
    * - S4
      - high
      - Eight key-stream credits settle at 947 beats per 1000, against 990.
-     - The keystream queue holds 2 x ``ROUND_UNITS`` blocks.
-     - ``test=throughput`` (1000 beats per 1000 cycles, run b3)
+     - The keystream queue holds 2 x ``ROUND_UNITS`` blocks, and 2 x ``ROUND_UNITS`` + 6 once the port waits for three blocks ahead (finding D1).
+     - ``test=throughput`` (1000 beats per 1000 cycles)
    * - S5
      - medium
      - A lone 16-byte AES-256 encrypt or an AAD-only request shows its tag about 22 cycles after the last beat.
@@ -449,6 +449,45 @@ before the changes in the last column.
    * - equivalence with the spares present, and of the revision with the patched RTL
      - Not run at the time of reading. Sign-off's equivalence, rtl, structure and crossings checks passed on w3 with the spares present (run sw3); the revision's are in its sign-off run. The project's own run ended INCONCLUSIVE on mt7, since the checker paired none of the flag's four registers with the spare flops that carry them; with the spare flops renamed to the registers' names in the compared netlist it passed on mt8.
      - sign-off's equiv and rtl checks on both configurations; ``make metal-equivalence``
+
+Findings after release 1.5
+--------------------------
+
+Six defects of release 1.5 were found at its ports and in CI after its
+release. Each is mended in the RTL, the constraints or the flow of the next
+layout, and each test below fails on release 1.5's sources.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - failing case
+     - fix
+     - covered by
+   * - D1
+     - With 5 units, a lone AES-192 or AES-256 encrypt of 80 to 640 bytes showed its first tag beat 14 to 15 cycles after its last payload beat (16 back to back): the port took a beat while one key-stream block lay ahead of the realigner, though up to two beats already waited in the payload skid.
+     - The port waits for three key-stream blocks from the realigner's block, or all that the request has left, and a beat of the next request for that request's first block; the keystream queue holds 2 x ``ROUND_UNITS`` + 6 blocks, which keeps 1000 beats per 1000 cycles.
+     - ``test=latency`` (9 cycles for these cases), unit bench ``realign_tb``
+   * - D2
+     - An AES-128 encrypt whose AAD ends in a beat that completes two words, then a payload beat of 1 to 8 bytes, showed its tag 13 cycles after that beat: seven digits followed the second-to-last beat at one a cycle through the three-entry digit queue.
+     - The combiner passes its first digit straight to the GHASH input stage when its queue is empty, which takes a cycle out of every digit's path; the worst case is 12 (design specification, section Budgets).
+     - ``test=latency``, unit bench ``combiner_tb``
+   * - D3
+     - With the output held in a long request and another request behind it, both round-key sets were held by requests waiting for credits, and a key load waited for the output (STATUS.busy high for as long as ``out_tready`` was low).
+     - With no free set, a load takes the set of the waiting request, which has issued nothing, keeps that request's key and expands it again once the load block has left the ring.
+     - unit bench ``keystream_tb`` (subkey within 64 cycles of the load with both sets held)
+   * - D4
+     - An APB write whose setup phase fell in the first ``pclk`` cycle after ``presetn`` rose was answered OKAY and not done, because its response and strobes were registered at an edge inside the synchronized reset.
+     - An access whose setup phase ends inside the APB reset is decoded again in its first access cycle out of reset, while ``apb_pready`` is still low, and carried out as answered.
+     - unit bench ``apb_tb`` (KEY0, LOAD and KEY1 written in and just after the reset)
+   * - D5
+     - The header port closed at 63 outstanding requests with every well formed header, because its count sees the port's handshake a cycle late.
+     - A last header beat at the port chooses between two limits computed from the count, so the port closes only at 64 and the pins still reach no adder.
+     - unit bench ``parser_tb`` (exactly 64 outstanding)
+   * - D6
+     - CI read only the func-mode slack of the flow's report, and the repair on the routed database ended a remaining miss with a note, so a shift-mode hold miss at FF passed CI.
+     - CI times both modes at SS and FF on the placed and routed layouts against ``signoff/pending``, and the routed repair stops with an error on a slack below 0.
+     - ``make layout-slack-case``, ``make routed-repair-cases``
 
 Changes to the plan
 -------------------

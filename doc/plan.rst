@@ -776,10 +776,20 @@ changes since: the three-entry GHASH digit queue of the combiner (commit
 the realigner's AAD and payload word counts at 14 and 22 bits (commit
 364703b), with failing tests as its reason: the flag's directed cases with
 65,529 to 65,535 bytes of AAD and the parser's unit cases with the longest
-AAD and payload.
+AAD and payload. Release 1.6 takes release 1.5's completion flag into the RTL
+(commit 870b9e7) and mends findings D1 to D5 of the design review (commits
+f52c069, 6518db3, 0ecc8f0 and 0ffdaaa), each with tests that fail on the
+RTL before it.
 
 Functional ECO
 --------------
+
+The functional and metal-only ECO stages below run in clones of the release
+commits 66d7e1f (release 1.1) and a803f54 (release 1.5), whose Makefile
+includes ``eco/``. From release 1.6 their scripts stay in ``eco/`` outside
+the build, the completion flag is part of ``rtl/``, and the top-level bench
+and model take the flag through ``tb/streamed_flag.patch``, which ``make
+bench-source`` applies to copies under ``build/source``.
 
 Release 1.1 makes the four event counters saturate at 0xFFFF, as an ECO on
 the routed database of release 1.0 (layout h3). The frozen design is left as

@@ -2,21 +2,21 @@ name,figure,value
 tunny_aead,bench_dec128_beats_per_kcycle,996
 tunny_aead,bench_enc128_beats_per_kcycle,1000
 tunny_aead,bench_enc256_beats_per_kcycle,666
-tunny_aead,bench_tag_latency_cycles,11
-tunny_aead,cell_area_um2,16593.4
-tunny_aead,cell_power_mw,41.7727
+tunny_aead,bench_tag_latency_cycles,12
+tunny_aead,cell_area_um2,17224.8
+tunny_aead,cell_power_mw,42.5547
 tunny_aead,core_area_um2,48029
 tunny_aead,die_area_um2,48993.9
 tunny_aead,excepted_endpoints,680
 tunny_aead,exceptions,10
-tunny_aead,hold_slack_ns,0.010475
+tunny_aead,hold_slack_ns,0.011093
 tunny_aead,max_delays_ns,0.64
 tunny_aead,period_ns,0.64
-tunny_aead,power_mw,86.8958
-tunny_aead,setup_slack_ns,0.018643
-tunny_aead,synth_cells,96407
-tunny_aead,timed_endpoints,81736
-tunny_aead,wire_length_um,932432
+tunny_aead,power_mw,87.6704
+tunny_aead,setup_slack_ns,0.00909
+tunny_aead,synth_cells,99299
+tunny_aead,timed_endpoints,85978
+tunny_aead,wire_length_um,965702
 tunny_aead-metal,bench_dec128_beats_per_kcycle,996
 tunny_aead-metal,bench_enc128_beats_per_kcycle,1000
 tunny_aead-metal,bench_enc256_beats_per_kcycle,666

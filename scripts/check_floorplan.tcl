@@ -15,6 +15,22 @@ proc fail { message } {
   incr failures
 }
 
+proc pending_keys { path } {
+  set keys {}
+  if { $path == "" || ![file exists $path] } {
+    return $keys
+  }
+  set channel [open $path]
+  foreach line [split [read $channel] "\n"] {
+    set line [string trim $line]
+    if { $line != "" && ![string match "#*" $line] } {
+      lappend keys [lindex [split $line] 0]
+    }
+  }
+  close $channel
+  return $keys
+}
+
 proc utilization { block } {
   set area 0
   foreach inst [$block getInsts] {
@@ -131,8 +147,16 @@ if { $start_def == "" } {
   set start [utilization $start_block]
   set target [setting UTILIZATION_TARGET 0.63]
   puts [format "  starting utilization %.1f%% (target %.0f%%)" [expr { 100 * $start }] [expr { 100 * $target }]]
-  if { abs($start - $target) > 0.01 } {
+  # a miss passes while the pending list names it, and a listed key that is met fails
+  set pending [setting PENDING {}]
+  set off [expr { abs($start - $target) > 0.01 }]
+  set listed [expr { "starting_utilization" in [pending_keys $pending] }]
+  if { $off && $listed } {
+    puts "  pending starting utilization is more than a point off (starting_utilization in $pending)"
+  } elseif { $off } {
     fail "starting utilization is more than a point off"
+  } elseif { $listed } {
+    fail "starting utilization is within a point, but $pending still lists starting_utilization"
   }
 }
 set aspect [expr { double([$core dx]) / [$core dy] }]

@@ -39,10 +39,11 @@ $(CHECK_BUILD)/%.def: $(FLOORPLAN_RESULTS)/%.odb
 # floorplan and scan targets
 check-floorplan: $(CHECK_BUILD)/2_floorplan.def $(CHECK_BUILD)/3_place.def
 	LEF_FILES="$(CHECK_LEFS)" FLOW_CONFIG=flow/config.mk FLOORPLAN_DEF=$(word 1,$^) DEF=$(word 2,$^) \
-		OUTLINE_REFERENCE=handoff/tunny_aead.1.2.pins.toml SCAN_REPORT=$(CHAIN_REPORT) $(CHECK_OPENROAD) scripts/check_floorplan.tcl
+		OUTLINE_REFERENCE=handoff/tunny_aead.1.2.pins.toml SCAN_REPORT=$(CHAIN_REPORT) PENDING=signoff/pending \
+		$(CHECK_OPENROAD) scripts/check_floorplan.tcl
 
 check-utilization: $(CHECK_BUILD)/2_floorplan.def
-	python3 scripts/utilization.py $(addprefix --lef ,$(CHECK_LEFS)) --start $< --final $(FINAL_DEF)
+	python3 scripts/utilization.py $(addprefix --lef ,$(CHECK_LEFS)) --start $< --final $(FINAL_DEF) --pending signoff/pending
 
 check-slvt:
 	python3 scripts/slvt_share.py $(FINAL_NETLIST)
@@ -90,13 +91,17 @@ check-xcheck: $(CHECK_BUILD)/cells.v
 # every check fails on its bad case
 check-cases: $(CHECK_BUILD)/cells.v
 	! LEF_FILES="$(CHECK_LEFS)" FLOW_CONFIG=flow/config.mk FLOORPLAN_DEF=tests/cases/floorplan_bad.def \
-		DEF=tests/cases/floorplan_bad.def OUTLINE_REFERENCE=handoff/tunny_aead.1.2.pins.toml \
+		DEF=tests/cases/floorplan_bad.def OUTLINE_REFERENCE=handoff/tunny_aead.1.2.pins.toml PENDING=tests/cases/pending_utilization \
 		$(CHECK_OPENROAD) scripts/check_floorplan.tcl > $(CHECK_BUILD)/floorplan_bad.log 2>&1
 	grep -q "chains differ by 2 flops" $(CHECK_BUILD)/floorplan_bad.log
 	grep -q "the die differs from the outline of handoff/tunny_aead.1.2.pins.toml" $(CHECK_BUILD)/floorplan_bad.log
+	grep -q "pending starting utilization is more than a point off" $(CHECK_BUILD)/floorplan_bad.log
 	! python3 scripts/utilization.py $(addprefix --lef ,$(CHECK_LEFS)) --start tests/cases/floorplan_bad.def \
 		> $(CHECK_BUILD)/utilization_bad.log 2>&1
 	grep -q "starting utilization 20.8%" $(CHECK_BUILD)/utilization_bad.log
+	! python3 scripts/utilization.py $(addprefix --lef ,$(CHECK_LEFS)) --start tests/cases/floorplan_bad.def --target 0.208 \
+		--pending tests/cases/pending_utilization > $(CHECK_BUILD)/utilization_listed.log 2>&1
+	grep -q "met, but tests/cases/pending_utilization still lists starting_utilization" $(CHECK_BUILD)/utilization_listed.log
 	! python3 scripts/slvt_share.py tests/cases/slvt_heavy.v > $(CHECK_BUILD)/slvt_bad.log 2>&1
 	grep -q "slvt share 40.0%" $(CHECK_BUILD)/slvt_bad.log
 	! CORNER=SS MODE=func LIBERTY_FILES="$(call corner_liberty,SS)" MODE_SDC=tests/cases/clock_slow.sdc \
@@ -128,4 +133,4 @@ check-cases: $(CHECK_BUILD)/cells.v
 	! $(call spare_report,tests/cases/spare_resized.def,$(CHECK_BUILD)/spare_resized.rpt) > $(CHECK_BUILD)/spare_resized.log 2>&1
 	grep -qF "FAIL group 00 differs from the mix: INVx1_ASAP7_75t_L 1 of 2, INVx2_ASAP7_75t_L 1 of 0" \
 		$(CHECK_BUILD)/spare_resized.log
-	@echo "check-cases: 11 passed, 0 failed"
+	@echo "check-cases: 12 passed, 0 failed"

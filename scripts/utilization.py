@@ -51,6 +51,19 @@ def utilization(path, sizes, sites):
     return area, core
 
 
+def pending_keys(path):
+    keys = set()
+    try:
+        lines = open(path).read().splitlines()
+    except FileNotFoundError:
+        return keys
+    for line in lines:
+        line = line.strip()
+        if line and not line.startswith("#"):
+            keys.add(line.split()[0])
+    return keys
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef", action="append", required=True)
@@ -58,6 +71,7 @@ def main():
     parser.add_argument("--final", help="DEF of the finished layout")
     parser.add_argument("--target", type=float, default=0.63)
     parser.add_argument("--tolerance", type=float, default=0.01)
+    parser.add_argument("--pending", help="open items list, whose key starting_utilization lets a miss pass")
     args = parser.parse_args()
     if not args.start and not args.final:
         parser.error("give --start, --final or both")
@@ -72,8 +86,15 @@ def main():
         line = f"{label} utilization {100 * share:.1f}% ({area:.0f} of {core:.0f} um2)"
         if label == "starting":
             line += f", target {100 * args.target:.0f}%"
-            if abs(share - args.target) > args.tolerance:
+            off = abs(share - args.target) > args.tolerance
+            listed = args.pending and "starting_utilization" in pending_keys(args.pending)
+            if off and listed:
+                line += f", pending ({args.pending})"
+            elif off:
                 line += ", FAIL"
+                failed = True
+            elif listed:
+                line += f", FAIL: met, but {args.pending} still lists starting_utilization"
                 failed = True
         print(line)
     sys.exit(1 if failed else 0)

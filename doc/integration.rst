@@ -3,17 +3,17 @@ Integration notes
 
 Tunny-AEAD is one flat hard block of the virtio-crypto tile, 261.47 x 187.38 um
 in ASAP7, on the tile clock at 1.5625 GHz (640 ps). The tile sees it only through the
-hand-off views below. This is release 1.5, the metal-only revision of
-release 1.4, which holds release 1.3's function, with the long-AAD
-defect mended (the interface specification, section Output stream), and
-spare cells in its base layers. Release 1.5's views are built from its
-layout, the metal-only stage's result mt9 on release 1.4's layout w7
-(``make handoff-metal``, run v9); release 1.4's come from w7 (``make
-handoff``, CI run cw3 on the release commit a803f54). Both abstracts match
-release 1.2's outline (261.468 x 187.38 um) and all 491 pins. The timing,
-power and pin figures of the sections below are those of run v7 on release
-1.3's layout u3 (scripts of commit e87e9a2) unless another run is named;
-the views of releases 1.4 and 1.5 were not read again for them.
+hand-off views below.
+
+This is release 1.6. It has the function of release 1.5 and mends six
+defects of release 1.5 (the design review, section Findings after release
+1.5). Four of them are seen at the ports: the tag latency, key loads behind
+stalled requests, APB accesses at the end of the APB reset and the 64th
+outstanding request. The block is laid out anew from synthesis on release
+1.2's outline, macro places and pins, with spare cells in its base layers.
+
+The views are built from layout w10 (flow inputs of commit 5cf6055) by
+``make handoff`` in run v11.
 
 Views
 -----
@@ -23,42 +23,38 @@ Views
 constraints, into ``build/handoff`` or the folder that ``HANDOFF_DIR`` names.
 The layout is read from the flow's base results, or from the folder that
 ``HANDOFF_RESULTS`` names, so the views of another layout with the same file
-names are built by setting that variable. No view is committed. In run v3
-``make handoff`` took 10 minutes 42 seconds on four threads, and 19 minutes 35
-seconds together with the targets below.
+names are built by setting that variable. No view is committed. In run v11
+``make handoff`` took about 15 minutes on four threads.
 
 ================  ===================================  ===========================================================
 view              file                                 content
 ================  ===================================  ===========================================================
 layout            ``tunny_aead.gds``                   the routed block, with the cells and memories merged
 abstract          ``tunny_aead.lef``                   outline, signal pins, supply pins, blockage of every layer
-netlist           ``tunny_aead.v``                     logic cells and memories, 109,948 instances
-physical netlist  ``tunny_aead.physical.v``            all 244,591 cells with their supply pins, fill, decap, taps
+netlist           ``tunny_aead.v``                     logic cells and memories, 114,359 instances
+physical netlist  ``tunny_aead.physical.v``            all 245,259 cells with their supply pins, fill, decap, taps
 parasitics        ``tunny_aead.SS.spef`` (TT, FF)      every net of the routed block, one file a corner
 timing models     ``tunny_aead.func.SS.lib`` (TT, FF)  the block as one cell in mode func, one file a corner
 constraints       ``tunny_aead.func.sdc`` (shift)      each mode with every value written out
 pin table         ``tunny_aead.pins.rst``              the table under Pins, made from the abstract
 ================  ===================================  ===========================================================
 
-``make handoff-latency``, ``handoff-budgets`` and ``handoff-arcs`` write the
-figures of these notes and the model comparison into ``build/handoff-work``,
-and ``make handoff-cases`` runs the generators on their bad inputs.
+``make handoff-latency``, ``handoff-budgets`` and ``handoff-arcs`` time the
+views (the clock arrivals, the port budgets and the models against flat
+timing) into ``build/handoff-work``, and ``make handoff-cases`` runs the
+generators on their bad inputs.
 
 Two builds of the views from one layout are equal byte for byte apart from
 the ``*DATE`` line of the SPEF files, and the GDS differs only in its
 records' times when the flow wrote it again. ``make handoff-repeat`` holds
 the views to this against another build's (``HANDOFF_REPEAT_DIR``).
 
-The netlist leaves out the 134,643 cells that have supply pins only. The SPEF
+The netlist leaves out the 130,900 cells that have supply pins only. The SPEF
 files are extracted by OpenROAD from the DEF, with the flow's via resistances
 and the platform's rules, as sign-off extracts them. The rules hold a single
 model, so the three files are one extraction written under each corner's name.
-In run v7 they hold 148.5 pF of wire capacitance on 111,651 nets. In release
-1.2 (run v5 on lp3) they held 141.6 pF on 124,968 nets, and the three files
-that CI's hand-off step built on a clean clone of its release commit (run
-cr1) equalled the SPEF of its release run sr5 line for line after the date. On release 1.0's layout h3 (run v3) they held 140.8 pF and equalled
-the SPEF of sign-off run sr2 line for line after the date; the layout tool's
-own extraction gave 154.7 pF there, about 10% more, and is not used.
+In run v11 they hold 154.1 pF of wire capacitance on 114,238 nets, and they
+equal the SPEF of sign-off run sw8 line for line after the date.
 
 The timing models are written in one session a corner, because with several
 corners loaded the fast model takes the slow corner's clock-to-output. They
@@ -80,34 +76,34 @@ In scan mode the block clocks its APB registers from ``clk`` through its clock
 multiplexer, so the tester drives only ``clk`` in shift.
 
 The insertion delay is limited to 380 ps at SS, so that the tile can balance
-the block with both DMAs. The table gives the clock arrival at the register
-clock pins and at the clock pins of the 17 SRAMs (the register files have
-two each), measured from the ``clk`` port with the hand-off parasitics and
-the 5% derate (earliest with the early derate, latest with the late one).
-The mean is the mean arrival at the registers that the port budgets count
-from. Figures are from run v7 on layout u3.
+the block with both DMAs. The table gives the clock arrival at the clock
+pins of the registers, which include the 152 spare flops, and of the 17
+SRAMs (the register files have two each). It is measured from the ``clk``
+port on the flow's final netlist and SPEF with the 5% derate (earliest with
+the early derate, latest with the late one), in run ck8 on layout w10. The
+mean is the mean arrival at the registers that the port budgets count from,
+as the header of run v11's hand-off SDC of func gives it. The clock check
+does not run at TT, where that header gives a mean of 224.6 ps.
 
 ======  ===================  ===========  ===========  ===========
 corner  sinks                earliest     latest       mean
 ======  ===================  ===========  ===========  ===========
-SS      18,891 registers     265.1 ps     350.3 ps     309.3 ps
-SS      20 SRAM clock pins   271.4 ps     344.6 ps
-TT      18,891 registers     193.5 ps     259.1 ps     226.4 ps
-TT      20 SRAM clock pins   199.8 ps     253.0 ps
-FF      18,891 registers     152.4 ps     206.3 ps     178.8 ps
-FF      20 SRAM clock pins   158.9 ps     202.2 ps
+SS      20,101 registers     269.4 ps     344.1 ps     306.8 ps
+SS      20 SRAM clock pins   280.4 ps     333.6 ps
+FF      20,101 registers     156.7 ps     204.5 ps     177.7 ps
+FF      20 SRAM clock pins   161.0 ps     196.5 ps
 ======  ===================  ===========  ===========  ===========
 
 Every SRAM clock pin is driven by the clock gate of its memory's wrapper,
 placed beside the pin, through a root buffer that the tree builder puts
 after the gate. The gate opens only in the cycles in which the memory is
-read or written. The latest register arrives 29.7 ps under the limit at SS,
-and the latest SRAM clock pin 35.4 ps under it. In shift the 444 APB
-registers join the ``clk`` tree, and the latest register arrives at 350.3 ps
-at SS. ``pclk`` reaches the 444 APB registers between 203.2 and 264.2 ps at
-SS, 152.0 and 196.1 ps at TT, and 120.9 and 157.4 ps at FF. The arrivals come from ``make
-handoff-latency``, which runs ``scripts/clock_latency.tcl`` at each corner
-and mode, and the means from the header of the hand-off SDC of func.
+read or written. The latest register arrives 35.9 ps under the limit at SS,
+and the latest SRAM clock pin 46.4 ps under it. In shift the 444 APB
+registers join the ``clk`` tree, and the latest register still arrives at
+344.1 ps at SS. ``pclk`` reaches the 444 APB registers between 210.4 and
+256.7 ps at SS, and between 127.6 and 155.1 ps at FF. The arrivals come from
+``make check-clock``, which runs ``scripts/clock_latency.tcl`` at SS and FF
+in both modes.
 
 Port timing
 -----------
@@ -118,18 +114,17 @@ Input and output delays count from the mean clock arrival at the block's
 registers, so the tile closes its side of each port against that arrival and
 not against the ``clk`` pin. The hand-off SDC names, for each clock, the
 register clock pin that lies nearest the mean at SS, TT and FF together, and
-every delay refers to it (``-reference_pin``). In run v7 that pin lies within
-0.1 ps of the mean of ``clk`` and within 1.7 ps of that of ``pclk`` at every
-corner in func.
+every delay refers to it (``-reference_pin``). In run v11 that pin lies within
+0.1 ps of the mean of each clock at every corner in func.
 
 The table gives each interface's budget outside the block, the time left
 inside (the period less the budget and the 21 ps setup uncertainty), the worst
 setup slack at SS and the part of the inside time that the block uses, and the
 worst hold slack at FF, for inputs and outputs. The inputs' minimum delay is
 0 ps, so the tile must hold each input until the mean clock arrival. The
-figures come from ``make handoff-budgets`` in run v7 on layout u3, with the
-hand-off SDC of func. At 640 ps the block keeps 50 ps less inside than at
-690 ps, and the outside budgets are unchanged.
+figures come from ``make handoff-budgets`` in run v7 on release 1.3's layout
+u3, with that layout's hand-off SDC of func and SPEF, and have not been
+measured on w10.
 
 ================  =====  ========  ========  ===================  ===================  ==================
 interface         edge   budget    inside    setup slack in, out  used inside in, out  hold slack in, out
@@ -143,9 +138,14 @@ APB               south  2 ns      1,979 ps  1,286.0, 1,601.0     693.0, 378.0  
 scan, in func     south  280 ps    339 ps    53.1, 44.0           285.9, 295.0         13.8, 38.5
 ================  =====  ========  ========  ===================  ===================  ==================
 
+On w10, sign-off run sw8 timed every port with the same budgets and found no
+miss. Its worst setup path in func at SS starts at a header pin
+(``hdr_data[98]`` into the header skid, +9.1 ps). At SS the clock of every
+port register arrives within 17.6 ps of the mean of ``clk``, or 6.7 ps of
+that of ``pclk``.
+
 The APB budget is 2 ns of the 4 ns ``pclk`` period. In shift every scan port
-and both resets have 2 ns of the 5 ns period. The figures come from the
-hand-off SPEF, which is sign-off's extraction.
+and both resets have 2 ns of the 5 ns period.
 
 The SDC of each mode is written from a timing session of all three corners,
 and its header gives the reference pins and the mean arrivals. It is read
@@ -162,20 +162,19 @@ clock-tree arcs of both clock pins, and the pin loads and limits. The early
 clock-to-output arcs stand in a second timing group of each output, marked
 with an ``sdf_cond``.
 
-The setup and hold arcs carry the block's derates and equal flat timing of
-the routed block to 0.1 ps. The clock-to-output arcs carry no derate, so the
-tile must put its 5% cell derate on the block's instance as on its own cells
-(``set_timing_derate -cell_delay``, not ``-cell_check``). They then come
-within 0.4 ps of flat timing in run v7. Without it the arcs are up to 25.8
-ps off at SS, the late ones short and the early ones long, which hides setup
-and hold misses at the tile. The block must be timed with propagated clocks,
-because its clock pins carry the insertion delay as clock-tree arcs, which
-an ideal clock skips. The models hold no clock uncertainty and cover func only. Shift
-is timed from the netlist and SPEF. The comparison for every interface at SS
-and FF on release 1.0's layout is in the run records, section Hand-off views
-(runs v2 and v3); for lp3, section Views of release 1.2 gives run v5's
-largest differences, and for u3 section Views of release 1.3 gives run
-v7's.
+The setup and hold arcs carry the block's derates. The clock-to-output arcs
+carry no derate, so the tile must put its 5% cell derate on the block's
+instance as on its own cells (``set_timing_derate -cell_delay``, not
+``-cell_check``). Without it the late arcs are short and the early ones
+long, which hides setup and hold misses at the tile. On release 1.3's layout
+u3 (run v7) the setup and hold arcs equalled flat timing of the routed block
+to 0.1 ps, and the derated clock-to-output arcs came within 0.4 ps of it,
+against up to 25.8 ps at SS without the derate (the run records, section
+Views of release 1.3). ``make handoff-arcs`` has not been run on w10. The
+block must be timed with propagated clocks, because its clock pins carry the
+insertion delay as clock-tree arcs, which an ideal clock skips. The models
+hold no clock uncertainty and cover func only. Shift is timed from the
+netlist and SPEF.
 
 Pins
 ----
@@ -194,7 +193,9 @@ compares its own abstract with that reference (``scripts/pin_reference.py``)
 and fails, naming each difference, when the outline has changed or a pin is
 moved, resized, on another layer, added, missing or of another direction.
 The comparison is exact and leaves out the blockages. An abstract that
-cannot be parsed fails as well.
+cannot be parsed fails as well. In run v11 the abstract of w10 matches the
+reference in its outline (261.468 x 187.38 um), its 491 pins and their 592
+shapes.
 
 The reference is generated from release 1.2's abstract, which is written
 from the layout of commit 68c0e3a (lp3) into a folder apart from the current
@@ -286,33 +287,32 @@ as well, so the tile routes no wire over the block.
 
 Static IR drop is held to 19 mV per rail (3% of 0.63 V) at 1.25 times the
 power of the power-virus workload, counted from the bumps. The drop in the
-package and the bumps themselves is outside that figure. Release 1.3 draws
-86.8 mW on the workload at TT (run sr6 on layout u3), 45.1 mW of it in the
-17 macros, of which 37.6 mW are fixed estimates, against 82.8 mW in release
-1.2 at 690 ps and 162.7 mW in release 1.1. Every macro is clocked only when
-it is accessed, so the block's power follows its traffic: the bench's
-throughput run draws 1.17 times the workload's power (run a6), within the
-1.25 times that the IR figure covers. Run sr6 read 9.4 mV of drop at the
-power virus's load, and the project's maps give 11.7 mV on VDD and 6.9 mV
-on VSS at 1.25 times, against 6.4 and 4.7 mV in release 1.2 (run sr5) and
-13.7 and 16.0 mV in release 1.1 (run sr3).
+package and the bumps themselves is outside that figure. Release 1.6 draws
+87.7 mW on the workload at TT (run sw8 on layout w10), 45.1 mW of it in the
+17 macros, of which 37.6 mW are fixed estimates, and 42.6 mW in the standard
+cells. Every macro is clocked only when it is accessed, so the block's power
+follows its traffic. On release 1.3's layout u3 the bench's throughput run
+drew 1.17 times the workload's power (run a6), within the 1.25 times that the
+IR figure covers, and that run has not been repeated on w10. Run sw8 read
+4.2 mV of drop on VDD and 4.0 mV on VSS at the workload's load, and the
+project's maps give 5.2 and 5.0 mV at 1.25 times (run ck8).
 
 Scan
 ----
 
 Full scan runs in 16 chains, chain k from ``scan_in[k]`` to ``scan_out[k]``,
-with 19,335 flops in all. The flops are ``SDFHx1``, whose output is
-inverted, so a chain with an odd count of inversions returns the complement
-of what was shifted in. Lengths and inversion are those of release 1.2. The
-flops of each chain and their order follow the layout's placement, and from
-release 1.3 on the flops within each chain are reordered after the clock
-tree. The flow's chain report of each layout gives them.
+with 20,545 flops in all, the 152 spare flops among them. The flops are
+``SDFHx1``, whose output is inverted, so a chain with an odd count of
+inversions returns the complement of what was shifted in. The flops of each
+chain follow the layout's placement, and their order within the chain is set
+again after the clock tree. The flow's chain report of each layout gives
+them.
 
 =======  ======================================  =========  ========
 chains   ports                                   length     inverted
 =======  ======================================  =========  ========
-0 to 6   ``scan_in[6:0]``, ``scan_out[6:0]``     1,209      yes
-7 to 15  ``scan_in[15:7]``, ``scan_out[15:7]``   1,208      no
+0        ``scan_in[0]``, ``scan_out[0]``         1,285      yes
+1 to 15  ``scan_in[15:1]``, ``scan_out[15:1]``   1,284      no
 =======  ======================================  =========  ========
 
 For shift, ``scan_mode`` and ``scan_en`` are held high and ``clk`` runs at
@@ -320,8 +320,9 @@ For shift, ``scan_mode`` and ``scan_en`` are held high and ``clk`` runs at
 synchronizers pass ``rst_n`` and ``presetn`` straight through. Scan inputs,
 scan outputs and both resets have 2 ns of the 5 ns period outside the block.
 The scan testbench (``make check-scan``) shifts every chain with both resets
-held low. In operation ``scan_mode`` and ``scan_en`` must be held low, and the
-scan ports keep the 280 ps budget of the other core ports.
+held low, and in run ck8 it checked 21,103 bits with 0 errors. In operation
+``scan_mode`` and ``scan_en`` must be held low, and the scan ports keep the
+280 ps budget of the other core ports.
 
 Resets
 ------
@@ -395,62 +396,60 @@ needed for them.
 Completion flag
 ---------------
 
-From release 1.5, bit 24 of the completion is set for a decrypt that the
-block streamed rather than held and did not reject (the interface
-specification, section Completion). The driver must then treat the
-destination as unverified whatever the status. Releases 1.0 to 1.4 report
-zero there. The flag leaves through the completion skid's existing bit 24,
-so ``cpl_data``'s port timing is that of release 1.4.
+Bit 24 of the completion is set for a decrypt that the block streamed rather
+than held and did not reject (the interface specification, section
+Completion). The driver must then treat the destination as unverified
+whatever the status. The flag is part of the RTL. The output unit registers
+it with each beat and carries it through the port skid to the orderer, which
+writes it into bit 24 of the completion memory. Releases 1.0 to 1.4 report
+zero in that bit.
 
 Spare cells
 -----------
 
-The base layers of releases 1.4 and 1.5 hold 78 groups of spare cells
-(the design specification, section Spare cells), 2,028 gates and flops
-without the tie-low cells that tie them. Release 1.5 uses 29 of them (the
-metal-only stage's report, run mt9 on w7, stage of commit 9abc052), all
-in the east half of the south band, near the output unit and the completion memory: the four
-flag registers on spare flops of groups 57, 66 and 67, their logic in
-groups 55, 66, 67 and 68, three buffers that feed the new gates from busy
-nets (groups 67 and 73), and six delay cells in groups 55, 57, 66 and 67 for
-hold. A later metal-only fix can take the 1,999 that remain.
+The base layers hold 76 groups of spare cells (the design specification,
+section Spare cells), 2,280 cells of 246.0 um2, or 1.41% of the
+standard-cell area. Without the 304 tie-low cells that tie them they are
+1,976 gates and flops. Release 1.6 uses none of them. ``make check-spares``
+found the data inputs of every spare tied low and its outputs open, apart
+from the spare flops' scan links, on w10 (run ck8), so a metal-only fix can
+take any of them. Of the groups, 39 stand in the south band, 22 in the SRAM
+band and its channels, and 15 in the east column below the register files.
 
-================  =====  ====  =====  ====================================
-function          spare  used  free   used in groups
-================  =====  ====  =====  ====================================
-scan flop         156    4     152    g57, g66, g67 (2)
-inverter          234    6     228    g55, g66, g67 (3), g68
-delay cell        156    6     150    g55, g57 (2), g66 (2), g67
-AO21              156    4     152    g66, g67 (2), g68
-buffer            156    3     153    g67 (2), g73
-OA21              78     2     76     g67, g68
-AND2, AND3,       78     1     77     g67
-AO32, NAND2       each   each  each
-every other gate  78     0     78
-tie-high          78     0     78
-================  =====  ====  =====  ====================================
+==============  ========  ===============================================================
+function        in all    cells in each group
+==============  ========  ===============================================================
+scan flop       152       two ``SDFHx1``
+inverter        228       two ``INVx1``, one ``INVx3``
+buffer          152       one ``BUFx2``, one ``BUFx4``
+delay cell      152       two ``HB1xp67``
+AO21            152       two ``AO21x1``
+other gates     76 each   one each of ``AO22x1``, ``AND2x2``, ``AND3x1``, ``AO32x1``,
+                          ``AOI21x1``, ``AOI22x1``, ``NAND2x1``, ``NOR2x1``, ``OA21x2``,
+                          ``OAI21x1``, ``OAI22x1``, ``OR2x2``, ``XNOR2x1``, ``XOR2x1``
+tie-high        76        one ``TIEHIx1``
+tie-low         304       four ``TIELOx1``
+==============  ========  ===============================================================
 
 The spares' places are in the layout's DEF (``spare_gNN_FUNCTIONk``), and
-``make check-spares`` lists every group. Spare flops are scan flops on the
-core clock's root, stitched into the chains; the four that release 1.5
-uses moved their clock pins onto the output unit's gated branches, and
-their scan links were padded for hold with spare delay cells. The chains'
-order and lengths are release 1.4's.
+``make check-spares`` holds every group to its mix of cells. The spare flops
+are scan flops on the core clock's root and are already stitched into the
+chains, so a fix that uses one keeps the chains' order and lengths.
 
 Estimates
 ---------
 
 The SRAM views are typical only, so every path that starts or ends at an
 SRAM is timed at SS and FF with the typical view and twice the derate of the
-cells, and its setup and hold checks carry 10% as well. Each such path is an estimate. In func no port path starts or ends at an SRAM
-(a timing query on the hand-off views of release 1.0, run v2, at SS found
-none, and it was not repeated on lp3 or u3, where a port path may also end at a
-memory gate's enable), so the
-port figures and the timing models rest on the cell views alone. In shift
-``rst_n`` reaches the read enables of the two header SRAMs through the
-synchronizer's bypass, and that path is an estimate. The insertion delay to
-the SRAM clock pins is measured with the typical view's pin load. The power
-and IR figures rest on the typical-only Liberty power of the SRAMs (one
-clock-pin charge on every edge whether accessed or not) with the
-specification's estimates added to it (3.0, 2.0 and 1.2 mW per macro of
-256x128, 256x64 and 64x64, 37.6 mW in all).
+cells, and its setup and hold checks carry 10% as well. Each such path is an
+estimate. In func no port path is known to start or end at an SRAM. A timing
+query at SS on the hand-off views of release 1.0 (run v2) found none, and it
+has not been repeated on later layouts, where a port path may also end at a
+memory gate's enable. The port figures and the timing models therefore rest
+on the cell views alone. In shift ``rst_n`` reaches the read enables of the
+two header SRAMs through the synchronizer's bypass, and that path is an
+estimate. The insertion delay to the SRAM clock pins is measured with the
+typical view's pin load. The power and IR figures rest on the typical-only
+Liberty power of the SRAMs (one clock-pin charge on every edge whether
+accessed or not) with the specification's estimates added to it (3.0, 2.0
+and 1.2 mW per macro of 256x128, 256x64 and 64x64, 37.6 mW in all).

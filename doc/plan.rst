@@ -301,9 +301,10 @@ smaller one takes one off. From release 1.4 the die is taken from the
 committed outline of release 1.2 (the pin reference) and no longer from the
 netlist, since the realigner's fix made a netlist 43 um2 smaller (runs ck4
 and ck6) that gave a die 0.38 by 0.27 um short of it (layout w5); the
-starting utilization is then what the netlist gives on that outline, 62.9%
-for layout w7 (run ck6), and the
-floorplan check holds it within a point of 63% and the die to the outline.
+starting utilization is then what the netlist gives on that outline, 64.0%
+for layout w10 of release 1.6 (run ck8), and the floorplan check holds it
+within a point of 63% unless ``signoff/pending`` lists the miss, which it
+does for w10, and the die to the outline.
 The two SRAMs of each
 release stack stand 1.06 um apart, because the router can't reach a pin at
 a shared edge.
@@ -749,19 +750,17 @@ group's masters instead. A fix whose new register belongs behind a clock
 gate moves the spare's clock pin onto the nearest leaf net of that gate's
 branch, a change of two clock wires.
 
-On the routed layout w7 of release 1.4 (flow inputs of commit 9abc052,
-``make check-spares`` in run ck6) the 78 groups hold 2,340 cells of
-252.5 um2, 1.5% of the 16,874 um2 of standard cells, within the 2% allowed:
-41 groups in the south band, 22 in the SRAM band and its channels, 15 in the
-east column below the register files. The design's own starting utilization
-is 62.9% on release 1.2's outline (63.0% with w4's netlist, run ck4), 63.5% with the
-spares, and the final utilization is 65.8%, 65.3% without them. The longest
-wire from a register to its nearest group is 31.9 um, from the session
-table's read data to a group in its channel, and a free spare flop is
-32.5 um from it at most. Such a wire alone takes 3 ps at SS with the
+On the routed layout w10 of release 1.6 (flow inputs of commit 5cf6055,
+``make check-spares`` in run ck8) the 76 groups hold 2,280 cells of
+246.0 um2, 1.41% of the 17,505.5 um2 of standard cells, within the 2% allowed:
+39 groups in the south band, 22 in the SRAM band and its channels, 15 in the
+east column below the register files. The final utilization is 67.15%,
+66.64% without them. The longest wire from a register to its nearest group
+is 36.8 um, from the session table's read data to group 36, and a free
+spare flop is 37.3 um from it at most. Such a wire alone takes 3 ps at SS with the
 platform's signal parasitics, and about 30 ps with an SDFHx1 driving it (the
 review's estimate from the SS tables), against 640 ps. Every completion pin
-has a group within 20.3 um, and the stage's reach of 60 um
+has a group within 20.1 um, and the stage's reach of 60 um
 costs a new path about 70 ps at most against the ports' 345 ps (the
 review's estimate).
 

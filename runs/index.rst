@@ -69,6 +69,9 @@ mt8  63462cf     ECO         +16.6   0        0 miss  0         0    \-         
 w6   \-          GDS         -21.2   -21.2    2 miss  0         0    \-         `Spare cells and the metal-only revision`_
 w7   9abc052     GDS         +18.5   0        0 miss  0         0    16,874     `Spare cells and the metal-only revision`_
 mt9  9abc052     ECO         +11.5   0        0 miss  0         0    16,874     `Spare cells and the metal-only revision`_
+w8   870b9e7     GDS         +10.5   0        0 miss  0         0    \-         `Defects of release 1.5`_
+w9   2c145d5     GDS         +9.0    0        0 miss  0         0    \-         `Defects of release 1.5`_
+w10  5cf6055     GDS         +7.2    0        0 miss  0         0    17,225     `Defects of release 1.5`_
 ===  ==========  ==========  ======  =======  ======  ========  ===  =========  =======================================
 
 Sign-off runs
@@ -199,6 +202,17 @@ sr8    a803f54   w7,     all of both, by make   SIGNOFF PASS on both with the re
                  mt9     signoff on a clean     and 30 passed); both layouts rebuilt byte for
                          clone, with --release  byte; every own check, unit run and equivalence
                                                 passed; 103.9 minutes (`Releases 1.4 and 1.5`_)
+sl8    \-        w8      slack                  36 of 36 passed: setup +11.0 ps at SS, hold
+                                                +10.3 ps in shift at FF (`Defects of release
+                                                1.5`_)
+sw7    2c145d5   w9      all, by make signoff   stopped at 66 minutes: electrical failed
+                         on a clean clone,      (``in_tvalid`` on logic with no buffer), 23
+                         with --record          checks passed, drc, mutants and gatesim not
+                                                finished, stopped for w10 (`Defects of
+                                                release 1.5`_)
+sw8    5cf6055   w10     all, by make signoff   SIGNOFF PASS: 28 passed, 6 not applicable; the
+                         on a clean clone,      record written; w10 rebuilt byte for byte; 91
+                         with --record          minutes (`Defects of release 1.5`_)
 =====  ========  ======  =====================  ==================================================
 
 Runs of the project's own targets on a finished layout:
@@ -292,6 +306,16 @@ tp2  w6      timing session     `Spare cells and the metal-only revision`_,
                                 OpenROAD on w6's DEF and SPEF, func at SS,
                                 the path into chain 3's first flop (working
                                 tree of 9abc052 before its stitch rule)
+v10  w9      ``make handoff``   `Defects of release 1.5`_, the abstract
+                                matches release 1.2's outline and 491 pins
+                                (2e4071b)
+v11  w10     ``make handoff``   `Defects of release 1.5`_, the views of
+                                release 1.6; the abstract matches release
+                                1.2's outline and 491 pins (5cf6055)
+ck8  w10     ``make checks``,   `Defects of release 1.5`_, the own checks,
+             ``make unit``,     unit runs and equivalence of sw8's call
+             ``make             (5cf6055); the utilization checks passed
+             equivalence``      with the listed miss at 4991fed
 ===  ======  =================  ============================================
 
 .. include:: trial_synthesis.rst
@@ -313,6 +337,7 @@ tp2  w6      timing session     `Spare cells and the metal-only revision`_,
 .. include:: low_power.rst
 .. include:: speed_grade.rst
 .. include:: spares.rst
+.. include:: defects.rst
 
 Run sf3 took 58 minutes with four jobs. DRC ended 53 minutes in, with 0
 violations, and the mutants last. Its survivors among the mutants are 0,
@@ -407,6 +432,8 @@ bff3fa7     pass    1,268 s  hand-off step in two jobs (e43c337)
                              stamps, routed-repair and hand-off repeat cases
 af5e52e     pass    1,448 s  the candidates of releases 1.4 and 1.5: spares,
                              the metal stage's cases, the spare check
+58abde2     pass    1,342 s  documents and run records after releases 1.4
+                             and 1.5
 ==========  ======  =======  ============================================
 
 With one configuration again, CI has eleven steps: bench (the bench with

@@ -80,8 +80,9 @@ run                 before                          after
 ==================  ==============================  ===========================
 ``keystream_tb``    6 errors a seed (no subkey      pass, subkey after at most
                     within 64 cycles)               36 and 37 cycles
-the issue's case    STATUS.busy never fell while    busy low 18 ``pclk`` cycles
-at block level      ``out_tready`` was low          after the LOAD write
+three held          STATUS.busy never fell while    busy low 18 ``pclk`` cycles
+requests, block     ``out_tready`` was low          after the LOAD write
+level
 ==================  ==============================  ===========================
 
 The block-level case ran on a copy of the bench under the build folder and
@@ -212,7 +213,9 @@ ck8) printed::
 The starting utilization failed the floorplan and utilization checks by a
 point's tolerance. It is listed in ``signoff/pending`` from commit 4991fed,
 whose checks let a listed miss pass; both checks then passed on w10.
-@@UNITEQ@@
+The same call ran 24 of 24 unit runs and proved w10's routed netlist equal
+to the RTL. CI run cw4 on 4991fed passed 11 of 11 and rebuilt w10 byte for
+byte (section Continuous integration).
 
 Not run or open
 ~~~~~~~~~~~~~~~
@@ -225,7 +228,7 @@ Not run or open
   beyond the open request (24 bits, where 5 hold the queue's 16) or a
   keystream queue of 2 x ``ROUND_UNITS`` + 3 would each take it back within
   the point; neither was built.
-- The issue's block-level key-load case ran on a copy of the bench, not as a
-  run of the locked bench.
+- The block-level key-load case behind three held requests ran on a copy of
+  the bench, not as a run of the locked bench.
 - w8's placed hold at FF (-8.1 ps at 39 register-file inputs) is not judged,
   since the clocks are ideal before the tree.

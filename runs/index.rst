@@ -312,6 +312,8 @@ v10  w9      ``make handoff``   `Defects of release 1.5`_, the abstract
 v11  w10     ``make handoff``   `Defects of release 1.5`_, the views of
                                 release 1.6; the abstract matches release
                                 1.2's outline and 491 pins (5cf6055)
+cw4  w10     ``.ci/run``        `Continuous integration`_, 11 of 11 on
+                                4991fed with an empty ``HOME``
 ck8  w10     ``make checks``,   `Defects of release 1.5`_, the own checks,
              ``make unit``,     unit runs and equivalence of sw8's call
              ``make             (5cf6055); the utilization checks passed
@@ -418,6 +420,23 @@ stops and the spare check among them), equivalence 21 s and hand-off 332 s.
 Its layout equals w7 byte for byte (DEF md5 bfb00c8e), and its hand-off
 abstract matches release 1.2's outline and 491 pins::
 
+    pin_reference: build/handoff/tunny_aead.lef matches release 1.2: outline 261.468 x 187.38 um, 491 pins, 592 shapes
+
+Run cw4 is ``.ci/run`` with an empty ``HOME`` at eight threads on a clean
+clone of 4991fed, the first commit with both modes timed on the placed and
+routed layouts, alone on the machine after sign-off run sw8. It passed 11 of
+11 in 46.7 minutes (2,799 s), 16.7 minutes over the aim: bench 592 s, unit
+286 s, placement 115 s, early sign-off 253 s, floorplan 17 s, cases 82 s,
+placed checks 18 s, the flow to GDS 481 s, routed checks 282 s, equivalence
+49 s and the hand-off views 622 s. Its layout equals w10 byte for byte (DEF
+md5 8f060208), and its layout checks read::
+
+    layout_slack: func SS setup 8.7 ps, 0 ends below 0
+    layout_slack: func FF hold 11.1 ps, 0 ends below 0
+    layout_slack: shift FF hold 11.1 ps, 0 ends below 0
+    check_layout: routed, pass
+    routed-repair-cases: 5 passed, 0 failed
+    layout-slack-case: 1 passed, 0 failed
     pin_reference: build/handoff/tunny_aead.lef matches release 1.2: outline 261.468 x 187.38 um, 491 pins, 592 shapes
 
 The service's time for each landing, as the service reports it (pass or

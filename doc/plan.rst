@@ -303,8 +303,9 @@ netlist, since the realigner's fix made a netlist 43 um2 smaller (runs ck4
 and ck6) that gave a die 0.38 by 0.27 um short of it (layout w5); the
 starting utilization is then what the netlist gives on that outline, 64.0%
 for layout w10 of release 1.6 (run ck8), and the floorplan check holds it
-within a point of 63% unless ``signoff/pending`` lists the miss, which it
-does for w10, and the die to the outline.
+within a point of 63% unless ``tests/pending``, the project's own list of
+open items, lists the miss, which it does for w10, and the die to the
+outline.
 The two SRAMs of each
 release stack stand 1.06 um apart, because the router can't reach a pin at
 a shared edge.

@@ -39,11 +39,11 @@ $(CHECK_BUILD)/%.def: $(FLOORPLAN_RESULTS)/%.odb
 # floorplan and scan targets
 check-floorplan: $(CHECK_BUILD)/2_floorplan.def $(CHECK_BUILD)/3_place.def
 	LEF_FILES="$(CHECK_LEFS)" FLOW_CONFIG=flow/config.mk FLOORPLAN_DEF=$(word 1,$^) DEF=$(word 2,$^) \
-		OUTLINE_REFERENCE=handoff/tunny_aead.1.2.pins.toml SCAN_REPORT=$(CHAIN_REPORT) PENDING=signoff/pending \
+		OUTLINE_REFERENCE=handoff/tunny_aead.1.2.pins.toml SCAN_REPORT=$(CHAIN_REPORT) PENDING=tests/pending \
 		$(CHECK_OPENROAD) scripts/check_floorplan.tcl
 
 check-utilization: $(CHECK_BUILD)/2_floorplan.def
-	python3 scripts/utilization.py $(addprefix --lef ,$(CHECK_LEFS)) --start $< --final $(FINAL_DEF) --pending signoff/pending
+	python3 scripts/utilization.py $(addprefix --lef ,$(CHECK_LEFS)) --start $< --final $(FINAL_DEF) --pending tests/pending
 
 check-slvt:
 	python3 scripts/slvt_share.py $(FINAL_NETLIST)

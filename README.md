@@ -122,9 +122,10 @@ by `scripts/ir_map.py` from sign-off run sw8's voltages, run ck8):
   rule of their own.
 - The scan inputs' hold is timed in func as well, because the scan arcs
   carry no enable condition.
-- Two unreachable branches and the scan bypass stay uncovered; mutant 107
-  is proved equivalent by `make formal-report`, and sign-off still counts
-  it a survivor.
+- Two unreachable branches (the combiner's line 203 and the output unit's
+  line 458) and the scan bypass stay uncovered; mutant 108 (107 on the RTL
+  of earlier releases) is proved equivalent by `make formal-report`, and
+  sign-off still counts it a survivor.
 - The path, check and ring-map targets are still remade by file date, and
   the kit's files are named by `FLOW_HOME` only, not hashed.
 - CI took 46.7 minutes on this machine (run cw4), over its 30-minute aim:

@@ -314,6 +314,9 @@ v11  w10     ``make handoff``   `Defects of release 1.5`_, the views of
                                 1.2's outline and 491 pins (5cf6055)
 cw4  w10     ``.ci/run``        `Continuous integration`_, 11 of 11 on
                                 4991fed with an empty ``HOME``
+cw5  w10     ``.ci/run``        `Continuous integration`_, 11 of 11 on
+                                358be3d with an empty ``HOME`` in 48.8
+                                minutes, layout equal to w10
 ck8  w10     ``make checks``,   `Defects of release 1.5`_, the own checks,
              ``make unit``,     unit runs and equivalence of sw8's call
              ``make             (5cf6055); the utilization checks passed

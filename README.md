@@ -48,7 +48,7 @@ and latency, the die area) among them, and the record written to
 `runs/signoff.csv`, in 91 minutes. The project's own checks of the same call
 (run ck8) passed but for the starting utilization, which is a listed miss
 (below); 24 of 24 unit runs passed, and equivalence proved the routed netlist equal to the RTL (`make equivalence`). The hand-off views of w10 (run v11, `make handoff`)
-match release 1.2's outline and all 491 pins. CI passed 11 of 11 steps on a clean clone of commit 4991fed with an empty `HOME` (run cw4, 46.7 minutes), and its layout equals w10 byte for byte. No release run
+match release 1.2's outline and all 491 pins. CI passed 11 of 11 steps with an empty `HOME` on clean clones of commits 4991fed (run cw4, 46.7 minutes) and 358be3d (run cw5, 48.8 minutes), and both layouts equal w10 byte for byte. No release run
 (`make signoff SIGNOFF_ARGS=--release` on a clean clone of the release
 commit) has been made for release 1.6, and the project's own list of open
 items, `tests/pending`, holds one row, so release 1.6 is signed off by its

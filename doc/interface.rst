@@ -125,8 +125,10 @@ the fields of both rows from its single beat, and a longer one takes them from
 its first and last beats.
 
 At most 64 requests are outstanding, counted from the acceptance of the last
-header beat to the acceptance of the completion. ``hdr_ready`` is low only
-while 64 are outstanding.
+header beat to the acceptance of the completion. ``hdr_ready`` is low while
+64 are outstanding and in the cycle after the completion that ends it. With
+fewer, it is otherwise low only while the payload of an accepted request has
+not all been taken.
 
 Payload
 -------
@@ -221,12 +223,10 @@ cut (format fault)                 whole words of the request forwarded before t
 
 A decrypt is held when ceil(AAD / 8) + ceil(payload / 8) is at most 1024, and
 streamed otherwise. Once a held decrypt's verdict is out and it passes, its
-beats follow one a cycle while ``out_tready`` is high, except for one idle
-cycle after its first beat when it follows a failed or cut held decrypt of
-three words. A failed held decrypt keeps the output for one cycle after its
-empty beat, while its words are dropped, so the next request's first beat can
-leave two cycles after that empty beat, or four when the failed decrypt had
-four words or more. In a cut request, a word that ends its section before the
+beats follow one a cycle while ``out_tready`` is high, except that one idle
+cycle can follow its first beat when the request before it gave a single
+empty beat. A failed held decrypt keeps the output for up to four cycles after
+its empty beat, while its words are dropped. In a cut request, a word that ends its section before the
 fault is forwarded, partial or not; the other bytes that did not fill an
 eight-byte word are dropped.
 

@@ -62,7 +62,7 @@ candidate run with one listed miss of a project target (`runs/defects.rst`).
 | standard-cell power | at most 44.7 mW | 42.6 mW | sw8 |
 | tag latency | at most 12 cycles, from the last payload beat taken to the first tag beat or verdict | 12 (`test=latency`, lone AES-192 and AES-256 encrypts and the AAD end that completes two words among its cases) | sw8 |
 | throughput | 990, 990 and 660 beats a kilocycle | 1000 (AES-128 encrypt), 996 (decrypt), 666 (AES-256 workload) | sw8 |
-| outstanding requests | 64 | 64: `hdr_ready` low only with 64 outstanding (unit bench `parser_tb`) | ck8 |
+| outstanding requests | 64 | 64: `hdr_ready` low at 64 outstanding, and with fewer only while accepted payloads are not all taken (unit bench `parser_tb`) | ck8 |
 | key load behind stalled traffic | subkey ahead of traffic | subkey at most 37 cycles after the load with both key sets held (unit bench `keystream_tb`) | ck8 |
 | APB access at the end of the APB reset | done as answered or refused | done as answered (unit bench `apb_tb`) | ck8 |
 | size | about 85,000 instances | 99,299 cells after synthesis (sign-off's bar: 127,500, 1.5 times the planned 85,000); 114,342 standard cells placed, 2,280 of them spares | sw8 |

@@ -28,7 +28,7 @@ module tunny_keystream #(
   output logic         tm_push
 );
 
-  localparam int KS_DEPTH = 2 * ROUND_UNITS + 6;
+  localparam int KS_DEPTH = 2 * ROUND_UNITS + 2;
   localparam int TM_DEPTH = 4;
   localparam int KS_CREDIT_BITS = $clog2(KS_DEPTH + 1);
   localparam int TM_CREDIT_BITS = $clog2(TM_DEPTH + 1);

@@ -3,7 +3,7 @@
 module realign_tb;
 
   localparam int MAX_REQUESTS = 2048;
-  localparam int KS_DEPTH = 16;
+  localparam int KS_DEPTH = 12;
   localparam int TM_DEPTH = 4;
   localparam int ROUND_UNITS = 5;
 

@@ -39,11 +39,11 @@ $(CHECK_BUILD)/%.def: $(FLOORPLAN_RESULTS)/%.odb
 # floorplan and scan targets
 check-floorplan: $(CHECK_BUILD)/2_floorplan.def $(CHECK_BUILD)/3_place.def
 	LEF_FILES="$(CHECK_LEFS)" FLOW_CONFIG=flow/config.mk FLOORPLAN_DEF=$(word 1,$^) DEF=$(word 2,$^) \
-		OUTLINE_REFERENCE=handoff/tunny_aead.1.2.pins.toml SCAN_REPORT=$(CHAIN_REPORT) PENDING=tests/pending \
+		OUTLINE_REFERENCE=handoff/tunny_aead.1.2.pins.toml SCAN_REPORT=$(CHAIN_REPORT) PENDING=signoff/pending \
 		$(CHECK_OPENROAD) scripts/check_floorplan.tcl
 
 check-utilization: $(CHECK_BUILD)/2_floorplan.def
-	python3 scripts/utilization.py $(addprefix --lef ,$(CHECK_LEFS)) --start $< --final $(FINAL_DEF) --pending tests/pending
+	python3 scripts/utilization.py $(addprefix --lef ,$(CHECK_LEFS)) --start $< --final $(FINAL_DEF) --pending signoff/pending
 
 check-slvt:
 	python3 scripts/slvt_share.py $(FINAL_NETLIST)
@@ -91,14 +91,19 @@ check-xcheck: $(CHECK_BUILD)/cells.v
 # every check fails on its bad case
 check-cases: $(CHECK_BUILD)/cells.v
 	! LEF_FILES="$(CHECK_LEFS)" FLOW_CONFIG=flow/config.mk FLOORPLAN_DEF=tests/cases/floorplan_bad.def \
-		DEF=tests/cases/floorplan_bad.def OUTLINE_REFERENCE=handoff/tunny_aead.1.2.pins.toml PENDING=tests/cases/pending_utilization \
+		DEF=tests/cases/floorplan_bad.def OUTLINE_REFERENCE=handoff/tunny_aead.1.2.pins.toml PENDING=/dev/null \
 		$(CHECK_OPENROAD) scripts/check_floorplan.tcl > $(CHECK_BUILD)/floorplan_bad.log 2>&1
 	grep -q "chains differ by 2 flops" $(CHECK_BUILD)/floorplan_bad.log
 	grep -q "the die differs from the outline of handoff/tunny_aead.1.2.pins.toml" $(CHECK_BUILD)/floorplan_bad.log
-	grep -q "pending starting utilization is more than a point off" $(CHECK_BUILD)/floorplan_bad.log
+	grep -q "FAIL starting utilization is more than a point off" $(CHECK_BUILD)/floorplan_bad.log
+	! LEF_FILES="$(CHECK_LEFS)" FLOW_CONFIG=flow/config.mk FLOORPLAN_DEF=tests/cases/floorplan_bad.def \
+		DEF=tests/cases/floorplan_bad.def OUTLINE_REFERENCE=handoff/tunny_aead.1.2.pins.toml UTILIZATION_TARGET=0.208 \
+		PENDING=tests/cases/pending_utilization $(CHECK_OPENROAD) scripts/check_floorplan.tcl > $(CHECK_BUILD)/floorplan_listed.log 2>&1
+	grep -q "FAIL starting utilization is within a point, but tests/cases/pending_utilization still lists starting_utilization" \
+		$(CHECK_BUILD)/floorplan_listed.log
 	! python3 scripts/utilization.py $(addprefix --lef ,$(CHECK_LEFS)) --start tests/cases/floorplan_bad.def \
-		> $(CHECK_BUILD)/utilization_bad.log 2>&1
-	grep -q "starting utilization 20.8%" $(CHECK_BUILD)/utilization_bad.log
+		--pending /dev/null > $(CHECK_BUILD)/utilization_bad.log 2>&1
+	grep -q "starting utilization 20.8% .*, FAIL$$" $(CHECK_BUILD)/utilization_bad.log
 	! python3 scripts/utilization.py $(addprefix --lef ,$(CHECK_LEFS)) --start tests/cases/floorplan_bad.def --target 0.208 \
 		--pending tests/cases/pending_utilization > $(CHECK_BUILD)/utilization_listed.log 2>&1
 	grep -q "met, but tests/cases/pending_utilization still lists starting_utilization" $(CHECK_BUILD)/utilization_listed.log

@@ -108,7 +108,7 @@ Second review
    * - S4
      - high
      - Eight key-stream credits settle at 947 beats per 1000, against 990.
-     - The keystream queue holds 2 x ``ROUND_UNITS`` blocks, and 2 x ``ROUND_UNITS`` + 6 once the port waits for three blocks ahead (finding D1).
+     - The keystream queue holds 2 x ``ROUND_UNITS`` blocks, and 2 x ``ROUND_UNITS`` + 2 once the port waits for three blocks ahead (finding D1).
      - ``test=throughput`` (1000 beats per 1000 cycles)
    * - S5
      - medium
@@ -466,7 +466,7 @@ layout, and each test below fails on release 1.5's sources.
      - covered by
    * - D1
      - With 5 units, a lone AES-192 or AES-256 encrypt of 80 to 640 bytes showed its first tag beat 14 to 15 cycles after its last payload beat (16 back to back): the port took a beat while one key-stream block lay ahead of the realigner, though up to two beats already waited in the payload skid.
-     - The port waits for three key-stream blocks from the realigner's block, or all that the request has left, and a beat of the next request for that request's first block; the keystream queue holds 2 x ``ROUND_UNITS`` + 6 blocks, which keeps 1000 beats per 1000 cycles.
+     - The port waits for three key-stream blocks from the realigner's block, or all that the request has left, and a beat of the next request for that request's first block; the keystream queue holds 2 x ``ROUND_UNITS`` + 2 blocks, which keeps 1000 beats per 1000 cycles.
      - ``test=latency`` (9 cycles for these cases), unit bench ``realign_tb``
    * - D2
      - An AES-128 encrypt whose AAD ends in a beat that completes two words, then a payload beat of 1 to 8 bytes, showed its tag 13 cycles after that beat: seven digits followed the second-to-last beat at one a cycle through the three-entry digit queue.

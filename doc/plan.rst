@@ -101,8 +101,8 @@ block every ceil(Nr / 5) laps, which is one block every 2 cycles for AES-128
 (one 64-bit beat a cycle) and one every 3 cycles for AES-192 and AES-256.
 
 Every block carries its key set, its Nr and its destination (keystream queue,
-tag-mask queue or load result). The keystream queue holds 2 x ``ROUND_UNITS`` + 6
-blocks (16 as built) and the tag-mask queue 4. Each has a credit counter in the keystream
+tag-mask queue or load result). The keystream queue holds 2 x ``ROUND_UNITS`` + 2
+blocks (12 as built) and the tag-mask queue 4. Each has a credit counter in the keystream
 unit, and a block enters the ring only with a credit of its destination. A
 credit returns when its entry leaves the queue. The load result register has
 one credit.
@@ -301,10 +301,9 @@ smaller one takes one off. From release 1.4 the die is taken from the
 committed outline of release 1.2 (the pin reference) and no longer from the
 netlist, since the realigner's fix made a netlist 43 um2 smaller (runs ck4
 and ck6) that gave a die 0.38 by 0.27 um short of it (layout w5); the
-starting utilization is then what the netlist gives on that outline, 64.0%
-for layout w10 of release 1.6 (run ck8), and the floorplan check holds it
-within a point of 63% unless ``tests/pending``, the project's own list of
-open items, lists the miss, which it does for w10, and the die to the
+starting utilization is then what the netlist gives on that outline, 63.6%
+for layout w11 of release 1.6 (run ck9). The floorplan check holds it within
+a point of 63%, unless ``signoff/pending`` lists the miss, and the die to the
 outline.
 The two SRAMs of each
 release stack stand 1.06 um apart, because the router can't reach a pin at
@@ -977,8 +976,8 @@ enable tree's slews with the shift constraints loaded.
 Synthesis warnings
 ------------------
 
-Synthesis of the RTL prints 21 warnings on the design, at 13 source lines and
-one module, in the four groups of the table, and one on its own script (a filter on registers, SDC-002). Each
+Synthesis of the RTL prints 22 warnings on the design, at 14 source lines and
+one module, in the five groups of the table, and one on its own script (a filter on registers, SDC-002). Each
 report names the file and line of the register or instance that it
 concerns. The memory clock gates add no SV-265 report, because
 ``scan_mode`` does not reach their clock.
@@ -996,6 +995,9 @@ APB synchronizers   ``tunny_sync.sv`` lines 6   2        the same, for both stag
                                                          APB reset)
 APB clock gates     ``tunny_clock_gate.sv``     1        the same, for the read gate and the eight key
                     line 19                              gates of ``tunny_apb``
+queue read          ``tunny_queue.sv`` line 31  1        the 12-entry keystream queue has 4-bit pointers,
+                                                         and a read at 12 to 15 is undefined. From reset
+                                                         neither pointer leaves 0 to 11 (``make formal``)
 memory gates        ``tunny_aead``              1        the 20 ICGx5 cells of the memory wrappers are
                     (OUT-012)                            instantiated on purpose, though the platform bars
                                                          ICG cells from synthesis' own choice
@@ -1017,12 +1019,32 @@ section Leaving test mode, describes. The scan bypass of
 ``tunny_reset_sync`` has the same shape but drives synchronous resets, which
 are data, so no core register is reported.
 
-Every instance of ``tunny_queue`` has 2, 4 or 16 entries, which its pointers
-fill exactly, so no read can pass the last entry. ``make formal`` proves with
-an unbounded engine, for each of the seven instances at its own width and
-depth, that from reset both pointers stay below the depth, the count stays at
-most the depth, and the write pointer leads the read pointer by the count,
-modulo the depth. Covers show the 16-entry keystream queue full and both of
-its pointers wrapping. ``make formal-cases`` runs the same check on a copy of
-a ten-entry queue whose read pointer steps from 9 to 10, which must fail on
-the read bound.
+The queue warning concerns only ``u_ks_queue`` of the keystream unit, whose
+depth is 2 x ``ROUND_UNITS`` + 2, 12 as built. The other six instances of
+``tunny_queue`` have 2 or 4 entries, which their pointers fill exactly. A read
+at 12 to 15 gives X in simulation, and synthesis may build any value for it,
+including one made from several entries, which can differ from one
+synthesis run to another. ``make formal`` proves with an unbounded engine, for
+each of the seven instances at its own width and depth, that from reset both
+pointers stay below the depth, the count stays at most the depth, and the
+write pointer leads the read pointer by the count, modulo the depth. Covers
+show the 12-entry keystream queue full and both of its pointers wrapping.
+``make formal-cases`` runs the same check on a copy of a ten-entry queue whose
+read pointer steps from 9 to 10, which must fail on the read bound.
+
+A pointer can stand at 12 to 15 only where no core reset has followed a scan
+load or power-up. Until the core reset the queue then runs as follows:
+
+* A read at 12 to 15 gives an undefined block, and each pop there steps the
+  pointer by one. It wraps from 15 to 0, so a pointer loaded with 13 is back
+  at 0 after three pops, and from then on it stays in range.
+* A push at 12 to 15 writes no entry and is lost, although it is counted.
+* A count of 13 to 15 keeps ``in_ready`` and ``out_valid`` high together,
+  so the queue takes and gives blocks beyond its depth until the count
+  wraps.
+
+Every block delivered in that state can be wrong, so a request processed
+before the core reset could get a wrong key stream and tag. The core reset
+sets both pointers and the count to 0 at its first clock edge, and no port
+takes a request while it acts, so the first request after it finds the queue
+in range.

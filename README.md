@@ -29,7 +29,7 @@ after release 1.5):
 
 - the tag of an AES-192 or AES-256 encrypt took up to 16 cycles, and up to
   13 behind an AAD end that completes two words; the payload port now waits
-  for three key-stream blocks ahead, the keystream queue holds 16 blocks,
+  for three key-stream blocks ahead, the keystream queue holds 12 blocks,
   and the combiner's first digit goes straight to GHASH;
 - a key load waited for the output while stalled requests held both
   round-key sets; it now takes the waiting request's set and restores it;

@@ -72,6 +72,7 @@ mt9  9abc052     ECO         +11.5   0        0 miss  0         0    16,874     
 w8   870b9e7     GDS         +10.5   0        0 miss  0         0    \-         `Defects of release 1.5`_
 w9   2c145d5     GDS         +9.0    0        0 miss  0         0    \-         `Defects of release 1.5`_
 w10  5cf6055     GDS         +7.2    0        0 miss  0         0    17,225     `Defects of release 1.5`_
+w11  355e839     GDS         +18.5   0        0 miss  0         0    16,926     `Starting utilization of release 1.6`_
 ===  ==========  ==========  ======  =======  ======  ========  ===  =========  =======================================
 
 Sign-off runs
@@ -213,6 +214,10 @@ sw7    2c145d5   w9      all, by make signoff   stopped at 66 minutes: electrica
 sw8    5cf6055   w10     all, by make signoff   SIGNOFF PASS: 28 passed, 6 not applicable; the
                          on a clean clone,      record written; w10 rebuilt byte for byte; 91
                          with --record          minutes (`Defects of release 1.5`_)
+sw9    b6efb98   w11     all, by make signoff   SIGNOFF PASS: 28 passed, 6 not applicable; the
+                         with --record, in the  record written; 84 minutes (`Starting
+                         clean clone that       utilization of release 1.6`_)
+                         built w11
 =====  ========  ======  =====================  ==================================================
 
 Runs of the project's own targets on a finished layout:
@@ -321,6 +326,13 @@ ck8  w10     ``make checks``,   `Defects of release 1.5`_, the own checks,
              ``make unit``,     unit runs and equivalence of sw8's call
              ``make             (5cf6055); the utilization checks passed
              equivalence``      with the listed miss at 4991fed
+v12  w11     ``make handoff``   `Starting utilization of release 1.6`_, the
+                                abstract matches release 1.2's outline and
+                                491 pins (b6efb98)
+ck9  w11     ``make checks``,   `Starting utilization of release 1.6`_, the
+             ``make unit``,     own checks, unit runs and equivalence of
+             ``make             sw9's call (b6efb98), the starting
+             equivalence``      utilization within the point
 ===  ======  =================  ============================================
 
 .. include:: trial_synthesis.rst
@@ -343,6 +355,7 @@ ck8  w10     ``make checks``,   `Defects of release 1.5`_, the own checks,
 .. include:: speed_grade.rst
 .. include:: spares.rst
 .. include:: defects.rst
+.. include:: utilization.rst
 
 Run sf3 took 58 minutes with four jobs. DRC ended 53 minutes in, with 0
 violations, and the mutants last. Its survivors among the mutants are 0,
@@ -456,6 +469,8 @@ af5e52e     pass    1,448 s  the candidates of releases 1.4 and 1.5: spares,
                              the metal stage's cases, the spare check
 58abde2     pass    1,342 s  documents and run records after releases 1.4
                              and 1.5
+e1540ba     pass    2,969 s  release 1.6's candidate (w10): both modes timed
+                             at SS and FF on the placed and routed layouts
 ==========  ======  =======  ============================================
 
 With one configuration again, CI has eleven steps: bench (the bench with

@@ -12,8 +12,8 @@ buffer and three register files for the completion orderer.
 
 ![routed layout](doc/layout.png)
 
-The picture (`make doc/layout.png`) is release 1.6's routed layout w10
-(flow inputs of commit 5cf6055), without the supply mesh: the SRAM
+The picture (`make doc/layout.png`) is release 1.6's routed layout w11
+(flow inputs of commit 355e839), without the supply mesh: the SRAM
 band along the north edge, the register files near the south-east corner,
 the logic and its wiring in the south band.
 
@@ -40,64 +40,57 @@ after release 1.5):
   the placed and routed layouts, and the routed repair stops with an error
   on a slack below 0.
 
-Release 1.6's candidate run sw8 (`make signoff SIGNOFF_ARGS=--record` on a
-clean clone of 5cf6055, which rebuilt w10 from an empty build folder, DEF
-md5 8f060208) ended in SIGNOFF PASS: 28 checks passed, the goals of the
-grade (period at most 640 ps, power, standard-cell power, the bench's rates
-and latency, the die area) among them, and the record written to
-`runs/signoff.csv`, in 91 minutes. The project's own checks of the same call
-(run ck8) passed but for the starting utilization, which is a listed miss
-(below); 24 of 24 unit runs passed, and equivalence proved the routed netlist equal to the RTL (`make equivalence`). The hand-off views of w10 (run v11, `make handoff`)
-match release 1.2's outline and all 491 pins. CI passed 11 of 11 steps with an empty `HOME` on clean clones of commits 4991fed (run cw4, 46.7 minutes) and 358be3d (run cw5, 48.8 minutes), and both layouts equal w10 byte for byte. No release run
+Release 1.6's candidate run sw9 ended in SIGNOFF PASS: 28 checks passed,
+the goals of the grade (period at most 640 ps, power, standard-cell power,
+the bench's rates and latency, the die area) among them, and the record
+written to `runs/signoff.csv`, in 84 minutes. Layout w11 was built from an
+empty build folder in a clean clone of 355e839 (DEF md5 860f2e1f), and the
+same clone, fast-forwarded to c5d497b and b6efb98, which change checks and
+documents only, ran `make signoff SIGNOFF_ARGS=--record`. The project's own
+checks of that call (run ck9) passed, the starting utilization among them,
+24 of 24 unit runs passed, and equivalence proved the routed netlist equal
+to the RTL (`make equivalence`). The hand-off views of w11 (run v12, `make
+handoff`) match release 1.2's outline and all 491 pins. No release run
 (`make signoff SIGNOFF_ARGS=--release` on a clean clone of the release
-commit) has been made for release 1.6, and the project's own list of open
-items, `tests/pending`, holds one row, so release 1.6 is signed off by its
-candidate run with one listed miss of a project target (`runs/defects.rst`).
-`signoff/pending` is empty.
+commit) has been made for release 1.6 yet. `signoff/pending` is empty.
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock at SS | 640 ps | setup +9.1 ps at SS; hold +11.1 ps at FF in func and in shift; both modes at SS, TT and FF | sw8 |
-| power on the workload at TT | at most 105 mW | 87.7 mW | sw8 |
-| standard-cell power | at most 44.7 mW | 42.6 mW | sw8 |
-| tag latency | at most 12 cycles, from the last payload beat taken to the first tag beat or verdict | 12 (`test=latency`, lone AES-192 and AES-256 encrypts and the AAD end that completes two words among its cases) | sw8 |
-| throughput | 990, 990 and 660 beats a kilocycle | 1000 (AES-128 encrypt), 996 (decrypt), 666 (AES-256 workload) | sw8 |
-| outstanding requests | 64 | 64: `hdr_ready` low at 64 outstanding, and with fewer only while accepted payloads are not all taken (unit bench `parser_tb`) | ck8 |
-| key load behind stalled traffic | subkey ahead of traffic | subkey at most 37 cycles after the load with both key sets held (unit bench `keystream_tb`) | ck8 |
-| APB access at the end of the APB reset | done as answered or refused | done as answered (unit bench `apb_tb`) | ck8 |
-| size | about 85,000 instances | 99,299 cells after synthesis (sign-off's bar: 127,500, 1.5 times the planned 85,000); 114,342 standard cells placed, 2,280 of them spares | sw8 |
-| starting and final utilization | 63% | 64.0% on release 1.2's outline, a listed miss (`tests/pending`); final 67.2% | ck8 |
-| outline and pins | release 1.2's | die 261.47 x 187.38 um (48,994 um2) from release 1.2's outline; the abstract's outline and all 491 pins match release 1.2's reference | sw8, v11 |
-| layers | signals M1 to M7, power only on M8 and M9 | 0 signal wire on M8 or M9 | sw8 |
-| insertion delay | at most 380 ps | 344.1 ps at SS to registers, 333.6 ps to the macro pins; skew 35.3 ps (the project's clock check) | ck8 |
-| static IR at 1.25 times the load | 19 mV a rail | 5.2 mV VDD, 5.0 mV VSS (the project's IR maps on sw8's voltages; sign-off read 4.2 and 4.0 mV at 1.0 times) | ck8, sw8 |
-| SLVT share | at most 32% | 18.3% of 114,342 cells | ck8 |
-| scan | 16 chains, lengths within one flop | 16 chains of 1,284 to 1,285 flops, 152 spare flops among them, each chain's ends on the core clock; 21,103 bits shifted with 0 errors | ck8 |
-| spare cells | at most 2% of the standard-cell area | 76 groups of 30 cells, 246.0 um2, 1.41% of 17,505.5 um2; none used | ck8 (`make check-spares`) |
-| coverage and mutants | 90% of lines and branches; 85% of 30 and 70% of 20 | 99.86% of lines, 99.63% of branches; 30 of 30 and 19 of 20 (survivor 108, the output unit's `done_status` enable, proved equivalent by `make formal-report`) | sw8 |
-| DRC and LVS | clean | 0 violations (258 rules on 103 of the die's 513 windows), LVS clean | sw8 |
+| clock at SS | 640 ps | setup +20.4 ps at SS (`cpl_ready` into the completion skid); hold +12.5 ps at FF in func, +12.0 ps in shift; both modes at SS, TT and FF | sw9 |
+| power on the workload at TT | at most 105 mW | 87.3 mW | sw9 |
+| standard-cell power | at most 44.7 mW | 42.2 mW | sw9 |
+| tag latency | at most 12 cycles, from the last payload beat taken to the first tag beat or verdict | 12 (`test=latency`, lone AES-192 and AES-256 encrypts and the AAD end that completes two words among its cases) | sw9 |
+| throughput | 990, 990 and 660 beats a kilocycle | 1000 (AES-128 encrypt), 996 (decrypt), 666 (AES-256 workload) | sw9 |
+| outstanding requests | 64 | 64: `hdr_ready` low at 64 outstanding, and with fewer only while accepted payloads are not all taken (unit bench `parser_tb`) | ck9 |
+| key load behind stalled traffic | subkey ahead of traffic | subkey at most 37 cycles after the load with both key sets held (unit bench `keystream_tb`) | ck9 |
+| APB access at the end of the APB reset | done as answered or refused | done as answered (unit bench `apb_tb`) | ck9 |
+| size | about 85,000 instances | 98,414 cells after synthesis (sign-off's bar: 127,500, 1.5 times the planned 85,000); 112,639 standard cells placed, 2,250 of them spares | sw9, ck9 |
+| starting and final utilization | 63% | 63.6% (30,540 of 48,029 um2) on release 1.2's outline; final 66.5% | ck9 |
+| outline and pins | release 1.2's | die 261.47 x 187.38 um (48,994 um2) from release 1.2's outline; the abstract's outline and all 491 pins match release 1.2's reference | sw9, v12 |
+| layers | signals M1 to M7, power only on M8 and M9 | 0 signal wire on M8 or M9 | sw9, ck9 |
+| insertion delay | at most 380 ps | 371.2 ps at SS to registers, 353.1 ps to the macro pins; skew 51.0 ps (the project's clock check) | ck9 |
+| static IR at 1.25 times the load | 19 mV a rail | 4.9 mV VDD, 5.3 mV VSS (the project's IR maps on sw9's voltages; sign-off read 3.9 and 4.2 mV at 1.0 times) | ck9, sw9 |
+| SLVT share | at most 32% | 16.4% of 112,639 cells | ck9 |
+| scan | 16 chains, lengths within one flop | 16 chains of 1,251 to 1,252 flops, 150 spare flops among them, each chain's ends on the core clock; 20,563 bits shifted with 0 errors | ck9 |
+| spare cells | at most 2% of the standard-cell area | 75 groups of 30 cells, 242.8 um2, 1.41% of 17,206.9 um2; none used | ck9 (`make check-spares`) |
+| coverage and mutants | 90% of lines and branches; 85% of 30 and 70% of 20 | 99.86% of lines, 99.63% of branches; 30 of 30 and 19 of 20 (survivor 108, the output unit's `done_status` enable, proved equivalent by `make formal-report`) | sw9 |
+| DRC and LVS | clean | 0 violations (258 rules on 103 of the die's 513 windows), LVS clean | sw9 |
 
 The IR maps of both rails at 1.25 times the load (`make ir-maps`, written
-by `scripts/ir_map.py` from sign-off run sw8's voltages, run ck8):
+by `scripts/ir_map.py` from sign-off run sw9's voltages, run ck9):
 
 ![VDD drop at 1.25 times the load](doc/ir_vdd.png)
 ![VSS bounce at 1.25 times the load](doc/ir_vss.png)
 
 ### Open in release 1.6
 
-- The starting utilization on release 1.2's outline is 64.0% (w10, run
-  ck8) against the requirement's 63%, just over the point that the
-  floorplan and utilization checks allow: the mended netlist is 382 um2
-  larger than release 1.5's (the keystream queue's six entries and a
-  displaced request's saved key), and the outline is held to release 1.2's
-  so that the block drops into the tile in its place. It is a row of
-  `tests/pending`, which those two checks read: sign-off's lock accepts in
-  `signoff/pending` only the rows of the locked list, and sign-off does not
-  judge this figure. A 5-bit count of blocks beyond the open request (it
-  has 24 bits) or a keystream queue of 2 x `ROUND_UNITS` + 3 would each
-  bring it within the point; neither was built.
-- The synthesized netlist has 99,299 cells against the 85,000 that the
-  limits plan for the requirement's "about 85,000 instances" (17% over,
+- The clock tree's insertion delay at SS is 371.2 ps to registers, 8.8 ps
+  inside the 380 ps limit (w10: 344.1 ps), with 51.0 ps of skew (run ck9).
+- The count of key-stream blocks beyond the open request keeps 24 bits.
+  It drops by a request's whole block count when the request starts, so a
+  narrower count needs a saturating form; none was built.
+- The synthesized netlist has 98,414 cells against the 85,000 that the
+  limits plan for the requirement's "about 85,000 instances" (16% over,
   inside sign-off's size bar of 127,500).
 - The tag latency's worst case is 12 cycles, at the limit: a payload that
   ends in an odd word behind an AAD end that completes two words.
@@ -133,7 +126,7 @@ by `scripts/ir_map.py` from sign-off run sw8's voltages, run ck8):
   layout checks, and the hand-off views 622 s.
 - The integration notes' port budget table and their comparison of the
   timing models with flat timing are still release 1.3's: `make
-  handoff-budgets` and `handoff-arcs` were not run on w10.
+  handoff-budgets` and `handoff-arcs` were not run on w10 or w11.
 
 ## Earlier releases
 
@@ -151,7 +144,7 @@ each release run.
 | 1.3 | 8dd8773 | u3 | `signoff/tunny_aead.toml` | sr7 |
 | 1.4 | a803f54 | w7 | `signoff/tunny_aead.toml` | sr8 |
 | 1.5 | a803f54 | w7, and mt9 by the metal-only stage on it | `signoff/tunny_aead.toml` and `signoff/tunny_aead_metal.toml` | sr8 |
-| 1.6 | not made yet (candidate 5cf6055, record 0511264) | w10 | `signoff/tunny_aead.toml` | not run (candidate run sw8) |
+| 1.6 | not made yet (candidate 355e839) | w11 | `signoff/tunny_aead.toml` | not run (candidate run sw9) |
 
 Release 1.1's hand-off views come from `make handoff-eco` in its clone,
 release 1.5's from `make handoff-metal`, and the others' from `make
@@ -234,7 +227,7 @@ versions and the step each runs.
 | `make check-cases` | each own check on a bad input, expecting its failure |
 | `make picture`, `make doc/layout.png` | the picture of the routed layout, and its reduced copy for this page |
 
-The flow runs in about 7 minutes on eight threads from an empty folder, and repeats exactly at that thread count; a complete sign-off run took 91 minutes for w10. `build/` is kept outside the checkout (a link to a cache
+The flow runs in about 12 minutes on eight threads from an empty folder (w11), and repeats exactly at that thread count; a complete sign-off run took 84 minutes for w11. `build/` is kept outside the checkout (a link to a cache
 folder) and is never committed.
 
 Each stage of the flow (synthesis, the import of its netlist, floorplan,

@@ -302,7 +302,7 @@ committed outline of release 1.2 (the pin reference) and no longer from the
 netlist, since the realigner's fix made a netlist 43 um2 smaller (runs ck4
 and ck6) that gave a die 0.38 by 0.27 um short of it (layout w5); the
 starting utilization is then what the netlist gives on that outline, 63.6%
-for layout w11 of release 1.6 (run ck9). The floorplan check holds it within
+for layout w12 of release 1.6 (run ck10). The floorplan check holds it within
 a point of 63%, unless ``signoff/pending`` lists the miss, and the die to the
 outline.
 The two SRAMs of each
@@ -503,6 +503,8 @@ Timing repair
 Timing is repaired in four places. After the placement's electrical repair,
 setup is repaired with ideal clocks and placement parasitics, so that the
 placed design meets the period at SS before the tree (``flow/after_resize.tcl``).
+It aims 20 ps past zero, because detailed placement and the estimate that
+CI's placed check reads can differ from the repair's own view by several ps.
 After the tree, with port budgets counted from the built tree, setup and hold
 are repaired in ``func`` (``flow/after_clock_tree.tcl``), and a stage of its
 own repairs hold and slews in ``shift`` (``flow/shift_repair.tcl``). On the

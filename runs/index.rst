@@ -73,6 +73,7 @@ w8   870b9e7     GDS         +10.5   0        0 miss  0         0    \-         
 w9   2c145d5     GDS         +9.0    0        0 miss  0         0    \-         `Defects of release 1.5`_
 w10  5cf6055     GDS         +7.2    0        0 miss  0         0    17,225     `Defects of release 1.5`_
 w11  355e839     GDS         +18.5   0        0 miss  0         0    16,926     `Starting utilization of release 1.6`_
+w12  353bdd4     GDS         +14.1   0        0 miss  0         0    17,096     `Starting utilization of release 1.6`_
 ===  ==========  ==========  ======  =======  ======  ========  ===  =========  =======================================
 
 Sign-off runs
@@ -218,122 +219,139 @@ sw9    b6efb98   w11     all, by make signoff   SIGNOFF PASS: 28 passed, 6 not a
                          with --record, in the  record written; 84 minutes (`Starting
                          clean clone that       utilization of release 1.6`_)
                          built w11
+sr9    990665b   w11     all, by make signoff   SIGNOFF PASS: 29 passed with the release bars,
+                         on a clean clone,      the record compared; w11 rebuilt with the
+                         with --release         same DEF; own checks stopped for w12
+                                                (`Starting utilization of release 1.6`_)
+sw10   353bdd4   w12     all, by make signoff   SIGNOFF PASS: 28 passed, 6 not applicable; the
+                         with --record, in the  record written; 93 minutes (`Starting
+                         clean clone that       utilization of release 1.6`_)
+                         built w12
 =====  ========  ======  =====================  ==================================================
 
 Runs of the project's own targets on a finished layout:
 
-===  ======  =================  ============================================
-run  layout  target             record
-===  ======  =================  ============================================
-v1   f1      ``make handoff``   `Hand-off views`_, first views and findings
-v2   h3      ``make handoff``   `Hand-off views`_, the figures of the
-                                integration notes
-a1   f1      ``make activity``  `Power-virus activity`_
-a2   h3      ``make activity``  `Power-virus activity`_
-q1   f1      ``make paths``     `Signed-off paths`_, `Memory clock arrival`_
-q2   h3      ``make paths``     `Signed-off paths`_, `Memory clock arrival`_
-v3   h3      ``make handoff``   `Hand-off views`_, the SPEF of sign-off's
-                                extraction
-v4   x2      ``make             `Hand-off views`_, the views of release 1.1
-             handoff-eco``
-v5   lp3     ``make handoff``   `Low-power revision`_, the views of release
-                                1.2 with their latency, budgets and arcs
-a3   x2      ``make activity``  `Low-power revision`_, release 1.1's four runs
-                                (scripts of 559acb4)
-a4   lp2     ``make activity``  `Low-power revision`_, the revision's four runs
-                                (87d7fb9)
-a5   lp3     ``make activity``  `Low-power revision`_, the four runs on the
-                                release layout (68c0e3a)
-cr1  lp3     ``.ci/run``        `Continuous integration`_, on the release
-                                commit 68c0e3a
-hj1  lp3     ``make -j 2        `Continuous integration`_, cr1's views in two
-             handoff            jobs (e43c337's Makefile)
-             handoff-cases``
-cr2  lp3     ``.ci/run``        `Continuous integration`_, on e43c337
-cr3  u3      ``.ci/run``        `Continuous integration`_, on the release
-                                commit 8dd8773 of 1.3
-rr1  lp3     routed repair      `Low-power revision`_, the routed repair's
-             bad-input cases    four stops on a copy of lp3's database
-v6   lp3     ``make handoff``   `Repeated views (run v6)`_, two builds in two
-             in two clones      clones, compared file by file
-g1   x2      ``make             `Low-power revision`_, flops behind a clock
-             gate-share``       gate (559acb4)
-g2   lp1     gate share script  `Low-power revision`_, on dd0a15e's layout
-qf1  x2      ``make             the RTL of commit 1f0e1c9, with release
-             equivalence``      1.1's ECO folded in, against x2's routed
-                                netlist: EQUIVALENT in 40 s, 17 macros
-                                compared at their pins
-q3   lp3     ``make paths``     `Speed grade 1.5625 GHz`_, release 1.2's
-                                layout timed at 640 ps, and the 955
-                                failing ends by class (``make
-                                endpoint-classes``; 7c5c548, 262677f)
-v7   u3      ``make handoff``   `Speed grade 1.5625 GHz`_, the views of
-                                release 1.3, pins equal to release 1.2's
-                                (e87e9a2)
-q4   u3      ``make paths``     `Speed grade 1.5625 GHz`_, the signed-off
-                                paths at 640 ps (8dd8773)
-a6   u3      ``make activity``  `Speed grade 1.5625 GHz`_, the four runs
-                                at 640 ps (e87e9a2)
-ck4  w4      ``make checks``,   `Spare cells and the metal-only revision`_,
-             ``make unit``      every own check and 22 unit runs passed
-                                (82042d5)
-ck5  mt7     ``make             `Spare cells and the metal-only revision`_,
-             checks-metal``,    every own check on the revision's layout and
-             ``make eco-unit``  22 unit runs of the patched copy passed
-                                (b79d774)
-v8   mt7     ``make             `Spare cells and the metal-only revision`_,
-             handoff-metal``    the views of release 1.5, on a clean clone
-                                of 99e339a that rebuilt w4 and mt7 byte
-                                for byte
-ck6  w7      ``make checks``,   `Spare cells and the metal-only revision`_,
-             ``make unit``,     every own check, 22 unit runs and the
-             ``make             equivalence of w7 with the RTL passed
-             equivalence``      (9abc052; the unit runs at 364703b, whose
-                                RTL is the same)
-ck7  mt9     ``make             `Spare cells and the metal-only revision`_,
-             checks-metal``     every own check on the revision's layout,
-                                22 unit runs of the patched copy (``make
-                                eco-unit``) and the revision's equivalence
-                                with the patched RTL (``make
-                                metal-equivalence``) passed (9abc052)
-v9   mt9     ``make             `Spare cells and the metal-only revision`_,
-             handoff-metal``    the views of release 1.5; the abstract
-                                matches release 1.2's outline and 491 pins
-                                (9abc052)
-tp0  w5      timing session     `Spare cells and the metal-only revision`_,
-                                OpenROAD on the stage's DEF and SPEF before
-                                and after the patch, func at SS (the stage
-                                of 63462cf without its tap rule)
-tp1  w7,     timing session     `Spare cells and the metal-only revision`_,
-     mt9                        OpenROAD on both routed layouts' DEF and
-                                SPEF, func at SS (9abc052)
-tp2  w6      timing session     `Spare cells and the metal-only revision`_,
-                                OpenROAD on w6's DEF and SPEF, func at SS,
-                                the path into chain 3's first flop (working
-                                tree of 9abc052 before its stitch rule)
-v10  w9      ``make handoff``   `Defects of release 1.5`_, the abstract
-                                matches release 1.2's outline and 491 pins
-                                (2e4071b)
-v11  w10     ``make handoff``   `Defects of release 1.5`_, the views of
-                                release 1.6; the abstract matches release
-                                1.2's outline and 491 pins (5cf6055)
-cw4  w10     ``.ci/run``        `Continuous integration`_, 11 of 11 on
-                                4991fed with an empty ``HOME``
-cw5  w10     ``.ci/run``        `Continuous integration`_, 11 of 11 on
-                                358be3d with an empty ``HOME`` in 48.8
-                                minutes, layout equal to w10
-ck8  w10     ``make checks``,   `Defects of release 1.5`_, the own checks,
-             ``make unit``,     unit runs and equivalence of sw8's call
-             ``make             (5cf6055); the utilization checks passed
-             equivalence``      with the listed miss at 4991fed
-v12  w11     ``make handoff``   `Starting utilization of release 1.6`_, the
-                                abstract matches release 1.2's outline and
-                                491 pins (b6efb98)
-ck9  w11     ``make checks``,   `Starting utilization of release 1.6`_, the
-             ``make unit``,     own checks, unit runs and equivalence of
-             ``make             sw9's call (b6efb98), the starting
-             equivalence``      utilization within the point
-===  ======  =================  ============================================
+====  ======  =================  ============================================
+run   layout  target             record
+====  ======  =================  ============================================
+v1    f1      ``make handoff``   `Hand-off views`_, first views and findings
+v2    h3      ``make handoff``   `Hand-off views`_, the figures of the
+                                 integration notes
+a1    f1      ``make activity``  `Power-virus activity`_
+a2    h3      ``make activity``  `Power-virus activity`_
+q1    f1      ``make paths``     `Signed-off paths`_, `Memory clock arrival`_
+q2    h3      ``make paths``     `Signed-off paths`_, `Memory clock arrival`_
+v3    h3      ``make handoff``   `Hand-off views`_, the SPEF of sign-off's
+                                 extraction
+v4    x2      ``make             `Hand-off views`_, the views of release 1.1
+              handoff-eco``
+v5    lp3     ``make handoff``   `Low-power revision`_, the views of release
+                                 1.2 with their latency, budgets and arcs
+a3    x2      ``make activity``  `Low-power revision`_, release 1.1's four runs
+                                 (scripts of 559acb4)
+a4    lp2     ``make activity``  `Low-power revision`_, the revision's four runs
+                                 (87d7fb9)
+a5    lp3     ``make activity``  `Low-power revision`_, the four runs on the
+                                 release layout (68c0e3a)
+cr1   lp3     ``.ci/run``        `Continuous integration`_, on the release
+                                 commit 68c0e3a
+hj1   lp3     ``make -j 2        `Continuous integration`_, cr1's views in two
+              handoff            jobs (e43c337's Makefile)
+              handoff-cases``
+cr2   lp3     ``.ci/run``        `Continuous integration`_, on e43c337
+cr3   u3      ``.ci/run``        `Continuous integration`_, on the release
+                                 commit 8dd8773 of 1.3
+rr1   lp3     routed repair      `Low-power revision`_, the routed repair's
+              bad-input cases    four stops on a copy of lp3's database
+v6    lp3     ``make handoff``   `Repeated views (run v6)`_, two builds in two
+              in two clones      clones, compared file by file
+g1    x2      ``make             `Low-power revision`_, flops behind a clock
+              gate-share``       gate (559acb4)
+g2    lp1     gate share script  `Low-power revision`_, on dd0a15e's layout
+qf1   x2      ``make             the RTL of commit 1f0e1c9, with release
+              equivalence``      1.1's ECO folded in, against x2's routed
+                                 netlist: EQUIVALENT in 40 s, 17 macros
+                                 compared at their pins
+q3    lp3     ``make paths``     `Speed grade 1.5625 GHz`_, release 1.2's
+                                 layout timed at 640 ps, and the 955
+                                 failing ends by class (``make
+                                 endpoint-classes``; 7c5c548, 262677f)
+v7    u3      ``make handoff``   `Speed grade 1.5625 GHz`_, the views of
+                                 release 1.3, pins equal to release 1.2's
+                                 (e87e9a2)
+q4    u3      ``make paths``     `Speed grade 1.5625 GHz`_, the signed-off
+                                 paths at 640 ps (8dd8773)
+a6    u3      ``make activity``  `Speed grade 1.5625 GHz`_, the four runs
+                                 at 640 ps (e87e9a2)
+ck4   w4      ``make checks``,   `Spare cells and the metal-only revision`_,
+              ``make unit``      every own check and 22 unit runs passed
+                                 (82042d5)
+ck5   mt7     ``make             `Spare cells and the metal-only revision`_,
+              checks-metal``,    every own check on the revision's layout and
+              ``make eco-unit``  22 unit runs of the patched copy passed
+                                 (b79d774)
+v8    mt7     ``make             `Spare cells and the metal-only revision`_,
+              handoff-metal``    the views of release 1.5, on a clean clone
+                                 of 99e339a that rebuilt w4 and mt7 byte
+                                 for byte
+ck6   w7      ``make checks``,   `Spare cells and the metal-only revision`_,
+              ``make unit``,     every own check, 22 unit runs and the
+              ``make             equivalence of w7 with the RTL passed
+              equivalence``      (9abc052; the unit runs at 364703b, whose
+                                 RTL is the same)
+ck7   mt9     ``make             `Spare cells and the metal-only revision`_,
+              checks-metal``     every own check on the revision's layout,
+                                 22 unit runs of the patched copy (``make
+                                 eco-unit``) and the revision's equivalence
+                                 with the patched RTL (``make
+                                 metal-equivalence``) passed (9abc052)
+v9    mt9     ``make             `Spare cells and the metal-only revision`_,
+              handoff-metal``    the views of release 1.5; the abstract
+                                 matches release 1.2's outline and 491 pins
+                                 (9abc052)
+tp0   w5      timing session     `Spare cells and the metal-only revision`_,
+                                 OpenROAD on the stage's DEF and SPEF before
+                                 and after the patch, func at SS (the stage
+                                 of 63462cf without its tap rule)
+tp1   w7,     timing session     `Spare cells and the metal-only revision`_,
+      mt9                        OpenROAD on both routed layouts' DEF and
+                                 SPEF, func at SS (9abc052)
+tp2   w6      timing session     `Spare cells and the metal-only revision`_,
+                                 OpenROAD on w6's DEF and SPEF, func at SS,
+                                 the path into chain 3's first flop (working
+                                 tree of 9abc052 before its stitch rule)
+v10   w9      ``make handoff``   `Defects of release 1.5`_, the abstract
+                                 matches release 1.2's outline and 491 pins
+                                 (2e4071b)
+v11   w10     ``make handoff``   `Defects of release 1.5`_, the views of
+                                 release 1.6; the abstract matches release
+                                 1.2's outline and 491 pins (5cf6055)
+cw4   w10     ``.ci/run``        `Continuous integration`_, 11 of 11 on
+                                 4991fed with an empty ``HOME``
+cw5   w10     ``.ci/run``        `Continuous integration`_, 11 of 11 on
+                                 358be3d with an empty ``HOME`` in 48.8
+                                 minutes, layout equal to w10
+cw6   w11     ``.ci/run``        `Continuous integration`_, failed at the
+                                 placed check on 990665b
+cw7   w12     ``.ci/run``        `Continuous integration`_, 11 of 11 on
+                                 353bdd4 in 59.0 minutes, layout equal to
+                                 w12
+ck8   w10     ``make checks``,   `Defects of release 1.5`_, the own checks,
+              ``make unit``,     unit runs and equivalence of sw8's call
+              ``make             (5cf6055); the utilization checks passed
+              equivalence``      with the listed miss at 4991fed
+v12   w11     ``make handoff``   `Starting utilization of release 1.6`_, the
+                                 abstract matches release 1.2's outline and
+                                 491 pins (b6efb98)
+ck9   w11     ``make checks``,   `Starting utilization of release 1.6`_, the
+              ``make unit``,     own checks, unit runs and equivalence of
+              ``make             sw9's call (b6efb98), the starting
+              equivalence``      utilization within the point
+ck10  w12     ``make checks``,   `Starting utilization of release 1.6`_, the
+              ``make unit``,     own checks, unit runs and equivalence of
+              ``make             sw10's call (353bdd4)
+              equivalence``
+====  ======  =================  ============================================
 
 .. include:: trial_synthesis.rst
 .. include:: first_placement.rst
@@ -453,6 +471,28 @@ md5 8f060208), and its layout checks read::
     check_layout: routed, pass
     routed-repair-cases: 5 passed, 0 failed
     layout-slack-case: 1 passed, 0 failed
+    pin_reference: build/handoff/tunny_aead.lef matches release 1.2: outline 261.468 x 187.38 um, 491 pins, 592 shapes
+
+Run cw6 is ``.ci/run`` with an empty ``HOME`` at eight threads on a clean
+clone of 990665b (layout w11), beside the release-bar run sr9. It passed
+bench, unit, place, early, floorplan (the starting utilization within the
+point, with ``signoff/pending`` empty) and cases, and failed the placed
+check in 29 s with func setup at SS -6.1 ps at 4 ends (section Starting
+utilization of release 1.6). Route, routed, equivalence and hand-off did
+not run.
+
+Run cw7 is the same on a clean clone of 353bdd4 (layout w12), beside
+sign-off run sw10. It passed 11 of 11 in 59.0 minutes (3,542 s): bench
+729 s, unit 509 s, placement 129 s, early sign-off 306 s, floorplan 33 s,
+cases 94 s, placed checks 24 s, the flow to GDS 582 s, routed checks 311 s,
+equivalence 54 s and the hand-off views 769 s. Its layout equals w12 byte
+for byte (DEF md5 a1546d90). Its placed check, then its routed check and
+hand-off step, read::
+
+    func SS worst setup +4.4 ps, 0 ends below 0
+    func SS worst setup +14.1 ps, 0 ends below 0
+    func FF worst hold +11.4 ps, 0 ends below 0
+    shift FF worst hold +11.4 ps, 0 ends below 0
     pin_reference: build/handoff/tunny_aead.lef matches release 1.2: outline 261.468 x 187.38 um, 491 pins, 592 shapes
 
 The service's time for each landing, as the service reports it (pass or

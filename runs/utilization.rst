@@ -96,11 +96,86 @@ The call ran 24 of 24 unit runs and proved w11's routed netlist equal to the
 RTL, and ended after 100 minutes. The hand-off views of w11 (run v12) match
 release 1.2's outline and all 491 pins.
 
+A release-bar run on w11, sr9 (``make signoff SIGNOFF_ARGS=--release`` on a
+clean clone of 990665b, which rebuilt w11 with the same DEF), ended in
+SIGNOFF PASS with 29 checks passed, the record's 20 figures among them. Its
+own checks were stopped once w11 had been replaced.
+
+CI run cw6 on the same commit failed at the placed layout check::
+
+    FAIL func SS worst setup -6.1 ps, 4 ends below 0, and signoff/pending has no row placed_setup_func_SS
+
+The worst end is an AES ring unit's state register (``g_unit[0].state_q[39]``,
+from ``g_unit[4]``), and the other three are GHASH results at -1.0 ps behind a
+``factor`` register with 17 loads. The setup repair at placement had started
+from 1,529 failing ends (w10: 420), stalled at -22.5 ps in its own view and
+ended at -12.1 ps, and detailed placement left -6.1 ps. Running it without
+``-skip_last_gasp`` ended at the same -12.1 ps. Aiming past zero with
+``-setup_margin`` did not:
+
+=============  ============  ============  =============  ===========
+setup margin   repair's end  placed check  routed setup   routed hold
+=============  ============  ============  =============  ===========
+0 (w11)        -12.1         -6.1          +18.5          +12.4
+10             -4.4          +1.9          +13.7          +10.2
+20 (w12)       -5.5          +4.4          +14.1          +11.4
+=============  ============  ============  =============  ===========
+
+The routed figures are the routed repair's over both corners and modes.
+From commit 353bdd4 the repair aims 20 ps past zero. Layout w12 (flow inputs
+of 353bdd4, DEF md5 a1546d90) keeps w11's netlist and floorplan, so its
+starting utilization is also 63.6%.
+
+The same clone ran ``make signoff SIGNOFF_ARGS=--record`` on w12 as run
+sw10::
+
+    SIGNOFF PASS tunny_aead: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: bench_enc128_beats_per_kcycle=1000 bench_dec128_beats_per_kcycle=996 bench_enc256_beats_per_kcycle=666
+      bench_tag_latency_cycles=12 synth_cells=98414 cell_area_um2=17096 power_mw=87.629 setup_slack_ns=0.01407
+      hold_slack_ns=0.010807 cell_power_mw=42.515
+
+The worst setup end at SS is a GHASH result register behind ``operand_h``
+(+14.1 ps), and the worst hold is +10.8 ps at FF in both modes, the session
+table's subkey register into its SRAM. Survivor 108 is again the only
+mutant left. The own checks of the same call (run ck10) printed::
+
+    check_floorplan: pass
+    starting utilization 63.6% (30540 of 48029 um2), target 63%
+    final utilization 66.9% (32124 of 48029 um2)
+    slvt share 19.9% of 114421 standard cells (SL 22725, L 34710, R 56986), limit 32%, pass
+    SS     func   clk    registers    19585     262.8     345.2      41.6  380
+    SS     func   clk    srams           20     290.6     356.6      22.2  380
+    scan_tb: 20563 bits checked, 0 errors
+    xcheck_tb: 200 cycles watched after reset, 0 unknown samples
+    ir VDD: worst drop 5.2 mV at 1.25x (74.2, 53.7 um), limit 19 mV, pass
+    ir VSS: worst drop 5.3 mV at 1.25x (74.2, 53.5 um), limit 19 mV, pass
+    spares: PASS
+
+CI run cw7 on 353bdd4 passed 11 of 11 and rebuilt w12 byte for byte
+(section Continuous integration).
+
+==============================  ==========  ==========  ==========
+figure                          w10         w11         w12
+==============================  ==========  ==========  ==========
+starting utilization            64.0%       63.6%       63.6%
+final utilization               67.2%       66.5%       66.9%
+cell area at GDS (um2)          17,225      16,926      17,096
+placed setup at SS, CI (ps)     +19.6       -6.1        +4.4
+setup at SS, sign-off (ps)      +9.1        +20.4       +14.1
+hold at FF, sign-off (ps)       +11.1       +12.0       +10.8
+power at TT (mW)                87.67       87.31       87.63
+insertion delay at SS (ps)      344.1       371.2       356.6
+SLVT share                      18.3%       16.4%       19.9%
+==============================  ==========  ==========  ==========
+
 Not run or open
 ~~~~~~~~~~~~~~~
 
-- The insertion delay at SS grew by 27.1 ps to 371.2 ps, 8.8 ps inside the
-  limit. Its cause was not traced.
+- w11's insertion delay at SS was 371.2 ps, 8.8 ps inside the limit, and
+  w12's is 356.6 ps to the SRAMs. The cause of the spread was not traced.
+- The placed check reads +4.4 ps on w12, little room for a check that fails
+  below 0.
+- No release run was made on w12. The release-bar run sr9 was on w11.
 - The count of blocks beyond the open request keeps 24 bits. It drops by a
   request's whole block count when the request starts, so it cannot be cut
   to the 5 bits of the queue's depth without a saturating form.

@@ -12,8 +12,8 @@ buffer and three register files for the completion orderer.
 
 ![routed layout](doc/layout.png)
 
-The picture (`make doc/layout.png`) is release 1.6's routed layout w11
-(flow inputs of commit 355e839), without the supply mesh: the SRAM
+The picture (`make doc/layout.png`) is release 1.6's routed layout w12
+(flow inputs of commit 353bdd4), without the supply mesh: the SRAM
 band along the north edge, the register files near the south-east corner,
 the logic and its wiring in the south band.
 
@@ -40,52 +40,53 @@ after release 1.5):
   the placed and routed layouts, and the routed repair stops with an error
   on a slack below 0.
 
-Release 1.6's candidate run sw9 ended in SIGNOFF PASS: 28 checks passed,
+Release 1.6's candidate run sw10 ended in SIGNOFF PASS: 28 checks passed,
 the goals of the grade (period at most 640 ps, power, standard-cell power,
 the bench's rates and latency, the die area) among them, and the record
-written to `runs/signoff.csv`, in 84 minutes. Layout w11 was built from an
-empty build folder in a clean clone of 355e839 (DEF md5 860f2e1f), and the
-same clone, fast-forwarded to c5d497b and b6efb98, which change checks and
-documents only, ran `make signoff SIGNOFF_ARGS=--record`. The project's own
-checks of that call (run ck9) passed, the starting utilization among them,
+written to `runs/signoff.csv`, in 93 minutes. Layout w12 was built from an
+empty build folder in a clean clone of 353bdd4 (DEF md5 a1546d90), and the
+same clone ran `make signoff SIGNOFF_ARGS=--record`. The project's own
+checks of that call (run ck10) passed, the starting utilization among them,
 24 of 24 unit runs passed, and equivalence proved the routed netlist equal
-to the RTL (`make equivalence`). The hand-off views of w11 (run v12, `make
-handoff`) match release 1.2's outline and all 491 pins. No release run
-(`make signoff SIGNOFF_ARGS=--release` on a clean clone of the release
-commit) has been made for release 1.6 yet. `signoff/pending` is empty.
+to the RTL (`make equivalence`). CI passed 11 of 11 steps with an empty
+`HOME` on a clean clone of 353bdd4 (run cw7, 59.0 minutes beside sw10); its
+layout equals w12 byte for byte, and its hand-off abstract matches release
+1.2's outline and all 491 pins. No release run (`make signoff
+SIGNOFF_ARGS=--release` on a clean clone of the release commit) has been
+made for w12. The release-bar run sr9 passed on layout w11, which CI's
+placed check then failed (`runs/utilization.rst`). `signoff/pending` is
+empty.
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock at SS | 640 ps | setup +20.4 ps at SS (`cpl_ready` into the completion skid); hold +12.5 ps at FF in func, +12.0 ps in shift; both modes at SS, TT and FF | sw9 |
-| power on the workload at TT | at most 105 mW | 87.3 mW | sw9 |
-| standard-cell power | at most 44.7 mW | 42.2 mW | sw9 |
-| tag latency | at most 12 cycles, from the last payload beat taken to the first tag beat or verdict | 12 (`test=latency`, lone AES-192 and AES-256 encrypts and the AAD end that completes two words among its cases) | sw9 |
-| throughput | 990, 990 and 660 beats a kilocycle | 1000 (AES-128 encrypt), 996 (decrypt), 666 (AES-256 workload) | sw9 |
-| outstanding requests | 64 | 64: `hdr_ready` low at 64 outstanding, and with fewer only while accepted payloads are not all taken (unit bench `parser_tb`) | ck9 |
-| key load behind stalled traffic | subkey ahead of traffic | subkey at most 37 cycles after the load with both key sets held (unit bench `keystream_tb`) | ck9 |
-| APB access at the end of the APB reset | done as answered or refused | done as answered (unit bench `apb_tb`) | ck9 |
-| size | about 85,000 instances | 98,414 cells after synthesis (sign-off's bar: 127,500, 1.5 times the planned 85,000); 112,639 standard cells placed, 2,250 of them spares | sw9, ck9 |
-| starting and final utilization | 63% | 63.6% (30,540 of 48,029 um2) on release 1.2's outline; final 66.5% | ck9 |
-| outline and pins | release 1.2's | die 261.47 x 187.38 um (48,994 um2) from release 1.2's outline; the abstract's outline and all 491 pins match release 1.2's reference | sw9, v12 |
-| layers | signals M1 to M7, power only on M8 and M9 | 0 signal wire on M8 or M9 | sw9, ck9 |
-| insertion delay | at most 380 ps | 371.2 ps at SS to registers, 353.1 ps to the macro pins; skew 51.0 ps (the project's clock check) | ck9 |
-| static IR at 1.25 times the load | 19 mV a rail | 4.9 mV VDD, 5.3 mV VSS (the project's IR maps on sw9's voltages; sign-off read 3.9 and 4.2 mV at 1.0 times) | ck9, sw9 |
-| SLVT share | at most 32% | 16.4% of 112,639 cells | ck9 |
-| scan | 16 chains, lengths within one flop | 16 chains of 1,251 to 1,252 flops, 150 spare flops among them, each chain's ends on the core clock; 20,563 bits shifted with 0 errors | ck9 |
-| spare cells | at most 2% of the standard-cell area | 75 groups of 30 cells, 242.8 um2, 1.41% of 17,206.9 um2; none used | ck9 (`make check-spares`) |
-| coverage and mutants | 90% of lines and branches; 85% of 30 and 70% of 20 | 99.86% of lines, 99.63% of branches; 30 of 30 and 19 of 20 (survivor 108, the output unit's `done_status` enable, proved equivalent by `make formal-report`) | sw9 |
-| DRC and LVS | clean | 0 violations (258 rules on 103 of the die's 513 windows), LVS clean | sw9 |
+| clock at SS | 640 ps | setup +14.1 ps at SS (a GHASH operand into a result register); hold +10.8 ps at FF in func and in shift; both modes at SS, TT and FF | sw10 |
+| power on the workload at TT | at most 105 mW | 87.6 mW | sw10 |
+| standard-cell power | at most 44.7 mW | 42.5 mW | sw10 |
+| tag latency | at most 12 cycles, from the last payload beat taken to the first tag beat or verdict | 12 (`test=latency`, lone AES-192 and AES-256 encrypts and the AAD end that completes two words among its cases) | sw10 |
+| throughput | 990, 990 and 660 beats a kilocycle | 1000 (AES-128 encrypt), 996 (decrypt), 666 (AES-256 workload) | sw10 |
+| outstanding requests | 64 | 64: `hdr_ready` low at 64 outstanding, and with fewer only while accepted payloads are not all taken (unit bench `parser_tb`) | ck10 |
+| key load behind stalled traffic | subkey ahead of traffic | subkey at most 37 cycles after the load with both key sets held (unit bench `keystream_tb`) | ck10 |
+| APB access at the end of the APB reset | done as answered or refused | done as answered (unit bench `apb_tb`) | ck10 |
+| size | about 85,000 instances | 98,414 cells after synthesis (sign-off's bar: 127,500, 1.5 times the planned 85,000); 114,421 standard cells placed, 2,250 of them spares | sw10, ck10 |
+| starting and final utilization | 63% | 63.6% (30,540 of 48,029 um2) on release 1.2's outline; final 66.9% | ck10 |
+| outline and pins | release 1.2's | die 261.47 x 187.38 um (48,994 um2) from release 1.2's outline; the abstract's outline and all 491 pins match release 1.2's reference | sw10, cw7 |
+| layers | signals M1 to M7, power only on M8 and M9 | 0 signal wire on M8 or M9 | sw10, ck10 |
+| insertion delay | at most 380 ps | 345.2 ps at SS to registers, 356.6 ps to the macro pins; skew 41.6 ps (the project's clock check) | ck10 |
+| static IR at 1.25 times the load | 19 mV a rail | 5.2 mV VDD, 5.3 mV VSS (the project's IR maps on sw10's voltages; sign-off read 4.1 and 4.3 mV at 1.0 times) | ck10, sw10 |
+| SLVT share | at most 32% | 19.9% of 114,421 cells | ck10 |
+| scan | 16 chains, lengths within one flop | 16 chains of 1,251 to 1,252 flops, 150 spare flops among them, each chain's ends on the core clock; 20,563 bits shifted with 0 errors | ck10 |
+| spare cells | at most 2% of the standard-cell area | 75 groups of 30 cells, 242.8 um2, 1.40% of 17,376.5 um2; none used | ck10 (`make check-spares`) |
+| coverage and mutants | 90% of lines and branches; 85% of 30 and 70% of 20 | 99.86% of lines, 99.63% of branches; 30 of 30 and 19 of 20 (survivor 108, the output unit's `done_status` enable, proved equivalent by `make formal-report`) | sw10 |
+| DRC and LVS | clean | 0 violations (258 rules on 103 of the die's 513 windows), LVS clean | sw10 |
 
 The IR maps of both rails at 1.25 times the load (`make ir-maps`, written
-by `scripts/ir_map.py` from sign-off run sw9's voltages, run ck9):
+by `scripts/ir_map.py` from sign-off run sw10's voltages, run ck10):
 
 ![VDD drop at 1.25 times the load](doc/ir_vdd.png)
 ![VSS bounce at 1.25 times the load](doc/ir_vss.png)
 
 ### Open in release 1.6
 
-- The clock tree's insertion delay at SS is 371.2 ps to registers, 8.8 ps
-  inside the 380 ps limit (w10: 344.1 ps), with 51.0 ps of skew (run ck9).
 - The count of key-stream blocks beyond the open request keeps 24 bits.
   It drops by a request's whole block count when the request starts, so a
   narrower count needs a saturating form; none was built.
@@ -121,12 +122,14 @@ by `scripts/ir_map.py` from sign-off run sw9's voltages, run ck9):
   sign-off still counts it a survivor.
 - The path, check and ring-map targets are still remade by file date, and
   the kit's files are named by `FLOW_HOME` only, not hashed.
-- CI took 46.7 minutes on this machine (run cw4), over its 30-minute aim:
-  the unit benches now take 286 s, the routed step 282 s with the new
-  layout checks, and the hand-off views 622 s.
+- CI took 59.0 minutes on this machine beside a sign-off run (run cw7),
+  over its 30-minute aim: the bench took 729 s, the unit benches 509 s,
+  the routed step 311 s and the hand-off views 769 s.
+- The placed check's setup slack at SS is +4.4 ps on w12, thin for a check
+  that fails below 0.
 - The integration notes' port budget table and their comparison of the
   timing models with flat timing are still release 1.3's: `make
-  handoff-budgets` and `handoff-arcs` were not run on w10 or w11.
+  handoff-budgets` and `handoff-arcs` were not run on w10, w11 or w12.
 
 ## Earlier releases
 
@@ -144,7 +147,7 @@ each release run.
 | 1.3 | 8dd8773 | u3 | `signoff/tunny_aead.toml` | sr7 |
 | 1.4 | a803f54 | w7 | `signoff/tunny_aead.toml` | sr8 |
 | 1.5 | a803f54 | w7, and mt9 by the metal-only stage on it | `signoff/tunny_aead.toml` and `signoff/tunny_aead_metal.toml` | sr8 |
-| 1.6 | not made yet (candidate 355e839) | w11 | `signoff/tunny_aead.toml` | not run (candidate run sw9) |
+| 1.6 | not made yet (candidate 353bdd4) | w12 | `signoff/tunny_aead.toml` | not run (candidate run sw10) |
 
 Release 1.1's hand-off views come from `make handoff-eco` in its clone,
 release 1.5's from `make handoff-metal`, and the others' from `make
@@ -227,7 +230,7 @@ versions and the step each runs.
 | `make check-cases` | each own check on a bad input, expecting its failure |
 | `make picture`, `make doc/layout.png` | the picture of the routed layout, and its reduced copy for this page |
 
-The flow runs in about 12 minutes on eight threads from an empty folder (w11), and repeats exactly at that thread count; a complete sign-off run took 84 minutes for w11. `build/` is kept outside the checkout (a link to a cache
+The flow runs in about 12 minutes on eight threads from an empty folder (w12 in run cw7), and repeats exactly at that thread count; a complete sign-off run took 93 minutes for w12. `build/` is kept outside the checkout (a link to a cache
 folder) and is never committed.
 
 Each stage of the flow (synthesis, the import of its netlist, floorplan,

@@ -73,6 +73,8 @@ w8   870b9e7     GDS         +10.5   0        0 miss  0         0    \-         
 w9   2c145d5     GDS         +9.0    0        0 miss  0         0    \-         `Defects of release 1.5`_
 w10  5cf6055     GDS         +7.2    0        0 miss  0         0    17,225     `Defects of release 1.5`_
 w11  355e839     GDS         +18.5   0        0 miss  0         0    16,926     `Starting utilization of release 1.6`_
+pl1  \-          placement   -12.1   -47      \-      \-        \-   \-         `Starting utilization of release 1.6`_
+wa   \-          GDS         +13.7   0        0 miss  0         0    \-         `Starting utilization of release 1.6`_
 w12  353bdd4     GDS         +14.1   0        0 miss  0         0    17,096     `Starting utilization of release 1.6`_
 ===  ==========  ==========  ======  =======  ======  ========  ===  =========  =======================================
 

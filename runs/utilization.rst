@@ -10,8 +10,9 @@ fix (section Defects of release 1.5). Sixteen filled the queue's 4-bit
 pointers, but 11 was already the least that gave 1000 beats per 1000 cycles.
 
 The queue now holds 2 x ``ROUND_UNITS`` + 2 blocks, 12 as built (commit
-355e839). The top-level bench ran the rate, workload, latency and key-load
-tests at 11 to 14 entries, and each depth gave the figures of 16:
+355e839). Runs kd1 to kd4 of the top-level bench, on the RTL of 355e839 with
+the depth set to 11 to 14 entries, ran the rate, workload, latency and
+key-load tests, and each depth gave the figures of 16 (sign-off run sw8):
 
 =======  =============  =============  =============  ============  ========
 entries  AES-128 enc.   decrypt        AES-256        tag latency   key load
@@ -109,19 +110,22 @@ The worst end is an AES ring unit's state register (``g_unit[0].state_q[39]``,
 from ``g_unit[4]``), and the other three are GHASH results at -1.0 ps behind a
 ``factor`` register with 17 loads. The setup repair at placement had started
 from 1,529 failing ends (w10: 420), stalled at -22.5 ps in its own view and
-ended at -12.1 ps, and detailed placement left -6.1 ps. Running it without
-``-skip_last_gasp`` ended at the same -12.1 ps. Aiming past zero with
-``-setup_margin`` did not:
+ended at -12.1 ps, and detailed placement left -6.1 ps. Placement run pl1
+(990665b without ``-skip_last_gasp``) ended at the same -12.1 ps. Aiming
+past zero with ``-setup_margin`` did not, in layout wa (990665b with a
+margin of 10 ps) and w12:
 
 =============  ============  ============  =============  ===========
 setup margin   repair's end  placed check  routed setup   routed hold
 =============  ============  ============  =============  ===========
 0 (w11)        -12.1         -6.1          +18.5          +12.4
-10             -4.4          +1.9          +13.7          +10.2
+10 (wa)        -4.4          +1.9          +13.7          +10.2
 20 (w12)       -5.5          +4.4          +14.1          +11.4
 =============  ============  ============  =============  ===========
 
-The routed figures are the routed repair's over both corners and modes.
+The routed figures are the routed repair's over both corners and modes, and
+the placed check is CI's on w11 (cw6) and w12 (cw7) and the same script on
+wa.
 From commit 353bdd4 the repair aims 20 ps past zero. Layout w12 (flow inputs
 of 353bdd4, DEF md5 a1546d90) keeps w11's netlist and floorplan, so its
 starting utilization is also 63.6%.
@@ -153,6 +157,9 @@ mutant left. The own checks of the same call (run ck10) printed::
 
 CI run cw7 on 353bdd4 passed 11 of 11 and rebuilt w12 byte for byte
 (section Continuous integration).
+
+The columns come from runs sw8, ck8 and cw5 (w10, 5cf6055), sw9, ck9 and
+cw6 (w11, 355e839 and 990665b) and sw10, ck10 and cw7 (w12, 353bdd4).
 
 ==============================  ==========  ==========  ==========
 figure                          w10         w11         w12
